@@ -1,0 +1,40 @@
+{
+  "top": "mte_lane",
+  "files": [
+    "rtl/mte_clock_gate.v",
+    "rtl/mte_edge_unit.v",
+    "rtl/mte_lane.v"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 11.111, "target_ns": 11.111}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "mte_tb",
+    "instance": "dut.u_lane0",
+    "files": [
+      "rtl/mte_reset_sync.v",
+      "rtl/mte_sram_512x32.v",
+      "rtl/mte_segment_former.v",
+      "rtl/mte_dispatcher.v",
+      "rtl/mte_hit_merge.v",
+      "rtl/mte_margin_ctrl.v",
+      "rtl/mte_regs.v",
+      "rtl/mte_axi_slave.v",
+      "rtl/mte_top.v",
+      "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "tb/mte_model_pkg.sv",
+      "tb/mte_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/mte_model_pkg.sv",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {"config": "Makefile", "sdc": ["constraints/mte_lane.func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_segment", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,135 @@
+..
+   ==========================================================================
+   design_review.rst : review findings against the plan
+   ==========================================================================
+
+==============================
+mulgara-mte design review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later by reading the plan against the
+requirements. Each finding below gives its failing case, its severity, the fix
+now in the specification, and the bench run or flow step that covers it. Bench
+runs are named by their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Hit A on bin 37 is read at edge 3 and written at edge 5; hit B on the
+       same bin two cycles later is read at edge 5 and gets undefined data from
+       the macro, so one count is lost. An AXI read in that cycle returns
+       undefined data with OKAY.
+     - serious
+     - Every port-1 read is corrected from the increment stage and from a
+       write-back register holding the last written bin and value
+       (specification, section 7.1).
+     - test=counters (hits one, two and three cycles apart on one bin in every
+       bank, AXI reads under increment); the SRAM simulation model returns X
+       on a read that meets a write.
+   * - R2
+     - The flat segment (1400,700)-(1401,700) lies on the line of the edge
+       (2300,700)-(1800,700), 400 units outside. All four products are zero,
+       and "opposite sign or zero" reports a false crossing.
+     - serious
+     - The all-zero case reports no crossing; a collinear overlap always puts
+       an endpoint on the edge, which the endpoint rule reports (section 5.3).
+     - test=geometry (flat segments on an edge's line inside, outside,
+       touching a vertex and overlapping).
+   * - R3
+     - A lane frees after 8 cycles, but a registered ready adds two edges, so
+       four lanes give 2.5 cycles a segment against 2.0.
+     - serious
+     - The lane raises seg_ready two edges before it can take its next segment
+       and keeps one fixed latency with no queue (section 6.2).
+     - test=workload (FIGURE cycles_per_segment against the goal of 2.0); an
+       assertion in the hit merge that at most one result arrives per cycle.
+   * - R4
+     - rst_axi_n falls 0.1 ns before a core edge and clears request, address
+       and data inside the setup window of the core flops, so the core may
+       execute a cleared request.
+     - serious
+     - Both clocks run during reset; the flops sampled by the other domain take
+       their reset synchronously (section 10). Case S2 below extends the fix.
+     - test=reset_sweep (each reset asserted in each cycle of a read and a
+       write, both resets together).
+   * - R5
+     - A record cut by a core reset resumes without FIRST and is stored at the
+       wrong offset; a missing LAST wraps the address or stalls the stream.
+     - serious
+     - Framing rules for orphan words, restart and overflow, each counted
+       (section 3.2).
+     - test=framing, test=reset_core.
+   * - R6
+     - With 5% OCV a balanced pair at 5.0 ns of insertion already shows 0.5 ns
+       of skew, and 0.85 ns with the uncertainty, over the 0.8 ns limit.
+     - serious
+     - Skew is defined without derate or uncertainty, measured flat at each
+       corner, and split 0.3 ns in a lane and 0.5 ns at the top (section 13).
+     - The flat clock report on the routed block (not built yet).
+   * - R7
+     - EDGE_UNITS = 1 gives 4.0 cycles a segment, which the goal of 2.0 would
+       fail although the requirements accept it.
+     - minor
+     - The goal of 2.0 holds for two or three edge units; with one it becomes
+       4.0 at RTL freeze.
+     - The trial synthesis record in the runs table.
+   * - R8
+     - The counter row overran the core by 0.3 um, and the counter banks'
+       east-side pins faced no region with drivers.
+     - minor
+     - The counter row starts at x = 530 with an east strip; the buffer row
+       starts at 119; each pin group is listed by side (section 13).
+     - The floorplan check in CI.
+   * - R9
+     - Chain 8 held only the clk_axi flops and could not come within 10% of
+       the other chains.
+     - minor
+     - Chain 8 continues through a lockup latch into clk_core flops.
+     - The scan shift simulation and the chain check (not built yet).
+   * - S1
+     - Rounding during scaling makes a convex polygon non-convex. With centre
+       (2000,500) and polygon (1600,299), (1610,300), (2410,396), (2410,700),
+       (1600,700), the trial at s = 0.5 has edges of slope 0.2 then 0.12. A
+       record at y = 445 from x = 2040 to 2159 lies inside, but a per-edge
+       sign test calls it outside, so the margin is overstated (0.5 or more
+       against about 0.38).
+     - serious
+     - The inside test counts ray crossings by parity, which needs no
+       convexity; an endpoint on an edge is reported by its own rule
+       (section 5.3).
+     - test=geometry (this polygon and record, RESULT checked against the
+       model).
+   * - S2
+     - The reset synchronizer's output asserted asynchronously, so a core
+       reset could clear read data inside the setup window of the AXI flops
+       while acknowledge stayed high, returning corrupted data with OKAY.
+     - serious
+     - The synchronizers have no asynchronous clear; both edges of each reset
+       pass through two flops, and every flop takes its reset synchronously
+       (section 10.1).
+     - test=reset_sweep, test=reset_core, test=reset_axi.
+   * - S3
+     - Clearing ENABLE with a closed record stored either blocks mask writes
+       for ever or tests the old record against a new mask.
+     - serious
+     - Disable accepts no more words, discards the open record, finishes every
+       closed record with the old mask and then reports IDLE (section 8.3).
+     - test=registers.
+   * - S4
+     - A clear requested in the cycle that a record closes overlaps pass 0,
+       and the clear erases hits.
+     - serious
+     - No pass starts while a clear is pending or running; a clear and a record
+       closing in one cycle run in that order (section 7.3).
+     - test=registers.

@@ -1,0 +1,463 @@
+..
+   ==========================================================================
+   spec.rst : mulgara-mte block specification
+   ==========================================================================
+
+=====================================
+mulgara-mte mask-margin hit-test engine
+=====================================
+
+1 Design
+========
+
+mulgara-mte tests acquisition records of a serial-data oscilloscope against
+an eye mask and finds the margin by which each record clears it. Records
+arrive from the interpolator on a valid/ready stream and are stored in one of
+two segment buffers. Every pair of consecutive samples forms a line segment in
+screen coordinates, and four identical lanes test each segment against a mask
+of up to three polygons. Hits are counted per mask region and time bin in
+three counter memories. A margin controller then searches for the largest mask
+scale at which the record has no hit, replaying the stored record once per
+trial scale. An AXI4-Lite slave loads the mask, controls the engine and reads
+the counters.
+
+The block is built in sky130 with the sky130_fd_sc_hd cells and five
+sky130_sram_2kbyte_1rw1r_32x512_8 macros, for a 90 MHz core clock. It has two
+levels. The lane, ``mte_lane``, is hardened once and placed four times
+(``u_lane0`` to ``u_lane3``). The top, ``mte_top``, holds the other units, the
+five macros and the four lanes.
+
+2 Units
+=======
+
+The units are listed in the following table. Kit cells and macros are
+instantiated only inside the wrappers.
+
+==================  ============================  =======  =========  ==============================================
+Unit                Module                        Level    Clock      Function
+==================  ============================  =======  =========  ==============================================
+Segment former      mte_segment_former            top      clk_core   stores stream words, replays them as segments
+Segment buffers     mte_sram_512x32 (u_sbuf0/1)   top      clk_core   ping-pong record store, port 0 only
+Dispatcher          mte_dispatcher                top      clk_core   issues each segment to a free lane
+Lanes               mte_lane (u_lane0 to 3)       lane     clk_core   test each segment against every mask edge
+Hit merge           mte_hit_merge                 top      clk_core   increments, clears and reads the counters
+Counter banks       mte_sram_512x32 (u_cnt0 to 2) top      clk_core   one bank per region, 512 bins of 32 bits
+Margin controller   mte_margin_ctrl               top      clk_core   passes, scale search, vertex scaling
+Register block      mte_regs                      top      clk_core   control, status, mask store, interrupt
+AXI slave           mte_axi_slave                 top      clk_axi    AXI4-Lite protocol and handshake to clk_core
+Wrappers            mte_sram_512x32,              both     --         SRAM macro, sky130_fd_sc_hd__sdlclkp clock
+                    mte_clock_gate,                                   gate, reset synchronizer
+                    mte_reset_sync
+==================  ============================  =======  =========  ==============================================
+
+3 Records
+=========
+
+3.1 Stream words
+----------------
+
+Each transfer on the sample stream (``smp_valid`` and ``smp_ready`` high at a
+rising edge of clk_core) carries one 32-bit word. The word layout is given in
+the following table.
+
+=======  =========  ==========================================
+Bits     Name       Meaning
+=======  =========  ==========================================
+9:0      SAMPLE0    first sample in time (unsigned)
+19:10    SAMPLE1    second sample
+29:20    SAMPLE2    third sample
+30       FIRST      first word of a record
+31       LAST       last word of a record
+=======  =========  ==========================================
+
+``smp_offset`` holds the record's trigger offset and is sampled with the word
+that carries FIRST. A word may carry FIRST and LAST together, which makes a
+record of one word.
+
+3.2 Framing
+-----------
+
+A record holds 1 to 512 words, so 3 to 1,536 samples. The former stores words
+into the fill buffer and applies these rules:
+
+* A word outside a record is dropped and counted in ERRORS.ORPHAN. Words
+  stay outside a record until the next word with FIRST.
+* A word with FIRST inside an open record discards the open record and starts
+  a new one with this word. The event is counted in ERRORS.RESTART.
+* A record that reaches 512 words without LAST is closed after its 512th word
+  and counted in ERRORS.OVERFLOW. The words that follow are outside a record
+  (and counted in ERRORS.ORPHAN) until the next FIRST.
+* After a core reset, and after the engine is enabled, the former is outside
+  a record, so the tail of a record cut by a reset is never stored.
+
+Every error count saturates at 255 and sets IRQ_STATUS.ERROR. A closed record
+holds its buffer until the margin controller has finished its eight passes.
+
+3.3 Buffers and ready
+---------------------
+
+Each buffer holds one record. The former fills one buffer while the other is
+replayed, and fills the second only when it is free. ``smp_ready`` is high
+when all of these hold: the core domain is out of reset, no counter clear is
+pending or running, CTRL.ENABLE is 1, and the fill buffer is free or holds the
+open record. ``smp_ready`` is registered, and a word is accepted only in a
+cycle with ``smp_ready`` high.
+
+4 Segments
+==========
+
+The screen coordinate of sample i of a record (i = 0 to 3n - 1 for n words) is
+x = offset + i and y = the sample value. Segment i joins samples i and i + 1,
+also across word boundaries, so a record of n words gives 3n - 1 segments.
+Segment i has x0 = offset + i, x1 = x0 + 1, y0 = sample i and y1 = sample
+i + 1. A segment with x1 above 4095 is off screen and is not issued. Its time
+bin is x0 / 8 (bits 11:3 of x0), which gives 512 bins. A record therefore
+issues min(3n - 1, 4095 - offset) segments, in increasing order of x0, in
+every pass.
+
+5 Hit test
+==========
+
+5.1 Mask
+--------
+
+The mask holds 16 vertices V[0] to V[15] and three region centres C[0] to
+C[2]. MASK_SIZE.VERTICES (NV, 0 to 16) gives the number of vertices in use.
+Vertex coordinates are signed (x 14 bits, y 12 bits), so a mask may reach
+beyond the screen. The vertices in use form up to three polygons. A polygon is
+a run of consecutive vertices that ends at a vertex with LAST set, or at vertex
+NV - 1. Polygon k (k = 0, 1, 2, in vertex order) is region k. Vertices of a
+fourth or later polygon are ignored.
+
+A polygon of m vertices has m edges: edge j joins its vertex j to vertex j + 1,
+and its last vertex to its first. The number of edges E is NV less the
+vertices of ignored polygons. The hit test below needs neither convexity nor a
+particular winding order, so a polygon that scaling has made non-convex is
+still tested correctly.
+
+5.2 Orientation
+---------------
+
+For points A, B and P,
+
+    orient(A, B, P) = (B.x - A.x) * (P.y - A.y) - (B.y - A.y) * (P.x - A.x)
+
+is exact (29-bit signed at the sizes above). For a segment P0-P1 and an edge
+Q0-Q1, four products are formed:
+
+    d1 = orient(Q0, Q1, P0)    d2 = orient(Q0, Q1, P1)
+    d3 = orient(P0, P1, Q0)    d4 = orient(P0, P1, Q1)
+
+5.3 Rules
+---------
+
+A segment hits region k when any one of these holds:
+
+1. **Crossing.** For some edge of region k, d1 and d2 are of opposite sign or
+   one is zero, d3 and d4 are of opposite sign or one is zero, and the four
+   are not all zero. When all four are zero the segment lies on the edge's
+   line, and the crossing rule reports nothing.
+2. **Endpoint on an edge.** For some edge of region k and an endpoint P of the
+   segment, orient(Q0, Q1, P) = 0 and P lies within the bounding box of the
+   edge, limits included.
+3. **Endpoint inside.** For an endpoint P, the number of edges of region k for
+   which the ray from P towards increasing x crosses the edge is odd. The ray
+   crosses edge Q0-Q1 when exactly one of Q0.y and Q1.y is greater than P.y,
+   and orient(Q0, Q1, P) is positive where Q1.y > Q0.y, or negative where
+   Q1.y < Q0.y.
+
+Because x1 = x0 + 1 and every vertex is an integer point, a segment that lies
+on an edge's line and overlaps the edge always has an endpoint on the edge,
+which rule 2 reports. Rule 3 counts crossings by parity, so a point is tested
+correctly against any simple polygon; it uses the signs of d1 and d2 that
+rule 1 already needs, and two compares of y.
+
+A region with no edges is never hit. The result of a segment is the set of
+regions that it hits (three bits).
+
+6 Lane
+======
+
+6.1 Vertex load
+---------------
+
+Before each pass the margin controller broadcasts the scaled mask to every
+lane, one vertex a cycle, on ``vtx_valid``, ``vtx_index``, ``vtx_x``,
+``vtx_y``, ``vtx_last`` and ``vtx_edges``. ``vtx_edges`` carries NV in every
+beat. A lane stores each beat in its vertex registers. Every one of the NV
+vertices in use is sent once, in any order. The first segment of the pass
+reaches a lane's input register no earlier than 4 cycles after the last
+vertex beat, and no vertex beat arrives while a segment is in a lane.
+
+6.2 Segments and ready
+----------------------
+
+A lane contains EDGE_UNITS edge units (a parameter of mte_lane, set to 2).
+Each edge unit takes one edge per cycle and forms the four products of that
+edge. A segment therefore occupies a lane for N = max(1, ceil(E /
+EDGE_UNITS)) cycles; with E = 16 and two units, N = 8, and four lanes sustain
+one segment every two cycles.
+
+``seg_valid`` is a one-cycle pulse from the dispatcher's output register for
+the lane that it selects. The segment fields are shared by all four lanes.
+The lane's input register captures the segment at the end of the cycle in
+which ``seg_valid`` is high.
+
+``seg_ready`` is registered. ``seg_ready`` high in cycle c means that the lane
+accepts a segment whose ``seg_valid`` is high in cycle c + 1, provided that the
+dispatcher did not select this lane in cycle c. A lane that captured a segment
+at rising edge a can capture the next one at edge a + N, and raises
+``seg_ready`` in time for it, that is, two edges before it can take its next
+segment. The dispatcher never selects one lane in two consecutive cycles.
+
+6.3 Results
+-----------
+
+Each segment gives exactly one result, on ``hit_valid`` for one cycle, with
+``hit_region`` (bit k set when region k is hit), ``hit_bin`` and
+``hit_count`` equal to the segment's ``seg_bin`` and ``seg_count``. A result
+may have no region set. The latency from the input register to the output
+register depends only on E, so lanes loaded with one mask have one latency,
+and results leave the four lanes in the order in which segments entered. At
+most one result arrives at the top in each cycle. The lanes have no input
+queue.
+
+7 Counters
+==========
+
+7.1 Increment
+-------------
+
+A counter bank holds 512 bins of 32 bits for one region. In pass 0, every
+result with region k set increments bin ``hit_bin`` of bank k by one. A count
+saturates at 0xFFFFFFFF. Results of search passes update no counter.
+
+Each bank uses both macro ports. Port 1 reads the bin, the read data is
+registered at the next rising edge, and the incremented value is written on
+port 0 one cycle later. A port-1 read that meets a port-0 write of the same bin
+on one edge returns undefined data from the macro, so every port-1 read, for a
+hit or for AXI, is corrected as its data is registered: when the bin equals the
+bin in the increment stage, the increment stage's new value is taken, else when
+it equals the bin of the write-back register, which holds the last written bin
+and value, that value is taken, else the macro's data. Results on one bin one,
+two or more cycles apart therefore all count.
+
+7.2 Counter reads
+-----------------
+
+AXI reads of a counter use port 1 in a cycle without a hit read on that bank,
+and are corrected in the same way, so a read returns every increment written
+before its read edge. An increment that is between its read and its write when
+an AXI read of the same bin takes place may be missing from the returned value;
+the order of the two is free, and the increment is never lost.
+
+7.3 Clear
+---------
+
+A clear writes one value into all 512 bins of the three banks in 512 cycles.
+A clear of zeros runs after every core reset. A clear requested by
+COMMAND.CLEAR writes CLEAR_VALUE (zero after reset), which also lets a
+test preset counters near saturation. A clear request is accepted only while
+STATUS.IDLE is 1 and no clear is running; otherwise the write ends with SLVERR
+and nothing changes. While a clear is pending or running, ``smp_ready`` is 0,
+no pass starts, and AXI reads of counters end with SLVERR. A clear request and a
+record that closes in the same cycle: the clear runs first, and the record's
+passes start when it has ended.
+
+8 Margin search
+===============
+
+8.1 Passes
+----------
+
+Each closed record gets eight passes, in the order in which records closed.
+The trial scale s is 8 bits with 7 fraction bits (0 to 1.992). Pass 0 runs at
+s = 0x80 (1.0) and is the only pass that updates the counters. It decides bit 7
+of the result. Pass p (1 to 7) decides bit 7 - p: it runs at s = R | (1 << (7 -
+p)), where R holds the bits already decided, and the bit is set when the pass
+has no hit. The result is the largest s at which the record has no hit, on the
+assumption that the hits grow with s. A search pass stops at its first hit:
+the former issues no further segment, and results still in the lanes are
+ignored.
+
+Before each pass, once every result of the previous pass has returned, the
+controller scales every vertex in use about its region's centre, one vertex a
+cycle, and broadcasts it to the four lanes:
+
+    V'.x = sat14(C.x + floor((V.x - C.x) * s / 128))
+    V'.y = sat12(C.y + floor((V.y - C.y) * s / 128))
+
+floor rounds towards minus infinity (an arithmetic shift), and sat14 and sat12
+saturate to the signed ranges of 14 and 12 bits. C is the centre of the
+vertex's region.
+
+8.2 Record result
+-----------------
+
+After pass 7 the controller frees the buffer, writes the result to
+RESULT.SCALE, increments RESULT.RECORDS, copies the record's word count and
+offset to LAST_RECORD, and sets IRQ_STATUS.DONE. ``irq`` is high while any bit
+of IRQ_STATUS is set together with its enable in CTRL.
+
+8.3 Enable and disable
+----------------------
+
+While CTRL.ENABLE is 1, the former accepts words and closed records are
+processed. When ENABLE is cleared, the former accepts no more words and
+discards the open record (not counted as an error). Every closed record is
+still finished with the mask that it started with, and STATUS.IDLE then
+rises. The mask can be written only while ENABLE is 0 and IDLE is 1, so a
+record is never tested against two masks. Setting ENABLE again starts the
+former outside a record.
+
+8.4 Throughput
+--------------
+
+The throughput figure is the number of clk_core cycles from a pass's first
+dispatch to its last, divided by the segments dispatched after the first,
+averaged over the passes that dispatched all their segments. PERF_CYCLES and
+PERF_SEGMENTS accumulate the numerator and denominator. With a 16-edge mask the
+lanes sustain 2.0 cycles a segment.
+
+9 Register access
+=================
+
+The AXI4-Lite slave runs on clk_axi, half the core frequency, with rising
+edges aligned to clk_core. It handles one write and one read at a time; a
+write whose address and data have both arrived and a pending read are served
+in turn, and their order is free. Each access crosses to the register block
+over a four-phase request and acknowledge handshake. Because the two clocks
+are synchronous, the handshake signals are timed as synchronous paths and pass
+through no synchronizer. Every register is 32 bits wide and word addressed;
+address bits 1:0 are ignored. Writes to registers honour ``axi_wstrb``. The
+protection bits are ignored.
+
+The register map and the outcome of every access are given in the interface
+description.
+
+10 Resets
+=========
+
+10.1 Synchronizers
+------------------
+
+``rst_core_n`` resets the core domain, lanes included, and ``rst_axi_n``
+resets the AXI slave. Each pin is sampled by a two-flop mte_reset_sync in its
+own domain, without an asynchronous clear, so both the assertion and the
+release of a reset reach the domain's flops on its clock edges, two to three
+edges after the pin changes. Every flop that has a reset takes it
+synchronously from that output. No asynchronous reset therefore reaches a flop
+that the other domain samples. Both clocks must run during reset. In scan mode
+(``scan_mode`` = 1) each reset pin drives its domain's reset directly.
+
+10.2 Minimum length
+-------------------
+
+A reset must be held for at least 16 clk_core cycles (eight clk_axi cycles).
+That covers the two synchronizer stages, the handshake between the clocks,
+which returns to idle within four clk_axi cycles of a reset on either side,
+and the lanes' pipelines, which are cleared in one cycle.
+
+10.3 Core reset alone
+---------------------
+
+While the core domain is in reset, ``smp_ready`` is 0, ``irq`` is 0, and every
+AXI access ends with SLVERR (reads return zero). Stored records, the mask,
+the registers and the lanes are cleared. When the reset ends, a clear of zeros
+runs (512 cycles), during which counter reads end with SLVERR, and the former
+waits for a word with FIRST. An access in progress in the core when the reset
+reaches it ends with SLVERR, unless its acknowledge had already been returned;
+a write takes effect at most once, and the reset then clears its register.
+
+10.4 AXI reset alone
+--------------------
+
+While the AXI slave is in reset, its ready and valid outputs are 0 and any
+access in progress is lost. An access that had already reached the core is
+completed there exactly once, and its acknowledge is discarded. The core
+domain, its records and its counters are unaffected.
+
+11 Clocks, modes, gating and scan
+=================================
+
+clk_core has a period of 11.111 ns and clk_axi 22.222 ns in mode func. The
+chip's clock unit derives clk_axi from clk_core with aligned rising edges, and
+both enter at the southwest corner. In mode shift (``scan_en`` and
+``scan_mode`` = 1) the tester drives both clocks at 50 ns.
+
+Clock gates (mte_clock_gate, sky130_fd_sc_hd__sdlclkp with ``scan_en`` on its
+test enable) stop the clock of the lane vertex registers, each edge unit's
+pipeline, the segment former's registers, the margin controller's scaling
+path and the mask store while they hold their values.
+
+Every flop becomes a scan flop after the floorplan. Each lane has two chains,
+stitched by location. The top has nine chains: chains 0 to 7 each hold a part
+of the top's clk_core flops and one lane chain, and chain 8 holds the clk_axi
+flops, a lockup latch (sky130_fd_sc_hd__dlxtn) and then clk_core flops. The nine
+chains are balanced within 10%.
+
+12 Fixed latencies
+==================
+
+The following table counts rising edges of clk_core on the two fixed-latency
+paths, without contention.
+
+====  ===========================================  ==================================================
+Edge  Segment path (at most 4)                     Hit path (at most 5)
+====  ===========================================  ==================================================
+0     buffer SRAM latches the read address         lane output register
+1     read data register                           hit capture register
+2     segment register                             bank request register, drives addr1
+3     dispatcher output register (broadcast)       SRAM latches the read
+4     lane input register                          read data register, with the bypass
+5                                                  SRAM latches the increment (write)
+6                                                  write-back register
+====  ===========================================  ==================================================
+
+SRAM read data leaves the macro after the falling edge and is always registered
+before it is used. Timing through the SRAMs rests on their typical-only Liberty
+with a 10% derate and is an estimate.
+
+13 Floorplan
+============
+
+Data enters at the west, is stored in the southwest, replays north into the
+spine, fans out north to the lanes, returns south to the counter banks and
+leaves through the AXI slave at the south. The regions are listed in the
+following table (um, origin at the southwest corner of the first floorplan).
+
+=============  ============  ============  ==========================================================
+Region         x             y             Contents
+=============  ============  ============  ==========================================================
+Lane row       60 to 2760    1175 to 1840  u_lane0 to u_lane3, pins facing the spine, 40 um apart
+Spine          60 to 2760    980 to 1175   segment register, dispatcher, controller, hit capture
+Counter row    530 to 2700   557 to 974    u_cnt0 to u_cnt2, orientation FS, 60 um apart
+West column    60 to 470     557 to 980    segment former, stream pins on the west edge
+East strip     2700 to 2760  557 to 980    drivers of u_cnt2's east-edge pins
+Channel        60 to 2760    477 to 557    counter read data registers and increment logic
+Buffer row     119 to 1546   60 to 477     u_sbuf0 and u_sbuf1, orientation FS
+South-east     1606 to 2760  60 to 477     AXI slave, register block; AXI, irq and scan pins
+Corner         0 to 120      0 to 477      clock and reset entry, clock roots
+=============  ============  ============  ==========================================================
+
+The die of the first floorplan is 2,820 x 1,880 um (3:2, 5.30 mm2). A lane of
+645 x 665 um (0.429 mm2) holds 17,000 cells of 12.6 um2 on average at 50%
+utilization. The outline is derived again at RTL freeze from the synthesized
+lane area at 50% and then fixed.
+
+The clk_core tree is a trunk from the corner along the west column and the
+spine, with one tap at each lane's clock pin and branches for the SRAMs and the
+top's registers. Insertion delay is at most 6.0 ns from the corner pins to any
+flop or macro clock pin through both levels, planned as 3.0 ns of trunk and
+2.0 ns inside a lane, with 1.0 ns spare. Skew, the spread of propagated clock
+arrival over every flop and macro clock pin of both clocks at one corner
+without derate or uncertainty, is at most 0.8 ns, planned as 0.3 ns inside a
+lane and 0.5 ns at the top.
+
+14 Power and layers
+===================
+
+Lanes route on met1 to met4, with met4 straps and their supply pins on met4.
+The top routes on met1 to met5 and joins the lanes and the SRAMs' vccd1 and
+vssd1 from met5 straps. The static IR drop limit of 3% per rail is shared as 1%
+inside a lane and 2% at the top, with 8 mW assumed per SRAM macro.

@@ -1,0 +1,61 @@
+# ==========================================================================
+# mte_lane.toml : sign-off configuration of the lane partition
+# ==========================================================================
+
+include = "signoff/mte_lane.limits.toml"
+design  = "designs/mte_lane.json"
+patience = 2
+
+# --------------------------------------------------------------------------
+# Build results
+# --------------------------------------------------------------------------
+
+[files]
+synth = "build/mte_lane/synth.v"
+def   = "build/mte_lane/final.def"
+gds   = "build/mte_lane/final.gds"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mte_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mte_lane.shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------------------
+
+# One set for all four placements: the spine's registers launch and capture
+# every lane port, so the top keeps the rest of each cycle for the wires
+[[timing.port]]
+name      = ["seg_*", "vtx_*"]
+modes     = ["func"]
+input_ns  = [0.5, 6.0]
+[[timing.port]]
+name      = ["seg_ready", "hit_*"]
+modes     = ["func"]
+output_ns = [0.5, 6.5]
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [0.5, 4.0]
+[[timing.port]]
+name      = ["*"]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 10
+
+# --------------------------------------------------------------------------
+# Inserted test logic
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after the floorplan"

@@ -1,0 +1,79 @@
+# ==========================================================================
+# mte_top.toml : sign-off configuration of the top level
+# ==========================================================================
+
+include = "signoff/mte_top.limits.toml"
+design  = "design.json"
+patience = 4
+
+# clk_axi is clk_core divided by two in the chip's clock unit, rising edges aligned
+related_clocks = [["clk_core", "clk_axi"]]
+
+# --------------------------------------------------------------------------
+# Build results
+# --------------------------------------------------------------------------
+
+[files]
+synth = "build/mte_top/synth.v"
+def   = "build/mte_top/final.def"
+gds   = "build/mte_top/final.gds"
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "mte_lane"
+lef  = "build/mte_lane/views/mte_lane.lef"
+gds  = "build/mte_lane/final.gds"
+lib  = { slow = "build/mte_lane/views/mte_lane_ss_100C_1v60.lib", typical = "build/mte_lane/views/mte_lane_tt_025C_1v80.lib", fast = "build/mte_lane/views/mte_lane_ff_n40C_1v95.lib" }
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mte_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mte_top.shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Clocks and crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["func"]
+reason = "reset pins are asynchronous and enter only the two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers so that the tester controls reset"
+
+# --------------------------------------------------------------------------
+# Inserted test logic
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after the floorplan"
+
+# --------------------------------------------------------------------------
+# Macro pins
+# --------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["u_sbuf*/u_macro/addr0*", "u_sbuf*/u_macro/wmask0*", "u_cnt*/u_macro/addr0*", "u_cnt*/u_macro/addr1*", "u_cnt*/u_macro/wmask0*"]
+reason = "the macro's Liberty sets a 0.04 ns transition limit on address and mask pins that no kit cell meets; held to the SDC's limit"
