@@ -4,6 +4,7 @@
     "rtl/mte_reset_sync.v",
     "rtl/mte_clock_gate.v",
     "rtl/mte_sram_512x32.v",
+    "rtl/mte_lane_vertices.v",
     "rtl/mte_edge_unit.v",
     "rtl/mte_lane.v",
     "rtl/mte_segment_former.v",
@@ -16,24 +17,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 11.111, "target_ns": 11.111},
-    {"port": "clk_axi", "period_ns": 22.222, "target_ns": 22.222}
+    {
+      "port": "clk_core",
+      "period_ns": 11.111,
+      "target_ns": 11.111
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 22.222,
+      "target_ns": 22.222
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_axi_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mte_tb",
-    "files": ["tb/mte_model_pkg.sv", "tb/mte_tb.sv"],
+    "files": [
+      "tb/mte_model_pkg.sv",
+      "tb/mte_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/mte_model_pkg.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/mte_top.func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_segment", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mte_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_segment",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -2,12 +2,23 @@
   "top": "mte_lane",
   "files": [
     "rtl/mte_clock_gate.v",
+    "rtl/mte_lane_vertices.v",
     "rtl/mte_edge_unit.v",
     "rtl/mte_lane.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 11.111, "target_ns": 11.111}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 11.111,
+      "target_ns": 11.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "mte_tb",
     "instance": "dut.u_lane0",
@@ -26,15 +37,30 @@
       "tb/mte_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/mte_model_pkg.sv",
   "macros": [],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/mte_lane.func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_segment", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mte_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_segment",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -142,7 +142,7 @@ For points A, B and P,
 
     orient(A, B, P) = (B.x - A.x) * (P.y - A.y) - (B.y - A.y) * (P.x - A.x)
 
-is exact (29-bit signed at the sizes above). For a segment P0-P1 and an edge
+is exact (28-bit signed at the sizes above). For a segment P0-P1 and an edge
 Q0-Q1, four products are formed:
 
     d1 = orient(Q0, Q1, P0)    d2 = orient(Q0, Q1, P1)
@@ -184,19 +184,21 @@ regions that it hits (three bits).
 Before each pass the margin controller broadcasts the scaled mask to every
 lane, one vertex a cycle, on ``vtx_valid``, ``vtx_index``, ``vtx_x``,
 ``vtx_y``, ``vtx_last`` and ``vtx_edges``. ``vtx_edges`` carries NV in every
-beat. A lane stores each beat in its vertex registers. Every one of the NV
-vertices in use is sent once, in any order. The first segment of the pass
+beat. A lane stores each beat in its vertex registers. All 16 vertex slots are
+sent, in index order, whatever NV is, so that a mask with NV = 0 also reaches
+the lanes. After a reset a lane has no edges until its first load. The first segment of the pass
 reaches a lane's input register no earlier than 4 cycles after the last
 vertex beat, and no vertex beat arrives while a segment is in a lane.
 
 6.2 Segments and ready
 ----------------------
 
-A lane contains EDGE_UNITS edge units (a parameter of mte_lane, set to 2).
-Each edge unit takes one edge per cycle and forms the four products of that
-edge. A segment therefore occupies a lane for N = max(1, ceil(E /
-EDGE_UNITS)) cycles; with E = 16 and two units, N = 8, and four lanes sustain
-one segment every two cycles.
+A lane contains EDGE_UNITS edge units (a parameter of mte_lane, set to 3 from
+the trial synthesis counts, and never overridden at instantiation). Each edge
+unit takes one edge per cycle and forms the four products of that edge. A
+segment therefore occupies a lane for N = max(1, ceil(E / EDGE_UNITS)) cycles.
+With E = 16 and three units N = 6, so four lanes could take a segment every
+1.5 cycles, and the former's one segment a cycle does not limit them.
 
 ``seg_valid`` is a one-cycle pulse from the dispatcher's output register for
 the lane that it selects. The segment fields are shared by all four lanes.
@@ -217,7 +219,7 @@ Each segment gives exactly one result, on ``hit_valid`` for one cycle, with
 ``hit_region`` (bit k set when region k is hit), ``hit_bin`` and
 ``hit_count`` equal to the segment's ``seg_bin`` and ``seg_count``. A result
 may have no region set. The latency from the input register to the output
-register depends only on E, so lanes loaded with one mask have one latency,
+register is N + 4 cycles. Lanes loaded with one mask therefore have one latency,
 and results leave the four lanes in the order in which segments entered. At
 most one result arrives at the top in each cycle. The lanes have no input
 queue.
@@ -317,7 +319,7 @@ The throughput figure is the number of clk_core cycles from a pass's first
 dispatch to its last, divided by the segments dispatched after the first,
 averaged over the passes that dispatched all their segments. PERF_CYCLES and
 PERF_SEGMENTS accumulate the numerator and denominator. With a 16-edge mask the
-lanes sustain 2.0 cycles a segment.
+lanes need 1.5 cycles a segment, and the goal is at most 2.0.
 
 9 Register access
 =================

@@ -1,0 +1,19 @@
+// ============================================================================
+// mte_clock_gate.v : integrated clock gate with test enable
+// ============================================================================
+
+module mte_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    sky130_fd_sc_hd__sdlclkp_4 u_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule
