@@ -101,7 +101,11 @@ replayed, and fills the second only when it is free. ``smp_ready`` is high
 when all of these hold: the core domain is out of reset, no counter clear is
 pending or running, CTRL.ENABLE is 1, and the fill buffer is free or holds the
 open record. ``smp_ready`` is registered, and a word is accepted only in a
-cycle with ``smp_ready`` high.
+cycle with ``smp_ready`` high. Because it is registered, ``smp_ready`` falls
+one cycle after ENABLE falls or a clear is requested. A word accepted in the
+cycle after ENABLE falls belongs to the open record and is discarded with it.
+A word accepted in the first cycle of a clear is stored normally, since no
+pass starts before the clear ends.
 
 4 Segments
 ==========
