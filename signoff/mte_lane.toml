@@ -46,6 +46,22 @@ name      = ["rst_n"]
 modes     = ["func"]
 input_ns  = [0.5, 4.0]
 [[timing.port]]
+name      = ["scan_en", "scan_mode", "scan_in*"]
+modes     = ["func"]
+input_ns  = [0.5, 6.0]
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.5, 6.5]
+
+# Shift runs at 50 ns: half the period on each side of every port
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.5, 25.0]
+output_ns = [0.5, 25.0]
+
+[[timing.port]]
 name      = ["*"]
 driver    = "sky130_fd_sc_hd__buf_4"
 load_ff   = 10

@@ -45,6 +45,27 @@ name = "shift"
 sdc  = ["constraints/mte_top.shift.sdc"]
 
 # --------------------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------------------
+
+# Scan ports stay at 0 in func, but their paths are still timed there
+[[timing.port]]
+name      = ["scan_en", "scan_mode", "scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 5.5]
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 5.5]
+
+# Shift runs at 50 ns: half the period on each side of every port
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+
+# --------------------------------------------------------------------------
 # Clocks and crossings
 # --------------------------------------------------------------------------
 
@@ -75,5 +96,5 @@ reason = "scan flops and chains are inserted after the floorplan"
 # --------------------------------------------------------------------------
 
 [[timing.macro_pin]]
-name   = ["u_sbuf*/u_macro/addr0*", "u_sbuf*/u_macro/wmask0*", "u_cnt*/u_macro/addr0*", "u_cnt*/u_macro/addr1*", "u_cnt*/u_macro/wmask0*"]
+name   = ["u_sbuf*.u_macro/addr0*", "u_sbuf*.u_macro/wmask0*", "u_cnt*.u_macro/addr0*", "u_cnt*.u_macro/addr1*", "u_cnt*.u_macro/wmask0*"]
 reason = "the macro's Liberty sets a 0.04 ns transition limit on address and mask pins that no kit cell meets; held to the SDC's limit"

@@ -1,0 +1,307 @@
+# ==========================================================================
+# Makefile : synthesis and layout of mulgara-mte
+# ==========================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# Stages run one at a time, each with the thread count that tools.mk pins
+.NOTPARALLEL:
+
+include tools/tools.mk
+
+# --------------------------------------------------------------------------
+# Kit
+# --------------------------------------------------------------------------
+
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+export TECH_LEF     = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF     = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export SLOW_LIB     = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export CELL_LIB     = $(SLOW_LIB)
+
+CORNERS    = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CORNER_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
+
+SRAM       = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LEF   = $(SRAM_VIEWS)/lef/$(SRAM).lef
+
+# The macro's Liberty limits address and mask slew to 0.04 ns, which no kit
+# cell meets. The flow reads a copy without that limit, and the SDC sets one.
+SRAM_LIB   = build/kit/$(SRAM)_TT_1p8V_25C.lib
+
+# Probe and low-power cells are never used. Synthesis also leaves out flops
+# with an enable, which have no plain scan twin, and scan flops, which come
+# only from the swap after the floorplan.
+export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
+                        sky130_fd_sc_hd__lpflow_*
+SYNTH_DONT_USE        = $(DONT_USE_CELLS) sky130_fd_sc_hd__edf* \
+                        sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+
+# --------------------------------------------------------------------------
+# Sources
+# --------------------------------------------------------------------------
+
+LANE_RTL = rtl/mte_clock_gate.v rtl/mte_edge_unit.v rtl/mte_lane_vertices.v rtl/mte_lane.v
+LANE_SDC = constraints/mte_lane.func.sdc constraints/mte_lane.common.sdc
+
+# The top reads the lane's RTL for its ports only
+TOP_RTL  = rtl/mte_reset_sync.v rtl/mte_clock_gate.v rtl/mte_sram_512x32.v \
+           rtl/mte_segment_former.v rtl/mte_dispatcher.v rtl/mte_hit_merge.v \
+           rtl/mte_margin_ctrl.v rtl/mte_regs.v rtl/mte_axi_slave.v rtl/mte_lane.v rtl/mte_top.v
+TOP_SDC  = constraints/mte_top.func.sdc constraints/mte_top.common.sdc
+
+FLOW_SETUP = flow/common/setup.tcl
+SCAN_FLOW  = flow/common/scan_twins.tcl flow/common/scan_swap.tcl
+TIMED_FLOW = flow/common/ideal_clock.tcl flow/common/reports.tcl
+
+# --------------------------------------------------------------------------
+# Stage records
+# --------------------------------------------------------------------------
+
+# A stage's .sum file holds the checksums of its inputs and the tool's
+# version. It is rewritten only when these change, so a stage runs again
+# when the content of an input changes, whatever the file dates say.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run,LOG,COMMAND): the tool's output goes to the log, its summary
+# lines to the terminal
+define run
+	@mkdir -p $(dir $(1))
+	@echo "$(notdir $(basename $(1))): $(2)"
+	@$(2) > $(1) 2>&1 || { tail -40 $(1); exit 1; }
+	@grep -h '^mte_' $(1) || true
+endef
+
+LANE_MACROS = MACRO_LEFS="" MACRO_LIBS=""
+
+LANE_LEF   = build/mte_lane/views/mte_lane.lef
+LANE_LIBS  = $(foreach corner,$(CORNERS),build/mte_lane/views/mte_lane_$(corner).lib)
+TOP_LEFS   = $(SRAM_LEF) $(LANE_LEF)
+TOP_LIBS   = $(SRAM_LIB) build/mte_lane/views/mte_lane_ss_100C_1v60.lib
+TOP_MACROS  = MACRO_LEFS="$(TOP_LEFS)" MACRO_LIBS="$(TOP_LIBS)"
+
+.PHONY: all lane lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-views lane-picture \
+        top top-synth top-floorplan top-pdn top-scan top-place top-picture clean FORCE
+FORCE:
+
+all: lane top
+
+lane: lane-picture lane-views
+top:  top-picture
+
+# --------------------------------------------------------------------------
+# Kit copies
+# --------------------------------------------------------------------------
+
+# Copies are cheap and made at every run. The stages that read them go by
+# their content.
+$(SRAM_LIB): $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib FORCE
+	@mkdir -p $(@D)
+	@sed -e '/max_transition *: *0.04 *;/d' $< > $@
+
+# --------------------------------------------------------------------------
+# mte_lane: synthesis
+# --------------------------------------------------------------------------
+
+LANE_SYNTH_INPUTS = $(LANE_RTL) $(LANE_SDC) tools/synth.tcl $(SLOW_LIB)
+
+lane-synth: build/mte_lane/synth.v
+
+build/mte_lane/synth.sum: $(LANE_SYNTH_INPUTS) FORCE
+	$(call stamp,$(LANE_SYNTH_INPUTS),$(SYNTH_VERSION))
+
+build/mte_lane/synth.v: build/mte_lane/synth.sum
+	$(call run,build/mte_lane/logs/synth.log, \
+	    SYNTH_TOP=mte_lane SYNTH_FILES="$(LANE_RTL)" SYNTH_SDC=constraints/mte_lane.func.sdc \
+	    SYNTH_BLACKBOXES="" SYNTH_NETLIST=$@ SYNTH_OUT=build/mte_lane/synth \
+	    DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(LANE_MACROS) $(SYNTHESIZE))
+
+# --------------------------------------------------------------------------
+# mte_lane: layout through placement
+# --------------------------------------------------------------------------
+
+LANE_FLOORPLAN_INPUTS = flow/mte_lane/floorplan.tcl $(FLOW_SETUP) flow/common/scan_twins.tcl \
+                        build/mte_lane/synth.v $(LANE_SDC) $(TECH_LEF) $(CELL_LEF)
+LANE_PDN_INPUTS       = flow/mte_lane/pdn.tcl $(FLOW_SETUP) build/mte_lane/floorplan.odb
+LANE_SCAN_INPUTS      = flow/mte_lane/scan.tcl $(FLOW_SETUP) $(SCAN_FLOW) build/mte_lane/pdn.odb
+LANE_GLOBAL_INPUTS    = flow/mte_lane/global_place.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(LANE_SDC) \
+                        build/mte_lane/scan.odb $(SLOW_LIB)
+LANE_REPAIR_INPUTS    = flow/mte_lane/repair.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(LANE_SDC) \
+                        build/mte_lane/global_place.odb $(SLOW_LIB)
+LANE_DETAIL_INPUTS    = flow/mte_lane/detail_place.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(LANE_SDC) \
+                        build/mte_lane/repair.odb $(SLOW_LIB)
+
+lane-floorplan: build/mte_lane/floorplan.odb
+lane-pdn:       build/mte_lane/pdn.odb
+lane-scan:      build/mte_lane/scan.odb
+lane-place:     build/mte_lane/placed.odb
+
+build/mte_lane/floorplan.sum: $(LANE_FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(LANE_FLOORPLAN_INPUTS),$(LAYOUT_VERSION))
+build/mte_lane/floorplan.odb: build/mte_lane/floorplan.sum
+	$(call run,build/mte_lane/logs/floorplan.log,$(LANE_MACROS) $(LAYOUT_STRICT) flow/mte_lane/floorplan.tcl)
+
+build/mte_lane/pdn.sum: $(LANE_PDN_INPUTS) FORCE
+	$(call stamp,$(LANE_PDN_INPUTS),$(LAYOUT_VERSION))
+build/mte_lane/pdn.odb: build/mte_lane/pdn.sum
+	$(call run,build/mte_lane/logs/pdn.log,$(LANE_MACROS) $(LAYOUT) flow/mte_lane/pdn.tcl)
+
+build/mte_lane/scan.sum: $(LANE_SCAN_INPUTS) FORCE
+	$(call stamp,$(LANE_SCAN_INPUTS),$(LAYOUT_VERSION))
+build/mte_lane/scan.odb: build/mte_lane/scan.sum
+	$(call run,build/mte_lane/logs/scan.log,$(LANE_MACROS) $(LAYOUT) flow/mte_lane/scan.tcl)
+
+build/mte_lane/global_place.sum: $(LANE_GLOBAL_INPUTS) FORCE
+	$(call stamp,$(LANE_GLOBAL_INPUTS),$(LAYOUT_VERSION))
+build/mte_lane/global_place.odb: build/mte_lane/global_place.sum
+	$(call run,build/mte_lane/logs/global_place.log,$(LANE_MACROS) $(LAYOUT) flow/mte_lane/global_place.tcl)
+
+build/mte_lane/repair.sum: $(LANE_REPAIR_INPUTS) FORCE
+	$(call stamp,$(LANE_REPAIR_INPUTS),$(LAYOUT_VERSION))
+build/mte_lane/repair.odb: build/mte_lane/repair.sum
+	$(call run,build/mte_lane/logs/repair.log,$(LANE_MACROS) $(LAYOUT) flow/mte_lane/repair.tcl)
+
+build/mte_lane/detail_place.sum: $(LANE_DETAIL_INPUTS) FORCE
+	$(call stamp,$(LANE_DETAIL_INPUTS),$(LAYOUT_VERSION))
+build/mte_lane/placed.odb build/mte_lane/placed.def &: build/mte_lane/detail_place.sum
+	$(call run,build/mte_lane/logs/detail_place.log,$(LANE_MACROS) $(LAYOUT) flow/mte_lane/detail_place.tcl)
+
+# --------------------------------------------------------------------------
+# mte_lane: views for the top
+# --------------------------------------------------------------------------
+
+# The timing models are written from copies of the constraints without port
+# drivers, which a model would count into every arc, and without derates,
+# which the top applies to the model's arcs. Each corner has a session of
+# its own, so that no corner's delays leak into another's model.
+lane-views: $(LANE_LEF) $(LANE_LIBS)
+
+build/mte_lane/views/%.sdc: constraints/%.sdc FORCE
+	@mkdir -p $(@D)
+	@sed -e '/set_driving_cell/d' -e '/set_timing_derate/d' $< > $@
+
+LANE_VIEW_SDC = build/mte_lane/views/mte_lane.func.sdc build/mte_lane/views/mte_lane.common.sdc
+LANE_VIEW_INPUTS = flow/mte_lane/views.tcl $(FLOW_SETUP) flow/common/ideal_clock.tcl \
+                   $(LANE_VIEW_SDC) build/mte_lane/placed.odb
+
+build/mte_lane/views/timing.sum: $(LANE_VIEW_INPUTS) FORCE
+	$(call stamp,$(LANE_VIEW_INPUTS),$(LAYOUT_VERSION))
+build/mte_lane/views/mte_lane_%.lib: build/mte_lane/views/timing.sum
+	$(call run,build/mte_lane/logs/views_$*.log, \
+	    CORNER=$* CELL_LIB=$(call CORNER_LIB,$*) $(LANE_MACROS) $(LAYOUT) flow/mte_lane/views.tcl)
+
+LANE_ABSTRACT_INPUTS = flow/mte_lane/abstract.tcl $(FLOW_SETUP) build/mte_lane/placed.odb
+
+build/mte_lane/views/abstract.sum: $(LANE_ABSTRACT_INPUTS) FORCE
+	$(call stamp,$(LANE_ABSTRACT_INPUTS),$(LAYOUT_VERSION))
+$(LANE_LEF): build/mte_lane/views/abstract.sum
+	$(call run,build/mte_lane/logs/abstract.log,$(LANE_MACROS) $(LAYOUT) flow/mte_lane/abstract.tcl)
+
+# --------------------------------------------------------------------------
+# mte_top: synthesis
+# --------------------------------------------------------------------------
+
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLOW_LIB) $(SRAM_LIB)
+
+top-synth: build/mte_top/synth.v
+
+build/mte_top/synth.sum: $(TOP_SYNTH_INPUTS) FORCE
+	$(call stamp,$(TOP_SYNTH_INPUTS),$(SYNTH_VERSION))
+
+build/mte_top/synth.v: build/mte_top/synth.sum
+	$(call run,build/mte_top/logs/synth.log, \
+	    SYNTH_TOP=mte_top SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/mte_top.func.sdc \
+	    SYNTH_BLACKBOXES="mte_lane" SYNTH_NETLIST=$@ SYNTH_OUT=build/mte_top/synth \
+	    DONT_USE_CELLS="$(SYNTH_DONT_USE)" MACRO_LEFS="$(SRAM_LEF)" MACRO_LIBS="$(SRAM_LIB)" $(SYNTHESIZE))
+
+# --------------------------------------------------------------------------
+# mte_top: layout through placement
+# --------------------------------------------------------------------------
+
+TOP_FLOORPLAN_INPUTS = flow/mte_top/floorplan.tcl $(FLOW_SETUP) build/mte_top/synth.v $(TOP_SDC) \
+                       $(TECH_LEF) $(CELL_LEF) $(TOP_LEFS) $(TOP_LIBS)
+TOP_PDN_INPUTS       = flow/mte_top/pdn.tcl $(FLOW_SETUP) build/mte_top/floorplan.odb
+TOP_SCAN_INPUTS      = flow/mte_top/scan.tcl $(FLOW_SETUP) $(SCAN_FLOW) build/mte_top/pdn.odb
+TOP_GLOBAL_INPUTS    = flow/mte_top/global_place.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
+                       build/mte_top/scan.odb $(SLOW_LIB) $(TOP_LIBS)
+TOP_REPAIR_INPUTS    = flow/mte_top/repair.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
+                       build/mte_top/global_place.odb $(SLOW_LIB) $(TOP_LIBS)
+TOP_DETAIL_INPUTS    = flow/mte_top/detail_place.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
+                       build/mte_top/repair.odb $(SLOW_LIB) $(TOP_LIBS)
+
+top-floorplan: build/mte_top/floorplan.odb
+top-pdn:       build/mte_top/pdn.odb
+top-scan:      build/mte_top/scan.odb
+top-place:     build/mte_top/placed.odb
+
+build/mte_top/floorplan.sum: $(TOP_FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(TOP_FLOORPLAN_INPUTS),$(LAYOUT_VERSION))
+build/mte_top/floorplan.odb: build/mte_top/floorplan.sum
+	$(call run,build/mte_top/logs/floorplan.log,$(TOP_MACROS) $(LAYOUT_STRICT) flow/mte_top/floorplan.tcl)
+
+build/mte_top/pdn.sum: $(TOP_PDN_INPUTS) FORCE
+	$(call stamp,$(TOP_PDN_INPUTS),$(LAYOUT_VERSION))
+build/mte_top/pdn.odb: build/mte_top/pdn.sum
+	$(call run,build/mte_top/logs/pdn.log,$(TOP_MACROS) $(LAYOUT) flow/mte_top/pdn.tcl)
+
+build/mte_top/scan.sum: $(TOP_SCAN_INPUTS) FORCE
+	$(call stamp,$(TOP_SCAN_INPUTS),$(LAYOUT_VERSION))
+build/mte_top/scan.odb: build/mte_top/scan.sum
+	$(call run,build/mte_top/logs/scan.log,$(TOP_MACROS) $(LAYOUT) flow/mte_top/scan.tcl)
+
+build/mte_top/global_place.sum: $(TOP_GLOBAL_INPUTS) FORCE
+	$(call stamp,$(TOP_GLOBAL_INPUTS),$(LAYOUT_VERSION))
+build/mte_top/global_place.odb: build/mte_top/global_place.sum
+	$(call run,build/mte_top/logs/global_place.log,$(TOP_MACROS) $(LAYOUT) flow/mte_top/global_place.tcl)
+
+build/mte_top/repair.sum: $(TOP_REPAIR_INPUTS) FORCE
+	$(call stamp,$(TOP_REPAIR_INPUTS),$(LAYOUT_VERSION))
+build/mte_top/repair.odb: build/mte_top/repair.sum
+	$(call run,build/mte_top/logs/repair.log,$(TOP_MACROS) $(LAYOUT) flow/mte_top/repair.tcl)
+
+build/mte_top/detail_place.sum: $(TOP_DETAIL_INPUTS) FORCE
+	$(call stamp,$(TOP_DETAIL_INPUTS),$(LAYOUT_VERSION))
+build/mte_top/placed.odb build/mte_top/placed.def &: build/mte_top/detail_place.sum
+	$(call run,build/mte_top/logs/detail_place.log,$(TOP_MACROS) $(LAYOUT) flow/mte_top/detail_place.tcl)
+
+# --------------------------------------------------------------------------
+# Pictures
+# --------------------------------------------------------------------------
+
+# Each picture is scaled to 800 pixels and 32 colors, which keeps it small
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(PICTURE_THREADS) -exit flow/common/picture.tcl
+
+lane-picture: runs/mte_lane_place.png
+top-picture:  runs/mte_top_place.png
+
+build/mte_lane/picture.sum: build/mte_lane/placed.def flow/common/picture.tcl FORCE
+	$(call stamp,build/mte_lane/placed.def flow/common/picture.tcl,)
+runs/mte_lane_place.png: build/mte_lane/picture.sum
+	$(call run,build/mte_lane/logs/picture.log, \
+	    PICTURE_DEF=build/mte_lane/placed.def PICTURE_FILE=build/mte_lane/place.png $(LANE_MACROS) $(PICTURE))
+	convert -limit thread $(PICTURE_THREADS) build/mte_lane/place.png -resize 800x -colors 32 PNG8:$@
+
+build/mte_top/picture.sum: build/mte_top/placed.def flow/common/picture.tcl FORCE
+	$(call stamp,build/mte_top/placed.def flow/common/picture.tcl,)
+runs/mte_top_place.png: build/mte_top/picture.sum
+	$(call run,build/mte_top/logs/picture.log, \
+	    PICTURE_DEF=build/mte_top/placed.def PICTURE_FILE=build/mte_top/place.png $(TOP_MACROS) $(PICTURE))
+	convert -limit thread $(PICTURE_THREADS) build/mte_top/place.png -resize 800x -colors 32 PNG8:$@
+
+# --------------------------------------------------------------------------
+# Housekeeping
+# --------------------------------------------------------------------------
+
+clean:
+	rm -rf build/kit build/mte_lane build/mte_top

@@ -1,0 +1,19 @@
+# ==========================================================================
+# picture.tcl : layout picture of a placed level
+# ==========================================================================
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# The picture is drawn four times too wide and scaled down afterwards,
+# because the viewer leaves out cells that would be under a few pixels.
+# Supply wiring and taps are hidden, so that the placed logic shows.
+save_image -width 3200 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/Welltap false} \
+    $::env(PICTURE_FILE)

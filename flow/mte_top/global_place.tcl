@@ -1,0 +1,21 @@
+# ==========================================================================
+# global_place.tcl : top global placement
+# ==========================================================================
+
+source flow/common/setup.tcl
+
+read_db build/mte_top/scan.odb
+read_sdc constraints/mte_top.func.sdc
+source flow/common/ideal_clock.tcl
+
+# scan_en is left free while placing, so that it gets a buffer tree and its
+# paths to the scan flops and clock gates are timed with the functional ones
+unset_case_analysis [get_ports scan_en]
+
+set_routing_layers -signal met1-met5
+
+# Cells spread to a local density of 60% only, so that the top's logic stays
+# gathered near the macro pins and ports that it serves
+global_placement -timing_driven -density 0.60
+
+write_db build/mte_top/global_place.odb

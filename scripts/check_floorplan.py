@@ -1,0 +1,328 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# check_floorplan.py : placed layout against floorplan and scan targets
+# ==========================================================================
+
+import argparse
+import os
+import re
+import sys
+
+PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+CELL_LEF = f"{PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef"
+
+# Flops that must all have become scan flops
+PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__(dfxtp|dfxbp|dfrtp|dfrbp|dfstp|dfsbp|dfbbp|dfrtn|edfxtp|dfbbn)_\d+$")
+SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__(sdfxtp|sdfxbp|sdfrtp|sdfrbp|sdfstp|sdfsbp|sdfbbp|sdfrtn|sedfxtp|sdfbbn)_\d+$")
+NOT_LOGIC = re.compile(r"^sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap|diode|tap)")
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL  {message}")
+
+
+def ok(message):
+    print(f"ok    {message}")
+
+
+# --------------------------------------------------------------------------
+# Readers
+# --------------------------------------------------------------------------
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                elif name and len(words) >= 2 and words[0] == "END" and words[1] == name:
+                    name = None
+    return sizes
+
+
+def read_def(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(
+        r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+
+    components = []
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S)
+    if not section:
+        raise ValueError("no COMPONENTS section")
+    for entry in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        halo = re.search(r"\+\s+HALO\s+(?:SOFT\s+)?(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)", rest)
+        components.append({
+            "name": name.replace("\\", ""),
+            "master": master,
+            "placed": bool(place),
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+            "halo": [int(v) / units for v in halo.groups()] if halo else None,
+        })
+
+    pins = []
+    section = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", text, re.S)
+    if not section:
+        raise ValueError("no PINS section")
+    for entry in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, net, rest = match.groups()
+        special = "+ SPECIAL" in rest or "USE POWER" in rest or "USE GROUND" in rest
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", rest)
+        place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        pins.append({
+            "name": name.replace("\\", ""),
+            "special": special,
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+        })
+
+    blockages = len(re.findall(r"\n\s*-\s+PLACEMENT", text))
+    return {"die": die, "components": components, "pins": pins, "placement_blockages": blockages}
+
+
+def read_setting(path, pattern):
+    with open(path) as script:
+        for line in script:
+            if line.lstrip().startswith("#"):
+                continue
+            match = re.search(pattern, line)
+            if match:
+                return match.group(1)
+    return None
+
+
+def side_of(pin, die, tolerance=1.0):
+    x0, y0, x1, y1 = die
+    if pin["x"] is None:
+        return "unplaced"
+    if abs(pin["y"] - y0) <= tolerance:
+        return "south"
+    if abs(pin["y"] - y1) <= tolerance:
+        return "north"
+    if abs(pin["x"] - x0) <= tolerance:
+        return "west"
+    if abs(pin["x"] - x1) <= tolerance:
+        return "east"
+    return "inside"
+
+
+# --------------------------------------------------------------------------
+# Common checks
+# --------------------------------------------------------------------------
+
+def check_placed(layout, level):
+    unplaced = [c["name"] for c in layout["components"] if not c["placed"]]
+    if unplaced:
+        fail(f"{level}: {len(unplaced)} components unplaced, first {unplaced[0]}")
+    else:
+        ok(f"{level}: all {len(layout['components'])} components placed")
+
+
+def check_scan_flops(layout, level):
+    plain = [c for c in layout["components"] if PLAIN_FLOP.match(c["master"])]
+    scan = [c for c in layout["components"] if SCAN_FLOP.match(c["master"])]
+    if plain:
+        fail(f"{level}: {len(plain)} flops are not scan flops, first {plain[0]['name']} ({plain[0]['master']})")
+    elif not scan:
+        fail(f"{level}: no scan flop found")
+    else:
+        ok(f"{level}: {len(scan)} flops, all scan flops")
+
+
+def check_utilization(layout, sizes, level, low, high):
+    x0, y0, x1, y1 = layout["die"]
+    area = 0.0
+    macro_area = 0.0
+    for component in layout["components"]:
+        master = component["master"]
+        if master not in sizes:
+            fail(f"{level}: no LEF size for {master}")
+            return
+        width, height = sizes[master]
+        if master.startswith("sky130_fd_sc_hd__"):
+            if not NOT_LOGIC.match(master):
+                area += width * height
+        else:
+            macro_area += width * height
+    free = (x1 - x0) * (y1 - y0) - macro_area
+    utilization = area / free
+    line = f"{level}: cell utilization {100 * utilization:.1f}% of {free:.0f} um2 outside macros"
+    if low <= utilization <= high:
+        ok(line)
+    else:
+        fail(f"{line}, outside {100 * low:.0f}% to {100 * high:.0f}%")
+
+
+# --------------------------------------------------------------------------
+# Lane
+# --------------------------------------------------------------------------
+
+def check_lane(layout, sizes, flow_dir):
+    check_placed(layout, "lane")
+    check_scan_flops(layout, "lane")
+
+    setting = read_setting(os.path.join(flow_dir, "floorplan.tcl"), r"set\s+utilization\s+([0-9.]+)")
+    if setting is None:
+        fail("lane: no utilization setting in the floorplan script")
+    elif abs(float(setting) - 0.50) > 1e-6:
+        fail(f"lane: floorplan utilization setting {setting}, not 0.50")
+    else:
+        ok("lane: floorplan sized for 50% utilization")
+    check_utilization(layout, sizes, "lane", 0.45, 0.62)
+
+    signal_pins = [p for p in layout["pins"] if not p["special"]]
+    wrong = [p for p in signal_pins if side_of(p, layout["die"]) != "south"]
+    if not signal_pins:
+        fail("lane: no signal pins")
+    elif wrong:
+        fail(f"lane: {len(wrong)} pins off the south edge, first {wrong[0]['name']} ({side_of(wrong[0], layout['die'])})")
+    else:
+        ok(f"lane: all {len(signal_pins)} signal pins on the south edge")
+
+    high_pins = [p for p in signal_pins if p["layer"] not in ("met1", "met2", "met3", "met4")]
+    if high_pins:
+        fail(f"lane: pin {high_pins[0]['name']} on {high_pins[0]['layer']}, above met4")
+    else:
+        ok("lane: signal pins on met1 to met4")
+
+    supply_pins = [p for p in layout["pins"] if p["special"]]
+    if not supply_pins:
+        fail("lane: no supply pins")
+    elif any(p["layer"] not in (None, "met4") for p in supply_pins):
+        fail("lane: supply pins off met4")
+    else:
+        ok("lane: supply pins on met4")
+
+    check_layers(flow_dir, "lane", "met4")
+
+
+def check_layers(flow_dir, level, top_layer):
+    found = False
+    for script in sorted(os.listdir(flow_dir)):
+        if not script.endswith(".tcl"):
+            continue
+        with open(os.path.join(flow_dir, script)) as text:
+            for line in text:
+                match = re.search(r"set_routing_layers\s+.*-signal\s+met1-(met\d)", line)
+                if match and not line.lstrip().startswith("#"):
+                    found = True
+                    if match.group(1) != top_layer:
+                        fail(f"{level}: {script} routes signals up to {match.group(1)}, not {top_layer}")
+                        return
+    if found:
+        ok(f"{level}: signal routing layers met1 to {top_layer}")
+    else:
+        fail(f"{level}: no set_routing_layers setting in {flow_dir}")
+
+
+# --------------------------------------------------------------------------
+# Top
+# --------------------------------------------------------------------------
+
+def check_top(layout, sizes, flow_dir):
+    check_placed(layout, "top")
+    check_scan_flops(layout, "top")
+    x0, y0, x1, y1 = layout["die"]
+
+    width, height = x1 - x0, y1 - y0
+    if abs(width / height - 1.5) <= 0.01:
+        ok(f"top: die {width:.1f} x {height:.1f} um, 3:2")
+    else:
+        fail(f"top: die {width:.1f} x {height:.1f} um is not 3:2")
+
+    srams = [c for c in layout["components"] if c["master"].startswith("sky130_sram_")]
+    if len(srams) != 5:
+        fail(f"top: {len(srams)} SRAM macros, not 5")
+    for sram in srams:
+        if sram["orient"] != "FS":
+            fail(f"top: {sram['name']} has orientation {sram['orient']}, not FS")
+    if srams and all(s["orient"] == "FS" for s in srams):
+        ok("top: SRAM macros in orientation FS")
+
+    lanes = sorted((c for c in layout["components"] if c["master"] == "mte_lane"), key=lambda c: c["x"])
+    if len(lanes) != 4:
+        fail(f"top: {len(lanes)} lane instances, not 4")
+    else:
+        lane_width = sizes["mte_lane"][0]
+        gaps = [lanes[i + 1]["x"] - lanes[i]["x"] - lane_width for i in range(3)]
+        if all(0 <= gap <= 40.0 for gap in gaps):
+            ok(f"top: channels between lanes {', '.join(f'{g:.1f}' for g in gaps)} um")
+        else:
+            fail(f"top: channels between lanes {gaps} um, outside 0 to 40 um")
+
+    macros = srams + lanes
+    missing = [m["name"] for m in macros if m["halo"] is None]
+    if layout["placement_blockages"] == 0 and missing:
+        fail(f"top: no keep-out around {missing[0]}")
+    else:
+        ok("top: keep-outs around macros")
+
+    sides = {
+        "west": re.compile(r"^smp_"),
+        "south": re.compile(r"^(axi_|irq$|scan_|rst_)"),
+    }
+    for pin in layout["pins"]:
+        if pin["special"]:
+            continue
+        side = side_of(pin, layout["die"])
+        name = pin["name"]
+        if name.startswith("clk_"):
+            near = (side == "south" and pin["x"] - x0 <= 120.0) or (side == "west" and pin["y"] - y0 <= 477.0)
+            if not near:
+                fail(f"top: clock pin {name} is not at the southwest corner")
+            continue
+        for wanted, pattern in sides.items():
+            if pattern.match(name) and side != wanted:
+                fail(f"top: pin {name} on the {side} side, not {wanted}")
+    ok("top: pin sides checked")
+
+    check_layers(flow_dir, "top", "met5")
+
+
+# --------------------------------------------------------------------------
+# Main
+# --------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="hold a placed layout to the floorplan and scan targets")
+    parser.add_argument("level", choices=["lane", "top"])
+    parser.add_argument("def_file")
+    parser.add_argument("--flow", required=True, help="the level's flow script folder")
+    parser.add_argument("--lef", action="append", default=[], help="further LEF files (macros, lane abstract)")
+    args = parser.parse_args()
+
+    try:
+        sizes = read_lef_sizes([CELL_LEF] + args.lef)
+        layout = read_def(args.def_file)
+        if args.level == "lane":
+            check_lane(layout, sizes, args.flow)
+        else:
+            check_top(layout, sizes, args.flow)
+    except (OSError, ValueError, AttributeError, KeyError) as error:
+        fail(f"{args.level}: could not be checked: {error}")
+
+    print(f"floorplan check {args.level}: {'FAIL' if failures else 'PASS'} ({len(failures)} failures)")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
