@@ -64,7 +64,6 @@ def read_def(path):
             continue
         name, master, rest = match.groups()
         place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
-        halo = re.search(r"\+\s+HALO\s+(?:SOFT\s+)?(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)", rest)
         components.append({
             "name": name.replace("\\", ""),
             "master": master,
@@ -72,7 +71,6 @@ def read_def(path):
             "x": int(place.group(2)) / units if place else None,
             "y": int(place.group(3)) / units if place else None,
             "orient": place.group(4) if place else None,
-            "halo": [int(v) / units for v in halo.groups()] if halo else None,
         })
 
     pins = []
@@ -95,8 +93,7 @@ def read_def(path):
             "y": int(place.group(3)) / units if place else None,
         })
 
-    blockages = len(re.findall(r"\n\s*-\s+PLACEMENT", text))
-    return {"die": die, "components": components, "pins": pins, "placement_blockages": blockages}
+    return {"die": die, "components": components, "pins": pins}
 
 
 def read_setting(path, pattern):
@@ -269,12 +266,7 @@ def check_top(layout, sizes, flow_dir):
         else:
             fail(f"top: channels between lanes {gaps} um, outside 0 to 40 um")
 
-    macros = srams + lanes
-    missing = [m["name"] for m in macros if m["halo"] is None]
-    if layout["placement_blockages"] == 0 and missing:
-        fail(f"top: no keep-out around {missing[0]}")
-    else:
-        ok("top: keep-outs around macros")
+    check_keepouts(layout, sizes, srams + lanes, 5.0)
 
     sides = {
         "west": re.compile(r"^smp_"),
@@ -296,6 +288,32 @@ def check_top(layout, sizes, flow_dir):
     ok("top: pin sides checked")
 
     check_layers(flow_dir, "top", "met5")
+
+
+def check_keepouts(layout, sizes, macros, keepout):
+    boxes = []
+    for macro in macros:
+        width, height = sizes[macro["master"]]
+        if macro["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes.append((macro["name"], macro["x"] - keepout, macro["y"] - keepout,
+                      macro["x"] + width + keepout, macro["y"] + height + keepout))
+    intruders = 0
+    first = None
+    for component in layout["components"]:
+        master = component["master"]
+        if not master.startswith("sky130_fd_sc_hd__") or component["x"] is None:
+            continue
+        width, height = sizes[master]
+        for name, x0, y0, x1, y1 in boxes:
+            if component["x"] < x1 and component["x"] + width > x0 and component["y"] < y1 and component["y"] + height > y0:
+                intruders += 1
+                first = first or (component["name"], name)
+                break
+    if intruders:
+        fail(f"top: {intruders} cells within {keepout:.0f} um of a macro, first {first[0]} by {first[1]}")
+    else:
+        ok(f"top: no cell within {keepout:.0f} um of a macro")
 
 
 # --------------------------------------------------------------------------
