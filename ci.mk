@@ -1,0 +1,70 @@
+# ==========================================================================
+# ci.mk : checks run on every change
+# ==========================================================================
+
+include Makefile
+include tools/equiv.mk
+
+CI_OUT = build/ci
+
+.PHONY: ci ci-bench ci-lane-checks ci-lane-checks-bad ci-floorplan ci-floorplan-bad ci-early
+
+# --------------------------------------------------------------------------
+# Function
+# --------------------------------------------------------------------------
+
+# The lane's bench is the top's, run with the lane as an instance
+ci-bench:
+	signoff run signoff/mte_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+	signoff run signoff/mte_lane.toml --only lock,design,bench --out $(CI_OUT)/lane_function
+
+# --------------------------------------------------------------------------
+# Lane flow checks
+# --------------------------------------------------------------------------
+
+# The lane's flow runs through placement; the floorplan stage stops on a
+# constraint that matches nothing, and these checks read the placed lane
+CHECK_ENV = $(LANE_MACROS) CHECK_LEVEL=lane CHECK_DB=build/mte_lane/placed.odb \
+            CHECK_SDC="constraints/mte_lane.func.sdc" CHECK_REPORT=$(CI_OUT)/lane_setup.rpt
+
+ci-lane-checks: build/mte_lane/placed.odb
+	@mkdir -p $(CI_OUT)
+	$(CHECK_ENV) $(LAYOUT) flow/common/ci_checks.tcl
+
+# --------------------------------------------------------------------------
+# Floorplan and scan targets
+# --------------------------------------------------------------------------
+
+FLOORPLAN_LEFS = --lef $(SRAM_LEF) --lef $(LANE_LEF)
+
+ci-floorplan: build/mte_lane/placed.def build/mte_top/placed.def
+	python3 scripts/check_floorplan.py lane build/mte_lane/placed.def --flow flow/mte_lane
+	python3 scripts/check_floorplan.py top build/mte_top/placed.def --flow flow/mte_top $(FLOORPLAN_LEFS)
+
+# The check must reject a lane with a pin off the south edge
+ci-floorplan-bad:
+	! python3 scripts/check_floorplan.py lane tests/cases/floorplan/lane_pin_north.def --flow flow/mte_lane
+
+# --------------------------------------------------------------------------
+# Early sign-off of the constraints
+# --------------------------------------------------------------------------
+
+ci-early: build/mte_lane/placed.def build/mte_top/placed.def
+	signoff run signoff/mte_lane.toml --early build/mte_lane/placed.def --out $(CI_OUT)/lane_early
+	signoff run signoff/mte_top.toml --early build/mte_top/placed.def --out $(CI_OUT)/top_early
+
+# The same checks must reject the lane under a clock with no port budgets
+ci-lane-checks-bad: build/mte_lane/placed.odb
+	@mkdir -p $(CI_OUT)
+	! $(CHECK_ENV) CHECK_SDC=tests/cases/ci_checks/lane_clock_only.sdc CHECK_REPORT=$(CI_OUT)/lane_setup_bad.rpt \
+	    $(LAYOUT) flow/common/ci_checks.tcl
+
+# --------------------------------------------------------------------------
+# Everything, with a verdict for each
+# --------------------------------------------------------------------------
+
+CI_TARGETS = ci-bench lane-place lane-views top-place ci-lane-checks ci-lane-checks-bad \
+             ci-equiv ci-equiv-bad ci-early ci-floorplan ci-floorplan-bad
+
+ci:
+	scripts/run_checks.sh ci.mk $(CI_TARGETS)
