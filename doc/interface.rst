@@ -123,7 +123,8 @@ Address          Name             Type    Reset
 0x2000 + 4b      COUNT2 bin b     RO      cleared after reset
 ===============  ===============  ======  =========================================================
 
-Every other address ends with SLVERR; a read then returns zero. A write to a
+Every other address ends with SLVERR; a read then returns zero. This
+includes 0x0140 to 0x017F, CENTRE 3 (0x018C) and 0x2800 to 0x3FFF. A write to a
 RO register or a counter ends with SLVERR and changes nothing.
 
 3.1 Fields
@@ -167,7 +168,10 @@ CENTRE k       13:0     X               centre x of region k, signed
 CENTRE k       27:16    Y               centre y of region k, signed
 =============  =======  ==============  ===================================================================
 
-A write of COMMAND with several bits set carries out each of them. A write of
+A write of COMMAND with several bits set carries out each of them. An event
+that sets a bit of IRQ_STATUS in the cycle of a write that clears it leaves the
+bit set, and an error or a pass that lands in the cycle of ERRORS_CLEAR or
+PERF_CLEAR is counted after the clear. CLEAR_VALUE can be written at any time. A write of
 MASK_SIZE with VERTICES above 16 ends with SLVERR and changes nothing.
 PERF_CYCLES and PERF_SEGMENTS wrap at 2^32.
 
@@ -198,7 +202,8 @@ Core reset during an access                  SLVERR unless its acknowledge was a
                                              takes effect at most once
 AXI reset during an access                   the access is lost; if it had reached the core it is
                                              completed there once
-Access in the first cycle after a reset      a core reset ends when the post-reset clear starts: register
+Access in the first cycle after a reset      a core reset ends one cycle after its synchronizer releases, when
+                                             the post-reset clear runs: register
                                              accesses are served, counter reads end with SLVERR until the
                                              clear ends; the AXI slave accepts a request in the first
                                              clk_axi cycle after its reset ends

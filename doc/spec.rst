@@ -188,9 +188,12 @@ regions that it hits (three bits).
 Before each pass the margin controller broadcasts the scaled mask to every
 lane, one vertex a cycle, on ``vtx_valid``, ``vtx_index``, ``vtx_x``,
 ``vtx_y``, ``vtx_last`` and ``vtx_edges``. ``vtx_edges`` carries NV in every
-beat. A lane stores each beat in its vertex registers. All 16 vertex slots are
-sent, in index order, whatever NV is, so that a mask with NV = 0 also reaches
-the lanes. After a reset a lane has no edges until its first load. The first segment of the pass
+beat. A lane stores each beat in its vertex registers. Every vertex in use is
+sent once, in index order, with ``vtx_last`` also set on vertex NV - 1. A mask
+with NV = 0 is sent as one beat for slot 0, so that every lane learns that it
+has no edges. After a reset a lane has no edges until its first load. The
+replay starts in the cycle after the last beat, so the first segment reaches
+a lane five cycles or more after it. The first segment of the pass
 reaches a lane's input register no earlier than 4 cycles after the last
 vertex beat, and no vertex beat arrives while a segment is in a lane.
 
@@ -263,7 +266,8 @@ the order of the two is free, and the increment is never lost.
 A clear writes one value into all 512 bins of the three banks in 512 cycles.
 A clear of zeros runs after every core reset. A clear requested by
 COMMAND.CLEAR writes CLEAR_VALUE (zero after reset), which also lets a
-test preset counters near saturation. A clear request is accepted only while
+test preset counters near saturation. The value is taken when the clear is
+requested, so a write of CLEAR_VALUE during a clear affects only the next one. A clear request is accepted only while
 STATUS.IDLE is 1 and no clear is running; otherwise the write ends with SLVERR
 and nothing changes. While a clear is pending or running, ``smp_ready`` is 0,
 no pass starts, and AXI reads of counters end with SLVERR. A clear request and a
@@ -322,7 +326,9 @@ former outside a record.
 The throughput figure is the number of clk_core cycles from a pass's first
 dispatch to its last, divided by the segments dispatched after the first,
 averaged over the passes that dispatched all their segments. PERF_CYCLES and
-PERF_SEGMENTS accumulate the numerator and denominator. With a 16-edge mask the
+PERF_SEGMENTS accumulate the numerator and denominator. A pass counts when it
+dispatched min(3n - 1, 4095 - offset) segments, at least one, including a
+search pass whose hit came with its last segment. With a 16-edge mask the
 lanes need 1.5 cycles a segment, and the goal is at most 2.0.
 
 9 Register access
