@@ -3,9 +3,9 @@
    spec.rst : mulgara-mte block specification
    ==========================================================================
 
-=====================================
+=======================================
 mulgara-mte mask-margin hit-test engine
-=====================================
+=======================================
 
 1 Design
 ========
