@@ -34,15 +34,25 @@
       "rtl/mte_top.v",
       "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
       "tb/mte_model_pkg.sv",
+      "tb/mte_stimulus_pkg.sv",
+      "tb/mte_bench_pkg.sv",
+      "tb/mte_bench_if.sv",
       "tb/mte_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=geometry",
+      "+test=counters",
+      "+test=framing",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_sweep",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

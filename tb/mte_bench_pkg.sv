@@ -1,0 +1,2223 @@
+// ==========================================================================
+//  mte_bench_pkg.sv : stimulus, checks and runs of the top-level testbench
+// ==========================================================================
+
+package mte_bench_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mte_model_pkg::*;
+  import mte_stimulus_pkg::*;
+
+  typedef struct {
+    bit [31:0] word;
+    bit [11:0] offset;
+    int        gap;
+  } beat_t;
+
+  // ------------------------------------------------------------------------
+  //  State shared between the bench processes
+  // ------------------------------------------------------------------------
+  // Kept out of mte_bench on purpose: Verilator drops a store to a member
+  // of the calling object when another store to it follows a call that
+  // waits, so flags that other processes watch would be lost there.
+  class mte_bench_state;
+    longint cycle;
+    int     failures;
+    int     checks;
+    bit     checks_on;
+    bit     bus_jitter;
+    bit     stream_junk;
+    longint core_reset_at;
+    longint axi_reset_at;
+    longint disabled_at;
+    longint counters_block_from;
+    longint counters_block_until;
+    longint counters_open_from;
+    bit     write_waiting_response;
+    bit     read_waiting_data;
+    bit     poll_enable;
+    bit     poll_idle;
+    bit [15:0] poll_seen;
+    int     results_checked;
+    int     results_skipped;
+    longint words_accepted;
+    longint words_lost_in_reset;
+    bit     traffic_on;
+    beat_t  stream_queue [$];
+    int     write_ticket;
+    int     write_serving;
+    int     read_ticket;
+    int     read_serving;
+
+    function new();
+      cycle = 0;
+      failures = 0;
+      checks = 0;
+      checks_on = 0;
+      bus_jitter = 0;
+      stream_junk = 0;
+      core_reset_at = -1;
+      axi_reset_at = -1;
+      disabled_at = -1;
+      counters_block_from = -1;
+      counters_block_until = -1;
+      counters_open_from = 0;
+      write_waiting_response = 0;
+      read_waiting_data = 0;
+      poll_enable = 0;
+      poll_idle = 1;
+      poll_seen = 0;
+      results_checked = 0;
+      results_skipped = 0;
+      words_accepted = 0;
+      words_lost_in_reset = 0;
+      traffic_on = 0;
+      write_ticket = 0;
+      write_serving = 0;
+      read_ticket = 0;
+      read_serving = 0;
+    endfunction
+  endclass
+
+  // ------------------------------------------------------------------------
+  //  Testbench
+  // ------------------------------------------------------------------------
+  class mte_bench;
+
+    // ========================================================================
+    //  Settings
+    // ========================================================================
+    localparam int BUS_TIMEOUT     = 4000;
+    localparam int RESET_CYCLES    = 16;
+    localparam int FAILURES_SHOWN  = 60;
+    localparam int EXPECT_ANY      = -1;
+    localparam int WATCHDOG_CYCLES = 400000;
+
+    real       period_ns;
+    realtime   drive_delay;
+    string     test_name;
+    int        seed;
+    realtime   watchdog_ns;
+
+    mte_model  model;
+    mte_random random;
+    mte_random stream_random;
+    mte_random bus_random;
+    mte_random traffic_random;
+
+    virtual mte_bench_if pins;
+    mte_bench_state state;
+
+    // ========================================================================
+    //  Reporting
+    // ========================================================================
+    function void fail(string message);
+      state.failures++;
+      if (state.failures <= FAILURES_SHOWN)
+        $display("FAIL  %10.1f ns  %s", $realtime, message);
+    endfunction
+
+    function void check(bit condition, string message);
+      state.checks++;
+      if (condition)
+        $display("ok    %s", message);
+      else
+        fail(message);
+    endfunction
+
+    // silent on success, for checks repeated in bulk
+    function void expect_true(bit condition, string message);
+      state.checks++;
+      if (!condition)
+        fail(message);
+    endfunction
+
+    function void info(string message);
+      $display("      %s", message);
+    endfunction
+
+    // a conditional of string type, so that short words are not padded
+    function string choose(bit condition, string when_true, string when_false);
+      return condition ? when_true : when_false;
+    endfunction
+
+    task finish_run();
+      $display("      %0d checks, %0d failures, %0d clk_core cycles", state.checks, state.failures, state.cycle);
+      if (state.failures == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endtask
+
+    task abort_run(string message);
+      fail(message);
+      $display("      %0d checks, %0d failures, %0d clk_core cycles", state.checks, state.failures, state.cycle);
+      $display("BENCH FAIL");
+      $finish;
+    endtask
+
+    // ========================================================================
+    //  Clocks and time
+    // ========================================================================
+    // Inputs change a quarter period after a rising edge, and outputs are
+    // sampled at the falling edge before the edge that acts on them.
+    task core_edge();
+      @(posedge pins.clk_core);
+      #(drive_delay);
+    endtask
+
+    task core_cycles(int count);
+      repeat (count)
+        core_edge();
+    endtask
+
+    task axi_edge();
+      @(posedge pins.clk_axi);
+      #(drive_delay);
+    endtask
+
+    task axi_sample();
+      @(negedge pins.clk_core);
+      if (pins.clk_axi)
+        @(negedge pins.clk_core);
+    endtask
+
+    task watchdog();
+      #(watchdog_ns);
+      abort_run($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+    endtask
+
+    // ========================================================================
+    //  AXI4-Lite master
+    // ========================================================================
+    // Each channel serves its callers in arrival order, so that a busy
+    // loop cannot starve the result poller.
+    task take_write_channel();
+      int ticket;
+      ticket = state.write_ticket;
+      state.write_ticket++;
+      while (state.write_serving != ticket)
+        @(posedge pins.clk_core);
+    endtask
+
+    task take_read_channel();
+      int ticket;
+      ticket = state.read_ticket;
+      state.read_ticket++;
+      while (state.read_serving != ticket)
+        @(posedge pins.clk_core);
+    endtask
+
+    task idle_write_channels();
+      pins.axi_awvalid = 0;
+      pins.axi_wvalid = 0;
+      pins.axi_bready = 0;
+      pins.axi_awaddr = state.bus_jitter ? 14'(bus_random.next()) : 14'h0;
+      pins.axi_wdata = state.bus_jitter ? bus_random.next() : 32'h0;
+      pins.axi_wstrb = state.bus_jitter ? 4'(bus_random.next()) : 4'h0;
+      pins.axi_awprot = 3'h0;
+    endtask
+
+    task idle_read_channels();
+      pins.axi_arvalid = 0;
+      pins.axi_rready = 0;
+      pins.axi_araddr = state.bus_jitter ? 14'(bus_random.next()) : 14'h0;
+      pins.axi_arprot = 3'h0;
+    endtask
+
+    task bus_timeout(string what, bit [13:0] address);
+      abort_run($sformatf("AXI %s at 0x%04h got no handshake in %0d clk_axi cycles", what, address, BUS_TIMEOUT));
+    endtask
+
+    // One write. lost is set when rst_axi_n falls before the response, and
+    // issued_at is the first clk_core edge that can see the request.
+    task axi_write(input bit [13:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                   output bit [1:0] response, output bit lost, output longint issued_at);
+      int address_delay;
+      int data_delay;
+      int response_delay;
+      int steps;
+      bit address_done;
+      bit data_done;
+      bit address_taken;
+      bit data_taken;
+      bit response_taken;
+
+      take_write_channel();
+      while (pins.rst_axi_n !== 1'b1)
+        axi_edge();
+      response = RESP_SLVERR;
+      lost = 0;
+
+      address_delay = 0;
+      data_delay = 0;
+      response_delay = 0;
+      if (state.bus_jitter) begin
+        address_delay = bus_random.chance(25) ? bus_random.range(1, 2) : 0;
+        data_delay = bus_random.chance(25) ? bus_random.range(1, 2) : 0;
+        response_delay = bus_random.chance(25) ? bus_random.range(1, 3) : 0;
+      end
+
+      // address and data
+      axi_edge();
+      issued_at = state.cycle + 1;
+      address_done = 0;
+      data_done = 0;
+      steps = 0;
+      while (!(address_done && data_done)) begin
+        if (!address_done && steps >= address_delay) begin
+          pins.axi_awvalid = 1;
+          pins.axi_awaddr = address;
+          pins.axi_awprot = 3'(steps);
+        end
+        if (!data_done && steps >= data_delay) begin
+          pins.axi_wvalid = 1;
+          pins.axi_wdata = data;
+          pins.axi_wstrb = strobe;
+        end
+        axi_sample();
+        address_taken = pins.axi_awvalid && pins.axi_awready === 1'b1;
+        data_taken = pins.axi_wvalid && pins.axi_wready === 1'b1;
+        if (pins.rst_axi_n !== 1'b1) begin
+          idle_write_channels();
+          lost = 1;
+          state.write_serving++;
+          return;
+        end
+        axi_edge();
+        if (address_taken) begin
+          pins.axi_awvalid = 0;
+          address_done = 1;
+          if (state.bus_jitter)
+            pins.axi_awaddr = 14'(bus_random.next());
+        end
+        if (data_taken) begin
+          pins.axi_wvalid = 0;
+          data_done = 1;
+          if (state.bus_jitter)
+            pins.axi_wdata = bus_random.next();
+        end
+        steps++;
+        if (steps > BUS_TIMEOUT)
+          bus_timeout("write", address);
+      end
+
+      // response
+      state.write_waiting_response = 1;
+      steps = 0;
+      response_taken = 0;
+      pins.axi_bready = (response_delay == 0);
+      while (!response_taken) begin
+        axi_sample();
+        if (pins.rst_axi_n !== 1'b1) begin
+          idle_write_channels();
+          lost = 1;
+          state.write_waiting_response = 0;
+          state.write_serving++;
+          return;
+        end
+        if (pins.axi_bvalid === 1'b1 && pins.axi_bready) begin
+          response_taken = 1;
+          response = pins.axi_bresp;
+          expect_true(!$isunknown(pins.axi_bresp), $sformatf("write 0x%04h: BRESP is unknown", address));
+        end
+        axi_edge();
+        steps++;
+        pins.axi_bready = !response_taken && steps >= response_delay;
+        if (steps > BUS_TIMEOUT)
+          bus_timeout("write response", address);
+      end
+      state.write_waiting_response = 0;
+      state.write_serving++;
+    endtask
+
+    task axi_read(input bit [13:0] address, output bit [31:0] data, output bit [1:0] response,
+                  output bit lost);
+      int address_delay;
+      int ready_delay;
+      int steps;
+      bit address_taken;
+      bit data_taken;
+
+      take_read_channel();
+      while (pins.rst_axi_n !== 1'b1)
+        axi_edge();
+      response = RESP_SLVERR;
+      data = 32'h0;
+      lost = 0;
+
+      address_delay = 0;
+      ready_delay = 0;
+      if (state.bus_jitter) begin
+        address_delay = bus_random.chance(25) ? bus_random.range(1, 2) : 0;
+        ready_delay = bus_random.chance(25) ? bus_random.range(1, 3) : 0;
+      end
+
+      // address
+      axi_edge();
+      steps = 0;
+      address_taken = 0;
+      while (!address_taken) begin
+        if (steps >= address_delay) begin
+          pins.axi_arvalid = 1;
+          pins.axi_araddr = address;
+          pins.axi_arprot = 3'(steps);
+        end
+        axi_sample();
+        address_taken = pins.axi_arvalid && pins.axi_arready === 1'b1;
+        if (pins.rst_axi_n !== 1'b1) begin
+          idle_read_channels();
+          lost = 1;
+          state.read_serving++;
+          return;
+        end
+        axi_edge();
+        if (address_taken) begin
+          pins.axi_arvalid = 0;
+          if (state.bus_jitter)
+            pins.axi_araddr = 14'(bus_random.next());
+        end
+        steps++;
+        if (steps > BUS_TIMEOUT)
+          bus_timeout("read", address);
+      end
+
+      // data
+      state.read_waiting_data = 1;
+      steps = 0;
+      data_taken = 0;
+      pins.axi_rready = (ready_delay == 0);
+      while (!data_taken) begin
+        axi_sample();
+        if (pins.rst_axi_n !== 1'b1) begin
+          idle_read_channels();
+          lost = 1;
+          state.read_waiting_data = 0;
+          state.read_serving++;
+          return;
+        end
+        if (pins.axi_rvalid === 1'b1 && pins.axi_rready) begin
+          data_taken = 1;
+          data = pins.axi_rdata;
+          response = pins.axi_rresp;
+          expect_true(!$isunknown(pins.axi_rresp), $sformatf("read 0x%04h: RRESP is unknown", address));
+          expect_true(!$isunknown(pins.axi_rdata), $sformatf("read 0x%04h: RDATA is unknown", address));
+        end
+        axi_edge();
+        steps++;
+        pins.axi_rready = !data_taken && steps >= ready_delay;
+        if (steps > BUS_TIMEOUT)
+          bus_timeout("read data", address);
+      end
+      state.read_waiting_data = 0;
+      state.read_serving++;
+    endtask
+
+    // ------------------------------------------------------------------------
+    //  AXI protocol monitor
+    // ------------------------------------------------------------------------
+    // A response with no access waiting for it is an access executed twice
+    // or a spurious one; a response must hold until it is taken.
+    task bus_monitor();
+      bit [1:0]  held_bresp;
+      bit        held_bvalid;
+      bit [33:0] held_read;
+      bit        held_rvalid;
+      held_bvalid = 0;
+      held_rvalid = 0;
+      forever begin
+        axi_sample();
+        if (state.checks_on && pins.rst_axi_n === 1'b1 && state.axi_reset_at < 0) begin
+          if (pins.axi_bvalid === 1'b1 && !state.write_waiting_response)
+            fail("BVALID with no write waiting for a response");
+          if (pins.axi_rvalid === 1'b1 && !state.read_waiting_data)
+            fail("RVALID with no read waiting for data");
+          if (held_bvalid && pins.axi_bvalid !== 1'b1)
+            fail("BVALID fell before BREADY");
+          if (held_bvalid && pins.axi_bvalid === 1'b1 && pins.axi_bresp !== held_bresp)
+            fail("BRESP changed while BVALID waited");
+          if (held_rvalid && pins.axi_rvalid !== 1'b1)
+            fail("RVALID fell before RREADY");
+          if (held_rvalid && pins.axi_rvalid === 1'b1 && {pins.axi_rresp, pins.axi_rdata} !== held_read)
+            fail("RDATA or RRESP changed while RVALID waited");
+          held_bvalid = pins.axi_bvalid === 1'b1 && !pins.axi_bready;
+          held_bresp = pins.axi_bresp;
+          held_rvalid = pins.axi_rvalid === 1'b1 && !pins.axi_rready;
+          held_read = {pins.axi_rresp, pins.axi_rdata};
+        end else begin
+          held_bvalid = 0;
+          held_rvalid = 0;
+        end
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    //  Register access through the model
+    // ------------------------------------------------------------------------
+    // Write with an expected response (EXPECT_ANY to take what comes); the
+    // model follows the response that the engine gave.
+    task bus_write(input bit [13:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                   input int expected, output bit [1:0] response);
+      bit lost;
+      longint issued_at;
+
+      // the engine may take words before the response of an enabling write
+      if (decode(address) == SPACE_CTRL && strobe[0] && data[CTRL_ENABLE])
+        state.disabled_at = -1;
+
+      axi_write(address, data, strobe, response, lost, issued_at);
+      if (lost) begin
+        fail($sformatf("write 0x%04h lost without an AXI reset", address));
+        return;
+      end
+      if (expected != EXPECT_ANY)
+        expect_true(response == 2'(expected),
+                    $sformatf("write 0x%04h = 0x%08h: response %0d, expected %0d", address, data, response, expected));
+      if (model.apply_write(address, data, strobe, response, issued_at))
+        counters_block(state.cycle);
+      if (decode(address) == SPACE_CTRL) begin
+        if (!model.ctrl[CTRL_ENABLE] && state.disabled_at < 0)
+          state.disabled_at = state.cycle;
+        if (model.ctrl[CTRL_ENABLE])
+          state.disabled_at = -1;
+      end
+    endtask
+
+    task write_register(bit [13:0] address, bit [31:0] data);
+      bit [1:0] response;
+      bus_write(address, data, 4'hF, RESP_OKAY, response);
+    endtask
+
+    task write_expect(bit [13:0] address, bit [31:0] data, bit [3:0] strobe, int expected, string label);
+      bit [1:0] response;
+      bus_write(address, data, strobe, EXPECT_ANY, response);
+      check(response == 2'(expected), $sformatf("%s: response %s", label, choose(response == RESP_OKAY, "OKAY", "SLVERR")));
+    endtask
+
+    task read_register(input bit [13:0] address, output bit [31:0] data);
+      bit [1:0] response;
+      bit lost;
+      axi_read(address, data, response, lost);
+      expect_true(!lost && response == RESP_OKAY, $sformatf("read 0x%04h: response %0d, expected OKAY", address, response));
+    endtask
+
+    task check_register(bit [13:0] address, bit [31:0] expected, string label);
+      bit [31:0] data;
+      read_register(address, data);
+      check(data === expected, $sformatf("%s = 0x%08h (expected 0x%08h)", label, data, expected));
+    endtask
+
+    // Reads a register whose value the model knows.
+    task check_known(bit [13:0] address, bit quiet);
+      bit [31:0] data;
+      bit [31:0] expected;
+      bit [1:0] response;
+      bit [1:0] expected_response;
+      bit known;
+      bit lost;
+      string label;
+      expected = model.read_value(address, expected_response, known);
+      axi_read(address, data, response, lost);
+      if (lost || !known)
+        return;
+      label = $sformatf("read 0x%04h = 0x%08h, response %0d (expected 0x%08h, %0d)",
+                        address, data, response, expected, expected_response);
+      if (quiet)
+        expect_true(data === expected && response == expected_response, label);
+      else
+        check(data === expected && response == expected_response, label);
+    endtask
+
+    // ------------------------------------------------------------------------
+    //  Counter reads
+    // ------------------------------------------------------------------------
+    function void counters_block(longint from);
+      state.counters_block_from = from;
+      state.counters_block_until = from + 480;
+      state.counters_open_from = from + 640;
+    endfunction
+
+    // Reads one bin and checks it against the model: every increment of a
+    // finished record must be there, and none beyond the closed records.
+    task read_counter(input int region, input int bin, output bit [31:0] value, output bit okay);
+      bit [31:0] low;
+      bit [31:0] high;
+      bit [1:0] response;
+      bit lost;
+      longint issued;
+      issued = state.cycle;
+      low = model.count_done[region][bin];
+      axi_read(counter_address(region, bin), value, response, lost);
+      high = model.count_closed[region][bin];
+      okay = 0;
+      if (lost)
+        return;
+      if (issued >= state.counters_block_from && state.cycle <= state.counters_block_until) begin
+        expect_true(response == RESP_SLVERR && value == 0,
+                    $sformatf("COUNT%0d[%0d] during a clear: response %0d data 0x%08h, expected SLVERR and 0",
+                              region, bin, response, value));
+        return;
+      end
+      if (issued >= state.counters_open_from)
+        expect_true(response == RESP_OKAY, $sformatf("COUNT%0d[%0d]: response %0d, expected OKAY", region, bin, response));
+      if (response != RESP_OKAY)
+        return;
+      okay = 1;
+      expect_true(value >= low && value <= high,
+                  $sformatf("COUNT%0d[%0d] = %0d, expected %0d to %0d", region, bin, value, low, high));
+    endtask
+
+    // Every bin of the three banks against the model, which must be settled.
+    task check_all_counters(string label);
+      int mismatches;
+      for (int k = 0; k < REGIONS; k++) begin
+        for (int b = 0; b < BINS; b++) begin
+          bit [31:0] value;
+          bit [1:0] response;
+          bit lost;
+          axi_read(counter_address(k, b), value, response, lost);
+          state.checks++;
+          if (lost || response != RESP_OKAY || value !== model.count_closed[k][b]) begin
+            mismatches++;
+            if (mismatches <= 8)
+              fail($sformatf("%s: COUNT%0d[%0d] = 0x%08h response %0d, model 0x%08h",
+                             label, k, b, value, response, model.count_closed[k][b]));
+          end
+        end
+      end
+      check(mismatches == 0, $sformatf("%s: %0d of 1536 counter bins differ from the model", label, mismatches));
+    endtask
+
+    task check_bins(int bin_list [$], string label);
+      int mismatches;
+      foreach (bin_list[i]) begin
+        for (int k = 0; k < REGIONS; k++) begin
+          bit [31:0] value;
+          bit [1:0] response;
+          bit lost;
+          axi_read(counter_address(k, bin_list[i]), value, response, lost);
+          state.checks++;
+          if (lost || response != RESP_OKAY || value !== model.count_closed[k][bin_list[i]]) begin
+            mismatches++;
+            if (mismatches <= 8)
+              fail($sformatf("%s: COUNT%0d[%0d] = 0x%08h response %0d, model 0x%08h",
+                             label, k, bin_list[i], value, response, model.count_closed[k][bin_list[i]]));
+          end
+        end
+      end
+      check(mismatches == 0, $sformatf("%s: %0d bins x 3 banks, %0d differ", label, bin_list.size(), mismatches));
+    endtask
+
+    // ========================================================================
+    //  Sample stream
+    // ========================================================================
+
+    task push_words(bit [31:0] words [$], int offset, int gap);
+      foreach (words[i]) begin
+        beat_t beat;
+        beat.word = words[i];
+        beat.offset = 12'(offset);
+        beat.gap = gap;
+        state.stream_queue.push_back(beat);
+      end
+    endtask
+
+    task push_samples(int samples [$], int offset, int gap);
+      bit [31:0] words [$];
+      pack_record(samples, words);
+      push_words(words, offset, gap);
+    endtask
+
+    task stream_driver();
+      bit presenting;
+      int gap_left;
+      presenting = 0;
+      gap_left = -1;
+      forever begin
+        @(negedge pins.clk_core);
+        if (presenting && pins.smp_ready === 1'b1) begin
+          if (state.stream_queue.size() > 0)
+            void'(state.stream_queue.pop_front());
+          presenting = 0;
+          gap_left = -1;
+        end
+        core_edge();
+        if (!presenting && state.stream_queue.size() > 0) begin
+          if (gap_left < 0)
+            gap_left = state.stream_queue[0].gap;
+          if (gap_left > 0)
+            gap_left--;
+          else
+            presenting = 1;
+        end
+        if (presenting && state.stream_queue.size() == 0)
+          presenting = 0;
+        pins.smp_valid = presenting;
+        if (presenting) begin
+          pins.smp_data = state.stream_queue[0].word;
+          pins.smp_offset = state.stream_queue[0].offset;
+          if (state.stream_junk && !state.stream_queue[0].word[WORD_FIRST])
+            pins.smp_offset = 12'(stream_random.next());
+        end else if (state.stream_junk) begin
+          pins.smp_data = stream_random.next();
+          pins.smp_offset = 12'(stream_random.next());
+        end
+      end
+    endtask
+
+    // Accepted words go to the model; words taken while rst_core_n is low
+    // are lost with the reset.
+    task stream_monitor();
+      forever begin
+        @(negedge pins.clk_core);
+        if (state.checks_on && pins.smp_valid === 1'b1 && pins.smp_ready === 1'b1) begin
+          state.words_accepted++;
+          if (pins.rst_core_n === 1'b1)
+            void'(model.accept(pins.smp_data, pins.smp_offset, state.cycle + 1));
+          else
+            state.words_lost_in_reset++;
+        end
+      end
+    endtask
+
+    // ========================================================================
+    //  Output rules
+    // ========================================================================
+    // smp_ready and irq must be 0 once a core reset has reached the flops,
+    // smp_ready 0 once ENABLE is off, and the AXI slave quiet in its reset.
+    task output_monitor();
+      forever begin
+        @(negedge pins.clk_core);
+        if (state.checks_on) begin
+          if ($isunknown(pins.smp_ready))
+            fail("smp_ready is unknown");
+          if ($isunknown(pins.irq))
+            fail("irq is unknown");
+          if (state.core_reset_at >= 0 && state.cycle - state.core_reset_at >= 4) begin
+            if (pins.smp_ready !== 1'b0)
+              fail("smp_ready high while the core is in reset");
+            if (pins.irq !== 1'b0)
+              fail("irq high while the core is in reset");
+          end
+          if (state.disabled_at >= 0 && state.cycle - state.disabled_at >= 4 && pins.smp_ready !== 1'b0)
+            fail("smp_ready high while CTRL.ENABLE is 0");
+          if (state.cycle >= state.counters_block_from + 4 && state.cycle <= state.counters_block_until &&
+              pins.smp_ready !== 1'b0)
+            fail("smp_ready high during a counter clear");
+          if (state.axi_reset_at >= 0 && state.cycle - state.axi_reset_at >= 8) begin
+            if ({pins.axi_awready, pins.axi_wready, pins.axi_bvalid, pins.axi_arready, pins.axi_rvalid} !== 5'b0)
+              fail("AXI ready or valid high while the AXI slave is in reset");
+          end
+          if (pins.rst_axi_n === 1'b1 && state.axi_reset_at < 0 &&
+              $isunknown({pins.axi_awready, pins.axi_wready, pins.axi_bvalid, pins.axi_arready, pins.axi_rvalid}))
+            fail("AXI ready or valid is unknown");
+        end
+      end
+    endtask
+
+    // ========================================================================
+    //  Result poller
+    // ========================================================================
+    // Software's view of the engine: RESULT is read every few cycles, and
+    // each step of RESULT.RECORDS is matched to the next closed record.
+    task poller();
+      forever begin
+        state.poll_idle = 1;
+        core_cycles(12);
+        if (state.poll_enable) begin
+          bit [31:0] result;
+          bit [31:0] last_record;
+          bit [1:0] response;
+          bit lost;
+          int steps;
+          state.poll_idle = 0;
+          axi_read(ADDR_RESULT, result, response, lost);
+          steps = int'(result[31:16] - state.poll_seen);
+          if (state.poll_enable && !lost && response == RESP_OKAY && steps != 0) begin
+            mte_record record;
+            if (steps > model.pending.size()) begin
+              fail($sformatf("RESULT.RECORDS went from %0d to %0d with %0d records closed",
+                             state.poll_seen, result[31:16], model.pending.size()));
+              steps = model.pending.size();
+            end
+            for (int i = 0; i < steps; i++) begin
+              record = model.pending.pop_front();
+              model.finish(record);
+            end
+            state.poll_seen = result[31:16];
+            if (steps > 1)
+              state.results_skipped += steps - 1;
+            if (record != null) begin
+              state.results_checked++;
+              expect_true(result[7:0] == record.scale && result[8],
+                          $sformatf("record %0d (offset %0d, %0d words): RESULT 0x%08h, model SCALE 0x%02h",
+                                    record.serial, record.offset, record.words.size(), result, record.scale));
+              info($sformatf("record %0d: offset %4d, %3d words, %4d segments, SCALE 0x%02h",
+                             record.serial, record.offset, record.words.size(), record.segment_count, result[7:0]));
+              if (steps == 1) begin
+                axi_read(ADDR_LAST_RECORD, last_record, response, lost);
+                if (!lost && state.poll_enable)
+                  expect_true(response == RESP_OKAY && last_record == model.last_record_word(),
+                              $sformatf("record %0d: LAST_RECORD 0x%08h, model 0x%08h",
+                                        record.serial, last_record, model.last_record_word()));
+              end
+            end
+          end
+        end
+      end
+    endtask
+
+    task pause_poller();
+      state.poll_enable = 0;
+      while (!state.poll_idle)
+        core_edge();
+    endtask
+
+    task resume_poller();
+      state.poll_seen = model.records_finished;
+      state.poll_enable = 1;
+    endtask
+
+    // ========================================================================
+    //  Engine control
+    // ========================================================================
+    task wait_clear_done();
+      bit [31:0] status;
+      bit [1:0] response;
+      bit lost;
+      longint start;
+      start = state.cycle;
+      do begin
+        axi_read(ADDR_STATUS, status, response, lost);
+        if (state.cycle - start > 3000)
+          abort_run("STATUS.CLEARING did not fall within 3000 cycles");
+      end while (lost || response != RESP_OKAY || status[STATUS_CLEARING]);
+    endtask
+
+    // stream drained and every closed record reported
+    task wait_records(int limit);
+      longint start;
+      start = state.cycle;
+      while (state.stream_queue.size() > 0 || model.pending.size() > 0) begin
+        core_cycles(16);
+        if (state.cycle - start > limit) begin
+          fail($sformatf("records not finished after %0d cycles: %0d words queued, %0d records pending",
+                         limit, state.stream_queue.size(), model.pending.size()));
+          return;
+        end
+      end
+      core_cycles(40);
+    endtask
+
+    task wait_idle();
+      bit [31:0] status;
+      longint start;
+      start = state.cycle;
+      do begin
+        read_register(ADDR_STATUS, status);
+        if (state.cycle - start > 200000)
+          abort_run("STATUS.IDLE did not rise");
+      end while (!status[STATUS_IDLE] || status[STATUS_CLEARING]);
+    endtask
+
+    task load_mask(mte_mask mask);
+      write_register(ADDR_MASK_SIZE, 32'(mask.vertex_count));
+      for (int i = 0; i < VERTICES; i++)
+        write_register(ADDR_VERTEX + 14'(4 * i), mask.vertex_word(i));
+      for (int k = 0; k < REGIONS; k++)
+        write_register(ADDR_CENTRE + 14'(4 * k), mask.centre_word(k));
+    endtask
+
+    // disable, let stored records finish, and load a mask
+    task change_mask(mte_mask mask, bit [31:0] control);
+      wait_records(400000);
+      write_register(ADDR_CTRL, 32'h0);
+      wait_records(400000);
+      wait_idle();
+      load_mask(mask);
+      write_register(ADDR_CTRL, control);
+    endtask
+
+    task check_status_registers(string label);
+      bit [31:0] data;
+      read_register(ADDR_ERRORS, data);
+      check(data == model.errors_word(), $sformatf("%s: ERRORS 0x%08h, model 0x%08h", label, data, model.errors_word()));
+      read_register(ADDR_RESULT, data);
+      check(data == model.result_word(), $sformatf("%s: RESULT 0x%08h, model 0x%08h", label, data, model.result_word()));
+      read_register(ADDR_LAST_RECORD, data);
+      check(data == model.last_record_word(),
+            $sformatf("%s: LAST_RECORD 0x%08h, model 0x%08h", label, data, model.last_record_word()));
+    endtask
+
+    task check_irq(string label);
+      bit [31:0] data;
+      core_cycles(4);
+      read_register(ADDR_IRQ_STATUS, data);
+      check(data == model.irq_status_word(),
+            $sformatf("%s: IRQ_STATUS 0x%08h, model 0x%08h", label, data, model.irq_status_word()));
+      check(pins.irq === model.irq_expected(), $sformatf("%s: irq %b, expected %b", label, pins.irq, model.irq_expected()));
+    endtask
+
+    // ========================================================================
+    //  Resets
+    // ========================================================================
+    task begin_reset(bit core, bit axi);
+      if (core) begin
+        pins.rst_core_n = 0;
+        state.core_reset_at = state.cycle;
+        model.reset();
+        state.disabled_at = -1;
+        state.counters_block_from = state.cycle;
+        state.counters_block_until = state.cycle + 1000000;
+      end
+      if (axi) begin
+        pins.rst_axi_n = 0;
+        state.axi_reset_at = state.cycle;
+      end
+    endtask
+
+    task end_reset(bit core, bit axi);
+      if (core) begin
+        pins.rst_core_n = 1;
+        state.core_reset_at = -1;
+        counters_block(state.cycle);
+        state.disabled_at = state.cycle;
+      end
+      if (axi) begin
+        pins.rst_axi_n = 1;
+        state.axi_reset_at = -1;
+      end
+    endtask
+
+    task power_on();
+      pins.rst_core_n = 0;
+      pins.rst_axi_n = 0;
+      repeat (20)
+        @(posedge pins.clk_core);
+      #(drive_delay);
+      pins.rst_core_n = 1;
+      pins.rst_axi_n = 1;
+      counters_block(state.cycle);
+      state.disabled_at = state.cycle;
+      core_cycles(4);
+      state.checks_on = 1;
+      wait_clear_done();
+      resume_poller();
+    endtask
+
+    // ========================================================================
+    //  Run 1: workload
+    // ========================================================================
+    task test_workload();
+      bit [31:0] perf_cycles;
+      bit [31:0] perf_segments;
+      real figure;
+      int samples [$];
+
+      info("sustained eye-diagram workload, 16-edge mask, five 512-word records back to back");
+      load_mask(workload_mask());
+      write_register(ADDR_COMMAND, 32'h1 << COMMAND_PERF_CLEAR);
+      write_register(ADDR_CTRL, (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_IRQ_DONE_EN));
+
+      for (int r = 0; r < 5; r++) begin
+        int offset;
+        offset = 1280 + random.range(-48, 48);
+        eye_samples(random, offset, 3 * RECORD_WORDS, random.range(0, 3), samples);
+        push_samples(samples, offset, 0);
+      end
+      wait_records(400000);
+
+      check(state.results_checked + state.results_skipped == 5, $sformatf("five records finished, %0d results checked", state.results_checked));
+      check_status_registers("workload");
+      check_irq("workload");
+
+      read_register(ADDR_PERF_CYCLES, perf_cycles);
+      read_register(ADDR_PERF_SEGMENTS, perf_segments);
+      check(perf_segments >= model.perf_segments_low && perf_segments <= model.perf_segments_high,
+            $sformatf("PERF_SEGMENTS %0d within %0d to %0d", perf_segments,
+                      model.perf_segments_low, model.perf_segments_high));
+      check(perf_cycles >= perf_segments, $sformatf("PERF_CYCLES %0d not below PERF_SEGMENTS", perf_cycles));
+      if (perf_segments != 0) begin
+        figure = real'(perf_cycles) / real'(perf_segments);
+        $display("FIGURE cycles_per_segment %0.4f", figure);
+      end
+
+      check_all_counters("workload");
+    endtask
+
+    // ========================================================================
+    //  Run 2: geometry
+    // ========================================================================
+    // One-word records at an offset of 7 modulo 8, so that each of the two
+    // segments sits alone in its bin. Expected regions are worked by hand.
+    task geometry_case(string name, int offset, int y0, int y1, int y2,
+                       bit [2:0] first_regions, bit [2:0] second_regions);
+      int samples [$];
+      mte_record record;
+      int bin_list [$];
+      samples = '{y0, y1, y2};
+      push_samples(samples, offset, 0);
+      wait_records(20000);
+      record = model.live[model.live.size() - 1];
+      if (record.segment_count > 0)
+        check(record.segment_hits[0] == first_regions,
+              $sformatf("model, %s: segment (%0d,%0d)-(%0d,%0d) hits %03b, by hand %03b",
+                        name, offset, y0, offset + 1, y1, record.segment_hits[0], first_regions));
+      if (record.segment_count > 1)
+        check(record.segment_hits[1] == second_regions,
+              $sformatf("model, %s: segment (%0d,%0d)-(%0d,%0d) hits %03b, by hand %03b",
+                        name, offset + 1, y1, offset + 2, y2, record.segment_hits[1], second_regions));
+      bin_list.push_back(offset >> 3);
+      if (offset + 1 <= SCREEN_LAST)
+        bin_list.push_back((offset + 1) >> 3);
+      check_bins(bin_list, $sformatf("engine, %s", name));
+    endtask
+
+    task geometry_record(string name, int offset, int samples [$], int expected_scale);
+      mte_record record;
+      push_samples(samples, offset, 0);
+      wait_records(200000);
+      record = model.live[model.live.size() - 1];
+      if (expected_scale >= 0)
+        check(record.scale == 8'(expected_scale),
+              $sformatf("model, %s: SCALE 0x%02h, by hand 0x%02h", name, record.scale, expected_scale));
+      check_status_registers(name);
+    endtask
+
+    task test_geometry();
+      int samples [$];
+      int bin_list [$];
+      bit [31:0] control;
+      mte_record record;
+      control = 32'h1 << CTRL_ENABLE;
+
+      // square, rectangle, right-edge rectangle
+      info("mask 0: square (1000..1200, 400..600), rectangle (1800..2300, 500..700), x >= 4000");
+      change_mask(geometry_mask(0), control);
+      geometry_case("crossing with both endpoints outside", 1095, 300, 700, 700, 3'b001, 3'b000);
+      geometry_case("touching the vertex (1000,400)", 999, 300, 400, 300, 3'b001, 3'b001);
+      geometry_case("passing the vertex (1200,600) outside", 1199, 700, 601, 601, 3'b000, 3'b000);
+      geometry_case("endpoints inside", 1103, 500, 510, 510, 3'b001, 3'b001);
+      geometry_case("endpoint on the bottom edge", 1111, 300, 400, 300, 3'b001, 3'b001);
+      geometry_case("flat on the bottom edge", 1119, 400, 400, 400, 3'b001, 3'b001);
+      geometry_case("flat on the bottom edge's line, outside", 1399, 400, 400, 400, 3'b000, 3'b000);
+      geometry_case("flat on the line of edge (2300,700)-(1800,700), outside", 1399, 700, 700, 700, 3'b000, 3'b000);
+      geometry_case("flat on that line, reaching the vertex (1800,700)", 1799, 700, 700, 700, 3'b010, 3'b010);
+      geometry_case("flat on that line, short of the vertex", 1791, 700, 700, 700, 3'b000, 3'b000);
+      geometry_case("flat on the top edge, inside", 2047, 700, 700, 700, 3'b010, 3'b010);
+      geometry_case("screen edge, bins 510 and 511", 4087, 500, 500, 500, 3'b100, 3'b100);
+      geometry_case("screen edge, x0 = 4094 issued, 4095 dropped", 4094, 500, 500, 500, 3'b100, 3'b100);
+
+      samples = '{500, 500, 500, 500, 500, 500};
+      geometry_record("screen edge, offset 4090, five segments", 4090, samples, -1);
+      record = model.live[model.live.size() - 1];
+      check(record.segment_count == 5, $sformatf("model: offset 4090, two words: %0d segments, by hand 5", record.segment_count));
+      samples = '{500, 500, 500};
+      geometry_record("screen edge, offset 4093", 4093, samples, -1);
+      record = model.live[model.live.size() - 1];
+      check(record.segment_count == 2, $sformatf("model: offset 4093: %0d segments, by hand 2", record.segment_count));
+      geometry_record("screen edge, offset 4095, no segment", 4095, samples, 8'hFF);
+      record = model.live[model.live.size() - 1];
+      check(record.segment_count == 0, $sformatf("model: offset 4095: %0d segments, by hand 0", record.segment_count));
+      bin_list = '{510, 511};
+      check_bins(bin_list, "screen edge bins");
+      check(model.count_closed[2][510] == 1 && model.count_closed[2][511] == 9,
+            $sformatf("by hand: COUNT2[510] = 1 and COUNT2[511] = 9, model %0d and %0d",
+                      model.count_closed[2][510], model.count_closed[2][511]));
+
+      // point, line, triangle and an ignored fourth polygon
+      info("mask 1: point (504,500), line (600..700, 300), triangle, ignored fourth polygon");
+      change_mask(geometry_mask(1), control);
+      geometry_case("through the one-vertex polygon", 503, 400, 500, 600, 3'b001, 3'b001);
+      geometry_case("crossing the two-vertex polygon", 639, 200, 400, 400, 3'b010, 3'b000);
+      geometry_case("inside the triangle", 847, 250, 250, 250, 3'b100, 3'b100);
+      geometry_case("clear of every region", 1503, 500, 500, 500, 3'b000, 3'b000);
+
+      // saturation at s near 2
+      info("mask 2: vertices that saturate at s near 2");
+      change_mask(geometry_mask(2), control);
+      samples.delete();
+      for (int i = 0; i < 768; i++)
+        samples.push_back((i % 64) * 16);
+      geometry_record("saturated vertices, sawtooth over x 0..767", 0, samples, 8'hFF);
+      bin_list.delete();
+      for (int b = 0; b < 96; b += 8)
+        bin_list.push_back(b);
+      check_bins(bin_list, "saturation bins");
+
+      // non-convex case
+      info("mask 3: non-convex case, centre (2000,500), samples at y = 445 from x = 2040 to 2159");
+      change_mask(geometry_mask(3), control);
+      samples.delete();
+      for (int i = 0; i < 120; i++)
+        samples.push_back(445);
+      geometry_record("non-convex", 2040, samples, -1);
+      record = model.live[model.live.size() - 1];
+      check(record.scale >= 8'h2E && record.scale <= 8'h32,
+            $sformatf("model, non-convex: SCALE 0x%02h = %0.4f, near 0.38", record.scale, real'(record.scale) / 128.0));
+      check(record.hits[0][255] == 8 && record.hits[0][269] == 7,
+            $sformatf("model, non-convex: pass-0 hits in bins 255 and 269 are %0d and %0d, by hand 8 and 7",
+                      record.hits[0][255], record.hits[0][269]));
+      bin_list.delete();
+      for (int b = 255; b <= 269; b++)
+        bin_list.push_back(b);
+      check_bins(bin_list, "non-convex bins");
+
+      // floor below s = 1
+      info("mask 4: floor rounding of V - C = -1 below s = 1");
+      change_mask(geometry_mask(4), control);
+      samples.delete();
+      for (int i = 0; i < 261; i++)
+        samples.push_back(500);
+      geometry_record("floor rounding", 1990, samples, 8'h7F);
+
+      // no vertices
+      info("mask 5: NV = 0");
+      change_mask(geometry_mask(5), control);
+      samples = '{0, 1023, 0, 1023, 0, 1023};
+      geometry_record("empty mask", 2000, samples, 8'hFF);
+
+      check_all_counters("geometry");
+    endtask
+
+    // ========================================================================
+    //  Run 3: counters
+    // ========================================================================
+    task check_pattern_bins(int pattern_bins [5], int records, string label);
+      // by hand: four hits in a pattern bin on its own line, eight in the last
+      for (int k = 0; k < REGIONS; k++) begin
+        check(model.count_closed[k][pattern_bins[k]] == 32'(4 * records),
+              $sformatf("%s, by hand: bank %0d bin %0d holds %0d, expected %0d",
+                        label, k, pattern_bins[k], model.count_closed[k][pattern_bins[k]], 4 * records));
+        check(model.count_closed[k][pattern_bins[3]] == 32'(4 * records),
+              $sformatf("%s, by hand: bank %0d bin %0d holds %0d, expected %0d",
+                        label, k, pattern_bins[3], model.count_closed[k][pattern_bins[3]], 4 * records));
+        check(model.count_closed[k][pattern_bins[4]] == 32'(8 * records),
+              $sformatf("%s, by hand: bank %0d bin %0d holds %0d, expected %0d",
+                        label, k, pattern_bins[4], model.count_closed[k][pattern_bins[4]], 8 * records));
+      end
+    endtask
+
+    // dispatch rate of the records so far, to tell the hit spacing in cycles
+    task report_rate(string label);
+      bit [31:0] perf_cycles;
+      bit [31:0] perf_segments;
+      read_register(ADDR_PERF_CYCLES, perf_cycles);
+      read_register(ADDR_PERF_SEGMENTS, perf_segments);
+      if (perf_segments != 0)
+        info($sformatf("%s: %0.3f cycles per segment over full passes", label,
+                       real'(perf_cycles) / real'(perf_segments)));
+    endtask
+
+    task test_counters();
+      int samples [$];
+      int pattern_bins [5];
+      int bin_list [$];
+      bit [31:0] control;
+      bit [31:0] value;
+      bit okay;
+      int mid_increment;
+      int reads;
+      bit [31:0] previous [REGIONS][BINS];
+
+      control = 32'h1 << CTRL_ENABLE;
+
+      // spacing at one segment a cycle
+      info("hits 1, 2 and 3 segments apart on one bin per bank; line mask, E = 6, one segment a cycle");
+      load_mask(line_mask(0));
+      write_register(ADDR_CTRL, control);
+      counter_pattern(40, samples, pattern_bins);
+      push_samples(samples, 8 * 40, 0);
+      push_samples(samples, 8 * 40, 0);
+      wait_records(40000);
+      report_rate("E = 6");
+      check_pattern_bins(pattern_bins, 2, "E = 6");
+      for (int i = 0; i < 14; i++)
+        bin_list.push_back(40 + i);
+      check_bins(bin_list, "spacing at E = 6");
+
+      // spacing at one segment in two
+      info("the same records on collinear lines, E = 16");
+      change_mask(line_mask(1), control);
+      write_register(ADDR_COMMAND, 32'h1 << COMMAND_PERF_CLEAR);
+      push_samples(samples, 8 * 40, 0);
+      wait_records(40000);
+      report_rate("E = 16");
+      check_pattern_bins(pattern_bins, 3, "E = 16");
+      check_bins(bin_list, "spacing at E = 16");
+
+      // requested clear and saturation
+      info("clear to 0xFFFFFFFA, then count past 0xFFFFFFFF");
+      change_mask(line_mask(0), control);
+      write_register(ADDR_CLEAR_VALUE, 32'hFFFF_FFFA);
+      write_expect(ADDR_COMMAND, 32'h1 << COMMAND_CLEAR, 4'hF, RESP_OKAY, "COMMAND.CLEAR while idle");
+      read_counter(1, 7, value, okay);
+      check(!okay, "counter read during the clear ends with SLVERR");
+      read_register(ADDR_STATUS, value);
+      check(value[STATUS_CLEARING], $sformatf("STATUS.CLEARING set during the clear (STATUS 0x%08h)", value));
+      wait_clear_done();
+      push_samples(samples, 8 * 40, 0);
+      wait_records(40000);
+      check(model.count_closed[0][pattern_bins[0]] == 32'hFFFF_FFFE,
+            "by hand: four hits on 0xFFFFFFFA give 0xFFFFFFFE");
+      check(model.count_closed[0][pattern_bins[4]] == 32'hFFFF_FFFF,
+            "by hand: eight hits on 0xFFFFFFFA saturate");
+      push_samples(samples, 8 * 40, 0);
+      wait_records(40000);
+      check(model.count_closed[0][pattern_bins[0]] == 32'hFFFF_FFFF,
+            "by hand: eight hits on 0xFFFFFFFA saturate across records");
+      check_all_counters("saturation");
+
+      // reads against increments
+      info("AXI reads of bins being incremented in pass 0");
+      write_register(ADDR_CLEAR_VALUE, 32'h0);
+      write_register(ADDR_COMMAND, 32'h1 << COMMAND_CLEAR);
+      wait_clear_done();
+      for (int k = 0; k < REGIONS; k++)
+        for (int b = 0; b < BINS; b++)
+          previous[k][b] = 0;
+      samples.delete();
+      for (int i = 0; i < 3 * RECORD_WORDS; i++)
+        samples.push_back((i % 2) ? 1000 : 20);
+      for (int r = 0; r < 4; r++)
+        push_samples(samples, 0, 0);
+      mid_increment = 0;
+      reads = 0;
+      begin
+        int bin;
+        int region;
+        bin = 0;
+        region = 0;
+        while (state.stream_queue.size() > 0 || model.pending.size() > 0) begin
+          read_counter(region, bin, value, okay);
+          reads++;
+          if (okay) begin
+            expect_true(value >= previous[region][bin],
+                        $sformatf("COUNT%0d[%0d] went back from %0d to %0d", region, bin, previous[region][bin], value));
+            previous[region][bin] = value;
+            if (value % 8 != 0)
+              mid_increment++;
+          end
+          region = (region + 1) % REGIONS;
+          bin = (bin + 1) % 192;
+        end
+      end
+      info($sformatf("%0d counter reads during the records, %0d caught a bin between increments", reads, mid_increment));
+      check(mid_increment > 0, "some reads returned a bin part way through its eight increments");
+      wait_records(100000);
+      check_all_counters("reads against increments");
+    endtask
+
+    // ========================================================================
+    //  Run 4: framing
+    // ========================================================================
+    task push_raw(bit [31:0] word, int offset);
+      bit [31:0] words [$];
+      words.push_back(word);
+      push_words(words, offset, 0);
+    endtask
+
+    function bit [31:0] sample_word(int y, bit first, bit last);
+      bit [31:0] word;
+      word = {last, first, 10'(y), 10'(y + 1), 10'(y + 2)};
+      return word;
+    endfunction
+
+    task test_framing();
+      bit [31:0] words [$];
+      int samples [$];
+      bit [31:0] control;
+
+      control = (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_IRQ_ERROR_EN);
+      load_mask(geometry_mask(0));
+      write_register(ADDR_CTRL, control);
+
+      info("three orphan words after enable");
+      for (int i = 0; i < 3; i++)
+        push_raw(sample_word(500, 0, 0), 0);
+      wait_records(2000);
+      check_register(ADDR_ERRORS, model.errors_word(), "ERRORS after three orphans");
+      check_irq("orphans");
+      write_register(ADDR_IRQ_STATUS, 32'h2);
+      check_irq("ERROR cleared by W1C");
+
+      info("record restarted by FIRST, then closed");
+      for (int i = 0; i < 4; i++)
+        push_raw(sample_word(500, i == 0, 0), 1100);
+      push_raw(sample_word(450, 1, 0), 1200);
+      push_raw(sample_word(460, 0, 0), 1300);
+      push_raw(sample_word(470, 0, 1), 1400);
+      wait_records(20000);
+      check_status_registers("restart");
+      check(model.last_words == 3, "by hand: the restarted record holds three words");
+
+      info("repeated LAST and missing FIRST");
+      push_raw(sample_word(500, 1, 1), 1000);
+      push_raw(sample_word(500, 0, 1), 1000);
+      push_raw(sample_word(500, 0, 0), 1000);
+      wait_records(20000);
+      check_status_registers("repeated LAST");
+
+      info("single-word record and smp_offset taken only with FIRST");
+      state.stream_junk = 1;
+      push_raw(sample_word(510, 1, 0), 1050);
+      push_raw(sample_word(520, 0, 0), 3000);
+      push_raw(sample_word(530, 0, 1), 200);
+      push_raw(sample_word(540, 1, 1), 1190);
+      wait_records(20000);
+      state.stream_junk = 0;
+      check_status_registers("offset with FIRST");
+
+      info("512-word record with LAST, then a 513-word record");
+      samples.delete();
+      for (int i = 0; i < 3 * RECORD_WORDS; i++)
+        samples.push_back(100 + (i % 700));
+      pack_record(samples, words);
+      push_words(words, 100, 0);
+      words[RECORD_WORDS - 1][WORD_LAST] = 0;
+      push_words(words, 200, 0);
+      push_raw(sample_word(500, 0, 1), 0);
+      wait_records(200000);
+      check_status_registers("513 words");
+      check(model.overflow == 1 && model.last_words == 512, "by hand: one overflow, record of 512 words");
+
+      info("orphan and restart counts saturate at 255");
+      for (int i = 0; i < 300; i++)
+        push_raw(sample_word(500, 0, 0), 0);
+      for (int i = 0; i < 260; i++)
+        push_raw(sample_word(500, 1, 0), 1000);
+      push_raw(sample_word(500, 0, 1), 1000);
+      wait_records(40000);
+      check_status_registers("saturated errors");
+      check(model.orphan == 255 && model.restart == 255, "by hand: ORPHAN and RESTART at 255");
+      check_irq("saturated errors");
+
+      info("ENABLE cleared with an open record, then set again");
+      push_raw(sample_word(500, 1, 0), 1000);
+      push_raw(sample_word(500, 0, 0), 1000);
+      wait_records(2000);
+      write_register(ADDR_CTRL, 32'h0);
+      core_cycles(8);
+      write_register(ADDR_CTRL, control);
+      push_raw(sample_word(500, 0, 1), 1000);
+      push_raw(sample_word(500, 1, 1), 1000);
+      wait_records(20000);
+      check_status_registers("open record dropped on disable");
+
+      info("COMMAND.ERRORS_CLEAR");
+      write_register(ADDR_COMMAND, 32'h1 << COMMAND_ERRORS_CLEAR);
+      check_register(ADDR_ERRORS, 32'h0, "ERRORS after ERRORS_CLEAR");
+      write_register(ADDR_IRQ_STATUS, 32'h3);
+      check_irq("W1C of both bits");
+
+      check_all_counters("framing");
+    endtask
+
+    // ========================================================================
+    //  Run 5: registers
+    // ========================================================================
+    task test_registers();
+      bit [31:0] data;
+      bit [31:0] status;
+      bit [1:0] response;
+      int samples [$];
+      bit [13:0] unmapped [$];
+      bit [13:0] read_only [$];
+      mte_mask mask;
+
+      info("values after reset");
+      check_register(ADDR_ID, ID_VALUE, "ID");
+      check_register(ADDR_ID + 14'h3, ID_VALUE, "ID read with address bits 1:0 set");
+      check_register(ADDR_CTRL, 32'h0, "CTRL");
+      check_register(ADDR_COMMAND, 32'h0, "COMMAND reads zero");
+      check_register(ADDR_STATUS, 32'h1, "STATUS, idle");
+      check_register(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS");
+      check_register(ADDR_MASK_SIZE, 32'h0, "MASK_SIZE");
+      check_register(ADDR_RESULT, 32'h0, "RESULT");
+      check_register(ADDR_ERRORS, 32'h0, "ERRORS");
+      check_register(ADDR_PERF_CYCLES, 32'h0, "PERF_CYCLES");
+      check_register(ADDR_PERF_SEGMENTS, 32'h0, "PERF_SEGMENTS");
+      check_register(ADDR_LAST_RECORD, 32'h0, "LAST_RECORD");
+      check_register(ADDR_CLEAR_VALUE, 32'h0, "CLEAR_VALUE");
+      for (int i = 0; i < VERTICES; i++)
+        check_known(ADDR_VERTEX + 14'(4 * i), 1);
+      for (int k = 0; k < REGIONS; k++)
+        check_known(ADDR_CENTRE + 14'(4 * k), 1);
+      check_register(counter_address(2, 511), 32'h0, "COUNT2[511] after the reset clear");
+
+      info("fields, unused bits and strobes");
+      write_register(ADDR_CTRL, 32'hFFFF_FFF8);
+      check_register(ADDR_CTRL, 32'h0, "CTRL ignores bits 31:3");
+      write_register(ADDR_CTRL, 32'h6);
+      check_register(ADDR_CTRL, 32'h6, "CTRL interrupt enables");
+      write_register(ADDR_CTRL, 32'h0);
+      write_register(ADDR_CLEAR_VALUE, 32'h1234_5678);
+      bus_write(ADDR_CLEAR_VALUE, 32'hAABB_CCDD, 4'b0101, RESP_OKAY, response);
+      check_register(ADDR_CLEAR_VALUE, 32'h12BB_56DD, "CLEAR_VALUE after a write with strobes 0101");
+      bus_write(ADDR_CLEAR_VALUE + 14'h2, 32'h0, 4'b0000, RESP_OKAY, response);
+      check_register(ADDR_CLEAR_VALUE, 32'h12BB_56DD, "CLEAR_VALUE after a write with no strobe");
+      write_register(ADDR_VERTEX + 14'd12, 32'hFFFF_FFFF);
+      check_register(ADDR_VERTEX + 14'd12, 32'h8FFF_3FFF, "VERTEX 3 holds X, Y and LAST only");
+      write_register(ADDR_CENTRE + 14'd8, 32'hFFFF_FFFF);
+      check_register(ADDR_CENTRE + 14'd8, 32'h0FFF_3FFF, "CENTRE 2 holds X and Y only");
+      write_register(ADDR_MASK_SIZE, 32'd16);
+      write_expect(ADDR_MASK_SIZE, 32'd17, 4'hF, RESP_SLVERR, "MASK_SIZE of 17");
+      write_expect(ADDR_MASK_SIZE, 32'd31, 4'hF, RESP_SLVERR, "MASK_SIZE of 31");
+      check_register(ADDR_MASK_SIZE, 32'd16, "MASK_SIZE unchanged after refused writes");
+
+      info("a read and a write of one register at once, order free");
+      for (int delay = 0; delay < 4; delay++) begin
+        bit [31:0] old_value;
+        bit [31:0] new_value;
+        bit [31:0] read_data;
+        bit [1:0] read_response;
+        bit lost;
+        old_value = model.clear_value;
+        new_value = 32'hCAFE_0000 | 32'(delay);
+        fork
+          bus_write(ADDR_CLEAR_VALUE, new_value, 4'hF, RESP_OKAY, response);
+          begin
+            repeat (delay)
+              core_edge();
+            axi_read(ADDR_CLEAR_VALUE, read_data, read_response, lost);
+          end
+        join
+        check(read_response == RESP_OKAY && (read_data == old_value || read_data == new_value),
+              $sformatf("read %0d cycles after a write: 0x%08h, old 0x%08h or new 0x%08h",
+                        delay, read_data, old_value, new_value));
+        check_register(ADDR_CLEAR_VALUE, new_value, "CLEAR_VALUE after both");
+      end
+
+      info("read-only registers and counters");
+      read_only = '{ADDR_ID, ADDR_STATUS, ADDR_RESULT, ADDR_ERRORS, ADDR_PERF_CYCLES, ADDR_PERF_SEGMENTS,
+                    ADDR_LAST_RECORD, counter_address(0, 5), counter_address(1, 511), counter_address(2, 0)};
+      foreach (read_only[i])
+        write_expect(read_only[i], 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, $sformatf("write to read-only 0x%04h", read_only[i]));
+      check_register(ADDR_ID, ID_VALUE, "ID unchanged");
+      check_register(ADDR_RESULT, 32'h0, "RESULT unchanged");
+      check_register(ADDR_ERRORS, 32'h0, "ERRORS unchanged");
+      check_register(counter_address(0, 5), 32'h0, "COUNT0[5] unchanged");
+      check_register(counter_address(1, 511), 32'h0, "COUNT1[511] unchanged");
+
+      info("unmapped addresses");
+      unmapped = '{14'h0030, 14'h00FC, 14'h0140, 14'h017C, 14'h018C, 14'h01FC, 14'h0200, 14'h0FFC, 14'h2800, 14'h3FFC};
+      foreach (unmapped[i]) begin
+        bit lost;
+        axi_read(unmapped[i], data, response, lost);
+        check(response == RESP_SLVERR && data == 0,
+              $sformatf("read of unmapped 0x%04h: response %0d, data 0x%08h", unmapped[i], response, data));
+        write_expect(unmapped[i], 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, $sformatf("write to unmapped 0x%04h", unmapped[i]));
+      end
+      check_known(ADDR_CTRL, 0);
+      check_known(ADDR_CLEAR_VALUE, 0);
+      check_known(ADDR_MASK_SIZE, 0);
+      for (int i = 0; i < VERTICES; i++)
+        check_known(ADDR_VERTEX + 14'(4 * i), 1);
+      for (int k = 0; k < REGIONS; k++)
+        check_known(ADDR_CENTRE + 14'(4 * k), 1);
+
+      info("mask writes while enabled");
+      mask = line_mask(0);
+      load_mask(mask);
+      write_register(ADDR_CTRL, 32'h1 << CTRL_ENABLE);
+      write_expect(ADDR_VERTEX, 32'h0, 4'hF, RESP_SLVERR, "VERTEX 0 write while enabled");
+      write_expect(ADDR_CENTRE + 14'd4, 32'h0, 4'hF, RESP_SLVERR, "CENTRE 1 write while enabled");
+      write_expect(ADDR_MASK_SIZE, 32'd3, 4'hF, RESP_SLVERR, "MASK_SIZE write while enabled");
+      check_known(ADDR_VERTEX, 0);
+      check_known(ADDR_CENTRE + 14'd4, 0);
+      check_known(ADDR_MASK_SIZE, 0);
+
+      info("DONE interrupt, enable and W1C");
+      samples = '{100, 900, 100, 900, 100, 900};
+      push_samples(samples, 800, 0);
+      wait_records(20000);
+      check_irq("DONE without its enable");
+      write_register(ADDR_CTRL, (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_IRQ_DONE_EN));
+      check_irq("DONE with IRQ_DONE_EN");
+      write_register(ADDR_IRQ_STATUS, 32'h0);
+      check_irq("W1C of zero");
+      write_register(ADDR_IRQ_STATUS, 32'h1);
+      check_irq("W1C of DONE");
+      info("ERROR interrupt");
+      push_raw(sample_word(300, 0, 0), 0);
+      wait_records(2000);
+      check_irq("ERROR without its enable");
+      write_register(ADDR_CTRL, (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_IRQ_ERROR_EN));
+      check_irq("ERROR with IRQ_ERROR_EN");
+      write_register(ADDR_IRQ_STATUS, 32'h3);
+      check_irq("W1C of both");
+
+      info("COMMAND.CLEAR while clearing and while busy");
+      write_register(ADDR_CLEAR_VALUE, 32'h0000_0100);
+      write_expect(ADDR_COMMAND, 32'h1 << COMMAND_CLEAR, 4'hF, RESP_OKAY, "COMMAND.CLEAR while idle");
+      write_expect(ADDR_COMMAND, 32'h1 << COMMAND_CLEAR, 4'hF, RESP_SLVERR, "COMMAND.CLEAR while clearing");
+      read_register(ADDR_STATUS, status);
+      check(status[STATUS_CLEARING] && !pins.smp_ready, $sformatf("STATUS 0x%08h shows CLEARING, smp_ready %b", status, pins.smp_ready));
+      wait_clear_done();
+      samples.delete();
+      for (int i = 0; i < 3 * RECORD_WORDS; i++)
+        samples.push_back((i % 3 == 0) ? 900 : 100);
+      push_samples(samples, 0, 0);
+      push_raw(sample_word(300, 0, 0), 0);
+      while (model.pending.size() == 0)
+        core_edge();
+      core_cycles(20);
+      write_expect(ADDR_COMMAND, (32'h1 << COMMAND_CLEAR) | (32'h1 << COMMAND_ERRORS_CLEAR), 4'hF, RESP_SLVERR,
+                   "COMMAND.CLEAR with ERRORS_CLEAR while busy");
+      check_register(ADDR_ERRORS, 32'h0, "ERRORS_CLEAR carried out beside the refused clear");
+      wait_records(100000);
+      check_all_counters("no clear while busy");
+      read_register(ADDR_PERF_SEGMENTS, data);
+      check(data != 0, $sformatf("PERF_SEGMENTS %0d after a full record", data));
+      write_register(ADDR_COMMAND, 32'h1 << COMMAND_PERF_CLEAR);
+      check_register(ADDR_PERF_CYCLES, 32'h0, "PERF_CYCLES after PERF_CLEAR");
+      check_register(ADDR_PERF_SEGMENTS, 32'h0, "PERF_SEGMENTS after PERF_CLEAR");
+
+      test_disable_with_records();
+      test_clear_against_record();
+    endtask
+
+    // Disable with one record in its passes, one stored and one open.
+    task test_disable_with_records();
+      int samples [$];
+      bit [31:0] status;
+      int finished_before;
+      int stored_at_disable;
+
+      info("ENABLE cleared with a record in its passes, one stored and one open");
+      change_mask(workload_mask(), 32'h1 << CTRL_ENABLE);
+      for (int r = 0; r < 2; r++) begin
+        eye_samples(random, 1300, 3 * RECORD_WORDS, 2, samples);
+        push_samples(samples, 1300, 0);
+      end
+      eye_samples(random, 1300, 3 * 100, 0, samples);
+      begin
+        bit [31:0] words [$];
+        pack_record(samples, words);
+        words[words.size() - 1][WORD_LAST] = 0;
+        push_words(words, 1300, 0);
+      end
+
+      // the third record opens only once the first has left its buffer
+      while (state.stream_queue.size() > 0)
+        core_edge();
+      core_cycles(4);
+      check(model.in_record && model.open_record.words.size() == 100 && model.pending.size() >= 1,
+            $sformatf("record open with %0d words, %0d closed records waiting",
+                      model.in_record ? model.open_record.words.size() : 0, model.pending.size()));
+      read_register(ADDR_STATUS, status);
+      check(status[STATUS_FILLING] && status[STATUS_BUSY] && status[5:4] != 0 && !status[STATUS_IDLE],
+            $sformatf("STATUS 0x%08h: filling, busy, records stored, not idle", status));
+      finished_before = model.records_finished;
+      stored_at_disable = model.pending.size();
+      write_register(ADDR_CTRL, 32'h0);
+      read_register(ADDR_STATUS, status);
+      check(!status[STATUS_IDLE] && !status[STATUS_FILLING],
+            $sformatf("STATUS 0x%08h: open record dropped, not idle while records remain", status));
+      write_expect(ADDR_VERTEX, 32'h0, 4'hF, RESP_SLVERR, "VERTEX 0 write while disabled but not idle");
+      wait_records(200000);
+      wait_idle();
+      read_register(ADDR_STATUS, status);
+      check(status[5:0] == 6'h01, $sformatf("STATUS 0x%08h: idle, nothing stored, nothing filling", status));
+      check(model.records_finished == finished_before + stored_at_disable,
+            $sformatf("%0d of %0d stored records finished with the old mask",
+                      model.records_finished - finished_before, stored_at_disable));
+      check_status_registers("disable with records");
+      write_expect(ADDR_VERTEX, model.vertex_register[0], 4'hF, RESP_OKAY, "VERTEX 0 write once idle");
+
+      info("new mask, a record after enable");
+      load_mask(geometry_mask(0));
+      write_register(ADDR_CTRL, 32'h1 << CTRL_ENABLE);
+      samples = '{500, 500, 500, 500, 500, 500};
+      push_samples(samples, 1100, 0);
+      wait_records(20000);
+      check_status_registers("record after enable");
+    endtask
+
+    // A clear request swept across the cycle in which a record closes.
+    task test_clear_against_record();
+      int okay_count;
+      int error_count;
+      int samples [$];
+      int bin_list [$];
+
+      info("COMMAND.CLEAR swept across the cycle of a record's last word");
+      change_mask(line_mask(0), 32'h1 << CTRL_ENABLE);
+      okay_count = 0;
+      error_count = 0;
+      samples = '{100, 900, 100, 900, 100, 900};
+      for (int k = 0; k < 16; k++) begin
+        bit [1:0] response;
+        write_register(ADDR_CLEAR_VALUE, 32'h100 * (k + 1));
+        fork
+          bus_write(ADDR_COMMAND, 32'h1 << COMMAND_CLEAR, 4'hF, EXPECT_ANY, response);
+          begin
+            core_cycles(k);
+            push_samples(samples, 8 * 300 + 7, 0);
+          end
+        join
+        if (response == RESP_OKAY)
+          okay_count++;
+        else
+          error_count++;
+        wait_records(20000);
+        wait_idle();
+        bin_list = '{300, 301};
+        check_bins(bin_list, $sformatf("last word %0d cycles after the clear request, clear %s", k,
+                                   choose(response == RESP_OKAY, "taken", "refused")));
+      end
+      check(okay_count > 0 && error_count > 0,
+            $sformatf("the sweep saw %0d clears taken and %0d refused", okay_count, error_count));
+      check_all_counters("clear against record");
+    endtask
+
+    // ========================================================================
+    //  Runs 6 and 7: resets in mid-traffic
+    // ========================================================================
+    task check_reset_values(string label);
+      check_register(ADDR_CTRL, 32'h0, $sformatf("%s: CTRL", label));
+      check_register(ADDR_IRQ_STATUS, 32'h0, $sformatf("%s: IRQ_STATUS", label));
+      check_register(ADDR_MASK_SIZE, 32'h0, $sformatf("%s: MASK_SIZE", label));
+      check_register(ADDR_VERTEX + 14'd20, 32'h0, $sformatf("%s: VERTEX 5", label));
+      check_register(ADDR_CENTRE, 32'h0, $sformatf("%s: CENTRE 0", label));
+      check_register(ADDR_RESULT, 32'h0, $sformatf("%s: RESULT", label));
+      check_register(ADDR_ERRORS, 32'h0, $sformatf("%s: ERRORS", label));
+      check_register(ADDR_PERF_CYCLES, 32'h0, $sformatf("%s: PERF_CYCLES", label));
+      check_register(ADDR_PERF_SEGMENTS, 32'h0, $sformatf("%s: PERF_SEGMENTS", label));
+      check_register(ADDR_LAST_RECORD, 32'h0, $sformatf("%s: LAST_RECORD", label));
+      check_register(ADDR_STATUS, 32'h1, $sformatf("%s: STATUS", label));
+    endtask
+
+    task test_reset_core();
+      int samples [$];
+      bit [31:0] control;
+      bit [31:0] read_data;
+      bit [31:0] id_data;
+      bit [31:0] count_data;
+      bit [1:0] write_response;
+      bit [1:0] read_response;
+      bit [1:0] id_response;
+      bit [1:0] count_response;
+      bit [1:0] late_response;
+      bit write_lost;
+      bit read_lost;
+      bit lost;
+      longint issued_at;
+      bit [31:0] low;
+      bit [31:0] high;
+      int tail;
+
+      control = (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_IRQ_DONE_EN) | (32'h1 << CTRL_IRQ_ERROR_EN);
+      load_mask(workload_mask());
+      write_register(ADDR_CLEAR_VALUE, 32'h55);
+      write_register(ADDR_CTRL, control);
+      for (int r = 0; r < 2; r++) begin
+        eye_samples(random, 1280, 3 * RECORD_WORDS, 3, samples);
+        push_samples(samples, 1280, 0);
+      end
+
+      info("core reset with a record in its passes, one open at word 200, and accesses in flight");
+      while (!(model.in_record && model.open_record.words.size() >= 200))
+        core_edge();
+      low = model.count_done[0][200];
+      high = model.count_closed[0][200];
+      pause_poller();
+      fork
+        axi_write(ADDR_CLEAR_VALUE, 32'hAAAA, 4'hF, write_response, write_lost, issued_at);
+        axi_read(counter_address(0, 200), read_data, read_response, read_lost);
+        begin
+          axi_edge();
+          axi_edge();
+          core_edge();
+          begin_reset(1, 0);
+          info($sformatf("rst_core_n low at cycle %0d", state.cycle));
+        end
+      join
+      check(!write_lost && (write_response == RESP_OKAY || write_response == RESP_SLVERR),
+            $sformatf("write in flight at the reset ended with response %0d", write_response));
+      check(!read_lost && ((read_response == RESP_SLVERR && read_data == 0) ||
+                           (read_response == RESP_OKAY && read_data >= low && read_data <= high)),
+            $sformatf("counter read in flight ended with response %0d, data %0d (bounds %0d to %0d)",
+                      read_response, read_data, low, high));
+
+      while (state.cycle - state.core_reset_at < 6)
+        core_edge();
+      axi_read(ADDR_ID, id_data, id_response, lost);
+      check(id_response == RESP_SLVERR && id_data == 0,
+            $sformatf("ID read during core reset: response %0d, data 0x%08h", id_response, id_data));
+      axi_write(ADDR_CLEAR_VALUE, 32'h77, 4'hF, late_response, lost, issued_at);
+      check(late_response == RESP_SLVERR, $sformatf("write during core reset: response %0d", late_response));
+      while (state.cycle - state.core_reset_at < RESET_CYCLES)
+        core_edge();
+
+      // first cycle after the reset
+      end_reset(1, 0);
+      info($sformatf("rst_core_n high at cycle %0d", state.cycle));
+      fork
+        axi_read(counter_address(1, 3), count_data, count_response, lost);
+        axi_write(ADDR_CLEAR_VALUE, 32'h1234, 4'hF, write_response, lost, issued_at);
+      join
+      axi_read(ADDR_ID, id_data, id_response, lost);
+      check(count_response == RESP_SLVERR && count_data == 0,
+            $sformatf("counter read in the first cycle after the reset: response %0d, data 0x%08h",
+                      count_response, count_data));
+      check(id_response == RESP_OKAY && id_data == ID_VALUE,
+            $sformatf("ID read after the reset: response %0d, data 0x%08h", id_response, id_data));
+      info($sformatf("CLEAR_VALUE write in the first cycle after the reset: response %0d", write_response));
+      if (write_response == RESP_OKAY)
+        model.clear_value = 32'h1234;
+      read_register(ADDR_STATUS, read_data);
+      check(read_data[STATUS_CLEARING], $sformatf("STATUS 0x%08h shows the reset clear", read_data));
+      check_register(ADDR_CLEAR_VALUE, model.clear_value, "CLEAR_VALUE: the write executed at most once, after the reset");
+      write_register(ADDR_CLEAR_VALUE, 32'h0);
+      wait_clear_done();
+      check(state.words_lost_in_reset <= 4, $sformatf("%0d words taken after rst_core_n fell", state.words_lost_in_reset));
+      check_reset_values("after core reset");
+      check_all_counters("cleared by the core reset");
+      resume_poller();
+
+      info("the cut record's tail arrives without FIRST, then two full records");
+      tail = state.stream_queue.size();
+      load_mask(workload_mask());
+      write_register(ADDR_CTRL, control);
+      for (int r = 0; r < 2; r++) begin
+        eye_samples(random, 1300, 3 * RECORD_WORDS, 3, samples);
+        push_samples(samples, 1300, 0);
+      end
+      wait_records(400000);
+      check(model.orphan == ((tail > 255) ? 255 : tail),
+            $sformatf("model: %0d tail words counted as orphans (ORPHAN %0d)", tail, model.orphan));
+      check_status_registers("after core reset");
+      check_irq("after core reset");
+      check_all_counters("records after core reset");
+    endtask
+
+    task test_reset_axi();
+      int samples [$];
+      bit [31:0] control;
+      bit [31:0] read_data;
+      bit [31:0] value;
+      bit [1:0] write_response;
+      bit [1:0] read_response;
+      bit write_lost;
+      bit read_lost;
+      bit lost;
+      longint issued_at;
+      longint accepted_before;
+      bit [1:0] response;
+
+      control = (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_IRQ_DONE_EN);
+      load_mask(workload_mask());
+      write_register(ADDR_CLEAR_VALUE, 32'h1111_1111);
+      write_register(ADDR_CTRL, control);
+      for (int r = 0; r < 3; r++) begin
+        eye_samples(random, 1280, 3 * RECORD_WORDS, 3, samples);
+        push_samples(samples, 1280, 0);
+      end
+
+      info("AXI reset with records streaming, a pass running and accesses in flight");
+      while (!(model.in_record && model.open_record.words.size() >= 100 && model.pending.size() > 0))
+        core_edge();
+      fork
+        axi_write(ADDR_CLEAR_VALUE, 32'h2222_2222, 4'hF, write_response, write_lost, issued_at);
+        axi_read(counter_address(0, 170), read_data, read_response, read_lost);
+        begin
+          axi_edge();
+          core_edge();
+          accepted_before = state.words_accepted;
+          begin_reset(0, 1);
+          info($sformatf("rst_axi_n low at cycle %0d", state.cycle));
+        end
+      join
+      info($sformatf("write in flight %s, read in flight %s", choose(write_lost, "lost", "completed"),
+                     choose(read_lost, "lost", "completed")));
+      while (state.cycle - state.axi_reset_at < RESET_CYCLES)
+        core_edge();
+      check(state.words_accepted > accepted_before, $sformatf("%0d stream words taken during the AXI reset",
+                                                        state.words_accepted - accepted_before));
+
+      // first clk_axi cycle after the reset
+      end_reset(0, 1);
+      info($sformatf("rst_axi_n high at cycle %0d", state.cycle));
+      axi_read(ADDR_CLEAR_VALUE, value, response, lost);
+      if (!write_lost)
+        check(response == RESP_OKAY && write_response == RESP_OKAY && value == 32'h2222_2222,
+              $sformatf("first read after the AXI reset: CLEAR_VALUE 0x%08h after a completed write", value));
+      else
+        check(response == RESP_OKAY && (value == 32'h1111_1111 || value == 32'h2222_2222),
+              $sformatf("first read after the AXI reset: CLEAR_VALUE 0x%08h, old or new after a lost write", value));
+      model.clear_value = value;
+      write_register(ADDR_CLEAR_VALUE, 32'h3333_3333);
+      check_register(ADDR_CLEAR_VALUE, 32'h3333_3333, "CLEAR_VALUE written once after the reset, no replay");
+      core_cycles(50);
+      check_register(ADDR_CLEAR_VALUE, 32'h3333_3333, "CLEAR_VALUE still holds 50 cycles later");
+      check_known(ADDR_CTRL, 0);
+      check_known(ADDR_MASK_SIZE, 0);
+
+      wait_records(400000);
+      check(model.records_finished == 3, $sformatf("%0d records finished across the AXI reset", model.records_finished));
+      check_status_registers("after AXI reset");
+      check_irq("after AXI reset");
+      check_all_counters("core undisturbed by the AXI reset");
+    endtask
+
+    // ========================================================================
+    //  Run 8: reset sweep
+    // ========================================================================
+    // random mask, records and register traffic, then a reset of the given
+    // kind at its minimum length
+    task traffic_then_reset(bit core, bit axi);
+      int samples [$];
+      bit [31:0] control;
+      int records;
+      string kind;
+      kind = choose(core && axi, "both resets", choose(core, "core reset", "AXI reset"));
+      info($sformatf("%s at 16 cycles from random traffic", kind));
+
+      change_mask(random_mask(random), 32'h0);
+      control = (32'h1 << CTRL_ENABLE) | 32'(random.range(0, 3) << 1);
+      write_register(ADDR_CTRL, control);
+      records = random.range(3, 5);
+      for (int r = 0; r < records; r++) begin
+        int offset;
+        offset = random.range(0, 4000);
+        random_samples(random, 3 * random.range(10, 200), random.range(0, 1023), samples);
+        push_samples(samples, offset, random.range(0, 1));
+      end
+      repeat (random.range(50, 2000)) begin
+        if (random.chance(5))
+          check_known(ADDR_CLEAR_VALUE, 1);
+        core_edge();
+      end
+
+      if (core)
+        pause_poller();
+      core_edge();
+      begin_reset(core, axi);
+      core_cycles(RESET_CYCLES);
+      end_reset(core, axi);
+      if (core) begin
+        wait_clear_done();
+        check_reset_values(kind);
+        resume_poller();
+        bins_after_reset(kind);
+        state.stream_queue.delete();
+        load_mask(random_mask(random));
+        write_register(ADDR_CTRL, control);
+        random_samples(random, 3 * 50, random.range(0, 1023), samples);
+        push_samples(samples, random.range(0, 3000), 0);
+      end
+      wait_records(400000);
+      check_status_registers(kind);
+      check_all_counters(kind);
+    endtask
+
+    task bins_after_reset(string label);
+      int bin_list [$];
+      for (int i = 0; i < 8; i++)
+        bin_list.push_back(random.range(0, BINS - 1));
+      check_bins(bin_list, $sformatf("%s: counters cleared", label));
+    endtask
+
+    // Known register image for the sweep
+    task load_sweep_image();
+      for (int i = 0; i < VERTICES; i++)
+        write_register(ADDR_VERTEX + 14'(4 * i), 32'h8000_0000 | (32'(i + 1) << 16) | 32'(100 * i + 7));
+      write_register(ADDR_MASK_SIZE, 32'd9);
+      write_register(ADDR_CLEAR_VALUE, 32'h0BAD_F00D);
+    endtask
+
+    task check_sweep_image(string label, int skip_vertex);
+      int differences;
+      differences = 0;
+      for (int i = 0; i < VERTICES; i++) begin
+        bit [31:0] data;
+        if (i == skip_vertex)
+          continue;
+        read_register(ADDR_VERTEX + 14'(4 * i), data);
+        if (data != model.vertex_register[i]) begin
+          differences++;
+          fail($sformatf("%s: VERTEX %0d = 0x%08h, expected 0x%08h", label, i, data, model.vertex_register[i]));
+        end
+      end
+      begin
+        bit [31:0] data;
+        read_register(ADDR_MASK_SIZE, data);
+        if (data != model.mask_size)
+          differences++;
+        read_register(ADDR_CLEAR_VALUE, data);
+        if (data != model.clear_value)
+          differences++;
+        read_register(ADDR_CTRL, data);
+        if (data != model.ctrl)
+          differences++;
+      end
+      expect_true(differences == 0, $sformatf("%s: %0d registers changed", label, differences));
+    endtask
+
+    // One access with a reset asserted offset cycles after it starts
+    // (before it, for a negative offset). outcomes counts the access in
+    // flight as lost, OKAY or SLVERR, and writes that landed.
+    task sweep_point(bit core, bit axi, bit write, int offset, ref int outcomes [4]);
+      bit [31:0] target_value;
+      bit [31:0] old_value;
+      bit [31:0] data;
+      bit [31:0] new_value;
+      bit [1:0] response;
+      bit lost;
+      longint issued_at;
+      string label;
+
+      label = $sformatf("%s %s, reset at %0d", choose(core && axi, "both", choose(core, "core", "axi")),
+                        choose(write, "write", "read"), offset);
+      old_value = model.vertex_register[5];
+      target_value = 32'h8000_0000 | (32'(offset + 50) << 16) | 32'(1000 + 10 * offset + (write ? 1 : 2));
+      if (core)
+        pause_poller();
+
+      fork
+        begin
+          if (offset < 0)
+            core_cycles(-offset);
+          if (write)
+            axi_write(ADDR_VERTEX + 14'd20, target_value, 4'hF, response, lost, issued_at);
+          else
+            axi_read(ADDR_VERTEX + 14'd20, data, response, lost);
+        end
+        begin
+          axi_edge();
+          if (offset > 0)
+            core_cycles(offset);
+          begin_reset(core, axi);
+          core_cycles(RESET_CYCLES);
+          end_reset(core, axi);
+        end
+      join
+
+      outcomes[lost ? 0 : (response == RESP_OKAY ? 1 : 2)]++;
+      if (core && !lost) begin
+        if (write)
+          expect_true(response == RESP_OKAY || response == RESP_SLVERR,
+                      $sformatf("%s: write in flight ended with response %0d", label, response));
+        else
+          expect_true((response == RESP_OKAY && data == old_value) || (response == RESP_SLVERR && data == 0),
+                      $sformatf("%s: read in flight ended with response %0d, data 0x%08h (held 0x%08h)",
+                                label, response, data, old_value));
+      end
+      if (!core && !lost && !write)
+        expect_true(response == RESP_OKAY && data == old_value,
+                    $sformatf("%s: read completed before the reset with response %0d, data 0x%08h",
+                              label, response, data));
+
+      // the first cycle after the reset: a read of the target
+      axi_read(ADDR_VERTEX + 14'd20, new_value, response, lost);
+      if (!core) begin
+        // AXI reset alone: the core keeps its registers
+        expect_true(response == RESP_OKAY, $sformatf("%s: first read after the reset: response %0d", label, response));
+        if (write)
+          expect_true(new_value == old_value || new_value == target_value,
+                      $sformatf("%s: VERTEX 5 = 0x%08h, expected old 0x%08h or new 0x%08h",
+                                label, new_value, old_value, target_value));
+        else
+          expect_true(new_value == old_value, $sformatf("%s: VERTEX 5 = 0x%08h, expected 0x%08h", label, new_value, old_value));
+        if (write && new_value == target_value)
+          outcomes[3]++;
+        model.vertex_register[5] = new_value;
+        check_sweep_image(label, 5);
+      end else begin
+        // core reset: SLVERR or OKAY, and the write never lands after the reset
+        expect_true(response == RESP_SLVERR || response == RESP_OKAY,
+                    $sformatf("%s: first read after the reset: response %0d", label, response));
+        if (response == RESP_OKAY)
+          expect_true(new_value == 0, $sformatf("%s: VERTEX 5 = 0x%08h after the core reset", label, new_value));
+        wait_clear_done();
+        read_register(ADDR_VERTEX + 14'd20, new_value);
+        expect_true(new_value == 0, $sformatf("%s: VERTEX 5 = 0x%08h, not cleared or written after the reset",
+                                              label, new_value));
+        check_sweep_image(label, -1);
+        resume_poller();
+      end
+
+      // a later write lands once and stays
+      write_register(ADDR_VERTEX + 14'd20, target_value ^ 32'h0000_3FFF);
+      core_cycles(30);
+      check_known(ADDR_VERTEX + 14'd20, 1);
+      if (core)
+        load_sweep_image();
+    endtask
+
+    task test_reset_sweep();
+      int outcomes [4];
+      bit [31:0] data;
+      longint start;
+      int write_length;
+      int read_length;
+      int span;
+
+      traffic_then_reset(1, 0);
+      traffic_then_reset(0, 1);
+      traffic_then_reset(1, 1);
+
+      info("reset swept over the cycles of one access");
+      write_register(ADDR_CTRL, 32'h0);
+      wait_records(400000);
+      wait_idle();
+      load_sweep_image();
+      start = state.cycle;
+      write_register(ADDR_VERTEX + 14'd20, model.vertex_register[5]);
+      write_length = int'(state.cycle - start);
+      start = state.cycle;
+      read_register(ADDR_VERTEX + 14'd20, data);
+      read_length = int'(state.cycle - start);
+      span = (write_length > read_length ? write_length : read_length) + 2;
+      info($sformatf("a write takes %0d and a read %0d clk_core cycles; the reset is asserted up to %0d cycles in",
+                     write_length, read_length, span));
+
+      for (int kind = 0; kind < 3; kind++) begin
+        bit core;
+        bit axi;
+        core = (kind != 0);
+        axi = (kind != 1);
+        for (int write = 0; write < 2; write++) begin
+          int failures_before;
+          int first;
+          failures_before = state.failures;
+          for (int k = 0; k < 4; k++)
+            outcomes[k] = 0;
+
+          // an access cannot start while the AXI slave is held in reset
+          first = axi ? 0 : -2;
+          for (int offset = first; offset <= span; offset++)
+            sweep_point(core, axi, write[0], offset, outcomes);
+          check(state.failures == failures_before,
+                $sformatf("%s against a %s, asserted at %0d to %0d: %0d lost, %0d OKAY, %0d SLVERR, %0d landed",
+                          choose(kind == 0, "AXI reset", choose(kind == 1, "core reset", "both resets")),
+                          choose(write[0], "write", "read"), first, span, outcomes[0], outcomes[1], outcomes[2], outcomes[3]));
+        end
+      end
+    endtask
+
+    // ========================================================================
+    //  Runs 9 and 10: random
+    // ========================================================================
+
+    // concurrent random register traffic while records stream
+    task random_traffic();
+      while (state.traffic_on) begin
+        int choice;
+        bit [1:0] response;
+        bit [31:0] value;
+        bit okay;
+        choice = traffic_random.range(0, 99);
+        if (choice < 30) begin
+          check_known(ADDR_VERTEX + 14'(4 * traffic_random.range(0, 18)), 1);
+        end else if (choice < 50) begin
+          read_counter(traffic_random.range(0, 2), traffic_random.range(0, BINS - 1), value, okay);
+        end else if (choice < 60) begin
+          bit [13:0] address;
+          address = 14'(traffic_random.next());
+          if (decode(address) != SPACE_COUNTER)
+            check_known(address, 1);
+        end else if (choice < 70) begin
+          bus_write(ADDR_CLEAR_VALUE, traffic_random.next() & 32'h0000_FFFF, 4'(traffic_random.next()), RESP_OKAY, response);
+        end else if (choice < 78) begin
+          bus_write(ADDR_VERTEX + 14'(4 * traffic_random.range(0, 15)), traffic_random.next(), 4'hF, RESP_SLVERR, response);
+        end else if (choice < 84) begin
+          bit [13:0] address;
+          bit [31:0] data;
+          bit [3:0] strobe;
+          space_t space;
+
+          // any address but those whose effect races the traffic
+          address = 14'(traffic_random.next());
+          data = traffic_random.next();
+          strobe = 4'(traffic_random.next());
+          space = decode(address);
+          if (space != SPACE_CTRL && space != SPACE_COMMAND && space != SPACE_IRQ_STATUS)
+            bus_write(address, data, strobe, model.write_response(address, data, strobe, 0, 0), response);
+        end else if (choice < 90) begin
+          bus_write(ADDR_CTRL, (32'h1 << CTRL_ENABLE) | 32'(traffic_random.range(0, 3) << 1), 4'hF, RESP_OKAY, response);
+        end else if (choice < 93) begin
+          bus_write(ADDR_COMMAND, (32'h1 << COMMAND_CLEAR) | (32'h1 << COMMAND_PERF_CLEAR), 4'hF, EXPECT_ANY, response);
+        end else begin
+          core_cycles(traffic_random.range(1, 40));
+        end
+      end
+    endtask
+
+    // Records of random length and framing faults; most of them start near
+    // a vertex of the mask so that the edges are crossed at every scale.
+    task random_records(int count, mte_mask mask);
+      int samples [$];
+      for (int r = 0; r < count; r++) begin
+        int words;
+        int offset;
+        int gap;
+        int start;
+        bit [31:0] record_words [$];
+        int choice;
+
+        choice = random.range(0, 99);
+        words = (choice < 70) ? random.range(1, 48) : ((choice < 95) ? random.range(49, 200) : random.range(500, 513));
+        offset = random.range(0, 3600);
+        start = random.range(0, 1023);
+        if (random.chance(60) && mask.vertex_count > 0) begin
+          int vertex;
+          vertex = random.range(0, mask.vertex_count - 1);
+          offset = mask.x[vertex] - random.range(0, 3 * words);
+          start = mask.y[vertex] + random.range(-60, 60);
+        end
+        if (random.chance(15))
+          offset = random.range(3900, 4095);
+        if (offset < 0)
+          offset = 0;
+        if (offset > SCREEN_LAST)
+          offset = SCREEN_LAST;
+        gap = random.chance(50) ? 0 : random.range(0, 3);
+        if (random.chance(30))
+          eye_samples(random, offset, 3 * words, random.range(0, 2), samples);
+        else
+          random_samples(random, 3 * words, start, samples);
+        pack_record(samples, record_words);
+        if (words > RECORD_WORDS)
+          record_words[RECORD_WORDS - 1][WORD_LAST] = 0;
+
+        // framing faults
+        if (random.chance(8))
+          record_words[0][WORD_FIRST] = 0;
+        if (random.chance(8) && record_words.size() > 2)
+          record_words[record_words.size() / 2][WORD_FIRST] = 1;
+        if (random.chance(6))
+          record_words[record_words.size() - 1][WORD_LAST] = 0;
+        if (random.chance(6))
+          record_words.push_back(sample_word(random.range(0, 1000), 0, 1));
+        if (random.chance(6))
+          for (int i = random.range(1, 4); i > 0; i--)
+            record_words.push_front(sample_word(random.range(0, 1000), 0, 0));
+        push_words(record_words, offset, gap);
+      end
+    endtask
+
+    task test_random();
+      int episodes;
+      bit [31:0] control;
+      int bin_list [$];
+      state.bus_jitter = 1;
+      state.stream_junk = 1;
+      episodes = 5;
+      for (int episode = 0; episode < episodes; episode++) begin
+        mte_mask mask;
+        mask = random_mask(random);
+        info($sformatf("episode %0d: NV %0d, %0d edges", episode, mask.vertex_count, mask.edges()));
+
+        // quiet changes while disabled and idle
+        wait_records(400000);
+        write_register(ADDR_CTRL, 32'h0);
+        wait_records(400000);
+        wait_idle();
+        load_mask(mask);
+        if (random.chance(50)) begin
+          write_register(ADDR_CLEAR_VALUE, random.chance(70) ? 32'h0 : random.next() & 32'h00FF_FFFF);
+          write_register(ADDR_COMMAND, 32'h1 << COMMAND_CLEAR);
+        end
+        if (random.chance(40))
+          write_register(ADDR_COMMAND, 32'h1 << COMMAND_ERRORS_CLEAR);
+        write_register(ADDR_IRQ_STATUS, 32'h3);
+        control = (32'h1 << CTRL_ENABLE) | 32'(random.range(0, 3) << 1);
+        write_register(ADDR_CTRL, control);
+
+        // records with register traffic alongside
+        random_records(random.range(3, 7), mask);
+        state.traffic_on = 1;
+        fork
+          random_traffic();
+          random_traffic();
+          begin
+            wait_records(400000);
+            state.traffic_on = 0;
+          end
+        join
+        wait_records(400000);
+        wait_idle();
+        check_status_registers($sformatf("episode %0d", episode));
+        check_irq($sformatf("episode %0d", episode));
+        bin_list.delete();
+        for (int i = 0; i < 24; i++)
+          bin_list.push_back(random.range(0, BINS - 1));
+        check_bins(bin_list, $sformatf("episode %0d", episode));
+      end
+      check_all_counters("random");
+    endtask
+
+    // ======================================================================
+    //  Run control
+    // ======================================================================
+    function new(virtual mte_bench_if bench_pins);
+      pins = bench_pins;
+      state = new();
+    endfunction
+
+    task cycle_counter();
+      forever begin
+        @(posedge pins.clk_core);
+        state.cycle++;
+      end
+    endtask
+
+    task run();
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      if (!$value$plusargs("period_ns=%f", period_ns))
+        period_ns = 11.111;
+      drive_delay = period_ns / 4.0;
+      watchdog_ns = WATCHDOG_CYCLES * period_ns;
+
+      model = new();
+      random = new(seed);
+      stream_random = new(seed + 101);
+      bus_random = new(seed + 202);
+      traffic_random = new(seed + 303);
+
+      pins.rst_core_n = 0;
+      pins.rst_axi_n = 0;
+      pins.smp_valid = 0;
+      pins.smp_data = 0;
+      pins.smp_offset = 0;
+      idle_write_channels();
+      idle_read_channels();
+
+      $display("      run %s, seed %0d, clk_core %0.3f ns", test_name, seed, period_ns);
+      fork
+        cycle_counter();
+        stream_driver();
+        stream_monitor();
+        output_monitor();
+        bus_monitor();
+        poller();
+        watchdog();
+      join_none
+
+      power_on();
+      case (test_name)
+        "workload":    test_workload();
+        "geometry":    test_geometry();
+        "counters":    test_counters();
+        "framing":     test_framing();
+        "registers":   test_registers();
+        "reset_core":  test_reset_core();
+        "reset_axi":   test_reset_axi();
+        "reset_sweep": test_reset_sweep();
+        "random":      test_random();
+        default:       fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
