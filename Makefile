@@ -27,10 +27,21 @@ export CELL_LIB     = $(SLOW_LIB)
 
 CORNERS    = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CORNER_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
+FAST_LIB   = $(call CORNER_LIB,ff_n40C_1v95)
+
+# Extraction rules of each corner, as sign-off takes them
+RCX_RULES_ss_100C_1v60 = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_RULES_tt_025C_1v80 = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+RCX_RULES_ff_n40C_1v95 = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export RCX_SLOW_RULES  = $(RCX_RULES_ss_100C_1v60)
+
+CELL_GDS   = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+STREAM_LYT = $(PLATFORM_DIR)/sky130hd.lyt
 
 SRAM       = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LEF   = $(SRAM_VIEWS)/lef/$(SRAM).lef
+SRAM_GDS   = $(SRAM_VIEWS)/gds/$(SRAM).gds
 
 # The macro's Liberty limits address and mask slew to 0.04 ns, which no kit
 # cell meets. The flow reads a copy without that limit, and the SDC sets one.
@@ -57,9 +68,11 @@ TOP_RTL  = rtl/mte_reset_sync.v rtl/mte_clock_gate.v rtl/mte_sram_512x32.v \
            rtl/mte_margin_ctrl.v rtl/mte_regs.v rtl/mte_axi_slave.v rtl/mte_lane.v rtl/mte_top.v
 TOP_SDC  = constraints/mte_top.func.sdc constraints/mte_top.common.sdc
 
-FLOW_SETUP = flow/common/setup.tcl
-SCAN_FLOW  = flow/common/scan_twins.tcl flow/common/scan_swap.tcl
-TIMED_FLOW = flow/common/ideal_clock.tcl flow/common/reports.tcl
+FLOW_SETUP  = flow/common/setup.tcl
+SCAN_FLOW   = flow/common/scan_twins.tcl flow/common/scan_swap.tcl
+STITCH_FLOW = flow/common/clock_tree.tcl flow/common/scan_stitch.tcl
+TIMED_FLOW  = flow/common/ideal_clock.tcl flow/common/reports.tcl
+TREE_FLOW   = flow/common/reports.tcl flow/common/clock_tree.tcl
 
 # --------------------------------------------------------------------------
 # Stage records
@@ -83,22 +96,33 @@ define run
 	@grep -h '^mte_' $(1) || true
 endef
 
+# Stages from the clock tree on read the fast corner's libraries too
 LANE_MACROS = MACRO_LEFS="" MACRO_LIBS=""
+LANE_TREE   = $(LANE_MACROS) FAST_LIBS="$(FAST_LIB)"
 
-LANE_LEF   = build/mte_lane/views/mte_lane.lef
-LANE_LIBS  = $(foreach corner,$(CORNERS),build/mte_lane/views/mte_lane_$(corner).lib)
-TOP_LEFS   = $(SRAM_LEF) $(LANE_LEF)
-TOP_LIBS   = $(SRAM_LIB) build/mte_lane/views/mte_lane_ss_100C_1v60.lib
-TOP_MACROS  = MACRO_LEFS="$(TOP_LEFS)" MACRO_LIBS="$(TOP_LIBS)"
+LANE_LEF    = build/mte_lane/views/mte_lane.lef
+LANE_LIBS   = $(foreach corner,$(CORNERS),build/mte_lane/views/mte_lane_$(corner).lib)
 
-.PHONY: all lane lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-views lane-picture \
-        top top-synth top-floorplan top-pdn top-scan top-place top-picture clean FORCE
+# The top reads copies of the macro abstracts with antenna values
+SRAM_ANTENNA_LEF = build/kit/$(SRAM).lef
+LANE_ANTENNA_LEF = build/mte_lane/views/mte_lane.antenna.lef
+
+TOP_LEFS      = $(SRAM_ANTENNA_LEF) $(LANE_ANTENNA_LEF)
+TOP_LIBS      = $(SRAM_LIB) build/mte_lane/views/mte_lane_ss_100C_1v60.lib
+TOP_FAST_LIBS = $(FAST_LIB) $(SRAM_LIB) build/mte_lane/views/mte_lane_ff_n40C_1v95.lib
+TOP_MACROS    = MACRO_LEFS="$(TOP_LEFS)" MACRO_LIBS="$(TOP_LIBS)"
+TOP_TREE      = $(TOP_MACROS) FAST_LIBS="$(TOP_FAST_LIBS)"
+
+.PHONY: all lane lane-synth lane-floorplan lane-pdn lane-scan lane-stitch lane-place lane-cts lane-route \
+        lane-gds lane-views lane-picture \
+        top top-synth top-floorplan top-pdn top-scan top-stitch top-place top-cts top-route top-gds \
+        top-picture clean FORCE
 FORCE:
 
 all: lane top
 
-lane: lane-picture lane-views
-top:  top-picture
+lane: lane-picture lane-views lane-gds
+top:  top-picture top-gds
 
 # --------------------------------------------------------------------------
 # Kit copies
@@ -109,6 +133,18 @@ top:  top-picture
 $(SRAM_LIB): $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib FORCE
 	@mkdir -p $(@D)
 	@sed -e '/max_transition *: *0.04 *;/d' $< > $@
+
+# The SRAM's LEF and the lane abstract carry no antenna values, so a long
+# net into them could break the antenna rule unseen. The copies give every
+# input pin a gate area, which the antenna repair then protects.
+ANTENNA_GATE = awk '{ print } /^ *DIRECTION +INPUT *;/ { print "    ANTENNAGATEAREA 0.06 ;" }'
+
+$(SRAM_ANTENNA_LEF): $(SRAM_LEF) FORCE
+	@mkdir -p $(@D)
+	@$(ANTENNA_GATE) $< > $@
+
+$(LANE_ANTENNA_LEF): $(LANE_LEF)
+	@$(ANTENNA_GATE) $< > $@
 
 # --------------------------------------------------------------------------
 # mte_lane: synthesis
@@ -137,14 +173,17 @@ LANE_PDN_INPUTS       = flow/mte_lane/pdn.tcl $(FLOW_SETUP) build/mte_lane/floor
 LANE_SCAN_INPUTS      = flow/mte_lane/scan.tcl $(FLOW_SETUP) $(SCAN_FLOW) build/mte_lane/pdn.odb
 LANE_GLOBAL_INPUTS    = flow/mte_lane/global_place.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(LANE_SDC) \
                         build/mte_lane/scan.odb $(SLOW_LIB)
+LANE_STITCH_INPUTS    = flow/mte_lane/stitch.tcl $(FLOW_SETUP) $(STITCH_FLOW) \
+                        build/mte_lane/global_place.odb
 LANE_REPAIR_INPUTS    = flow/mte_lane/repair.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(LANE_SDC) \
-                        build/mte_lane/global_place.odb $(SLOW_LIB)
+                        build/mte_lane/stitch.odb $(SLOW_LIB)
 LANE_DETAIL_INPUTS    = flow/mte_lane/detail_place.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(LANE_SDC) \
                         build/mte_lane/repair.odb $(SLOW_LIB)
 
 lane-floorplan: build/mte_lane/floorplan.odb
 lane-pdn:       build/mte_lane/pdn.odb
 lane-scan:      build/mte_lane/scan.odb
+lane-stitch:    build/mte_lane/stitch.odb
 lane-place:     build/mte_lane/placed.odb
 
 build/mte_lane/floorplan.sum: $(LANE_FLOORPLAN_INPUTS) FORCE
@@ -164,8 +203,13 @@ build/mte_lane/scan.odb: build/mte_lane/scan.sum
 
 build/mte_lane/global_place.sum: $(LANE_GLOBAL_INPUTS) FORCE
 	$(call stamp,$(LANE_GLOBAL_INPUTS),$(LAYOUT_VERSION))
-build/mte_lane/global_place.odb: build/mte_lane/global_place.sum
+build/mte_lane/global_place.odb build/mte_lane/global_place.def &: build/mte_lane/global_place.sum
 	$(call run,build/mte_lane/logs/global_place.log,$(LANE_MACROS) $(LAYOUT) flow/mte_lane/global_place.tcl)
+
+build/mte_lane/stitch.sum: $(LANE_STITCH_INPUTS) FORCE
+	$(call stamp,$(LANE_STITCH_INPUTS),$(LAYOUT_VERSION))
+build/mte_lane/stitch.odb build/mte_lane/scan_chains.txt &: build/mte_lane/stitch.sum
+	$(call run,build/mte_lane/logs/stitch.log,$(LANE_MACROS) $(LAYOUT) flow/mte_lane/stitch.tcl)
 
 build/mte_lane/repair.sum: $(LANE_REPAIR_INPUTS) FORCE
 	$(call stamp,$(LANE_REPAIR_INPUTS),$(LAYOUT_VERSION))
@@ -178,6 +222,53 @@ build/mte_lane/placed.odb build/mte_lane/placed.def &: build/mte_lane/detail_pla
 	$(call run,build/mte_lane/logs/detail_place.log,$(LANE_MACROS) $(LAYOUT) flow/mte_lane/detail_place.tcl)
 
 # --------------------------------------------------------------------------
+# mte_lane: clock tree and routing
+# --------------------------------------------------------------------------
+
+LANE_CTS_INPUTS    = flow/mte_lane/cts.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
+                     build/mte_lane/placed.odb $(SLOW_LIB) $(FAST_LIB)
+LANE_GROUTE_INPUTS = flow/mte_lane/global_route.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
+                     build/mte_lane/cts.odb $(SLOW_LIB) $(FAST_LIB)
+LANE_DROUTE_INPUTS = flow/mte_lane/detail_route.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
+                     build/mte_lane/global_route.odb $(SLOW_LIB) $(FAST_LIB) $(RCX_SLOW_RULES)
+
+lane-cts:   build/mte_lane/cts.odb
+lane-route: build/mte_lane/final.odb
+
+build/mte_lane/cts.sum: $(LANE_CTS_INPUTS) FORCE
+	$(call stamp,$(LANE_CTS_INPUTS),$(LAYOUT_VERSION))
+build/mte_lane/cts.odb: build/mte_lane/cts.sum
+	$(call run,build/mte_lane/logs/cts.log,$(LANE_TREE) $(LAYOUT) flow/mte_lane/cts.tcl)
+
+build/mte_lane/global_route.sum: $(LANE_GROUTE_INPUTS) FORCE
+	$(call stamp,$(LANE_GROUTE_INPUTS),$(LAYOUT_VERSION))
+build/mte_lane/global_route.odb: build/mte_lane/global_route.sum
+	$(call run,build/mte_lane/logs/global_route.log,$(LANE_TREE) $(LAYOUT) flow/mte_lane/global_route.tcl)
+
+build/mte_lane/detail_route.sum: $(LANE_DROUTE_INPUTS) FORCE
+	$(call stamp,$(LANE_DROUTE_INPUTS),$(LAYOUT_VERSION))
+build/mte_lane/final.odb build/mte_lane/final.def build/mte_lane/final.v &: build/mte_lane/detail_route.sum
+	$(call run,build/mte_lane/logs/detail_route.log,$(LANE_TREE) $(LAYOUT) flow/mte_lane/detail_route.tcl)
+
+# --------------------------------------------------------------------------
+# mte_lane: GDS
+# --------------------------------------------------------------------------
+
+# KLayout merges the routed DEF with the kit's cell layouts
+STREAM = klayout -zz -r flow/common/stream.py -rd tech=$(STREAM_LYT)
+
+LANE_STREAM_INPUTS = flow/common/stream.py build/mte_lane/final.def $(TECH_LEF) $(CELL_LEF) $(CELL_GDS)
+
+lane-gds: build/mte_lane/final.gds
+
+build/mte_lane/stream.sum: $(LANE_STREAM_INPUTS) FORCE
+	$(call stamp,$(LANE_STREAM_INPUTS),)
+build/mte_lane/final.gds: build/mte_lane/stream.sum
+	$(call run,build/mte_lane/logs/stream.log, \
+	    $(STREAM) -rd routed=build/mte_lane/final.def -rd lefs="$(TECH_LEF) $(CELL_LEF)" \
+	    -rd gds="$(CELL_GDS)" -rd vias=mte_lane_ -rd out=$@)
+
+# --------------------------------------------------------------------------
 # mte_lane: views for the top
 # --------------------------------------------------------------------------
 
@@ -185,23 +276,25 @@ build/mte_lane/placed.odb build/mte_lane/placed.def &: build/mte_lane/detail_pla
 # drivers, which a model would count into every arc, and without derates,
 # which the top applies to the model's arcs. Each corner has a session of
 # its own, so that no corner's delays leak into another's model.
-lane-views: $(LANE_LEF) $(LANE_LIBS)
+lane-views: $(LANE_LEF) $(LANE_LIBS) $(LANE_SPEFS)
 
 build/mte_lane/views/%.sdc: constraints/%.sdc FORCE
 	@mkdir -p $(@D)
 	@sed -e '/set_driving_cell/d' -e '/set_timing_derate/d' $< > $@
 
 LANE_VIEW_SDC = build/mte_lane/views/mte_lane.func.sdc build/mte_lane/views/mte_lane.common.sdc
-LANE_VIEW_INPUTS = flow/mte_lane/views.tcl $(FLOW_SETUP) flow/common/ideal_clock.tcl \
-                   $(LANE_VIEW_SDC) build/mte_lane/placed.odb
+LANE_VIEW_INPUTS = flow/mte_lane/views.tcl $(FLOW_SETUP) $(LANE_VIEW_SDC) build/mte_lane/final.odb \
+                   $(foreach corner,$(CORNERS),$(RCX_RULES_$(corner)))
+LANE_SPEFS = $(foreach corner,$(CORNERS),build/mte_lane/views/mte_lane_$(corner).spef)
 
 build/mte_lane/views/timing.sum: $(LANE_VIEW_INPUTS) FORCE
 	$(call stamp,$(LANE_VIEW_INPUTS),$(LAYOUT_VERSION))
-build/mte_lane/views/mte_lane_%.lib: build/mte_lane/views/timing.sum
+build/mte_lane/views/mte_lane_%.lib build/mte_lane/views/mte_lane_%.spef &: build/mte_lane/views/timing.sum
 	$(call run,build/mte_lane/logs/views_$*.log, \
-	    CORNER=$* CELL_LIB=$(call CORNER_LIB,$*) $(LANE_MACROS) $(LAYOUT) flow/mte_lane/views.tcl)
+	    CORNER=$* CELL_LIB=$(call CORNER_LIB,$*) RCX_RULES=$(RCX_RULES_$*) $(LANE_MACROS) \
+	    $(LAYOUT) flow/mte_lane/views.tcl)
 
-LANE_ABSTRACT_INPUTS = flow/mte_lane/abstract.tcl $(FLOW_SETUP) build/mte_lane/placed.odb
+LANE_ABSTRACT_INPUTS = flow/mte_lane/abstract.tcl $(FLOW_SETUP) build/mte_lane/final.odb
 
 build/mte_lane/views/abstract.sum: $(LANE_ABSTRACT_INPUTS) FORCE
 	$(call stamp,$(LANE_ABSTRACT_INPUTS),$(LAYOUT_VERSION))
@@ -235,14 +328,17 @@ TOP_PDN_INPUTS       = flow/mte_top/pdn.tcl $(FLOW_SETUP) build/mte_top/floorpla
 TOP_SCAN_INPUTS      = flow/mte_top/scan.tcl $(FLOW_SETUP) $(SCAN_FLOW) build/mte_top/pdn.odb
 TOP_GLOBAL_INPUTS    = flow/mte_top/global_place.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
                        build/mte_top/scan.odb $(SLOW_LIB) $(TOP_LIBS)
+TOP_STITCH_INPUTS    = flow/mte_top/stitch.tcl $(FLOW_SETUP) $(STITCH_FLOW) \
+                       build/mte_top/global_place.odb build/mte_lane/scan_chains.txt $(TOP_LEFS) $(TOP_LIBS)
 TOP_REPAIR_INPUTS    = flow/mte_top/repair.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
-                       build/mte_top/global_place.odb $(SLOW_LIB) $(TOP_LIBS)
+                       build/mte_top/stitch.odb $(SLOW_LIB) $(TOP_LIBS)
 TOP_DETAIL_INPUTS    = flow/mte_top/detail_place.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
                        build/mte_top/repair.odb $(SLOW_LIB) $(TOP_LIBS)
 
 top-floorplan: build/mte_top/floorplan.odb
 top-pdn:       build/mte_top/pdn.odb
 top-scan:      build/mte_top/scan.odb
+top-stitch:    build/mte_top/stitch.odb
 top-place:     build/mte_top/placed.odb
 
 build/mte_top/floorplan.sum: $(TOP_FLOORPLAN_INPUTS) FORCE
@@ -262,8 +358,13 @@ build/mte_top/scan.odb: build/mte_top/scan.sum
 
 build/mte_top/global_place.sum: $(TOP_GLOBAL_INPUTS) FORCE
 	$(call stamp,$(TOP_GLOBAL_INPUTS),$(LAYOUT_VERSION))
-build/mte_top/global_place.odb: build/mte_top/global_place.sum
+build/mte_top/global_place.odb build/mte_top/global_place.def &: build/mte_top/global_place.sum
 	$(call run,build/mte_top/logs/global_place.log,$(TOP_MACROS) $(LAYOUT) flow/mte_top/global_place.tcl)
+
+build/mte_top/stitch.sum: $(TOP_STITCH_INPUTS) FORCE
+	$(call stamp,$(TOP_STITCH_INPUTS),$(LAYOUT_VERSION))
+build/mte_top/stitch.odb build/mte_top/scan_chains.txt &: build/mte_top/stitch.sum
+	$(call run,build/mte_top/logs/stitch.log,$(TOP_MACROS) $(LAYOUT) flow/mte_top/stitch.tcl)
 
 build/mte_top/repair.sum: $(TOP_REPAIR_INPUTS) FORCE
 	$(call stamp,$(TOP_REPAIR_INPUTS),$(LAYOUT_VERSION))
@@ -274,6 +375,53 @@ build/mte_top/detail_place.sum: $(TOP_DETAIL_INPUTS) FORCE
 	$(call stamp,$(TOP_DETAIL_INPUTS),$(LAYOUT_VERSION))
 build/mte_top/placed.odb build/mte_top/placed.def &: build/mte_top/detail_place.sum
 	$(call run,build/mte_top/logs/detail_place.log,$(TOP_MACROS) $(LAYOUT) flow/mte_top/detail_place.tcl)
+
+# --------------------------------------------------------------------------
+# mte_top: clock trunks and routing
+# --------------------------------------------------------------------------
+
+TOP_CTS_INPUTS    = flow/mte_top/cts.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
+                    build/mte_top/placed.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS)
+TOP_GROUTE_INPUTS = flow/mte_top/global_route.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
+                    build/mte_top/cts.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS)
+TOP_DROUTE_INPUTS = flow/mte_top/detail_route.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
+                    build/mte_top/global_route.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS) $(RCX_SLOW_RULES)
+
+top-cts:   build/mte_top/cts.odb
+top-route: build/mte_top/final.odb
+
+build/mte_top/cts.sum: $(TOP_CTS_INPUTS) FORCE
+	$(call stamp,$(TOP_CTS_INPUTS),$(LAYOUT_VERSION))
+build/mte_top/cts.odb: build/mte_top/cts.sum
+	$(call run,build/mte_top/logs/cts.log,$(TOP_TREE) $(LAYOUT) flow/mte_top/cts.tcl)
+
+build/mte_top/global_route.sum: $(TOP_GROUTE_INPUTS) FORCE
+	$(call stamp,$(TOP_GROUTE_INPUTS),$(LAYOUT_VERSION))
+build/mte_top/global_route.odb: build/mte_top/global_route.sum
+	$(call run,build/mte_top/logs/global_route.log,$(TOP_TREE) $(LAYOUT) flow/mte_top/global_route.tcl)
+
+build/mte_top/detail_route.sum: $(TOP_DROUTE_INPUTS) FORCE
+	$(call stamp,$(TOP_DROUTE_INPUTS),$(LAYOUT_VERSION))
+build/mte_top/final.odb build/mte_top/final.def build/mte_top/final.v &: build/mte_top/detail_route.sum
+	$(call run,build/mte_top/logs/detail_route.log,$(TOP_TREE) $(LAYOUT) flow/mte_top/detail_route.tcl)
+
+# --------------------------------------------------------------------------
+# mte_top: GDS
+# --------------------------------------------------------------------------
+
+# The lane's GDS comes after the kit's cells, and its copies of them are the
+# same. Vias of each level carry the level's name.
+TOP_STREAM_INPUTS = flow/common/stream.py build/mte_top/final.def $(TECH_LEF) $(CELL_LEF) $(TOP_LEFS) \
+                    $(CELL_GDS) $(SRAM_GDS) build/mte_lane/final.gds
+
+top-gds: build/mte_top/final.gds
+
+build/mte_top/stream.sum: $(TOP_STREAM_INPUTS) FORCE
+	$(call stamp,$(TOP_STREAM_INPUTS),)
+build/mte_top/final.gds: build/mte_top/stream.sum
+	$(call run,build/mte_top/logs/stream.log, \
+	    $(STREAM) -rd routed=build/mte_top/final.def -rd lefs="$(TECH_LEF) $(CELL_LEF) $(TOP_LEFS)" \
+	    -rd gds="$(CELL_GDS) $(SRAM_GDS) build/mte_lane/final.gds" -rd vias=mte_top_ -rd out=$@)
 
 # --------------------------------------------------------------------------
 # Pictures
@@ -305,3 +453,6 @@ runs/mte_top_place.png: build/mte_top/picture.sum
 
 clean:
 	rm -rf build/kit build/mte_lane build/mte_top
+
+# Own checks beside the sign-off command
+include signoff.mk

@@ -22,13 +22,16 @@ gds   = "build/mte_top/final.gds"
 # Macros
 # --------------------------------------------------------------------------
 
+# The layout reads run-time copies of both abstracts with antenna gate
+# areas on their input pins
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef   = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "mte_lane"
-lef  = "build/mte_lane/views/mte_lane.lef"
+lef  = "build/mte_lane/views/mte_lane.antenna.lef"
 gds  = "build/mte_lane/final.gds"
 lib  = { slow = "build/mte_lane/views/mte_lane_ss_100C_1v60.lib", typical = "build/mte_lane/views/mte_lane_tt_025C_1v80.lib", fast = "build/mte_lane/views/mte_lane_ff_n40C_1v95.lib" }
 
@@ -90,6 +93,11 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_latch"]
+reason = "lockup latch of scan chain 8 between its clk_axi and clk_core flops, transparent while clk_axi is low"
 
 # --------------------------------------------------------------------------
 # Macro pins

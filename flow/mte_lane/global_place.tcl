@@ -18,4 +18,5 @@ set_routing_layers -signal met1-met4
 # which keeps wires short and leaves room for the repair buffers
 global_placement -timing_driven -density 0.60
 
-write_db build/mte_lane/global_place.odb
+write_db  build/mte_lane/global_place.odb
+write_def build/mte_lane/global_place.def

@@ -18,4 +18,5 @@ set_routing_layers -signal met1-met5
 # gathered near the macro pins and ports that it serves
 global_placement -timing_driven -density 0.60
 
-write_db build/mte_top/global_place.odb
+write_db  build/mte_top/global_place.odb
+write_def build/mte_top/global_place.def

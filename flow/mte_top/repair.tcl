@@ -5,7 +5,7 @@
 source flow/common/setup.tcl
 source flow/common/reports.tcl
 
-read_db build/mte_top/global_place.odb
+read_db build/mte_top/stitch.odb
 read_sdc constraints/mte_top.func.sdc
 source flow/common/ideal_clock.tcl
 
@@ -20,8 +20,11 @@ estimate_parasitics -placement
 # Ports and electrical limits
 # --------------------------------------------------------------------------
 
+# Nets into the lanes end on pins that the antenna repair cannot protect
+# from inside, so long nets are cut at 500 um, which keeps their metal
+# within the antenna rule
 buffer_ports -inputs -outputs
-repair_design
+repair_design -max_wire_length 500
 
 # --------------------------------------------------------------------------
 # Setup

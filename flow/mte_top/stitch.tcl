@@ -1,0 +1,167 @@
+# ==========================================================================
+# stitch.tcl : top scan chains through the lanes
+# ==========================================================================
+
+source flow/common/setup.tcl
+source flow/common/clock_tree.tcl
+source flow/common/scan_stitch.tcl
+
+read_db build/mte_top/global_place.odb
+
+set block [ord::get_db_block]
+
+# Bands of eight rows, about 22 um
+set band  [expr {8 * 2.72}]
+
+# --------------------------------------------------------------------------
+# Lane chains
+# --------------------------------------------------------------------------
+
+# Chain 2i+j of the top ends in chain j of lane i. The lane's own record
+# gives each lane chain's flops.
+set lane_chains {}
+set file [open build/mte_lane/scan_chains.txt]
+foreach line [split [string trim [read $file]] \n] {
+    dict set lane_chains [string range [lindex $line 0] 5 end] [lrange $line 3 end]
+}
+close $file
+
+# --------------------------------------------------------------------------
+# Flops by clock
+# --------------------------------------------------------------------------
+
+set core_flops {}
+set axi_flops  {}
+foreach flop [scan_flops] {
+    switch [scan_flop_clock $flop] {
+        clk_core { lappend core_flops $flop }
+        clk_axi  { lappend axi_flops $flop }
+        default  { error "no clock port behind [$flop getName]" }
+    }
+}
+
+# --------------------------------------------------------------------------
+# Balance
+# --------------------------------------------------------------------------
+
+# All nine chains get the same length, lane flops counted in. Chain 8 takes
+# every clk_axi flop and the clk_core flops nearest the AXI slave, and the
+# other chains share the rest of the clk_core flops.
+set total [expr {[llength $core_flops] + [llength $axi_flops]}]
+foreach chain {0 1 2 3 4 5 6 7} {
+    incr total [llength [dict get $lane_chains [expr {$chain % 2}]]]
+}
+set length [expr {int(ceil($total / 9.0))}]
+set chain8_core [expr {$length - [llength $axi_flops]}]
+if {$chain8_core < 0} {
+    error "chain 8 holds [llength $axi_flops] clk_axi flops, over the chain length of $length"
+}
+
+# clk_core flops by distance from the AXI slave's flops
+set axi_x 0.0
+set axi_y 0.0
+foreach flop $axi_flops {
+    lassign [scan_position $flop] x y
+    set axi_x [expr {$axi_x + $x / [llength $axi_flops]}]
+    set axi_y [expr {$axi_y + $y / [llength $axi_flops]}]
+}
+set ranked {}
+foreach flop $core_flops {
+    lassign [scan_position $flop] x y
+    lappend ranked [list [expr {abs($x - $axi_x) + abs($y - $axi_y)}] $flop]
+}
+set ranked [lsort -real -index 0 $ranked]
+set chain8_flops [lmap item [lrange $ranked 0 [expr {$chain8_core - 1}]] {lindex $item 1}]
+set shared_flops [lmap item [lrange $ranked $chain8_core end] {lindex $item 1}]
+
+# The rest go west to east, so that each lane's chains take the flops
+# nearest it
+set ranked {}
+foreach flop $shared_flops {
+    lappend ranked [list [lindex [scan_position $flop] 0] $flop]
+}
+set shared_flops [lmap item [lsort -real -index 0 $ranked] {lindex $item 1}]
+
+# --------------------------------------------------------------------------
+# Chains 0 to 7
+# --------------------------------------------------------------------------
+
+# Each runs north from its scan input on the south edge to its lane's scan
+# input on the lane's south edge, then through the lane chain.
+set record {}
+set start  0
+foreach chain {0 1 2 3 4 5 6 7} {
+    set lane_index [expr {$chain / 2}]
+    set lane_chain [expr {$chain % 2}]
+    set lane_flops [dict get $lane_chains $lane_chain]
+    set count      [expr {$length - [llength $lane_flops]}]
+    if {$chain == 7} {
+        set count [expr {[llength $shared_flops] - $start}]
+    }
+    set part  [lrange $shared_flops $start [expr {$start + $count - 1}]]
+    incr start $count
+
+    set scan_in  "scan_in\[$chain\]"
+    set scan_out "scan_out\[$chain\]"
+    set port     [$block findBTerm $scan_in]
+    set entry_x  [um [[$port getBBox] xMin]]
+    set order    [scan_keep_first_stage_inside [scan_serpentine $part $band north $entry_x]]
+
+    # The RTL joins the port to the lane pin. The top's flops go between.
+    set lane     [$block findInst u_lane$lane_index]
+    set lane_pin [$lane findITerm "scan_in\[$lane_chain\]"]
+    set in_net   [$port getNet]
+    $lane_pin disconnect
+    set last_net [scan_connect $order $in_net]
+    $lane_pin connect $last_net
+
+    set lane_names [lmap name $lane_flops {string cat u_lane$lane_index / $name}]
+    lappend record [scan_record_line chain$chain $scan_in $scan_out \
+        [concat [lmap flop $order {$flop getName}] $lane_names]]
+    puts "mte_top: chain $chain from $scan_in through u_lane$lane_index to $scan_out,\
+          [llength $order] + [llength $lane_flops] flops"
+}
+
+# --------------------------------------------------------------------------
+# Chain 8
+# --------------------------------------------------------------------------
+
+# The clk_axi flops come first. A lockup latch, open while clk_axi is low,
+# holds the last of them for the first clk_core flop, so that the chain
+# shifts once per edge even when clk_core arrives later than clk_axi.
+set port     [$block findBTerm {scan_in[8]}]
+set entry_x  [um [[$port getBBox] xMin]]
+set axi_part [scan_keep_first_stage_inside [scan_serpentine $axi_flops $band north $entry_x]]
+set last_axi [lindex $axi_part end]
+lassign [scan_position $last_axi] last_x
+set core_part [scan_keep_first_stage_inside [scan_serpentine $chain8_flops $band south $last_x]]
+
+set axi_net [scan_connect $axi_part [$port getNet]]
+
+set latch [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1] scan_lockup_latch]
+set latch_net [odb::dbNet_create $block scan_lockup_net]
+[$latch findITerm D] connect $axi_net
+[$latch findITerm GATE_N] connect [[$last_axi findITerm CLK] getNet]
+[$latch findITerm Q] connect $latch_net
+$latch setLocation {*}[$last_axi getLocation]
+$latch setPlacementStatus PLACED
+
+set last_net [scan_connect $core_part $latch_net]
+scan_drive_port {scan_out[8]} $last_net [lindex $core_part end]
+
+lappend record [scan_record_line chain8 {scan_in[8]} {scan_out[8]} \
+    [lmap flop [concat $axi_part $core_part] {$flop getName}]]
+puts "mte_top: chain 8 from scan_in\[8\] to scan_out\[8\], [llength $axi_part] clk_axi flops,\
+      lockup latch, [llength $core_part] clk_core flops"
+
+global_connect
+
+# --------------------------------------------------------------------------
+# Record
+# --------------------------------------------------------------------------
+
+set file [open build/mte_top/scan_chains.txt w]
+puts $file [join $record \n]
+close $file
+
+write_db build/mte_top/stitch.odb
