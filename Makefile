@@ -456,3 +456,41 @@ clean:
 
 # Own checks beside the sign-off command
 include signoff.mk
+
+# --------------------------------------------------------------------------
+# Sign-off and hand-off
+# --------------------------------------------------------------------------
+
+SIGNOFF_THREADS = 8
+
+.PHONY: signoff signoff-lane signoff-top handoff
+
+# The lane is signed off whole before the top, which reads its result
+signoff: signoff-lane signoff-top checks
+
+signoff-lane: lane-gds lane-views
+	signoff run signoff/mte_lane.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_lane
+
+signoff-top: top-gds signoff-lane
+	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_top
+
+# Views for chip integration: layouts, the lane abstract and timing models,
+# netlists, parasitics as sign-off extracted them, and the constraints
+HANDOFF = build/handoff
+
+handoff: lane-gds lane-views top-gds
+	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp build/mte_lane/final.gds $(HANDOFF)/gds/mte_lane.gds
+	cp build/mte_top/final.gds $(HANDOFF)/gds/mte_top.gds
+	cp $(LANE_LEF) $(HANDOFF)/lef/mte_lane.lef
+	cp $(LANE_LIBS) $(HANDOFF)/lib/
+	cp build/mte_lane/final.v $(HANDOFF)/netlist/mte_lane.v
+	cp build/mte_top/final.v $(HANDOFF)/netlist/mte_top.v
+	cp constraints/mte_top.*.sdc constraints/mte_lane.*.sdc $(HANDOFF)/sdc/
+	for level in mte_lane mte_top; do \
+	    for spef in build/signoff/$$level/parasitics/*.spef; do \
+	        test -f $$spef || { echo "no parasitics of $$level: run make signoff first"; exit 1; }; \
+	        cp $$spef $(HANDOFF)/spef/$${level}_$$(basename $$spef); \
+	    done; \
+	done
+	@ls -R $(HANDOFF)

@@ -75,3 +75,12 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
+
+# --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the lane's reset comes synchronized from the top, so it has no synchronizer for scan_mode to bypass; the port is kept so that the lane's scan ports match the plan's port list"
