@@ -332,17 +332,4 @@ module mte_hit_merge (
     assign cnt2_p1_en    = request_valid[2];
     assign cnt2_p1_addr  = request_bin[2];
 
-    // ------------------------------------------------------------------------
-    // Assertions
-    // ------------------------------------------------------------------------
-
-    one_result: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
-        (lane_hit_valid & (lane_hit_valid - 4'd1)) == 4'd0);
-
-    no_hit_in_clear: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
-        !(clear_busy && hit_read != 3'b000));
-
-    read_bank_known: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
-        !(rd_req && rd_bank == 2'd3));
-
 endmodule

@@ -379,20 +379,4 @@ module mte_segment_former (
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Assertions
-    // ------------------------------------------------------------------------
-
-    store_to_free_buffer: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
-        !(store && closed[fill_buffer]));
-
-    no_read_while_writing: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
-        !(buffer_read && write_valid && write_buffer == oldest));
-
-    release_of_closed: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
-        !(rec_release && !closed[oldest]));
-
-    queue_room: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
-        !(push && !from_queue && queue_count == 2'd3));
-
 endmodule

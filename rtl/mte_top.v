@@ -630,4 +630,14 @@ module mte_top (
         .core_ready  (core_ready)
     );
 
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    // Off until both the pin and the synchronized reset are released, because
+    // the lanes' outputs mean nothing before a reset has reached them
+    one_result: assert property (@(posedge clk_core)
+        disable iff (rst_core_n !== 1'b1 || core_rst_n !== 1'b1)
+        (lane_hit_valid & (lane_hit_valid - 4'd1)) == 4'd0);
+
 endmodule
