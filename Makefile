@@ -494,3 +494,24 @@ handoff: lane-gds lane-views top-gds
 	    done; \
 	done
 	@ls -R $(HANDOFF)
+
+# --------------------------------------------------------------------------
+# Pictures of the routed levels
+# --------------------------------------------------------------------------
+
+.PHONY: route-pictures
+route-pictures: runs/mte_lane_route.png runs/mte_top_route.png
+
+build/mte_lane/route_picture.sum: build/mte_lane/final.def flow/common/picture.tcl FORCE
+	$(call stamp,build/mte_lane/final.def flow/common/picture.tcl,)
+runs/mte_lane_route.png: build/mte_lane/route_picture.sum
+	$(call run,build/mte_lane/logs/route_picture.log, \
+	    PICTURE_DEF=build/mte_lane/final.def PICTURE_FILE=build/mte_lane/route.png $(LANE_MACROS) $(PICTURE))
+	convert -limit thread $(PICTURE_THREADS) build/mte_lane/route.png -resize 800x -colors 32 PNG8:$@
+
+build/mte_top/route_picture.sum: build/mte_top/final.def flow/common/picture.tcl FORCE
+	$(call stamp,build/mte_top/final.def flow/common/picture.tcl,)
+runs/mte_top_route.png: build/mte_top/route_picture.sum
+	$(call run,build/mte_top/logs/route_picture.log, \
+	    PICTURE_DEF=build/mte_top/final.def PICTURE_FILE=build/mte_top/route.png $(TOP_MACROS) $(PICTURE))
+	convert -limit thread $(PICTURE_THREADS) build/mte_top/route.png -resize 800x -colors 32 PNG8:$@

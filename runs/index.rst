@@ -17,4 +17,6 @@ Run    Commit   Stage reached     WNS (ns)  TNS    Hold    Overflow  DRC    Area
 R01    cb7877f  synthesis         --        --     --      --        --     162,796 um2   lane EDGE_UNITS 1 to 3; 3 chosen
 R02    cb7877f  placement, lane   +0.263    0      --      --        --     187,084 um2   clocks ideal
 R02    cb7877f  placement, top    +1.625    0      --      --        --     3.04 mm2      clocks ideal, lanes as views
+R03    85a3a45  sign-off, lane    +0.515    0      +0.115  0         0      365,340 um2   whole run; mutants, gatesim open
+R04    67af576  sign-off, top     +1.125    0      +0.077  0         0      5.30 mm2      whole run; power loop open
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================
