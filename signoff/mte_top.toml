@@ -78,21 +78,20 @@ from   = ["rst_core_n", "rst_axi_n"]
 modes  = ["func"]
 reason = "reset pins are asynchronous and enter only the two-flop reset synchronizers"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_axi_n"]
-modes  = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers so that the tester controls reset"
-
 # --------------------------------------------------------------------------
 # Inserted test logic
 # --------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "u_lane*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are inserted after the floorplan"
+reason = "scan flops and chains are inserted after the floorplan; stitching drives each lane's scan_in pins from top flops, which a lane reads only while scan_en is 1"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot", "axi_arprot"]
+reason = "registers are word addressed, so address bits 1:0 are ignored, and the protection bits carry nothing that the block uses"
 
 [[allow]]
 what   = "latch"
