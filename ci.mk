@@ -15,8 +15,8 @@ CI_OUT = build/ci
 
 # The lane's bench is the top's, run with the lane as an instance
 ci-bench:
-	signoff run signoff/mte_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
-	signoff run signoff/mte_lane.toml --only lock,design,bench --out $(CI_OUT)/lane_function
+	signoff run signoff/mte_top.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
+	signoff run signoff/mte_lane.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lane_function
 
 # --------------------------------------------------------------------------
 # Lane flow checks
