@@ -53,7 +53,7 @@ runs are named by their plusargs (``test=NAME``).
      - The lane raises seg_ready two edges before it can take its next segment
        and keeps one fixed latency with no queue (section 6.2).
      - test=workload (FIGURE cycles_per_segment against the goal of 2.0); an
-       assertion in the hit merge that at most one result arrives per cycle.
+       assertion in the top that at most one result arrives per cycle.
    * - R4
      - rst_axi_n falls 0.1 ns before a core edge and clears request, address
        and data inside the setup window of the core flops, so the core may
@@ -76,7 +76,8 @@ runs are named by their plusargs (``test=NAME``).
      - serious
      - Skew is defined without derate or uncertainty, measured flat at each
        corner, and split 0.3 ns in a lane and 0.5 ns at the top (section 13).
-     - The flat clock report on the routed block (not built yet).
+     - The flat clock check on the routed block at every corner, which fails
+       make signoff on a miss (0.44 ns at ss on the first routed block).
    * - R7
      - EDGE_UNITS = 1 gives 4.0 cycles a segment, which the goal of 2.0 would
        fail although the requirements accept it.
@@ -90,13 +91,14 @@ runs are named by their plusargs (``test=NAME``).
      - minor
      - The counter row starts at x = 530 with an east strip; the buffer row
        starts at 119; each pin group is listed by side (section 13).
-     - The floorplan check in CI.
+     - The floorplan check in CI (macro orientation, keep-outs, pin sides).
    * - R9
      - Chain 8 held only the clk_axi flops and could not come within 10% of
        the other chains.
      - minor
      - Chain 8 continues through a lockup latch into clk_core flops.
-     - The scan shift simulation and the chain check (not built yet).
+     - The scan shift simulation through all nine chains of the routed top
+       (eight of 1,150 flops and one of 1,142).
    * - S1
      - Rounding during scaling makes a convex polygon non-convex. With centre
        (2000,500) and polygon (1600,299), (1610,300), (2410,396), (2410,700),

@@ -33,22 +33,22 @@ five macros and the four lanes.
 The units are listed in the following table. Kit cells and macros are
 instantiated only inside the wrappers.
 
-==================  ============================  =======  =========  ==============================================
-Unit                Module                        Level    Clock      Function
-==================  ============================  =======  =========  ==============================================
-Segment former      mte_segment_former            top      clk_core   stores stream words, replays them as segments
-Segment buffers     mte_sram_512x32 (u_sbuf0/1)   top      clk_core   ping-pong record store, port 0 only
-Dispatcher          mte_dispatcher                top      clk_core   issues each segment to a free lane
-Lanes               mte_lane (u_lane0 to 3)       lane     clk_core   test each segment against every mask edge
-Hit merge           mte_hit_merge                 top      clk_core   increments, clears and reads the counters
-Counter banks       mte_sram_512x32 (u_cnt0 to 2) top      clk_core   one bank per region, 512 bins of 32 bits
-Margin controller   mte_margin_ctrl               top      clk_core   passes, scale search, vertex scaling
-Register block      mte_regs                      top      clk_core   control, status, mask store, interrupt
-AXI slave           mte_axi_slave                 top      clk_axi    AXI4-Lite protocol and handshake to clk_core
-Wrappers            mte_sram_512x32,              both     --         SRAM macro, sky130_fd_sc_hd__sdlclkp clock
-                    mte_clock_gate,                                   gate, reset synchronizer
-                    mte_reset_sync
-==================  ============================  =======  =========  ==============================================
+====================  ===============================  =======  ==========  ===============================================
+Unit                  Module                           Level    Clock       Function
+====================  ===============================  =======  ==========  ===============================================
+Segment former        mte_segment_former               top      clk_core    stores stream words, replays them as segments
+Segment buffers       mte_sram_512x32 (u_sbuf0/1)      top      clk_core    ping-pong record store, port 0 only
+Dispatcher            mte_dispatcher                   top      clk_core    issues each segment to a free lane
+Lanes                 mte_lane (u_lane0 to 3)          lane     clk_core    test each segment against every mask edge
+Hit merge             mte_hit_merge                    top      clk_core    increments, clears and reads the counters
+Counter banks         mte_sram_512x32 (u_cnt0 to 2)    top      clk_core    one bank per region, 512 bins of 32 bits
+Margin controller     mte_margin_ctrl                  top      clk_core    passes, scale search, vertex scaling
+Register block        mte_regs                         top      clk_core    control, status, mask store, interrupt
+AXI slave             mte_axi_slave                    top      clk_axi     AXI4-Lite protocol and handshake to clk_core
+SRAM wrapper          mte_sram_512x32                  top      --          the SRAM macro
+Clock gate            mte_clock_gate                   both     --          sky130_fd_sc_hd__sdlclkp clock gate
+Reset synchronizer    mte_reset_sync                   top      --          two flops and the scan_mode bypass
+====================  ===============================  =======  ==========  ===============================================
 
 3 Records
 =========
@@ -452,10 +452,25 @@ South-east     1606 to 2760  60 to 477     AXI slave, register block; AXI, irq a
 Corner         0 to 120      0 to 477      clock and reset entry, clock roots
 =============  ============  ============  ==========================================================
 
-The die of the first floorplan is 2,820 x 1,880 um (3:2, 5.30 mm2). A lane of
-645 x 665 um (0.429 mm2) holds 17,000 cells of 12.6 um2 on average at 50%
-utilization. The outline is derived again at RTL freeze from the synthesized
-lane area at 50% and then fixed.
+The outline is derived from the synthesized lane and the macro rows as
+follows, and is fixed at 2,820 x 1,880 um (3:2, 5.30 mm2).
+
+* The lane synthesizes to 162,796 um2 of cells (18,076 cells), 175,877 um2
+  once every flop is a scan flop. At 50% utilization and the plan's aspect of
+  665 / 645 its core is 584.20 x 603.84 um, and with its margins the lane is
+  594.32 x 614.72 um (0.365 mm2).
+* Four lanes 39.56 um apart (within the 40 um channel limit) take 2,496 um of
+  the lane row's 2,700 um.
+* The width is set by the west column (60 to 470 um), three counter banks of
+  683.1 um with two 60 um gaps (530 to 2,699 um), the east strip of their
+  east-side drivers (to 2,760 um) and the 60 um edge: 2,820 um.
+* The height then follows from 3:2: 1,880 um. The stack of buffer row, channel,
+  counter row, spine and lane row needs 1,790 um of it (60 + 417 + 80 + 417 +
+  201 + 615), and the rest is margin above the lanes.
+
+The lanes are smaller than the plan's 645 x 665 um, so the lane row has about
+100 um to spare at each end; the outline does not shrink because the counter
+row, not the lane row, sets its width.
 
 The clk_core tree is a trunk from the corner along the west column and the
 spine, with one tap at each lane's clock pin and branches for the SRAMs and the
