@@ -52,7 +52,9 @@
       "+test=reset_axi",
       "+test=reset_sweep",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=edges",
+      "+test=closing"
     ]
   },
   "spec": "doc/spec.rst",

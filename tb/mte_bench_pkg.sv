@@ -841,6 +841,29 @@ package mte_bench_pkg;
       write_register(ADDR_CTRL, control);
     endtask
 
+    // A lane holds a segment for N cycles and the former gives one segment
+    // a cycle, so a counted pass of S segments dispatches its last within
+    // max(S - 1, N * ceil((S - 1) / 4)) cycles of its first. Over all passes
+    // that is max(1, N / 4) cycles a segment, plus N cycles a pass.
+    task check_throughput(string label, output real figure);
+      bit [31:0] perf_cycles;
+      bit [31:0] perf_segments;
+      int lane_hold;
+      longint allowed;
+      lane_hold = lane_cycles(model.mask().edges());
+      read_register(ADDR_PERF_CYCLES, perf_cycles);
+      read_register(ADDR_PERF_SEGMENTS, perf_segments);
+      allowed = (longint'(perf_segments) * ((lane_hold > LANES) ? lane_hold : LANES) + LANES - 1) / LANES +
+                longint'(lane_hold) * model.perf_passes_high;
+      figure = (perf_segments != 0) ? real'(perf_cycles) / real'(perf_segments) : 0.0;
+      check(perf_segments >= model.perf_segments_low && perf_segments <= model.perf_segments_high,
+            $sformatf("%s: PERF_SEGMENTS %0d within %0d to %0d", label, perf_segments,
+                      model.perf_segments_low, model.perf_segments_high));
+      check(perf_cycles >= perf_segments && perf_cycles <= allowed,
+            $sformatf("%s: PERF_CYCLES %0d, %0.4f cycles a segment; at most %0d with N = %0d",
+                      label, perf_cycles, figure, allowed, lane_hold));
+    endtask
+
     task check_status_registers(string label);
       bit [31:0] data;
       read_register(ADDR_ERRORS, data);
@@ -912,8 +935,6 @@ package mte_bench_pkg;
     //  Run 1: workload
     // ========================================================================
     task test_workload();
-      bit [31:0] perf_cycles;
-      bit [31:0] perf_segments;
       real figure;
       int samples [$];
 
@@ -934,16 +955,8 @@ package mte_bench_pkg;
       check_status_registers("workload");
       check_irq("workload");
 
-      read_register(ADDR_PERF_CYCLES, perf_cycles);
-      read_register(ADDR_PERF_SEGMENTS, perf_segments);
-      check(perf_segments >= model.perf_segments_low && perf_segments <= model.perf_segments_high,
-            $sformatf("PERF_SEGMENTS %0d within %0d to %0d", perf_segments,
-                      model.perf_segments_low, model.perf_segments_high));
-      check(perf_cycles >= perf_segments, $sformatf("PERF_CYCLES %0d not below PERF_SEGMENTS", perf_cycles));
-      if (perf_segments != 0) begin
-        figure = real'(perf_cycles) / real'(perf_segments);
-        $display("FIGURE cycles_per_segment %0.4f", figure);
-      end
+      check_throughput("workload", figure);
+      $display("FIGURE cycles_per_segment %0.4f", figure);
 
       check_all_counters("workload");
     endtask
@@ -991,6 +1004,7 @@ package mte_bench_pkg;
       int samples [$];
       int bin_list [$];
       bit [31:0] control;
+      real figure;
       mte_record record;
       control = 32'h1 << CTRL_ENABLE;
 
@@ -1008,6 +1022,7 @@ package mte_bench_pkg;
       geometry_case("flat on that line, reaching the vertex (1800,700)", 1799, 700, 700, 700, 3'b010, 3'b010);
       geometry_case("flat on that line, short of the vertex", 1791, 700, 700, 700, 3'b000, 3'b000);
       geometry_case("flat on the top edge, inside", 2047, 700, 700, 700, 3'b010, 3'b010);
+      write_register(ADDR_COMMAND, 32'h1 << COMMAND_PERF_CLEAR);
       geometry_case("screen edge, bins 510 and 511", 4087, 500, 500, 500, 3'b100, 3'b100);
       geometry_case("screen edge, x0 = 4094 issued, 4095 dropped", 4094, 500, 500, 500, 3'b100, 3'b100);
 
@@ -1024,6 +1039,7 @@ package mte_bench_pkg;
       check(record.segment_count == 0, $sformatf("model: offset 4095: %0d segments, by hand 0", record.segment_count));
       bin_list = '{510, 511};
       check_bins(bin_list, "screen edge bins");
+      check_throughput("passes cut by the screen edge", figure);
       check(model.count_closed[2][510] == 1 && model.count_closed[2][511] == 9,
             $sformatf("by hand: COUNT2[510] = 1 and COUNT2[511] = 9, model %0d and %0d",
                       model.count_closed[2][510], model.count_closed[2][511]));
@@ -1101,17 +1117,6 @@ package mte_bench_pkg;
       end
     endtask
 
-    // dispatch rate of the records so far, to tell the hit spacing in cycles
-    task report_rate(string label);
-      bit [31:0] perf_cycles;
-      bit [31:0] perf_segments;
-      read_register(ADDR_PERF_CYCLES, perf_cycles);
-      read_register(ADDR_PERF_SEGMENTS, perf_segments);
-      if (perf_segments != 0)
-        info($sformatf("%s: %0.3f cycles per segment over full passes", label,
-                       real'(perf_cycles) / real'(perf_segments)));
-    endtask
-
     task test_counters();
       int samples [$];
       int pattern_bins [5];
@@ -1121,6 +1126,7 @@ package mte_bench_pkg;
       bit okay;
       int mid_increment;
       int reads;
+      real figure;
       bit [31:0] previous [REGIONS][BINS];
 
       control = 32'h1 << CTRL_ENABLE;
@@ -1133,7 +1139,7 @@ package mte_bench_pkg;
       push_samples(samples, 8 * 40, 0);
       push_samples(samples, 8 * 40, 0);
       wait_records(40000);
-      report_rate("E = 6");
+      check_throughput("E = 6", figure);
       check_pattern_bins(pattern_bins, 2, "E = 6");
       for (int i = 0; i < 14; i++)
         bin_list.push_back(40 + i);
@@ -1145,7 +1151,7 @@ package mte_bench_pkg;
       write_register(ADDR_COMMAND, 32'h1 << COMMAND_PERF_CLEAR);
       push_samples(samples, 8 * 40, 0);
       wait_records(40000);
-      report_rate("E = 16");
+      check_throughput("E = 16", figure);
       check_pattern_bins(pattern_bins, 3, "E = 16");
       check_bins(bin_list, "spacing at E = 16");
 
@@ -1201,6 +1207,9 @@ package mte_bench_pkg;
             if (value % 8 != 0)
               mid_increment++;
           end
+
+          // a bin that no record reaches, so that data of another read shows
+          read_counter((region + 1) % REGIONS, 192 + (reads % 320), value, okay);
           region = (region + 1) % REGIONS;
           bin = (bin + 1) % 192;
         end
@@ -2152,6 +2161,265 @@ package mte_bench_pkg;
       check_all_counters("random");
     endtask
 
+    // ========================================================================
+    //  Run 11: edges
+    // ========================================================================
+    task push_trace(mte_mask mask, int from, int to, int offset, int count, int pattern [$]);
+      int samples [$];
+      line_trace(mask.x[from], mask.y[from], mask.x[to], mask.y[to], offset, count, pattern, samples);
+      push_samples(samples, offset, 0);
+    endtask
+
+    // Far end of edge j of region k
+    function int edge_end(mte_mask mask, int k, int j);
+      return mask.region_first[k] + ((j + 1) % mask.region_size[k]);
+    endfunction
+
+    // Traces across and beside the middle of every edge. A period of three
+    // samples gives each lane both crossing directions.
+    task winding_traces(mte_mask mask);
+      int patterns [5][$];
+      patterns = '{'{30, -30, -30}, '{-30, 30, 30}, '{30}, '{-30}, '{20, -20}};
+      for (int k = 0; k < REGIONS; k++) begin
+        int edges;
+
+        // the second copy of a triangle lies on the first
+        edges = (mask.region_size[k] == 6) ? 3 : mask.region_size[k];
+        for (int j = 0; j < edges; j++) begin
+          int from;
+          int to;
+          int middle;
+          from = mask.region_first[k] + j;
+          to = edge_end(mask, k, j);
+          middle = (mask.x[from] + mask.x[to]) / 2;
+          foreach (patterns[p])
+            push_trace(mask, from, to, middle - 30, 60, patterns[p]);
+        end
+      end
+    endtask
+
+    // Flat records at every seventh level and at the ends of each box, so
+    // that the endpoints on the line of each vertical edge lie outside its
+    // box by many distances, and on its ends.
+    task level_traces(mte_mask mask);
+      int levels [$];
+      int samples [$];
+      for (int level = 0; level < 1024; level += 7)
+        levels.push_back(level);
+      for (int k = 0; k < REGIONS; k++) begin
+        int first;
+        first = mask.region_first[k];
+        levels.push_back(mask.y[first] - 1);
+        levels.push_back(mask.y[first]);
+        levels.push_back(mask.y[first + 2]);
+        levels.push_back(mask.y[first + 2] + 1);
+      end
+      foreach (levels[n]) begin
+        int offset;
+        offset = mask.x[0] - 4 - (n % 4);
+        samples.delete();
+        for (int i = 0; i < 36; i++)
+          samples.push_back(levels[n]);
+        push_samples(samples, offset, 0);
+      end
+    endtask
+
+    // Records along random edges of a random mask: beside, across or on the
+    // edge's line, and flat past the ends of vertical edges.
+    task edge_records(mte_mask mask, int count);
+      int made;
+      int tries;
+      made = 0;
+      tries = 0;
+      while (made < count && tries < 20 * count) begin
+        int k;
+        int j;
+        int from;
+        int to;
+        int low;
+        int high;
+        int offset;
+        int length;
+        int distance;
+        int pattern [$];
+        int samples [$];
+        tries++;
+        k = random.range(0, REGIONS - 1);
+        if (mask.region_size[k] < 2)
+          continue;
+        j = random.range(0, mask.region_size[k] - 1);
+        from = mask.region_first[k] + j;
+        to = edge_end(mask, k, j);
+        distance = random.chance(20) ? 0 : random.range(1, 40);
+
+        // vertical edge: a level just past either end
+        if (mask.x[from] == mask.x[to]) begin
+          int level;
+          if (mask.x[from] < 1 || mask.x[from] > SCREEN_LAST - 1)
+            continue;
+          level = random.chance(50) ? mask.y[from] : mask.y[to];
+          level += random.chance(50) ? distance : -distance;
+          if (level < 0 || level > 1023)
+            continue;
+          offset = mask.x[from] - random.range(1, 20);
+          if (offset < 0)
+            offset = 0;
+          samples.delete();
+          for (int i = 0; i < 40; i++)
+            samples.push_back(level);
+          push_samples(samples, offset, 0);
+          made++;
+          continue;
+        end
+
+        low = (mask.x[from] < mask.x[to]) ? mask.x[from] : mask.x[to];
+        high = (mask.x[from] < mask.x[to]) ? mask.x[to] : mask.x[from];
+        if (low < 0)
+          low = 0;
+        if (high > SCREEN_LAST - 1)
+          high = SCREEN_LAST - 1;
+        if (low > high)
+          continue;
+        offset = random.range(low, high);
+        length = random.range(10, 90);
+        case (random.range(0, 3))
+          0: pattern = '{distance};
+          1: pattern = '{-distance};
+          2: pattern = '{distance, -distance, -distance};
+          default: pattern = '{-distance, distance, distance};
+        endcase
+        push_trace(mask, from, to, offset, length, pattern);
+        made++;
+      end
+    endtask
+
+    // Traces beside and across the closing edge of every region, or through
+    // a one-vertex region along the line towards its left.
+    task closing_traces(mte_mask mask);
+      int patterns [3][$];
+      patterns = '{'{15}, '{-15}, '{15, -15, -15}};
+      for (int k = 0; k < REGIONS; k++) begin
+        int from;
+        int to;
+        int middle;
+        if (mask.region_size[k] == 0)
+          continue;
+        from = mask.region_first[k] + mask.region_size[k] - 1;
+        to = mask.region_first[k];
+        if (from == to) begin
+          push_trace(mask, from, to, mask.x[from] - 40, 38, '{30, -30, -30});
+          continue;
+        end
+        middle = (mask.x[from] + mask.x[to]) / 2;
+        foreach (patterns[p])
+          push_trace(mask, from, to, middle - 20, 40, patterns[p]);
+      end
+    endtask
+
+    task test_edges();
+      bit [31:0] control;
+      control = 32'h1 << CTRL_ENABLE;
+
+      info("triangles traced twice, crossings into a twice-wound inside; diamond with a slanted closing edge");
+      change_mask(winding_mask(), control);
+      winding_traces(winding_mask());
+      wait_records(400000);
+      check_status_registers("winding");
+
+      info("rectangles at x = 2000, 2010, 2020: flat records past the ends of their vertical edges");
+      change_mask(box_mask(), control);
+      level_traces(box_mask());
+      wait_records(400000);
+      check_status_registers("levels");
+
+      for (int episode = 0; episode < 3; episode++) begin
+        mte_mask mask;
+        mask = random_mask(random);
+        info($sformatf("random mask %0d: NV %0d, %0d edges, records along its edges", episode,
+                       mask.vertex_count, mask.edges()));
+        change_mask(mask, control);
+        edge_records(mask, 12);
+        wait_records(400000);
+        check_status_registers($sformatf("random mask %0d", episode));
+      end
+      check_all_counters("edges");
+    endtask
+
+    // ========================================================================
+    //  Run 12: closing edges
+    // ========================================================================
+    // Flat and crossing records over an ignored fourth polygon
+    task ignored_traces(mte_mask mask);
+      int first;
+      int samples [$];
+      first = mask.region_first[REGIONS - 1] + mask.region_size[REGIONS - 1];
+      if (first >= mask.vertex_count)
+        return;
+      samples.delete();
+      for (int i = 0; i < 80; i++)
+        samples.push_back(500);
+      push_samples(samples, 3460, 0);
+      if (mask.vertex_count - first > 1)
+        push_trace(mask, first, first + 1, (mask.x[first] + mask.x[first + 1]) / 2 - 20, 40, '{20, -20, -20});
+    endtask
+
+    task closing_mask(int sizes [4], bit last_flag);
+      mte_mask mask;
+      mask = polygon_mask(sizes, last_flag);
+      change_mask(mask, 32'h1 << CTRL_ENABLE);
+      closing_traces(mask);
+      ignored_traces(mask);
+    endtask
+
+    task test_closing();
+      int sizes [4];
+
+      info("regions 1 and 2 starting at every slot: records beside their closing edges");
+      begin
+        int starts [17][2];
+        starts = '{'{1, 2}, '{1, 3}, '{2, 4}, '{3, 5}, '{2, 6}, '{4, 7}, '{4, 8}, '{5, 9}, '{6, 10},
+                   '{7, 11}, '{8, 12}, '{9, 13}, '{10, 14}, '{11, 15}, '{12, 14}, '{13, 15}, '{14, 15}};
+        foreach (starts[n]) begin
+          sizes[0] = starts[n][0];
+          sizes[1] = starts[n][1] - starts[n][0];
+          sizes[2] = (VERTICES - starts[n][1] < 4) ? VERTICES - starts[n][1] : 4;
+          sizes[3] = 0;
+          closing_mask(sizes, n % 2);
+        end
+      end
+      wait_records(400000);
+      check_status_registers("regions at every slot");
+
+      info("NV = 1 to 16 with no LAST on vertex NV - 1");
+      for (int count = 1; count <= VERTICES; count++) begin
+        int last;
+        int rest;
+        last = (count < 3) ? count : 3;
+        rest = count - last;
+        if (rest == 0)
+          sizes = '{count, 0, 0, 0};
+        else if (rest == 1)
+          sizes = '{1, last, 0, 0};
+        else
+          sizes = '{(rest + 1) / 2, rest / 2, last, 0};
+        closing_mask(sizes, 0);
+      end
+      wait_records(400000);
+      check_status_registers("no LAST at NV - 1");
+
+      info("a fourth polygon, to be ignored, from every slot 3 to 15");
+      for (int start = 3; start < VERTICES; start++) begin
+        sizes[0] = (start + 2) / 3;
+        sizes[1] = (start + 1) / 3;
+        sizes[2] = start / 3;
+        sizes[3] = VERTICES - start;
+        closing_mask(sizes, start % 2);
+      end
+      wait_records(400000);
+      check_status_registers("fourth polygon");
+      check_all_counters("closing edges");
+    endtask
+
     // ======================================================================
     //  Run control
     // ======================================================================
@@ -2213,6 +2481,8 @@ package mte_bench_pkg;
         "reset_axi":   test_reset_axi();
         "reset_sweep": test_reset_sweep();
         "random":      test_random();
+        "edges":       test_edges();
+        "closing":     test_closing();
         default:       fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();

@@ -13,6 +13,8 @@ package mte_model_pkg;
   localparam int RECORD_WORDS = 512;
   localparam int SCREEN_LAST  = 4095;
   localparam int PASSES       = 8;
+  localparam int LANES        = 4;
+  localparam int EDGE_UNITS   = 3;
 
   // ------------------------------------------------------------------------
   //  Register map
@@ -373,6 +375,13 @@ package mte_model_pkg;
     return regions;
   endfunction
 
+  // cycles that a lane holds each segment for a mask of the given edges
+  function automatic int lane_cycles(int edges);
+    int cycles;
+    cycles = (edges + EDGE_UNITS - 1) / EDGE_UNITS;
+    return (cycles < 1) ? 1 : cycles;
+  endfunction
+
   // ------------------------------------------------------------------------
   //  Record
   // ------------------------------------------------------------------------
@@ -506,6 +515,7 @@ package mte_model_pkg;
     // throughput bounds since the last PERF_CLEAR
     longint perf_segments_low;
     longint perf_segments_high;
+    longint perf_passes_high;
 
     function new();
       reset();
@@ -538,6 +548,7 @@ package mte_model_pkg;
       fill_counts(32'h0);
       perf_segments_low = 0;
       perf_segments_high = 0;
+      perf_passes_high = 0;
     endfunction
 
     function void fill_counts(bit [31:0] value);
@@ -631,6 +642,8 @@ package mte_model_pkg;
       after_first = (record.segment_count > 0) ? record.segment_count - 1 : 0;
       perf_segments_low += after_first * record.full_passes;
       perf_segments_high += after_first * PASSES;
+      if (record.segment_count > 0)
+        perf_passes_high += PASSES;
     endfunction
 
     // an accepted clear; records closed before the write was issued were
@@ -710,6 +723,7 @@ package mte_model_pkg;
             if (data[COMMAND_PERF_CLEAR]) begin
               perf_segments_low = 0;
               perf_segments_high = 0;
+              perf_passes_high = 0;
             end
             if (data[COMMAND_CLEAR] && response == RESP_OKAY) begin
               clear(issued_at);

@@ -408,4 +408,100 @@ package mte_stimulus_pkg;
     end
   endfunction
 
+  // ------------------------------------------------------------------------
+  //  Edge masks
+  // ------------------------------------------------------------------------
+  // Triangles traced twice: clockwise A-B-C in region 0 and anticlockwise
+  // D-E-F in region 1, so that their inside has a crossing count of two and
+  // is outside by parity. Both copies of an edge sit in one edge unit (slots
+  // j and j + 3). Region 2 is a diamond whose closing edge is slanted.
+  function automatic mte_mask winding_mask();
+    mte_mask mask;
+    mask = new();
+    mask.vertex_count = 16;
+    for (int copy = 0; copy < 2; copy++) begin
+      mask.set_vertex(3 * copy + 0, 400, 200, 0);
+      mask.set_vertex(3 * copy + 1, 1000, 800, 0);
+      mask.set_vertex(3 * copy + 2, 1600, 200, copy == 1);
+      mask.set_vertex(6 + 3 * copy + 0, 2200, 200, 0);
+      mask.set_vertex(6 + 3 * copy + 1, 3400, 200, 0);
+      mask.set_vertex(6 + 3 * copy + 2, 2800, 800, copy == 1);
+    end
+    mask.set_centre(0, 1000, 400);
+    mask.set_centre(1, 2800, 400);
+    mask.set_vertex(12, 3700, 250, 0);
+    mask.set_vertex(13, 3950, 500, 0);
+    mask.set_vertex(14, 3700, 750, 0);
+    mask.set_vertex(15, 3450, 500, 1);
+    mask.set_centre(2, 3700, 500);
+    mask.build();
+    return mask;
+  endfunction
+
+  // Three rectangles four units wide, ten apart from x = 2000, with their
+  // bottoms and tops at unlike bit patterns: each has an edge up and an
+  // edge down, in all three edge units.
+  function automatic mte_mask box_mask();
+    mte_mask mask;
+    int bottom [3];
+    int top [3];
+    bottom = '{100, 300, 515};
+    top = '{160, 364, 700};
+    mask = new();
+    mask.vertex_count = 12;
+    for (int k = 0; k < REGIONS; k++) begin
+      int left;
+      left = 2000 + 10 * k;
+      mask.set_vertex(4 * k + 0, left, bottom[k], 0);
+      mask.set_vertex(4 * k + 1, left + 4, bottom[k], 0);
+      mask.set_vertex(4 * k + 2, left + 4, top[k], 0);
+      mask.set_vertex(4 * k + 3, left, top[k], 1);
+      mask.set_centre(k, left + 2, (bottom[k] + top[k]) / 2);
+    end
+    mask.build();
+    return mask;
+  endfunction
+
+  // Polygons of the given sizes in slot order, the fourth to be ignored,
+  // each regular and centred 1000 apart from x = 500. LAST ends each
+  // polygon, except at vertex NV - 1 when last_flag is 0.
+  function automatic mte_mask polygon_mask(int sizes [4], bit last_flag);
+    mte_mask mask;
+    int index;
+    mask = new();
+    index = 0;
+    for (int p = 0; p < 4; p++) begin
+      int centre_x;
+      centre_x = 500 + 1000 * p;
+      for (int j = 0; j < sizes[p]; j++) begin
+        int angle;
+        angle = (16 * j) / sizes[p] + p;
+        mask.set_vertex(index, centre_x + (300 * cosine16(angle)) / 1024, 500 + (250 * sine16(angle)) / 1024,
+                        j == sizes[p] - 1);
+        index++;
+      end
+      if (p < REGIONS)
+        mask.set_centre(p, centre_x, 500);
+    end
+    mask.vertex_count = index;
+    if (index > 0)
+      mask.last[index - 1] = last_flag;
+    mask.build();
+    return mask;
+  endfunction
+
+  // Samples along the line through A and B from x = offset, displaced at
+  // sample i by pattern[i modulo its size].
+  function automatic void line_trace(int ax, int ay, int bx, int by, int offset, int count, int pattern [$],
+                                     ref int samples [$]);
+    samples.delete();
+    for (int i = 0; i < count; i++) begin
+      int x;
+      int y;
+      x = offset + i;
+      y = (bx == ax) ? ay : ay + ((by - ay) * (x - ax)) / (bx - ax);
+      samples.push_back(clamp_sample(y + pattern[i % pattern.size()]));
+    end
+  endfunction
+
 endpackage
