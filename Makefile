@@ -465,8 +465,9 @@ SIGNOFF_THREADS = 8
 
 .PHONY: signoff signoff-lane signoff-top handoff
 
-# The lane is signed off whole before the top, which reads its result
-signoff: signoff-lane signoff-top checks
+# The lane is signed off whole before the top, which reads its result. The
+# own checks then run, and each must also reject its bad input.
+signoff: signoff-lane signoff-top checks checks-bad
 
 signoff-lane: lane-gds lane-views
 	signoff run signoff/mte_lane.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_lane
