@@ -94,6 +94,9 @@ package mte_bench_pkg;
     localparam int FAILURES_SHOWN  = 60;
     localparam int EXPECT_ANY      = -1;
     localparam int WATCHDOG_CYCLES = 400000;
+    localparam int PROBE_DISTANCE     = 12;
+    localparam int PROBE_WORDS        = 24;
+    localparam int PROBE_CLEAR_OFFSET = 3300;
 
     real       period_ns;
     realtime   drive_delay;
@@ -2316,8 +2319,66 @@ package mte_bench_pkg;
       end
     endtask
 
+    // One record along the middle of each edge: nine samples beside it on
+    // either side, nine crossing it in both directions and nine on its line.
+    // Nine samples give each lane two segments of every section.
+    task probe_edges(mte_mask mask);
+      int pattern [$];
+      for (int i = 0; i < 36; i++)
+        case (i / 9)
+          0: pattern.push_back(PROBE_DISTANCE);
+          1: pattern.push_back(-PROBE_DISTANCE);
+          2: pattern.push_back((i % 3 == 0) ? PROBE_DISTANCE : -PROBE_DISTANCE);
+          default: pattern.push_back(0);
+        endcase
+      for (int k = 0; k < REGIONS; k++)
+        for (int j = 0; j < mask.region_size[k]; j++) begin
+          int from;
+          int to;
+          int offset;
+          from = mask.region_first[k] + j;
+          to = edge_end(mask, k, j);
+          offset = (mask.x[from] + mask.x[to]) / 2 - 18;
+          if (offset < 0)
+            offset = 0;
+          if (offset > SCREEN_LAST - 36)
+            offset = SCREEN_LAST - 36;
+          push_trace(mask, from, to, offset, 36, pattern);
+        end
+    endtask
+
+    // A flat record clear of the mask at every scale, so that all eight
+    // passes count. With one segment a cycle from the former and a lane
+    // taking segment i + 4 no earlier than N edges after segment i, the
+    // last of S segments is dispatched (S - 1) / 4 * max(N, 4) + (S - 1) % 4
+    // cycles after the first.
+    task check_exact_throughput(string label);
+      int samples [$];
+      int lane_hold;
+      int after_first;
+      longint expected_cycles;
+      bit [31:0] perf_cycles;
+      bit [31:0] perf_segments;
+      write_register(ADDR_COMMAND, 32'h1 << COMMAND_PERF_CLEAR);
+      for (int i = 0; i < 3 * PROBE_WORDS; i++)
+        samples.push_back(10);
+      push_samples(samples, PROBE_CLEAR_OFFSET, 0);
+      wait_records(40000);
+      lane_hold = lane_cycles(model.mask().edges());
+      after_first = 3 * PROBE_WORDS - 2;
+      expected_cycles = PASSES * ((after_first / LANES) * ((lane_hold > LANES) ? lane_hold : LANES) + after_first % LANES);
+      read_register(ADDR_PERF_SEGMENTS, perf_segments);
+      read_register(ADDR_PERF_CYCLES, perf_cycles);
+      check(perf_segments == PASSES * after_first,
+            $sformatf("%s: PERF_SEGMENTS %0d, exactly %0d", label, perf_segments, PASSES * after_first));
+      check(perf_cycles == expected_cycles,
+            $sformatf("%s: PERF_CYCLES %0d, exactly %0d with E = %0d, N = %0d", label, perf_cycles,
+                      expected_cycles, model.mask().edges(), lane_hold));
+    endtask
+
     task test_edges();
       bit [31:0] control;
+      int probe_sizes [12][4];
       control = 32'h1 << CTRL_ENABLE;
 
       info("triangles traced twice, crossings into a twice-wound inside; diamond with a slanted closing edge");
@@ -2341,6 +2402,22 @@ package mte_bench_pkg;
         edge_records(mask, 12);
         wait_records(400000);
         check_status_registers($sformatf("random mask %0d", episode));
+      end
+
+      // probe masks of 16, 13, 12 and 11 vertices, E = 1 to 7, then 16 again
+      probe_sizes = '{'{5, 5, 6, 0}, '{4, 4, 5, 0}, '{6, 3, 3, 0}, '{4, 4, 3, 0}, '{1, 0, 0, 0}, '{2, 0, 0, 0},
+                      '{3, 0, 0, 0}, '{2, 2, 0, 0}, '{2, 3, 0, 0}, '{3, 3, 0, 0}, '{3, 2, 2, 0}, '{6, 5, 5, 0}};
+      foreach (probe_sizes[n]) begin
+        mte_mask mask;
+        string label;
+        mask = polygon_mask(probe_sizes[n], n % 2);
+        label = $sformatf("probe %0d/%0d/%0d", probe_sizes[n][0], probe_sizes[n][1], probe_sizes[n][2]);
+        info($sformatf("%s: NV %0d, every edge probed beside, across and on its line", label, mask.vertex_count));
+        change_mask(mask, control);
+        probe_edges(mask);
+        wait_records(400000);
+        check_status_registers(label);
+        check_exact_throughput(label);
       end
       check_all_counters("edges");
     endtask
