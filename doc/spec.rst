@@ -328,7 +328,13 @@ dispatch to its last, divided by the segments dispatched after the first,
 averaged over the passes that dispatched all their segments. PERF_CYCLES and
 PERF_SEGMENTS accumulate the numerator and denominator. A pass counts when it
 dispatched min(3n - 1, 4095 - offset) segments, at least one, including a
-search pass whose hit came with its last segment. With a 16-edge mask the
+search pass whose hit came with its last segment.
+
+The dispatcher issues a segment in the first cycle that a lane is free, and
+the former adds no bubble, so a counted pass of S segments takes exactly
+floor((S - 1) / 4) x max(N, 4) + ((S - 1) mod 4) cycles from its first
+dispatch to its last. With E = 16 (N = 6) that tends to 1.5 cycles a
+segment. With a 16-edge mask the
 lanes need 1.5 cycles a segment, and the goal is at most 2.0.
 
 9 Register access
