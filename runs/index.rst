@@ -7,7 +7,10 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Slack is
+Each run that decided something has a record beside this table, and the
+sign-off report excerpts of R03 to R05 stand beside them as text.
+runs/signoff.csv holds the figures of R05, written by the sign-off command's
+--record option. Slack is
 setup at ss_100C_1v60 unless said; hold, overflow and DRC are given once the
 run reaches the stage that has them.
 
@@ -19,4 +22,7 @@ R02    cb7877f  placement, lane   +0.263    0      --      --        --     187,
 R02    cb7877f  placement, top    +1.625    0      --      --        --     3.04 mm2      clocks ideal, lanes as views
 R03    85a3a45  sign-off, lane    +0.515    0      +0.115  0         0      365,340 um2   whole run; mutants, gatesim open
 R04    67af576  sign-off, top     +1.125    0      +0.077  0         0      5.30 mm2      whole run; power loop open
+R05    7101a1b  sign-off, lane    +0.515    0      +0.115  0         0      365,340 um2   SIGNOFF PASS
+R05    7101a1b  sign-off, top     +1.125    0      +0.077  0         0      5.30 mm2      SIGNOFF PASS
+R06    45c0346  mutants           --        --     --      --        --     --            bench only; 28/30 lane, 29/30 top
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================
