@@ -25,4 +25,5 @@ R04    67af576  sign-off, top     +1.125    0      +0.077  0         0      5.30
 R05    7101a1b  sign-off, lane    +0.515    0      +0.115  0         0      365,340 um2   SIGNOFF PASS
 R05    7101a1b  sign-off, top     +1.125    0      +0.077  0         0      5.30 mm2      SIGNOFF PASS
 R06    45c0346  mutants           --        --     --      --        --     --            bench only; 28/30 lane, 29/30 top
+R07    d8cf5ff  make signoff      +0.515    0      +0.077  0         0      5.30 mm2      clean clone: both PASS, own checks
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================

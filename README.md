@@ -18,7 +18,9 @@ and placed four times in the top (`mte_top`).
 
 Both levels give SIGNOFF PASS in whole runs of the sign-off command
 (`signoff`) at commit 7101a1b (run R05), and every own check passes on those
-layouts. The RTL is frozen at commit 67af576, the last commit that changed
+layouts. `make signoff` on a clean clone of commit d8cf5ff rebuilt both levels
+and gave the same verdicts and figures, with every own check passing and
+rejecting its bad input (run R07). The RTL is frozen at commit 67af576, the last commit that changed
 `rtl/`; the outline is fixed at 2,820 x 1,880 um. Figures name their run in
 the runs table (`runs/index.rst`).
 
