@@ -27,6 +27,19 @@ levels. The lane, ``mte_lane``, is hardened once and placed four times
 (``u_lane0`` to ``u_lane3``). The top, ``mte_top``, holds the other units, the
 five macros and the four lanes.
 
+The size of each level is given in the following table. The estimate is the
+plan's, the ceiling is twice the estimate because synthesis settings alone
+move a count by half, and the count is that of the synthesized netlist
+(R01). The top logic came out at 8,507 cells against the estimate of 12,000
+with nothing cut, so synthesis corrected the estimate.
+
+==========  ==============  =============  ==============
+Level       Estimate        Ceiling        Synthesized
+==========  ==============  =============  ==============
+mte_lane    17,000 cells    34,000 cells   18,076 cells
+mte_top     12,000 cells    24,000 cells   8,507 cells
+==========  ==============  =============  ==============
+
 2 Units
 =======
 
@@ -334,8 +347,8 @@ The dispatcher issues a segment in the first cycle that a lane is free, and
 the former adds no bubble, so a counted pass of S segments takes exactly
 floor((S - 1) / 4) x max(N, 4) + ((S - 1) mod 4) cycles from its first
 dispatch to its last. With E = 16 (N = 6) that tends to 1.5 cycles a
-segment. With a 16-edge mask the
-lanes need 1.5 cycles a segment, and the goal is at most 2.0.
+segment. The goal is at most 2.0 cycles a segment with two edge units and in
+proportion with three, so at most 1.5 for a 16-edge mask.
 
 9 Register access
 =================

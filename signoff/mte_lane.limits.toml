@@ -1,7 +1,7 @@
 # mulgara-mte lane partition: limits from the specification
 kind = "block"
 kit = "sky130hd"
-cells = 34000                         # twice the 17,000 cells of one lane
+cells = 34000                         # ceiling: twice the 17,000-cell estimate of a lane, since synthesis settings alone move a count by half
 
 [[corner]]
 name = "ss_100C_1v60"
@@ -33,3 +33,7 @@ name = ["clk_core"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.35]
+
+[[goal]]
+figure = "die_area_um2"               # outline fixed at RTL freeze: 594.32 x 614.72 um, cells at 50%
+max = 365341

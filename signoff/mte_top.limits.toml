@@ -1,7 +1,7 @@
 # mulgara-mte top level: limits from the specification
 kind = "block"
 kit = "sky130hd"
-cells = 24000                         # twice the 12,000 cells of top logic
+cells = 24000                         # ceiling: twice the 12,000-cell estimate of top logic, since synthesis settings alone move a count by half
 
 [[corner]]
 name = "ss_100C_1v60"
@@ -63,4 +63,8 @@ load_ff = 10
 
 [[goal]]
 figure = "bench_cycles_per_segment"   # FIGURE cycles_per_segment of the workload run, 16-edge mask
-max = 2.0
+max = 1.5                             # 2.0 at two edge units, in proportion at three (N = 6)
+
+[[goal]]
+figure = "die_area_um2"               # outline fixed at RTL freeze: 2,820 x 1,880 um, 3:2
+max = 5301600

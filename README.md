@@ -33,7 +33,7 @@ the runs table (`runs/index.rst`).
 | Clock insertion, corner pins to any sink (own check) | at most 6.0 ns | 5.30 ns at ss | own checks on R05 |
 | Clock skew, both clocks, flat (own check) | at most 0.8 ns | 0.44 ns ss, 0.32 tt, 0.23 ff | own checks on R05 |
 | Lane clock skew | 0.3 ns planned | 0.127 ns | R05 |
-| Throughput, 16-edge mask | at most 2.0 cycles a segment | 1.4993 | bench workload |
+| Throughput, 16-edge mask | at most 1.5 cycles a segment | 1.4993 | bench workload |
 | Lane size | 17,000 cells planned | 18,076 (EDGE_UNITS = 3) | R01 |
 | Top logic size | 12,000 cells planned | 8,507 | R01 |
 | Lane utilization | 50% at the start | 51.5% at floorplan, 54.6% routed | R02, R05 |
