@@ -26,6 +26,9 @@ export SLOW_LIB     = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd
 export CELL_LIB     = $(SLOW_LIB)
 
 CORNERS    = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# Top units held to fixed regions: a floorplan study, off in the built top
+FENCES    ?= 0
 CORNER_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
 FAST_LIB   = $(call CORNER_LIB,ff_n40C_1v95)
 
@@ -34,6 +37,7 @@ RCX_RULES_ss_100C_1v60 = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sk
 RCX_RULES_tt_025C_1v80 = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 RCX_RULES_ff_n40C_1v95 = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 export RCX_SLOW_RULES  = $(RCX_RULES_ss_100C_1v60)
+export RCX_FAST_RULES  = $(RCX_RULES_ff_n40C_1v95)
 
 CELL_GDS   = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
 STREAM_LYT = $(PLATFORM_DIR)/sky130hd.lyt
@@ -229,8 +233,10 @@ LANE_CTS_INPUTS    = flow/mte_lane/cts.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC
                      build/mte_lane/placed.odb $(SLOW_LIB) $(FAST_LIB)
 LANE_GROUTE_INPUTS = flow/mte_lane/global_route.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
                      build/mte_lane/cts.odb $(SLOW_LIB) $(FAST_LIB)
-LANE_DROUTE_INPUTS = flow/mte_lane/detail_route.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
+LANE_DROUTE_INPUTS = flow/mte_lane/detail_route.tcl flow/common/decap.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
                      build/mte_lane/global_route.odb $(SLOW_LIB) $(FAST_LIB) $(RCX_SLOW_RULES)
+LANE_ECO_INPUTS    = flow/common/eco.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
+                     build/mte_lane/routed.odb $(SLOW_LIB) $(FAST_LIB) $(RCX_SLOW_RULES) $(RCX_FAST_RULES)
 
 lane-cts:   build/mte_lane/cts.odb
 lane-route: build/mte_lane/final.odb
@@ -247,8 +253,15 @@ build/mte_lane/global_route.odb: build/mte_lane/global_route.sum
 
 build/mte_lane/detail_route.sum: $(LANE_DROUTE_INPUTS) FORCE
 	$(call stamp,$(LANE_DROUTE_INPUTS),$(LAYOUT_VERSION))
-build/mte_lane/final.odb build/mte_lane/final.def build/mte_lane/final.v &: build/mte_lane/detail_route.sum
+build/mte_lane/routed.odb: build/mte_lane/detail_route.sum
 	$(call run,build/mte_lane/logs/detail_route.log,$(LANE_TREE) $(LAYOUT) flow/mte_lane/detail_route.tcl)
+
+# Repair on the extracted routes, with incremental routing, ahead of fill
+build/mte_lane/eco.sum: $(LANE_ECO_INPUTS) FORCE
+	$(call stamp,$(LANE_ECO_INPUTS),$(LAYOUT_VERSION))
+build/mte_lane/final.odb build/mte_lane/final.def build/mte_lane/final.v &: build/mte_lane/eco.sum
+	$(call run,build/mte_lane/logs/eco.log,$(LANE_TREE) ECO_LEVEL=mte_lane ECO_TOP_LAYER=met4 ECO_SDC=constraints/mte_lane.func.sdc \
+	    $(LAYOUT) flow/common/eco.tcl)
 
 # --------------------------------------------------------------------------
 # mte_lane: GDS
@@ -326,13 +339,13 @@ TOP_FLOORPLAN_INPUTS = flow/mte_top/floorplan.tcl $(FLOW_SETUP) build/mte_top/sy
                        $(TECH_LEF) $(CELL_LEF) $(TOP_LEFS) $(TOP_LIBS)
 TOP_PDN_INPUTS       = flow/mte_top/pdn.tcl $(FLOW_SETUP) build/mte_top/floorplan.odb
 TOP_SCAN_INPUTS      = flow/mte_top/scan.tcl $(FLOW_SETUP) $(SCAN_FLOW) build/mte_top/pdn.odb
-TOP_GLOBAL_INPUTS    = flow/mte_top/global_place.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
+TOP_GLOBAL_INPUTS    = flow/mte_top/global_place.tcl flow/mte_top/unit_regions.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
                        build/mte_top/scan.odb $(SLOW_LIB) $(TOP_LIBS)
 TOP_STITCH_INPUTS    = flow/mte_top/stitch.tcl $(FLOW_SETUP) $(STITCH_FLOW) \
                        build/mte_top/global_place.odb build/mte_lane/scan_chains.txt $(TOP_LEFS) $(TOP_LIBS)
 TOP_REPAIR_INPUTS    = flow/mte_top/repair.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
                        build/mte_top/stitch.odb $(SLOW_LIB) $(TOP_LIBS)
-TOP_DETAIL_INPUTS    = flow/mte_top/detail_place.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
+TOP_DETAIL_INPUTS    = flow/mte_top/detail_place.tcl flow/mte_top/unit_regions.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
                        build/mte_top/repair.odb $(SLOW_LIB) $(TOP_LIBS)
 
 top-floorplan: build/mte_top/floorplan.odb
@@ -357,9 +370,9 @@ build/mte_top/scan.odb: build/mte_top/scan.sum
 	$(call run,build/mte_top/logs/scan.log,$(TOP_MACROS) $(LAYOUT) flow/mte_top/scan.tcl)
 
 build/mte_top/global_place.sum: $(TOP_GLOBAL_INPUTS) FORCE
-	$(call stamp,$(TOP_GLOBAL_INPUTS),$(LAYOUT_VERSION))
+	$(call stamp,$(TOP_GLOBAL_INPUTS),$(LAYOUT_VERSION) fences=$(FENCES))
 build/mte_top/global_place.odb build/mte_top/global_place.def &: build/mte_top/global_place.sum
-	$(call run,build/mte_top/logs/global_place.log,$(TOP_MACROS) $(LAYOUT) flow/mte_top/global_place.tcl)
+	$(call run,build/mte_top/logs/global_place.log,$(TOP_MACROS) FENCES=$(FENCES) $(LAYOUT) flow/mte_top/global_place.tcl)
 
 build/mte_top/stitch.sum: $(TOP_STITCH_INPUTS) FORCE
 	$(call stamp,$(TOP_STITCH_INPUTS),$(LAYOUT_VERSION))
@@ -380,12 +393,14 @@ build/mte_top/placed.odb build/mte_top/placed.def &: build/mte_top/detail_place.
 # mte_top: clock trunks and routing
 # --------------------------------------------------------------------------
 
-TOP_CTS_INPUTS    = flow/mte_top/cts.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
+TOP_CTS_INPUTS    = flow/mte_top/cts.tcl flow/mte_top/unit_regions.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
                     build/mte_top/placed.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS)
-TOP_GROUTE_INPUTS = flow/mte_top/global_route.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
+TOP_GROUTE_INPUTS = flow/mte_top/global_route.tcl flow/mte_top/unit_regions.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
                     build/mte_top/cts.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS)
-TOP_DROUTE_INPUTS = flow/mte_top/detail_route.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
+TOP_DROUTE_INPUTS = flow/mte_top/detail_route.tcl flow/common/decap.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
                     build/mte_top/global_route.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS) $(RCX_SLOW_RULES)
+TOP_ECO_INPUTS    = flow/common/eco.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
+                     build/mte_top/routed.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS) $(RCX_SLOW_RULES) $(RCX_FAST_RULES)
 
 top-cts:   build/mte_top/cts.odb
 top-route: build/mte_top/final.odb
@@ -402,8 +417,15 @@ build/mte_top/global_route.odb: build/mte_top/global_route.sum
 
 build/mte_top/detail_route.sum: $(TOP_DROUTE_INPUTS) FORCE
 	$(call stamp,$(TOP_DROUTE_INPUTS),$(LAYOUT_VERSION))
-build/mte_top/final.odb build/mte_top/final.def build/mte_top/final.v &: build/mte_top/detail_route.sum
+build/mte_top/routed.odb: build/mte_top/detail_route.sum
 	$(call run,build/mte_top/logs/detail_route.log,$(TOP_TREE) $(LAYOUT) flow/mte_top/detail_route.tcl)
+
+# Repair on the extracted routes, with incremental routing, ahead of fill
+build/mte_top/eco.sum: $(TOP_ECO_INPUTS) FORCE
+	$(call stamp,$(TOP_ECO_INPUTS),$(LAYOUT_VERSION))
+build/mte_top/final.odb build/mte_top/final.def build/mte_top/final.v &: build/mte_top/eco.sum
+	$(call run,build/mte_top/logs/eco.log,$(TOP_TREE) ECO_LEVEL=mte_top ECO_TOP_LAYER=met5 ECO_SDC=constraints/mte_top.func.sdc \
+	    $(LAYOUT) flow/common/eco.tcl)
 
 # --------------------------------------------------------------------------
 # mte_top: GDS
@@ -463,7 +485,7 @@ include signoff.mk
 
 SIGNOFF_THREADS = 8
 
-.PHONY: signoff signoff-lane signoff-top handoff
+.PHONY: signoff signoff-lane signoff-top
 
 # The lane is signed off whole before the top, which reads its result. The
 # own checks then run, and each must also reject its bad input.
@@ -475,26 +497,7 @@ signoff-lane: lane-gds lane-views
 signoff-top: top-gds signoff-lane
 	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_top
 
-# Views for chip integration: layouts, the lane abstract and timing models,
-# netlists, parasitics as sign-off extracted them, and the constraints
-HANDOFF = build/handoff
-
-handoff: lane-gds lane-views top-gds
-	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp build/mte_lane/final.gds $(HANDOFF)/gds/mte_lane.gds
-	cp build/mte_top/final.gds $(HANDOFF)/gds/mte_top.gds
-	cp $(LANE_LEF) $(HANDOFF)/lef/mte_lane.lef
-	cp $(LANE_LIBS) $(HANDOFF)/lib/
-	cp build/mte_lane/final.v $(HANDOFF)/netlist/mte_lane.v
-	cp build/mte_top/final.v $(HANDOFF)/netlist/mte_top.v
-	cp constraints/mte_top.*.sdc constraints/mte_lane.*.sdc $(HANDOFF)/sdc/
-	for level in mte_lane mte_top; do \
-	    for spef in build/signoff/$$level/parasitics/*.spef; do \
-	        test -f $$spef || { echo "no parasitics of $$level: run make signoff first"; exit 1; }; \
-	        cp $$spef $(HANDOFF)/spef/$${level}_$$(basename $$spef); \
-	    done; \
-	done
-	@ls -R $(HANDOFF)
+include handoff.mk
 
 # --------------------------------------------------------------------------
 # Pictures of the routed levels

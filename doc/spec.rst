@@ -507,3 +507,30 @@ Lanes route on met1 to met4, with met4 straps and their supply pins on met4.
 The top routes on met1 to met5 and joins the lanes and the SRAMs' vccd1 and
 vssd1 from met5 straps. The static IR drop limit of 3% per rail is shared as 1%
 inside a lane and 2% at the top, with 8 mW assumed per SRAM macro.
+
+14.1 Decoupling
+---------------
+
+Decap cells (sky130_fd_sc_hd__decap_3 to decap_12) are placed in the free
+rows of both levels ahead of detailed routing, where the static drop is
+largest. The amount follows from the switched capacitance of the workload
+run (R05, 90 MHz, 1.8 V at the typical corner), C_sw = P / (V^2 f). When a
+cycle's switched charge is drawn from the rail, charge sharing lowers it by
+C_sw / (C_sw + C_dec), so 9 x C_sw of decoupling holds the drop within 10%
+without help from the grid. A cell's capacitance is taken as the gate area
+of its two transistors at 8.3 fF/um2, the thin oxide's capacitance, which
+gives 55.9 fF for decap_12; this is an estimate.
+
+The following table gives the derivation at each level. The lane counts its
+switching power only, since internal power is mostly drawn and returned
+within the cells; counted in, the lane would need 461 pF, more than its free
+rows can hold beside room for repair buffers. The top counts its own cells'
+switching power and the 8 mW assumed for each SRAM macro, whose split is
+not known.
+
+==========  ====================  ===========  ==============  ==========================
+Level       Power counted         C_sw         Decap target    Placed
+==========  ====================  ===========  ==============  ==========================
+mte_lane    7.27 mW switching     24.9 pF      224 pF          6,809 cells, 224.0 pF
+mte_top     3.25 mW + 5 x 8 mW    148.3 pF     1,335 pF        31,626 cells, 1,335.0 pF
+==========  ====================  ===========  ==============  ==========================

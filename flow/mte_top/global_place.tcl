@@ -14,6 +14,14 @@ unset_case_analysis [get_ports scan_en]
 
 set_routing_layers -signal met1-met5
 
+# Unit regions are a study of the floorplan (FENCES = 1). The built top
+# leaves the units free: placed by timing, they gave more slack and shorter
+# wires than in fixed regions.
+source flow/mte_top/unit_regions.tcl
+if {$::env(FENCES)} {
+    build_unit_regions [ord::get_db_block]
+}
+
 # Cells spread to a local density of 60% only, so that the top's logic stays
 # gathered near the macro pins and ports that it serves
 global_placement -timing_driven -density 0.60

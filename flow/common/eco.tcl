@@ -1,0 +1,155 @@
+# ==========================================================================
+# eco.tcl : repair on the routed database, fill and final views
+# ==========================================================================
+
+source flow/common/setup.tcl
+source flow/common/reports.tcl
+
+set level   $::env(ECO_LEVEL)
+set folder  build/$level
+set top     $::env(ECO_TOP_LAYER)
+file mkdir $folder/eco
+
+read_db $folder/routed.odb
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal met1-$top
+
+# --------------------------------------------------------------------------
+# Extraction
+# --------------------------------------------------------------------------
+
+# Each corner with its own rules, as sign-off extracts them
+foreach {corner rules} [list ss_100C_1v60 $::env(RCX_SLOW_RULES) ff_n40C_1v95 $::env(RCX_FAST_RULES)] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $folder/eco/$corner.spef
+}
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    read_spef -corner $corner $folder/eco/$corner.spef
+}
+report_stage $folder/reports eco_before
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+proc cell_masters {block} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+set before [cell_masters $block]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 5
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+
+set after   [cell_masters $block]
+set added   {}
+set resized {}
+set removed {}
+dict for {name master} $after {
+    if {![dict exists $before $name]} {
+        lappend added "$name $master"
+    } elseif {[dict get $before $name] ne $master} {
+        lappend resized "$name [dict get $before $name] -> $master"
+    }
+}
+dict for {name master} $before {
+    if {![dict exists $after $name]} {
+        lappend removed "$name $master"
+    }
+}
+
+# New and resized cells are legalized around the others, and every net
+# that touches them is routed again
+set touched {}
+foreach entry [concat $added $resized] {
+    set inst [$block findInst [lindex $entry 0]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
+if {$changes > 0} {
+    detailed_placement
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+global_route -end_incremental
+if {$changes > 0} {
+    detailed_route -bottom_routing_layer met1 -top_routing_layer $top \
+        -output_drc $folder/reports/eco_drc.rpt
+}
+
+# --------------------------------------------------------------------------
+# Antennas
+# --------------------------------------------------------------------------
+
+check_antennas -report_file $folder/reports/antennas.rpt
+
+# --------------------------------------------------------------------------
+# Change record
+# --------------------------------------------------------------------------
+
+set file [open $folder/reports/eco.rpt w]
+if {$changes == 0} {
+    puts $file "$level eco: no cell added, resized or removed; routes unchanged"
+} else {
+    puts $file "$level eco: [llength $added] added, [llength $resized] resized, [llength $removed] removed, [dict size $touched] nets routed again"
+    foreach entry $added   { puts $file "added   $entry" }
+    foreach entry $resized { puts $file "resized $entry" }
+    foreach entry $removed { puts $file "removed $entry" }
+}
+close $file
+puts [exec head -1 $folder/reports/eco.rpt]
+
+# --------------------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------------------
+
+# Plain fill only: decap cells placed after routing can break spacing to
+# the wires above them
+filler_placement sky130_fd_sc_hd__fill_*
+global_connect
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------------
+
+# Written ahead of extraction, which drops the router's patches
+write_db  $folder/final.odb
+write_def $folder/final.def
+write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_*} \
+    $folder/final.v
+
+# --------------------------------------------------------------------------
+# Timing on the routes
+# --------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(RCX_SLOW_RULES) -for_timing
+report_stage $folder/reports routed
+report_clock_stage $folder/reports routed
