@@ -39,11 +39,15 @@ FLOORPLAN_LEFS = --lef $(SRAM_LEF) --lef $(LANE_LEF)
 
 ci-floorplan: build/mte_lane/placed.def build/mte_top/placed.def
 	python3 scripts/check_floorplan.py lane build/mte_lane/placed.def --flow flow/mte_lane
-	python3 scripts/check_floorplan.py top build/mte_top/placed.def --flow flow/mte_top $(FLOORPLAN_LEFS)
+	python3 scripts/check_floorplan.py top build/mte_top/placed.def --flow flow/mte_top $(FLOORPLAN_LEFS) \
+	    --units flow/mte_top/unit_areas.txt
 
-# The check must reject a lane with a pin off the south edge
-ci-floorplan-bad:
+# The check must reject a lane with a pin off the south edge, and a top
+# whose register block is claimed for the west column
+ci-floorplan-bad: build/mte_top/placed.def
 	! python3 scripts/check_floorplan.py lane tests/cases/floorplan/lane_pin_north.def --flow flow/mte_lane
+	! python3 scripts/check_floorplan.py top build/mte_top/placed.def --flow flow/mte_top $(FLOORPLAN_LEFS) \
+	    --units tests/cases/floorplan/units_regs_west.txt
 
 # --------------------------------------------------------------------------
 # Early sign-off of the constraints

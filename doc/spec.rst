@@ -452,24 +452,45 @@ with a 10% derate and is an estimate.
 13 Floorplan
 ============
 
-Data enters at the west, is stored in the southwest, replays north into the
-spine, fans out north to the lanes, returns south to the counter banks and
-leaves through the AXI slave at the south. The regions are listed in the
-following table (um, origin at the southwest corner of the first floorplan).
+Data enters at the west and is stored in the buffer row along the south edge.
+The lanes sit in a row along the north, with the counter row between them and
+the buffer row. The top's logic gathers where its wires are shortest: the
+dispatcher and the segment register in the spine under the middle of the lane
+row, and the register block, the AXI slave and most of the margin controller
+in the south-east beside the AXI pins, which reach the spine through the gap
+between u_cnt1 and u_cnt2. The segment former lies along the channel above
+the buffers and in the west column. No unit is fenced. The areas are listed
+in the following table (um, origin at the southwest corner of the die).
 
-=============  ============  ============  ==========================================================
-Region         x             y             Contents
-=============  ============  ============  ==========================================================
-Lane row       60 to 2760    1175 to 1840  u_lane0 to u_lane3, pins facing the spine, 40 um apart
-Spine          60 to 2760    980 to 1175   segment register, dispatcher, controller, hit capture
-Counter row    530 to 2700   557 to 974    u_cnt0 to u_cnt2, orientation FS, 60 um apart
-West column    60 to 470     557 to 980    segment former, stream pins on the west edge
-East strip     2700 to 2760  557 to 980    drivers of u_cnt2's east-edge pins
-Channel        60 to 2760    477 to 557    counter read data registers and increment logic
-Buffer row     119 to 1546   60 to 477     u_sbuf0 and u_sbuf1, orientation FS
-South-east     1606 to 2760  60 to 477     AXI slave, register block; AXI, irq and scan pins
-Corner         0 to 120      0 to 477      clock and reset entry, clock roots
-=============  ============  ============  ==========================================================
+=============  ==============  ==============  ==========================================================
+Area           x               y               Contents
+=============  ==============  ==============  ==========================================================
+Lane row       161.9 to 2657.9 1175 to 1789.7  u_lane0 to u_lane3, pins facing the spine, 39.56 um apart
+Spine          60 to 2760      973.7 to 1175   segment register, dispatcher, hit capture, parts of the
+                                               controller and hit merge
+Counter row    530 to 2699.3   557.2 to 973.7  u_cnt0 to u_cnt2, orientation FS, 60 um apart
+Gaps           1213 to 1273,   557.2 to 973.7  hit merge, segment former (first gap), margin controller
+               1956 to 2016                    (second gap)
+West column    60 to 530       476.9 to 973.7  segment former, stream pins on the west edge
+East strip     2699.3 to 2760  557.2 to 973.7  wires to u_cnt2's east-edge pins
+Channel        60 to 2760      476.9 to 557.2  segment former, counter read data and increment logic
+Buffer row     119 to 1545.2   60.4 to 476.9   u_sbuf0 and u_sbuf1, orientation FS, read address
+                                               registers between them
+South-east     1545.2 to 2760  57.1 to 476.9   AXI slave, register block, margin controller, reset
+                                               synchronizers; AXI, irq and scan pins
+Corner         0 to 120        0 to 477        clock and reset entry, clock roots
+=============  ==============  ==============  ==========================================================
+
+The plan held each unit in one area: the controller in the spine, the
+segment former in the west column, the counter read data and increment logic
+in the channel and the register block in the south-east. Built that way,
+with each unit fenced to its area, the top routed with overflow until the
+register block joined the controller and the hit merge left the channel,
+because the mask store feeds the controller and each counter's read and
+write ports face opposite sides of the counter row. Even then it gave 0.55 ns
+less setup slack after the clock tree and 20% more wire than the unfenced
+placement (R08), which is therefore the built one. The floorplan check holds
+at least 95% of each unit's named cell area to its areas above.
 
 The outline is derived from the synthesized lane and the macro rows as
 follows, and is fixed at 2,820 x 1,880 um (3:2, 5.30 mm2).

@@ -4,6 +4,7 @@
 # ==========================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -290,6 +291,60 @@ def check_top(layout, sizes, flow_dir):
     check_layers(flow_dir, "top", "met5")
 
 
+def read_units(path):
+    areas, units = {}, []
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "area" and len(words) == 6:
+                areas[words[1]] = tuple(float(v) for v in words[2:])
+            elif words[0] == "unit" and len(words) >= 4:
+                units.append((words[1], words[2], words[3:]))
+            else:
+                raise ValueError(f"{path}:{number}: unreadable line")
+    for name, pattern, wanted in units:
+        for area in wanted:
+            if area not in areas:
+                raise ValueError(f"{path}: unit {name} names no area {area}")
+    if not units:
+        raise ValueError(f"{path}: no units")
+    return areas, units
+
+
+# A unit's cells are those that carry its hierarchical name: synthesis
+# flattens the logic between registers, and only registers and clock gates
+# keep the name of their module
+def check_units(layout, sizes, path, least=0.95):
+    areas, units = read_units(path)
+    totals = {name: [0.0, 0.0, 0] for name, _, _ in units}
+    for component in layout["components"]:
+        if component["x"] is None or component["master"] not in sizes:
+            continue
+        for name, pattern, wanted in units:
+            if fnmatch.fnmatchcase(component["name"], pattern):
+                width, height = sizes[component["master"]]
+                x = component["x"] + width / 2
+                y = component["y"] + height / 2
+                inside = any(areas[a][0] <= x <= areas[a][2] and areas[a][1] <= y <= areas[a][3] for a in wanted)
+                totals[name][0] += width * height
+                totals[name][1] += width * height if inside else 0.0
+                totals[name][2] += 1
+                break
+    for name, pattern, wanted in units:
+        area, inside, count = totals[name]
+        if count == 0:
+            fail(f"top: unit {name} ({pattern}) has no cells")
+            continue
+        share = inside / area
+        message = f"top: unit {name}, {count} cells, {100 * share:.1f}% of their area in {' '.join(wanted)}"
+        if share >= least:
+            ok(message)
+        else:
+            fail(message + f", under {100 * least:.0f}%")
+
+
 def check_keepouts(layout, sizes, macros, keepout):
     boxes = []
     for macro in macros:
@@ -326,6 +381,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--flow", required=True, help="the level's flow script folder")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files (macros, lane abstract)")
+    parser.add_argument("--units", help="the top's table of areas and units")
     args = parser.parse_args()
 
     try:
@@ -335,6 +391,9 @@ def main():
             check_lane(layout, sizes, args.flow)
         else:
             check_top(layout, sizes, args.flow)
+            if not args.units:
+                raise ValueError("the top needs --units")
+            check_units(layout, sizes, args.units)
     except (OSError, ValueError, AttributeError, KeyError) as error:
         fail(f"{args.level}: could not be checked: {error}")
 
