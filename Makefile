@@ -399,7 +399,7 @@ TOP_GROUTE_INPUTS = flow/mte_top/global_route.tcl flow/mte_top/unit_regions.tcl 
                     build/mte_top/cts.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS)
 TOP_DROUTE_INPUTS = flow/mte_top/detail_route.tcl flow/common/decap.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
                     build/mte_top/global_route.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS) $(RCX_SLOW_RULES)
-TOP_ECO_INPUTS    = flow/common/eco.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
+TOP_ECO_INPUTS    = flow/common/eco.tcl flow/mte_top/lane_budgets.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
                      build/mte_top/routed.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS) $(RCX_SLOW_RULES) $(RCX_FAST_RULES)
 
 top-cts:   build/mte_top/cts.odb

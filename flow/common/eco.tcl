@@ -50,6 +50,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+if {[file exists flow/$level/lane_budgets.tcl]} {
+    source flow/$level/lane_budgets.tcl
+    repair_lane_budgets $folder/reports/lane_budgets.rpt
+}
 repair_design -slew_margin 10 -cap_margin 5
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05

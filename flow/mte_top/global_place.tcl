@@ -26,5 +26,53 @@ if {$::env(FENCES)} {
 # gathered near the macro pins and ports that it serves
 global_placement -timing_driven -density 0.60
 
+# The core reset's synchronizer sits in the middle of the spine, between
+# the second and third lanes, so that its tree reaches every lane's rst_n
+# pin within the lane's input budget. With it go the scan-mode mux behind
+# the second stage, found from the lanes' rst_n back through inverters and
+# buffers, and the gates between. The legalizer finds their sites.
+set block   [ord::get_db_block]
+set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set sync_cells {}
+foreach inst [$block getInsts] {
+    if {[string match u_rst_core_sync.* [$inst getName]]} {
+        lappend sync_cells $inst
+    }
+}
+set mux [net_driver [[[$block findInst u_lane0] findITerm rst_n] getNet]]
+while {$mux ne "" && [regexp {__(inv|clkinv|buf|clkbuf)_} [[$mux getMaster] getName]]} {
+    set mux [net_driver [[$mux findITerm A] getNet]]
+}
+if {$mux eq "" || ![string match *mux2* [[$mux getMaster] getName]]} {
+    error "no scan-mode reset mux ahead of the lanes' rst_n"
+}
+foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set gate [net_driver [$iterm getNet]]
+    if {$gate ne "" && [regexp {__(inv|buf)_} [[$gate getMaster] getName]]} {
+        set feeder [net_driver [[$gate findITerm A] getNet]]
+        if {$feeder ne "" && [lsearch $sync_cells $feeder] >= 0} {
+            lappend sync_cells $gate
+        }
+    }
+}
+lappend sync_cells $mux
+set sync_x 1136.0
+foreach inst $sync_cells {
+    $inst setLocation [expr {round($sync_x * $microns)}] [expr {round(1120.0 * $microns)}]
+    $inst setPlacementStatus PLACED
+    set sync_x [expr {$sync_x + double([[$inst getMaster] getWidth]) / $microns + 1.0}]
+}
+
 write_db  build/mte_top/global_place.odb
 write_def build/mte_top/global_place.def

@@ -24,6 +24,62 @@ estimate_parasitics -placement
 # from inside, so long nets are cut at 500 um, which keeps their metal
 # within the antenna rule
 buffer_ports -inputs -outputs
+
+# --------------------------------------------------------------------------
+# Lane resets
+# --------------------------------------------------------------------------
+
+# Synthesis hangs the lanes' rst_n pins at the end of the top's reset tree,
+# which repair then threads through the top's own reset loads, later than
+# the lanes' input budget allows. They get a tree of their own from the
+# scan-mode reset mux: one buffer in the middle of the spine and one
+# between each pair of lanes.
+set block [ord::get_db_block]
+set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+set source [[[$block findInst u_lane0] findITerm rst_n] getNet]
+set inversions 0
+while {1} {
+    set driver ""
+    foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![regexp {__(inv|clkinv|buf|clkbuf)_} [[$driver getMaster] getName] -> kind]} {
+        break
+    }
+    if {[string match *inv $kind]} {
+        incr inversions
+    }
+    set source [[$driver findITerm A] getNet]
+}
+if {$inversions % 2} {
+    error "the lanes' reset is the inverse of [$source getName]"
+}
+
+proc reset_buffer {name net x y} {
+    set block [ord::get_db_block]
+    set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] $name]
+    [$buffer findITerm A] connect $net
+    set out [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm X] connect $out
+    $buffer setLocation [expr {round($x * $microns)}] [expr {round($y * $microns)}]
+    $buffer setPlacementStatus PLACED
+    return $out
+}
+
+set trunk [reset_buffer lane_reset_trunk $source 1136 1150]
+foreach {half x lanes} {west 488 {0 1} east 1770 {2 3}} {
+    set branch [reset_buffer lane_reset_$half $trunk $x 1150]
+    foreach index $lanes {
+        set pin [[$block findInst u_lane$index] findITerm rst_n]
+        $pin disconnect
+        $pin connect $branch
+    }
+}
+set_dont_touch [get_cells lane_reset_*]
+global_connect
 repair_design -max_wire_length 500
 
 # --------------------------------------------------------------------------

@@ -87,7 +87,10 @@ set shared_flops [lmap item [lsort -real -index 0 $ranked] {lindex $item 1}]
 # --------------------------------------------------------------------------
 
 # Each runs north from its scan input on the south edge to its lane's scan
-# input on the lane's south edge, then through the lane chain.
+# input on the lane's south edge, then through the lane chain into the top
+# flop nearest the lane, which drives the scan output. A lane pin driving
+# the port directly would leave the lane no share of the shift cycle, since
+# the port's own budget takes half of it.
 set record {}
 set start  0
 foreach chain {0 1 2 3 4 5 6 7} {
@@ -106,6 +109,8 @@ foreach chain {0 1 2 3 4 5 6 7} {
     set port     [$block findBTerm $scan_in]
     set entry_x  [um [[$port getBBox] xMin]]
     set order    [scan_keep_first_stage_inside [scan_serpentine $part $band north $entry_x]]
+    set tail     [lindex $order end]
+    set order    [lrange $order 0 end-1]
 
     # The RTL joins the port to the lane pin. The top's flops go between.
     set lane     [$block findInst u_lane$lane_index]
@@ -115,11 +120,17 @@ foreach chain {0 1 2 3 4 5 6 7} {
     set last_net [scan_connect $order $in_net]
     $lane_pin connect $last_net
 
+    set lane_out [$lane findITerm "scan_out\[$lane_chain\]"]
+    $lane_out disconnect
+    set lane_net [odb::dbNet_create $block scan_lane${lane_index}_out$lane_chain]
+    $lane_out connect $lane_net
+    scan_drive_port $scan_out [scan_connect [list $tail] $lane_net] $tail
+
     set lane_names [lmap name $lane_flops {string cat u_lane$lane_index / $name}]
     lappend record [scan_record_line chain$chain $scan_in $scan_out \
-        [concat [lmap flop $order {$flop getName}] $lane_names]]
+        [concat [lmap flop $order {$flop getName}] $lane_names [list [$tail getName]]]]
     puts "mte_top: chain $chain from $scan_in through u_lane$lane_index to $scan_out,\
-          [llength $order] + [llength $lane_flops] flops"
+          [llength $order] + [llength $lane_flops] + 1 flops"
 }
 
 # --------------------------------------------------------------------------

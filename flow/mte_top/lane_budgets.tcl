@@ -1,0 +1,119 @@
+# ==========================================================================
+# lane_budgets.tcl : delay cells for the lanes' minimum port budgets
+# ==========================================================================
+
+# The lane was closed with its inputs changing no earlier than 0.5 ns after
+# its registers' mean clock, and its outputs' top paths taking at least
+# 0.5 ns. Short top paths break that at the fast corner, although the lane's
+# timing model still shows hold met. Each such pin gets delay cells at the
+# lane's edge, sized from its shortfall. M is the lane pin's clock arrival
+# plus the mean of the clock tree paths inside the lane, from its model.
+
+set budget_min    0.5
+set budget_margin 0.1
+set budget_corner ff_n40C_1v95
+set delay_cell    sky130_fd_sc_hd__dlygate4sd3_1
+set delay_step    0.33
+
+# Earliest and latest arrival at a pin at one corner, rise and fall
+proc pin_arrivals {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    set times {}
+    foreach {- early late} [regexp -all -inline {[rf] ([0-9.-]+):([0-9.-]+)} $text] {
+        lappend times $early $late
+    }
+    if {![llength $times]} {
+        error "no arrival at [get_full_name $pin]"
+    }
+    list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+proc lane_register_clock {lane corner} {
+    set pin   [get_pins $lane/clk_core]
+    set time  [clock_arrival $pin $corner]
+    set cell  [get_property [get_property [get_cells $lane] liberty_cell] name]
+    set inner [block_tree_latency $cell $corner [get_property $pin slew_max_rise]]
+    if {$time eq "" || ![llength $inner]} {
+        error "no clock arrival inside $lane"
+    }
+    expr {$time + ([lindex $inner 0] + [lindex $inner 1]) / 2.0}
+}
+
+proc delay_pin {pin count name} {
+    set inserted {}
+    for {set i 0} {$i < $count} {incr i} {
+        set buffer [insert_buffer -buffer_cell $::delay_cell -load_pins $pin \
+            -buffer_name ${name}_$i -net_name ${name}_$i]
+        lappend inserted $buffer
+        set pin [get_pins [get_full_name $buffer]/A]
+    }
+    return $inserted
+}
+
+proc repair_lane_budgets {report} {
+    set file  [open $report w]
+    set cells {}
+    set target [expr {$::budget_min + $::budget_margin}]
+    foreach lane [get_cells u_lane*] {
+        set name  [get_full_name $lane]
+        set clock [lane_register_clock $name $::budget_corner]
+
+        # Inputs: the earliest change at the pin, from M
+        foreach pin [get_pins $name/* -filter "direction == input"] {
+            set port [get_property $pin lib_pin_name]
+            if {![regexp {^(seg_|vtx_|scan_in|rst_n)} $port]} {
+                continue
+            }
+            set figure [expr {[lindex [pin_arrivals $pin $::budget_corner] 0] - $clock}]
+            if {$figure >= $target} {
+                continue
+            }
+            set count [expr {int(ceil(($target - $figure) / $::delay_step))}]
+            set tag   [string map {[ _ ] _} budget_${name}_$port]
+            lappend cells {*}[delay_pin $pin $count $tag]
+            puts $file [format "%-8s %-14s in  min %6.3f ns, %d delay cells" $name $port $figure $count]
+        }
+
+        # Outputs: the least time of the top's paths from the pin, judged
+        # at each load, so that only the short branches get delay
+        foreach pin [get_pins $name/* -filter "direction == output"] {
+            set port [get_property $pin lib_pin_name]
+            if {![regexp {^(hit_|seg_ready|scan_out)} $port]} {
+                continue
+            }
+            set arrival [lindex [pin_arrivals $pin $::budget_corner] 0]
+            set short {}
+            set worst $target
+            foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+                set slack [get_property $load slack_min]
+                if {$slack eq "" || $slack > 1e6} {
+                    continue
+                }
+                set figure [expr {$slack + 0.05 + $clock - $arrival}]
+                if {$figure < $target} {
+                    lappend short $load
+                    set worst [expr {min($worst, $figure)}]
+                }
+            }
+            if {![llength $short]} {
+                continue
+            }
+            set count [expr {int(ceil(($target - $worst) / $::delay_step))}]
+            set tag   [string map {[ _ ] _} budget_${name}_$port]
+            set first [insert_buffer -buffer_cell $::delay_cell -load_pins $short \
+                -buffer_name ${tag}_0 -net_name ${tag}_0]
+            lappend cells $first
+            if {$count > 1} {
+                lappend cells {*}[delay_pin [get_pins [get_full_name $first]/A] [expr {$count - 1}] ${tag}_n]
+            }
+            puts $file [format "%-8s %-14s out min %6.3f ns at %d of its loads, %d delay cells" \
+                $name $port $worst [llength $short] $count]
+        }
+    }
+    close $file
+    foreach cell $cells {
+        set_dont_touch $cell
+    }
+    puts "mte_top: [llength $cells] delay cells for the lanes' minimum budgets"
+    return $cells
+}
