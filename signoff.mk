@@ -7,11 +7,11 @@ include tools/checks.mk
 CHECKS_OUT = build/checks
 SRAM_MODEL = tb/models/$(SRAM).v
 
-.PHONY: checks check-scan check-x check-flat check-clocks \
-        checks-bad check-scan-bad check-x-bad check-flat-bad check-clocks-bad
+.PHONY: checks check-scan check-x check-flat check-clocks check-budgets \
+        checks-bad check-scan-bad check-x-bad check-flat-bad check-clocks-bad check-budgets-bad
 
-checks:     check-scan check-x check-flat check-clocks
-checks-bad: check-scan-bad check-x-bad check-flat-bad check-clocks-bad
+checks:     check-scan check-x check-flat check-clocks check-budgets
+checks-bad: check-scan-bad check-x-bad check-flat-bad check-clocks-bad check-budgets-bad
 
 # $(call expect_failure,LOG,PATTERN): the run before it must have failed,
 # and its log must show why
@@ -25,59 +25,101 @@ endef
 # --------------------------------------------------------------------------
 
 # Each level shifts its routed netlist, the top with the lanes' own. The
-# record of the stitch stage gives every chain's flops in shift order.
+# record of the stitch stage gives every chain's flops in shift order. Each
+# reset pin is named with the clock of its domain.
 SCAN_LEVELS             = mte_lane mte_top
 
 SCAN_NETLISTS_mte_lane  = build/mte_lane/final.v
 SCAN_CHAINS_mte_lane    = build/mte_lane/scan_chains.txt
 SCAN_CLOCKS_mte_lane    = clk_core
-SCAN_HELD_mte_lane      = rst_n scan_en scan_mode
+SCAN_RESETS_mte_lane    = rst_n:clk_core
 SCAN_MODELS_mte_lane    =
+SCAN_SYNTH_mte_lane     = build/mte_lane/synth.v
 
 SCAN_NETLISTS_mte_top   = build/mte_lane/final.v build/mte_top/final.v
 SCAN_CHAINS_mte_top     = build/mte_top/scan_chains.txt
 SCAN_CLOCKS_mte_top     = clk_core clk_axi
-SCAN_HELD_mte_top       = rst_core_n rst_axi_n scan_en scan_mode
+SCAN_RESETS_mte_top     = rst_core_n:clk_core rst_axi_n:clk_axi
 SCAN_MODELS_mte_top     = $(SRAM_MODEL)
+SCAN_SYNTH_mte_top      = build/mte_lane/synth.v build/mte_top/synth.v
+
+scan_reset_pins = $(foreach reset,$(SCAN_RESETS_$(1)),$(firstword $(subst :, ,$(reset))))
 
 .PHONY: $(SCAN_LEVELS:%=check-scan-%)
 
 # $(call scan_shift,LEVEL,CHAIN_RECORD,FOLDER)
+# The probe on the synthesized netlists writes the value that each reset
+# gives every flop, which the run on the routed netlists then expects.
 define scan_shift
 	@mkdir -p $(3)
-	tclsh scripts/scan_shift/scan_shift.tcl -top $(1) -netlists "$(SCAN_NETLISTS_$(1))" -chains $(2) \
-	    -clocks "$(SCAN_CLOCKS_$(1))" -held_high "$(SCAN_HELD_$(1))" -out $(3)/scan_shift_design.svh
+	tclsh scripts/scan_shift/scan_shift.tcl -top $(1) -netlists "$(SCAN_NETLISTS_$(1))" \
+	    -synthesized "$(SCAN_SYNTH_$(1))" -chains $(2) \
+	    -clocks "$(SCAN_CLOCKS_$(1))" -scan_enable scan_en -held_high scan_mode \
+	    -resets "$(SCAN_RESETS_$(1))" -out $(3)
+	@rm -f $(3)/reset_values.mem
+	$(call simulate,reset_probe_tb,$(3),$(SCAN_MODELS_$(1)) $(SCAN_SYNTH_$(1)) \
+	    scripts/scan_shift/reset_probe_tb.sv) > $(3)/probe.log 2>&1 || { grep -h '^reset probe\|rror' $(3)/probe.log | head -30; exit 1; }
+	@grep -h '^reset probe' $(3)/probe.log
 	$(call simulate,scan_shift_tb,$(3),$(SCAN_MODELS_$(1)) $(SCAN_NETLISTS_$(1)) \
-	    scripts/scan_shift/scan_shift_tb.sv) > $(3)/shift.log 2>&1 || { grep -h '^scan shift\|rror' $(3)/shift.log | head -30; exit 1; }
-	@grep -h '^scan shift' $(3)/shift.log
+	    scripts/scan_shift/scan_shift_tb.sv) > $(3)/shift.log 2>&1 || { grep -h '^scan \|rror' $(3)/shift.log | head -40; exit 1; }
+	@grep -h '^scan \(shift\|reset\)' $(3)/shift.log
 	@grep -q '^scan shift $(1): PASS' $(3)/shift.log
+	@for pin in $(call scan_reset_pins,$(1)); do \
+	    grep -q "^scan reset $(1) $$pin: PASS" $(3)/shift.log || { echo "$(3)/shift.log: no pass for $$pin"; exit 1; }; \
+	done
 endef
 
 check-scan: $(SCAN_LEVELS:%=check-scan-%)
 
-$(SCAN_LEVELS:%=check-scan-%): check-scan-%: build/%/final.v build/%/scan_chains.txt
+$(SCAN_LEVELS:%=check-scan-%): check-scan-%: build/%/final.v build/%/synth.v build/%/scan_chains.txt
 	$(call scan_shift,$*,$(SCAN_CHAINS_$*),$(CHECKS_OUT)/scan_shift/$*)
 
-check-scan-mte_top: build/mte_lane/final.v
+check-scan-mte_top: build/mte_lane/final.v build/mte_lane/synth.v
+
+# Each bad case runs one level again in a make of its own, which must fail.
+# That make is told that the layouts are up to date, because this one has
+# just made them and -o does not pass down.
+SCAN_LAYOUTS = $(foreach level,$(SCAN_LEVELS),$(foreach file,synth.v scan_chains.txt final.v,-o build/$(level)/$(file)))
 
 # The lane's record with two flops of one chain swapped must fail, with
 # both flops named. The case file gives the chain and the two positions.
 SCAN_BAD_CASE   = tests/cases/scan_shift/swapped_flops.txt
 SCAN_BAD_OUT    = $(CHECKS_OUT)/scan_shift/mte_lane_bad
 
-check-scan-bad: build/mte_lane/final.v build/mte_lane/scan_chains.txt $(SCAN_BAD_CASE)
-	@rm -rf $(SCAN_BAD_OUT) $(CHECKS_OUT)/bad/scan_shift
+# The top with the scan bypass of rst_axi_n cut must fail on that reset
+# alone, while the chains and rst_core_n still pass
+SCAN_BYPASS_CASE = tests/cases/scan_shift/break_reset_bypass.tcl
+SCAN_BYPASS_OUT  = $(CHECKS_OUT)/scan_shift/mte_top_bad
+
+check-scan-bad: check-scan-bad-chains check-scan-bad-bypass
+
+.PHONY: check-scan-bad-chains check-scan-bad-bypass
+
+check-scan-bad-chains: build/mte_lane/final.v build/mte_lane/synth.v build/mte_lane/scan_chains.txt $(SCAN_BAD_CASE)
+	@rm -rf $(SCAN_BAD_OUT) $(CHECKS_OUT)/bad/scan_shift/mte_lane
 	@mkdir -p $(SCAN_BAD_OUT)
 	read chain first second < $(SCAN_BAD_CASE) && \
 	awk -v chain=$$chain -v first=$$first -v second=$$second \
 	    '$$1 == chain { flop = $$(first + 4); $$(first + 4) = $$(second + 4); $$(second + 4) = flop } { print }' \
 	    $(SCAN_CHAINS_mte_lane) > $(SCAN_BAD_OUT)/scan_chains.txt
-	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory SCAN_CHAINS_mte_lane=$(SCAN_BAD_OUT)/scan_chains.txt \
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(SCAN_LAYOUTS) \
+	    SCAN_CHAINS_mte_lane=$(SCAN_BAD_OUT)/scan_chains.txt \
 	    CHECKS_OUT=$(CHECKS_OUT)/bad check-scan-mte_lane > $(SCAN_BAD_OUT)/make.log 2>&1
 	read chain first second < $(SCAN_BAD_CASE) && \
 	grep -q "flop $$first (" $(CHECKS_OUT)/bad/scan_shift/mte_lane/shift.log && \
 	grep -q "flop $$second (" $(CHECKS_OUT)/bad/scan_shift/mte_lane/shift.log
 	$(call expect_failure,$(CHECKS_OUT)/bad/scan_shift/mte_lane/shift.log,scan shift mte_lane: FAIL)
+
+check-scan-bad-bypass: $(SCAN_NETLISTS_mte_top) $(SCAN_SYNTH_mte_top) $(SCAN_CHAINS_mte_top) $(SCAN_BYPASS_CASE)
+	@rm -rf $(SCAN_BYPASS_OUT) $(CHECKS_OUT)/bad/scan_shift/mte_top
+	@mkdir -p $(SCAN_BYPASS_OUT)
+	tclsh $(SCAN_BYPASS_CASE) $(lastword $(SCAN_NETLISTS_mte_top)) rst_axi_n u_rst_axi_sync > $(SCAN_BYPASS_OUT)/mte_top.v
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(SCAN_LAYOUTS) \
+	    SCAN_NETLISTS_mte_top="$(firstword $(SCAN_NETLISTS_mte_top)) $(SCAN_BYPASS_OUT)/mte_top.v" \
+	    CHECKS_OUT=$(CHECKS_OUT)/bad check-scan-mte_top > $(SCAN_BYPASS_OUT)/make.log 2>&1
+	grep -q '^scan shift mte_top: PASS' $(CHECKS_OUT)/bad/scan_shift/mte_top/shift.log
+	grep -q '^scan reset mte_top rst_core_n: PASS' $(CHECKS_OUT)/bad/scan_shift/mte_top/shift.log
+	$(call expect_failure,$(CHECKS_OUT)/bad/scan_shift/mte_top/shift.log,scan reset mte_top rst_axi_n: FAIL)
 
 # --------------------------------------------------------------------------
 # Four-state reset check
@@ -175,3 +217,62 @@ check-clocks-bad:
 	! $(call flat_env,func,ss_100C_1v60,tests/cases/clock_report/late_axi_clock.sdc,$(FLAT_BAD_OUT)/clocks.rpt) \
 	    $(TIME_FLAT) scripts/clock_report.tcl > $(FLAT_BAD_OUT)/clocks.log 2>&1
 	$(call expect_failure,$(FLAT_BAD_OUT)/clocks.log,^clocks func ss_100C_1v60: .*FAIL)
+
+# --------------------------------------------------------------------------
+# Lane port budgets in place
+# --------------------------------------------------------------------------
+
+# Every lane's ports in the flat sessions above, against the budgets that
+# the lane was signed off with. Each session writes its figures, and the
+# table then takes the worst of each lane and budget.
+LANE_BUDGETS  = signoff/mte_lane.toml
+BUDGETS_OUT   = $(CHECKS_OUT)/budgets
+BUDGETS_TABLE = $(BUDGETS_OUT)/lane_budgets.txt
+BUDGETS_ROWS  = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(BUDGETS_OUT)/$(mode)_$(corner).rows))
+
+check-budgets:
+	@rm -rf $(BUDGETS_OUT)
+	@mkdir -p $(BUDGETS_OUT)
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        run=$(BUDGETS_OUT)/$${mode}_$${corner}; \
+	        $(call flat_env,$$mode,$$corner,constraints/mte_top.$$mode.sdc,$$run.rows) LANE_BUDGETS=$(LANE_BUDGETS) \
+	            $(TIME_FLAT) scripts/lane_budgets.tcl > $$run.log 2>&1 || status=1; \
+	        grep -hE '^(lane budgets |flat: FAIL)' $$run.log || { echo "$$run.log: no verdict"; status=1; }; \
+	    done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "lane budgets: FAIL, a flat session did not finish"; exit 1; fi
+	tclsh scripts/lane_budget_table.tcl $(BUDGETS_TABLE) $(BUDGETS_ROWS)
+
+# Budgets cut to 1.0 ns must fail on the segment and vertex inputs, which
+# meet their own budget of 6.0 ns
+BUDGETS_BAD_CASE = tests/cases/lane_budgets/budgets_1ns.toml
+BUDGETS_BAD_OUT  = $(CHECKS_OUT)/bad/budgets
+
+check-budgets-bad: $(BUDGETS_BAD_CASE)
+	@mkdir -p $(BUDGETS_BAD_OUT)
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory LANE_BUDGETS=$(BUDGETS_BAD_CASE) \
+	    BUDGETS_OUT=$(BUDGETS_BAD_OUT)/run FLAT_MODES=func FLAT_CORNERS=ss_100C_1v60 check-budgets \
+	    > $(BUDGETS_BAD_OUT)/make.log 2>&1
+	$(call expect_failure,$(BUDGETS_BAD_OUT)/make.log,^lane budgets: FAIL u_lane[0-9]+ (seg|vtx)_.* in max)
+
+# --------------------------------------------------------------------------
+# Records
+# --------------------------------------------------------------------------
+
+# The worst flat paths and the budget table of the last check-flat and
+# check-budgets, copied into runs/
+FLAT_SETUP_PATHS = $(FLAT_OUT)/timing_func_ss_100C_1v60.setup.txt
+FLAT_HOLD_PATHS  = $(FLAT_OUT)/timing_func_ff_n40C_1v95.hold.txt
+
+.PHONY: flat-records
+
+flat-records:
+	@for file in $(FLAT_SETUP_PATHS) $(FLAT_HOLD_PATHS) $(BUDGETS_TABLE); do \
+	    test -f $$file || { echo "$$file is missing: run make check-flat check-budgets first"; exit 1; }; \
+	done
+	{ echo "Worst flat paths"; \
+	  echo "Generated by scripts/flat_timing.tcl (make check-flat, then make flat-records). Do not edit."; \
+	  echo; cat $(FLAT_SETUP_PATHS); echo; cat $(FLAT_HOLD_PATHS); } > runs/flat_paths.txt
+	cp $(BUDGETS_TABLE) runs/lane_budgets.txt

@@ -36,6 +36,48 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_cl
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock -fields {slew capacitance} \
     -digits 3 >> $report
 
+# --------------------------------------------------------------------------
+# Worst paths, compact
+# --------------------------------------------------------------------------
+
+# The five worst paths of one side, each as its ends, slack and one line
+# for every cell output on the way, beside the full report
+proc write_compact_paths {path side title} {
+    set ends [find_timing_paths -path_delay $side -group_path_count 5 -sort_by_slack]
+    set file [open $path w]
+    puts $file $title
+    set number 0
+    foreach end [lrange $ends 0 4] {
+        incr number
+        set launch  [get_property $end startpoint_clock]
+        set capture [get_property $end endpoint_clock]
+        puts $file ""
+        puts $file [format "%d  slack %.3f ns, arrival %.3f ns, required %.3f ns" $number \
+            [get_property $end slack] [get_property $end arrival] [get_property $end required]]
+        puts $file "   from [get_full_name [get_property $end startpoint]] ([expr {$launch eq "" ? "-" : [get_name $launch]}])"
+        puts $file "   to   [get_full_name [get_property $end endpoint]] ([expr {$capture eq "" ? "-" : [get_name $capture]}])"
+        set points [get_property $end points]
+        set last   [expr {[llength $points] - 1}]
+        set index  0
+        foreach point $points {
+            set pin [get_property $point pin]
+            if {$index == 0 || $index == $last || [get_property $pin direction] eq "output"} {
+                set cell port
+                if {![get_property $pin is_port]} {
+                    regsub {^.*__} [get_property [get_property $pin instance] ref_name] "" cell
+                }
+                puts $file [format "   %9.3f  %-60s %s" [get_property $point arrival] [get_full_name $pin] $cell]
+            }
+            incr index
+        }
+    }
+    close $file
+}
+
+set root [file rootname $report]
+write_compact_paths $root.setup.txt max "Five worst setup paths, $flat_name, flat (ns)"
+write_compact_paths $root.hold.txt  min "Five worst hold paths, $flat_name, flat (ns)"
+
 set verdict [expr {$setup < 0 || $hold < 0 ? "FAIL" : "PASS"}]
 puts "flat $flat_name: setup $setup ns (TNS $setup_tns), hold $hold ns (TNS $hold_tns), $verdict"
 if {$verdict eq "FAIL"} {
