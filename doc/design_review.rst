@@ -61,8 +61,10 @@ runs are named by their plusargs (``test=NAME``).
      - serious
      - Both clocks run during reset; the flops sampled by the other domain take
        their reset synchronously (section 10). Case S2 below extends the fix.
-     - test=reset_sweep (each reset asserted in each cycle of a read and a
-       write, both resets together).
+     - The clock-domain crossing check, which finds the raw pin reaching the
+       AXI flops; test=reset_sweep (each reset asserted in each cycle of a
+       read and a write, both resets together) exercises the fix but cannot
+       show the setup-window failure in a zero-delay simulation.
    * - R5
      - A record cut by a core reset resumes without FIRST and is stored at the
        wrong offset; a missing LAST wraps the address or stalls the stream.
@@ -120,7 +122,10 @@ runs are named by their plusargs (``test=NAME``).
      - The synchronizers have no asynchronous clear; both edges of each reset
        pass through two flops, and every flop takes its reset synchronously
        (section 10.1).
-     - test=reset_sweep, test=reset_core, test=reset_axi.
+     - The clock-domain crossing check, which finds an asynchronous clear
+       on the synchronizers' second stages; test=reset_sweep,
+       test=reset_core and test=reset_axi exercise the fix but pass without
+       it.
    * - S3
      - Clearing ENABLE with a closed record stored either blocks mask writes
        for ever or tests the old record against a new mask.
@@ -135,3 +140,31 @@ runs are named by their plusargs (``test=NAME``).
      - No pass starts while a clear is pending or running; a clear and a record
        closing in one cycle run in that order (section 7.3).
      - test=registers.
+
+2 Planted faults
+================
+
+Each serious finding whose fix lies in the RTL has a planted fault in the
+sign-off configuration of its level: a patch in tests/cases/faults/ that
+brings the failing case back, and the check that must then fail. The
+sign-off command plants each in a copy of the project. The faults are listed
+in the following table.
+
+=======  ==========================  ========  ===============================
+Finding  Patch                       Level     Check that fails
+=======  ==========================  ========  ===============================
+R1       counter_read_bypass         mte_top   bench, test=counters
+R2       collinear_crossing          mte_lane  bench, test=geometry
+R3       late_lane_ready             mte_lane  bench, test=workload
+R4       async_request_clear         mte_top   crossings (placed netlist)
+R5       unframed_records            mte_top   bench, test=framing
+S1       inside_sign_test            mte_lane  bench, test=geometry
+S2       async_reset_assert          mte_top   crossings (placed netlist)
+S3       disable_stops_records       mte_top   bench, test=registers
+S4       pass_during_clear           mte_top   bench, test=registers
+=======  ==========================  ========  ===============================
+
+R4's patch has to bring the raw rst_axi_n pin back to the AXI slave's access
+engine as a port of its own, since the fix of S2 leaves no asynchronous reset
+there; it therefore clears the whole engine, state included, and not only
+the request, address and data of the finding.

@@ -84,3 +84,21 @@ reason = "scan flops and chains are inserted after the floorplan"
 what   = "unread_input"
 names  = ["scan_mode"]
 reason = "the lane's reset comes synchronized from the top, so it has no synchronizer for scan_mode to bypass; the port is kept so that the lane's scan ports match the plan's port list"
+
+# --------------------------------------------------------------------------
+# Planted faults
+# --------------------------------------------------------------------------
+
+# Each patch brings back the failing case of one serious finding of the
+# design review whose fix lies in the lane's RTL
+[[fault]]
+patch = "tests/cases/faults/collinear_crossing.patch"
+fails = "bench:run/test=geometry"
+
+[[fault]]
+patch = "tests/cases/faults/late_lane_ready.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/cases/faults/inside_sign_test.patch"
+fails = "bench:run/test=geometry"

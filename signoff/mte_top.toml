@@ -105,3 +105,39 @@ reason = "lockup latch of scan chain 8 between its clk_axi and clk_core flops, t
 [[timing.macro_pin]]
 name   = ["u_sbuf*.u_macro/addr0*", "u_sbuf*.u_macro/wmask0*", "u_cnt*.u_macro/addr0*", "u_cnt*.u_macro/addr1*", "u_cnt*.u_macro/wmask0*"]
 reason = "the macro's Liberty sets a 0.04 ns transition limit on address and mask pins that no kit cell meets; held to the SDC's limit"
+
+# --------------------------------------------------------------------------
+# Planted faults
+# --------------------------------------------------------------------------
+
+# Each patch brings back the failing case of one serious finding of the
+# design review whose fix lies in the top's RTL
+[[fault]]
+patch = "tests/cases/faults/counter_read_bypass.patch"
+fails = "bench:run/test=counters"
+
+[[fault]]
+patch = "tests/cases/faults/unframed_records.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+patch = "tests/cases/faults/disable_stops_records.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/cases/faults/pass_during_clear.patch"
+fails = "bench:run/test=registers"
+
+# The two reset faults change no cycle of the bench, only which flops the
+# raw reset pins reach, so they are judged on a netlist placed from the
+# patched RTL. The copy lacks the lane's layout, so its views are taken as
+# built (-o) rather than remade.
+[[fault]]
+patch = "tests/cases/faults/async_request_clear.patch"
+build = "make top-place LAYOUT_THREADS=4 -o build/mte_lane/views/mte_lane.antenna.lef -o build/mte_lane/views/mte_lane_ss_100C_1v60.lib -o build/mte_lane/scan_chains.txt && cp build/mte_top/placed.def build/mte_top/final.def"
+fails = "crossings:unlisted/func"
+
+[[fault]]
+patch = "tests/cases/faults/async_reset_assert.patch"
+build = "make top-place LAYOUT_THREADS=4 -o build/mte_lane/views/mte_lane.antenna.lef -o build/mte_lane/views/mte_lane_ss_100C_1v60.lib -o build/mte_lane/scan_chains.txt && cp build/mte_top/placed.def build/mte_top/final.def"
+fails = "crossings:unlisted/func"
