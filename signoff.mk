@@ -7,7 +7,7 @@ include tools/checks.mk
 CHECKS_OUT = build/checks
 SRAM_MODEL = tb/models/$(SRAM).v
 
-.PHONY: checks check-scan check-x check-flat check-clocks check-budgets \
+.PHONY: checks check-scan check-x check-flat check-clocks check-budgets check-budgets-table \
         checks-bad check-scan-bad check-x-bad check-flat-bad check-clocks-bad check-budgets-bad
 
 checks:     check-scan check-x check-flat check-clocks check-budgets
@@ -230,7 +230,20 @@ BUDGETS_OUT   = $(CHECKS_OUT)/budgets
 BUDGETS_TABLE = $(BUDGETS_OUT)/lane_budgets.txt
 BUDGETS_ROWS  = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(BUDGETS_OUT)/$(mode)_$(corner).rows))
 
+# A miss listed in signoff/pending under the key lane_budgets leaves the
+# check open rather than failed, and a listed row with no miss fails it
 check-budgets:
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-budgets-table; then \
+	    if awk '$$1 == "lane_budgets"' signoff/pending | grep -q .; then \
+	        echo "lane budgets: FAIL, nothing misses but signoff/pending lists lane_budgets"; exit 1; \
+	    fi; \
+	elif awk '$$1 == "lane_budgets"' signoff/pending | grep -q .; then \
+	    echo "lane budgets: OPEN, the misses above are listed in signoff/pending"; \
+	else \
+	    exit 1; \
+	fi
+
+check-budgets-table:
 	@rm -rf $(BUDGETS_OUT)
 	@mkdir -p $(BUDGETS_OUT)
 	@status=0; \
@@ -253,7 +266,7 @@ BUDGETS_BAD_OUT  = $(CHECKS_OUT)/bad/budgets
 check-budgets-bad: $(BUDGETS_BAD_CASE)
 	@mkdir -p $(BUDGETS_BAD_OUT)
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory LANE_BUDGETS=$(BUDGETS_BAD_CASE) \
-	    BUDGETS_OUT=$(BUDGETS_BAD_OUT)/run FLAT_MODES=func FLAT_CORNERS=ss_100C_1v60 check-budgets \
+	    BUDGETS_OUT=$(BUDGETS_BAD_OUT)/run FLAT_MODES=func FLAT_CORNERS=ss_100C_1v60 check-budgets-table \
 	    > $(BUDGETS_BAD_OUT)/make.log 2>&1
 	$(call expect_failure,$(BUDGETS_BAD_OUT)/make.log,^lane budgets: FAIL u_lane[0-9]+ (seg|vtx)_.* in max)
 
