@@ -489,13 +489,39 @@ SIGNOFF_THREADS = 8
 
 # The lane is signed off whole before the top, which reads its result. The
 # own checks then run, and each must also reject its bad input.
-signoff: signoff-lane signoff-top checks checks-bad
+signoff: supply-feeds signoff-lane signoff-top checks checks-bad supply-feeds-bad
 
 signoff-lane: lane-gds lane-views
 	signoff run signoff/mte_lane.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_lane
 
 signoff-top: top-gds signoff-lane
 	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_top
+
+# --------------------------------------------------------------------------
+# Supply feed points
+# --------------------------------------------------------------------------
+
+# The IR checks' feed points follow the layouts of both levels. The target
+# writes them afresh and fails if the sign-off configurations hold others.
+.PHONY: supply-feeds supply-feeds-bad
+FEEDS_TOP  = signoff/mte_top.toml
+FEEDS_LANE = signoff/mte_lane.toml
+
+# u_lane0's origin in the top, from the floorplan
+supply-feeds: build/mte_top/final.def build/mte_lane/final.def
+	python3 scripts/supply_feeds.py build/mte_top/final.def build/mte_lane/final.def \
+	    --lane-origin 161.92 1175.0 > build/supply_feeds.txt
+	sed -n 2,3p build/supply_feeds.txt | cmp -s - <(grep '^sources\.' $(FEEDS_TOP)) || \
+	    { echo "$(FEEDS_TOP): feed points differ from build/supply_feeds.txt"; exit 1; }
+	sed -n 5,6p build/supply_feeds.txt | cmp -s - <(grep '^sources\.' $(FEEDS_LANE)) || \
+	    { echo "$(FEEDS_LANE): feed points differ from build/supply_feeds.txt"; exit 1; }
+	@echo "supply feeds: both configurations match the layouts"
+
+# A lane feed point moved by one strap pitch must be found
+supply-feeds-bad: build/mte_top/final.def build/mte_lane/final.def
+	sed -e '/^sources\.vccd1/s/557\.06/511.06/' signoff/mte_lane.toml > build/feeds_bad.toml
+	! $(MAKE) --no-print-directory FEEDS_LANE=build/feeds_bad.toml supply-feeds > build/feeds_bad.log 2>&1
+	grep "feeds_bad.toml: feed points differ" build/feeds_bad.log
 
 include handoff.mk
 
