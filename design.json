@@ -45,6 +45,7 @@
     "files": [
       "tb/mte_model_pkg.sv",
       "tb/mte_stimulus_pkg.sv",
+      "tb/mte_check_pkg.sv",
       "tb/mte_bench_pkg.sv",
       "tb/mte_bench_if.sv",
       "tb/mte_tb.sv"

@@ -35,6 +35,7 @@
       "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
       "tb/mte_model_pkg.sv",
       "tb/mte_stimulus_pkg.sv",
+      "tb/mte_check_pkg.sv",
       "tb/mte_bench_pkg.sv",
       "tb/mte_bench_if.sv",
       "tb/mte_tb.sv"

@@ -107,6 +107,19 @@ name   = ["u_sbuf*.u_macro/addr0*", "u_sbuf*.u_macro/wmask0*", "u_cnt*.u_macro/a
 reason = "the macro's Liberty sets a 0.04 ns transition limit on address and mask pins that no kit cell meets; held to the SDC's limit"
 
 # --------------------------------------------------------------------------
+# Checkers
+# --------------------------------------------------------------------------
+
+# The bench of the design file may not bind into the design, so the checkers
+# bound to the SRAM macros, the lanes' ports, the segment former and the hit
+# merge run as this second bench: the same twelve runs, which print the
+# fixed latencies as figures
+[[extra_bench]]
+top = "mte_tb"
+files = ["tb/mte_model_pkg.sv", "tb/mte_stimulus_pkg.sv", "tb/mte_check_pkg.sv", "tb/mte_bench_pkg.sv", "tb/mte_bench_if.sv", "tb/mte_tb.sv", "tb/mte_sram_checker.sv", "tb/mte_lane_checker.sv", "tb/mte_former_checker.sv", "tb/mte_merge_checker.sv", "tb/mte_binds.sv"]
+plusargs = ["+test=workload", "+test=geometry", "+test=counters", "+test=framing", "+test=registers", "+test=reset_core", "+test=reset_axi", "+test=reset_sweep", "+test=random +seed=1", "+test=random +seed=2", "+test=edges", "+test=closing"]
+
+# --------------------------------------------------------------------------
 # Supply feed
 # --------------------------------------------------------------------------
 

@@ -147,6 +147,8 @@ package mte_bench_pkg;
     endfunction
 
     task finish_run();
+      mte_check_pkg::print_figures();
+      expect_true(mte_check_pkg::binding_known(), $sformatf("port checkers: %s", mte_check_pkg::binding()));
       $display("      %0d checks, %0d failures, %0d clk_core cycles", state.checks, state.failures, state.cycle);
       if (state.failures == 0)
         $display("BENCH PASS");
@@ -960,6 +962,13 @@ package mte_bench_pkg;
 
       check_throughput("workload", figure);
       $display("FIGURE cycles_per_segment %0.4f", figure);
+
+      // Lane checkers are bound only in the extra bench, and the top's
+      // mutant builds flatten the lanes, so only some builds measure here
+      if (mte_check_pkg::ports_visible())
+        check(mte_check_pkg::all_measured(), "segment, hit and write-back latencies measured");
+      else
+        info("latencies not measured: no lane checker bound");
 
       check_all_counters("workload");
     endtask
