@@ -82,6 +82,31 @@ puts $report "latest   [lindex $latest 0] ns at [lindex $latest 1]"
 puts $report "earliest [lindex $earliest 0] ns at [lindex $earliest 1]"
 close $report
 
+# --------------------------------------------------------------------------
+# Paths between the clocks
+# --------------------------------------------------------------------------
+
+# With the constraints' derates again. The least slack of the paths from
+# one clock to the other bounds how far the chip may shift one clock pin
+# against the other.
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+set report [open $::env(FLAT_REPORT) a]
+puts $report ""
+foreach {from to} {clk_axi clk_core clk_core clk_axi} {
+    foreach delay {max min} {
+        set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay]
+        if {![llength $paths]} {
+            flat_fail "no path from $from to $to"
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+        puts $report [format "%s to %s: %s slack %.3f ns" $from $to $kind $slack]
+        puts [format "clocks %s: %s to %s %s slack %.3f ns" $flat_name $from $to $kind $slack]
+    }
+}
+close $report
+
 set insertion [lindex $latest 0]
 set skew      [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 set verdict   PASS
