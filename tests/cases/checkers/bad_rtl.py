@@ -96,7 +96,7 @@ def run(name):
     built = build(folder, file)
     if built.returncode:
         return name, False, "build failed: " + built.stdout[-300:] + built.stderr[-300:]
-    result = subprocess.run([os.path.join(folder, "obj", "bench"), "+verilator+seed+1",
+    result = subprocess.run([os.path.join(folder, "obj", "bench"), "+verilator+seed+1", "+verilator+error+limit+40",
                              f"+test={test}", "+period_ns=11.111"],
                             cwd=ROOT, capture_output=True, text=True, timeout=300)
     output = result.stdout + result.stderr
