@@ -14,6 +14,8 @@ set budget_margin 0.1
 set budget_corner ff_n40C_1v95
 set delay_cell    sky130_fd_sc_hd__dlygate4sd3_1
 set delay_step    0.33
+set delay_slow    1.1
+set budget_slow   ss_100C_1v60
 
 # Earliest and latest arrival at a pin at one corner, rise and fall
 proc pin_arrivals {pin corner} {
@@ -57,6 +59,7 @@ proc repair_lane_budgets {report} {
     foreach lane [get_cells u_lane*] {
         set name  [get_full_name $lane]
         set clock [lane_register_clock $name $::budget_corner]
+        set slow_clock [lane_register_clock $name $::budget_slow]
 
         # Inputs: the earliest change at the pin, from M
         foreach pin [get_pins $name/* -filter "direction == input"] {
@@ -69,6 +72,19 @@ proc repair_lane_budgets {report} {
                 continue
             }
             set count [expr {int(ceil(($target - $figure) / $::delay_step))}]
+
+            # Each delay cell adds about 1.1 ns at the slow corner, which
+            # the pin's maximum budget must still hold
+            set maximum [expr {$port eq "rst_n" ? 4.0 : 6.0}]
+            set late    [expr {[lindex [pin_arrivals $pin $::budget_slow] 1] - $slow_clock}]
+            while {$count > 0 && $late + $count * $::delay_slow > $maximum - $::budget_margin} {
+                incr count -1
+            }
+            if {$count == 0} {
+                puts $file [format "%-8s %-14s in  min %6.3f ns, no room under its maximum (%.3f ns)" \
+                    $name $port $figure $late]
+                continue
+            }
             set tag   [string map {[ _ ] _} budget_${name}_$port]
             lappend cells {*}[delay_pin $pin $count $tag]
             puts $file [format "%-8s %-14s in  min %6.3f ns, %d delay cells" $name $port $figure $count]

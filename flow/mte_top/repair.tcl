@@ -69,6 +69,15 @@ proc reset_buffer {name net x y} {
     return $out
 }
 
+# The mux drives two buffers only, the lanes' trunk and the root of the
+# top's own reset tree, and its net is held so that repair builds the top's
+# tree behind that root
+set top_loads [lmap iterm [$source getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set top_root  [reset_buffer top_reset_root $source 1136 1130]
+foreach iterm $top_loads {
+    $iterm disconnect
+    $iterm connect [[[$block findInst top_reset_root] findITerm X] getNet]
+}
 set trunk [reset_buffer lane_reset_trunk $source 1136 1150]
 foreach {half x lanes} {west 488 {0 1} east 1770 {2 3}} {
     set branch [reset_buffer lane_reset_$half $trunk $x 1150]
@@ -78,7 +87,8 @@ foreach {half x lanes} {west 488 {0 1} east 1770 {2 3}} {
         $pin connect $branch
     }
 }
-set_dont_touch [get_cells lane_reset_*]
+set_dont_touch [get_cells {lane_reset_* top_reset_root}]
+set_dont_touch [get_nets [$source getName]]
 global_connect
 repair_design -max_wire_length 500
 

@@ -121,7 +121,23 @@ foreach chain {0 1 2 3 4 5 6 7} {
     $lane_pin connect $last_net
 
     set lane_out [$lane findITerm "scan_out\[$lane_chain\]"]
+    set old_net  [$lane_out getNet]
     $lane_out disconnect
+
+    # Placement's repeaters from the lane pin towards the port go with it
+    while {![llength [$old_net getBTerms]] && [llength [$old_net getITerms]] == 1} {
+        set repeater [[lindex [$old_net getITerms] 0] getInst]
+        if {![regexp {__(buf|inv|clkbuf|clkinv)_} [[$repeater getMaster] getName]]} {
+            break
+        }
+        set output [lindex [lmap iterm [$repeater getITerms] {
+            expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}] 0]
+        odb::dbInst_destroy $repeater
+        if {$output eq "" || $output eq "NULL"} {
+            break
+        }
+        set old_net $output
+    }
     set lane_net [odb::dbNet_create $block scan_lane${lane_index}_out$lane_chain]
     $lane_out connect $lane_net
     scan_drive_port $scan_out [scan_connect [list $tail] $lane_net] $tail
