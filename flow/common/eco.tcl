@@ -54,7 +54,11 @@ if {[file exists flow/$level/lane_budgets.tcl]} {
     source flow/$level/lane_budgets.tcl
     repair_lane_budgets $folder/reports/lane_budgets.rpt
 }
+# Static test inputs hold a constant under the constraints, and repair
+# would pass their nets by, so their slew is repaired with the case off
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 5
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 
