@@ -26,4 +26,6 @@ R05    7101a1b  sign-off, lane    +0.515    0      +0.115  0         0      365,
 R05    7101a1b  sign-off, top     +1.125    0      +0.077  0         0      5.30 mm2      SIGNOFF PASS
 R06    45c0346  mutants           --        --     --      --        --     --            bench only; 28/30 lane, 29/30 top
 R07    d8cf5ff  make signoff      +0.515    0      +0.077  0         0      5.30 mm2      clean clone: both PASS, own checks
+R08    698dc29  tree, top         +0.382    0      +0.099  --        --     5.30 mm2      units fenced to the plan; not kept
+R09    698dc29  bench, mutants    --        --     --      --        --     --            checkers; lane 28/30 and 18/20
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================

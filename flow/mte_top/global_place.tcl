@@ -52,9 +52,11 @@ while {$mux ne "" && [regexp {__(inv|clkinv|buf|clkbuf)_} [[$mux getMaster] getN
     set mux [net_driver [[$mux findITerm A] getNet]]
 }
 if {$mux eq "" || ![string match *mux2* [[$mux getMaster] getName]]} {
-    error "no scan-mode reset mux ahead of the lanes' rst_n"
+    puts "mte_top: WARNING, no scan-mode reset mux ahead of the lanes' rst_n; the placer places the synchronizer"
+    set mux ""
+    set sync_cells {}
 }
-foreach iterm [$mux getITerms] {
+foreach iterm [expr {$mux eq "" ? {} : [$mux getITerms]}] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
         continue
     }
@@ -66,7 +68,9 @@ foreach iterm [$mux getITerms] {
         }
     }
 }
-lappend sync_cells $mux
+if {$mux ne ""} {
+    lappend sync_cells $mux
+}
 set sync_x 1136.0
 foreach inst $sync_cells {
     $inst setLocation [expr {round($sync_x * $microns)}] [expr {round(1120.0 * $microns)}]

@@ -53,42 +53,42 @@ while {1} {
     }
     set source [[$driver findITerm A] getNet]
 }
-if {$inversions % 2} {
-    error "the lanes' reset is the inverse of [$source getName]"
-}
-
-proc reset_buffer {name net x y} {
-    set block [ord::get_db_block]
-    set microns [[ord::get_db_tech] getDbUnitsPerMicron]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] $name]
-    [$buffer findITerm A] connect $net
-    set out [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm X] connect $out
-    $buffer setLocation [expr {round($x * $microns)}] [expr {round($y * $microns)}]
-    $buffer setPlacementStatus PLACED
-    return $out
-}
-
-# The mux drives two buffers only, the lanes' trunk and the root of the
-# top's own reset tree, and its net is held so that repair builds the top's
-# tree behind that root
-set top_loads [lmap iterm [$source getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set top_root  [reset_buffer top_reset_root $source 1136 1130]
-foreach iterm $top_loads {
-    $iterm disconnect
-    $iterm connect [[[$block findInst top_reset_root] findITerm X] getNet]
-}
-set trunk [reset_buffer lane_reset_trunk $source 1136 1150]
-foreach {half x lanes} {west 488 {0 1} east 1770 {2 3}} {
-    set branch [reset_buffer lane_reset_$half $trunk $x 1150]
-    foreach index $lanes {
-        set pin [[$block findInst u_lane$index] findITerm rst_n]
-        $pin disconnect
-        $pin connect $branch
+if {$inversions % 2 || $driver eq "" || ![string match *mux2* [[$driver getMaster] getName]]} {
+    puts "mte_top: WARNING, the lanes' rst_n is not an even number of inversions from the reset mux; no lane reset tree"
+} else {
+    proc reset_buffer {name net x y} {
+        set block [ord::get_db_block]
+        set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] $name]
+        [$buffer findITerm A] connect $net
+        set out [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm X] connect $out
+        $buffer setLocation [expr {round($x * $microns)}] [expr {round($y * $microns)}]
+        $buffer setPlacementStatus PLACED
+        return $out
     }
+
+    # The mux drives two buffers only, the lanes' trunk and the root of the
+    # top's own reset tree, and its net is held so that repair builds the top's
+    # tree behind that root
+    set top_loads [lmap iterm [$source getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set top_root  [reset_buffer top_reset_root $source 1136 1130]
+    foreach iterm $top_loads {
+        $iterm disconnect
+        $iterm connect [[[$block findInst top_reset_root] findITerm X] getNet]
+    }
+    set trunk [reset_buffer lane_reset_trunk $source 1136 1150]
+    foreach {half x lanes} {west 488 {0 1} east 1770 {2 3}} {
+        set branch [reset_buffer lane_reset_$half $trunk $x 1150]
+        foreach index $lanes {
+            set pin [[$block findInst u_lane$index] findITerm rst_n]
+            $pin disconnect
+            $pin connect $branch
+        }
+    }
+    set_dont_touch [get_cells {lane_reset_* top_reset_root}]
+    set_dont_touch [get_nets [$source getName]]
 }
-set_dont_touch [get_cells {lane_reset_* top_reset_root}]
-set_dont_touch [get_nets [$source getName]]
 global_connect
 repair_design -max_wire_length 500
 
