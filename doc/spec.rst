@@ -446,7 +446,11 @@ Edge  Segment path (at most 4)                     Hit path (at most 5)
 ====  ===========================================  ==================================================
 
 SRAM read data leaves the macro after the falling edge and is always registered
-before it is used. Timing through the SRAMs rests on their typical-only Liberty
+before it is used. The testbench's checkers, bound to the SRAM macros and the
+lanes' ports, measure the three paths in every run, without contention: 4
+edges from the buffer read to the lane input register, 5 from the lane
+output register to the counter write, and 1 from the read data register to
+the write (R09). Timing through the SRAMs rests on their typical-only Liberty
 with a 10% derate and is an estimate.
 
 13 Floorplan
@@ -460,23 +464,24 @@ row, and the register block, the AXI slave and most of the margin controller
 in the south-east beside the AXI pins, which reach the spine through the gap
 between u_cnt1 and u_cnt2. The segment former lies along the channel above
 the buffers and in the west column. No unit is fenced. The areas are listed
-in the following table (um, origin at the southwest corner of the die).
+in the following table (um, origin at the southwest corner of the die,
+rounded to the micron).
 
 =============  ==============  ==============  ==========================================================
 Area           x               y               Contents
 =============  ==============  ==============  ==========================================================
-Lane row       161.9 to 2657.9 1175 to 1789.7  u_lane0 to u_lane3, pins facing the spine, 39.56 um apart
-Spine          60 to 2760      973.7 to 1175   segment register, dispatcher, hit capture, parts of the
+Lane row       162 to 2658     1175 to 1790    u_lane0 to u_lane3, pins facing the spine, 39.56 um apart
+Spine          60 to 2760      974 to 1175     segment register, dispatcher, hit capture, parts of the
                                                controller and hit merge
-Counter row    530 to 2699.3   557.2 to 973.7  u_cnt0 to u_cnt2, orientation FS, 60 um apart
-Gaps           1213 to 1273,   557.2 to 973.7  hit merge, segment former (first gap), margin controller
+Counter row    530 to 2699     557 to 974      u_cnt0 to u_cnt2, orientation FS, 60 um apart
+Gaps           1213 to 1273,   557 to 974      hit merge, segment former (first gap), margin controller
                1956 to 2016                    (second gap)
-West column    60 to 530       476.9 to 973.7  segment former, stream pins on the west edge
-East strip     2699.3 to 2760  557.2 to 973.7  wires to u_cnt2's east-edge pins
-Channel        60 to 2760      476.9 to 557.2  segment former, counter read data and increment logic
-Buffer row     119 to 1545.2   60.4 to 476.9   u_sbuf0 and u_sbuf1, orientation FS, read address
+West column    60 to 530       477 to 974      segment former, stream pins on the west edge
+East strip     2699 to 2760    557 to 974      wires to u_cnt2's east-edge pins
+Channel        60 to 2760      477 to 557      segment former, counter read data and increment logic
+Buffer row     119 to 1545     60 to 477       u_sbuf0 and u_sbuf1, orientation FS, read address
                                                registers between them
-South-east     1545.2 to 2760  57.1 to 476.9   AXI slave, register block, margin controller, reset
+South-east     1545 to 2760    57 to 477       AXI slave, register block, margin controller, reset
                                                synchronizers; AXI, irq and scan pins
 Corner         0 to 120        0 to 477        clock and reset entry, clock roots
 =============  ==============  ==============  ==========================================================
@@ -553,5 +558,5 @@ not known.
 Level       Power counted         C_sw         Decap target    Placed
 ==========  ====================  ===========  ==============  ==========================
 mte_lane    7.27 mW switching     24.9 pF      224 pF          6,809 cells, 224.0 pF
-mte_top     3.25 mW + 5 x 8 mW    148.3 pF     1,335 pF        31,626 cells, 1,335.0 pF
+mte_top     3.25 mW + 5 x 8 mW    148.3 pF     1,335 pF        31,554 cells, 1,335.0 pF
 ==========  ====================  ===========  ==============  ==========================

@@ -9,8 +9,9 @@ Runs
 
 Each run that decided something has a record beside this table, and the
 sign-off report excerpts of R03 to R05 stand beside them as text.
-runs/signoff.csv holds the figures of R05, written by the sign-off command's
---record option. Slack is
+runs/signoff.csv holds the figures of R05 for the lane and of R10 for the
+top, written by the sign-off command's --record option. runs/worst_paths.txt,
+runs/flat_paths.txt and runs/lane_budgets.txt are generated from R10. Slack is
 setup at ss_100C_1v60 unless said; hold, overflow and DRC are given once the
 run reaches the stage that has them.
 
@@ -28,4 +29,6 @@ R06    45c0346  mutants           --        --     --      --        --     --  
 R07    d8cf5ff  make signoff      +0.515    0      +0.077  0         0      5.30 mm2      clean clone: both PASS, own checks
 R08    698dc29  tree, top         +0.382    0      +0.099  --        --     5.30 mm2      units fenced to the plan; not kept
 R09    698dc29  bench, mutants    --        --     --      --        --     --            checkers; lane 28/30 and 18/20
+R10    7eb373e  sign-off, lane    +0.515    0      +0.115  0         0      365,340 um2   SIGNOFF PASS; decaps, ECO stage
+R10    7eb373e  sign-off, top     +1.009    0      +0.035  0         0      5.30 mm2      all but faults; faults pass at f02a7ed
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================

@@ -38,18 +38,18 @@ Variant E and the free placement were compared with
 scripts/top_path_groups.tcl at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold),
 as the following table shows (slack in ns).
 
-===========================  =============  =============  =============  =============
-Figure                       Free, placed   Fenced, placed Free, tree     Fenced, tree
-===========================  =============  =============  =============  =============
-Segment broadcast setup      +2.865         +2.595         +2.603         +1.790
-Hit return setup             +1.712         +1.478         +1.157         +1.033
-Counter write setup          +2.096         +2.654         +1.562         +1.730
-Worst setup                  +1.345         +1.116         +0.928         +0.382
-Worst hold (ff after tree)   --             --             +0.099         +0.099
-Wire length, HPWL (mm)       927.7          1116.1         922.1          1111.0
-Clock insertion, ss (ns)     --             --             4.622 to 4.876 4.783 to 5.036
-Clock skew, ss / ff (ns)     --             --             0.253 / 0.211  0.253 / 0.209
-===========================  =============  =============  =============  =============
+===========================  ================  ================  ================  ================
+Figure                       Free, placed      Fenced, placed    Free, tree        Fenced, tree
+===========================  ================  ================  ================  ================
+Segment broadcast setup      +2.865            +2.595            +2.603            +1.790
+Hit return setup             +1.712            +1.478            +1.157            +1.033
+Counter write setup          +2.096            +2.654            +1.562            +1.730
+Worst setup                  +1.345            +1.116            +0.928            +0.382
+Worst hold (ff after tree)   --                --                +0.099            +0.099
+Wire length, HPWL (mm)       927.7             1116.1            922.1             1111.0
+Clock insertion, ss (ns)     --                --                4.622 to 4.876    4.783 to 5.036
+Clock skew, ss / ff (ns)     --                --                0.253 / 0.211     0.253 / 0.209
+===========================  ================  ================  ================  ================
 
 Only the counter writes gained from the fences. The free placement is kept,
 and section 13 of the specification now describes it. The floorplan check in

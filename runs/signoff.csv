@@ -13,16 +13,16 @@ mte_lane,synth_cells,18076
 mte_lane,timed_endpoints,8446
 mte_lane,wire_length_um,697136
 mte_top,bench_cycles_per_segment,1.4993
-mte_top,cell_area_um2,140803
+mte_top,cell_area_um2,145804
 mte_top,core_area_um2,4.80986e+06
 mte_top,die_area_um2,5.3016e+06
 mte_top,excepted_endpoints,8
 mte_top,exceptions,4
-mte_top,hold_slack_ns,0.077006
+mte_top,hold_slack_ns,0.035489
 mte_top,max_delays_ns,5
 mte_top,period_ns,11.111
-mte_top,power_mw,134.142
-mte_top,setup_slack_ns,1.12527
+mte_top,power_mw,134.286
+mte_top,setup_slack_ns,1.00903
 mte_top,synth_cells,8498
 mte_top,timed_endpoints,9263
-mte_top,wire_length_um,1.07198e+06
+mte_top,wire_length_um,1.09904e+06

@@ -1,0 +1,277 @@
+..
+   ==========================================================================
+   integration.rst : mte_top as a hard macro in the chip
+   ==========================================================================
+
+================================
+mulgara-mte integration notes
+================================
+
+1 Block
+=======
+
+mte_top is handed to the chip as a hard macro of 2,820.00 x 1,880.00 um
+(5.30 mm2) in sky130 with sky130_fd_sc_hd cells. It holds four copies of the
+hardened lane mte_lane (594.32 x 614.72 um each) and five
+sky130_sram_2kbyte_1rw1r_32x512_8 macros. It is placed in orientation N (R0);
+a mirrored placement keeps every figure below but moves the pins. Signals
+route on met1 to met5 inside it, and every layer is closed in its abstract.
+The figures in this document come from the sign-off runs and own checks of
+run R10 (layouts of commit f02a7ed) unless a row names another run.
+
+2 Placement and pins
+====================
+
+The pins sit on the south and west edges. The stream enters on the west edge,
+the clocks and resets at the southwest corner, and the AXI, interrupt and
+scan pins on the south edge east of x = 1,606 um. The pin table is given in
+*mte_top pin placement*, section 1, which scripts/pin_table.tcl generates from
+the final layout (``make pin-tables``). The lane's own pin table and budgets
+are in section 9.
+
+3 Power
+=======
+
+The supply pins are the met5 straps of the top's grid, 30 for each net, 1.6
+um wide at a pitch of 60 um, running east to west across the core
+(x = 60.26 to 2,760.00 um). vccd1 straps start at y = 96.32 um and vssd1
+straps at y = 66.32 um. The following table gives the feed that the block
+requires and the static drop measured with it.
+
+==============================  ====================================================
+Item                            Value
+==============================  ====================================================
+Nets                            vccd1 (1.8 V), vssd1; the SRAMs use the same nets
+Feed required                   both ends of every met5 strap, at x = 60.26 um and
+                                x = 2,760.00 um: 60 points a net
+Static IR drop, top             0.661% (11.9 mV) at the typical corner,
+                                workload activity, fed at those 120 points
+Static IR drop, inside a lane   0.012% (0.22 mV), fed where the
+                                top's straps cross the lane's met4 straps
+Limit                           3% a rail: 2% at the top, 1% in a lane
+Workload power                  134.3 mW for the block, 14.93 mW a lane
+SRAM power                      65.0 mW for the five macros (13.0 mW each) from
+                                their typical Liberty at the workload, an estimate;
+                                the plan's 8 mW a macro sets the decap target
+Decoupling inside the block     1,335 pF at the top, 224 pF in each lane
+==============================  ====================================================
+
+The drop was computed by the sign-off command with these feed points listed
+in the sign-off configurations (``make supply-feeds`` keeps them in step with
+the layout). A chip that can reach only one end of each strap must run the
+check again with that feed.
+
+4 Clocks
+========
+
+Both clocks enter at the southwest corner. clk_axi comes from the chip's
+clock unit as clk_core divided by two, with rising edges aligned, and the
+block times every path between them as synchronous. The insertion delay from
+each pin to the furthest flop or macro clock pin, through both levels, and
+the skew, the spread of arrival over every sink without derate, are given in
+the following table for the chip's clock balancing (flat timing of the
+release netlists and parasitics).
+
+=============  ================  ================  ==============
+Corner         Insertion (ns)    Earliest (ns)     Skew (ns)
+=============  ================  ================  ==============
+ss_100C_1v60   5.193             4.687             0.506
+tt_025C_1v80   2.868             2.550             0.318
+ff_n40C_1v95   1.906             1.694             0.212
+=============  ================  ================  ==============
+
+The limits are 6.0 ns of insertion and 0.8 ns of skew. The chip's own skew
+between the two clock pins eats the slack of the paths between the clocks,
+which is given in the following table. clk_axi may therefore arrive at most
+0.24 ns before and 0.22 ns after clk_core at the block's pins,
+both bound by hold at the fast corner.
+
+====================  ============  ============  ============  ============
+Paths                 Setup, ss     Hold, ss      Setup, ff     Hold, ff
+====================  ============  ============  ============  ============
+clk_axi to clk_core   +1.548        +0.904        +7.795        +0.244
+clk_core to clk_axi   +5.166        +0.832        +8.965        +0.222
+====================  ============  ============  ============  ============
+
+5 Resets
+========
+
+rst_core_n resets the core domain with the lanes, and rst_axi_n the AXI
+slave. Both are active low and asynchronous at the pins, and each passes a
+two-flop synchronizer in its own domain, so both edges reach the flops on
+clock edges. The rules are given in the following table.
+
+==========================  ======================================================
+Item                        Rule
+==========================  ======================================================
+Minimum length              16 clk_core cycles (8 clk_axi cycles)
+Clocks                      both running for the whole reset
+Pin to synchronizer         5.0 ns at most, set as a maximum delay
+rst_core_n alone            smp_ready and irq 0; every AXI access ends with
+                            SLVERR; records, mask, registers and lanes cleared;
+                            a clear of zeros (512 cycles) follows the release
+rst_axi_n alone             AXI ready and valid outputs 0; an access that had
+                            reached the core completes there once; the core is
+                            unaffected
+Scan mode (scan_mode = 1)   each reset pin drives its domain's reset directly,
+                            bypassing its synchronizer
+==========================  ======================================================
+
+6 Scan
+======
+
+Every flop is a scan flop (sky130_fd_sc_hd__sdfxtp) and the clock gates are
+sky130_fd_sc_hd__sdlclkp with scan_en on their test enable. In mode shift
+the tester holds scan_mode and scan_en at 1 and drives both clocks at 50 ns
+(20 MHz). The nine chains are given in the following table, from the stitch
+record of the release layout.
+
+=======  =============  ==========  ============================================
+Chain    Length         Clock       Order
+=======  =============  ==========  ============================================
+0 to 6   1,150          clk_core    104 or 105 top flops, one lane chain of 1,045
+                                    or 1,046, one top flop that drives scan_out
+7        1,142          clk_core    96 top flops, u_lane3's chain 1, one top flop
+8        1,150          both        157 clk_axi flops, the lockup latch, then 993
+                                    clk_core flops
+=======  =============  ==========  ============================================
+
+The lockup latch on chain 8 (sky130_fd_sc_hd__dlxtn_1, open while clk_axi is
+low) holds the last clk_axi flop for the first clk_core flop. The test pins
+are scan_en, scan_mode, scan_in[8:0] and scan_out[8:0]; scan_in and scan_out
+of chain k are bit k. The shift simulation of the routed netlists passes
+through every chain, and in scan mode each reset pin is seen to reset its
+own domain's flops and no other.
+
+7 Timing at the pins
+====================
+
+Port budgets count from the mean clock arrival at the block's registers, and
+the drivers and loads are sky130_fd_sc_hd__buf_4 and 10 fF. The following
+table gives the budgets by interface and mode with the worst setup (ss) and
+hold (ff) slack that sign-off measured against them (R10).
+
+==================  ==========  ======  ==========================  =================
+Interface           Clock       Mode    Budget (max; min 0.0 ns)    Setup / hold slack
+==================  ==========  ======  ==========================  =================
+Stream inputs       clk_core    func    4.4 ns in                   +1.858 / +0.085
+smp_ready           clk_core    func    4.4 ns out                  +3.294 / +0.898
+AXI inputs          clk_axi     func    11.0 ns in                  +8.320 / +0.096
+AXI outputs         clk_axi     func    11.0 ns out                 +8.528 / +0.249
+irq                 clk_core    func    5.5 ns out                  +3.911 / +0.364
+Scan inputs         clk_core    func    5.5 ns in (scan_in[8]: 11)  +2.659 / +0.035
+Scan outputs        clk_core    func    5.5 ns out                  +2.074 / +0.365
+Every port          both        shift   25.0 ns in and out          +20.147 / as func
+rst_core_n          --          func    5.0 ns to its synchronizer  +2.279 / --
+rst_axi_n           --          func    5.0 ns to its synchronizer  +3.489 / --
+==================  ==========  ======  ==========================  =================
+
+8 SRAM models
+=============
+
+The SRAM macro has a typical-only Liberty view (TT, 1.8 V, 25 C). The block
+times it at every corner with that view and a derate of 10% on its own
+delays, and drops the view's 0.04 ns transition limit on address and mask
+pins in favour of the 0.5 ns that the constraints set. The following figures
+rest on the view and are estimates: every setup and hold slack of a path into
+or out of an SRAM (the segment buffers' read data, the counter banks' reads,
+increments and writes), the SRAM clock pins' share of insertion delay and
+skew, the workload power of the SRAMs (8 mW a macro assumed) and with it the
+top's IR drop and decap target.
+
+9 Lane partition
+================
+
+9.1 Pins
+--------
+
+The lane's pins all lie on its south edge, on met2, facing the spine. The
+pin table, generated from the lane's abstract by the same script, is given in
+*mte_lane pin placement*, section 1.
+
+9.2 Budgets
+-----------
+
+One set of budgets holds in all four placements. The spine's registers
+launch and capture every lane port in the same clk_core cycle as the lane's
+own registers at its edge: the dispatcher's output registers and the margin
+controller's vertex registers launch the segment and vertex inputs, the
+lane's input registers capture them, and the lane's output registers launch
+seg_ready and the results into the dispatcher and the hit capture register.
+Of the 11.111 ns cycle, less 0.35 ns of uncertainty, the input budget gives
+the top 6.0 ns to deliver (4.0 ns for rst_n, whose fan-out inside the lane
+needs the rest), and the output budget keeps 6.5 ns for the top's path to its
+capture register, so the lane keeps 4.76 ns after an input arrives and has
+4.26 ns to launch an output. The minimum of 0.5 ns on both sides is the hold margin that the lane
+was closed with. The following table gives the budgets with the worst
+figure measured in place, from the flat timing of both levels' release
+netlists and parasitics (``make check-budgets``, run R10).
+
+==============================  =====  ======  ========  ========  ========  ========
+Ports                           Side   Budget  u_lane0   u_lane1   u_lane2   u_lane3
+==============================  =====  ======  ========  ========  ========  ========
+segment and vertex inputs       max       6.0     4.302     4.463     4.066     4.010
+segment and vertex inputs       min       0.5     0.664     0.632     0.629     0.614
+rst_n                           max       4.0     3.128     2.783     3.911     3.628
+rst_n                           min       0.5     0.645     0.530     0.858     0.792
+scan inputs                     max       6.0     3.559     3.855     3.864     3.074
+scan inputs                     min       0.5     0.700     0.933     0.715     0.694
+seg_ready and result outputs    max       6.5     8.572     8.257     8.514     8.634
+seg_ready and result outputs    min       0.5     0.653     0.755     0.589     0.710
+scan outputs                    max       6.5     3.172     3.319     3.441     2.711
+scan outputs                    min       0.5     0.714     0.617     0.603     0.617
+==============================  =====  ======  ========  ========  ========  ========
+
+The one miss is seg_ready's maximum, 1.76 to 2.13 ns over in every
+placement: the top's path from it through the dispatcher's lane choice into
+the segment former's replay takes longer than the budget leaves, and the
+delay cell that holds its minimum adds about 1.1 ns. Flat timing of the
+whole block still closes (+0.514 ns at ss), and the miss is listed in
+signoff/pending. Each lane's figures count from the mean clock arrival at its
+own registers, which lies 0.08 ns later in u_lane2 and u_lane3 than in
+u_lane0 and u_lane1 at ss.
+
+10 Hand-off
+===========
+
+``make handoff`` builds the views into build/handoff/ from the final
+databases and reads the netlists, parasitics and constraints of each level
+back into the timer, stopping at any read error, unmatched name or net
+without parasitics. The folder holds a manifest of every file. The contents
+are given in the following table.
+
+=================  ==============================================  ==========================
+View               Files                                           Corners and modes
+=================  ==============================================  ==========================
+GDS                mte_top.gds, mte_lane.gds                       --
+LEF abstract       mte_top.lef, mte_lane.lef, with antenna areas   --
+Liberty            mte_top_CORNER.lib, mte_lane_CORNER.lib         ss_100C_1v60, tt_025C_1v80,
+                                                                   ff_n40C_1v95; func
+Netlist            mte_top.v, mte_lane.v; .pg.v with supplies      --
+SPEF               mte_top_CORNER.spef, mte_lane_CORNER.spef       max, nominal, min rules
+SDC                mte_top.MODE.sdc, mte_lane.MODE.sdc             func, shift; stand-alone,
+                                                                   propagated clocks
+=================  ==============================================  ==========================
+
+Each Liberty model is written in a session of its own with only its corner
+loaded. The handed-off SDC files name no helper of the sign-off command: each
+port delay refers to a register clock pin that the timer chose after the
+clock tree. The SRAM macro's views come from the PDK's sky130_sram_macros and
+are not part of the folder.
+
+11 Known limits
+===============
+
+* seg_ready misses the lane's output budget (section 9.2); the flat timing
+  of the assembled block closes.
+* Timing and power through the SRAMs are estimates (section 8).
+* Hold at the top's input ports (AXI and scan_in) is positive by 0.035 to
+  0.10 ns at the fast corner, with a minimum input delay of 0 ns; a chip that
+  drives them faster than its clock pins must add delay.
+* The decap targets rest on a gate-capacitance estimate of the kit's decap
+  cells (8.3 fF/um2), not on a characterised figure.
+* The IR drop assumes the feed of section 3 and static currents; dynamic
+  drop was not analysed.
+* The handed-off parasitics come from the timer's own extraction with the
+  kit's rules, which reads slightly more pessimistic than sign-off's (lane
+  setup +0.35 ns against +0.515 ns).
