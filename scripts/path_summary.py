@@ -46,10 +46,12 @@ def summary(block):
         cells[name] = cells.get(name, 0) + 1
     common = sorted(cells.items(), key=lambda item: -item[1])[:3]
     worst = max(stages, key=lambda stage: stage[0]) if stages else (0.0, "-", "-")
-    return (f"{kind:3s} slack {float(slack.group(1)):7.3f} ns  {start} -> {end}\n"
-            f"      launch clock {launch if launch is not None else float('nan'):.3f} ns, "
-            f"capture clock {capture if capture is not None else float('nan'):.3f} ns, "
-            f"data {data:.3f} ns in {len(stages)} stages; most used: "
+    head = f"{kind:3s} slack {float(slack.group(1)):7.3f} ns  {start} -> {end}\n"
+    clocks = (f"launch clock {launch:.3f} ns, " if launch is not None else "launched at an input port, ")
+    clocks += (f"capture clock {capture:.3f} ns" if capture is not None else "no capture clock (maximum delay)")
+    if not stages:
+        return head + "      " + clocks
+    return (head + "      " + clocks + f", data {data:.3f} ns in {len(stages)} stages; most used: "
             + ", ".join(f"{name} x{count}" for name, count in common)
             + f"; slowest stage {worst[0]:.3f} ns at {worst[1]} ({re.sub(r'^sky130_fd_sc_hd__', '', worst[2])})")
 
