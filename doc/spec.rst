@@ -463,7 +463,10 @@ dispatcher and the segment register in the spine under the middle of the lane
 row, and the register block, the AXI slave and most of the margin controller
 in the south-east beside the AXI pins, which reach the spine through the gap
 between u_cnt1 and u_cnt2. The segment former lies along the channel above
-the buffers and in the west column. No unit is fenced. The areas are listed
+the buffers and in the west column. The core reset synchronizer and its
+scan-mode mux are placed in the middle of the spine, from where a reset tree
+of their own reaches the four lanes' rst_n pins within the lanes' input
+budget. No unit is fenced. The areas are listed
 in the following table (um, origin at the southwest corner of the die,
 rounded to the micron).
 
@@ -471,8 +474,8 @@ rounded to the micron).
 Area           x               y               Contents
 =============  ==============  ==============  ==========================================================
 Lane row       162 to 2658     1175 to 1790    u_lane0 to u_lane3, pins facing the spine, 39.56 um apart
-Spine          60 to 2760      974 to 1175     segment register, dispatcher, hit capture, parts of the
-                                               controller and hit merge
+Spine          60 to 2760      974 to 1175     segment register, dispatcher, hit capture, core reset
+                                               synchronizer, parts of the controller and hit merge
 Counter row    530 to 2699     557 to 974      u_cnt0 to u_cnt2, orientation FS, 60 um apart
 Gaps           1213 to 1273,   557 to 974      hit merge, segment former (first gap), margin controller
                1956 to 2016                    (second gap)
@@ -481,8 +484,8 @@ East strip     2699 to 2760    557 to 974      wires to u_cnt2's east-edge pins
 Channel        60 to 2760      477 to 557      segment former, counter read data and increment logic
 Buffer row     119 to 1545     60 to 477       u_sbuf0 and u_sbuf1, orientation FS, read address
                                                registers between them
-South-east     1545 to 2760    57 to 477       AXI slave, register block, margin controller, reset
-                                               synchronizers; AXI, irq and scan pins
+South-east     1545 to 2760    57 to 477       AXI slave, register block, margin controller, AXI
+                                               reset synchronizer; AXI, irq and scan pins
 Corner         0 to 120        0 to 477        clock and reset entry, clock roots
 =============  ==============  ==============  ==========================================================
 

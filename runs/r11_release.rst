@@ -1,13 +1,13 @@
 ..
    ==========================================================================
-   r11_release.rst : make signoff from a clean clone, release 1.0
+   r11_release.rst : make signoff from a clean clone, release candidate
    ==========================================================================
 
-=================================
-R11 Release 1.0 sign-off run
-=================================
+===================================
+R11 Release candidate sign-off run
+===================================
 
-Release 1.0 is commit 22d4791. A clean clone of it, with an empty build
+Commit 22d4791 was the release candidate. A clean clone of it, with an empty build
 folder, ran ``make signoff`` once: both levels were synthesized and laid out
 to GDS with decaps and the post-route ECO stage, the supply feed points were
 compared with the sign-off configurations, the sign-off command ran whole on
@@ -48,10 +48,19 @@ read them back without an error, and ``make handoff-bad`` stopped on a SPEF
 without one net and on a constraint file that sources the sign-off command's
 helper.
 
-4 Not covered
-=============
+4 CI
+====
+
+CI on the same commit (.ci/run on a fresh clone, empty HOME) passed 10 of
+its 11 checks in 12 minutes and failed the floorplan check: its table of
+unit areas still held both reset synchronizers to the south-east, where the
+flow no longer places the core reset synchronizer. The table now gives each
+synchronizer its own area, and the release is made again from that commit.
+
+5 Not covered
+==============
 
 The release bars of the sign-off command (``signoff run --release``) were not
 run: they count only the main bench, in which the testbench's checkers
 cannot be bound, and they allow nothing open, while the lane budget miss is.
-CI ran on the release commit separately (R11 in the runs table).
+

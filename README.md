@@ -16,14 +16,17 @@ and placed four times in the top (`mte_top`).
 
 ## Status
 
-**Release 1.0 is commit 22d4791.** `make signoff` on a clean clone of it
-(run R11) gave SIGNOFF PASS at both levels in whole runs of the sign-off
+**Release candidate: commit 22d4791.** `make signoff` on a clean clone of
+it (run R11) gave SIGNOFF PASS at both levels in whole runs of the sign-off
 command (`signoff`), lane and top, with the planted faults of every serious
 review finding caught; every own check passed and rejected its bad input,
 but for the lane budget check, which is open with one miss listed in
 `signoff/pending` (below). `make handoff` then built and read back the
-hand-off views. The figures below come from the layouts of that commit
-(runs R10 and R11, which agree to the last digit). The RTL is frozen at
+hand-off views. CI on that commit failed one check, the floorplan check,
+whose table still held the core reset synchronizer to the south-east after
+the flow had moved it to the spine; the table is corrected, and release 1.0
+is made from the commit after it. The figures below come from the layouts of
+commit 22d4791 (runs R10 and R11, which agree to the last digit). The RTL is frozen at
 commit 67af576; the outline is fixed at 2,820 x 1,880 um and is a goal of
 the locked limits. The *mulgara-mte integration notes* (in `doc/`) give the
 chip team the block's pins, supply feed, clocks, resets, scan and timing.
