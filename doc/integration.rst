@@ -17,9 +17,8 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros. It is placed in orientation N (R0);
 a mirrored placement keeps every figure below but moves the pins. Signals
 route on met1 to met5 inside it, and every layer is closed in its abstract.
 The figures in this document come from the sign-off runs and own checks of
-run R10 (layouts of commit f02a7ed), which the release run R11 of release
-1.0 (commit 22d4791) repeated to the last digit, unless a row names another
-run.
+run R10 (layouts of commit f02a7ed), which the run R12 of release 1.0
+(commit 9aec1de) repeated to the last digit, unless a row names another run.
 
 2 Placement and pins
 ====================

@@ -32,4 +32,5 @@ R09    698dc29  bench, mutants    --        --     --      --        --     --  
 R10    7eb373e  sign-off, lane    +0.515    0      +0.115  0         0      365,340 um2   SIGNOFF PASS; decaps, ECO stage
 R10    7eb373e  sign-off, top     +1.009    0      +0.035  0         0      5.30 mm2      all but faults; faults pass at f02a7ed
 R11    22d4791  make signoff      +1.009    0      +0.035  0         0      5.30 mm2      candidate: both PASS; CI floorplan fail
+R12    9aec1de  make signoff      +1.009    0      +0.035  0         0      5.30 mm2      release 1.0: both PASS; CI 11 of 11
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================

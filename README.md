@@ -16,46 +16,44 @@ and placed four times in the top (`mte_top`).
 
 ## Status
 
-**Release candidate: commit 22d4791.** `make signoff` on a clean clone of
-it (run R11) gave SIGNOFF PASS at both levels in whole runs of the sign-off
+**Release 1.0 is commit 9aec1de.** `make signoff` on a clean clone of it
+(run R12) gave SIGNOFF PASS at both levels in whole runs of the sign-off
 command (`signoff`), lane and top, with the planted faults of every serious
 review finding caught; every own check passed and rejected its bad input,
 but for the lane budget check, which is open with one miss listed in
 `signoff/pending` (below). `make handoff` then built and read back the
-hand-off views. CI on that commit failed one check, the floorplan check,
-whose table still held the core reset synchronizer to the south-east after
-the flow had moved it to the spine; the table is corrected, and release 1.0
-is made from the commit after it. The figures below come from the layouts of
-commit 22d4791 (runs R10 and R11, which agree to the last digit). The RTL is frozen at
-commit 67af576; the outline is fixed at 2,820 x 1,880 um and is a goal of
-the locked limits. The *mulgara-mte integration notes* (in `doc/`) give the
-chip team the block's pins, supply feed, clocks, resets, scan and timing.
-Figures name their run in the runs table (in `runs/`).
+hand-off views, and CI passed 11 of 11 checks on the same commit. The
+figures below come from the layouts of that commit (runs R10 to R12, which
+agree to the last digit). The RTL is frozen at commit 67af576; the outline is
+fixed at 2,820 x 1,880 um and is a goal of the locked limits. The
+*mulgara-mte integration notes* (in `doc/`) give the chip team the block's
+pins, supply feed, clocks, resets, scan and timing. Figures name their run
+in the runs table (in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, ss_100C_1v60 | slack >= 0 at 11.111 ns | lane +0.515 ns, top +1.009 ns | R10, R11 |
-| Hold, func, ff_n40C_1v95 | slack >= 0 | lane +0.115 ns, top +0.035 ns | R10, R11 |
-| Setup, shift (50 ns), ss | slack >= 0 | lane +21.42 ns, top +20.15 ns | R10, R11 |
-| Flat timing, both levels (own check) | slack >= 0 | func setup +0.514 ns (ss), hold +0.033 ns (ff) | R10, R11 |
-| Lane port budgets in all four placements (own check) | inputs 6.0 ns (rst_n 4.0), outputs 6.5 ns, minimum 0.5 ns | 55 of 56 figures met; seg_ready output 8.26 to 8.63 ns against 6.5 (open) | R10, R11 |
-| Clock insertion, corner pins to any sink (own check) | at most 6.0 ns | 5.19 ns ss, 2.87 tt, 1.91 ff | R10, R11 |
-| Clock skew, both clocks, flat (own check) | at most 0.8 ns | 0.51 ns ss, 0.32 tt, 0.21 ff | R10, R11 |
-| Lane clock skew | 0.3 ns planned | 0.127 ns | R10, R11 |
+| Setup, func, ss_100C_1v60 | slack >= 0 at 11.111 ns | lane +0.515 ns, top +1.009 ns | R10 to R12 |
+| Hold, func, ff_n40C_1v95 | slack >= 0 | lane +0.115 ns, top +0.035 ns | R10 to R12 |
+| Setup, shift (50 ns), ss | slack >= 0 | lane +21.42 ns, top +20.15 ns | R10 to R12 |
+| Flat timing, both levels (own check) | slack >= 0 | func setup +0.514 ns (ss), hold +0.033 ns (ff) | R10 to R12 |
+| Lane port budgets in all four placements (own check) | inputs 6.0 ns (rst_n 4.0), outputs 6.5 ns, minimum 0.5 ns | 55 of 56 figures met; seg_ready output 8.26 to 8.63 ns against 6.5 (open) | R10 to R12 |
+| Clock insertion, corner pins to any sink (own check) | at most 6.0 ns | 5.19 ns ss, 2.87 tt, 1.91 ff | R10 to R12 |
+| Clock skew, both clocks, flat (own check) | at most 0.8 ns | 0.51 ns ss, 0.32 tt, 0.21 ff | R10 to R12 |
+| Lane clock skew | 0.3 ns planned | 0.127 ns | R10 to R12 |
 | Throughput, 16-edge mask | at most 1.5 cycles a segment | 1.4993 | R10 (bench workload) |
 | Segment, hit and write-back latency | at most 4, at most 5, 1 cycles | 4, 5, 1 | R09, every run |
-| Die area (goal) | lane at most 365,341 um2, top at most 5,301,600 um2 | 365,340 um2, 5,301,600 um2 | R10, R11 |
+| Die area (goal) | lane at most 365,341 um2, top at most 5,301,600 um2 | 365,340 um2, 5,301,600 um2 | R10 to R12 |
 | Lane size | 17,000 cells estimated, 34,000 ceiling | 18,076 (EDGE_UNITS = 3) | R01 |
 | Top logic size | 12,000 cells estimated, 24,000 ceiling | 8,507 | R01 |
 | Channels between lanes | at most 40 um | 39.56 um | R02 |
-| Top units in their floorplan areas (own check) | 95% of each unit's named cells | 100% | R10, R11 |
-| Router violations, DRC, LVS | none | none at either level | R10, R11 |
-| Decap | 9 x switched capacitance | lane 224 pF, top 1,335 pF | R10, R11 |
-| Static IR drop, stated feed | lane 1%, top 2% | lane 0.012%, top 0.661% | R10, R11 |
-| Scan chains (own check) | 2 a lane, 9 at the top, within 10% | 1,045 and 1,046; 8 x 1,150 and 1,142, all shift clean; scan-mode resets reach their own domain only | R10, R11 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 93.3% and 90%, top 96.7% and 90% | R10, R11 |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.4% and 98.7% | R10, R11 |
-| Planted review faults | each caught | 9 of 9 (3 lane, 6 top) | R10, R11 |
+| Top units in their floorplan areas (own check) | 95% of each unit's named cells | 100% | R10 to R12 |
+| Router violations, DRC, LVS | none | none at either level | R10 to R12 |
+| Decap | 9 x switched capacitance | lane 224 pF, top 1,335 pF | R10 to R12 |
+| Static IR drop, stated feed | lane 1%, top 2% | lane 0.012%, top 0.661% | R10 to R12 |
+| Scan chains (own check) | 2 a lane, 9 at the top, within 10% | 1,045 and 1,046; 8 x 1,150 and 1,142, all shift clean; scan-mode resets reach their own domain only | R10 to R12 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 93.3% and 90%, top 96.7% and 90% | R10 to R12 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.4% and 98.7% | R10 to R12 |
+| Planted review faults | each caught | 9 of 9 (3 lane, 6 top) | R10 to R12 |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate, so every path that touches an SRAM, and the SRAMs' power, is an
