@@ -40,8 +40,8 @@ bench counts for coverage and mutants only, and gate simulation does not run
 it.
 
 A bind to a module that a build does not contain is accepted: Verilator
-passes over it without a message and Poppy warns ("the target of this bind
-does not exist") and goes on. In gate runs the former and hit merge checkers
+passes over it without a message, and the four-state simulator warns and
+goes on. In gate runs the former and hit merge checkers
 are therefore left out, and the lane and macro checkers stay.
 
 2 Checks
@@ -100,7 +100,7 @@ writeback_cycles            1      1       20 counter writes
 The checkers also ran on the synthesized flat top (Verilator, random start
 state, runs workload, reset_core and edges with two seeds each), where all
 four lane and five macro checkers were bound and every run passed, and in
-Poppy on the RTL (run workload, four states). The twelve runs took 31.5 s
+the four-state simulator on the RTL (run workload). The twelve runs took 31.5 s
 with the checkers against 27.2 s without them, on one machine with the same
 build options.
 

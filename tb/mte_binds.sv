@@ -3,8 +3,8 @@
 // ==========================================================================
 
 // Netlists keep only the lane and macro modules. A bind to a module that a
-// netlist lacks is skipped by Verilator and only warned of by Poppy, so the
-// former and hit merge checkers run on RTL alone.
+// netlist lacks is skipped by Verilator and only warned of by the four-state
+// simulator, so the former and hit merge checkers run on RTL alone.
 
 bind sky130_sram_2kbyte_1rw1r_32x512_8 mte_sram_checker u_sram_checker (
   .clk0  (clk0),
