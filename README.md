@@ -81,6 +81,9 @@ Open and known weaknesses:
   the IR drop is static only.
 - The hand-off parasitics come from the layout tool's extraction, which reads
   slightly more pessimistic than sign-off's.
+- The top's flow reads the lane abstract through a copy that adds a gate
+  area of 0.06 um2 to every input pin for the antenna repair; the abstract now
+  carries the real areas as well, so each lane input has two entries there.
 
 ## Layout of the repository
 
