@@ -20,6 +20,7 @@ module mte_margin_ctrl (
     input  wire        replay_done,
 
     input  wire        dispatched,
+    input  wire        holding,
     input  wire        result_valid,
     input  wire        result_hit,
     output wire        pass_count,
@@ -90,7 +91,7 @@ module mte_margin_ctrl (
 
     wire        clear_pending = clear_req | clear_busy;
     wire        record_ready  = rec_stored != 2'd0;
-    wire        lanes_empty   = outstanding == 8'd0;
+    wire        lanes_empty   = outstanding == 8'd0 && !holding;
 
     // One beat goes out even for an empty mask, so that every lane sees NV = 0
     wire [4:0]  load_beats    = (mask_nv == 5'd0) ? 5'd1 : mask_nv;
@@ -166,8 +167,9 @@ module mte_margin_ctrl (
                     end
                 end
 
-                // replay_done can come a cycle before the last dispatch, so
-                // the outstanding count is trusted only two cycles later
+                // replay_done comes when the last segment enters the
+                // dispatcher, up to two cycles before it leaves, so the
+                // outstanding count is trusted only two cycles later
                 STATE_FLUSH: begin
                     if (guard_count != 2'd0) begin
                         guard_count <= guard_count - 2'd1;

@@ -114,6 +114,7 @@ module mte_top (
     wire        lane_count;
     wire        pass_count;
     wire        dispatched;
+    wire        holding;
 
     // Vertex broadcast
     wire        vtx_valid;
@@ -279,25 +280,27 @@ module mte_top (
     // ------------------------------------------------------------------------
 
     mte_dispatcher u_dispatcher (
-        .clk_core   (clk_core),
-        .rst_n      (core_rst_n),
-        .in_valid   (seg_valid),
-        .in_x0      (seg_x0),
-        .in_y0      (seg_y0),
-        .in_x1      (seg_x1),
-        .in_y1      (seg_y1),
-        .in_bin     (seg_bin),
-        .in_ready   (seg_ready),
-        .pass_count (pass_count),
-        .lane_ready (lane_ready),
-        .lane_valid (lane_valid),
-        .out_x0     (lane_x0),
-        .out_y0     (lane_y0),
-        .out_x1     (lane_x1),
-        .out_y1     (lane_y1),
-        .out_bin    (lane_bin),
-        .out_count  (lane_count),
-        .dispatched (dispatched)
+        .clk_core    (clk_core),
+        .rst_n       (core_rst_n),
+        .in_valid    (seg_valid),
+        .in_x0       (seg_x0),
+        .in_y0       (seg_y0),
+        .in_x1       (seg_x1),
+        .in_y1       (seg_y1),
+        .in_bin      (seg_bin),
+        .in_ready    (seg_ready),
+        .pass_count  (pass_count),
+        .replay_stop (replay_stop),
+        .lane_ready  (lane_ready),
+        .lane_valid  (lane_valid),
+        .out_x0      (lane_x0),
+        .out_y0      (lane_y0),
+        .out_x1      (lane_x1),
+        .out_y1      (lane_y1),
+        .out_bin     (lane_bin),
+        .out_count   (lane_count),
+        .dispatched  (dispatched),
+        .holding     (holding)
     );
 
     mte_lane u_lane0 (
@@ -512,6 +515,7 @@ module mte_top (
         .rec_release     (rec_release),
         .replay_done     (replay_done),
         .dispatched      (dispatched),
+        .holding         (holding),
         .result_valid    (result_valid),
         .result_hit      (result_hit),
         .pass_count      (pass_count),
