@@ -78,5 +78,41 @@ foreach inst $sync_cells {
     set sync_x [expr {$sync_x + double([[$inst getMaster] getWidth]) / $microns + 1.0}]
 }
 
+# Each lane's seg_ready is registered by one flop, which sits just below
+# the lane's pin, so that the pin's net stays short inside the lane's output
+# budget. The flop is found as the pin's only load, behind any buffers or
+# inverter pairs that placement put on the net, and they are placed with it.
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    return $loads
+}
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    set pin    [[$block findInst $lane] findITerm seg_ready]
+    set loads  [net_loads [$pin getNet]]
+    set chain  {}
+    while {[llength $loads] == 1 && [regexp {__(buf|clkbuf|inv|clkinv)_} [[[lindex $loads 0] getMaster] getName]]} {
+        lappend chain [lindex $loads 0]
+        set loads [net_loads [[[lindex $loads 0] getFirstOutput] getNet]]
+    }
+    if {[llength $loads] != 1 || ![regexp {__s?df} [[[lindex $loads 0] getMaster] getName]]} {
+        puts "mte_top: WARNING, $lane/seg_ready reaches [llength $loads] loads, not one flop; the placer places them"
+        continue
+    }
+    set box [$pin getBBox]
+    set x   [$box xMin]
+    set y   [expr {[$box yMin] - round(8.0 * $microns)}]
+    foreach inst [concat $chain $loads] {
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+        $inst setPlacementStatus PLACED
+        set y [expr {$y - round(3.0 * $microns)}]
+    }
+    puts "mte_top: [[lindex $loads 0] getName] and [llength $chain] buffers or inverters placed below $lane/seg_ready"
+}
+
 write_db  build/mte_top/global_place.odb
 write_def build/mte_top/global_place.def
