@@ -107,11 +107,11 @@ LANE_TREE   = $(LANE_MACROS) FAST_LIBS="$(FAST_LIB)"
 LANE_LEF    = build/mte_lane/views/mte_lane.lef
 LANE_LIBS   = $(foreach corner,$(CORNERS),build/mte_lane/views/mte_lane_$(corner).lib)
 
-# The top reads copies of the macro abstracts with antenna values
+# The top reads a copy of the SRAM abstract with antenna values, and the
+# lane abstract as written, which gives its pins' own antenna areas
 SRAM_ANTENNA_LEF = build/kit/$(SRAM).lef
-LANE_ANTENNA_LEF = build/mte_lane/views/mte_lane.antenna.lef
 
-TOP_LEFS      = $(SRAM_ANTENNA_LEF) $(LANE_ANTENNA_LEF)
+TOP_LEFS      = $(SRAM_ANTENNA_LEF) $(LANE_LEF)
 TOP_LIBS      = $(SRAM_LIB) build/mte_lane/views/mte_lane_ss_100C_1v60.lib
 TOP_FAST_LIBS = $(FAST_LIB) $(SRAM_LIB) build/mte_lane/views/mte_lane_ff_n40C_1v95.lib
 TOP_MACROS    = MACRO_LEFS="$(TOP_LEFS)" MACRO_LIBS="$(TOP_LIBS)"
@@ -138,16 +138,13 @@ $(SRAM_LIB): $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib FORCE
 	@mkdir -p $(@D)
 	@sed -e '/max_transition *: *0.04 *;/d' $< > $@
 
-# The SRAM's LEF and the lane abstract carry no antenna values, so a long
-# net into them could break the antenna rule unseen. The copies give every
-# input pin a gate area, which the antenna repair then protects.
+# The SRAM's LEF carries no antenna values, so a long net into it could
+# break the antenna rule unseen. The copy gives every input pin a gate area,
+# which the antenna repair then protects.
 ANTENNA_GATE = awk '{ print } /^ *DIRECTION +INPUT *;/ { print "    ANTENNAGATEAREA 0.06 ;" }'
 
 $(SRAM_ANTENNA_LEF): $(SRAM_LEF) FORCE
 	@mkdir -p $(@D)
-	@$(ANTENNA_GATE) $< > $@
-
-$(LANE_ANTENNA_LEF): $(LANE_LEF)
 	@$(ANTENNA_GATE) $< > $@
 
 # --------------------------------------------------------------------------

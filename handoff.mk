@@ -201,7 +201,9 @@ HANDOFF_REVISION = $(shell git describe --always --dirty 2>/dev/null || echo unk
 handoff-views: $(HANDOFF_FILES)
 
 # Each level is read back in every mode at every corner. All sessions run,
-# and the manifest is written only when every one passes.
+# and the manifest is written only when every one passes, each abstract
+# gives every antenna area once, and the lane's abstract is the very file
+# that the top's layout and sign-off read.
 handoff: handoff-views $(SRAM_LIB)
 	@rm -f $(HANDOFF)/MANIFEST.txt
 	@status=0; \
@@ -218,6 +220,9 @@ handoff: handoff-views $(SRAM_LIB)
 	    done; \
 	done; \
 	exit $$status
+	python3 scripts/handoff/lef_antenna.py $(HANDOFF)/lef/mte_lane.lef
+	python3 scripts/handoff/lef_antenna.py $(HANDOFF)/lef/mte_top.lef
+	cmp $(HANDOFF)/lef/mte_lane.lef $(LANE_LEF)
 	tclsh scripts/handoff/manifest.tcl $(HANDOFF) "$(HANDOFF_REVISION)" $(LANE_FINAL_DB) $(TOP_FINAL_DB) -- \
 	    $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES))
 
@@ -228,7 +233,7 @@ handoff: handoff-views $(SRAM_LIB)
 # The case file names a level, a corner and a net, whose parasitics are
 # taken out of that hand-off file. The read-back must then stop and name
 # the net. The committed constraints, which source a helper, must also be
-# refused.
+# refused, and so must an abstract that gives a pin's gate area twice.
 HANDOFF_BAD_CASE   = tests/cases/handoff/dropped_net.txt
 HANDOFF_BAD_OUT    = $(HANDOFF_WORK)/bad
 HANDOFF_BAD_LEVEL  = $(word 1,$(file < $(HANDOFF_BAD_CASE)))
@@ -254,6 +259,9 @@ handoff-bad: handoff-views $(SRAM_LIB) $(HANDOFF_BAD_CASE)
 	! $(call read_back,mte_lane,func,$$corner,$(READBACK_LIBS_mte_lane),$$spef,constraints/mte_lane.func.sdc) \
 	    > $(HANDOFF_BAD_OUT)/committed_sdc.log 2>&1
 	$(call expect_failure,$(HANDOFF_BAD_OUT)/committed_sdc.log,FAIL. .*does not stand alone)
+	! python3 scripts/handoff/lef_antenna.py tests/cases/handoff/doubled_antenna.lef \
+	    > $(HANDOFF_BAD_OUT)/doubled_antenna.log 2>&1
+	$(call expect_failure,$(HANDOFF_BAD_OUT)/doubled_antenna.log,FAIL .*repeated antenna entries)
 
 # --------------------------------------------------------------------------
 # Pin tables

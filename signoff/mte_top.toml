@@ -22,8 +22,8 @@ gds   = "build/mte_top/final.gds"
 # Macros
 # --------------------------------------------------------------------------
 
-# The layout reads run-time copies of both abstracts with antenna gate
-# areas on their input pins
+# The layout reads a run-time copy of the SRAM abstract with antenna gate
+# areas on its input pins, and the lane abstract that is handed off
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
@@ -31,7 +31,7 @@ lef   = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "mte_lane"
-lef  = "build/mte_lane/views/mte_lane.antenna.lef"
+lef  = "build/mte_lane/views/mte_lane.lef"
 gds  = "build/mte_lane/final.gds"
 lib  = { slow = "build/mte_lane/views/mte_lane_ss_100C_1v60.lib", typical = "build/mte_lane/views/mte_lane_tt_025C_1v80.lib", fast = "build/mte_lane/views/mte_lane_ff_n40C_1v95.lib" }
 
@@ -111,12 +111,13 @@ reason = "the macro's Liberty sets a 0.04 ns transition limit on address and mas
 # --------------------------------------------------------------------------
 
 # The bench of the design file may not bind into the design, so the checkers
-# bound to the SRAM macros, the lanes' ports, the segment former and the hit
-# merge run as this second bench: the same twelve runs, which print the
-# fixed latencies as figures
+# bound to the lanes' ports, the segment former and the hit merge run as this
+# second bench: the same twelve runs, which also print the segment and hit
+# latencies at the lane ports as figures
 [[extra_bench]]
 top = "mte_tb"
-files = ["tb/mte_model_pkg.sv", "tb/mte_stimulus_pkg.sv", "tb/mte_check_pkg.sv", "tb/mte_bench_pkg.sv", "tb/mte_bench_if.sv", "tb/mte_tb.sv", "tb/mte_sram_checker.sv", "tb/mte_lane_checker.sv", "tb/mte_former_checker.sv", "tb/mte_merge_checker.sv", "tb/mte_binds.sv"]
+files = ["tb/mte_model_pkg.sv", "tb/mte_stimulus_pkg.sv", "tb/mte_check_pkg.sv", "tb/mte_sram_checker.sv", "tb/mte_bench_pkg.sv", "tb/mte_bench_if.sv", "tb/mte_tb.sv", "tb/mte_lane_checker.sv", "tb/mte_former_checker.sv", "tb/mte_merge_checker.sv", "tb/mte_binds.sv"]
+defines = ["MTE_MACRO_EVENTS"]
 plusargs = ["+test=workload", "+test=geometry", "+test=counters", "+test=framing", "+test=registers", "+test=reset_core", "+test=reset_axi", "+test=reset_sweep", "+test=random +seed=1", "+test=random +seed=2", "+test=edges", "+test=closing"]
 
 # --------------------------------------------------------------------------
@@ -158,10 +159,10 @@ fails = "bench:run/test=registers"
 # built (-o) rather than remade.
 [[fault]]
 patch = "tests/cases/faults/async_request_clear.patch"
-build = "make top-place LAYOUT_THREADS=4 -o build/mte_lane/views/mte_lane.antenna.lef -o build/mte_lane/views/mte_lane_ss_100C_1v60.lib -o build/mte_lane/scan_chains.txt && cp build/mte_top/placed.def build/mte_top/final.def"
+build = "make top-place LAYOUT_THREADS=4 -o build/mte_lane/views/mte_lane.lef -o build/mte_lane/views/mte_lane_ss_100C_1v60.lib -o build/mte_lane/scan_chains.txt && cp build/mte_top/placed.def build/mte_top/final.def"
 fails = "crossings:unlisted/func"
 
 [[fault]]
 patch = "tests/cases/faults/async_reset_assert.patch"
-build = "make top-place LAYOUT_THREADS=4 -o build/mte_lane/views/mte_lane.antenna.lef -o build/mte_lane/views/mte_lane_ss_100C_1v60.lib -o build/mte_lane/scan_chains.txt && cp build/mte_top/placed.def build/mte_top/final.def"
+build = "make top-place LAYOUT_THREADS=4 -o build/mte_lane/views/mte_lane.lef -o build/mte_lane/views/mte_lane_ss_100C_1v60.lib -o build/mte_lane/scan_chains.txt && cp build/mte_top/placed.def build/mte_top/final.def"
 fails = "crossings:unlisted/func"
