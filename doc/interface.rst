@@ -91,7 +91,11 @@ scan_out        out    2       scan chain outputs
 ==============  =====  ======  ===========================================================
 
 The cycle-level rules for ``seg_valid``, ``seg_ready`` and the vertex beats are
-given in the specification, section 6.
+given in the specification, section 6. At the top, each lane's ``seg_ready``
+drives one flop placed just below the pin, and ``seg_valid`` is decoded from
+registers. A lane that raised ``seg_ready`` in cycle c is selected in cycle
+c + 1 at the earliest, and never in the cycle after it was selected, exactly
+as when the choice was made from the pin directly.
 
 3 Register map
 ==============

@@ -205,10 +205,10 @@ beat. A lane stores each beat in its vertex registers. Every vertex in use is
 sent once, in index order, with ``vtx_last`` also set on vertex NV - 1. A mask
 with NV = 0 is sent as one beat for slot 0, so that every lane learns that it
 has no edges. After a reset a lane has no edges until its first load. The
-replay starts in the cycle after the last beat, so the first segment reaches
-a lane five cycles or more after it. The first segment of the pass
-reaches a lane's input register no earlier than 4 cycles after the last
-vertex beat, and no vertex beat arrives while a segment is in a lane.
+replay starts in the cycle after the last beat, and the first segment of the
+pass reaches the lanes with ``seg_valid`` high six cycles after the last
+beat. A lane needs four cycles at least. No vertex beat arrives while a
+segment is in a lane or waits in the dispatcher.
 
 6.2 Segments and ready
 ----------------------
@@ -220,8 +220,9 @@ segment therefore occupies a lane for N = max(1, ceil(E / EDGE_UNITS)) cycles.
 With E = 16 and three units N = 6, so four lanes could take a segment every
 1.5 cycles, and the former's one segment a cycle does not limit them.
 
-``seg_valid`` is a one-cycle pulse from the dispatcher's output register for
-the lane that it selects. The segment fields are shared by all four lanes.
+``seg_valid`` is a one-cycle pulse for the lane that the dispatcher selects.
+The segment fields are shared by all four lanes and come from the
+dispatcher's segment register.
 The lane's input register captures the segment at the end of the cycle in
 which ``seg_valid`` is high.
 
@@ -231,6 +232,19 @@ dispatcher did not select this lane in cycle c. A lane that captured a segment
 at rising edge a can capture the next one at edge a + N, and raises
 ``seg_ready`` in time for it, that is, two edges before it can take its next
 segment. The dispatcher never selects one lane in two consecutive cycles.
+
+The top registers each lane's ``seg_ready`` in one flop, placed just below
+the lane's pin, which is the pin's only load. The dispatcher holds one
+segment in its segment register and selects lane i in cycle c + 1 when that
+register is full, lane i's registered ready is high (``seg_ready`` was high
+in cycle c), and lane i was not selected in cycle c. Of the lanes that
+qualify, the first after the lane last selected, in the order 0, 1, 2, 3,
+is chosen. ``seg_valid`` is decoded from these registers, with one and-or
+level for each lane. The segment register takes the former's next segment
+in a cycle in which it is empty or sends its segment, so the dispatcher's
+``in_ready`` also comes from registers alone. A lane receives its segments
+in the same cycles as it did when the choice was made from ``seg_ready``
+directly, and the rule above is unchanged.
 
 6.3 Results
 -----------
@@ -301,7 +315,10 @@ p)), where R holds the bits already decided, and the bit is set when the pass
 has no hit. The result is the largest s at which the record has no hit, on the
 assumption that the hits grow with s. A search pass stops at its first hit:
 the former issues no further segment, and results still in the lanes are
-ignored.
+ignored. The stop drops every segment in the former at the end of the cycle
+in which it arrives (cycle s). The segment that the dispatcher took at that
+edge still goes to a lane in cycle s + 1 if one is free, and is dropped at
+the end of s + 1 otherwise, so at most one segment is dispatched after s.
 
 Before each pass, once every result of the previous pass has returned, the
 controller scales every vertex in use about its region's centre, one vertex a
@@ -340,8 +357,9 @@ The throughput figure is the number of clk_core cycles from a pass's first
 dispatch to its last, divided by the segments dispatched after the first,
 averaged over the passes that dispatched all their segments. PERF_CYCLES and
 PERF_SEGMENTS accumulate the numerator and denominator. A pass counts when it
-dispatched min(3n - 1, 4095 - offset) segments, at least one, including a
-search pass whose hit came with its last segment.
+dispatched min(3n - 1, 4095 - offset) segments, at least one. That includes
+a search pass whose hit came too late to hold back its last segment, that
+is, after the former had passed that segment to the dispatcher.
 
 The dispatcher issues a segment in the first cycle that a lane is free, and
 the former adds no bubble, so a counted pass of S segments takes exactly
@@ -439,7 +457,7 @@ Edge  Segment path (at most 4)                     Hit path (at most 5)
 0     buffer SRAM latches the read address         lane output register
 1     read data register                           hit capture register
 2     segment register                             bank request register, drives addr1
-3     dispatcher output register (broadcast)       SRAM latches the read
+3     dispatcher segment register (broadcast)      SRAM latches the read
 4     lane input register                          read data register, with the bypass
 5                                                  SRAM latches the increment (write)
 6                                                  write-back register
@@ -466,7 +484,8 @@ between u_cnt1 and u_cnt2. The segment former lies along the channel above
 the buffers and in the west column. The core reset synchronizer and its
 scan-mode mux are placed in the middle of the spine, from where a reset tree
 of their own reaches the four lanes' rst_n pins within the lanes' input
-budget. No unit is fenced. The areas are listed
+budget. The dispatcher's four ready flops are placed just below the
+lanes' seg_ready pins. No unit is fenced. The areas are listed
 in the following table (um, origin at the southwest corner of the die,
 rounded to the micron).
 
@@ -474,8 +493,10 @@ rounded to the micron).
 Area           x               y               Contents
 =============  ==============  ==============  ==========================================================
 Lane row       162 to 2658     1175 to 1790    u_lane0 to u_lane3, pins facing the spine, 39.56 um apart
-Spine          60 to 2760      974 to 1175     segment register, dispatcher, hit capture, core reset
-                                               synchronizer, parts of the controller and hit merge
+Spine          60 to 2760      974 to 1175     segment register and the former's queue, dispatcher, hit
+                                               capture, core reset synchronizer, parts of the controller
+                                               and hit merge; the dispatcher's ready flops below the
+                                               lanes' seg_ready pins
 Counter row    530 to 2699     557 to 974      u_cnt0 to u_cnt2, orientation FS, 60 um apart
 Gaps           1213 to 1273,   557 to 974      hit merge, segment former (first gap), margin controller
                1956 to 2016                    (second gap)
