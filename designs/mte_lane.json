@@ -36,12 +36,14 @@
       "tb/mte_model_pkg.sv",
       "tb/mte_stimulus_pkg.sv",
       "tb/mte_check_pkg.sv",
+      "tb/mte_sram_checker.sv",
       "tb/mte_bench_pkg.sv",
       "tb/mte_bench_if.sv",
       "tb/mte_tb.sv"
     ],
     "inc": [],
     "data": [],
+    "defines": ["MTE_MACRO_EVENTS"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

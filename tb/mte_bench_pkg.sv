@@ -46,6 +46,7 @@ package mte_bench_pkg;
     longint words_lost_in_reset;
     bit     traffic_on;
     beat_t  stream_queue [$];
+    longint stream_from;
     int     write_ticket;
     int     write_serving;
     int     read_ticket;
@@ -74,10 +75,63 @@ package mte_bench_pkg;
       words_accepted = 0;
       words_lost_in_reset = 0;
       traffic_on = 0;
+      stream_from = 0;
       write_ticket = 0;
       write_serving = 0;
       read_ticket = 0;
       read_serving = 0;
+    endfunction
+  endclass
+
+  // ------------------------------------------------------------------------
+  //  Fixed latencies at the macro pins
+  // ------------------------------------------------------------------------
+  // A pass-0 hit of segment i reads its bin on its bank at a fixed edge
+  // after the pass's buffer read of word 0 and writes it two edges later.
+  typedef struct {
+    int      record;
+    int      bank;
+    int      bin;
+    int      segment;
+    int      lane_hold;
+    int      dispatch;
+    realtime pass_at;
+    realtime read_due;
+    bit      read_seen;
+    realtime read_at;
+  } increment_t;
+
+  class mte_path_state;
+    mte_record  records [$];
+    int         lane_holds [$];
+    int         passes_started;
+    bit         paused;
+    increment_t due [$];
+    mte_check_pkg::port_event_t reads [$];
+    int         passes;
+    int         increments;
+    int         direct;
+    int         writeback_max;
+    int         read_max;
+    int         write_max;
+
+    function new();
+      passes_started = 0;
+      paused = 0;
+      passes = 0;
+      increments = 0;
+      direct = 0;
+      writeback_max = -1;
+      read_max = -1;
+      write_max = -1;
+    endfunction
+
+    function void flush();
+      records.delete();
+      lane_holds.delete();
+      due.delete();
+      reads.delete();
+      passes_started = 0;
     endfunction
   endclass
 
@@ -98,6 +152,14 @@ package mte_bench_pkg;
     localparam int PROBE_WORDS        = 24;
     localparam int PROBE_CLEAR_OFFSET = 3300;
 
+    // Edges of the fixed-latency paths: buffer read to lane input register,
+    // lane output register to counter read and to counter write
+    localparam int SEGMENT_EDGES    = 4;
+    localparam int HIT_READ_EDGES   = 3;
+    localparam int HIT_WRITE_EDGES  = 5;
+    localparam int WRITEBACK_EDGES  = 1;
+    localparam int READ_HISTORY     = 64;
+
     real       period_ns;
     realtime   drive_delay;
     string     test_name;
@@ -112,6 +174,7 @@ package mte_bench_pkg;
 
     virtual mte_bench_if pins;
     mte_bench_state state;
+    mte_path_state  paths;
 
     // ========================================================================
     //  Reporting
@@ -147,6 +210,7 @@ package mte_bench_pkg;
     endfunction
 
     task finish_run();
+      report_paths();
       mte_check_pkg::print_figures();
       expect_true(mte_check_pkg::binding_known(), $sformatf("port checkers: %s", mte_check_pkg::binding()));
       $display("      %0d checks, %0d failures, %0d clk_core cycles", state.checks, state.failures, state.cycle);
@@ -650,7 +714,7 @@ package mte_bench_pkg;
           gap_left = -1;
         end
         core_edge();
-        if (!presenting && state.stream_queue.size() > 0) begin
+        if (!presenting && state.stream_queue.size() > 0 && state.cycle >= state.stream_from) begin
           if (gap_left < 0)
             gap_left = state.stream_queue[0].gap;
           if (gap_left > 0)
@@ -680,10 +744,16 @@ package mte_bench_pkg;
         @(negedge pins.clk_core);
         if (state.checks_on && pins.smp_valid === 1'b1 && pins.smp_ready === 1'b1) begin
           state.words_accepted++;
-          if (pins.rst_core_n === 1'b1)
-            void'(model.accept(pins.smp_data, pins.smp_offset, state.cycle + 1));
-          else
+          if (pins.rst_core_n === 1'b1) begin
+            mte_record closed;
+            closed = model.accept(pins.smp_data, pins.smp_offset, state.cycle + 1);
+            if (closed != null && closed.segment_count > 0) begin
+              paths.records.push_back(closed);
+              paths.lane_holds.push_back(lane_cycles(model.mask().edges()));
+            end
+          end else begin
             state.words_lost_in_reset++;
+          end
         end
       end
     endtask
@@ -722,6 +792,239 @@ package mte_bench_pkg;
         end
       end
     endtask
+
+    // ========================================================================
+    //  Fixed latencies at the macro pins
+    // ========================================================================
+    // The SRAM model reports every buffer read, counter read and counter
+    // write. Each buffer read of word 0 starts a pass of the oldest closed
+    // record, eight passes a record. Segment i of a pass is dispatched
+    // floor(i / 4) x max(N, 4) + i mod 4 cycles after the first, so a pass-0
+    // hit of it reads its bin that many edges plus SEGMENT_EDGES, N + 4 and
+    // HIT_READ_EDGES after word 0 is read. Counter reads of the bus and the
+    // writes of a clear match no hit and are passed over.
+    function int edges_between(realtime from, realtime to);
+      return int'((to - from) / period_ns);
+    endfunction
+
+    function bit same_edge(realtime first, realtime second);
+      return (first > second ? first - second : second - first) < 0.25 * period_ns;
+    endfunction
+
+    function string hit_name(increment_t entry);
+      return $sformatf("bank %0d bin %0d, pass-0 hit of segment %0d of record %0d (N = %0d, dispatched %0d cycles after the first)",
+                       entry.bank, entry.bin, entry.segment, entry.record, entry.lane_hold, entry.dispatch);
+    endfunction
+
+    function int read_edges(increment_t entry);
+      return entry.dispatch + SEGMENT_EDGES + entry.lane_hold + 4 + HIT_READ_EDGES;
+    endfunction
+
+    // latest counter read of the hit's bin after its pass started and before a time
+    function bit read_before(increment_t entry, realtime limit, output realtime at);
+      bit found;
+      found = 0;
+      foreach (paths.reads[i])
+        if (paths.reads[i].unit == entry.bank && paths.reads[i].address == entry.bin &&
+            paths.reads[i].at > entry.pass_at && paths.reads[i].at < limit - 0.5 * period_ns) begin
+          found = 1;
+          at = paths.reads[i].at;
+        end
+      return found;
+    endfunction
+
+    function void pass_start(int buffer, realtime at);
+      mte_record record;
+      int hold;
+      if (paths.records.size() == 0) begin
+        fail($sformatf("pass_start: buffer %0d read word 0 with no closed record waiting", buffer));
+        return;
+      end
+      record = paths.records[0];
+      hold = paths.lane_holds[0];
+      if (paths.passes_started == 0) begin
+        paths.passes++;
+        for (int i = 0; i < record.segment_count; i++) begin
+          if (record.segment_hits[i] == 3'b000)
+            continue;
+          for (int k = 0; k < REGIONS; k++) begin
+            increment_t entry;
+            if (!record.segment_hits[i][k])
+              continue;
+            entry.record = record.serial;
+            entry.bank = k;
+            entry.bin = (record.offset + i) >> 3;
+            entry.segment = i;
+            entry.lane_hold = hold;
+            entry.dispatch = (i / LANES) * ((hold > LANES) ? hold : LANES) + i % LANES;
+            entry.pass_at = at;
+            entry.read_due = at + read_edges(entry) * period_ns;
+            entry.read_seen = 0;
+            paths.due.push_back(entry);
+          end
+        end
+      end
+      paths.passes_started++;
+      if (paths.passes_started == PASSES) begin
+        void'(paths.records.pop_front());
+        void'(paths.lane_holds.pop_front());
+        paths.passes_started = 0;
+      end
+    endfunction
+
+    function void counter_read(int bank, int bin, realtime at);
+      mte_check_pkg::port_event_t entry;
+      foreach (paths.due[i]) begin
+        if (paths.due[i].read_due > at + 0.5 * period_ns)
+          break;
+        if (paths.due[i].bank == bank && paths.due[i].bin == bin && !paths.due[i].read_seen &&
+            same_edge(paths.due[i].read_due, at)) begin
+          paths.due[i].read_seen = 1;
+          paths.due[i].read_at = at;
+          break;
+        end
+      end
+      entry.kind = mte_check_pkg::COUNTER_READ;
+      entry.unit = bank;
+      entry.address = bin;
+      entry.at = at;
+      paths.reads.push_back(entry);
+      if (paths.reads.size() > READ_HISTORY)
+        void'(paths.reads.pop_front());
+    endfunction
+
+    function void counter_write(int bank, int bin, realtime at);
+      increment_t entry;
+      realtime read_at;
+      int index;
+      int cycles;
+
+      // the write two edges after the read of a hit
+      index = -1;
+      foreach (paths.due[i]) begin
+        if (paths.due[i].read_due > at)
+          break;
+        if (paths.due[i].bank == bank && paths.due[i].bin == bin && paths.due[i].read_seen &&
+            same_edge(paths.due[i].read_at + (WRITEBACK_EDGES + 1) * period_ns, at)) begin
+          index = i;
+          break;
+        end
+      end
+      if (index >= 0) begin
+        entry = paths.due[index];
+        paths.due.delete(index);
+        paths.increments++;
+        cycles = edges_between(entry.read_at, at) - 1;
+        if (cycles > paths.writeback_max)
+          paths.writeback_max = cycles;
+        if (entry.dispatch == entry.segment)
+          paths.direct++;
+        cycles = edges_between(entry.pass_at, entry.read_at) - entry.dispatch - (entry.lane_hold + 4);
+        if (cycles > paths.read_max)
+          paths.read_max = cycles;
+        cycles = edges_between(entry.pass_at, at) - entry.dispatch - (entry.lane_hold + 4);
+        if (cycles > paths.write_max)
+          paths.write_max = cycles;
+        return;
+      end
+
+      // otherwise the oldest hit of this bin whose read was due, if any
+      foreach (paths.due[i]) begin
+        if (paths.due[i].read_due > at)
+          break;
+        if (paths.due[i].bank == bank && paths.due[i].bin == bin) begin
+          index = i;
+          break;
+        end
+      end
+      if (index < 0)
+        return;
+      entry = paths.due[index];
+      paths.due.delete(index);
+      if (entry.read_seen) begin
+        read_at = entry.read_at;
+      end else if (read_before(entry, at, read_at)) begin
+        fail($sformatf("count_read: %s read at edge %0d after its pass's word-0 read, expected at %0d",
+                       hit_name(entry), edges_between(entry.pass_at, read_at), read_edges(entry)));
+      end else begin
+        fail($sformatf("write_read: %s written with no read of it since its pass started", hit_name(entry)));
+        return;
+      end
+      cycles = edges_between(read_at, at) - 1;
+      if (cycles != WRITEBACK_EDGES)
+        fail($sformatf("writeback: %s: read data register to write took %0d edges, must be %0d",
+                       hit_name(entry), cycles, WRITEBACK_EDGES));
+    endfunction
+
+    // hits whose read or write did not come
+    function void path_overdue(realtime now);
+      int i;
+      i = 0;
+      while (i < paths.due.size()) begin
+        increment_t entry;
+        realtime read_at;
+        entry = paths.due[i];
+        if (entry.read_due > now)
+          break;
+        if (!entry.read_seen && now - entry.read_due > 8.5 * period_ns) begin
+          paths.due.delete(i);
+          if (read_before(entry, now, read_at))
+            fail($sformatf("count_read: %s read at edge %0d after its pass's word-0 read, expected at %0d, and not written",
+                           hit_name(entry), edges_between(entry.pass_at, read_at), read_edges(entry)));
+          else
+            fail($sformatf("count_read: %s not read at edge %0d after its pass's word-0 read, nor written",
+                           hit_name(entry), read_edges(entry)));
+          continue;
+        end
+        if (entry.read_seen && now - entry.read_at > (HIT_WRITE_EDGES + 0.5) * period_ns) begin
+          paths.due.delete(i);
+          fail($sformatf("writeback: %s not written within %0d edges of its read", hit_name(entry), HIT_WRITE_EDGES));
+          continue;
+        end
+        i++;
+      end
+    endfunction
+
+    function void path_events();
+      while (mte_check_pkg::port_events.size() > 0) begin
+        mte_check_pkg::port_event_t entry;
+        entry = mte_check_pkg::port_events.pop_front();
+        if (paths.paused)
+          continue;
+        case (entry.kind)
+          mte_check_pkg::BUFFER_READ:
+            if (entry.address == 0)
+              pass_start(entry.unit, entry.at);
+          mte_check_pkg::COUNTER_READ:
+            counter_read(entry.unit, entry.address, entry.at);
+          default:
+            counter_write(entry.unit, entry.address, entry.at);
+        endcase
+      end
+      if (!paths.paused)
+        path_overdue($realtime);
+    endfunction
+
+    task path_monitor();
+      forever begin
+        @(negedge pins.clk_core);
+        path_events();
+      end
+    endtask
+
+    // Each increment gives the segment and hit paths together: the edges
+    // from word 0's buffer read to the counter read or write, less the
+    // segment's dispatch cycle in the pass and the lane's N + 4 edges.
+    function void report_paths();
+      if (paths.increments > 0) begin
+        $display("FIGURE writeback_cycles %0d", paths.writeback_max);
+        $display("FIGURE segment_and_hit_read_cycles %0d", paths.read_max);
+        $display("FIGURE segment_and_hit_path_cycles %0d", paths.write_max);
+      end
+      info($sformatf("macro pins: pass 0 of %0d records, %0d counter increments on time, %0d of them for segments that waited for no lane",
+                     paths.passes, paths.increments, paths.direct));
+      expect_true(paths.increments > 0, "macro pins: no counter increment measured in this run");
+    endfunction
 
     // ========================================================================
     //  Result poller
@@ -897,6 +1200,8 @@ package mte_bench_pkg;
         pins.rst_core_n = 0;
         state.core_reset_at = state.cycle;
         model.reset();
+        paths.flush();
+        paths.paused = 1;
         state.disabled_at = -1;
         state.counters_block_from = state.cycle;
         state.counters_block_until = state.cycle + 1000000;
@@ -911,6 +1216,7 @@ package mte_bench_pkg;
       if (core) begin
         pins.rst_core_n = 1;
         state.core_reset_at = -1;
+        paths.paused = 0;
         counters_block(state.cycle);
         state.disabled_at = state.cycle;
       end
@@ -932,6 +1238,7 @@ package mte_bench_pkg;
       state.disabled_at = state.cycle;
       core_cycles(4);
       state.checks_on = 1;
+      mte_check_pkg::events_on = 1;
       wait_clear_done();
       resume_poller();
     endtask
@@ -966,9 +1273,9 @@ package mte_bench_pkg;
       // Lane checkers are bound only in the extra bench, and the top's
       // mutant builds flatten the lanes, so only some builds measure here
       if (mte_check_pkg::ports_visible())
-        check(mte_check_pkg::all_measured(), "segment, hit and write-back latencies measured");
+        check(mte_check_pkg::all_measured(), "segment and hit latencies at the lane ports measured");
       else
-        info("latencies not measured: no lane checker bound");
+        info("latencies at the lane ports not measured: no lane checker bound");
 
       check_all_counters("workload");
     endtask
@@ -1598,17 +1905,25 @@ package mte_bench_pkg;
     // ========================================================================
     //  Runs 6 and 7: resets in mid-traffic
     // ========================================================================
-    task check_reset_values(string label);
+    task check_reset_mask(string label);
       check_register(ADDR_CTRL, 32'h0, $sformatf("%s: CTRL", label));
-      check_register(ADDR_IRQ_STATUS, 32'h0, $sformatf("%s: IRQ_STATUS", label));
       check_register(ADDR_MASK_SIZE, 32'h0, $sformatf("%s: MASK_SIZE", label));
       check_register(ADDR_VERTEX + 14'd20, 32'h0, $sformatf("%s: VERTEX 5", label));
       check_register(ADDR_CENTRE, 32'h0, $sformatf("%s: CENTRE 0", label));
+    endtask
+
+    task check_reset_results(string label);
+      check_register(ADDR_IRQ_STATUS, 32'h0, $sformatf("%s: IRQ_STATUS", label));
       check_register(ADDR_RESULT, 32'h0, $sformatf("%s: RESULT", label));
       check_register(ADDR_ERRORS, 32'h0, $sformatf("%s: ERRORS", label));
       check_register(ADDR_PERF_CYCLES, 32'h0, $sformatf("%s: PERF_CYCLES", label));
       check_register(ADDR_PERF_SEGMENTS, 32'h0, $sformatf("%s: PERF_SEGMENTS", label));
       check_register(ADDR_LAST_RECORD, 32'h0, $sformatf("%s: LAST_RECORD", label));
+    endtask
+
+    task check_reset_values(string label);
+      check_reset_mask(label);
+      check_reset_results(label);
       check_register(ADDR_STATUS, 32'h1, $sformatf("%s: STATUS", label));
     endtask
 
@@ -1629,7 +1944,9 @@ package mte_bench_pkg;
       longint issued_at;
       bit [31:0] low;
       bit [31:0] high;
-      int tail;
+      bit [31:0] words [$];
+      beat_t tail_beats [$];
+      longint released_at;
 
       control = (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_IRQ_DONE_EN) | (32'h1 << CTRL_IRQ_ERROR_EN);
       load_mask(workload_mask());
@@ -1676,6 +1993,7 @@ package mte_bench_pkg;
 
       // first cycle after the reset
       end_reset(1, 0);
+      released_at = state.cycle;
       info($sformatf("rst_core_n high at cycle %0d", state.cycle));
       fork
         axi_read(counter_address(1, 3), count_data, count_response, lost);
@@ -1694,23 +2012,48 @@ package mte_bench_pkg;
       check(read_data[STATUS_CLEARING], $sformatf("STATUS 0x%08h shows the reset clear", read_data));
       check_register(ADDR_CLEAR_VALUE, model.clear_value, "CLEAR_VALUE: the write executed at most once, after the reset");
       write_register(ADDR_CLEAR_VALUE, 32'h0);
-      wait_clear_done();
-      check(state.words_lost_in_reset <= 4, $sformatf("%0d words taken after rst_core_n fell", state.words_lost_in_reset));
-      check_reset_values("after core reset");
-      check_all_counters("cleared by the core reset");
-      resume_poller();
 
-      info("the cut record's tail arrives without FIRST, then two full records");
-      tail = state.stream_queue.size();
+      // mask and ENABLE written during the reset clear
+      info("mask and CTRL.ENABLE written during the reset clear, a record offered before smp_ready rises");
+      check_reset_mask("after core reset");
       load_mask(workload_mask());
       write_register(ADDR_CTRL, control);
+      read_register(ADDR_STATUS, read_data);
+      check(read_data[STATUS_CLEARING] && pins.smp_ready === 1'b0,
+            $sformatf("mask and ENABLE written by cycle %0d after the reset, within the clear (STATUS 0x%08h)",
+                      state.cycle - released_at, read_data));
+      check_reset_results("after core reset");
+
+      // The cut record's tail waits behind a new record, whose first word
+      // is on the pins from before smp_ready rises.
+      tail_beats = state.stream_queue;
+      state.stream_queue.delete();
+      eye_samples(random, 1300, 3 * 64, 2, samples);
+      pack_record(samples, words);
+      push_words(words, 1300, 0);
+      do
+        @(negedge pins.clk_core);
+      while (pins.smp_ready !== 1'b1);
+      check(pins.smp_valid === 1'b1 && pins.smp_data === words[0],
+            $sformatf("record's first word offered in the first cycle of smp_ready, %0d cycles after the reset",
+                      state.cycle - released_at));
+      wait_clear_done();
+      check(state.words_lost_in_reset <= 4, $sformatf("%0d words taken after rst_core_n fell", state.words_lost_in_reset));
+      resume_poller();
+      wait_records(100000);
+      check_status_registers("first record after core reset");
+      check_all_counters("reset clear and the first record after it");
+
+      info("the cut record's tail arrives without FIRST, then two full records");
+      foreach (tail_beats[i])
+        state.stream_queue.push_back(tail_beats[i]);
       for (int r = 0; r < 2; r++) begin
         eye_samples(random, 1300, 3 * RECORD_WORDS, 3, samples);
         push_samples(samples, 1300, 0);
       end
       wait_records(400000);
-      check(model.orphan == ((tail > 255) ? 255 : tail),
-            $sformatf("model: %0d tail words counted as orphans (ORPHAN %0d)", tail, model.orphan));
+      check(model.orphan == ((tail_beats.size() > 255) ? 255 : tail_beats.size()),
+            $sformatf("model: %0d tail words counted as orphans (ORPHAN %0d)", tail_beats.size(), model.orphan));
       check_status_registers("after core reset");
       check_irq("after core reset");
       check_all_counters("records after core reset");
@@ -1729,6 +2072,7 @@ package mte_bench_pkg;
       longint issued_at;
       longint accepted_before;
       bit [1:0] response;
+      bit [31:0] words [$];
 
       control = (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_IRQ_DONE_EN);
       load_mask(workload_mask());
@@ -1782,7 +2126,38 @@ package mte_bench_pkg;
       check(model.records_finished == 3, $sformatf("%0d records finished across the AXI reset", model.records_finished));
       check_status_registers("after AXI reset");
       check_irq("after AXI reset");
-      check_all_counters("core undisturbed by the AXI reset");
+
+      // The stream is held until the cycle that releases rst_axi_n, so that
+      // the record's first word meets the release.
+      info("AXI reset during a pass with no record open, a record's first word offered as it ends");
+      eye_samples(random, 1280, 3 * RECORD_WORDS, 3, samples);
+      push_samples(samples, 1280, 0);
+      while (state.stream_queue.size() > 0 || model.pending.size() == 0)
+        core_edge();
+      core_cycles(40);
+      read_register(ADDR_STATUS, value);
+      check(value[STATUS_BUSY] && !value[STATUS_FILLING] && pins.smp_ready === 1'b1,
+            $sformatf("STATUS 0x%08h: a pass running and no record open, smp_ready %b", value, pins.smp_ready));
+      core_edge();
+      begin_reset(0, 1);
+      state.stream_from = state.cycle + RESET_CYCLES;
+      eye_samples(random, 1300, 3 * 64, 2, samples);
+      pack_record(samples, words);
+      push_words(words, 1300, 0);
+      while (state.cycle < state.stream_from)
+        core_edge();
+      end_reset(0, 1);
+      @(negedge pins.clk_core);
+      check(pins.rst_axi_n === 1'b1 && pins.smp_valid === 1'b1 && pins.smp_ready === 1'b1 && pins.smp_data === words[0],
+            "record's first word taken in the first clk_core cycle after rst_axi_n rose");
+      read_register(ADDR_STATUS, value);
+      check(value[STATUS_BUSY] && value[STATUS_FILLING],
+            $sformatf("STATUS 0x%08h after the AXI reset: the pass still running, the record open", value));
+      wait_records(400000);
+      check(model.records_finished == 5, $sformatf("%0d records finished after the second AXI reset", model.records_finished));
+      check_status_registers("record begun as the AXI reset ended");
+      check_irq("record begun as the AXI reset ended");
+      check_all_counters("core undisturbed by the AXI resets");
     endtask
 
     // ========================================================================
@@ -2356,33 +2731,56 @@ package mte_bench_pkg;
         end
     endtask
 
-    // A flat record clear of the mask at every scale, so that all eight
-    // passes count. With one segment a cycle from the former and a lane
-    // taking segment i + 4 no earlier than N edges after segment i, the
-    // last of S segments is dispatched (S - 1) / 4 * max(N, 4) + (S - 1) % 4
-    // cycles after the first.
+    // Flat records clear of the mask at every scale, so that all eight
+    // passes of each count, sent back to back. With one segment a cycle from
+    // the former and a lane taking segment i + 4 no earlier than N edges after
+    // segment i, the last of S segments is dispatched (S - 1) / 4 * max(N, 4)
+    // + (S - 1) % 4 cycles after the first. Records of 2 and 4 segments need
+    // only the lanes that are free when a pass starts, and one of 5 waits for
+    // the first of them again.
+    function int dispatch_span(int segments, int lane_hold);
+      return ((segments - 1) / LANES) * ((lane_hold > LANES) ? lane_hold : LANES) + (segments - 1) % LANES;
+    endfunction
+
     task check_exact_throughput(string label);
-      int samples [$];
+      int probes [5][2];
       int lane_hold;
-      int after_first;
       longint expected_cycles;
+      longint expected_segments;
+      string spans;
       bit [31:0] perf_cycles;
       bit [31:0] perf_segments;
-      write_register(ADDR_COMMAND, 32'h1 << COMMAND_PERF_CLEAR);
-      for (int i = 0; i < 3 * PROBE_WORDS; i++)
-        samples.push_back(10);
-      push_samples(samples, PROBE_CLEAR_OFFSET, 0);
-      wait_records(40000);
+
+      // words and offset of each record
+      probes = '{'{PROBE_WORDS, PROBE_CLEAR_OFFSET}, '{1, PROBE_CLEAR_OFFSET}, '{2, SCREEN_LAST - 4},
+                 '{2, PROBE_CLEAR_OFFSET}, '{3, PROBE_CLEAR_OFFSET}};
       lane_hold = lane_cycles(model.mask().edges());
-      after_first = 3 * PROBE_WORDS - 2;
-      expected_cycles = PASSES * ((after_first / LANES) * ((lane_hold > LANES) ? lane_hold : LANES) + after_first % LANES);
+      write_register(ADDR_COMMAND, 32'h1 << COMMAND_PERF_CLEAR);
+      expected_cycles = 0;
+      expected_segments = 0;
+      spans = "";
+      foreach (probes[r]) begin
+        int samples [$];
+        int segments;
+        samples.delete();
+        for (int i = 0; i < 3 * probes[r][0]; i++)
+          samples.push_back(10);
+        push_samples(samples, probes[r][1], 0);
+        segments = 3 * probes[r][0] - 1;
+        if (segments > SCREEN_LAST - probes[r][1])
+          segments = SCREEN_LAST - probes[r][1];
+        expected_cycles += PASSES * dispatch_span(segments, lane_hold);
+        expected_segments += PASSES * (segments - 1);
+        spans = {spans, $sformatf(" %0d for %0d", dispatch_span(segments, lane_hold), segments)};
+      end
+      wait_records(40000);
       read_register(ADDR_PERF_SEGMENTS, perf_segments);
       read_register(ADDR_PERF_CYCLES, perf_cycles);
-      check(perf_segments == PASSES * after_first,
-            $sformatf("%s: PERF_SEGMENTS %0d, exactly %0d", label, perf_segments, PASSES * after_first));
+      check(perf_segments == expected_segments,
+            $sformatf("%s, N = %0d: PERF_SEGMENTS %0d, exactly %0d", label, lane_hold, perf_segments, expected_segments));
       check(perf_cycles == expected_cycles,
-            $sformatf("%s: PERF_CYCLES %0d, exactly %0d with E = %0d, N = %0d", label, perf_cycles,
-                      expected_cycles, model.mask().edges(), lane_hold));
+            $sformatf("%s, N = %0d: PERF_CYCLES %0d, exactly %0d over five records back to back, spans of%s cycles, E = %0d",
+                      label, lane_hold, perf_cycles, expected_cycles, spans, model.mask().edges()));
     endtask
 
     task test_edges();
@@ -2512,6 +2910,7 @@ package mte_bench_pkg;
     function new(virtual mte_bench_if bench_pins);
       pins = bench_pins;
       state = new();
+      paths = new();
     endfunction
 
     task cycle_counter();
@@ -2553,6 +2952,7 @@ package mte_bench_pkg;
         output_monitor();
         bus_monitor();
         poller();
+        path_monitor();
         watchdog();
       join_none
 

@@ -4,17 +4,8 @@
 
 // Netlists keep only the lane and macro modules. A bind to a module that a
 // netlist lacks is skipped by Verilator and only warned of by the four-state
-// simulator, so the former and hit merge checkers run on RTL alone.
-
-bind sky130_sram_2kbyte_1rw1r_32x512_8 mte_sram_checker u_sram_checker (
-  .clk0  (clk0),
-  .csb0  (csb0),
-  .web0  (web0),
-  .addr0 (addr0),
-  .clk1  (clk1),
-  .csb1  (csb1),
-  .addr1 (addr1)
-);
+// simulator, so the former and hit merge checkers run on RTL alone. The SRAM
+// model reports its own ports and needs no bind.
 
 bind mte_lane mte_lane_checker u_lane_checker (
   .clk_core   (clk_core),

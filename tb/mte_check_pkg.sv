@@ -1,5 +1,5 @@
 // ==========================================================================
-//  mte_check_pkg.sv : events shared by the bound port checkers
+//  mte_check_pkg.sv : macro port events and lane check state
 // ==========================================================================
 
 package mte_check_pkg;
@@ -10,17 +10,28 @@ package mte_check_pkg;
   // ------------------------------------------------------------------------
   //  Limits in clk_core edges
   // ------------------------------------------------------------------------
-  localparam int SEGMENT_LIMIT   = 4;
-  localparam int HIT_LIMIT       = 5;
-  localparam int WRITEBACK_EXACT = 1;
-  localparam int LANE_COUNT      = 4;
-  localparam int RECENT_READS    = 16;
+  localparam int SEGMENT_LIMIT = 4;
+  localparam int HIT_LIMIT     = 5;
+  localparam int LANE_COUNT    = 4;
 
   typedef struct {
     int      bank;
     int      bin;
     realtime at;
   } event_t;
+
+  typedef enum int {
+    BUFFER_READ,
+    COUNTER_READ,
+    COUNTER_WRITE
+  } port_event_kind_t;
+
+  typedef struct {
+    port_event_kind_t kind;
+    int               unit;
+    int               address;
+    realtime          at;
+  } port_event_t;
 
   // ------------------------------------------------------------------------
   //  Shared state
@@ -35,14 +46,16 @@ package mte_check_pkg;
   realtime segment_read_at;
 
   event_t  writes_due [$];
-  event_t  recent_reads [$];
 
   int      segment_max = -1;
   int      hit_max = -1;
-  int      writeback_max = -1;
   int      segment_count = 0;
   int      hit_count = 0;
-  int      writeback_count = 0;
+
+  // Macro port events for the bench, which sets events_on once its
+  // power-on reset has acted and takes the events at each falling edge
+  bit          events_on = 0;
+  port_event_t port_events [$];
 
   // ------------------------------------------------------------------------
   //  Time
@@ -82,6 +95,28 @@ package mte_check_pkg;
     return find(path, "u_sbuf") >= 0;
   endfunction
 
+  function automatic int buffer_of(string path);
+    int at;
+    at = find(path, "u_sbuf");
+    if (at < 0 || at + 6 >= path.len())
+      return -1;
+    return path[at + 6] - "0";
+  endfunction
+
+  // ------------------------------------------------------------------------
+  //  Macro port events
+  // ------------------------------------------------------------------------
+  function automatic void port_event(port_event_kind_t kind, int unit, int address);
+    port_event_t entry;
+    if (!events_on)
+      return;
+    entry.kind = kind;
+    entry.unit = unit;
+    entry.address = address;
+    entry.at = $realtime;
+    port_events.push_back(entry);
+  endfunction
+
   // ------------------------------------------------------------------------
   //  Reset
   // ------------------------------------------------------------------------
@@ -90,7 +125,6 @@ package mte_check_pkg;
     core_reset_seen = 1;
     segment_read_pending = 0;
     writes_due.delete();
-    recent_reads.delete();
   endfunction
 
   // ------------------------------------------------------------------------
@@ -129,7 +163,7 @@ package mte_check_pkg;
   endfunction
 
   // ------------------------------------------------------------------------
-  //  Hit path and write-back
+  //  Hit path
   // ------------------------------------------------------------------------
   // Called one edge after the lane's output register loaded, so the event
   // time is taken back to that edge.
@@ -144,19 +178,7 @@ package mte_check_pkg;
       end
   endfunction
 
-  function automatic void counter_read(int bank, int address);
-    event_t entry;
-    entry.bank = bank;
-    entry.bin = address;
-    entry.at = $realtime;
-    recent_reads.push_back(entry);
-    if (recent_reads.size() > RECENT_READS)
-      void'(recent_reads.pop_front());
-  endfunction
-
-  // Writes of a clear find no result waiting and are passed over. The read
-  // that belongs to a write is the latest one of its bin at least two edges
-  // before it, so a counter read of the same bin between the two is skipped.
+  // Writes of a clear find no result waiting and are passed over
   function automatic int oldest_due(int bank);
     foreach (writes_due[i])
       if (writes_due[i].bank == bank)
@@ -165,11 +187,9 @@ package mte_check_pkg;
   endfunction
 
   function automatic void counter_write(int bank, int address);
-    int      index;
-    event_t  expected;
-    realtime read_at;
-    bit      read_found;
-    int      cycles;
+    int     index;
+    event_t expected;
+    int     cycles;
     index = oldest_due(bank);
     if (index < 0)
       return;
@@ -184,25 +204,6 @@ package mte_check_pkg;
       hit_max = cycles;
     hit_latency: assert (cycles <= HIT_LIMIT)
       else $error("hit path: lane output register to bank %0d write took %0d edges, limit %0d", bank, cycles, HIT_LIMIT);
-
-    read_found = 0;
-    foreach (recent_reads[i])
-      if (recent_reads[i].bank == bank && recent_reads[i].bin == address && recent_reads[i].at > expected.at
-          && $realtime - recent_reads[i].at > 1.5 * period()) begin
-        read_found = 1;
-        read_at = recent_reads[i].at;
-      end
-    write_read: assert (read_found)
-      else $error("write-back: bank %0d wrote bin %0d with no read of it since the result", bank, address);
-    if (read_found) begin
-      // edges from the read data register, one edge after the read
-      cycles = edges_since(read_at) - 1;
-      writeback_count++;
-      if (cycles > writeback_max)
-        writeback_max = cycles;
-      writeback: assert (cycles == WRITEBACK_EXACT)
-        else $error("write-back: bank %0d read data register to write took %0d edges, must be %0d", bank, cycles, WRITEBACK_EXACT);
-    end
   endfunction
 
   function automatic void write_overdue(int bank);
@@ -220,35 +221,37 @@ package mte_check_pkg;
   // ------------------------------------------------------------------------
   //  Report
   // ------------------------------------------------------------------------
-  // The bench of design.json binds nothing, and the top's mutant builds
-  // flatten the lanes, so a build with no lane checker is expected. One
-  // with some but not all of the checkers is a fault.
+  // The SRAM model reports its ports in every build of the bench. The lane
+  // checkers are bound only in the extra bench, and the top's mutant builds
+  // flatten the lanes, so a build with no lane checker is expected.
+  function automatic bit macros_visible();
+    return buffers_bound == 2 && banks_bound == 3;
+  endfunction
+
   function automatic bit ports_visible();
-    return lanes_bound == LANE_COUNT && buffers_bound == 2 && banks_bound == 3;
+    return lanes_bound == LANE_COUNT && macros_visible();
   endfunction
 
   function automatic string binding();
-    return $sformatf("%0d lane, %0d buffer and %0d bank checkers bound", lanes_bound, buffers_bound, banks_bound);
+    return $sformatf("%0d lane checkers bound, %0d buffer and %0d bank macros reporting", lanes_bound, buffers_bound, banks_bound);
   endfunction
 
   function automatic bit binding_known();
-    return ports_visible() || lanes_bound == 0 && buffers_bound == 0 && banks_bound == 0
-           || lanes_bound == 0 && buffers_bound == 2 && banks_bound == 3;
+    return macros_visible() && (lanes_bound == 0 || lanes_bound == LANE_COUNT);
   endfunction
 
   function automatic bit all_measured();
-    return segment_count > 0 && hit_count > 0 && writeback_count > 0;
+    return segment_count > 0 && hit_count > 0;
   endfunction
 
   function automatic void print_figures();
+    if (lanes_bound == 0)
+      return;
     if (segment_count > 0)
       $display("FIGURE segment_latency_cycles %0d", segment_max);
     if (hit_count > 0)
       $display("FIGURE hit_latency_cycles %0d", hit_max);
-    if (writeback_count > 0)
-      $display("FIGURE writeback_cycles %0d", writeback_max);
-    $display("      latencies over %0d passes, %0d counter writes; %s",
-             segment_count, hit_count, binding());
+    $display("      lane port latencies over %0d passes and %0d counter writes", segment_count, hit_count);
   endfunction
 
 endpackage

@@ -17,22 +17,28 @@ module mte_sram_checker (
   string path;
   bit    buffer;
   bit    counter;
-  int    bank;
+  int    unit;
 
   initial begin
     path = $sformatf("%m");
     buffer = is_buffer(path);
-    bank = bank_of(path);
-    counter = !buffer && bank >= 0 && bank < 3;
+    unit = buffer ? buffer_of(path) : bank_of(path);
+    counter = !buffer && unit >= 0 && unit < 3;
     if (buffer)
       buffers_bound++;
     if (counter)
       banks_bound++;
   end
 
-  // Events count only once a lane has seen the core reset, since the
-  // macros have no reset and start from random contents in gate runs.
+  // Port events for the bench go out once the bench has seen the power-on
+  // reset act, and those of the lane checks once a lane has, since the
+  // macros have no reset and start from random pins in gate runs.
   always @(posedge clk0) begin
+    if (buffer && csb0 === 1'b0 && web0 === 1'b1)
+      port_event(BUFFER_READ, unit, int'(addr0));
+    if (counter && csb0 === 1'b0 && web0 === 1'b0)
+      port_event(COUNTER_WRITE, unit, int'(addr0));
+
     if (core_reset_seen && buffer) begin
       segment_overdue();
       if (csb0 === 1'b0 && web0 === 1'b1)
@@ -40,14 +46,14 @@ module mte_sram_checker (
     end
     if (core_reset_seen && counter) begin
       if (csb0 === 1'b0 && web0 === 1'b0)
-        counter_write(bank, int'(addr0));
-      write_overdue(bank);
+        counter_write(unit, int'(addr0));
+      write_overdue(unit);
     end
   end
 
   always @(posedge clk1) begin
-    if (core_reset_seen && counter && csb1 === 1'b0)
-      counter_read(bank, int'(addr1));
+    if (counter && csb1 === 1'b0)
+      port_event(COUNTER_READ, unit, int'(addr1));
   end
 
 endmodule

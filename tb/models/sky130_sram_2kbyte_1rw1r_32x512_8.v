@@ -75,4 +75,22 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Port events for the testbench
+    // ------------------------------------------------------------------------
+
+    // The testbench defines MTE_MACRO_EVENTS and compiles the reporter with
+    // its packages. Other simulations of the netlists take the model alone.
+`ifdef MTE_MACRO_EVENTS
+    mte_sram_checker u_events (
+        .clk0  (clk0),
+        .csb0  (csb0),
+        .web0  (web0),
+        .addr0 (addr0),
+        .clk1  (clk1),
+        .csb1  (csb1),
+        .addr1 (addr1)
+    );
+`endif
+
 endmodule

@@ -15,8 +15,7 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 BAD = os.path.join(ROOT, "build", "checkers_bad")
-CHECKERS = ["tb/mte_sram_checker.sv", "tb/mte_lane_checker.sv", "tb/mte_former_checker.sv",
-            "tb/mte_merge_checker.sv", "tb/mte_binds.sv"]
+CHECKERS = ["tb/mte_lane_checker.sv", "tb/mte_former_checker.sv", "tb/mte_merge_checker.sv", "tb/mte_binds.sv"]
 CLOCK_GATE = """`timescale 1ns/1ps
 module sky130_fd_sc_hd__sdlclkp_4(input wire CLK, input wire GATE, output wire GCLK, input wire SCE);
     reg enable;
@@ -45,7 +44,7 @@ NOREAD = [(f"assign cnt{b}_p1_en    = request_valid[{b}];", f"assign cnt{b}_p1_e
 
 X = {
  'segment_latency':  ('mte_top.v', [TOP_LATE_VALID] + [(f'.seg_valid  (lane_valid[{i}])', f'.seg_valid  (lane_valid_late[{i}])') for i in range(4)], 'workload'),
- 'segment_arrival':  ('mte_dispatcher.v', [('assign in_ready = |lane_free;', "assign in_ready = 1'b0;")], 'workload'),
+ 'segment_arrival':  ('mte_dispatcher.v', [('assign in_ready   = !out_valid | send;', "assign in_ready   = 1'b0;")], 'workload'),
  'hit_latency':      ('mte_top.v', [TOP_LATE_HIT, ('.lane_hit_valid  (lane_hit_valid)', '.lane_hit_valid  (late_valid)'), ('.lane_hit_region (lane_hit_region)', '.lane_hit_region (late_region)'), ('.lane_hit_bin    (lane_hit_bin)', '.lane_hit_bin    (late_bin)'), ('.lane_hit_count  (lane_hit_count)', '.lane_hit_count  (late_count)')], 'geometry'),
  'writeback':        ('mte_hit_merge.v', P1, 'geometry'),
  'write_read':       ('mte_hit_merge.v', NOREAD, 'geometry'),
@@ -56,15 +55,17 @@ X = {
  'result_single':    ('mte_lane.v', [LANE_LATE, ('hit_valid <= result;', 'hit_valid <= result | result_late;')], 'geometry'),
  'result_fields':    ('mte_lane.v', [('hit_bin    <= compare_bin;', "hit_bin    <= compare_bin ^ 9'd1;")], 'geometry'),
  'result_missing':   ('mte_lane.v', [('hit_valid <= result;', 'hit_valid <= result & !compare_bin[0];')], 'geometry'),
- 'segment_protocol': ('mte_dispatcher.v', [('wire [3:0] lane_free = lane_ready & ~lane_valid;', 'wire [3:0] lane_free = ~lane_valid;')], 'workload'),
+ 'segment_protocol': ('mte_dispatcher.v', [('wire [3:0] lane_free = lane_ready_reg & ~lane_sent_reg;', 'wire [3:0] lane_free = ~lane_sent_reg;')], 'workload'),
  'vertex_idle':      ('mte_top.v', [('.vtx_valid  (vtx_valid),', '.vtx_valid  (vtx_valid | dispatched),')], 'geometry'),
  'store_to_free_buffer':  ('mte_segment_former.v', [('wire       ready_next  = enable & !clear_busy & !closed_next[fill_next];', 'wire       ready_next  = enable & !clear_busy;')], 'workload'),
  'no_read_while_writing': ('mte_segment_former.v', [('write_buffer  <= fill_buffer;', 'write_buffer  <= oldest;')], 'workload'),
  'release_of_closed':     ('mte_margin_ctrl.v', [("            rec_release  <= 1'b0;\n            rec_done     <= 1'b0;\n\n            case", "            rec_release  <= rec_release;\n            rec_done     <= 1'b0;\n\n            case")], 'workload'),
  'queue_room':            ('mte_segment_former.v', [("(in_flight != 3'd4)", "(in_flight != 3'd7)")], 'workload'),
- 'one_result':            ('mte_dispatcher.v', [('lane_valid <= chosen;', 'lane_valid <= chosen | {chosen[2:0], chosen[3]};')], 'geometry'),
+ 'one_result':            ('mte_dispatcher.v', [('assign lane_valid = {4{out_valid}} & chosen;', 'assign lane_valid = {4{out_valid}} & (chosen | {chosen[2:0], chosen[3]});')], 'geometry'),
  'no_hit_in_clear':       ('mte_hit_merge.v', [('end else if (clear_req) begin', 'end else if (clear_req | (|lane_hit_valid)) begin')], 'geometry'),
  'read_bank_known':       ('mte_regs.v', [('rd_bank <= count_bank;', "rd_bank <= 2'd3;")], 'counters'),
+ 'count_read':            ('mte_top.v', [TOP_LATE_VALID] + [(f'.seg_valid  (lane_valid[{i}])', f'.seg_valid  (lane_valid_late[{i}])') for i in range(4)], 'geometry'),
+ 'pass_start':            ('mte_segment_former.v', [('word_address <= word_address + 9\'d1;', 'word_address <= word_address;')], 'geometry'),
 }
 
 
@@ -78,6 +79,7 @@ def build(folder, replaced):
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "--Mdir", os.path.join(folder, "obj"), "--top-module", "mte_tb", "-o", "bench",
                "--x-initial", "unique", "--x-assign", "unique", "-Itb", "-Irtl", "-j", "4", "-O1",
+               *(f"-D{name}" for name in design["bench"].get("defines", [])),
                os.path.join(folder, "clock_gate.v"), "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
     command += rtl + design["bench"]["files"] + CHECKERS
     return subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
