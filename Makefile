@@ -482,6 +482,9 @@ include signoff.mk
 
 SIGNOFF_THREADS = 8
 
+# A release run applies the release bars: make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_FLAGS   =
+
 .PHONY: signoff signoff-lane signoff-top
 
 # The lane is signed off whole before the top, which reads its result. The
@@ -489,10 +492,10 @@ SIGNOFF_THREADS = 8
 signoff: supply-feeds signoff-lane signoff-top checks checks-bad supply-feeds-bad
 
 signoff-lane: lane-gds lane-views
-	signoff run signoff/mte_lane.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_lane
+	signoff run signoff/mte_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mte_lane
 
 signoff-top: top-gds signoff-lane
-	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_top
+	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mte_top
 
 # --------------------------------------------------------------------------
 # Supply feed points

@@ -141,7 +141,71 @@ runs are named by their plusargs (``test=NAME``).
        closing in one cycle run in that order (section 7.3).
      - test=registers.
 
-2 Planted faults
+2 Registered lane ready
+=======================
+
+The change that registers each lane's ``seg_ready`` in the top
+(specification, section 6.2) was reviewed before the RTL changed, by a
+reviewer who had no part in it and had the requirements, the
+specification's sections 6 and 12 and the planned change. The cases worked
+were back-to-back segments at each N from 1 to 6, all four lanes freed in
+one cycle and one lane alone, a mask of no edges, a segment offered in the
+first cycle after each reset, a reset of each domain in mid-record and
+mid-pass, the end of a pass, the next vertex load, a search pass stopped
+with its last and its second-to-last segment, the former's queue bound,
+and the fixed latencies. The planned RTL, simulated with the bench and its
+bound checkers, selected every lane in the same cycle as the RTL before it
+over 467,449 dispatches and 1,895 stops, with equal PERF_CYCLES and
+PERF_SEGMENTS in every run, so no functional case failed. The findings are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With each ready flop beside its lane's pin, a lane's ``seg_valid``
+       gathers the four registered readies across the lane row, passes the
+       round-robin choice and returns, estimated at 4.4 to 5.9 ns against
+       the 6.0 ns input budget. The first routed top, with the choice
+       synthesized from a loop over a two-bit last-lane count (ten stages
+       and a 1.3 ns hold delay cell), gave 5.95 ns at u_lane1.
+     - serious
+     - The choice is one and-or level for each lane from a one-hot turn
+       register (section 6.2); the flops stay beside the pins, where the
+       reviewer proposed the spine, since that keeps ``seg_ready``'s net
+       short. ``seg_valid`` then arrives at 4.21 to 5.16 ns (R13).
+     - The lane budget check (make check-budgets) on every routed top.
+   * - D2
+     - Without a stated rule, a segment held in the dispatcher at a stop
+       could still be dispatched several cycles later.
+     - minor
+     - At most one segment is dispatched after the stop's cycle, and the
+       dispatcher's segment is dropped at the end of the next (section 8.1).
+     - No run fails without the drop: a segment kept past a stop belongs
+       to a search pass after its hit. This is listed as a weakness.
+   * - D3
+     - Section 8.4 counted only a search pass whose hit came with its last
+       segment; a pass whose stop came after the former had passed its last
+       segment on also counts, as it did before the change.
+     - minor
+     - Section 8.4 states both.
+     - The bench checks PERF_SEGMENTS against the model's bounds only.
+   * - D4
+     - The margin controller's new ``holding`` term in its drain condition
+       never decides: a segment waits in the dispatcher only while every
+       lane is busy, and the outstanding count is then above zero.
+     - minor
+     - Kept, so that no vertex load can start while a segment waits
+       (section 6.1).
+     - No run fails without it. This is listed as a weakness.
+
+3 Planted faults
 ================
 
 Each serious finding whose fix lies in the RTL has a planted fault in the
