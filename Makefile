@@ -482,7 +482,8 @@ include signoff.mk
 
 SIGNOFF_THREADS = 8
 
-# A release run applies the release bars: make signoff SIGNOFF_FLAGS=--release
+# A release run applies the release bars and records its figures in
+# runs/signoff.csv: make signoff SIGNOFF_FLAGS="--release --record"
 SIGNOFF_FLAGS   =
 
 .PHONY: signoff signoff-lane signoff-top

@@ -464,11 +464,14 @@ Edge  Segment path (at most 4)                     Hit path (at most 5)
 ====  ===========================================  ==================================================
 
 SRAM read data leaves the macro after the falling edge and is always registered
-before it is used. The testbench's checkers, bound to the SRAM macros and the
-lanes' ports, measure the three paths in every run, without contention: 4
-edges from the buffer read to the lane input register, 5 from the lane
-output register to the counter write, and 1 from the read data register to
-the write (R09). Timing through the SRAMs rests on their typical-only Liberty
+before it is used. The testbench checks the paths in every run at the SRAM
+macros' pins, which its model reports: each pass-0 hit reads its counter
+4 + (N + 4) + 3 edges after the buffer read of its word, less the cycles that
+its segment waited for a lane, and writes it two edges after the read, that
+is, 1 edge after the read data register. The second bench, whose checkers
+bind to the lanes' ports, splits the 9 edges into 4 from the buffer read to
+the lane input register and 5 from the lane output register to the counter
+write (R13). Timing through the SRAMs rests on their typical-only Liberty
 with a 10% derate and is an estimate.
 
 13 Floorplan
