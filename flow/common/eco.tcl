@@ -42,13 +42,66 @@ proc cell_masters {block} {
     }
     return $masters
 }
-set before [cell_masters $block]
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+
+# Unchanged cells are locked while the repair runs
+proc lock_cells {block from to} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq $from} {
+            $inst setPlacementStatus $to
+        }
     }
 }
 
+# New and resized cells are legalized around the others, and every net
+# that touches them is routed again. Returns the added, resized and
+# removed cells against the masters before the repair.
+proc route_changes {block before top report} {
+    set after   [cell_masters $block]
+    set added   {}
+    set resized {}
+    set removed {}
+    dict for {name master} $after {
+        if {![dict exists $before $name]} {
+            lappend added "$name $master"
+        } elseif {[dict get $before $name] ne $master} {
+            lappend resized "$name [dict get $before $name] -> $master"
+        }
+    }
+    dict for {name master} $before {
+        if {![dict exists $after $name]} {
+            lappend removed "$name $master"
+        }
+    }
+    set touched {}
+    foreach entry [concat $added $resized] {
+        set inst [$block findInst [lindex $entry 0]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
+    if {$changes > 0} {
+        detailed_placement
+        dict for {name net} $touched {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+    lock_cells $block LOCKED PLACED
+    global_route -end_incremental
+    if {$changes > 0} {
+        detailed_route -bottom_routing_layer met1 -top_routing_layer $top -output_drc $report
+    }
+    list $added $resized $removed [dict size $touched]
+}
+
+set before [cell_masters $block]
+lock_cells $block PLACED LOCKED
 global_route -start_incremental
 if {[file exists flow/$level/lane_budgets.tcl]} {
     source flow/$level/lane_budgets.tcl
@@ -61,56 +114,39 @@ repair_design -slew_margin 10 -cap_margin 5
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
+lassign [route_changes $block $before $top $folder/reports/eco_drc.rpt] added resized removed rerouted
 
-set after   [cell_masters $block]
-set added   {}
-set resized {}
-set removed {}
-dict for {name master} $after {
-    if {![dict exists $before $name]} {
-        lappend added "$name $master"
-    } elseif {[dict get $before $name] ne $master} {
-        lappend resized "$name [dict get $before $name] -> $master"
-    }
-}
-dict for {name master} $before {
-    if {![dict exists $after $name]} {
-        lappend removed "$name $master"
-    }
-}
+# --------------------------------------------------------------------------
+# Second round on the new routes
+# --------------------------------------------------------------------------
 
-# New and resized cells are legalized around the others, and every net
-# that touches them is routed again
-set touched {}
-foreach entry [concat $added $resized] {
-    set inst [$block findInst [lindex $entry 0]]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set touched [$net getName] $net
-        }
+# The first round judged the nets of its new cells on estimates. Once they
+# are routed and extracted, a slew or load still over its limit is repaired
+# again on the real parasitics.
+if {[llength $added] + [llength $resized] + [llength $removed] > 0} {
+    foreach {corner rules} [list ss_100C_1v60 $::env(RCX_SLOW_RULES) ff_n40C_1v95 $::env(RCX_FAST_RULES)] {
+        extract_parasitics -ext_model_file $rules
+        write_spef $folder/eco/$corner.routed.spef
+        read_spef -corner $corner $folder/eco/$corner.routed.spef
     }
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "$level eco: $over slew and load limits over on the new routes"
+    if {$over > 0} {
+        set second [cell_masters $block]
+        lock_cells $block PLACED LOCKED
+        global_route -start_incremental
+        repair_design -slew_margin 10 -cap_margin 5
+        lassign [route_changes $block $second $top $folder/reports/eco_drc_second.rpt] \
+            added2 resized2 removed2 rerouted2
+        set added    [concat $added $added2]
+        set resized  [concat $resized $resized2]
+        set removed  [concat $removed $removed2]
+        set rerouted [expr {$rerouted + $rerouted2}]
+    }
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
-if {$changes > 0} {
-    detailed_placement
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-global_route -end_incremental
-if {$changes > 0} {
-    detailed_route -bottom_routing_layer met1 -top_routing_layer $top \
-        -output_drc $folder/reports/eco_drc.rpt
-}
 
 # --------------------------------------------------------------------------
 # Antennas
@@ -126,7 +162,7 @@ set file [open $folder/reports/eco.rpt w]
 if {$changes == 0} {
     puts $file "$level eco: no cell added, resized or removed; routes unchanged"
 } else {
-    puts $file "$level eco: [llength $added] added, [llength $resized] resized, [llength $removed] removed, [dict size $touched] nets routed again"
+    puts $file "$level eco: [llength $added] added, [llength $resized] resized, [llength $removed] removed, $rerouted nets routed again"
     foreach entry $added   { puts $file "added   $entry" }
     foreach entry $resized { puts $file "resized $entry" }
     foreach entry $removed { puts $file "removed $entry" }
