@@ -482,8 +482,9 @@ include signoff.mk
 
 SIGNOFF_THREADS = 8
 
-# A release run applies the release bars and records its figures in
-# runs/signoff.csv: make signoff SIGNOFF_FLAGS="--release --record"
+# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
+# A release run, SIGNOFF_FLAGS=--release, applies the release bars and
+# compares its figures with that record.
 SIGNOFF_FLAGS   =
 
 .PHONY: signoff signoff-lane signoff-top
