@@ -9,9 +9,10 @@ Runs
 
 Each run that decided something has a record beside this table, and the
 sign-off report excerpts of R03 to R05 stand beside them as text.
-runs/signoff.csv holds the figures of R05 for the lane and of R10 for the
-top, written by the sign-off command's --record option. runs/worst_paths.txt,
-runs/flat_paths.txt and runs/lane_budgets.txt are generated from R10. Slack is
+runs/signoff.csv holds the figures of R13 for both levels, written by the
+sign-off command's --record option. runs/worst_paths.txt,
+runs/flat_paths.txt, runs/flat_timing.txt and runs/lane_budgets.txt are
+generated from R13. Slack is
 setup at ss_100C_1v60 unless said; hold, overflow and DRC are given once the
 run reaches the stage that has them.
 
@@ -33,4 +34,5 @@ R10    7eb373e  sign-off, lane    +0.515    0      +0.115  0         0      365,
 R10    7eb373e  sign-off, top     +1.009    0      +0.035  0         0      5.30 mm2      all but faults; faults pass at f02a7ed
 R11    22d4791  make signoff      +1.009    0      +0.035  0         0      5.30 mm2      candidate: both PASS; CI floorplan fail
 R12    9aec1de  make signoff      +1.009    0      +0.035  0         0      5.30 mm2      release 1.0: both PASS; CI 11 of 11
+R13    983307b  sign-off, top     +1.318    0      +0.091  0         0      5.30 mm2      registered lane ready: both PASS; budgets 56/56
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================

@@ -16,74 +16,70 @@ and placed four times in the top (`mte_top`).
 
 ## Status
 
-**Release 1.0 is commit 9aec1de.** `make signoff` on a clean clone of it
-(run R12) gave SIGNOFF PASS at both levels in whole runs of the sign-off
-command (`signoff`), lane and top, with the planted faults of every serious
-review finding caught; every own check passed and rejected its bad input,
-but for the lane budget check, which is open with one miss listed in
-`signoff/pending` (below). `make handoff` then built and read back the
-hand-off views, and CI passed 11 of 11 checks on the same commit. The
-figures below come from the layouts of that commit (runs R10 to R12, which
-agree to the last digit). The RTL is frozen at commit 67af576; the outline is
-fixed at 2,820 x 1,880 um and is a goal of the locked limits. The
-*mulgara-mte integration notes* (in `doc/`) give the chip team the block's
-pins, supply feed, clocks, resets, scan and timing. Figures name their run
-in the runs table (in `runs/`).
+**Every target is met, and nothing is open in `signoff/pending`.** The
+lanes' `seg_ready` is now registered in the top, which closed the last open
+target of release 1.0, the lane port budgets in all four placements (the
+lane budget check had failed there in runs R10 to R12). The RTL freeze was
+lifted for that change alone. Whole runs of the sign-off command
+(`signoff`) gave SIGNOFF PASS at both levels with the planted faults of
+every serious review finding caught, and every own check passed and
+rejected its bad input (run R13). The figures below come from R13: the
+lane's from commit 54a4f2d, the top's from commit 983307b. Release 1.0 is
+commit 9aec1de (tag v1.0). The outline is fixed at 2,820 x 1,880 um and is a
+goal of the locked limits. The *mulgara-mte integration notes* (in `doc/`)
+give the chip team the block's pins, supply feed, clocks, resets, scan and
+timing. Figures name their run in the runs table (in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, ss_100C_1v60 | slack >= 0 at 11.111 ns | lane +0.515 ns, top +1.009 ns | R10 to R12 |
-| Hold, func, ff_n40C_1v95 | slack >= 0 | lane +0.115 ns, top +0.035 ns | R10 to R12 |
-| Setup, shift (50 ns), ss | slack >= 0 | lane +21.42 ns, top +20.15 ns | R10 to R12 |
-| Flat timing, both levels (own check) | slack >= 0 | func setup +0.514 ns (ss), hold +0.033 ns (ff) | R10 to R12 |
-| Lane port budgets in all four placements (own check) | inputs 6.0 ns (rst_n 4.0), outputs 6.5 ns, minimum 0.5 ns | 55 of 56 figures met; seg_ready output 8.26 to 8.63 ns against 6.5 (open) | R10 to R12 |
-| Clock insertion, corner pins to any sink (own check) | at most 6.0 ns | 5.19 ns ss, 2.87 tt, 1.91 ff | R10 to R12 |
-| Clock skew, both clocks, flat (own check) | at most 0.8 ns | 0.51 ns ss, 0.32 tt, 0.21 ff | R10 to R12 |
-| Lane clock skew | 0.3 ns planned | 0.127 ns | R10 to R12 |
-| Throughput, 16-edge mask | at most 1.5 cycles a segment | 1.4993 | R10 (bench workload) |
-| Segment, hit and write-back latency | at most 4, at most 5, 1 cycles | 4, 5, 1 | R09, every run |
-| Die area (goal) | lane at most 365,341 um2, top at most 5,301,600 um2 | 365,340 um2, 5,301,600 um2 | R10 to R12 |
-| Lane size | 17,000 cells estimated, 34,000 ceiling | 18,076 (EDGE_UNITS = 3) | R01 |
-| Top logic size | 12,000 cells estimated, 24,000 ceiling | 8,507 | R01 |
+| Setup, func, ss_100C_1v60 | slack >= 0 at 11.111 ns | lane +0.515 ns, top +1.318 ns | R13 |
+| Hold, func, ff_n40C_1v95 | slack >= 0 | lane +0.115 ns, top +0.091 ns | R13 |
+| Setup, shift (50 ns), ss | slack >= 0 | lane +21.42 ns, top +19.88 ns | R13 |
+| Flat timing, both levels (own check) | slack >= 0 | func setup +0.514 ns (ss), hold +0.091 ns (ff) | R13 |
+| Lane port budgets in all four placements (own check) | inputs 6.0 ns (rst_n 4.0), outputs 6.5 ns, minimum 0.5 ns | 56 of 56 figures met; seg_valid input 4.21 to 5.16 ns | R13 |
+| Clock insertion, corner pins to any sink (own check) | at most 6.0 ns | 5.04 ns ss, 2.76 tt, 1.84 ff | R13 |
+| Clock skew, both clocks, flat (own check) | at most 0.8 ns | 0.30 ns ss, 0.19 tt, 0.15 ff | R13 |
+| Lane clock skew | 0.3 ns planned | 0.127 ns | R13 |
+| Throughput, 16-edge mask | at most 1.5 cycles a segment | 1.4993 | R13 (bench workload) |
+| Segment and hit paths, write-back | at most 4 + 5, 1 cycle | 9 (4 and 5 in the second bench), 1 | R13, every run |
+| Die area (goal) | lane at most 365,341 um2, top at most 5,301,600 um2 | 365,340 um2, 5,301,600 um2 | R13 |
+| Lane size | 17,000 cells estimated, 34,000 ceiling | 18,076 (EDGE_UNITS = 3) | R01, R13 |
+| Top logic size | 12,000 cells estimated, 24,000 ceiling | 8,646 | R13 |
 | Channels between lanes | at most 40 um | 39.56 um | R02 |
-| Top units in their floorplan areas (own check) | 95% of each unit's named cells | 100% | R10 to R12 |
-| Router violations, DRC, LVS | none | none at either level | R10 to R12 |
-| Decap | 9 x switched capacitance | lane 224 pF, top 1,335 pF | R10 to R12 |
-| Static IR drop, stated feed | lane 1%, top 2% | lane 0.012%, top 0.661% | R10 to R12 |
-| Scan chains (own check) | 2 a lane, 9 at the top, within 10% | 1,045 and 1,046; 8 x 1,150 and 1,142, all shift clean; scan-mode resets reach their own domain only | R10 to R12 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 93.3% and 90%, top 96.7% and 90% | R10 to R12 |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.4% and 98.7% | R10 to R12 |
-| Planted review faults | each caught | 9 of 9 (3 lane, 6 top) | R10 to R12 |
+| Top units in their floorplan areas (own check) | 95% of each unit's named cells | 98.5% to 100% | R13 |
+| Router violations, DRC, LVS | none | none at either level | R13 |
+| Decap | 9 x switched capacitance | lane 224 pF, top 1,335 pF | R13 |
+| Static IR drop, stated feed | lane 1%, top 2% | lane 0.012%, top 0.662% | R13 |
+| Scan chains (own check) | 2 a lane, 9 at the top, within 10% | 1,045 and 1,046; 9 x 1,150, all shift clean; scan-mode resets reach their own domain only | R13 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 93.3% and 90%, top 96.7% and 90%; the design's own bench alone 28/30 and 17/20, 29/30 and 18/20 | R13 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.4% and 98.7% | R13 |
+| Planted review faults | each caught | 9 of 9 (3 lane, 6 top) | R13 |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate, so every path that touches an SRAM, and the SRAMs' power, is an
 estimate.
 
-Open and known weaknesses:
+Known weaknesses:
 
-- `seg_ready`'s output budget is missed in all four placements: the top's
-  path from it through the dispatcher into the segment former's replay takes
-  longer than 6.5 ns at the slow corner, and the delay cell that holds its
-  0.5 ns minimum adds about 1.1 ns. The assembled block still closes flat.
-  It stands in `signoff/pending`.
-- The top's hold at its AXI and scan input ports is positive by only 0.035
-  to 0.10 ns at the fast corner.
+- The top's hold at its AXI input ports is positive by only 0.09 to 0.12 ns
+  at the fast corner.
 - The top's units are not fenced: fenced to the planned areas they lost
   0.55 ns of setup and added 20% of wire (R08), so the specification
   describes the placement as built and the floorplan check holds it.
-- Four lane mutants and three top mutants survive, each argued in the bench
-  records to change no port under stimulus that the specification allows.
-- The testbench's checkers bind into the design, which the sign-off
-  command's design check refuses in the main bench; they run as a second
-  bench, which counts for coverage and mutants but not at a release or in
-  gate simulation.
+- Some mutants survive, each argued in the bench records to change no port
+  under stimulus that the specification allows (R13).
+- The design's own bench may not bind into the design, so it times the
+  fixed paths at the SRAM macros' pins, where the segment and hit paths
+  show only together (9 edges). The checkers bound to the lanes' ports,
+  which split them into 4 and 5, run as a second bench, which counts for
+  coverage and mutants but not at a release or in gate simulation.
+- No run catches the dispatcher's drop of its segment one cycle after a
+  stop, nor its drain term in the margin controller, whose effects no port
+  shows (design review, D2 and D4).
 - The decap targets use an estimate of the decap cells' gate capacitance;
   the IR drop is static only.
 - The hand-off parasitics come from the layout tool's extraction, which reads
   slightly more pessimistic than sign-off's.
-- The top's flow reads the lane abstract through a copy that adds a gate
-  area of 0.06 um2 to every input pin for the antenna repair; the abstract now
-  carries the real areas as well, so each lane input has two entries there.
 
 ## Layout of the repository
 
@@ -110,7 +106,7 @@ simulation and equivalence tools that `tools/README.rst` names.
 | Command | Does |
 |---|---|
 | `make all` | both levels to GDS into `build/`, with decaps and the post-route ECO stage, and the lane's views |
-| `make signoff` | `make all`, the supply feed points, the sign-off command on the lane and the top, then the own checks and their bad inputs |
+| `make signoff` | `make all`, the supply feed points, the sign-off command on the lane and the top, then the own checks and their bad inputs; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars against them |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF and stand-alone SDC of both levels into `build/handoff/`, read back into the timer |
 | `make pin-tables` | the pin tables of both levels in `doc/` |
 | `make flat-records path-records` | the worst paths and lane budget table of the last runs into `runs/` |
