@@ -17,8 +17,9 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros. It is placed in orientation N (R0);
 a mirrored placement keeps every figure below but moves the pins. Signals
 route on met1 to met5 inside it, and every layer is closed in its abstract.
 The figures in this document come from the sign-off runs and own checks of
-run R10 (layouts of commit f02a7ed), which the run R12 of release 1.0
-(commit 9aec1de) repeated to the last digit, unless a row names another run.
+run R13, made on the layouts of the registered-ready change. The lane was
+signed off at commit 54a4f2d, with its layout unchanged, and the top at
+commit 983307b.
 
 2 Placement and pins
 ====================
@@ -45,15 +46,16 @@ Item                            Value
 Nets                            vccd1 (1.8 V), vssd1; the SRAMs use the same nets
 Feed required                   both ends of every met5 strap, at x = 60.26 um and
                                 x = 2,760.00 um: 60 points a net
-Static IR drop, top             0.661% (11.9 mV) at the typical corner,
+Static IR drop, top             0.662% (11.9 mV) at the typical corner,
                                 workload activity, fed at those 120 points
 Static IR drop, inside a lane   0.012% (0.22 mV), fed where the
                                 top's straps cross the lane's met4 straps
 Limit                           3% a rail: 2% at the top, 1% in a lane
-Workload power                  134.3 mW for the block, 14.93 mW a lane
-SRAM power                      65.0 mW for the five macros (13.0 mW each) from
-                                their typical Liberty at the workload, an estimate;
-                                the plan's 8 mW a macro sets the decap target
+Workload power                  134.5 mW for the block, 14.93 mW a lane
+SRAM power                      64.9 mW for the five macros (13.0 mW each), an
+                                estimate: 5.0 mW each from their typical Liberty
+                                at the workload and the plan's 8 mW a macro
+                                added, which also sets the decap target
 Decoupling inside the block     1,335 pF at the top, 224 pF in each lane
 ==============================  ====================================================
 
@@ -71,27 +73,27 @@ block times every path between them as synchronous. The insertion delay from
 each pin to the furthest flop or macro clock pin, through both levels, and
 the skew, the spread of arrival over every sink without derate, are given in
 the following table for the chip's clock balancing (flat timing of the
-release netlists and parasitics).
+netlists and parasitics of R13).
 
 =============  ================  ================  ==============
 Corner         Insertion (ns)    Earliest (ns)     Skew (ns)
 =============  ================  ================  ==============
-ss_100C_1v60   5.193             4.687             0.506
-tt_025C_1v80   2.868             2.550             0.318
-ff_n40C_1v95   1.906             1.694             0.212
+ss_100C_1v60   5.037             4.737             0.300
+tt_025C_1v80   2.756             2.564             0.192
+ff_n40C_1v95   1.835             1.685             0.150
 =============  ================  ================  ==============
 
 The limits are 6.0 ns of insertion and 0.8 ns of skew. The chip's own skew
 between the two clock pins eats the slack of the paths between the clocks,
 which is given in the following table. clk_axi may therefore arrive at most
-0.24 ns before and 0.22 ns after clk_core at the block's pins,
-both bound by hold at the fast corner.
+0.29 ns before and 0.22 ns after clk_core at the block's pins, both bound by
+hold at the fast corner.
 
 ====================  ============  ============  ============  ============
 Paths                 Setup, ss     Hold, ss      Setup, ff     Hold, ff
 ====================  ============  ============  ============  ============
-clk_axi to clk_core   +1.548        +0.904        +7.795        +0.244
-clk_core to clk_axi   +5.166        +0.832        +8.965        +0.222
+clk_axi to clk_core   +1.810        +1.056        +7.925        +0.294
+clk_core to clk_axi   +5.910        +0.985        +9.245        +0.225
 ====================  ============  ============  ============  ============
 
 5 Resets
@@ -125,14 +127,13 @@ Every flop is a scan flop (sky130_fd_sc_hd__sdfxtp) and the clock gates are
 sky130_fd_sc_hd__sdlclkp with scan_en on their test enable. In mode shift
 the tester holds scan_mode and scan_en at 1 and drives both clocks at 50 ns
 (20 MHz). The nine chains are given in the following table, from the stitch
-record of the release layout.
+record of the R13 layout.
 
 =======  =============  ==========  ============================================
 Chain    Length         Clock       Order
 =======  =============  ==========  ============================================
-0 to 6   1,150          clk_core    104 or 105 top flops, one lane chain of 1,045
+0 to 7   1,150          clk_core    103 or 104 top flops, one lane chain of 1,045
                                     or 1,046, one top flop that drives scan_out
-7        1,142          clk_core    96 top flops, u_lane3's chain 1, one top flop
 8        1,150          both        157 clk_axi flops, the lockup latch, then 993
                                     clk_core flops
 =======  =============  ==========  ============================================
@@ -150,21 +151,21 @@ own domain's flops and no other.
 Port budgets count from the mean clock arrival at the block's registers, and
 the drivers and loads are sky130_fd_sc_hd__buf_4 and 10 fF. The following
 table gives the budgets by interface and mode with the worst setup (ss) and
-hold (ff) slack that sign-off measured against them (R10).
+hold (ff) slack that sign-off measured against them (R13).
 
 ==================  ==========  ======  ==========================  =================
 Interface           Clock       Mode    Budget (max; min 0.0 ns)    Setup / hold slack
 ==================  ==========  ======  ==========================  =================
-Stream inputs       clk_core    func    4.4 ns in                   +1.858 / +0.085
-smp_ready           clk_core    func    4.4 ns out                  +3.294 / +0.898
-AXI inputs          clk_axi     func    11.0 ns in                  +8.320 / +0.096
-AXI outputs         clk_axi     func    11.0 ns out                 +8.528 / +0.249
-irq                 clk_core    func    5.5 ns out                  +3.911 / +0.364
-Scan inputs         clk_core    func    5.5 ns in (scan_in[8]: 11)  +2.659 / +0.035
-Scan outputs        clk_core    func    5.5 ns out                  +2.074 / +0.365
-Every port          both        shift   25.0 ns in and out          +20.147 / as func
-rst_core_n          --          func    5.0 ns to its synchronizer  +2.279 / --
-rst_axi_n           --          func    5.0 ns to its synchronizer  +3.489 / --
+Stream inputs       clk_core    func    4.4 ns in                   +1.588 / +0.155
+smp_ready           clk_core    func    4.4 ns out                  +4.263 / +0.611
+AXI inputs          clk_axi     func    11.0 ns in                  +8.024 / +0.091
+AXI outputs         clk_axi     func    11.0 ns out                 +8.303 / +0.248
+irq                 clk_core    func    5.5 ns out                  +3.961 / +0.315
+Scan inputs         clk_core    func    5.5 ns in (scan_in[8]: 11)  +2.707 / +0.205
+Scan outputs        clk_core    func    5.5 ns out                  +2.303 / +0.353
+Every port          both        shift   25.0 ns in and out          +19.877 / as func
+rst_core_n          --          func    5.0 ns to its synchronizer  +3.377 / --
+rst_axi_n           --          func    5.0 ns to its synchronizer  +3.517 / --
 ==================  ==========  ======  ==========================  =================
 
 8 SRAM models
@@ -193,44 +194,45 @@ pin table, generated from the lane's abstract by the same script, is given in
 9.2 Budgets
 -----------
 
-One set of budgets holds in all four placements. The spine's registers
-launch and capture every lane port in the same clk_core cycle as the lane's
-own registers at its edge: the dispatcher's output registers and the margin
-controller's vertex registers launch the segment and vertex inputs, the
-lane's input registers capture them, and the lane's output registers launch
-seg_ready and the results into the dispatcher and the hit capture register.
-Of the 11.111 ns cycle, less 0.35 ns of uncertainty, the input budget gives
-the top 6.0 ns to deliver (4.0 ns for rst_n, whose fan-out inside the lane
-needs the rest), and the output budget keeps 6.5 ns for the top's path to its
-capture register, so the lane keeps 4.76 ns after an input arrives and has
-4.26 ns to launch an output. The minimum of 0.5 ns on both sides is the hold margin that the lane
-was closed with. The following table gives the budgets with the worst
-figure measured in place, from the flat timing of both levels' release
-netlists and parasitics (``make check-budgets``, run R10).
+One set of budgets holds in all four placements. Every lane port runs
+between a register of the spine and one of the lane's own registers at its
+edge, within one clk_core cycle. The dispatcher's output registers and the
+margin controller's vertex registers launch the segment and vertex inputs,
+which the lane's input registers capture. The lane's output registers launch
+seg_ready and the results. The dispatcher registers each lane's seg_ready in
+one flop placed just below the lane's pin and decodes seg_valid from
+registered state (specification, section 6.2), and the hit capture register
+takes the results. Of the 11.111 ns cycle, less 0.35 ns of uncertainty, the
+input budget gives the top 6.0 ns to deliver (4.0 ns for rst_n, whose
+fan-out inside the lane needs the rest), and the output budget keeps 6.5 ns
+for the top's path to its capture register, so the lane keeps 4.76 ns after
+an input arrives and has 4.26 ns to launch an output. The minimum of 0.5 ns
+on both sides is the hold margin that the lane was closed with. The
+following table gives the budgets with the worst figure measured in place,
+from the flat timing of both levels' netlists and parasitics
+(``make check-budgets``, run R13).
 
 ==============================  =====  ======  ========  ========  ========  ========
 Ports                           Side   Budget  u_lane0   u_lane1   u_lane2   u_lane3
 ==============================  =====  ======  ========  ========  ========  ========
-segment and vertex inputs       max       6.0     4.302     4.463     4.066     4.010
-segment and vertex inputs       min       0.5     0.664     0.632     0.629     0.614
-rst_n                           max       4.0     3.128     2.783     3.911     3.628
-rst_n                           min       0.5     0.645     0.530     0.858     0.792
-scan inputs                     max       6.0     3.559     3.855     3.864     3.074
-scan inputs                     min       0.5     0.700     0.933     0.715     0.694
-seg_ready and result outputs    max       6.5     8.572     8.257     8.514     8.634
-seg_ready and result outputs    min       0.5     0.653     0.755     0.589     0.710
-scan outputs                    max       6.5     3.172     3.319     3.441     2.711
-scan outputs                    min       0.5     0.714     0.617     0.603     0.617
+segment and vertex inputs       max       6.0     5.163     5.074     5.050     4.208
+segment and vertex inputs       min       0.5     0.600     0.627     0.642     0.603
+rst_n                           max       4.0     3.054     3.400     3.402     3.829
+rst_n                           min       0.5     0.710     0.810     0.815     0.952
+scan inputs                     max       6.0     3.945     2.845     3.865     3.418
+scan inputs                     min       0.5     0.788     0.640     0.855     0.788
+seg_ready and result outputs    max       6.5     5.970     5.447     4.792     4.580
+seg_ready and result outputs    min       0.5     0.727     0.832     0.579     0.688
+scan outputs                    max       6.5     3.512     3.413     3.452     3.474
+scan outputs                    min       0.5     0.888     0.859     0.791     0.644
 ==============================  =====  ======  ========  ========  ========  ========
 
-The one miss is seg_ready's maximum, 1.76 to 2.13 ns over in every
-placement: the top's path from it through the dispatcher's lane choice into
-the segment former's replay takes longer than the budget leaves, and the
-delay cell that holds its minimum adds about 1.1 ns. Flat timing of the
-whole block still closes (+0.514 ns at ss), and the miss is listed in
-signoff/pending. Each lane's figures count from the mean clock arrival at its
-own registers, which lies 0.08 ns later in u_lane2 and u_lane3 than in
-u_lane0 and u_lane1 at ss.
+All 56 figures of the check are met: the 40 in the table and 16 in mode
+shift, whose budget is 25 ns. The tightest margins are 0.079 ns on the
+output minimum of u_lane2 (hit_bin[5]), 0.100 ns on the input minimum of
+u_lane0 (seg_bin[5]) and 0.171 ns on the rst_n maximum of u_lane3. Each
+lane's figures count from the mean clock arrival at its own registers, which
+lies 0.04 ns later in u_lane2 and u_lane3 than in u_lane0 and u_lane1 at ss.
 
 10 Hand-off
 ===========
@@ -245,7 +247,8 @@ are given in the following table.
 View               Files                                           Corners and modes
 =================  ==============================================  ==========================
 GDS                mte_top.gds, mte_lane.gds                       --
-LEF abstract       mte_top.lef, mte_lane.lef, with antenna areas   --
+LEF abstract       mte_top.lef, mte_lane.lef, with one antenna     --
+                   entry of each kind per pin and layer
 Liberty            mte_top_CORNER.lib, mte_lane_CORNER.lib         ss_100C_1v60, tt_025C_1v80,
                                                                    ff_n40C_1v95; func
 Netlist            mte_top.v, mte_lane.v; .pg.v with supplies      --
@@ -254,21 +257,21 @@ SDC                mte_top.MODE.sdc, mte_lane.MODE.sdc             func, shift; 
                                                                    propagated clocks
 =================  ==============================================  ==========================
 
-Each Liberty model is written in a session of its own with only its corner
-loaded. The handed-off SDC files name no helper of the sign-off command: each
-port delay refers to a register clock pin that the timer chose after the
-clock tree. The SRAM macro's views come from the PDK's sky130_sram_macros and
-are not part of the folder.
+The lane's abstract is the very file that the top's layout and sign-off
+read, and ``make handoff`` stops if the two differ or if an abstract repeats
+an antenna entry. Each Liberty model is written in a session of its own with
+only its corner loaded. The handed-off SDC files name no helper of the
+sign-off command: each port delay refers to a register clock pin that the
+timer chose after the clock tree. The SRAM macro's views come from the PDK's
+sky130_sram_macros and are not part of the folder.
 
 11 Known limits
 ===============
 
-* seg_ready misses the lane's output budget (section 9.2); the flat timing
-  of the assembled block closes.
 * Timing and power through the SRAMs are estimates (section 8).
-* Hold at the top's input ports (AXI and scan_in) is positive by 0.035 to
-  0.10 ns at the fast corner, with a minimum input delay of 0 ns; a chip that
-  drives them faster than its clock pins must add delay.
+* Hold at the top's input ports is positive by only 0.091 ns (AXI) to
+  0.205 ns (scan_in) at the fast corner, with a minimum input delay of 0 ns.
+  A chip that drives them faster than its clock pins must add delay.
 * The decap targets rest on a gate-capacitance estimate of the kit's decap
   cells (8.3 fF/um2), not on a characterised figure.
 * The IR drop assumes the feed of section 3 and static currents; dynamic
