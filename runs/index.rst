@@ -35,4 +35,5 @@ R10    7eb373e  sign-off, top     +1.009    0      +0.035  0         0      5.30
 R11    22d4791  make signoff      +1.009    0      +0.035  0         0      5.30 mm2      candidate: both PASS; CI floorplan fail
 R12    9aec1de  make signoff      +1.009    0      +0.035  0         0      5.30 mm2      release 1.0: both PASS; CI 11 of 11
 R13    983307b  sign-off, top     +1.318    0      +0.091  0         0      5.30 mm2      registered lane ready: both PASS; budgets 56/56
+R14    34ad3a7  make signoff      +1.318    0      +0.091  0         0      5.30 mm2      release 1.1: both PASS with --release; CI 11 of 11
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================

@@ -16,6 +16,14 @@ and placed four times in the top (`mte_top`).
 
 ## Status
 
+**Release 1.1 is commit 34ad3a7.** `make signoff SIGNOFF_FLAGS=--release`
+on a clean clone of it (run R14, 24 min) gave SIGNOFF PASS under the release
+bars of the sign-off command at both levels, lane and top, with nothing
+open. Every own check passed and rejected its bad input, `make handoff`
+built and read back the hand-off views, and CI passed 11 of 11 checks on the
+same commit. Release 1.0 is commit 9aec1de (tag v1.0) and still builds from
+that commit.
+
 **Every target is met, and nothing is open in `signoff/pending`.** The
 lanes' `seg_ready` is now registered in the top, which closed the last open
 target of release 1.0, the lane port budgets in all four placements (the
@@ -24,8 +32,8 @@ lifted for that change alone. Whole runs of the sign-off command
 (`signoff`) gave SIGNOFF PASS at both levels with the planted faults of
 every serious review finding caught, and every own check passed and
 rejected its bad input (run R13). The figures below come from R13: the
-lane's from commit 54a4f2d, the top's from commit 983307b. Release 1.0 is
-commit 9aec1de (tag v1.0). The outline is fixed at 2,820 x 1,880 um and is a
+lane's from commit 54a4f2d, the top's from commit 983307b. R14 repeated
+every one of them on the release commit. The outline is fixed at 2,820 x 1,880 um and is a
 goal of the locked limits. The *mulgara-mte integration notes* (in `doc/`)
 give the chip team the block's pins, supply feed, clocks, resets, scan and
 timing. Figures name their run in the runs table (in `runs/`).
