@@ -246,6 +246,13 @@ in a cycle in which it is empty or sends its segment, so the dispatcher's
 in the same cycles as it did when the choice was made from ``seg_ready``
 directly, and the rule above is unchanged.
 
+Between its read data register and its segment register the former queues
+at most two segments. A formal proof of the former and the dispatcher
+(``make formal``, k-induction) shows that the queue never holds more under
+any lane occupancy and any stop that this section and section 8 allow, with
+the lanes modelled by the rule above for every N from 1 to 6. The same proof
+fails when the dispatcher registers the lanes' ready twice.
+
 6.3 Results
 -----------
 

@@ -187,9 +187,11 @@ module mte_segment_former (
 
     // A word is read once for its three segments, and the segment register
     // shifts each new sample in behind the last one. Reads go out only while
-    // fewer than four segments lie between the buffer and the dispatcher,
-    // all of which the queue can hold, so seg_ready never reaches the
-    // buffer's pins in the same cycle.
+    // fewer than four segments lie between the buffer and the dispatcher, so
+    // seg_ready never reaches the buffer's pins in the same cycle. The queue
+    // holds two of them: the dispatcher takes segments often enough that a
+    // third slot is never filled, as the formal queue proof shows for every
+    // lane occupancy.
 
     wire replay_clk;
     reg  running;
@@ -291,10 +293,10 @@ module mte_segment_former (
     // Queue and segment register (edge 2)
     // ------------------------------------------------------------------------
 
-    reg [2:0][9:0] queue;
+    reg [1:0][9:0] queue;
     reg [1:0]      queue_count;
-    reg [1:0]      queue_head;
-    reg [1:0]      queue_tail;
+    reg            queue_head;
+    reg            queue_tail;
 
     wire       segment_taken = seg_valid & seg_ready;
     wire       register_free = !seg_valid | seg_ready;
@@ -304,21 +306,9 @@ module mte_segment_former (
     wire       push          = form_valid & !from_form;
     wire       first_segment = from_form & form_first;
 
-    wire [1:0] head_next = (queue_head == 2'd2) ? 2'd0 : queue_head + 2'd1;
-    wire [1:0] tail_next = (queue_tail == 2'd2) ? 2'd0 : queue_tail + 2'd1;
-
-    reg [9:0] queue_sample;
-
-    always @(*) begin
-        case (queue_head)
-            2'd0:    queue_sample = queue[0];
-            2'd1:    queue_sample = queue[1];
-            default: queue_sample = queue[2];
-        endcase
-    end
-
-    wire [9:0]  new_sample = from_queue ? queue_sample : form_sample;
-    wire [11:0] x0_next    = first_segment ? rec_offset : seg_x1;
+    wire [9:0]  queue_sample = queue[queue_head];
+    wire [9:0]  new_sample   = from_queue ? queue_sample : form_sample;
+    wire [11:0] x0_next      = first_segment ? rec_offset : seg_x1;
 
     always @(posedge replay_clk) begin
         if (push) begin
@@ -361,8 +351,8 @@ module mte_segment_former (
             form_valid  <= 1'b0;
             seg_valid   <= 1'b0;
             queue_count <= 2'd0;
-            queue_head  <= 2'd0;
-            queue_tail  <= 2'd0;
+            queue_head  <= 1'b0;
+            queue_tail  <= 1'b0;
             in_flight   <= 3'd0;
         end else begin
             fetch_valid <= issue;
@@ -371,10 +361,10 @@ module mte_segment_former (
             queue_count <= queue_count + {1'b0, push} - {1'b0, from_queue};
             in_flight   <= in_flight + {2'b00, issue} - {2'b00, segment_taken};
             if (from_queue) begin
-                queue_head <= head_next;
+                queue_head <= !queue_head;
             end
             if (push) begin
-                queue_tail <= tail_next;
+                queue_tail <= !queue_tail;
             end
         end
     end
