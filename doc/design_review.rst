@@ -205,7 +205,99 @@ listed in the following table.
        (section 6.1).
      - No run fails without it. This is listed as a weakness.
 
-3 Planted faults
+3 Floorplan of release 1.2
+==========================
+
+The floorplan of the 2,580 x 1,720 um die (specification, section 13) was
+reviewed before its first layout by a reviewer who had no part in it and had
+the requirements, the specification's sections 11 to 14 with the planned
+floorplan, and the release 1.1 layout and its reports. The cases worked were
+the ``seg_valid`` path across the lane row, the lane output budgets in all
+four placements and the 0.5 ns minimum, the segment and vertex broadcasts,
+the hit return to three banks and the SRAMs' half-cycle read paths, the clock
+trunk from the corner, the supply feed and IR drop with room for the decaps,
+congestion where the spine meets the lane and SRAM pins, and the scan chains.
+The figures are estimates scaled from release 1.1's layout, since no layout
+of the plan existed. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The plan put the banks' request and write-back registers in the
+       spine, although the write-back values are read only by the bypass at
+       the read data register in the channel. Each bank's 41 bits would
+       cross the counter row and back, about 190 to 230 wires through the
+       first gap, 88 to 106% of its raw tracks, where release 1.1 already
+       carried 134 to 157 and overflowed 428 of about 520 global-route cells
+       above the adjusted capacity.
+     - serious
+     - The read data, increment, bypass and write-back registers stay
+       together in the channel under each bank, and each request register
+       beside its bank's read-address pins east of the bank (section 13).
+       The floorplan check's table lets the hit merge into the column east
+       of u_cnt2.
+     - The three arrangements' global and detailed routes (R15): no
+       violations after detailed routing in any; the built layout's router
+       and DRC checks (R16).
+   * - F2
+     - The flow's floorplan script read the arrangement from a variable that
+       no make target set or recorded, so ``make top-floorplan`` and CI
+       would stop, and a changed arrangement would not rebuild.
+     - serious
+     - The study ran each arrangement in a copy of the project with the
+       variable given. The kept script holds the chosen arrangement alone
+       and reads no variable.
+     - CI's layout through placement (make top-place) on a clean clone.
+   * - F3
+     - Over the buffers, the lanes' pin windows lie over the banks' write
+       pins for 388 um of the spine's length (release 1.1: 100 um), in a
+       spine 62% as tall.
+     - moderate
+     - The overlap and the spine's congestion were judged in the study; the
+       centred row (191 um of overlap) was built.
+     - R15.
+   * - F4
+     - The hit capture register's place was not fixed. Drawn east as in
+       release 1.1, lane 0's hit outputs would reach it at about 6.0 to
+       6.15 ns against the 6.5 ns budget.
+     - moderate
+     - The placement flow holds the capture register at the middle of the
+       lanes' ``hit_valid`` pins, 35 um below the lanes, while the rest is
+       placed (section 13).
+     - The lane budget check (make check-budgets), R16.
+   * - F5
+     - The outline was frozen with the RTL, and the limits and the
+       integration notes give 2,820 x 1,880 um.
+     - moderate
+     - The locked goal of 5.30 mm2 stays and binds. The top's configuration
+       adds the new outline as a goal of its own, and the integration notes
+       and pin tables give the new outline.
+     - Sign-off's goals check.
+   * - F6
+     - The met5 straps would cross the lanes at other heights than the
+       lane's own IR check assumes, so the lane's feed list would change
+       although its layout does not.
+     - moderate
+     - The power grid script sets the met5 straps' offset from the lane
+       row's position, so that they cross each lane where they did before.
+     - make supply-feeds leaves the lane's feed list unchanged (R16).
+   * - F7
+     - Text: addr1[8:7] were called port-0 pins, the buffers' clk1 was
+       called tied, the outline's sums were off by up to 1 um, the clock
+       split was not the lane's measured 2.3 ns, the former's place was
+       given two ways and the clock branches did not follow the script.
+     - minor
+     - Section 13 corrected.
+     - --
+
+4 Planted faults
 ================
 
 Each serious finding whose fix lies in the RTL has a planted fault in the

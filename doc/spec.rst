@@ -484,81 +484,145 @@ with a 10% derate and is an estimate.
 13 Floorplan
 ============
 
-Data enters at the west and is stored in the buffer row along the south edge.
-The lanes sit in a row along the north, with the counter row between them and
-the buffer row. The top's logic gathers where its wires are shortest: the
-dispatcher and the segment register in the spine under the middle of the lane
-row, and the register block, the AXI slave and most of the margin controller
-in the south-east beside the AXI pins, which reach the spine through the gap
-between u_cnt1 and u_cnt2. The segment former lies along the channel above
-the buffers and in the west column. The core reset synchronizer and its
-scan-mode mux are placed in the middle of the spine, from where a reset tree
-of their own reaches the four lanes' rst_n pins within the lanes' input
-budget. The dispatcher's four ready flops are placed just below the
-lanes' seg_ready pins. No unit is fenced. The areas are listed
-in the following table (um, origin at the southwest corner of the die,
-rounded to the micron).
+The die is 2,580 x 1,720 um (3:2, 4.44 mm2). The lanes sit in one row along
+the north edge, and the five SRAMs in two rows below them: the three counter
+banks under the lanes and the two segment buffers along the south edge. Data
+enters at the west, beside the segment buffers and the segment former, and
+leaves the top as hits counted in the banks, so the top's logic lies in three
+horizontal bands and the gaps that join them. The plan follows the data:
+
+* The stream pins lie on the west edge beside the buffers' port-0 pins and
+  the channel. The segment former lies along the channel above the buffers,
+  between the stream pins and the gap between the buffers, with the
+  buffers' read data register.
+* The former's queue and segment register, the dispatcher and its segment
+  register lie in the spine under the middle of the lane row, reached
+  through the gap between u_cnt0 and u_cnt1. The dispatcher's four ready
+  flops lie just below the lanes' seg_ready pins.
+* Each lane's hit leaves its south edge into the spine, where the hit merge
+  lies, and the hit capture register is placed at the middle of the lanes'
+  hit_valid pins, 35 um below the lanes. Each bank's request register lies
+  beside its read-address pins, in the gap or column east of the bank. Read
+  data leaves the bank's south edge after the falling edge and is
+  registered in the channel below it, within half a cycle. The increment,
+  the bypass and the write-back registers stay beside that register in the
+  channel, and the increment reaches the bank's write port on its north and
+  west edges through the gap west of the bank.
+* The AXI slave, the register block and the margin controller lie in the
+  south-east beside the AXI, irq and scan pins, and in the column east of
+  u_cnt2. The margin controller re-reads the segment buffers for each pass
+  through the former's replay control, which it reaches along the channel,
+  and broadcasts the vertices along the spine.
+* Clocks and resets enter at the south-west corner, where the AXI reset
+  synchronizer lies beside its pin.
+
+No unit is fenced. The core reset synchronizer and its scan-mode mux lie in
+the middle of the spine, from where a reset tree of their own reaches the four
+lanes' rst_n pins. The areas are listed in the following table (um, origin at
+the southwest corner of the die, rounded to the micron).
 
 =============  ==============  ==============  ==========================================================
 Area           x               y               Contents
 =============  ==============  ==============  ==========================================================
-Lane row       162 to 2658     1175 to 1790    u_lane0 to u_lane3, pins facing the spine, 39.56 um apart
-Spine          60 to 2760      974 to 1175     segment register and the former's queue, dispatcher, hit
-                                               capture, core reset synchronizer, parts of the controller
-                                               and hit merge; the dispatcher's ready flops below the
-                                               lanes' seg_ready pins
-Counter row    530 to 2699     557 to 974      u_cnt0 to u_cnt2, orientation FS, 60 um apart
-Gaps           1213 to 1273,   557 to 974      hit merge, segment former (first gap), margin controller
-               1956 to 2016                    (second gap)
-West column    60 to 530       477 to 974      segment former, stream pins on the west edge
-East strip     2699 to 2760    557 to 974      wires to u_cnt2's east-edge pins
-Channel        60 to 2760      477 to 557      segment former, counter read data and increment logic
-Buffer row     119 to 1545     60 to 477       u_sbuf0 and u_sbuf1, orientation FS, read address
-                                               registers between them
-South-east     1545 to 2760    57 to 477       AXI slave, register block, margin controller, AXI
-                                               reset synchronizer; AXI, irq and scan pins
-Corner         0 to 120        0 to 477        clock and reset entry, clock roots
+Lane row       42 to 2538      1085 to 1700    u_lane0 to u_lane3, R0, pins facing the spine, 39.56 um apart
+Spine          42 to 2538      960 to 1085     former's queue and segment register, dispatcher and its
+                                               ready flops, hit merge and capture, core reset
+                                               synchronizer, vertex broadcast
+Counter row    206 to 2375     543 to 960      u_cnt0 to u_cnt2, FS, 60 um apart, centred under the lanes
+Gaps           889 to 949,     543 to 960      bank request registers (east of u_cnt0 and u_cnt1), write
+               1632 to 1692                    ports (west of u_cnt1 and u_cnt2), former's path to the
+                                               spine (first gap)
+Counter ends   42 to 206,      543 to 960      u_cnt0's write port; u_cnt2's request register, margin
+               2375 to 2538                    controller and register block
+West strip     42 to 101       41 to 1085      clock and reset trunks, AXI reset synchronizer, stream
+                                               wiring, the buffers' west pins
+Channel        42 to 2538      463 to 543      segment former, buffer read data, bank read data,
+                                               increment, bypass and write-back registers
+Buffer row     101 to 1527     47 to 463       u_sbuf0 and u_sbuf1, FS, 60 um apart
+South-east     1527 to 2538    41 to 543       AXI slave, register block, margin controller, the banks'
+                                               read data and increment where the channel is full; AXI,
+                                               irq and scan pins
 =============  ==============  ==============  ==========================================================
 
-The plan held each unit in one area: the controller in the spine, the
-segment former in the west column, the counter read data and increment logic
-in the channel and the register block in the south-east. Built that way,
-with each unit fenced to its area, the top routed with overflow until the
-register block joined the controller and the hit merge left the channel,
-because the mask store feeds the controller and each counter's read and
-write ports face opposite sides of the counter row. Even then it gave 0.55 ns
-less setup slack after the clock tree and 20% more wire than the unfenced
-placement (R08), which is therefore the built one. The floorplan check holds
-at least 95% of each unit's named cell area to its areas above.
+The SRAMs are all turned upside down (FS). The pins on the macro's bottom
+edge then face north: din0, dout0, wmask0, addr0[1:0] and two read-address
+pins, addr1[8:7]. Those on its top edge face south: dout1, clk1 and
+addr1[1:0]. addr0[8:2], csb0, web0 and clk0 lie on the west edge, and
+addr1[6:2] and csb1 on the east edge. The buffers use port 0 alone, so their
+signal pins face the channel and the west strip, and their port-1 inputs are
+tied, except clk1, which is clocked with clk0 and lies on their south edges.
+A counter bank is written on port 0 from the channel through its west gap and
+read on port 1 from its east gap and the channel. Each SRAM's top edge lies
+0.8 um above a boundary of the global router's 6.9 um cells, where this
+macro has routed without overflow. How the router reached the macros' pins
+in the built layout is given in R16.
 
-The outline is derived from the synthesized lane and the macro rows as
-follows, and is fixed at 2,820 x 1,880 um (3:2, 5.30 mm2).
+The outline is derived from the lane row and the macro rows as follows.
 
 * The lane synthesizes to 162,796 um2 of cells (18,076 cells), 175,877 um2
   once every flop is a scan flop. At 50% utilization and the plan's aspect of
   665 / 645 its core is 584.20 x 603.84 um, and with its margins the lane is
   594.32 x 614.72 um (0.365 mm2).
-* Four lanes 39.56 um apart (within the 40 um channel limit) take 2,496 um of
-  the lane row's 2,700 um.
-* The width is set by the west column (60 to 470 um), three counter banks of
-  683.1 um with two 60 um gaps (530 to 2,699 um), the east strip of their
-  east-side drivers (to 2,760 um) and the 60 um edge: 2,820 um.
-* The height then follows from 3:2: 1,880 um. The stack of buffer row, channel,
-  counter row, spine and lane row needs 1,790 um of it (60 + 417 + 80 + 417 +
-  201 + 615), and the rest is margin above the lanes.
+* Four lanes 39.56 um apart (within the 40 um channel limit, and a whole
+  number of 0.46 um sites) take 2,495.96 um. The core is 2,496.42 um wide
+  (5,427 sites) with the lanes flush with its ends, and 41.86 um of edge on
+  the west and 41.72 um on the east for the pins' wiring make the die
+  2,580 um wide. The lane row sets the width.
+* The counter row (three banks of 683.1 um with two 60 um gaps, 2,169.3 um)
+  is centred under it, with 163.8 um at each end. The buffer row (58.74 um
+  of west-edge wiring, two banks and a gap, 1,484.9 um) leaves 1,011.5 um of
+  the south edge to the AXI cluster.
+* The height follows from 3:2: 1,720 um. It holds 40.80 um of south edge,
+  the buffer row with its 5.76 um to the core's edge (422.30 um), the channel
+  (80.26 um), the counter row (416.54 um), the spine (125.38 um), the lane row
+  (614.72 um) and 20 um above the lanes.
 
-The lanes are smaller than the plan's 645 x 665 um, so the lane row has about
-100 um to spare at each end; the outline does not shrink because the counter
-row, not the lane row, sets its width.
+The die holds 2.88 mm2 of macros, 65% of its area. The spine is 76 um lower
+than in release 1.1 (201 um), since the former's queue, the dispatcher and
+the hit capture need about 0.05 mm2 of it.
 
-The clk_core tree is a trunk from the corner along the west column and the
-spine, with one tap at each lane's clock pin and branches for the SRAMs and the
-top's registers. Insertion delay is at most 6.0 ns from the corner pins to any
-flop or macro clock pin through both levels, planned as 3.0 ns of trunk and
-2.0 ns inside a lane, with 1.0 ns spare. Skew, the spread of propagated clock
+Three arrangements of the counter row were tried through detailed routing
+and the post-route repair, with the lane row, the buffer row and the outline
+fixed (R15). The following table gives the layout tool's figures at the slow
+corner. Overflow is counted against the router's adjusted capacity, since
+every arrangement kept free tracks and routed without violations.
+
+==================  ==================  ============  ============  ===========  ================  =============
+Counter row         Overflow at global  Setup at      Hold at       Wire after   Latest top clock  Setup after
+                    route (edges,       global route  global route  routing (m)  sink at global    repair (ns)
+                    tracks)             (ns)          (ns)                       route, skew (ns)
+==================  ==================  ============  ============  ===========  ================  =============
+Over the buffers    2,371, 3,853        +1.199        +0.113        1.108        5.222, 0.362      +0.484
+Centred             2,608, 3,950        +0.996        +0.106        1.083        4.920, 0.333      +0.968
+Against east edge   2,632, 5,270        +1.004        +0.101        1.098        4.970, 0.253      +0.912
+==================  ==================  ============  ============  ===========  ================  =============
+
+The centred row is built. It has the least wire and the earliest clock, and
+its slack held through the repair. Over the buffers, the lanes' hit paths
+to the capture register lost 0.7 ns in the repair, after 70 slew and load
+misses on its new routes. Against the east edge, the lane pins and the
+banks' write pins share the least of the spine's length, but the row
+overflowed most.
+
+The clk_core tree is a trunk from the corner up the west strip and along the
+spine, with one tap at each lane's clock pin, a branch along the channel from
+the west strip, and taps for groups of the top's registers, for each clock
+gate and for each SRAM clock pin (a counter bank has two, clk0 on its west
+edge and clk1 on its south edge). The clk_axi trunk runs beside it up the west
+strip and along the channel to the south-east. Insertion delay is at most
+6.0 ns from the corner pins to any flop or macro clock pin through both
+levels, planned as 2.7 ns of trunk at the top and 2.3 ns inside a lane, the
+lane's own figure, with 1.0 ns spare. Skew, the spread of propagated clock
 arrival over every flop and macro clock pin of both clocks at one corner
 without derate or uncertainty, is at most 0.8 ns, planned as 0.3 ns inside a
 lane and 0.5 ns at the top.
+
+The floorplan check holds at least 95% of each unit's named cell area to its
+areas above, which it finds from the macros' placed edges. Release 1.1 was
+built in a die of 2,820 x 1,880 um (5.30 mm2), whose width was set by a 470 um
+west column for the segment former, the counter row and its east strip. That
+die was 43% empty. Fencing each unit to its area gave 0.55 ns less setup slack
+and 20% more wire than the unfenced placement (R08).
 
 14 Power and layers
 ===================
