@@ -27,8 +27,6 @@ export CELL_LIB     = $(SLOW_LIB)
 
 CORNERS    = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-# Top units held to fixed regions: a floorplan study, off in the built top
-FENCES    ?= 0
 CORNER_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
 FAST_LIB   = $(call CORNER_LIB,ff_n40C_1v95)
 
@@ -336,13 +334,13 @@ TOP_FLOORPLAN_INPUTS = flow/mte_top/floorplan.tcl $(FLOW_SETUP) build/mte_top/sy
                        $(TECH_LEF) $(CELL_LEF) $(TOP_LEFS) $(TOP_LIBS)
 TOP_PDN_INPUTS       = flow/mte_top/pdn.tcl $(FLOW_SETUP) build/mte_top/floorplan.odb
 TOP_SCAN_INPUTS      = flow/mte_top/scan.tcl $(FLOW_SETUP) $(SCAN_FLOW) build/mte_top/pdn.odb
-TOP_GLOBAL_INPUTS    = flow/mte_top/global_place.tcl flow/mte_top/unit_regions.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
+TOP_GLOBAL_INPUTS    = flow/mte_top/global_place.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
                        build/mte_top/scan.odb $(SLOW_LIB) $(TOP_LIBS)
 TOP_STITCH_INPUTS    = flow/mte_top/stitch.tcl $(FLOW_SETUP) $(STITCH_FLOW) \
                        build/mte_top/global_place.odb build/mte_lane/scan_chains.txt $(TOP_LEFS) $(TOP_LIBS)
 TOP_REPAIR_INPUTS    = flow/mte_top/repair.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
                        build/mte_top/stitch.odb $(SLOW_LIB) $(TOP_LIBS)
-TOP_DETAIL_INPUTS    = flow/mte_top/detail_place.tcl flow/mte_top/unit_regions.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
+TOP_DETAIL_INPUTS    = flow/mte_top/detail_place.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
                        build/mte_top/repair.odb $(SLOW_LIB) $(TOP_LIBS)
 
 top-floorplan: build/mte_top/floorplan.odb
@@ -367,9 +365,9 @@ build/mte_top/scan.odb: build/mte_top/scan.sum
 	$(call run,build/mte_top/logs/scan.log,$(TOP_MACROS) $(LAYOUT) flow/mte_top/scan.tcl)
 
 build/mte_top/global_place.sum: $(TOP_GLOBAL_INPUTS) FORCE
-	$(call stamp,$(TOP_GLOBAL_INPUTS),$(LAYOUT_VERSION) fences=$(FENCES))
+	$(call stamp,$(TOP_GLOBAL_INPUTS),$(LAYOUT_VERSION))
 build/mte_top/global_place.odb build/mte_top/global_place.def &: build/mte_top/global_place.sum
-	$(call run,build/mte_top/logs/global_place.log,$(TOP_MACROS) FENCES=$(FENCES) $(LAYOUT) flow/mte_top/global_place.tcl)
+	$(call run,build/mte_top/logs/global_place.log,$(TOP_MACROS) $(LAYOUT) flow/mte_top/global_place.tcl)
 
 build/mte_top/stitch.sum: $(TOP_STITCH_INPUTS) FORCE
 	$(call stamp,$(TOP_STITCH_INPUTS),$(LAYOUT_VERSION))
@@ -390,9 +388,9 @@ build/mte_top/placed.odb build/mte_top/placed.def &: build/mte_top/detail_place.
 # mte_top: clock trunks and routing
 # --------------------------------------------------------------------------
 
-TOP_CTS_INPUTS    = flow/mte_top/cts.tcl flow/mte_top/unit_regions.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
+TOP_CTS_INPUTS    = flow/mte_top/cts.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
                     build/mte_top/placed.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS)
-TOP_GROUTE_INPUTS = flow/mte_top/global_route.tcl flow/mte_top/unit_regions.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
+TOP_GROUTE_INPUTS = flow/mte_top/global_route.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
                     build/mte_top/cts.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS)
 TOP_DROUTE_INPUTS = flow/mte_top/detail_route.tcl flow/common/decap.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
                     build/mte_top/global_route.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS) $(RCX_SLOW_RULES)
@@ -509,10 +507,10 @@ signoff-top: top-gds signoff-lane
 FEEDS_TOP  = signoff/mte_top.toml
 FEEDS_LANE = signoff/mte_lane.toml
 
-# u_lane0's origin in the top, from the floorplan
+# The lanes' feed points are found at u_lane0, wherever the floorplan puts it
 supply-feeds: build/mte_top/final.def build/mte_lane/final.def
 	python3 scripts/supply_feeds.py build/mte_top/final.def build/mte_lane/final.def \
-	    --lane-origin 161.92 1175.0 > build/supply_feeds.txt
+	    --lane u_lane0 > build/supply_feeds.txt
 	sed -n 2,3p build/supply_feeds.txt | cmp -s - <(grep '^sources\.' $(FEEDS_TOP)) || \
 	    { echo "$(FEEDS_TOP): feed points differ from build/supply_feeds.txt"; exit 1; }
 	sed -n 5,6p build/supply_feeds.txt | cmp -s - <(grep '^sources\.' $(FEEDS_LANE)) || \

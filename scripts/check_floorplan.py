@@ -15,6 +15,7 @@ CELL_LEF = f"{PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 # Flops that must all have become scan flops
 PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__(dfxtp|dfxbp|dfrtp|dfrbp|dfstp|dfsbp|dfbbp|dfrtn|edfxtp|dfbbn)_\d+$")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__(sdfxtp|sdfxbp|sdfrtp|sdfrbp|sdfstp|sdfsbp|sdfbbp|sdfrtn|sedfxtp|sdfbbn)_\d+$")
+ROW_HEIGHT = 2.72
 NOT_LOGIC = re.compile(r"^sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap|diode|tap)")
 
 failures = []
@@ -94,7 +95,17 @@ def read_def(path):
             "y": int(place.group(3)) / units if place else None,
         })
 
-    return {"die": die, "components": components, "pins": pins}
+    rows = []
+    for match in re.finditer(r"\nROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text):
+        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        x, y = int(x) / units, int(y) / units
+        rows.append((x, y, x + int(count_x) * int(step_x) / units, y + max(int(count_y) * int(step_y), 0) / units))
+    core = None
+    if rows:
+        core = [min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows),
+                max(r[1] for r in rows) + ROW_HEIGHT]
+
+    return {"die": die, "core": core, "components": components, "pins": pins}
 
 
 def read_setting(path, pattern):
@@ -268,6 +279,7 @@ def check_top(layout, sizes, flow_dir):
             fail(f"top: channels between lanes {gaps} um, outside 0 to 40 um")
 
     check_keepouts(layout, sizes, srams + lanes, 5.0)
+    report_top_utilization(layout, sizes)
 
     sides = {
         "west": re.compile(r"^smp_"),
@@ -291,7 +303,36 @@ def check_top(layout, sizes, flow_dir):
     check_layers(flow_dir, "top", "met5")
 
 
-def read_units(path):
+# An area's corner is a number (um) or an edge of a placed macro or of the
+# core, such as u_cnt0.u_macro:north or core:west, so that the table follows
+# the floorplan
+def macro_edges(layout, sizes):
+    edges = {}
+    for component in layout["components"]:
+        master = component["master"]
+        if component["x"] is None or master.startswith("sky130_fd_sc_hd__") or master not in sizes:
+            continue
+        width, height = sizes[master]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        edges[component["name"]] = {"west": component["x"], "south": component["y"],
+                                    "east": component["x"] + width, "north": component["y"] + height}
+    if layout["core"]:
+        x0, y0, x1, y1 = layout["core"]
+        edges["core"] = {"west": x0, "south": y0, "east": x1, "north": y1}
+    return edges
+
+
+def area_corner(word, edges, path, number):
+    if ":" not in word:
+        return float(word)
+    name, edge = word.rsplit(":", 1)
+    if name not in edges or edge not in edges[name]:
+        raise ValueError(f"{path}:{number}: no edge {word} in the layout")
+    return edges[name][edge]
+
+
+def read_units(path, edges):
     areas, units = {}, []
     with open(path) as table:
         for number, line in enumerate(table, 1):
@@ -299,7 +340,10 @@ def read_units(path):
             if not words or words[0].startswith("#"):
                 continue
             if words[0] == "area" and len(words) == 6:
-                areas[words[1]] = tuple(float(v) for v in words[2:])
+                x0, y0, x1, y1 = (area_corner(word, edges, path, number) for word in words[2:])
+                if x1 <= x0 or y1 <= y0:
+                    raise ValueError(f"{path}:{number}: area {words[1]} is empty")
+                areas[words[1]] = (x0, y0, x1, y1)
             elif words[0] == "unit" and len(words) >= 4:
                 units.append((words[1], words[2], words[3:]))
             else:
@@ -317,7 +361,9 @@ def read_units(path):
 # flattens the logic between registers, and only registers and clock gates
 # keep the name of their module
 def check_units(layout, sizes, path, least=0.95):
-    areas, units = read_units(path)
+    areas, units = read_units(path, macro_edges(layout, sizes))
+    for name, (x0, y0, x1, y1) in areas.items():
+        print(f"info  top: area {name:<10} {x0:8.2f} {y0:8.2f} {x1:8.2f} {y1:8.2f}")
     totals = {name: [0.0, 0.0, 0] for name, _, _ in units}
     for component in layout["components"]:
         if component["x"] is None or component["master"] not in sizes:
@@ -343,6 +389,32 @@ def check_units(layout, sizes, path, least=0.95):
             ok(message)
         else:
             fail(message + f", under {100 * least:.0f}%")
+
+
+# Cells other than taps, fill, decaps and diodes, over the core less the
+# macros and their halos
+def report_top_utilization(layout, sizes, halo=10.0):
+    if not layout["core"]:
+        fail("top: no rows, so no core area")
+        return
+    cx0, cy0, cx1, cy1 = layout["core"]
+    blocked = 0.0
+    area = 0.0
+    for component in layout["components"]:
+        master = component["master"]
+        if component["x"] is None:
+            continue
+        width, height = sizes[master]
+        if master.startswith("sky130_fd_sc_hd__"):
+            if not NOT_LOGIC.match(master):
+                area += width * height
+            continue
+        x0, y0 = max(cx0, component["x"] - halo), max(cy0, component["y"] - halo)
+        x1, y1 = min(cx1, component["x"] + width + halo), min(cy1, component["y"] + height + halo)
+        blocked += max(0.0, x1 - x0) * max(0.0, y1 - y0)
+    free = (cx1 - cx0) * (cy1 - cy0) - blocked
+    print(f"info  top: core {cx1 - cx0:.2f} x {cy1 - cy0:.2f} um, {free:.0f} um2 outside the macros and "
+          f"their {halo:.0f} um halos, cells {area:.0f} um2, utilization {100 * area / free:.1f}%")
 
 
 def check_keepouts(layout, sizes, macros, keepout):

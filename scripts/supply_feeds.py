@@ -32,6 +32,15 @@ def supply_straps(path):
     return straps
 
 
+def instance_origin(path, name):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    place = re.search(r"\n\s*-\s+" + re.escape(name) + r"\s+\S+.*?\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\b", text)
+    if not place:
+        raise ValueError(f"{path}: {name} is not placed in orientation N")
+    return int(place.group(1)) / units, int(place.group(2)) / units
+
+
 def toml_list(points):
     return "[" + ", ".join(f'["{layer}", {x:.2f}, {y:.2f}]' for layer, x, y in points) + "]"
 
@@ -40,7 +49,7 @@ def main():
     parser = argparse.ArgumentParser(description="feed points of the top's and the lanes' supply straps")
     parser.add_argument("top_def")
     parser.add_argument("lane_def")
-    parser.add_argument("--lane-origin", nargs=2, type=float, required=True, help="a lane's origin in the top (um)")
+    parser.add_argument("--lane", required=True, help="a lane's instance name in the top")
     args = parser.parse_args()
 
     top = supply_straps(args.top_def)
@@ -57,7 +66,7 @@ def main():
         print(f"sources.{net} = {toml_list(points)}")
 
     # A lane is fed where the top's met5 straps cross its met4 straps
-    ox, oy = args.lane_origin
+    ox, oy = instance_origin(args.top_def, args.lane)
     print("# Lane: crossings of the top's met5 straps with the lane's met4 straps")
     for net in ("vccd1", "vssd1"):
         points = []

@@ -3,7 +3,6 @@
 # ==========================================================================
 
 source flow/common/setup.tcl
-source flow/mte_top/unit_regions.tcl
 source flow/common/reports.tcl
 source flow/common/clock_tree.tcl
 
@@ -199,7 +198,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-join_unit_regions [ord::get_db_block]
 detailed_placement
 
 puts [format "mte_top: clk_core trunk %d buffers, %d lane taps, %d register, gate and SRAM taps; clk_axi trunk %d buffers" \
@@ -292,7 +290,6 @@ foreach {master delay} {sky130_fd_sc_hd__clkdlybuf4s25_1 0.45 sky130_fd_sc_hd__c
         if {!$added} {
             break
         }
-        join_unit_regions [ord::get_db_block]
         detailed_placement
         estimate_parasitics -placement
     }
@@ -327,8 +324,6 @@ repair_timing -setup
 
 # Hold is repaired at both corners with 0.1 ns in hand for the wires to come
 repair_timing -hold -hold_margin 0.1
-
-join_unit_regions [ord::get_db_block]
 
 detailed_placement
 check_placement -verbose

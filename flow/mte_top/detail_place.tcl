@@ -3,7 +3,6 @@
 # ==========================================================================
 
 source flow/common/setup.tcl
-source flow/mte_top/unit_regions.tcl
 source flow/common/reports.tcl
 
 read_db build/mte_top/repair.odb
@@ -12,8 +11,6 @@ source flow/common/ideal_clock.tcl
 
 set_routing_layers -signal met1-met5
 
-join_unit_regions [ord::get_db_block]
-
 detailed_placement
 improve_placement
 
@@ -21,7 +18,6 @@ improve_placement
 # repaired once more on the legal placement
 estimate_parasitics -placement
 repair_design
-join_unit_regions [ord::get_db_block]
 detailed_placement
 check_placement -verbose
 

@@ -14,25 +14,45 @@ unset_case_analysis [get_ports scan_en]
 
 set_routing_layers -signal met1-met5
 
-# Unit regions are a study of the floorplan (FENCES = 1). The built top
-# leaves the units free: placed by timing, they gave more slack and shorter
-# wires than in fixed regions.
-source flow/mte_top/unit_regions.tcl
-if {$::env(FENCES)} {
-    build_unit_regions [ord::get_db_block]
+# The hit capture register lies in the spine at the middle of the lanes'
+# hit_valid pins, 35 um below the lanes, so that no lane's hit outputs run
+# further than half the lane row to it. It is held there while the rest is
+# placed around it.
+set block   [ord::get_db_block]
+set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+set hit_x {}
+foreach index {0 1 2 3} {
+    set lane [$block findInst u_lane$index]
+    set box  [[$lane findITerm hit_valid] getBBox]
+    lappend hit_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set capture_y [expr {[[$lane getBBox] yMin] - round(35.0 * $microns)}]
 }
+set capture_x [expr {([lindex $hit_x 0] + [lindex $hit_x 3]) / 2}]
+set capture   [lsort [lmap inst [$block getInsts] {expr {[string match u_hit_merge.capture_* [$inst getName]] ? $inst : [continue]}}]]
+set row_width [expr {round(60.0 * $microns)}]
+set column    0
+foreach inst $capture {
+    set x [expr {$capture_x - $row_width / 2 + ($column % 6) * $row_width / 6}]
+    set y [expr {$capture_y - ($column / 6) * round(2.72 * $microns)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr column
+}
+puts "mte_top: [llength $capture] hit capture flops held at [format %.1f [expr {double($capture_x) / $microns}]] um"
 
 # Cells spread to a local density of 60% only, so that the top's logic stays
 # gathered near the macro pins and ports that it serves
 global_placement -timing_driven -density 0.60
+
+foreach inst $capture {
+    $inst setPlacementStatus PLACED
+}
 
 # The core reset's synchronizer sits in the middle of the spine, between
 # the second and third lanes, so that its tree reaches every lane's rst_n
 # pin within the lane's input budget. With it go the scan-mode mux behind
 # the second stage, found from the lanes' rst_n back through inverters and
 # buffers, and the gates between. The legalizer finds their sites.
-set block   [ord::get_db_block]
-set microns [[ord::get_db_tech] getDbUnitsPerMicron]
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -71,9 +91,17 @@ foreach iterm [expr {$mux eq "" ? {} : [$mux getITerms]}] {
 if {$mux ne ""} {
     lappend sync_cells $mux
 }
-set sync_x 1136.0
+# They start at the middle of the lanes' rst_n pins, 55 um below the lanes
+set pin_x {}
+foreach index {0 1 2 3} {
+    set lane [$block findInst u_lane$index]
+    set box  [[$lane findITerm rst_n] getBBox]
+    lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
+    set sync_y [expr {double([[$lane getBBox] yMin]) / $microns - 55.0}]
+}
+set sync_x [expr {([lindex $pin_x 0] + [lindex $pin_x 3]) / 2}]
 foreach inst $sync_cells {
-    $inst setLocation [expr {round($sync_x * $microns)}] [expr {round(1120.0 * $microns)}]
+    $inst setLocation [expr {round($sync_x * $microns)}] [expr {round($sync_y * $microns)}]
     $inst setPlacementStatus PLACED
     set sync_x [expr {$sync_x + double([[$inst getMaster] getWidth]) / $microns + 1.0}]
 }

@@ -3,7 +3,6 @@
 # ==========================================================================
 
 source flow/common/setup.tcl
-source flow/mte_top/unit_regions.tcl
 source flow/common/reports.tcl
 
 read_db build/mte_top/cts.odb
@@ -41,7 +40,6 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
-join_unit_regions [ord::get_db_block]
 detailed_placement
 global_route -end_incremental
 

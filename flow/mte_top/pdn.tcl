@@ -27,7 +27,16 @@ set_voltage_domain -name CORE -power vccd1 -ground vssd1
 define_pdn_grid -name top -voltage_domains CORE -pins met5
 add_pdn_stripe -grid top -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid top -layer met4 -width 1.60 -pitch 46.0 -offset 23.0
-add_pdn_stripe -grid top -layer met5 -width 1.60 -pitch 60.0 -offset 10.0
+# The met5 straps cross every lane where the lane's own IR check feeds it
+# (vssd1 32.12 um above the lane's origin, modulo the pitch), so that the
+# lane's sign-off does not depend on where the top places the lane row
+set block      [ord::get_db_block]
+set microns    [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_y     [expr {double([[$block getCoreArea] yMin]) / $microns}]
+set lane_y     [expr {double([[[$block findInst u_lane0] getBBox] yMin]) / $microns}]
+set met5_phase [expr {fmod($lane_y + 32.12 - $core_y, 60.0)}]
+puts [format "mte_top: met5 straps from %.2f um above the core" $met5_phase]
+add_pdn_stripe -grid top -layer met5 -width 1.60 -pitch 60.0 -offset $met5_phase
 add_pdn_connect -grid top -layers {met1 met4}
 add_pdn_connect -grid top -layers {met4 met5}
 

@@ -72,14 +72,28 @@ if {$inversions % 2 || $driver eq "" || ![string match *mux2* [[$driver getMaste
     # top's own reset tree, and its net is held so that repair builds the top's
     # tree behind that root
     set top_loads [lmap iterm [$source getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set top_root  [reset_buffer top_reset_root $source 1136 1130]
+    # Positions follow the lanes' rst_n pins: the root and the trunk in the
+    # middle of the row, a branch between each pair of lanes, all in the
+    # spine 25 to 45 um below the lanes
+    set pin_x {}
+    foreach index {0 1 2 3} {
+        set lane [$block findInst u_lane$index]
+        set box  [[$lane findITerm rst_n] getBBox]
+        lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
+        set lane_y [expr {double([[$lane getBBox] yMin]) / $microns}]
+    }
+    set middle_x [expr {([lindex $pin_x 0] + [lindex $pin_x 3]) / 2}]
+    set west_x   [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}]
+    set east_x   [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2}]
+
+    set top_root  [reset_buffer top_reset_root $source $middle_x [expr {$lane_y - 45}]]
     foreach iterm $top_loads {
         $iterm disconnect
         $iterm connect [[[$block findInst top_reset_root] findITerm X] getNet]
     }
-    set trunk [reset_buffer lane_reset_trunk $source 1136 1150]
-    foreach {half x lanes} {west 488 {0 1} east 1770 {2 3}} {
-        set branch [reset_buffer lane_reset_$half $trunk $x 1150]
+    set trunk [reset_buffer lane_reset_trunk $source $middle_x [expr {$lane_y - 25}]]
+    foreach {half x lanes} [list west $west_x {0 1} east $east_x {2 3}] {
+        set branch [reset_buffer lane_reset_$half $trunk $x [expr {$lane_y - 25}]]
         foreach index $lanes {
             set pin [[$block findInst u_lane$index] findITerm rst_n]
             $pin disconnect
