@@ -250,8 +250,11 @@ Between its read data register and its segment register the former queues
 at most two segments. A formal proof of the former and the dispatcher
 (``make formal``, k-induction) shows that the queue never holds more under
 any lane occupancy and any stop that this section and section 8 allow, with
-the lanes modelled by the rule above for every N from 1 to 6. The same proof
-fails when the dispatcher registers the lanes' ready twice.
+the lanes modelled by the rule above for every N from 1 to 6. It also shows
+that a full queue gives up its oldest segment in the same cycle, and that
+samples leave the queue into the segment register unchanged and in the order
+in which they entered. The proof fails when the dispatcher registers the
+lanes' ready twice, and when a push is written into the head slot.
 
 6.3 Results
 -----------

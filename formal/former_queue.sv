@@ -1,5 +1,5 @@
 // ============================================================================
-// former_queue.sv : queue bound of the segment former and dispatcher
+// former_queue.sv : queue bound and sample order of the segment former
 // ============================================================================
 
 module former_queue;
@@ -171,21 +171,24 @@ module former_queue;
     // The job script connects these to the flattened design by name, since
     // the reader takes no hierarchical references. Its check fails on any
     // that stays undriven.
-    wire [1:0] queue_count;
-    wire       queue_head;
-    wire       queue_tail;
-    wire       push;
-    wire       from_queue;
-    wire [2:0] in_flight;
-    wire       fetch_valid;
-    wire       form_valid;
-    wire       running;
-    wire [1:0] closed;
-    wire       oldest;
-    wire       fill_buffer;
-    wire [3:0] lane_ready_reg;
-    wire [3:0] lane_sent_reg;
-    wire [3:0] turn;
+    wire [1:0]      queue_count;
+    wire            queue_head;
+    wire            queue_tail;
+    wire            push;
+    wire            from_queue;
+    wire [1:0][9:0] queue;
+    wire [9:0]      queue_sample;
+    wire [9:0]      form_sample;
+    wire [2:0]      in_flight;
+    wire            fetch_valid;
+    wire            form_valid;
+    wire            running;
+    wire [1:0]      closed;
+    wire            oldest;
+    wire            fill_buffer;
+    wire [3:0]      lane_ready_reg;
+    wire [3:0]      lane_sent_reg;
+    wire [3:0]      turn;
 
     // ========================================================================
     // Lanes
@@ -289,6 +292,49 @@ module former_queue;
             queue_bound: assert (queue_count <= 2'd2);
             queue_room:  assert (!(push && !from_queue && queue_count == 2'd2));
         end
+
+        // A full queue gives up its oldest sample in the same cycle, so a
+        // queue write without a push never lands on a queued sample
+        if (reset_seen && rst_n && !replay_stop) begin
+            queue_taken: assert (queue_count != 2'd2 || from_queue);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Queued samples
+    // ------------------------------------------------------------------------
+
+    // Samples pushed and not yet taken, oldest first, kept as a shift
+    // register beside the former's own head and tail
+    reg  [9:0] pushed_first;
+    reg  [9:0] pushed_second;
+    reg        popped;
+    reg  [9:0] popped_sample;
+
+    wire [1:0] kept_count = queue_count - {1'b0, from_queue};
+    wire [9:0] kept_first = from_queue ? pushed_second : pushed_first;
+    wire [9:0] queue_next = queue[!queue_head];
+
+    always @(posedge clk_core) begin
+        pushed_first <= kept_first;
+        if (push && kept_count == 2'd0) begin
+            pushed_first <= form_sample;
+        end
+        if (push && kept_count == 2'd1) begin
+            pushed_second <= form_sample;
+        end
+        popped        <= reset_seen && from_queue;
+        popped_sample <= pushed_first;
+    end
+
+    // The oldest sample leaves the queue first and unchanged, and becomes
+    // y1 of the segment register
+    always @(*) begin
+        if (reset_seen) begin
+            queue_order:    assert (queue_count == 2'd0 || queue_sample == pushed_first);
+            queue_second:   assert (queue_count != 2'd2 || queue_next == pushed_second);
+            segment_sample: assert (!popped || seg_y1 == popped_sample);
+        end
     end
 
     // The record under replay must not change
@@ -327,6 +373,7 @@ module former_queue;
     always @(*) begin
         if (reset_seen && rst_n) begin
             queue_two_slow: cover (queue_count == 2'd2 && lane_cycles == 3'd6);
+            queue_two_push: cover (queue_count == 2'd2 && push && lane_cycles == 3'd6);
             every_lane:     cover (lane_valid[3] && lane_age[0] == 4'd2 && lane_age[1] == 4'd1 && lane_age[2] == 4'd0);
             replay_ended:   cover (replay_done && !stop_seen && sent_count == 4'd8 && lane_cycles == 3'd6);
         end
