@@ -135,6 +135,32 @@ if {[llength $added] + [llength $resized] + [llength $removed] > 0} {
     if {$over > 0} {
         set second [cell_masters $block]
         lock_cells $block PLACED LOCKED
+
+        # A locked driver can only be buffered, which does not help one too
+        # weak for its own output, so the drivers of the nets over a limit
+        # are freed to be resized
+        sta::redirect_string_begin
+        report_check_types -max_slew -max_capacitance -violators
+        set violators [sta::redirect_string_end]
+        set freed {}
+        foreach line [split $violators "\n"] {
+            if {![regexp {^(\S+)/([^/\s]+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+                continue
+            }
+            set inst [$block findInst [string map {"\\" ""} $inst_name]]
+            if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach other [[$iterm getNet] getITerms] {
+                set driver [$other getInst]
+                if {[$other isOutputSignal] && ![[$driver getMaster] isBlock] && [$driver getPlacementStatus] eq "LOCKED"} {
+                    $driver setPlacementStatus PLACED
+                    lappend freed [$driver getName]
+                }
+            }
+        }
+        puts "$level eco: [llength [lsort -unique $freed]] drivers of those nets freed for resizing"
+
         global_route -start_incremental
         repair_design -slew_margin 10 -cap_margin 5
         lassign [route_changes $block $second $top $folder/reports/eco_drc_second.rpt] \
