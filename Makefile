@@ -536,7 +536,7 @@ include formal.mk
 # --------------------------------------------------------------------------
 
 .PHONY: route-pictures
-route-pictures: runs/mte_lane_route.png runs/mte_top_route.png
+route-pictures: runs/mte_lane_route.png runs/mte_top_route.png runs/mte_top_sram_pins.png
 
 build/mte_lane/route_picture.sum: build/mte_lane/final.def flow/common/picture.tcl FORCE
 	$(call stamp,build/mte_lane/final.def flow/common/picture.tcl,)
@@ -544,6 +544,19 @@ runs/mte_lane_route.png: build/mte_lane/route_picture.sum
 	$(call run,build/mte_lane/logs/route_picture.log, \
 	    PICTURE_DEF=build/mte_lane/final.def PICTURE_FILE=build/mte_lane/route.png $(LANE_MACROS) $(PICTURE))
 	convert -limit thread $(PICTURE_THREADS) build/mte_lane/route.png -resize 800x -colors 32 PNG8:$@
+
+# The router's wiring at the SRAMs' pins: the first counter gap, with
+# u_cnt0's east and u_cnt1's west edge, u_cnt1's north and south edges and
+# u_sbuf1's north edge
+PIN_ACCESS_AREA = 860 440 1320 1000
+
+build/mte_top/pin_picture.sum: build/mte_top/final.def flow/common/picture.tcl FORCE
+	$(call stamp,build/mte_top/final.def flow/common/picture.tcl,$(PIN_ACCESS_AREA))
+runs/mte_top_sram_pins.png: build/mte_top/pin_picture.sum
+	$(call run,build/mte_top/logs/pin_picture.log, \
+	    PICTURE_DEF=build/mte_top/final.def PICTURE_FILE=build/mte_top/sram_pins.png \
+	    PICTURE_AREA="$(PIN_ACCESS_AREA)" $(TOP_MACROS) $(PICTURE))
+	convert -limit thread $(PICTURE_THREADS) build/mte_top/sram_pins.png -resize 800x -colors 32 PNG8:$@
 
 build/mte_top/route_picture.sum: build/mte_top/final.def flow/common/picture.tcl FORCE
 	$(call stamp,build/mte_top/final.def flow/common/picture.tcl,)

@@ -12,7 +12,12 @@ read_def $::env(PICTURE_DEF)
 # The picture is drawn four times too wide and scaled down afterwards,
 # because the viewer leaves out cells that would be under a few pixels.
 # Supply wiring and taps are hidden, so that the placed logic shows.
-save_image -width 3200 \
+# PICTURE_AREA (um, x0 y0 x1 y1) draws part of the layout only
+set area {}
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+    set area [list -area $::env(PICTURE_AREA)]
+}
+save_image -width 3200 {*}$area \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/Welltap false} \
