@@ -34,7 +34,7 @@ Counter row         Overflow       Setup     Hold      Wire       Latest top    
 Over the buffers    2,371, 3,853   +1.199    +0.113    1.108      5.222, 0.362    +0.484    5.644
 Centred             2,608, 3,950   +0.996    +0.106    1.083      4.920, 0.333    +0.968    5.352
 Against east edge   2,632, 5,270   +1.004    +0.101    1.098      4.970, 0.253    +0.912    5.383
-Release 1.1 (R13)   --             +1.276    +0.106    2.179      4.983, 0.253    +1.239    5.347
+Release 1.1 (R13)   --             +1.276    +0.106    1.089      4.983, 0.253    +1.239    5.347
 ==================  =============  ========  ========  =========  ==============  ========  ==============
 
 The congestion lies in the channel above the buffers in every arrangement,
