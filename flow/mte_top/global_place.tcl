@@ -14,37 +14,50 @@ unset_case_analysis [get_ports scan_en]
 
 set_routing_layers -signal met1-met5
 
-# The hit capture register lies in the spine at the middle of the lanes'
-# hit_valid pins, 35 um below the lanes, so that no lane's hit outputs run
-# further than half the lane row to it. It is held there while the rest is
-# placed around it.
+# The registers that every lane loads or drives lie in the spine at the
+# middle of the lane row, so that no lane's ports run further than half the
+# row: the hit capture and result registers 35 um below the lanes, and the
+# dispatcher's segment register, which broadcasts to all four lanes, 50 um
+# below them. They are held there while the rest is placed around them.
 set block   [ord::get_db_block]
 set microns [[ord::get_db_tech] getDbUnitsPerMicron]
-set hit_x {}
-foreach index {0 1 2 3} {
-    set lane [$block findInst u_lane$index]
-    set box  [[$lane findITerm hit_valid] getBBox]
-    lappend hit_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set capture_y [expr {[[$lane getBBox] yMin] - round(35.0 * $microns)}]
+
+proc lane_row_middle {block pin} {
+    set x {}
+    foreach index {0 1 2 3} {
+        set box [[[$block findInst u_lane$index] findITerm $pin] getBBox]
+        lappend x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    expr {([lindex $x 0] + [lindex $x 3]) / 2}
 }
-set capture_x [expr {([lindex $hit_x 0] + [lindex $hit_x 3]) / 2}]
-set capture   [lsort [lmap inst [$block getInsts] {expr {[string match u_hit_merge.capture_* [$inst getName]] ? $inst : [continue]}}]]
-set row_width [expr {round(60.0 * $microns)}]
-set column    0
-foreach inst $capture {
-    set x [expr {$capture_x - $row_width / 2 + ($column % 6) * $row_width / 6}]
-    set y [expr {$capture_y - ($column / 6) * round(2.72 * $microns)}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    incr column
+
+proc hold_group {block pattern x y per_row} {
+    set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+    set cells   [lsort [lmap inst [$block getInsts] {expr {[regexp $pattern [$inst getName]] ? $inst : [continue]}}]]
+    set pitch   [expr {round(10.0 * $microns)}]
+    set column  0
+    foreach inst $cells {
+        $inst setLocation [expr {$x + ($column % $per_row - $per_row / 2) * $pitch}] \
+            [expr {$y - ($column / $per_row) * round(2.72 * $microns)}]
+        $inst setPlacementStatus FIRM
+        incr column
+    }
+    puts [format "mte_top: %d flops of %s held at %.1f um" [llength $cells] $pattern [expr {double($x) / $microns}]]
+    return $cells
 }
-puts "mte_top: [llength $capture] hit capture flops held at [format %.1f [expr {double($capture_x) / $microns}]] um"
+
+set lane_y [[[$block findInst u_lane0] getBBox] yMin]
+set held [concat \
+    [hold_group $block {^u_hit_merge\.(capture|result)_} [lane_row_middle $block hit_valid] \
+        [expr {$lane_y - round(35.0 * $microns)}] 6] \
+    [hold_group $block {^u_dispatcher\.out_} [lane_row_middle $block seg_valid] \
+        [expr {$lane_y - round(50.0 * $microns)}] 14]]
 
 # Cells spread to a local density of 60% only, so that the top's logic stays
 # gathered near the macro pins and ports that it serves
 global_placement -timing_driven -density 0.60
 
-foreach inst $capture {
+foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 

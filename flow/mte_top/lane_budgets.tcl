@@ -16,6 +16,9 @@ set delay_cell    sky130_fd_sc_hd__dlygate4sd3_1
 set delay_step    0.33
 set delay_slow    1.1
 set budget_slow   ss_100C_1v60
+set budget_output_max        6.5
+set budget_period            11.111
+set budget_setup_uncertainty 0.35
 
 # Earliest and latest arrival at a pin at one corner, rise and fall
 proc pin_arrivals {pin corner} {
@@ -55,6 +58,9 @@ proc delay_pin {pin count name} {
 proc repair_lane_budgets {report} {
     set file  [open $report w]
     set cells {}
+    set endpoints [dict create]
+    set endpoint_pins [dict create]
+    set sources   [dict create]
     set target [expr {$::budget_min + $::budget_margin}]
     foreach lane [get_cells u_lane*] {
         set name  [get_full_name $lane]
@@ -91,40 +97,63 @@ proc repair_lane_budgets {report} {
         }
 
         # Outputs: the least time of the top's paths from the pin, judged
-        # at each load, so that only the short branches get delay
+        # at each register that such a path ends on, so that only the short
+        # paths get delay and a long path from the same pin keeps its time
         foreach pin [get_pins $name/* -filter "direction == output"] {
             set port [get_property $pin lib_pin_name]
             if {![regexp {^(hit_|seg_ready|scan_out)} $port]} {
                 continue
             }
             set arrival [lindex [pin_arrivals $pin $::budget_corner] 0]
-            set short {}
-            set worst $target
-            foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-                set slack [get_property $load slack_min]
-                if {$slack eq "" || $slack > 1e6} {
+            set late    [lindex [pin_arrivals $pin $::budget_slow] 1]
+            foreach end [find_timing_paths -through $pin -path_delay min -scene $::budget_corner \
+                             -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                set figure [expr {[get_property $end slack] + 0.05 + $clock - $arrival}]
+                if {$figure >= $target} {
                     continue
                 }
-                set figure [expr {$slack + 0.05 + $clock - $arrival}]
-                if {$figure < $target} {
-                    lappend short $load
-                    set worst [expr {min($worst, $figure)}]
+                set endpoint [get_full_name [get_property $end endpoint]]
+                dict set endpoint_pins $endpoint [get_property $end endpoint]
+                set shortfall [expr {$target - $figure}]
+                if {![dict exists $endpoints $endpoint] || [dict get $endpoints $endpoint] < $shortfall} {
+                    dict set endpoints $endpoint $shortfall
                 }
+                dict lappend sources $endpoint [list $name $port $pin $figure $slow_clock $late]
             }
-            if {![llength $short]} {
+        }
+    }
+
+    # Each short endpoint gets delay cells ahead of its input, as many as
+    # the worst lane pin needs and as every lane pin's maximum budget (the
+    # top's path time from the pin, measured at ss) still holds
+    set maximum [expr {$::budget_output_max - $::budget_margin}]
+    dict for {endpoint shortfall} $endpoints {
+        set count [expr {int(ceil($shortfall / $::delay_step))}]
+        set room  $count
+        foreach source [lsort -unique [dict get $sources $endpoint]] {
+            lassign $source name port pin figure slow_clock late
+            set path [find_timing_paths -through $pin -to [dict get $endpoint_pins $endpoint] -path_delay max \
+                          -scene $::budget_slow -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $path]} {
                 continue
             }
-            set count [expr {int(ceil(($target - $worst) / $::delay_step))}]
-            set tag   [string map {[ _ ] _} budget_${name}_$port]
-            set first [insert_buffer -buffer_cell $::delay_cell -load_pins $short \
-                -buffer_name ${tag}_0 -net_name ${tag}_0]
-            lappend cells $first
-            if {$count > 1} {
-                lappend cells {*}[delay_pin [get_pins [get_full_name $first]/A] [expr {$count - 1}] ${tag}_n]
+            set used [expr {$::budget_period - $::budget_setup_uncertainty + $slow_clock - $late \
+                            - [get_property [lindex $path 0] slack]}]
+            while {$room > 0 && $used + $room * $::delay_slow > $maximum} {
+                incr room -1
             }
-            puts $file [format "%-8s %-14s out min %6.3f ns at %d of its loads, %d delay cells" \
-                $name $port $worst [llength $short] $count]
         }
+        set sources_text [join [lsort -unique [lmap source [dict get $sources $endpoint] {
+            format "%s/%s" [lindex $source 0] [lindex $source 1]}]] " "]
+        if {$room == 0} {
+            puts $file [format "%-40s out min short by %.3f ns, no room under the maximum (%s)" \
+                $endpoint $shortfall $sources_text]
+            continue
+        }
+        set tag [string map {[ _ ] _ . _ $ _ / _ \\ {}} budget_$endpoint]
+        lappend cells {*}[delay_pin [dict get $endpoint_pins $endpoint] $room $tag]
+        puts $file [format "%-40s out min short by %.3f ns, %d delay cells (%s)" \
+            $endpoint $shortfall $room $sources_text]
     }
     close $file
     foreach cell $cells {
