@@ -268,10 +268,16 @@ of the plan existed. The findings are listed in the following table.
        release 1.1, lane 0's hit outputs would reach it at about 6.0 to
        6.15 ns against the 6.5 ns budget.
      - moderate
-     - The placement flow holds the capture register at the middle of the
-       lanes' ``hit_valid`` pins, 35 um below the lanes, while the rest is
-       placed (section 13).
-     - The lane budget check (make check-budgets), R16.
+     - The placement flow holds the hit capture and result registers at
+       the middle of the lanes' ``hit_valid`` pins, 35 um below the lanes,
+       and the dispatcher's segment register at the middle of their
+       ``seg_valid`` pins, 50 um below them, while the rest is placed
+       (section 13). With the capture register alone held, a lane 1 hit
+       output still reached 6.74 ns, and the broadcast register, placed
+       under lane 1, left its inputs 7.04 ns; the post-route repair's
+       minimum-budget delay cells for lane outputs now go ahead of the
+       short paths' registers rather than on the pin's net.
+     - The lane budget check (make check-budgets): 56 of 56, R16.
    * - F5
      - The outline was frozen with the RTL, and the limits and the
        integration notes give 2,820 x 1,880 um.

@@ -500,11 +500,13 @@ horizontal bands and the gaps that join them. The plan follows the data:
   buffers' read data register.
 * The former's queue and segment register, the dispatcher and its segment
   register lie in the spine under the middle of the lane row, reached
-  through the gap between u_cnt0 and u_cnt1. The dispatcher's four ready
-  flops lie just below the lanes' seg_ready pins.
+  through the gap between u_cnt0 and u_cnt1. The dispatcher's segment
+  register, which broadcasts to all four lanes, is placed at the middle of
+  the lanes' seg_valid pins, 50 um below the lanes, and its four ready
+  flops just below the lanes' seg_ready pins.
 * Each lane's hit leaves its south edge into the spine, where the hit merge
-  lies, and the hit capture register is placed at the middle of the lanes'
-  hit_valid pins, 35 um below the lanes. Each bank's request register lies
+  lies, and the hit capture and result registers are placed at the middle
+  of the lanes' hit_valid pins, 35 um below the lanes. Each bank's request register lies
   beside its read-address pins, in the gap or column east of the bank. Read
   data leaves the bank's south edge after the falling edge and is
   registered in the channel below it, within half a cycle. The increment,
