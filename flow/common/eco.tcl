@@ -178,6 +178,23 @@ set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
 # Antennas
 # --------------------------------------------------------------------------
 
+# Nets routed again can break an antenna rule that their first routes met.
+# Each round gives them diodes and routes them once more, for three rounds
+# at most; the last check's report stands.
+set round 0
+while {$changes > 0 && $round < 3 && [check_antennas -report_file $folder/reports/antennas.rpt] > 0} {
+    incr round
+    set masters [cell_masters $block]
+    lock_cells $block PLACED LOCKED
+    global_route -start_incremental
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    lassign [route_changes $block $masters $top $folder/reports/eco_drc_antenna$round.rpt] \
+        added3 resized3 removed3 rerouted3
+    set added    [concat $added $added3]
+    set rerouted [expr {$rerouted + $rerouted3}]
+    puts "$level eco: antenna round $round, [llength $added3] diodes"
+}
+set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
 check_antennas -report_file $folder/reports/antennas.rpt
 
 # --------------------------------------------------------------------------

@@ -92,6 +92,24 @@ set shared_flops [lmap item [lsort -real -index 0 $ranked] {lindex $item 1}]
 # the port directly would leave the lane no share of the shift cycle, since
 # the port's own budget takes half of it.
 set record {}
+# A reset synchronizer's first stage feeds its second stage alone, so in a
+# chain part the second stage follows it at once, and the part does not end
+# on the first stage, whose output would then leave for a lane's scan_in
+proc keep_stages_together {order} {
+    foreach first [lsearch -all -inline -glob [lmap inst $order {$inst getName}] *stage1*] {
+        set second [string map {stage1 stage2} $first]
+        set names  [lmap inst $order {$inst getName}]
+        set at     [lsearch -exact $names $second]
+        if {$at >= 0} {
+            set flop  [lindex $order $at]
+            set order [lreplace $order $at $at]
+            set names [lreplace $names $at $at]
+            set order [linsert $order [expr {[lsearch -exact $names $first] + 1}] $flop]
+        }
+    }
+    scan_keep_first_stage_inside $order
+}
+
 set start  0
 foreach chain {0 1 2 3 4 5 6 7} {
     set lane_index [expr {$chain / 2}]
@@ -108,9 +126,16 @@ foreach chain {0 1 2 3 4 5 6 7} {
     set scan_out "scan_out\[$chain\]"
     set port     [$block findBTerm $scan_in]
     set entry_x  [um [[$port getBBox] xMin]]
-    set order    [scan_keep_first_stage_inside [scan_serpentine $part $band north $entry_x]]
-    set tail     [lindex $order end]
-    set order    [lrange $order 0 end-1]
+    set order    [keep_stages_together [scan_serpentine $part $band north $entry_x]]
+
+    # The flop after the lane chain is the last one that is no synchronizer
+    # stage
+    set at [expr {[llength $order] - 1}]
+    while {$at > 0 && [string match *stage* [[lindex $order $at] getName]]} {
+        incr at -1
+    }
+    set tail     [lindex $order $at]
+    set order    [lreplace $order $at $at]
 
     # The RTL joins the port to the lane pin. The top's flops go between.
     set lane     [$block findInst u_lane$lane_index]
@@ -158,10 +183,10 @@ foreach chain {0 1 2 3 4 5 6 7} {
 # shifts once per edge even when clk_core arrives later than clk_axi.
 set port     [$block findBTerm {scan_in[8]}]
 set entry_x  [um [[$port getBBox] xMin]]
-set axi_part [scan_keep_first_stage_inside [scan_serpentine $axi_flops $band north $entry_x]]
+set axi_part [keep_stages_together [scan_serpentine $axi_flops $band north $entry_x]]
 set last_axi [lindex $axi_part end]
 lassign [scan_position $last_axi] last_x
-set core_part [scan_keep_first_stage_inside [scan_serpentine $chain8_flops $band south $last_x]]
+set core_part [keep_stages_together [scan_serpentine $chain8_flops $band south $last_x]]
 
 set axi_net [scan_connect $axi_part [$port getNet]]
 
