@@ -17,6 +17,14 @@ set delay_step    0.33
 set delay_slow    1.1
 set budget_slow   ss_100C_1v60
 set budget_output_max        6.5
+
+# Delay ahead of a register that lane outputs reach: a finer cell, whose
+# cost at ss for each ns gained at ff is lower, since long paths from other
+# lanes often end on the same register. Its slow delay allows for a slow
+# input slew.
+set endpoint_cell sky130_fd_sc_hd__clkdlybuf4s50_1
+set endpoint_step 0.28
+set endpoint_slow 0.85
 set budget_period            11.111
 set budget_setup_uncertainty 0.35
 
@@ -44,10 +52,13 @@ proc lane_register_clock {lane corner} {
     expr {$time + ([lindex $inner 0] + [lindex $inner 1]) / 2.0}
 }
 
-proc delay_pin {pin count name} {
+proc delay_pin {pin count name {cell ""}} {
+    if {$cell eq ""} {
+        set cell $::delay_cell
+    }
     set inserted {}
     for {set i 0} {$i < $count} {incr i} {
-        set buffer [insert_buffer -buffer_cell $::delay_cell -load_pins $pin \
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
             -buffer_name ${name}_$i -net_name ${name}_$i]
         lappend inserted $buffer
         set pin [get_pins [get_full_name $buffer]/A]
@@ -60,6 +71,7 @@ proc repair_lane_budgets {report} {
     set cells {}
     set endpoints [dict create]
     set endpoint_pins [dict create]
+    set outputs   {}
     set sources   [dict create]
     set target [expr {$::budget_min + $::budget_margin}]
     foreach lane [get_cells u_lane*] {
@@ -106,6 +118,7 @@ proc repair_lane_budgets {report} {
             }
             set arrival [lindex [pin_arrivals $pin $::budget_corner] 0]
             set late    [lindex [pin_arrivals $pin $::budget_slow] 1]
+            lappend outputs [list $name $port $pin $slow_clock $late]
             foreach end [find_timing_paths -through $pin -path_delay min -scene $::budget_corner \
                              -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
                 set figure [expr {[get_property $end slack] + 0.05 + $clock - $arrival}]
@@ -118,20 +131,21 @@ proc repair_lane_budgets {report} {
                 if {![dict exists $endpoints $endpoint] || [dict get $endpoints $endpoint] < $shortfall} {
                     dict set endpoints $endpoint $shortfall
                 }
-                dict lappend sources $endpoint [list $name $port $pin $figure $slow_clock $late]
+                dict lappend sources $endpoint "$name/$port"
             }
         }
     }
 
     # Each short endpoint gets delay cells ahead of its input, as many as
-    # the worst lane pin needs and as every lane pin's maximum budget (the
-    # top's path time from the pin, measured at ss) still holds
+    # the worst lane pin needs and as the maximum budget (the top's path
+    # time from the pin, measured at ss) of every lane output with a path to
+    # it still holds, long paths included
     set maximum [expr {$::budget_output_max - $::budget_margin}]
     dict for {endpoint shortfall} $endpoints {
-        set count [expr {int(ceil($shortfall / $::delay_step))}]
+        set count [expr {int(ceil($shortfall / $::endpoint_step))}]
         set room  $count
-        foreach source [lsort -unique [dict get $sources $endpoint]] {
-            lassign $source name port pin figure slow_clock late
+        foreach output $outputs {
+            lassign $output name port pin slow_clock late
             set path [find_timing_paths -through $pin -to [dict get $endpoint_pins $endpoint] -path_delay max \
                           -scene $::budget_slow -group_path_count 1 -endpoint_path_count 1]
             if {![llength $path]} {
@@ -139,19 +153,18 @@ proc repair_lane_budgets {report} {
             }
             set used [expr {$::budget_period - $::budget_setup_uncertainty + $slow_clock - $late \
                             - [get_property [lindex $path 0] slack]}]
-            while {$room > 0 && $used + $room * $::delay_slow > $maximum} {
+            while {$room > 0 && $used + $room * $::endpoint_slow > $maximum} {
                 incr room -1
             }
         }
-        set sources_text [join [lsort -unique [lmap source [dict get $sources $endpoint] {
-            format "%s/%s" [lindex $source 0] [lindex $source 1]}]] " "]
+        set sources_text [join [lsort -unique [dict get $sources $endpoint]] " "]
         if {$room == 0} {
             puts $file [format "%-40s out min short by %.3f ns, no room under the maximum (%s)" \
                 $endpoint $shortfall $sources_text]
             continue
         }
         set tag [string map {[ _ ] _ . _ $ _ / _ \\ {}} budget_$endpoint]
-        lappend cells {*}[delay_pin [dict get $endpoint_pins $endpoint] $room $tag]
+        lappend cells {*}[delay_pin [dict get $endpoint_pins $endpoint] $room $tag $::endpoint_cell]
         puts $file [format "%-40s out min short by %.3f ns, %d delay cells (%s)" \
             $endpoint $shortfall $room $sources_text]
     }
