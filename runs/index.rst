@@ -9,10 +9,10 @@ Runs
 
 Each run that decided something has a record beside this table, and the
 sign-off report excerpts of R03 to R05 stand beside them as text.
-runs/signoff.csv holds the figures of R13 for both levels, written by the
+runs/signoff.csv holds the figures of R16 for both levels, written by the
 sign-off command's --record option. runs/worst_paths.txt,
 runs/flat_paths.txt, runs/flat_timing.txt and runs/lane_budgets.txt are
-generated from R13. Slack is
+generated from R16. Slack is
 setup at ss_100C_1v60 unless said; hold, overflow and DRC are given once the
 run reaches the stage that has them.
 
@@ -36,4 +36,6 @@ R11    22d4791  make signoff      +1.009    0      +0.035  0         0      5.30
 R12    9aec1de  make signoff      +1.009    0      +0.035  0         0      5.30 mm2      release 1.0: both PASS; CI 11 of 11
 R13    983307b  sign-off, top     +1.318    0      +0.091  0         0      5.30 mm2      registered lane ready: both PASS; budgets 56/56
 R14    34ad3a7  make signoff      +1.318    0      +0.091  0         0      5.30 mm2      release 1.1: both PASS with --release; CI 11 of 11
+R15    75fdc2c  ECO, top (x3)     +0.968    0      +0.093  0         0      4.44 mm2      counter row over buffers, centred, east; centred kept
+R16    32c4355  sign-off, top     +1.025    0      +0.096  0         0      4.44 mm2      new outline: both PASS; budgets 56/56; two-slot queue
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================

@@ -128,3 +128,11 @@ The split of the 9 edges into 4 and 5 needs the lane ports, so only the
 second bench measures it, and that bench does not count at a release. The
 dispatcher's drop at a stop and its drain term are not caught by any run
 (design review, D2 and D4).
+
+Sign-off's rtl check passes the lane with a note that this record did not
+give: it is not a full proof. In R14, on the same lane layout (its report of
+this run was not kept), it proved 1,609 of the 2,091 registers' next
+states, and 482 of 6,288 compare points (the edge units' left1 and other
+cross-product bits) rest on 64 random runs of 20,000 cycles, with no
+difference. The top's rtl and equiv checks were full proofs with the scan
+inputs held at 0 and the scan outputs left out.

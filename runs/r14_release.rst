@@ -62,3 +62,10 @@ checks in 11 minutes 27 seconds.
 The second bench, whose checkers split the segment and hit paths at the
 lane ports, does not count at a release; it ran in R13. Gate simulation runs
 the design's own bench only.
+
+Sign-off's rtl check passed the lane with a note that this record did not
+give: it is not a full proof. It proved 1,609 of the 2,091 registers' next
+states, and 482 of 6,288 compare points (the edge units' left1 and other
+cross-product bits) rest on 64 random runs of 20,000 cycles, with no
+difference. The top's rtl and equiv checks were full proofs with the scan
+inputs held at 0 and the scan outputs left out.

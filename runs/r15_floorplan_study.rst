@@ -3,9 +3,9 @@
    r15_floorplan_study.rst : counter row arrangements in the new outline
    ==========================================================================
 
-==============================================
+===============================================
 R15 Counter row arrangements in the new outline
-==============================================
+===============================================
 
 The top's outline shrinks from 2,820 x 1,880 um to 2,580 x 1,720 um (3:2,
 4.44 mm2), in which the lane row sets the width and the buffer row stands

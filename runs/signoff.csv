@@ -19,16 +19,16 @@ mte_top,bench_cycles_per_segment,1.4993
 mte_top,bench_segment_and_hit_path_cycles,9
 mte_top,bench_segment_and_hit_read_cycles,7
 mte_top,bench_writeback_cycles,1
-mte_top,cell_area_um2,146129
-mte_top,core_area_um2,4.80986e+06
-mte_top,die_area_um2,5.3016e+06
+mte_top,cell_area_um2,145774
+mte_top,core_area_um2,4.14206e+06
+mte_top,die_area_um2,4.4376e+06
 mte_top,excepted_endpoints,8
 mte_top,exceptions,4
-mte_top,hold_slack_ns,0.091255
+mte_top,hold_slack_ns,0.095611
 mte_top,max_delays_ns,5
 mte_top,period_ns,11.111
-mte_top,power_mw,134.484
-mte_top,setup_slack_ns,1.3179
-mte_top,synth_cells,8646
-mte_top,timed_endpoints,9295
-mte_top,wire_length_um,1.10632e+06
+mte_top,power_mw,134.384
+mte_top,setup_slack_ns,1.02508
+mte_top,synth_cells,8606
+mte_top,timed_endpoints,9247
+mte_top,wire_length_um,1.09379e+06
