@@ -10,23 +10,24 @@ mulgara-mte integration notes
 1 Block
 =======
 
-mte_top is handed to the chip as a hard macro of 2,820.00 x 1,880.00 um
-(5.30 mm2) in sky130 with sky130_fd_sc_hd cells. It holds four copies of the
+mte_top is handed to the chip as a hard macro of 2,580.00 x 1,720.00 um
+(4.44 mm2) in sky130 with sky130_fd_sc_hd cells. It holds four copies of the
 hardened lane mte_lane (594.32 x 614.72 um each) and five
 sky130_sram_2kbyte_1rw1r_32x512_8 macros. It is placed in orientation N (R0);
 a mirrored placement keeps every figure below but moves the pins. Signals
 route on met1 to met5 inside it, and every layer is closed in its abstract.
 The figures in this document come from the sign-off runs and own checks of
-run R13, made on the layouts of the registered-ready change. The lane was
-signed off at commit 54a4f2d, with its layout unchanged, and the top at
-commit 983307b.
+run R16, made on the layouts of the 2,580 x 1,720 um outline, unless a
+section names another run. The lane, whose layout has not changed since
+release 1.1, was signed off at commit 30a223a, and the top at commit
+32c4355.
 
 2 Placement and pins
 ====================
 
 The pins sit on the south and west edges. The stream enters on the west edge,
 the clocks and resets at the southwest corner, and the AXI, interrupt and
-scan pins on the south edge east of x = 1,606 um. The pin table is given in
+scan pins on the south edge east of x = 1,530 um. The pin table is given in
 *mte_top pin placement*, section 1, which scripts/pin_table.tcl generates from
 the final layout (``make pin-tables``). The lane's own pin table and budgets
 are in section 9.
@@ -34,24 +35,25 @@ are in section 9.
 3 Power
 =======
 
-The supply pins are the met5 straps of the top's grid, 30 for each net, 1.6
+The supply pins are the met5 straps of the top's grid, 27 for each net, 1.6
 um wide at a pitch of 60 um, running east to west across the core
-(x = 60.26 to 2,760.00 um). vccd1 straps start at y = 96.32 um and vssd1
-straps at y = 66.32 um. The following table gives the feed that the block
+(x = 41.86 to 2,538.28 um). vssd1 straps start at y = 96.60 um and vccd1
+straps at y = 126.60 um (the lower edges of the straps centred at 97.40 and
+127.40 um). The following table gives the feed that the block
 requires and the static drop measured with it.
 
 ==============================  ====================================================
 Item                            Value
 ==============================  ====================================================
 Nets                            vccd1 (1.8 V), vssd1; the SRAMs use the same nets
-Feed required                   both ends of every met5 strap, at x = 60.26 um and
-                                x = 2,760.00 um: 60 points a net
-Static IR drop, top             0.662% (11.9 mV) at the typical corner,
-                                workload activity, fed at those 120 points
+Feed required                   both ends of every met5 strap, at x = 42.66 um and
+                                x = 2,537.48 um: 54 points a net
+Static IR drop, top             0.669% (12.0 mV) at the typical corner,
+                                workload activity, fed at those 108 points
 Static IR drop, inside a lane   0.012% (0.22 mV), fed where the
                                 top's straps cross the lane's met4 straps
 Limit                           3% a rail: 2% at the top, 1% in a lane
-Workload power                  134.5 mW for the block, 14.93 mW a lane
+Workload power                  134.4 mW for the block, 14.93 mW a lane
 SRAM power                      64.9 mW for the five macros (13.0 mW each), an
                                 estimate: 5.0 mW each from their typical Liberty
                                 at the workload and the plan's 8 mW a macro
@@ -73,27 +75,27 @@ block times every path between them as synchronous. The insertion delay from
 each pin to the furthest flop or macro clock pin, through both levels, and
 the skew, the spread of arrival over every sink without derate, are given in
 the following table for the chip's clock balancing (flat timing of the
-netlists and parasitics of R13).
+netlists and parasitics of R16).
 
 =============  ================  ================  ==============
 Corner         Insertion (ns)    Earliest (ns)     Skew (ns)
 =============  ================  ================  ==============
-ss_100C_1v60   5.037             4.737             0.300
-tt_025C_1v80   2.756             2.564             0.192
-ff_n40C_1v95   1.835             1.685             0.150
+ss_100C_1v60   5.261             4.912             0.349
+tt_025C_1v80   2.857             2.620             0.237
+ff_n40C_1v95   1.904             1.722             0.183
 =============  ================  ================  ==============
 
 The limits are 6.0 ns of insertion and 0.8 ns of skew. The chip's own skew
 between the two clock pins eats the slack of the paths between the clocks,
 which is given in the following table. clk_axi may therefore arrive at most
-0.29 ns before and 0.22 ns after clk_core at the block's pins, both bound by
+0.26 ns before and 0.24 ns after clk_core at the block's pins, both bound by
 hold at the fast corner.
 
 ====================  ============  ============  ============  ============
 Paths                 Setup, ss     Hold, ss      Setup, ff     Hold, ff
 ====================  ============  ============  ============  ============
-clk_axi to clk_core   +1.810        +1.056        +7.925        +0.294
-clk_core to clk_axi   +5.910        +0.985        +9.245        +0.225
+clk_axi to clk_core   +1.552        +0.950        +7.927        +0.260
+clk_core to clk_axi   +4.753        +0.930        +8.847        +0.248
 ====================  ============  ============  ============  ============
 
 5 Resets
@@ -127,16 +129,16 @@ Every flop is a scan flop (sky130_fd_sc_hd__sdfxtp) and the clock gates are
 sky130_fd_sc_hd__sdlclkp with scan_en on their test enable. In mode shift
 the tester holds scan_mode and scan_en at 1 and drives both clocks at 50 ns
 (20 MHz). The nine chains are given in the following table, from the stitch
-record of the R13 layout.
+record of the R16 layout.
 
-=======  =============  ==========  ============================================
-Chain    Length         Clock       Order
-=======  =============  ==========  ============================================
-0 to 7   1,150          clk_core    103 or 104 top flops, one lane chain of 1,045
-                                    or 1,046, one top flop that drives scan_out
-8        1,150          both        157 clk_axi flops, the lockup latch, then 993
-                                    clk_core flops
-=======  =============  ==========  ============================================
+=======  ===============  ==========  ============================================
+Chain    Length           Clock       Order
+=======  ===============  ==========  ============================================
+0 to 7   1,146 to 1,149   clk_core    99 to 103 top flops, one lane chain of 1,045
+                                      or 1,046, one top flop that drives scan_out
+8        1,149            both        157 clk_axi flops, the lockup latch, then 992
+                                      clk_core flops
+=======  ===============  ==========  ============================================
 
 The lockup latch on chain 8 (sky130_fd_sc_hd__dlxtn_1, open while clk_axi is
 low) holds the last clk_axi flop for the first clk_core flop. The test pins
@@ -151,7 +153,10 @@ own domain's flops and no other.
 Port budgets count from the mean clock arrival at the block's registers, and
 the drivers and loads are sky130_fd_sc_hd__buf_4 and 10 fF. The following
 table gives the budgets by interface and mode with the worst setup (ss) and
-hold (ff) slack that sign-off measured against them (R13).
+hold (ff) slack that sign-off measured against them in R13, on the release
+1.1 outline; they were not measured port by port again in R16. In R16 the
+block's worst hold at a port was +0.096 ns (axi_rready at ff) and its worst
+setup +1.025 ns inside the block, every port slack being positive.
 
 ==================  ==========  ======  ==========================  =================
 Interface           Clock       Mode    Budget (max; min 0.0 ns)    Setup / hold slack
@@ -210,27 +215,27 @@ an input arrives and has 4.26 ns to launch an output. The minimum of 0.5 ns
 on both sides is the hold margin that the lane was closed with. The
 following table gives the budgets with the worst figure measured in place,
 from the flat timing of both levels' netlists and parasitics
-(``make check-budgets``, run R13).
+(``make check-budgets``, run R16).
 
 ==============================  =====  ======  ========  ========  ========  ========
 Ports                           Side   Budget  u_lane0   u_lane1   u_lane2   u_lane3
 ==============================  =====  ======  ========  ========  ========  ========
-segment and vertex inputs       max       6.0     5.163     5.074     5.050     4.208
-segment and vertex inputs       min       0.5     0.600     0.627     0.642     0.603
-rst_n                           max       4.0     3.054     3.400     3.402     3.829
-rst_n                           min       0.5     0.710     0.810     0.815     0.952
-scan inputs                     max       6.0     3.945     2.845     3.865     3.418
-scan inputs                     min       0.5     0.788     0.640     0.855     0.788
-seg_ready and result outputs    max       6.5     5.970     5.447     4.792     4.580
-seg_ready and result outputs    min       0.5     0.727     0.832     0.579     0.688
-scan outputs                    max       6.5     3.512     3.413     3.452     3.474
-scan outputs                    min       0.5     0.888     0.859     0.791     0.644
+segment and vertex inputs       max       6.0     4.476     5.382     5.133     5.559
+segment and vertex inputs       min       0.5     0.589     0.620     0.626     0.603
+rst_n                           max       4.0     2.933     3.700     3.089     3.513
+rst_n                           min       0.5     0.649     0.862     0.647     0.786
+scan inputs                     max       6.0     4.011     3.943     3.921     3.516
+scan inputs                     min       0.5     0.669     0.914     0.881     0.787
+seg_ready and result outputs    max       6.5     6.248     5.446     4.392     4.921
+seg_ready and result outputs    min       0.5     0.741     0.677     0.623     0.728
+scan outputs                    max       6.5     2.474     2.538     2.426     2.811
+scan outputs                    min       0.5     0.762     0.690     0.641     0.743
 ==============================  =====  ======  ========  ========  ========  ========
 
 All 56 figures of the check are met: the 40 in the table and 16 in mode
-shift, whose budget is 25 ns. The tightest margins are 0.079 ns on the
-output minimum of u_lane2 (hit_bin[5]), 0.100 ns on the input minimum of
-u_lane0 (seg_bin[5]) and 0.171 ns on the rst_n maximum of u_lane3. Each
+shift, whose budget is 25 ns. The tightest margins are 0.089 ns on the
+input minimum of u_lane0 (seg_y1[7]), 0.252 ns on the output maximum of
+u_lane0 (hit_valid) and 0.300 ns on the rst_n maximum of u_lane1. Each
 lane's figures count from the mean clock arrival at its own registers, which
 lies 0.04 ns later in u_lane2 and u_lane3 than in u_lane0 and u_lane1 at ss.
 
@@ -269,8 +274,8 @@ sky130_sram_macros and are not part of the folder.
 ===============
 
 * Timing and power through the SRAMs are estimates (section 8).
-* Hold at the top's input ports is positive by only 0.091 ns (AXI) to
-  0.205 ns (scan_in) at the fast corner, with a minimum input delay of 0 ns.
+* Hold at the top's input ports is positive by only 0.096 ns (AXI, R16) at
+  the fast corner, with a minimum input delay of 0 ns.
   A chip that drives them faster than its clock pins must add delay.
 * The decap targets rest on a gate-capacitance estimate of the kit's decap
   cells (8.3 fF/um2), not on a characterised figure.
