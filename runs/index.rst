@@ -38,4 +38,5 @@ R13    983307b  sign-off, top     +1.318    0      +0.091  0         0      5.30
 R14    34ad3a7  make signoff      +1.318    0      +0.091  0         0      5.30 mm2      release 1.1: both PASS with --release; CI 11 of 11
 R15    75fdc2c  ECO, top (x3)     +0.968    0      +0.093  0         0      4.44 mm2      counter row over buffers, centred, east; centred kept
 R16    32c4355  sign-off, top     +1.025    0      +0.096  0         0      4.44 mm2      new outline: both PASS; budgets 56/56; two-slot queue
+R17    c20c47b  make signoff      +1.025    0      +0.096  0         0      4.44 mm2      release 1.2: both PASS with --release; CI 13 of 13
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================

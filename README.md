@@ -16,6 +16,13 @@ and placed four times in the top (`mte_top`).
 
 ## Status
 
+**Release 1.2 is commit c20c47b (tag v1.2).** `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of it (run R17, 24 min) gave
+SIGNOFF PASS under the release bars of the sign-off command at both levels,
+lane and top, with nothing open and every figure equal to R16's. Every own
+check passed and rejected its bad input, `make handoff` built and read back
+the hand-off views, and CI passed 13 of 13 checks on the same commit.
+
 **The top now stands in a die of 2,580 x 1,720 um (4.44 mm2, 3:2), down
 from 2,820 x 1,880 um (5.30 mm2), with every target met and nothing open in
 `signoff/pending`.** The lane row sets the width, the counter row is centred
@@ -31,7 +38,7 @@ The new outline is a goal of the top's configuration, and the locked goal
 of 5.30 mm2 still binds.
 
 Release 1.1 is commit 34ad3a7 (tag v1.1) and release 1.0 commit 9aec1de
-(tag v1.0); both still build from their commits. The *mulgara-mte
+(tag v1.0); both still build from their commits (R17). The *mulgara-mte
 integration notes* (in `doc/`) give the chip team the block's pins, supply
 feed, clocks, resets, scan and timing. Figures name their run in the runs
 table (in `runs/`).
