@@ -57,6 +57,12 @@ export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
 SYNTH_DONT_USE        = $(DONT_USE_CELLS) sky130_fd_sc_hd__edf* \
                         sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
 
+# Synthesis sizes every sum to the clock that it is given. Its late paths
+# are timed 10% longer than the layout's 5% derate, so that carry networks
+# leave room for the scan flops, the gated clock branches and the wires
+# (specification, Synthesis for the grade).
+export SYNTH_LATE_DERATE = 1.15
+
 # --------------------------------------------------------------------------
 # Sources
 # --------------------------------------------------------------------------
@@ -154,7 +160,7 @@ LANE_SYNTH_INPUTS = $(LANE_RTL) $(LANE_SDC) tools/synth.tcl $(SLOW_LIB)
 lane-synth: build/mte_lane/synth.v
 
 build/mte_lane/synth.sum: $(LANE_SYNTH_INPUTS) FORCE
-	$(call stamp,$(LANE_SYNTH_INPUTS),$(SYNTH_VERSION))
+	$(call stamp,$(LANE_SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_SETTINGS))
 
 build/mte_lane/synth.v: build/mte_lane/synth.sum
 	$(call run,build/mte_lane/logs/synth.log, \
@@ -318,7 +324,7 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLOW_LIB) $(SRAM_LIB)
 top-synth: build/mte_top/synth.v
 
 build/mte_top/synth.sum: $(TOP_SYNTH_INPUTS) FORCE
-	$(call stamp,$(TOP_SYNTH_INPUTS),$(SYNTH_VERSION))
+	$(call stamp,$(TOP_SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_SETTINGS))
 
 build/mte_top/synth.v: build/mte_top/synth.sum
 	$(call run,build/mte_top/logs/synth.log, \
