@@ -48,11 +48,15 @@ read_rtl {*}$read_options {*}$::env(SYNTH_FILES)
 
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(SYNTH_SDC)] $::env(SYNTH_SDC)
 
+# Late paths are timed longer than the constraints say, by the margin of
+# the Makefile's SYNTH_LATE_DERATE
+set_timing_derate -late $::env(SYNTH_LATE_DERATE) -cell_delay -net_delay
+
 # --------------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------------
 
-synthesize -stages $out/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results
 report_results         > $out/results.rpt
