@@ -19,13 +19,13 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 11.111,
-      "target_ns": 11.111
+      "period_ns": 10.0,
+      "target_ns": 10.0
     },
     {
       "port": "clk_axi",
-      "period_ns": 22.222,
-      "target_ns": 22.222
+      "period_ns": 20.0,
+      "target_ns": 20.0
     }
   ],
   "reset": {

@@ -2,8 +2,11 @@
 # mte_top.func.sdc : top constraints, functional mode
 # ==========================================================================
 
-set core_period   11.111
-set axi_period    22.222
+# A period set before this file is read is kept, which the 90 MHz grade
+# uses. A session must not read another mode's constraints first.
+if {![info exists core_period]} { set core_period 10.0 }
+if {![info exists axi_period]}  { set axi_period  20.0 }
+
 set scan_level    0
 
 # Port budgets (ns)
@@ -23,8 +26,9 @@ source [file join [file dirname [info script]] mte_top.common.sdc]
 # of their two-flop synchronizers, whose output is timed as a synchronous
 # reset. Each pin is bounded by a delay limit to that stage instead of a
 # budget, and its hold check is dropped, since the synchronizer takes any
-# arrival. The limit of 5 ns, under half a clk_core period, keeps a change
-# of the pin within the two to three edges in which it reaches its domain.
+# arrival. The limit of 5 ns, at most half a clk_core period, keeps a
+# change of the pin within the two to three edges in which it reaches its
+# domain.
 set reset_pins [get_ports {rst_core_n rst_axi_n}]
 set_max_delay 5.0 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins

@@ -10,8 +10,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 11.111,
-      "target_ns": 11.111
+      "period_ns": 10.0,
+      "target_ns": 10.0
     }
   ],
   "reset": {

@@ -46,6 +46,21 @@ figure = "die_area_um2"
 max    = 4437600
 
 # --------------------------------------------------------------------------
+# Speed grade
+# --------------------------------------------------------------------------
+
+# The 100 MHz grade: both clocks tighter than the limits' 90 MHz periods
+# (specification, Clocks, modes, gating and scan)
+[[timing.clock]]
+name      = ["clk_core"]
+modes     = ["func"]
+period_ns = 10.0
+[[timing.clock]]
+name      = ["clk_axi"]
+modes     = ["func"]
+period_ns = 20.0
+
+# --------------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------------
 

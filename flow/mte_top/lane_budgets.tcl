@@ -16,7 +16,9 @@ set delay_cell    sky130_fd_sc_hd__dlygate4sd3_1
 set delay_step    0.33
 set delay_slow    1.1
 set budget_slow   ss_100C_1v60
-set budget_output_max        6.5
+set budget_input_max         6.5
+set budget_reset_max         4.0
+set budget_output_max        7.0
 
 # Delay ahead of a register that lane outputs reach: a finer cell, whose
 # cost at ss for each ns gained at ff is lower, since long paths from other
@@ -25,7 +27,7 @@ set budget_output_max        6.5
 set endpoint_cell sky130_fd_sc_hd__clkdlybuf4s50_1
 set endpoint_step 0.28
 set endpoint_slow 0.85
-set budget_period            11.111
+set budget_period            [get_property [get_clocks clk_core] period]
 set budget_setup_uncertainty 0.35
 
 # Earliest and latest arrival at a pin at one corner, rise and fall
@@ -93,7 +95,7 @@ proc repair_lane_budgets {report} {
 
             # Each delay cell adds about 1.1 ns at the slow corner, which
             # the pin's maximum budget must still hold
-            set maximum [expr {$port eq "rst_n" ? 4.0 : 6.0}]
+            set maximum [expr {$port eq "rst_n" ? $::budget_reset_max : $::budget_input_max}]
             set late    [expr {[lindex [pin_arrivals $pin $::budget_slow] 1] - $slow_clock}]
             while {$count > 0 && $late + $count * $::delay_slow > $maximum - $::budget_margin} {
                 incr count -1

@@ -2,7 +2,7 @@
 # core_period_8ns.sdc : functional mode with clk_core at 8 ns
 # ==========================================================================
 
-# The design is built for 11.111 ns, so setup slack must come out negative.
+# The design is built for 10.0 ns, so setup slack must come out negative.
 # clk_axi stays at twice the period, with its port budgets at half of it.
 set core_period   8.0
 set axi_period    16.0
