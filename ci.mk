@@ -42,8 +42,9 @@ ci-floorplan: build/mte_lane/placed.def build/mte_top/placed.def
 	python3 scripts/check_floorplan.py top build/mte_top/placed.def --flow flow/mte_top $(FLOORPLAN_LEFS) \
 	    --units flow/mte_top/unit_areas.txt
 
-# The check must reject a lane with a pin off the south edge, and a top
-# whose register block is claimed for the west column
+# The check must reject a lane with a pin off the south edge in an outline
+# other than the planned one, and a top whose register block is claimed for
+# the west column
 ci-floorplan-bad: build/mte_top/placed.def
 	! python3 scripts/check_floorplan.py lane tests/cases/floorplan/lane_pin_north.def --flow flow/mte_lane
 	! python3 scripts/check_floorplan.py top build/mte_top/placed.def --flow flow/mte_top $(FLOORPLAN_LEFS) \

@@ -16,6 +16,9 @@ CELL_LEF = f"{PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__(dfxtp|dfxbp|dfrtp|dfrbp|dfstp|dfsbp|dfbbp|dfrtn|edfxtp|dfbbn)_\d+$")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__(sdfxtp|sdfxbp|sdfrtp|sdfrbp|sdfstp|sdfsbp|sdfbbp|sdfrtn|sedfxtp|sdfbbn)_\d+$")
 ROW_HEIGHT = 2.72
+
+# The lane outline that the top's lane row is planned around
+LANE_OUTLINE = (594.32, 614.72)
 NOT_LOGIC = re.compile(r"^sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap|diode|tap)")
 
 failures = []
@@ -108,17 +111,6 @@ def read_def(path):
     return {"die": die, "core": core, "components": components, "pins": pins}
 
 
-def read_setting(path, pattern):
-    with open(path) as script:
-        for line in script:
-            if line.lstrip().startswith("#"):
-                continue
-            match = re.search(pattern, line)
-            if match:
-                return match.group(1)
-    return None
-
-
 def side_of(pin, die, tolerance=1.0):
     x0, y0, x1, y1 = die
     if pin["x"] is None:
@@ -189,13 +181,12 @@ def check_lane(layout, sizes, flow_dir):
     check_placed(layout, "lane")
     check_scan_flops(layout, "lane")
 
-    setting = read_setting(os.path.join(flow_dir, "floorplan.tcl"), r"set\s+utilization\s+([0-9.]+)")
-    if setting is None:
-        fail("lane: no utilization setting in the floorplan script")
-    elif abs(float(setting) - 0.50) > 1e-6:
-        fail(f"lane: floorplan utilization setting {setting}, not 0.50")
+    x0, y0, x1, y1 = layout["die"]
+    width, height = x1 - x0, y1 - y0
+    if abs(width - LANE_OUTLINE[0]) > 0.005 or abs(height - LANE_OUTLINE[1]) > 0.005:
+        fail(f"lane: outline {width:.2f} x {height:.2f} um, not {LANE_OUTLINE[0]:.2f} x {LANE_OUTLINE[1]:.2f} um")
     else:
-        ok("lane: floorplan sized for 50% utilization")
+        ok(f"lane: outline {width:.2f} x {height:.2f} um")
     check_utilization(layout, sizes, "lane", 0.45, 0.62)
 
     signal_pins = [p for p in layout["pins"] if not p["special"]]

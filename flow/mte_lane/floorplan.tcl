@@ -13,8 +13,11 @@ read_sdc constraints/mte_lane.func.sdc
 # Outline
 # --------------------------------------------------------------------------
 
-# The core holds the cells at 50% once every flop is a scan flop. Its height
-# over its width is that of the plan's lane slot, 665 over 645 um.
+# The outline is release 1.2's, 594.32 x 614.72 um: the top's lane row and
+# its channels are planned around it (specification, Floorplan). Its core
+# was sized for the cells at 50% once every flop is a scan flop, with the
+# height over the width of the plan's lane slot, 665 over 645 um. The
+# utilization that the cells now reach is printed below.
 set microns   [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -26,13 +29,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $microns / $microns}]
 }
 
-set utilization  0.50
-set aspect       [expr {665.0 / 645.0}]
 set site_width   0.46
 set row_height   2.72
-set core_width   [expr {sqrt($cell_area / $utilization / $aspect)}]
-set sites        [expr {int(ceil($core_width / $site_width))}]
-set rows         [expr {int(ceil($core_width * $aspect / $row_height))}]
+set sites        1270
+set rows         222
 
 # Margins of whole sites and rows keep the core on the placement grid
 set margin_x     [expr {11 * $site_width}]
@@ -47,8 +47,8 @@ initialize_floorplan -site unithd \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_x}] [expr {$margin_y + $core_y}]]
 make_tracks
 
-puts [format "mte_lane: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $core_x $core_y $die_x $die_y]
+puts [format "mte_lane: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $core_x $core_y $die_x $die_y [expr {100.0 * $cell_area / ($core_x * $core_y)}]]
 
 # --------------------------------------------------------------------------
 # Taps
