@@ -55,7 +55,7 @@ proc lock_cells {block from to} {
 # New and resized cells are legalized around the others, and every net
 # that touches them is routed again. Returns the added, resized and
 # removed cells against the masters before the repair.
-proc route_changes {block before top report} {
+proc route_changes {block before top report {moved {}}} {
     set after   [cell_masters $block]
     set added   {}
     set resized {}
@@ -73,8 +73,11 @@ proc route_changes {block before top report} {
         }
     }
     set touched {}
+    set insts $moved
     foreach entry [concat $added $resized] {
-        set inst [$block findInst [lindex $entry 0]]
+        lappend insts [$block findInst [lindex $entry 0]]
+    }
+    foreach inst $insts {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -82,7 +85,7 @@ proc route_changes {block before top report} {
             }
         }
     }
-    set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
+    set changes [expr {[llength $added] + [llength $resized] + [llength $removed] + [llength $moved]}]
     if {$changes > 0} {
         detailed_placement
         dict for {name net} $touched {
@@ -180,19 +183,85 @@ set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
 
 # Nets routed again can break an antenna rule that their first routes met.
 # Each round gives them diodes and routes them once more, for three rounds
-# at most; the last check's report stands.
+# at most; the last check's report stands. A wire that runs over a macro to
+# its pin has no rows for a diode near it, and its metal bridge only fits
+# with a smaller margin, so rounds after the first keep 15% below the
+# allowed ratios.
+#
+# A net that a repair buffer on the far side of a macro drives into one of
+# its pins runs over the macro on met5, where no diode or bridge can reach
+# the pin. Before the second and third rounds, such a driver is moved
+# beside the pin, so that the long wire ends on its input instead.
+proc move_drivers_to_macro_pins {block report} {
+    set moved {}
+    set file [open $report]
+    set text [read $file]
+    close $file
+    foreach {- name} [regexp -all -inline -line {^Net: (\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver ""
+        set sink   ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock]} {
+                set driver $inst
+            } elseif {[[$inst getMaster] isBlock]} {
+                set sink $iterm
+            }
+        }
+        if {$driver eq "" || $sink eq "" || [llength [$net getITerms]] != 2} {
+            continue
+        }
+
+        # Beside the macro edge nearest to the pin
+        set pin   [$sink getBBox]
+        set box   [[$sink getInst] getBBox]
+        set x     [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y     [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set space [ord::microns_to_dbu 12]
+        set west  [expr {$x - [$box xMin]}]
+        set east  [expr {[$box xMax] - $x}]
+        set south [expr {$y - [$box yMin]}]
+        set north [expr {[$box yMax] - $y}]
+        set edge  [tcl::mathfunc::min $west $east $south $north]
+        if {$edge == $west} {
+            set x [expr {[$box xMin] - $space}]
+        } elseif {$edge == $east} {
+            set x [expr {[$box xMax] + $space}]
+        } elseif {$edge == $south} {
+            set y [expr {[$box yMin] - $space}]
+        } else {
+            set y [expr {[$box yMax] + $space}]
+        }
+        $driver setPlacementStatus PLACED
+        $driver setLocation $x $y
+        lappend moved $driver
+    }
+    return $moved
+}
+
 set round 0
-while {$changes > 0 && $round < 3 && [check_antennas -report_file $folder/reports/antennas.rpt] > 0} {
+while {$round < 3 && [check_antennas -report_file $folder/reports/antennas.rpt] > 0} {
     incr round
     set masters [cell_masters $block]
     lock_cells $block PLACED LOCKED
     global_route -start_incremental
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    lassign [route_changes $block $masters $top $folder/reports/eco_drc_antenna$round.rpt] \
+    set moved {}
+    if {$round > 1} {
+        set moved [move_drivers_to_macro_pins $block $folder/reports/antennas.rpt]
+        if {[llength $moved]} {
+            puts "$level eco: antenna round $round, [llength $moved] drivers moved beside macro pins"
+        }
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin [expr {$round == 1 ? 30 : 15}]
+    lassign [route_changes $block $masters $top $folder/reports/eco_drc_antenna$round.rpt $moved] \
         added3 resized3 removed3 rerouted3
     set added    [concat $added $added3]
     set rerouted [expr {$rerouted + $rerouted3}]
-    puts "$level eco: antenna round $round, [llength $added3] diodes"
+    puts "$level eco: antenna round $round, [llength $added3] diodes, $rerouted3 nets routed again"
 }
 set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
 check_antennas -report_file $folder/reports/antennas.rpt
