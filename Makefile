@@ -479,6 +479,7 @@ clean:
 
 # Own checks beside the sign-off command
 include signoff.mk
+include grade.mk
 
 # --------------------------------------------------------------------------
 # Sign-off and hand-off
