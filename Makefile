@@ -236,7 +236,7 @@ LANE_GROUTE_INPUTS = flow/mte_lane/global_route.tcl $(FLOW_SETUP) $(TREE_FLOW) $
                      build/mte_lane/cts.odb $(SLOW_LIB) $(FAST_LIB)
 LANE_DROUTE_INPUTS = flow/mte_lane/detail_route.tcl flow/common/decap.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
                      build/mte_lane/global_route.odb $(SLOW_LIB) $(FAST_LIB) $(RCX_SLOW_RULES)
-LANE_ECO_INPUTS    = flow/common/eco.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
+LANE_ECO_INPUTS    = flow/common/eco.tcl flow/common/macro_pins.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
                      build/mte_lane/routed.odb $(SLOW_LIB) $(FAST_LIB) $(RCX_SLOW_RULES) $(RCX_FAST_RULES)
 
 lane-cts:   build/mte_lane/cts.odb
@@ -396,11 +396,11 @@ build/mte_top/placed.odb build/mte_top/placed.def &: build/mte_top/detail_place.
 
 TOP_CTS_INPUTS    = flow/mte_top/cts.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
                     build/mte_top/placed.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS)
-TOP_GROUTE_INPUTS = flow/mte_top/global_route.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
+TOP_GROUTE_INPUTS = flow/mte_top/global_route.tcl flow/common/macro_pins.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
                     build/mte_top/cts.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS)
 TOP_DROUTE_INPUTS = flow/mte_top/detail_route.tcl flow/common/decap.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
                     build/mte_top/global_route.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS) $(RCX_SLOW_RULES)
-TOP_ECO_INPUTS    = flow/common/eco.tcl flow/mte_top/lane_budgets.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
+TOP_ECO_INPUTS    = flow/common/eco.tcl flow/common/macro_pins.tcl flow/mte_top/lane_budgets.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
                      build/mte_top/routed.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS) $(RCX_SLOW_RULES) $(RCX_FAST_RULES)
 
 top-cts:   build/mte_top/cts.odb

@@ -4,6 +4,7 @@
 
 source flow/common/setup.tcl
 source flow/common/reports.tcl
+source flow/common/macro_pins.tcl
 
 set level   $::env(ECO_LEVEL)
 set folder  build/$level
@@ -52,10 +53,33 @@ proc lock_cells {block from to} {
     }
 }
 
+# Drivers of the nets over a slew or load limit
+proc limit_drivers {block} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set violators [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $violators "\n"] {
+        if {![regexp {^(\S+)/([^/\s]+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst [string map {"\\" ""} $inst_name]]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+                lappend drivers [$other getInst]
+            }
+        }
+    }
+    return [lsort -unique $drivers]
+}
+
 # New and resized cells are legalized around the others, and every net
 # that touches them is routed again. Returns the added, resized and
 # removed cells against the masters before the repair.
-proc route_changes {block before top report {moved {}}} {
+proc route_changes {block before top report} {
     set after   [cell_masters $block]
     set added   {}
     set resized {}
@@ -73,7 +97,7 @@ proc route_changes {block before top report {moved {}}} {
         }
     }
     set touched {}
-    set insts $moved
+    set insts {}
     foreach entry [concat $added $resized] {
         lappend insts [$block findInst [lindex $entry 0]]
     }
@@ -85,7 +109,7 @@ proc route_changes {block before top report {moved {}}} {
             }
         }
     }
-    set changes [expr {[llength $added] + [llength $resized] + [llength $removed] + [llength $moved]}]
+    set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
     if {$changes > 0} {
         detailed_placement
         dict for {name net} $touched {
@@ -117,6 +141,8 @@ repair_design -slew_margin 10 -cap_margin 5
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
+set pin_buffers [buffer_far_macro_pins sky130_sram_* sky130_fd_sc_hd__buf_2]
+puts "$level eco: [llength $pin_buffers] SRAM pins driven from across their macro buffered"
 lassign [route_changes $block $before $top $folder/reports/eco_drc.rpt] added resized removed rerouted
 
 # --------------------------------------------------------------------------
@@ -125,8 +151,11 @@ lassign [route_changes $block $before $top $folder/reports/eco_drc.rpt] added re
 
 # The first round judged the nets of its new cells on estimates. Once they
 # are routed and extracted, a slew or load still over its limit is repaired
-# again on the real parasitics.
-if {[llength $added] + [llength $resized] + [llength $removed] > 0} {
+# again on the real parasitics, for up to three more rounds, since each
+# round's new routes are only estimated until the next extraction.
+set pass 0
+while {$pass < 3 && [llength $added] + [llength $resized] + [llength $removed] > 0} {
+    incr pass
     foreach {corner rules} [list ss_100C_1v60 $::env(RCX_SLOW_RULES) ff_n40C_1v95 $::env(RCX_FAST_RULES)] {
         extract_parasitics -ext_model_file $rules
         write_spef $folder/eco/$corner.routed.spef
@@ -134,45 +163,46 @@ if {[llength $added] + [llength $resized] + [llength $removed] > 0} {
     }
     unset_case_analysis [get_ports {scan_en scan_mode}]
     set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    puts "$level eco: $over slew and load limits over on the new routes"
-    if {$over > 0} {
-        set second [cell_masters $block]
-        lock_cells $block PLACED LOCKED
-
-        # A locked driver can only be buffered, which does not help one too
-        # weak for its own output, so the drivers of the nets over a limit
-        # are freed to be resized
-        sta::redirect_string_begin
-        report_check_types -max_slew -max_capacitance -violators
-        set violators [sta::redirect_string_end]
-        set freed {}
-        foreach line [split $violators "\n"] {
-            if {![regexp {^(\S+)/([^/\s]+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
-                continue
-            }
-            set inst [$block findInst [string map {"\\" ""} $inst_name]]
-            if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            foreach other [[$iterm getNet] getITerms] {
-                set driver [$other getInst]
-                if {[$other isOutputSignal] && ![[$driver getMaster] isBlock] && [$driver getPlacementStatus] eq "LOCKED"} {
-                    $driver setPlacementStatus PLACED
-                    lappend freed [$driver getName]
-                }
-            }
-        }
-        puts "$level eco: [llength [lsort -unique $freed]] drivers of those nets freed for resizing"
-
-        global_route -start_incremental
-        repair_design -slew_margin 10 -cap_margin 5
-        lassign [route_changes $block $second $top $folder/reports/eco_drc_second.rpt] \
-            added2 resized2 removed2 rerouted2
-        set added    [concat $added $added2]
-        set resized  [concat $resized $resized2]
-        set removed  [concat $removed $removed2]
-        set rerouted [expr {$rerouted + $rerouted2}]
+    puts "$level eco: $over slew and load limits over on the new routes (pass $pass)"
+    if {$over == 0} {
+        set_case_analysis 0 [get_ports {scan_en scan_mode}]
+        break
     }
+    set second [cell_masters $block]
+    lock_cells $block PLACED LOCKED
+
+    # A locked driver can only be buffered, which does not help one too
+    # weak for its own output, so the drivers of the nets over a limit are
+    # freed to be resized
+    set freed {}
+    foreach driver [limit_drivers $block] {
+        if {[$driver getPlacementStatus] eq "LOCKED"} {
+            $driver setPlacementStatus PLACED
+            lappend freed [$driver getName]
+        }
+    }
+    puts "$level eco: [llength [lsort -unique $freed]] drivers of those nets freed for resizing"
+
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 5
+
+    # Repair leaves a small hold buffer that drives a long wire as it is,
+    # so a one- or two-size buffer still over its limit becomes a buf_4
+    set swapped {}
+    foreach driver [limit_drivers $block] {
+        if {[regexp {^sky130_fd_sc_hd__(clk)?buf_[12]$} [[$driver getMaster] getName]]} {
+            $driver setPlacementStatus PLACED
+            replace_cell [$driver getName] sky130_fd_sc_hd__buf_4
+            lappend swapped [$driver getName]
+        }
+    }
+    puts "$level eco: [llength [lsort -unique $swapped]] weak buffers over a limit made buf_4"
+    lassign [route_changes $block $second $top $folder/reports/eco_drc_second.rpt] \
+        added2 resized2 removed2 rerouted2
+    set added    [concat $added $added2]
+    set resized  [concat $resized $resized2]
+    set removed  [concat $removed $removed2]
+    set rerouted [expr {$rerouted + $rerouted2}]
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
@@ -187,61 +217,6 @@ set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
 # its pin has no rows for a diode near it, and its metal bridge only fits
 # with a smaller margin, so rounds after the first keep 15% below the
 # allowed ratios.
-#
-# A net that a repair buffer on the far side of a macro drives into one of
-# its pins runs over the macro on met5, where no diode or bridge can reach
-# the pin. Before the second and third rounds, such a driver is moved
-# beside the pin, so that the long wire ends on its input instead.
-proc move_drivers_to_macro_pins {block report} {
-    set moved {}
-    set file [open $report]
-    set text [read $file]
-    close $file
-    foreach {- name} [regexp -all -inline -line {^Net: (\S+)} $text] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            continue
-        }
-        set driver ""
-        set sink   ""
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock]} {
-                set driver $inst
-            } elseif {[[$inst getMaster] isBlock]} {
-                set sink $iterm
-            }
-        }
-        if {$driver eq "" || $sink eq "" || [llength [$net getITerms]] != 2} {
-            continue
-        }
-
-        # Beside the macro edge nearest to the pin
-        set pin   [$sink getBBox]
-        set box   [[$sink getInst] getBBox]
-        set x     [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set y     [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set space [ord::microns_to_dbu 12]
-        set west  [expr {$x - [$box xMin]}]
-        set east  [expr {[$box xMax] - $x}]
-        set south [expr {$y - [$box yMin]}]
-        set north [expr {[$box yMax] - $y}]
-        set edge  [tcl::mathfunc::min $west $east $south $north]
-        if {$edge == $west} {
-            set x [expr {[$box xMin] - $space}]
-        } elseif {$edge == $east} {
-            set x [expr {[$box xMax] + $space}]
-        } elseif {$edge == $south} {
-            set y [expr {[$box yMin] - $space}]
-        } else {
-            set y [expr {[$box yMax] + $space}]
-        }
-        $driver setPlacementStatus PLACED
-        $driver setLocation $x $y
-        lappend moved $driver
-    }
-    return $moved
-}
 
 set round 0
 while {$round < 3 && [check_antennas -report_file $folder/reports/antennas.rpt] > 0} {
@@ -249,15 +224,8 @@ while {$round < 3 && [check_antennas -report_file $folder/reports/antennas.rpt] 
     set masters [cell_masters $block]
     lock_cells $block PLACED LOCKED
     global_route -start_incremental
-    set moved {}
-    if {$round > 1} {
-        set moved [move_drivers_to_macro_pins $block $folder/reports/antennas.rpt]
-        if {[llength $moved]} {
-            puts "$level eco: antenna round $round, [llength $moved] drivers moved beside macro pins"
-        }
-    }
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin [expr {$round == 1 ? 30 : 15}]
-    lassign [route_changes $block $masters $top $folder/reports/eco_drc_antenna$round.rpt $moved] \
+    lassign [route_changes $block $masters $top $folder/reports/eco_drc_antenna$round.rpt] \
         added3 resized3 removed3 rerouted3
     set added    [concat $added $added3]
     set rerouted [expr {$rerouted + $rerouted3}]

@@ -4,6 +4,7 @@
 
 source flow/common/setup.tcl
 source flow/common/reports.tcl
+source flow/common/macro_pins.tcl
 
 read_db build/mte_top/cts.odb
 set ::clock_tree_built 1
@@ -40,6 +41,8 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+set pin_buffers [buffer_far_macro_pins sky130_sram_* sky130_fd_sc_hd__buf_2]
+puts "mte_top: [llength $pin_buffers] SRAM pins driven from across their macro buffered"
 detailed_placement
 global_route -end_incremental
 
