@@ -495,8 +495,9 @@ SIGNOFF_FLAGS   =
 .PHONY: signoff signoff-lane signoff-top
 
 # The lane is signed off whole before the top, which reads its result. The
-# own checks then run, and each must also reject its bad input.
-signoff: supply-feeds signoff-lane signoff-top checks checks-bad supply-feeds-bad
+# own checks then run, with the timing at the 90 MHz grade, and each must
+# also reject its bad input.
+signoff: supply-feeds signoff-lane signoff-top checks checks-bad grade-90 grade-90-bad supply-feeds-bad
 
 signoff-lane: lane-gds lane-views
 	signoff run signoff/mte_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mte_lane
