@@ -268,7 +268,8 @@ handoff-bad: handoff-views $(SRAM_LIB) $(HANDOFF_BAD_CASE)
 # --------------------------------------------------------------------------
 
 # The top's table comes from its routed layout, the lane's from the
-# abstract that the top reads
-pin-tables: $(HANDOFF_WORK)/mte_top.def $(HANDOFF)/lef/mte_lane.lef
+# abstract that the top reads, with the port budgets of its sign-off
+# configuration
+pin-tables: $(HANDOFF_WORK)/mte_top.def $(HANDOFF)/lef/mte_lane.lef signoff/mte_lane.toml
 	tclsh scripts/pin_table.tcl top $(HANDOFF_WORK)/mte_top.def doc/pins_top.rst
-	tclsh scripts/pin_table.tcl lane $(HANDOFF)/lef/mte_lane.lef doc/pins_lane.rst
+	tclsh scripts/pin_table.tcl lane $(HANDOFF)/lef/mte_lane.lef doc/pins_lane.rst signoff/mte_lane.toml

@@ -3,17 +3,17 @@
 # ==========================================================================
 
 # tclsh scripts/pin_table.tcl top ROUTED.def OUT.rst
-# tclsh scripts/pin_table.tcl lane ABSTRACT.lef OUT.rst
+# tclsh scripts/pin_table.tcl lane ABSTRACT.lef OUT.rst [SIGNOFF.toml]
 
 proc fail {message} {
     puts stderr "pin_table: $message"
     exit 1
 }
 
-if {[llength $argv] != 3 || [lindex $argv 0] ni {top lane}} {
-    fail "usage: pin_table.tcl top ROUTED.def OUT.rst | lane ABSTRACT.lef OUT.rst"
+if {[llength $argv] ni {3 4} || [lindex $argv 0] ni {top lane}} {
+    fail "usage: pin_table.tcl top ROUTED.def OUT.rst | lane ABSTRACT.lef OUT.rst \[SIGNOFF.toml\]"
 }
-lassign $argv kind source output
+lassign $argv kind source output budgets
 
 # Bits of one bus more than this far apart (um) get rows of their own
 set bus_gap 50.0
@@ -287,6 +287,50 @@ proc bus_row {base direction side layer run} {
     list $name [direction_word $direction] $side $layer [format "%.2f to %.2f" $first $last] $order $first
 }
 
+# Functional port budgets of a sign-off configuration, in its order: one
+# {patterns direction minimum maximum} for each [[timing.port]] entry
+proc read_budgets {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set entries {}
+    foreach block [lrange [split [regsub -all {\[\[timing\.port\]\]} $text "\x01"] "\x01"] 1 end] {
+        set block [lindex [split [regsub {\n\[} $block "\x02\["] "\x02"] 0]
+        if {![regexp -line {^name\s*=\s*\[(.*)\]} $block -> names]} {
+            continue
+        }
+        if {[regexp -line {^modes\s*=\s*\[(.*)\]} $block -> modes] && [string first {"func"} $modes] < 0} {
+            continue
+        }
+        set patterns [regexp -all -inline {[^",\s]+} $names]
+        foreach {key direction} {input_ns in output_ns out} {
+            if {[regexp -line "^$key\\s*=\\s*\\\[(\\S+),\\s*(\\S+)\\\]" $block -> minimum maximum]} {
+                lappend entries [list $patterns $direction $minimum $maximum]
+            }
+        }
+    }
+    if {![llength $entries]} {
+        fail "no functional port budget in $path"
+    }
+    return $entries
+}
+
+# Budget of a pin, "minimum / maximum", from the first entry that names it
+proc pin_budget {entries name direction} {
+    foreach entry $entries {
+        lassign $entry patterns kind minimum maximum
+        if {$kind ne $direction} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return "$minimum / $maximum"
+            }
+        }
+    }
+    return --
+}
+
 # {pin layer straps extent}
 proc supply_rows {pins} {
     set rows {}
@@ -385,7 +429,21 @@ lappend text [wrap "Bits of a bus that lie within [format %.0f $bus_gap] um of e
     The order tells whether the bit index rises or falls along the edge, or neither.\
     The exact place of every bit is given by the hand-off abstract."]
 lappend text ""
-lappend text [rst_table [list Pin Dir Side Layer $title Order] [lmap row $rows { lrange $row 0 5 }]]
+if {$budgets eq ""} {
+    lappend text [rst_table [list Pin Dir Side Layer $title Order] [lmap row $rows { lrange $row 0 5 }]]
+} else {
+    set entries [read_budgets $budgets]
+    lappend text [wrap "The budget column gives each pin's functional port budget from\
+        [file tail $budgets], minimum and maximum in ns, counted from the mean clock arrival at the\
+        lane's registers."]
+    lappend text ""
+    set table {}
+    foreach row $rows {
+        set name [regsub {\[.*$} [lindex $row 0] ""]
+        lappend table [concat [lrange $row 0 5] [list [pin_budget $entries $name [lindex $row 1]]]]
+    }
+    lappend text [rst_table [list Pin Dir Side Layer $title Order "Budget (ns)"] $table]
+}
 lappend text ""
 
 lappend text [heading "2 Supply pins" =] ""
