@@ -145,9 +145,9 @@ runs are named by their plusargs (``test=NAME``).
 =======================
 
 The change that registers each lane's ``seg_ready`` in the top
-(specification, section 6.2) was reviewed before the RTL changed, by a
-reviewer who had no part in it and had the requirements, the
-specification's sections 6 and 12 and the planned change. The cases worked
+(specification, section 6.2) was reviewed before the RTL changed for R13.
+The review read the requirements, the specification's sections 6 and 12
+and the planned change. The cases worked
 were back-to-back segments at each N from 1 to 6, all four lanes freed in
 one cycle and one lane alone, a mask of no edges, a segment offered in the
 first cycle after each reset, a reset of each domain in mid-record and
@@ -209,7 +209,7 @@ listed in the following table.
 ==========================
 
 The floorplan of the 2,580 x 1,720 um die (specification, section 13) was
-reviewed before its first layout by a reviewer who had no part in it and had
+reviewed before its first layout, the floorplan study (R15). The review read
 the requirements, the specification's sections 11 to 14 with the planned
 floorplan, and the release 1.1 layout and its reports. The cases worked were
 the ``seg_valid`` path across the lane row, the lane output budgets in all
@@ -330,3 +330,103 @@ R4's patch has to bring the raw rst_axi_n pin back to the AXI slave's access
 engine as a port of its own, since the fix of S2 leaves no asynchronous reset
 there; it therefore clears the whole engine, state included, and not only
 the request, address and data of the finding.
+
+5 The 100 MHz grade
+===================
+
+The plan for the 100 MHz grade was reviewed after the synthesis trials of
+R18 and before the layouts of R19. The review read the requirements, the
+specification's sections 11 to 14 with the plan (the grade, the 90 MHz
+argument, the synthesis settings, the lane port budgets, the floorplan and
+the decoupling), the release 1.2 layout and its reports (R16), the
+constraints, the sign-off configurations and the working copy of the flow.
+The cases worked were ``seg_valid`` across the lane row within the new input
+budget, the lane outputs to the hit capture and result registers within the
+new output budget and the 0.5 ns minimum, the SRAMs' half-cycle read paths
+at 5.0 ns, the paths between clk_core and clk_axi at 10 and 20 ns,
+insertion delay with its derate, the hold at the AXI inputs, IR drop and
+decaps with 11% more switching, the synthesis change, and the 90 MHz
+argument path class by path class. The findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The lane's outline was fixed at release 1.2's, and its floorplan
+       script no longer held the utilization setting that the floorplan
+       check read, so the check, and CI with it, would fail on the first
+       build.
+     - serious
+     - The check holds the lane to the 594.32 x 614.72 um outline and its
+       cells to 45 to 62% of it, and prints the utilization.
+     - The floorplan check on R19 (49.8%) and its bad case; CI on the
+       release commit.
+   * - G2
+     - The constraints for the 90 MHz timing set 11.111 and 22.222 ns and
+       then read the functional ones, which set 10.0 and 20.0 ns again, so
+       the 90 MHz table would have shown 10 ns timing, and its 8 ns bad
+       input would have passed.
+     - serious
+     - The functional constraints keep a period that is set before them.
+       The table gives the periods that the timer used, read from the
+       capture edges of its reports.
+     - make grade-90 on R19 (11.111 and 22.222 ns in the table) and
+       grade-90-bad, whose 8 ns case fails at -1.376 ns.
+   * - G3
+     - The grade rests on the synthesis change alone: release 1.2's
+       layouts at 10 ns give -0.596 ns in the lane, -0.086 ns at the top
+       and -0.597 ns flat, and the plan's figures cited runs without a
+       record.
+     - serious
+     - R18 records the cause, the five trials and the first sign-off at
+       10 ns; the lane's needs in the budget table are taken from its
+       10 ns sign-off (2.41 and 1.47 ns, not 2.04 and 1.67).
+     - R18 and R19 sign-off at both levels; make check-budgets (R19).
+   * - G4
+     - No committed figure gave the SRAMs' read and write paths. Release
+       1.2's increment to din0 path, shifted to 10 ns, leaves an estimated
+       +0.249 ns, against the macro's typical-only setup.
+     - moderate
+     - make check-ports times every macro's read and write paths flat at
+       both corners (runs/interface_slack.txt). The 50% duty cycle that the
+       half-cycle reads assume is stated in the specification and the
+       integration notes. The macro's setup check keeps no derate of its
+       own: 10% of its 0.10 ns setup is far below the slack found.
+     - make check-ports on R18 and R19; its bad input at 6 ns.
+   * - G5
+     - The lane's decap target, recomputed from the 10 ns lane's workload,
+       is 230 pF against 224 pF placed (10.3% drop against 10%).
+     - moderate
+     - The lane's target is 230 pF; the top keeps 1,335 pF against its
+       10 ns target of 1,217 pF (R19).
+     - The lane's decap report (230.0 pF, R19).
+   * - G6
+     - clk_axi to clk_core setup falls from +1.552 to about +0.441 ns at
+       10 ns on release 1.2's netlist; the integration notes' allowance
+       for the two clocks' arrival rests on these paths.
+     - moderate
+     - The crossing and clock arrival figures of the integration notes are
+       taken from the R19 flat timing.
+     - make check-clocks on R19: clk_axi to clk_core setup +1.077 ns
+       at ss, hold +0.266 ns at ff.
+   * - G7
+     - The AXI input hold (+0.096 ns) and the tightest minimum lane budget
+       margin (0.089 ns) do not depend on the period, and stay small.
+     - minor
+     - None in the plan; both stay listed as known weaknesses.
+     - Sign-off hold at ff and make check-budgets: +0.088 ns (AXI) and
+       0.075 ns (u_lane3 vtx_y[7]) in R19.
+   * - G8
+     - The plan's clock trunk of 2.7 ns is about 2.8 ns in release 1.2's
+       layout, and the reset limit's comment called 5 ns "under half" a
+       clk_core period, which is exactly half at 10 ns.
+     - minor
+     - Both texts corrected.
+     - --

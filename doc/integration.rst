@@ -16,11 +16,11 @@ hardened lane mte_lane (594.32 x 614.72 um each) and five
 sky130_sram_2kbyte_1rw1r_32x512_8 macros. It is placed in orientation N (R0);
 a mirrored placement keeps every figure below but moves the pins. Signals
 route on met1 to met5 inside it, and every layer is closed in its abstract.
-The figures in this document come from the sign-off runs and own checks of
-run R16, made on the layouts of the 2,580 x 1,720 um outline, unless a
-section names another run. The lane, whose layout has not changed since
-release 1.1, was signed off at commit 30a223a, and the top at commit
-32c4355.
+The block is built for a 100 MHz grade: clk_core at 10.0 ns and clk_axi at
+20.0 ns. The same layout meets the earlier 90 MHz grade (section 4). The
+figures in this document come from the sign-off runs and own checks of run
+R19, made at commit f984349 on the layouts of the 100 MHz grade, unless a
+section names another run.
 
 2 Placement and pins
 ====================
@@ -48,17 +48,18 @@ Item                            Value
 Nets                            vccd1 (1.8 V), vssd1; the SRAMs use the same nets
 Feed required                   both ends of every met5 strap, at x = 42.66 um and
                                 x = 2,537.48 um: 54 points a net
-Static IR drop, top             0.669% (12.0 mV) at the typical corner,
+Static IR drop, top             0.704% (12.7 mV) at the typical corner,
                                 workload activity, fed at those 108 points
-Static IR drop, inside a lane   0.012% (0.22 mV), fed where the
+Static IR drop, inside a lane   0.010% (0.19 mV), fed where the
                                 top's straps cross the lane's met4 straps
 Limit                           3% a rail: 2% at the top, 1% in a lane
-Workload power                  134.4 mW for the block, 14.93 mW a lane
-SRAM power                      64.9 mW for the five macros (13.0 mW each), an
-                                estimate: 5.0 mW each from their typical Liberty
+Workload power                  146.0 mW for the block, 16.83 mW a lane, at
+                                100 MHz
+SRAM power                      67.7 mW for the five macros (13.5 mW each), an
+                                estimate: 5.5 mW each from their typical Liberty
                                 at the workload and the plan's 8 mW a macro
                                 added, which also sets the decap target
-Decoupling inside the block     1,335 pF at the top, 224 pF in each lane
+Decoupling inside the block     1,335 pF at the top, 230 pF in each lane
 ==============================  ====================================================
 
 The drop was computed by the sign-off command with these feed points listed
@@ -75,28 +76,38 @@ block times every path between them as synchronous. The insertion delay from
 each pin to the furthest flop or macro clock pin, through both levels, and
 the skew, the spread of arrival over every sink without derate, are given in
 the following table for the chip's clock balancing (flat timing of the
-netlists and parasitics of R16).
+netlists and parasitics of R19).
 
 =============  ================  ================  ==============
 Corner         Insertion (ns)    Earliest (ns)     Skew (ns)
 =============  ================  ================  ==============
-ss_100C_1v60   5.261             4.912             0.349
-tt_025C_1v80   2.857             2.620             0.237
-ff_n40C_1v95   1.904             1.722             0.183
+ss_100C_1v60   5.131             4.851             0.280
+tt_025C_1v80   2.825             2.623             0.202
+ff_n40C_1v95   1.885             1.732             0.153
 =============  ================  ================  ==============
 
 The limits are 6.0 ns of insertion and 0.8 ns of skew. The chip's own skew
 between the two clock pins eats the slack of the paths between the clocks,
-which is given in the following table. clk_axi may therefore arrive at most
-0.26 ns before and 0.24 ns after clk_core at the block's pins, both bound by
-hold at the fast corner.
+which is given in the following table at 10 and 20 ns. clk_axi may therefore
+arrive at most 0.26 ns before and 0.22 ns after clk_core at the block's
+pins, both bound by hold at the fast corner.
 
 ====================  ============  ============  ============  ============
 Paths                 Setup, ss     Hold, ss      Setup, ff     Hold, ff
 ====================  ============  ============  ============  ============
-clk_axi to clk_core   +1.552        +0.950        +7.927        +0.260
-clk_core to clk_axi   +4.753        +0.930        +8.847        +0.248
+clk_axi to clk_core   +1.077        +1.002        +7.055        +0.266
+clk_core to clk_axi   +4.373        +0.920        +7.916        +0.220
 ====================  ============  ============  ============  ============
+
+Both clocks must have a 50% duty cycle: the SRAMs' read data leaves them
+after the falling edge of clk_core and is registered at the next rising
+edge, and each 1% of duty-cycle error takes 0.1 ns from those paths, whose
+worst slack is +1.78 ns at ss (section 7).
+
+The block was also timed at the 90 MHz grade, 11.111 and 22.222 ns, on the
+same layouts and parasitics (``make grade-90``): setup +1.735 ns in the lane
+and +1.528 ns flat at ss, hold +0.118 ns and +0.088 ns at ff, each 1.111 ns
+better in setup than at 100 MHz and the same in hold.
 
 5 Resets
 ========
@@ -129,7 +140,7 @@ Every flop is a scan flop (sky130_fd_sc_hd__sdfxtp) and the clock gates are
 sky130_fd_sc_hd__sdlclkp with scan_en on their test enable. In mode shift
 the tester holds scan_mode and scan_en at 1 and drives both clocks at 50 ns
 (20 MHz). The nine chains are given in the following table, from the stitch
-record of the R16 layout.
+record of the R19 layout.
 
 =======  ===============  ==========  ============================================
 Chain    Length           Clock       Order
@@ -153,24 +164,23 @@ own domain's flops and no other.
 Port budgets count from the mean clock arrival at the block's registers, and
 the drivers and loads are sky130_fd_sc_hd__buf_4 and 10 fF. The following
 table gives the budgets by interface and mode with the worst setup (ss) and
-hold (ff) slack that sign-off measured against them in R13, on the release
-1.1 outline; they were not measured port by port again in R16. In R16 the
-block's worst hold at a port was +0.096 ns (axi_rready at ff) and its worst
-setup +1.025 ns inside the block, every port slack being positive.
+hold (ff) slack at each interface's pins, measured flat on the R19 layouts
+at 10 and 20 ns (``make check-ports``, runs/interface_slack.txt). The shift
+row gives the block's worst shift setup over every path.
 
 ==================  ==========  ======  ==========================  =================
 Interface           Clock       Mode    Budget (max; min 0.0 ns)    Setup / hold slack
 ==================  ==========  ======  ==========================  =================
-Stream inputs       clk_core    func    4.4 ns in                   +1.588 / +0.155
-smp_ready           clk_core    func    4.4 ns out                  +4.263 / +0.611
-AXI inputs          clk_axi     func    11.0 ns in                  +8.024 / +0.091
-AXI outputs         clk_axi     func    11.0 ns out                 +8.303 / +0.248
-irq                 clk_core    func    5.5 ns out                  +3.961 / +0.315
-Scan inputs         clk_core    func    5.5 ns in (scan_in[8]: 11)  +2.707 / +0.205
-Scan outputs        clk_core    func    5.5 ns out                  +2.303 / +0.353
-Every port          both        shift   25.0 ns in and out          +19.877 / as func
-rst_core_n          --          func    5.0 ns to its synchronizer  +3.377 / --
-rst_axi_n           --          func    5.0 ns to its synchronizer  +3.517 / --
+Stream inputs       clk_core    func    4.4 ns in                   +1.081 / +0.168
+smp_ready           clk_core    func    4.4 ns out                  +2.141 / +0.509
+AXI inputs          clk_axi     func    11.0 ns in                  +5.489 / +0.088
+AXI outputs         clk_axi     func    11.0 ns out                 +5.296 / +0.214
+irq                 clk_core    func    5.5 ns out                  +2.485 / +0.109
+Scan inputs         clk_core    func    5.5 ns in (scan_in[8]: 11)  +1.386 / +0.128
+Scan outputs        clk_core    func    5.5 ns out                  +0.417 / +0.132
+Every port          both        shift   25.0 ns in and out          +20.481 / as func
+rst_core_n          --          func    5.0 ns to its synchronizer  +2.653 / --
+rst_axi_n           --          func    5.0 ns to its synchronizer  +4.302 / --
 ==================  ==========  ======  ==========================  =================
 
 8 SRAM models
@@ -184,7 +194,10 @@ rest on the view and are estimates: every setup and hold slack of a path into
 or out of an SRAM (the segment buffers' read data, the counter banks' reads,
 increments and writes), the SRAM clock pins' share of insertion delay and
 skew, the workload power of the SRAMs (8 mW a macro assumed) and with it the
-top's IR drop and decap target.
+top's IR drop and decap target. With those caveats, the read data of every
+macro reaches its first register with at least +1.784 ns at ss in the half
+cycle of 5.0 ns, and every write and address path has at least +1.730 ns
+(R19, runs/interface_slack.txt).
 
 9 Lane partition
 ================
@@ -207,37 +220,37 @@ which the lane's input registers capture. The lane's output registers launch
 seg_ready and the results. The dispatcher registers each lane's seg_ready in
 one flop placed just below the lane's pin and decodes seg_valid from
 registered state (specification, section 6.2), and the hit capture register
-takes the results. Of the 11.111 ns cycle, less 0.35 ns of uncertainty, the
-input budget gives the top 6.0 ns to deliver (4.0 ns for rst_n, whose
-fan-out inside the lane needs the rest), and the output budget keeps 6.5 ns
-for the top's path to its capture register, so the lane keeps 4.76 ns after
-an input arrives and has 4.26 ns to launch an output. The minimum of 0.5 ns
-on both sides is the hold margin that the lane was closed with. The
-following table gives the budgets with the worst figure measured in place,
-from the flat timing of both levels' netlists and parasitics
-(``make check-budgets``, run R16).
+takes the results. Of the 10.0 ns cycle, less 0.35 ns of uncertainty, the
+input budget gives the top 6.5 ns to deliver (4.0 ns for rst_n, whose
+fan-out inside the lane needs the rest), and the output budget keeps 7.0 ns
+for the top's path to its capture register, so the lane keeps 3.15 ns after
+an input arrives and has 2.65 ns to launch an output; the specification
+(section 11.3) derives the split. The minimum of 0.5 ns on both sides is the
+hold margin that the lane was closed with. The following table gives the
+budgets with the worst figure measured in place, from the flat timing of
+both levels' netlists and parasitics (``make check-budgets``, run R19).
 
 ==============================  =====  ======  ========  ========  ========  ========
 Ports                           Side   Budget  u_lane0   u_lane1   u_lane2   u_lane3
 ==============================  =====  ======  ========  ========  ========  ========
-segment and vertex inputs       max       6.0     4.476     5.382     5.133     5.559
-segment and vertex inputs       min       0.5     0.589     0.620     0.626     0.603
-rst_n                           max       4.0     2.933     3.700     3.089     3.513
-rst_n                           min       0.5     0.649     0.862     0.647     0.786
-scan inputs                     max       6.0     4.011     3.943     3.921     3.516
-scan inputs                     min       0.5     0.669     0.914     0.881     0.787
-seg_ready and result outputs    max       6.5     6.248     5.446     4.392     4.921
-seg_ready and result outputs    min       0.5     0.741     0.677     0.623     0.728
-scan outputs                    max       6.5     2.474     2.538     2.426     2.811
-scan outputs                    min       0.5     0.762     0.690     0.641     0.743
+segment and vertex inputs       max       6.5     5.091     5.769     5.165     5.478
+segment and vertex inputs       min       0.5     0.613     0.619     0.620     0.575
+rst_n                           max       4.0     2.967     3.797     3.437     3.410
+rst_n                           min       0.5     0.631     0.871     0.746     0.741
+scan inputs                     max       6.0     4.007     4.027     3.360     3.577
+scan inputs                     min       0.5     0.777     0.891     0.623     0.842
+seg_ready and result outputs    max       7.0     5.718     4.386     4.502     4.683
+seg_ready and result outputs    min       0.5     0.635     0.655     0.631     0.645
+scan outputs                    max       6.5     2.436     2.513     2.395     2.597
+scan outputs                    min       0.5     0.747     0.727     0.619     0.656
 ==============================  =====  ======  ========  ========  ========  ========
 
 All 56 figures of the check are met: the 40 in the table and 16 in mode
-shift, whose budget is 25 ns. The tightest margins are 0.089 ns on the
-input minimum of u_lane0 (seg_y1[7]), 0.252 ns on the output maximum of
-u_lane0 (hit_valid) and 0.300 ns on the rst_n maximum of u_lane1. Each
+shift, whose budget is 25 ns. The tightest margins are 0.075 ns on the
+input minimum of u_lane3 (vtx_y[7]), 0.203 ns on the rst_n maximum of
+u_lane1 and 0.731 ns on the input maximum of u_lane1 (seg_valid). Each
 lane's figures count from the mean clock arrival at its own registers, which
-lies 0.04 ns later in u_lane2 and u_lane3 than in u_lane0 and u_lane1 at ss.
+lies 0.06 ns later in u_lane2 and u_lane3 than in u_lane0 and u_lane1 at ss.
 
 10 Hand-off
 ===========
@@ -274,7 +287,7 @@ sky130_sram_macros and are not part of the folder.
 ===============
 
 * Timing and power through the SRAMs are estimates (section 8).
-* Hold at the top's input ports is positive by only 0.096 ns (AXI, R16) at
+* Hold at the top's input ports is positive by only 0.088 ns (AXI, R19) at
   the fast corner, with a minimum input delay of 0 ns.
   A chip that drives them faster than its clock pins must add delay.
 * The decap targets rest on a gate-capacitance estimate of the kit's decap
@@ -283,4 +296,4 @@ sky130_sram_macros and are not part of the folder.
   drop was not analysed.
 * The handed-off parasitics come from the timer's own extraction with the
   kit's rules, which reads slightly more pessimistic than sign-off's (lane
-  setup +0.35 ns against +0.515 ns).
+  setup +0.407 ns against +0.624 ns, R19).

@@ -17,8 +17,8 @@ Budgets count from the mean clock arrival at the registers.
 ==============  =====  ======  =========  ==========================================  ===========
 Port            Dir    Width   Clock      Function                                    Budget
 ==============  =====  ======  =========  ==========================================  ===========
-clk_core        in     1       --         core clock, 11.111 ns                       --
-clk_axi         in     1       --         AXI clock, 22.222 ns, aligned to clk_core   --
+clk_core        in     1       --         core clock, 10.0 ns (100 MHz)               --
+clk_axi         in     1       --         AXI clock, 20.0 ns, aligned to clk_core     --
 rst_core_n      in     1       --         core domain reset, active low               --
 rst_axi_n       in     1       --         AXI slave reset, active low                 --
 smp_valid       in     1       clk_core   stream word valid                           4.4 ns in

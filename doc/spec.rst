@@ -22,22 +22,22 @@ trial scale. An AXI4-Lite slave loads the mask, controls the engine and reads
 the counters.
 
 The block is built in sky130 with the sky130_fd_sc_hd cells and five
-sky130_sram_2kbyte_1rw1r_32x512_8 macros, for a 90 MHz core clock. It has two
+sky130_sram_2kbyte_1rw1r_32x512_8 macros, for a 100 MHz core clock. It has two
 levels. The lane, ``mte_lane``, is hardened once and placed four times
 (``u_lane0`` to ``u_lane3``). The top, ``mte_top``, holds the other units, the
 five macros and the four lanes.
 
 The size of each level is given in the following table. The estimate is the
 plan's, the ceiling is twice the estimate because synthesis settings alone
-move a count by half, and the count is that of the synthesized netlist
-(R01). The top logic came out at 8,507 cells against the estimate of 12,000
-with nothing cut, so synthesis corrected the estimate.
+move a count by half, and the count is that of the netlist synthesized for
+10.0 ns (R18). The top logic came out at 9,219 cells against the estimate of
+12,000 with nothing cut, so synthesis corrected the estimate.
 
 ==========  ==============  =============  ==============
 Level       Estimate        Ceiling        Synthesized
 ==========  ==============  =============  ==============
-mte_lane    17,000 cells    34,000 cells   18,076 cells
-mte_top     12,000 cells    24,000 cells   8,507 cells
+mte_lane    17,000 cells    34,000 cells   18,921 cells
+mte_top     12,000 cells    24,000 cells   9,219 cells
 ==========  ==============  =============  ==============
 
 2 Units
@@ -439,10 +439,17 @@ domain, its records and its counters are unaffected.
 11 Clocks, modes, gating and scan
 =================================
 
-clk_core has a period of 11.111 ns and clk_axi 22.222 ns in mode func. The
-chip's clock unit derives clk_axi from clk_core with aligned rising edges, and
-both enter at the southwest corner. In mode shift (``scan_en`` and
-``scan_mode`` = 1) the tester drives both clocks at 50 ns.
+The block is built for a 100 MHz grade: clk_core has a period of 10.0 ns
+and clk_axi 20.0 ns in mode func. The chip's clock unit derives clk_axi from
+clk_core by two, with aligned rising edges, and both enter at the southwest
+corner. In mode shift (``scan_en`` and ``scan_mode`` = 1) the tester drives
+both clocks at 50 ns. Setup uncertainty is 0.35 ns and hold uncertainty
+0.05 ns, with 5% on-chip variation on cells and wires and 10% on the SRAMs,
+which have a typical view only.
+
+At 1.5 cycles a segment (a 16-edge mask, three edge units a lane) the
+engine tests 66.7 million segments a second at 100 MHz, against 60.0 million
+at 90 MHz.
 
 Clock gates (mte_clock_gate, sky130_fd_sc_hd__sdlclkp with ``scan_en`` on its
 test enable) stop the clock of the lane vertex registers, each edge unit's
@@ -454,6 +461,95 @@ stitched by location. The top has nine chains: chains 0 to 7 each hold a part
 of the top's clk_core flops and one lane chain, and chain 8 holds the clk_axi
 flops, a lockup latch (sky130_fd_sc_hd__dlxtn) and then clk_core flops. The nine
 chains are balanced within 10%.
+
+11.1 The 90 MHz grade
+--------------------
+
+A layout that meets 100 MHz also meets the earlier 90 MHz grade (clk_core
+11.111 ns, clk_axi 22.222 ns), because no check gets tighter as the period
+grows. Cell and wire delays, clock insertion and skew do not depend on the
+period. Path class by path class:
+
+* Full-cycle paths within one clock gain the difference of the periods,
+  1.111 ns on clk_core and 2.222 ns on clk_axi.
+* The SRAMs' read paths launch at the falling edge and are captured at the
+  next rising edge, so they gain half of it, 0.556 ns.
+* Paths between clk_core and clk_axi run from one rising edge to a later
+  one, whose distance is a whole number of clk_core periods at both grades,
+  so they gain 1.111 ns or more.
+* Inputs and outputs keep their delays in ns (4.4, 11.0 and 5.5 ns), so the
+  part of the period left inside the block grows by the difference, as it
+  does for the lane's port budgets, which are also in ns.
+* Hold is checked at the launching edge, which does not move. On the
+  SRAMs' read paths it is checked half a period back, so it gains 0.556 ns.
+* The resets' 5 ns limit to their synchronizers, the lane port budgets'
+  minimum of 0.5 ns and the input delays' minimum of 0 ns are in ns and do
+  not change. Pulse widths and the SRAMs' minimum period only get easier.
+* Shift stays at 50 ns, and the static IR drop falls with the switching
+  rate.
+
+Both grades assume a 50% duty cycle of clk_core, since the SRAMs' read paths
+take its low phase: each 1% of duty-cycle error takes 0.1 ns from them at
+100 MHz. The final routed layouts of both levels are also timed at 11.111
+and 22.222 ns, at the slow and fast corners, with sign-off's parasitics
+(R19). Setup slack grew by 1.111 ns at both levels and hold did not change.
+
+11.2 Synthesis for the grade
+----------------------------
+
+Synthesis builds every sum and product for the clock that it is given and
+trades all spare time for area. For 11.111 ns it built the lane's 10-bit
+segment difference as a ripple of nine sky130_fd_sc_hd__fa_1 cells, 9.66 ns
+by its own timing and 0.77 ns within its estimate of the layout, and the
+edge units' and the margin controller's final adders as ripple chains of
+full adders at about 1 ns a stage. Those chains were the worst paths of
+release 1.2 at both levels. The layout then takes further time from them,
+which synthesis does not see: scan flops replace plain ones after the
+floorplan (0.43 ns of setup at the slow corner against about 0.25 ns), and
+registers behind a clock gate are clocked up to 0.2 ns apart.
+
+For 10.0 ns, synthesis times late paths with a derate of 1.15, 10% above
+the layout's 1.05, and builds at high effort. The product trees then end in
+prefix carry networks, with at most three full adders in a row on the worst
+paths. Of the five settings laid out (R18), this one left the most slack at
+both levels together; a fixed 0.4 ns of extra setup margin served the lane
+as well but left the top a third of the slack. No RTL was changed, so no
+proof between RTL versions is needed, and the netlists are proven equal to
+the RTL as before.
+
+11.3 Lane port budgets
+----------------------
+
+The lane's port budgets count from the mean clock arrival at its registers,
+and one set holds in all four placements. At a period P of 10.0 ns with
+setup uncertainty U of 0.35 ns, an input budget B leaves the lane
+P - U - B for its path from the pin to a register, and an output budget
+leaves it the same for its path from a register to the pin. The top's part
+was taken from the release 1.2 layout (R16) when the budgets were set, and
+is given again as measured in the 100 MHz layout (R19, ``make
+check-budgets``, worst of the four lanes). The lane's part is its own
+sign-off timing at 10 ns (R19). The following table gives the arithmetic in
+ns; each spare is that of R19.
+
+==================  ========  ========  ==========  ======  =========  ==========
+Ports               Top, R16  Top, R19  Lane needs  Budget  Top spare  Lane spare
+==================  ========  ========  ==========  ======  =========  ==========
+seg_*, vtx_* in     5.56      5.77      2.41        6.5     0.73       0.74
+seg_ready, hit_*    6.25      5.72      1.61        7.0     1.28       1.04
+rst_n in            2.93      3.80      2.71        4.0     0.20       2.94
+scan_in*, scan_en   4.01      4.03      --          6.0     1.97       --
+scan_out*           2.47      2.60      --          6.5     3.90       --
+==================  ========  ========  ==========  ======  =========  ==========
+
+The top needs the most on seg_valid, which reaches the lanes from the
+dispatcher's ready flops, and on hit_valid, which reaches the hit result
+register from lane 0. The lane needs 2.41 ns from seg_valid through its
+ready logic to a register, setup included, and 1.61 ns from its clock to
+seg_ready. Every minimum budget is 0.5 ns: the top's earliest arrival at a
+lane input, and its shortest path from a lane output, must take at least
+that long at the fast corner, which delay cells at the lane's edge or ahead
+of the capture register ensure where the wiring is shorter. The tightest
+minimum margin in R19 is 0.075 ns (u_lane3, vtx_y[7]).
 
 12 Fixed latencies
 ==================
@@ -560,14 +656,19 @@ A counter bank is written on port 0 from the channel through its west gap and
 read on port 1 from its east gap and the channel. Each SRAM's top edge lies
 0.8 um above a boundary of the global router's 6.9 um cells, where this
 macro has routed without overflow. How the router reached the macros' pins
-in the built layout is given in R16.
+in the built layout is given in R16 and R19. An SRAM pin whose driver lies
+beyond the macro's far side gets a buffer beside the pin after each repair,
+since its wire would otherwise cross the macro on met5 and break the antenna
+rule at the pin, where no diode can be placed (R19).
 
 The outline is derived from the lane row and the macro rows as follows.
 
-* The lane synthesizes to 162,796 um2 of cells (18,076 cells), 175,877 um2
-  once every flop is a scan flop. At 50% utilization and the plan's aspect of
-  665 / 645 its core is 584.20 x 603.84 um, and with its margins the lane is
-  594.32 x 614.72 um (0.365 mm2).
+* The lane is 594.32 x 614.72 um (0.365 mm2), with a core of 584.20 x
+  603.84 um. Release 1.2 sized that core for its cells at 50% utilization,
+  with the plan's aspect of 665 / 645, and the outline is kept for the
+  100 MHz grade. Synthesized for 10.0 ns the lane has 164,464 um2 of cells
+  (18,921 cells), 177,545 um2 once every flop is a scan flop, which fills
+  50.3% of the core (R18).
 * Four lanes 39.56 um apart (within the 40 um channel limit, and a whole
   number of 0.46 um sites) take 2,495.96 um. The core is 2,496.42 um wide
   (5,427 sites) with the lanes flush with its ends, and 41.86 um of edge on
@@ -617,7 +718,8 @@ edge and clk1 on its south edge). The clk_axi trunk runs beside it up the west
 strip and along the channel to the south-east. Insertion delay is at most
 6.0 ns from the corner pins to any flop or macro clock pin through both
 levels, planned as 2.7 ns of trunk at the top and 2.3 ns inside a lane, the
-lane's own figure, with 1.0 ns spare. Skew, the spread of propagated clock
+lane's own figure, with 1.0 ns spare. In the built layouts the trunk to the
+lanes' clock pins takes about 2.8 ns at ss. Skew, the spread of propagated clock
 arrival over every flop and macro clock pin of both clocks at one corner
 without derate or uncertainty, is at most 0.8 ns, planned as 0.3 ns inside a
 lane and 0.5 ns at the top.
@@ -643,23 +745,26 @@ inside a lane and 2% at the top, with 8 mW assumed per SRAM macro.
 Decap cells (sky130_fd_sc_hd__decap_3 to decap_12) are placed in the free
 rows of both levels ahead of detailed routing, where the static drop is
 largest. The amount follows from the switched capacitance of the workload
-run (R05, 90 MHz, 1.8 V at the typical corner), C_sw = P / (V^2 f). When a
+run (1.8 V at the typical corner), C_sw = P / (V^2 f). When a
 cycle's switched charge is drawn from the rail, charge sharing lowers it by
 C_sw / (C_sw + C_dec), so 9 x C_sw of decoupling holds the drop within 10%
 without help from the grid. A cell's capacitance is taken as the gate area
 of its two transistors at 8.3 fF/um2, the thin oxide's capacitance, which
 gives 55.9 fF for decap_12; this is an estimate.
 
-The following table gives the derivation at each level. The lane counts its
-switching power only, since internal power is mostly drawn and returned
-within the cells; counted in, the lane would need 461 pF, more than its free
-rows can hold beside room for repair buffers. The top counts its own cells'
-switching power and the 8 mW assumed for each SRAM macro, whose split is
-not known.
+The figures are those of the 10 ns sign-off runs, at 100 MHz (R19). Since
+C_sw is the charge switched in a cycle, it does not grow with the clock
+rate, only with the netlist. The following table gives the derivation at
+each level. The lane counts its switching power only, since internal power
+is mostly drawn and returned within the cells. The top counts its own
+cells' switching power and the 8 mW assumed for each SRAM macro, whose
+split is not known. At 100 MHz that fixed figure gives a smaller C_sw than
+at 90 MHz, and the top keeps release 1.2's 1,335 pF, which is more than its
+target.
 
 ==========  ====================  ===========  ==============  ==========================
 Level       Power counted         C_sw         Decap target    Placed
 ==========  ====================  ===========  ==============  ==========================
-mte_lane    7.27 mW switching     24.9 pF      224 pF          6,809 cells, 224.0 pF
-mte_top     3.25 mW + 5 x 8 mW    148.3 pF     1,335 pF        31,554 cells, 1,335.0 pF
+mte_lane    8.29 mW switching     25.6 pF      230 pF          7,081 cells, 230.0 pF
+mte_top     3.80 mW + 5 x 8 mW    135.2 pF     1,217 pF        31,916 cells, 1,335.0 pF
 ==========  ====================  ===========  ==============  ==========================

@@ -9,10 +9,11 @@ Runs
 
 Each run that decided something has a record beside this table, and the
 sign-off report excerpts of R03 to R05 stand beside them as text.
-runs/signoff.csv holds the figures of R16 for both levels, written by the
+runs/signoff.csv holds the figures of R19 for both levels, written by the
 sign-off command's --record option. runs/worst_paths.txt,
-runs/flat_paths.txt, runs/flat_timing.txt and runs/lane_budgets.txt are
-generated from R16. Slack is
+runs/flat_paths.txt, runs/flat_timing.txt, runs/lane_budgets.txt,
+runs/interface_slack.txt and runs/grade_90mhz.txt are generated from R19.
+From R18 on the block runs at 10.0 ns. Slack is
 setup at ss_100C_1v60 unless said; hold, overflow and DRC are given once the
 run reaches the stage that has them.
 
@@ -39,4 +40,6 @@ R14    34ad3a7  make signoff      +1.318    0      +0.091  0         0      5.30
 R15    75fdc2c  ECO, top (x3)     +0.968    0      +0.093  0         0      4.44 mm2      counter row over buffers, centred, east; centred kept
 R16    32c4355  sign-off, top     +1.025    0      +0.096  0         0      4.44 mm2      new outline: both PASS; budgets 56/56; two-slot queue
 R17    c20c47b  make signoff      +1.025    0      +0.096  0         0      4.44 mm2      release 1.2: both PASS with --release; CI 13 of 13
+R18    0f05393  sign-off, top     +0.951    0      +0.091  0         0      4.44 mm2      100 MHz: synthesis trials; lane PASS but record, top antenna
+R19    f984349  sign-off, checks  +0.761    0      +0.088  0         0      4.44 mm2      100 MHz: both PASS with --record; budgets 56/56; 90 MHz met
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================
