@@ -335,7 +335,9 @@ the request, address and data of the finding.
 ===================
 
 The plan for the 100 MHz grade was reviewed after the synthesis trials of
-R18 and before the layouts of R19. The review read the requirements, the
+R18 and before the layouts of R19. R18 had already laid out and signed off
+both levels once at 10 ns, so the review did not come before the first
+layout at the grade. The review read the requirements, the
 specification's sections 11 to 14 with the plan (the grade, the 90 MHz
 argument, the synthesis settings, the lane port budgets, the floorplan and
 the decoupling), the release 1.2 layout and its reports (R16), the

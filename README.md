@@ -16,6 +16,14 @@ and placed four times in the top (`mte_top`).
 
 ## Status
 
+**Release 1.3 is commit 0043634 (tag v1.3), the 100 MHz grade.** `make
+signoff SIGNOFF_FLAGS=--release` on a clean clone of it (run R20, 23 min)
+gave SIGNOFF PASS under the release bars of the sign-off command at both
+levels, lane and top, with nothing open and every figure equal to R19's.
+Every own check passed and rejected its bad input, `make handoff` built and
+read back the hand-off views at the grade, and CI passed 13 of 13 checks on
+the same commit.
+
 **The block is closed at a 100 MHz grade, clk_core at 10.0 ns and clk_axi at
 20.0 ns, in release 1.2's outlines, with nothing open in `signoff/pending`.**
 Whole runs of the sign-off command (`signoff`) gave SIGNOFF PASS at both
@@ -38,7 +46,7 @@ section 11.3), and all 56 figures are met in the four placements.
 
 Release 1.2 is commit c20c47b (tag v1.2), release 1.1 commit 34ad3a7 (tag
 v1.1) and release 1.0 commit 9aec1de (tag v1.0); each still builds both
-levels through top placement from its own commit. The *mulgara-mte
+levels through top placement from its own commit (R20). The *mulgara-mte
 integration notes* (in `doc/`) give the chip team the block's pins, supply
 feed, clocks, resets, scan and timing. Figures name their run in the runs
 table (in `runs/`).
