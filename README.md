@@ -70,7 +70,7 @@ table (in `runs/`).
 | Segment queue (formal, own check) | at most 2 segments, order kept | proven by k-induction; fails on both bad inputs | R16, CI |
 | Lane size | 17,000 cells estimated, 34,000 ceiling | 18,921 (EDGE_UNITS = 3) | R19 |
 | Lane utilization | -- | 54.2% (sign-off), 49.8% of the outline (floorplan check) | R19 |
-| Top logic size | 12,000 cells estimated, 24,000 ceiling | 9,210 | R19 |
+| Top logic size | 12,000 cells estimated, 24,000 ceiling | 9,210 by sign-off's count (9,219 in synthesis's report) | R19 |
 | Top utilization (own script) | -- | 12.5% of the core less macros and halos | R19 |
 | Channels between lanes | at most 40 um | 39.56 um | R19 |
 | Top units in their floorplan areas (own check) | 95% of each unit's named cells | 98.5% to 100% | R19 |
