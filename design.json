@@ -11,6 +11,7 @@
     "rtl/mte_dispatcher.v",
     "rtl/mte_hit_merge.v",
     "rtl/mte_margin_ctrl.v",
+    "rtl/mte_revision.v",
     "rtl/mte_regs.v",
     "rtl/mte_axi_slave.v",
     "rtl/mte_top.v"

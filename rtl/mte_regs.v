@@ -62,7 +62,16 @@ module mte_regs (
     output reg         irq
 );
 
-    localparam [31:0] ID_VALUE = 32'h4D544501;
+    // The revision field steps with every metal-only release
+    localparam [23:0] ID_DESIGN = 24'h4D5445;
+
+    wire [7:0] revision;
+
+    mte_revision #(
+        .VALUE (8'h01)
+    ) u_revision (
+        .revision (revision)
+    );
 
     localparam [5:0] REG_ID            = 6'd0;
     localparam [5:0] REG_CTRL          = 6'd1;
@@ -329,7 +338,7 @@ module mte_regs (
 
     always @(*) begin
         case (register_number)
-            REG_ID:            register_word = ID_VALUE;
+            REG_ID:            register_word = {ID_DESIGN, revision};
             REG_CTRL:          register_word = ctrl_word;
             REG_STATUS:        register_word = {21'd0, pass, 2'd0, rec_stored, filling, busy, clearing, idle};
             REG_IRQ_STATUS:    register_word = {30'd0, irq_error, irq_done};
