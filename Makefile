@@ -73,12 +73,13 @@ LANE_SDC = constraints/mte_lane.func.sdc constraints/mte_lane.common.sdc
 # The top reads the lane's RTL for its ports only
 TOP_RTL  = rtl/mte_reset_sync.v rtl/mte_clock_gate.v rtl/mte_sram_512x32.v \
            rtl/mte_segment_former.v rtl/mte_dispatcher.v rtl/mte_hit_merge.v \
-           rtl/mte_margin_ctrl.v rtl/mte_regs.v rtl/mte_axi_slave.v rtl/mte_lane.v rtl/mte_top.v
+           rtl/mte_margin_ctrl.v rtl/mte_revision.v rtl/mte_regs.v rtl/mte_axi_slave.v rtl/mte_lane.v rtl/mte_top.v
 TOP_SDC  = constraints/mte_top.func.sdc constraints/mte_top.common.sdc
 
 FLOW_SETUP  = flow/common/setup.tcl
 SCAN_FLOW   = flow/common/scan_twins.tcl flow/common/scan_swap.tcl
 STITCH_FLOW = flow/common/clock_tree.tcl flow/common/scan_stitch.tcl
+SPARE_FLOW  = flow/common/clock_tree.tcl flow/common/spares.tcl flow/common/spare_plan.tcl
 TIMED_FLOW  = flow/common/ideal_clock.tcl flow/common/reports.tcl
 TREE_FLOW   = flow/common/reports.tcl flow/common/clock_tree.tcl
 
@@ -121,9 +122,9 @@ TOP_FAST_LIBS = $(FAST_LIB) $(SRAM_LIB) build/mte_lane/views/mte_lane_ff_n40C_1v
 TOP_MACROS    = MACRO_LEFS="$(TOP_LEFS)" MACRO_LIBS="$(TOP_LIBS)"
 TOP_TREE      = $(TOP_MACROS) FAST_LIBS="$(TOP_FAST_LIBS)"
 
-.PHONY: all lane lane-synth lane-floorplan lane-pdn lane-scan lane-stitch lane-place lane-cts lane-route \
+.PHONY: all lane lane-synth lane-floorplan lane-pdn lane-scan lane-stitch lane-spares lane-place lane-cts lane-route \
         lane-gds lane-views lane-picture \
-        top top-synth top-floorplan top-pdn top-scan top-stitch top-place top-cts top-route top-gds \
+        top top-synth top-floorplan top-pdn top-scan top-stitch top-spares top-place top-cts top-route top-gds \
         top-picture clean FORCE
 FORCE:
 
@@ -180,8 +181,9 @@ LANE_GLOBAL_INPUTS    = flow/mte_lane/global_place.tcl $(FLOW_SETUP) $(TIMED_FLO
                         build/mte_lane/scan.odb $(SLOW_LIB)
 LANE_STITCH_INPUTS    = flow/mte_lane/stitch.tcl $(FLOW_SETUP) $(STITCH_FLOW) \
                         build/mte_lane/global_place.odb
+LANE_SPARE_INPUTS     = flow/mte_lane/spares.tcl $(FLOW_SETUP) $(SPARE_FLOW) build/mte_lane/stitch.odb
 LANE_REPAIR_INPUTS    = flow/mte_lane/repair.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(LANE_SDC) \
-                        build/mte_lane/stitch.odb $(SLOW_LIB)
+                        build/mte_lane/spares.odb $(SLOW_LIB)
 LANE_DETAIL_INPUTS    = flow/mte_lane/detail_place.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(LANE_SDC) \
                         build/mte_lane/repair.odb $(SLOW_LIB)
 
@@ -189,6 +191,7 @@ lane-floorplan: build/mte_lane/floorplan.odb
 lane-pdn:       build/mte_lane/pdn.odb
 lane-scan:      build/mte_lane/scan.odb
 lane-stitch:    build/mte_lane/stitch.odb
+lane-spares:    build/mte_lane/spares.odb
 lane-place:     build/mte_lane/placed.odb
 
 build/mte_lane/floorplan.sum: $(LANE_FLOORPLAN_INPUTS) FORCE
@@ -215,6 +218,11 @@ build/mte_lane/stitch.sum: $(LANE_STITCH_INPUTS) FORCE
 	$(call stamp,$(LANE_STITCH_INPUTS),$(LAYOUT_VERSION))
 build/mte_lane/stitch.odb build/mte_lane/scan_chains.txt &: build/mte_lane/stitch.sum
 	$(call run,build/mte_lane/logs/stitch.log,$(LANE_MACROS) $(LAYOUT) flow/mte_lane/stitch.tcl)
+
+build/mte_lane/spares.sum: $(LANE_SPARE_INPUTS) FORCE
+	$(call stamp,$(LANE_SPARE_INPUTS),$(LAYOUT_VERSION))
+build/mte_lane/spares.odb build/mte_lane/spares.txt &: build/mte_lane/spares.sum
+	$(call run,build/mte_lane/logs/spares.log,$(LANE_MACROS) $(LAYOUT) flow/mte_lane/spares.tcl)
 
 build/mte_lane/repair.sum: $(LANE_REPAIR_INPUTS) FORCE
 	$(call stamp,$(LANE_REPAIR_INPUTS),$(LAYOUT_VERSION))
@@ -344,8 +352,10 @@ TOP_GLOBAL_INPUTS    = flow/mte_top/global_place.tcl $(FLOW_SETUP) $(TIMED_FLOW)
                        build/mte_top/scan.odb $(SLOW_LIB) $(TOP_LIBS)
 TOP_STITCH_INPUTS    = flow/mte_top/stitch.tcl $(FLOW_SETUP) $(STITCH_FLOW) \
                        build/mte_top/global_place.odb build/mte_lane/scan_chains.txt $(TOP_LEFS) $(TOP_LIBS)
+TOP_SPARE_INPUTS     = flow/mte_top/spares.tcl $(FLOW_SETUP) $(SPARE_FLOW) \
+                       build/mte_top/stitch.odb $(TOP_LEFS) $(TOP_LIBS)
 TOP_REPAIR_INPUTS    = flow/mte_top/repair.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
-                       build/mte_top/stitch.odb $(SLOW_LIB) $(TOP_LIBS)
+                       build/mte_top/spares.odb $(SLOW_LIB) $(TOP_LIBS)
 TOP_DETAIL_INPUTS    = flow/mte_top/detail_place.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
                        build/mte_top/repair.odb $(SLOW_LIB) $(TOP_LIBS)
 
@@ -353,6 +363,7 @@ top-floorplan: build/mte_top/floorplan.odb
 top-pdn:       build/mte_top/pdn.odb
 top-scan:      build/mte_top/scan.odb
 top-stitch:    build/mte_top/stitch.odb
+top-spares:    build/mte_top/spares.odb
 top-place:     build/mte_top/placed.odb
 
 build/mte_top/floorplan.sum: $(TOP_FLOORPLAN_INPUTS) FORCE
@@ -379,6 +390,11 @@ build/mte_top/stitch.sum: $(TOP_STITCH_INPUTS) FORCE
 	$(call stamp,$(TOP_STITCH_INPUTS),$(LAYOUT_VERSION))
 build/mte_top/stitch.odb build/mte_top/scan_chains.txt &: build/mte_top/stitch.sum
 	$(call run,build/mte_top/logs/stitch.log,$(TOP_MACROS) $(LAYOUT) flow/mte_top/stitch.tcl)
+
+build/mte_top/spares.sum: $(TOP_SPARE_INPUTS) FORCE
+	$(call stamp,$(TOP_SPARE_INPUTS),$(LAYOUT_VERSION))
+build/mte_top/spares.odb build/mte_top/spares.txt &: build/mte_top/spares.sum
+	$(call run,build/mte_top/logs/spares.log,$(TOP_MACROS) $(LAYOUT) flow/mte_top/spares.tcl)
 
 build/mte_top/repair.sum: $(TOP_REPAIR_INPUTS) FORCE
 	$(call stamp,$(TOP_REPAIR_INPUTS),$(LAYOUT_VERSION))
@@ -538,13 +554,15 @@ include handoff.mk
 # --------------------------------------------------------------------------
 
 include formal.mk
+include release.mk
 
 # --------------------------------------------------------------------------
 # Pictures of the routed levels
 # --------------------------------------------------------------------------
 
 .PHONY: route-pictures
-route-pictures: runs/mte_lane_route.png runs/mte_top_route.png runs/mte_top_sram_pins.png
+route-pictures: runs/mte_lane_route.png runs/mte_top_route.png runs/mte_top_sram_pins.png \
+                runs/mte_lane_spares.png runs/mte_top_spares.png
 
 build/mte_lane/route_picture.sum: build/mte_lane/final.def flow/common/picture.tcl FORCE
 	$(call stamp,build/mte_lane/final.def flow/common/picture.tcl,)
@@ -565,6 +583,24 @@ runs/mte_top_sram_pins.png: build/mte_top/pin_picture.sum
 	    PICTURE_DEF=build/mte_top/final.def PICTURE_FILE=build/mte_top/sram_pins.png \
 	    PICTURE_AREA="$(PIN_ACCESS_AREA)" $(TOP_MACROS) $(PICTURE))
 	convert -limit thread $(PICTURE_THREADS) build/mte_top/sram_pins.png -resize 800x -colors 32 PNG8:$@
+
+# Spare clusters (red) and revision tie cells (blue) over the placed cells:
+# the whole lane, and the top's AXI slave and register block in the
+# south-east with the column east of u_cnt2
+SPARE_PICTURE      = python3 scripts/spare_picture.py
+TOP_REGISTER_AREA  = 1480 20 2100 640
+
+build/mte_lane/spare_picture.sum: build/mte_lane/final.def scripts/spare_picture.py $(CELL_LEF) FORCE
+	$(call stamp,build/mte_lane/final.def scripts/spare_picture.py $(CELL_LEF),)
+runs/mte_lane_spares.png: build/mte_lane/spare_picture.sum
+	$(SPARE_PICTURE) build/mte_lane/final.def build/mte_lane/spares.ppm 800 -- $(CELL_LEF)
+	convert build/mte_lane/spares.ppm -colors 32 PNG8:$@
+
+build/mte_top/spare_picture.sum: build/mte_top/final.def scripts/spare_picture.py $(CELL_LEF) $(TOP_LEFS) FORCE
+	$(call stamp,build/mte_top/final.def scripts/spare_picture.py $(CELL_LEF) $(TOP_LEFS),$(TOP_REGISTER_AREA))
+runs/mte_top_spares.png: build/mte_top/spare_picture.sum
+	$(SPARE_PICTURE) build/mte_top/final.def build/mte_top/spares.ppm 800 $(TOP_REGISTER_AREA) -- $(CELL_LEF) $(TOP_LEFS)
+	convert build/mte_top/spares.ppm -colors 32 PNG8:$@
 
 build/mte_top/route_picture.sum: build/mte_top/final.def flow/common/picture.tcl FORCE
 	$(call stamp,build/mte_top/final.def flow/common/picture.tcl,)

@@ -1,0 +1,90 @@
+# ==========================================================================
+# spares.tcl : top spare clusters and revision cells
+# ==========================================================================
+
+source flow/common/setup.tcl
+source flow/common/clock_tree.tcl
+source flow/common/spares.tcl
+
+read_db build/mte_top/stitch.odb
+
+set block    [ord::get_db_block]
+set distance [dict get $spare_distance mte_top]
+
+# --------------------------------------------------------------------------
+# Clusters
+# --------------------------------------------------------------------------
+
+# One cluster sits just south of the held groups at the middle of the lane
+# row, so that a fix on the lanes' port paths finds its spares nearest
+set held_x  {}
+set held_y  {}
+foreach inst [spare_held_cells $block] {
+    if {[regexp {^u_(hit_merge|dispatcher)\.} [$inst getName]]} {
+        lassign [spare_centre $inst] x y
+        lappend held_x $x
+        lappend held_y $y
+    }
+}
+if {![llength $held_x]} {
+    error "no held group found for the seed cluster"
+}
+set keepouts [spare_keepouts $block]
+set seed_x   [expr {([tcl::mathfunc::min {*}$held_x] + [tcl::mathfunc::max {*}$held_x]) / 2.0}]
+set seed_y   [expr {[tcl::mathfunc::min {*}$held_y] - $spare_held_margin - $spare_half_size - $spare_held_slack}]
+while {![spare_clear $seed_x $seed_y $keepouts]} {
+    set seed_y [expr {$seed_y - 2.0}]
+    if {$seed_y < [tcl::mathfunc::min {*}$held_y] - 100.0} {
+        error "no room for the seed cluster below the held groups"
+    }
+}
+set seeds [list [list $seed_x $seed_y]]
+set centres [spare_centres $block $distance 10.0 10.0 $seeds]
+
+set record [open build/mte_top/spares.txt w]
+puts $record "# Spare clusters of mte_top: number, centre x and y (um), clocks of its flops"
+set number 0
+foreach centre $centres {
+    lassign $centre x y
+    set domains [spare_domains $block $x $y $distance]
+    spare_cluster $block mte_top $number $x $y $domains
+    puts $record [format "cluster %d %.2f %.2f %s" $number $x $y [join $domains " "]]
+    incr number
+}
+puts $record "clusters $number"
+close $record
+puts "mte_top: $number spare clusters within [format %.0f $distance] um of every logic cell"
+
+# --------------------------------------------------------------------------
+# Revision cells
+# --------------------------------------------------------------------------
+
+# Each bit's tie cell goes beside the read mux gate that it drives, which
+# keeps the wire that a metal change moves short
+foreach inst [$block getInsts] {
+    if {![string match {u_regs.u_revision.*} [$inst getName]]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isInputSignal]} {
+                lappend loads [$other getInst]
+            }
+        }
+    }
+    if {[llength $loads] != 1} {
+        error "[$inst getName] drives [llength $loads] cells, not one read mux gate"
+    }
+    set load [lindex $loads 0]
+    lassign [$load getLocation] x y
+    $inst setLocation [expr {$x + [[$load getMaster] getWidth]}] $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    puts "mte_top: [$inst getName] placed beside [$load getName]"
+}
+
+write_db build/mte_top/spares.odb
