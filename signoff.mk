@@ -7,11 +7,12 @@ include tools/checks.mk
 CHECKS_OUT = build/checks
 SRAM_MODEL = tb/models/$(SRAM).v
 
-.PHONY: checks check-scan check-x check-flat check-clocks check-budgets check-budgets-table \
-        checks-bad check-scan-bad check-x-bad check-flat-bad check-clocks-bad check-budgets-bad
+.PHONY: checks check-scan check-x check-flat check-clocks check-budgets check-budgets-table check-spares \
+        checks-bad check-scan-bad check-x-bad check-flat-bad check-clocks-bad check-budgets-bad check-spares-bad
 
-checks:     check-scan check-x check-flat check-clocks check-ports check-budgets
-checks-bad: check-scan-bad check-x-bad check-flat-bad check-clocks-bad check-ports-bad check-budgets-bad
+checks:     check-scan check-x check-flat check-clocks check-ports check-budgets check-spares
+checks-bad: check-scan-bad check-x-bad check-flat-bad check-clocks-bad check-ports-bad check-budgets-bad \
+            check-spares-bad
 
 # $(call expect_failure,LOG,PATTERN): the run before it must have failed,
 # and its log must show why
@@ -309,6 +310,77 @@ check-budgets-bad: $(BUDGETS_BAD_CASE)
 	$(call expect_failure,$(BUDGETS_BAD_OUT)/make.log,^lane budgets: FAIL u_lane[0-9]+ (seg|vtx)_.* in max)
 
 # --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+# Each level's final layout against the record of its spare insertion and
+# its scan chains. The top's revision is the value set in the RTL's
+# revision wrapper. SPARE_USED_<level> may name the list of spares that a
+# metal-only change has used.
+SPARE_LEVELS          = mte_lane mte_top
+SPARE_ODB_mte_lane    = build/mte_lane/final.odb
+SPARE_ODB_mte_top     = build/mte_top/final.odb
+SPARE_RECORD_mte_lane = build/mte_lane/spares.txt
+SPARE_RECORD_mte_top  = build/mte_top/spares.txt
+SPARE_CHAINS_mte_lane = build/mte_lane/scan_chains.txt
+SPARE_CHAINS_mte_top  = build/mte_top/scan_chains.txt
+SPARE_USED_mte_lane   =
+SPARE_USED_mte_top    =
+SPARE_REVISION        = 0x01
+SPARE_LIB             = $(call CORNER_LIB,tt_025C_1v80)
+SPARES_OUT            = $(CHECKS_OUT)/spares
+
+# $(call spare_env,LEVEL,DATABASE,TABLE[,CHAINS])
+spare_env = SPARE_LEVEL=$(1) SPARE_DB=$(2) SPARE_RECORD=$(SPARE_RECORD_$(1)) \
+            SPARE_CHAINS=$(if $(4),$(4),$(SPARE_CHAINS_$(1))) SPARE_USED=$(SPARE_USED_$(1)) \
+            SPARE_LIB=$(SPARE_LIB) SPARE_REVISION=$(SPARE_REVISION) SPARE_TABLE=$(3)
+
+.PHONY: $(SPARE_LEVELS:%=check-spares-%)
+
+check-spares: $(SPARE_LEVELS:%=check-spares-%)
+
+check-spares-mte_lane: $(SPARE_ODB_mte_lane) $(SPARE_RECORD_mte_lane) $(SPARE_CHAINS_mte_lane) $(SPARE_USED_mte_lane)
+check-spares-mte_top:  $(SPARE_ODB_mte_top) $(SPARE_RECORD_mte_top) $(SPARE_CHAINS_mte_top) $(SPARE_USED_mte_top)
+
+$(SPARE_LEVELS:%=check-spares-%): check-spares-%: scripts/check_spares.tcl flow/common/spare_plan.tcl
+	@mkdir -p $(SPARES_OUT)
+	@rm -f $(SPARES_OUT)/$*.txt
+	$(call spare_env,$*,$(SPARE_ODB_$*),$(SPARES_OUT)/$*.txt) $(LAYOUT) scripts/check_spares.tcl \
+	    > $(SPARES_OUT)/$*.log 2>&1 || { grep -h '^spares ' $(SPARES_OUT)/$*.log || tail -5 $(SPARES_OUT)/$*.log; exit 1; }
+	@grep -h '^spares ' $(SPARES_OUT)/$*.log
+	@grep -q '^spares $*: .*PASS$$' $(SPARES_OUT)/$*.log
+
+# The lane's final layout with each fault below must fail, each for its own
+# reason: cluster 0 removed, a spare input cut from its tie, a spare flop on
+# a gated clock, a spare flop added to the first scan chain, and a spare
+# left free to move
+SPARES_BAD_OUT    = $(SPARES_OUT)/bad
+SPARE_FAULTS      = no_cluster untied gated_clock unfixed
+SPARE_FAULT_CHECK = $(call spare_env,mte_lane,$(2),$(SPARES_BAD_OUT)/$(1).txt,$(3)) \
+                    $(LAYOUT) scripts/check_spares.tcl > $(SPARES_BAD_OUT)/$(1).log 2>&1
+
+check-spares-bad: $(SPARE_ODB_mte_lane) $(SPARE_RECORD_mte_lane) $(SPARE_CHAINS_mte_lane) \
+                  scripts/check_spares.tcl scripts/spare_faults.tcl flow/common/spare_plan.tcl
+	@mkdir -p $(SPARES_BAD_OUT)
+	for fault in $(SPARE_FAULTS); do \
+	    FAULT=$$fault SPARE_DB=$(SPARE_ODB_mte_lane) SPARE_FAULT_DB=$(SPARES_BAD_OUT)/$$fault.odb \
+	        $(LAYOUT) scripts/spare_faults.tcl > $(SPARES_BAD_OUT)/$${fault}_fault.log 2>&1 \
+	        || { tail -5 $(SPARES_BAD_OUT)/$${fault}_fault.log; exit 1; }; \
+	done
+	! $(call SPARE_FAULT_CHECK,no_cluster,$(SPARES_BAD_OUT)/no_cluster.odb)
+	$(call expect_failure,$(SPARES_BAD_OUT)/no_cluster.log,^spares mte_lane: cluster 0 of .* has no cells in the layout: FAIL)
+	! $(call SPARE_FAULT_CHECK,untied,$(SPARES_BAD_OUT)/untied.odb)
+	$(call expect_failure,$(SPARES_BAD_OUT)/untied.log,^spares mte_lane: spare_0_nand2_2_0/A is on no net.*: FAIL)
+	! $(call SPARE_FAULT_CHECK,gated_clock,$(SPARES_BAD_OUT)/gated_clock.odb)
+	$(call expect_failure,$(SPARES_BAD_OUT)/gated_clock.log,^spares mte_lane: spare_0_sdfxtp_1_0/CLK does not reach clock port .* through the clock gate .*: FAIL)
+	! $(call SPARE_FAULT_CHECK,unfixed,$(SPARES_BAD_OUT)/unfixed.odb)
+	$(call expect_failure,$(SPARES_BAD_OUT)/unfixed.log,^spares mte_lane: spare_0_nand2_2_0 is PLACED.+not FIRM: FAIL)
+	awk 'done || /^[[:space:]]*(#|$$)/ { print; next } { print $$0 " spare_0_sdfxtp_1_0"; done = 1 }' \
+	    $(SPARE_CHAINS_mte_lane) > $(SPARES_BAD_OUT)/chained_chains.txt
+	! $(call SPARE_FAULT_CHECK,chained,$(SPARE_ODB_mte_lane),$(SPARES_BAD_OUT)/chained_chains.txt)
+	$(call expect_failure,$(SPARES_BAD_OUT)/chained.log,^spares mte_lane: spare_0_sdfxtp_1_0 is in scan chain .*: FAIL)
+
+# --------------------------------------------------------------------------
 # Records
 # --------------------------------------------------------------------------
 
@@ -317,7 +389,7 @@ check-budgets-bad: $(BUDGETS_BAD_CASE)
 FLAT_SETUP_PATHS = $(FLAT_OUT)/timing_func_ss_100C_1v60.setup.txt
 FLAT_HOLD_PATHS  = $(FLAT_OUT)/timing_func_ff_n40C_1v95.hold.txt
 
-.PHONY: flat-records path-records
+.PHONY: flat-records path-records spare-records
 
 # The five worst setup paths at ss and hold paths at ff of each level's last
 # sign-off run, in short form
@@ -358,3 +430,11 @@ flat-records:
 	  echo "Generated by scripts/flat_timing.tcl and scripts/clock_report.tcl (make check-flat check-clocks, then make flat-records). Do not edit."; \
 	  echo; grep -h '^flat .*: setup' $(FLAT_OUT)/timing_*.log; \
 	  for corner in $(CLOCK_CORNERS); do echo; cat $(FLAT_OUT)/clocks_$$corner.rpt; done; } > runs/flat_timing.txt
+
+# The spare tables of the last check-spares, one for each level
+spare-records:
+	@for level in $(SPARE_LEVELS); do \
+	    test -f $(SPARES_OUT)/$$level.txt || { echo "$(SPARES_OUT)/$$level.txt is missing: run make check-spares first"; exit 1; }; \
+	done
+	cp $(SPARES_OUT)/mte_lane.txt runs/spares_lane.txt
+	cp $(SPARES_OUT)/mte_top.txt runs/spares_top.txt
