@@ -97,10 +97,18 @@ lassign [read_netlists [dict get $options -netlists]] ports instances
 if {![dict exists $ports $top]} {
     fail "no module $top in [dict get $options -netlists]"
 }
+# Spare flops serve later fixes in metal and are in no chain. They are set
+# aside by name, and the spare check holds them to their ties.
 set netlist_flops [dict create]
+set spare_flops 0
 foreach flop [flops_below $instances $top ""] {
+    if {[string match spare_* [lindex [split $flop /] end]]} {
+        incr spare_flops
+        continue
+    }
     dict set netlist_flops $flop 1
 }
+puts "scan shift: $spare_flops spare flops set aside"
 
 # The synthesized netlists hold the same flops before scan insertion, and
 # give the reset values
