@@ -53,6 +53,19 @@ set held [concat \
     [hold_group $block {^u_dispatcher\.out_} [lane_row_middle $block seg_valid] \
         [expr {$lane_y - round(50.0 * $microns)}] 14]]
 
+# The AXI reset synchronizer's two flops sit just north of the rst_axi_n pin
+# in the west strip, so that the pin's net stays short whatever the placer
+# makes of the logic around them
+set pin_box [[$block findBTerm rst_axi_n] getBBox]
+set sync_x  [$pin_box xMin]
+set sync_y  [expr {[[$block getCoreArea] yMin] + round(2 * 2.72 * $microns)}]
+foreach inst [lsort [lmap inst [$block getInsts] {expr {[string match u_rst_axi_sync.* [$inst getName]] ? $inst : [continue]}}]] {
+    $inst setLocation $sync_x $sync_y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    set sync_y [expr {$sync_y + round(2.72 * $microns)}]
+}
+
 # Cells spread to a local density of 60% only, so that the top's logic stays
 # gathered near the macro pins and ports that it serves
 global_placement -timing_driven -density 0.60
