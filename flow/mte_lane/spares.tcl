@@ -30,6 +30,9 @@ foreach centre $centres {
 }
 puts $record "clusters $number"
 close $record
+
+# The new cells join the supply nets
+global_connect
 puts "mte_lane: $number spare clusters within [format %.0f $distance] um of every logic cell"
 
 write_db build/mte_lane/spares.odb

@@ -53,6 +53,9 @@ foreach centre $centres {
 }
 puts $record "clusters $number"
 close $record
+
+# The new cells join the supply nets
+global_connect
 puts "mte_top: $number spare clusters within [format %.0f $distance] um of every logic cell"
 
 # --------------------------------------------------------------------------
