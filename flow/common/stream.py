@@ -66,5 +66,8 @@ for metal in METAL_LAYERS:
     drawing = layout.layer(metal, DRAWING_DATATYPE)
     design.shapes(drawing).insert(design.shapes(pins))
 
-layout.write(out)
+# No write time goes into the file, so that a release rebuilds byte for byte
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"{design.name}: wrote {out}")
