@@ -62,16 +62,38 @@ set_propagated_clock [all_clocks]
 read_spef $::env(FLAT_TOP_SPEF)
 
 # Drivers without parasitics are nets without wire (open outputs, tie
-# cells at macro pins). A wrong file or instance path leaves thousands, so
-# over 1% of the nets stops the run.
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> flat_unannotated]} {
+# cells at macro pins). Spare cells' outputs are open by plan, and the spare
+# check holds them so; they are counted apart. A wrong file or instance
+# path leaves thousands of others, so over 1% of the nets stops the run.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> flat_found]} {
     flat_fail "no parasitic annotation report"
 }
+set flat_listed 0
+set flat_spare_outputs 0
+set listing 0
+foreach line [split $annotation "\n"] {
+    if {[regexp {Found \d+ unannotated drivers} $line]} {
+        set listing 1
+        continue
+    }
+    if {!$listing || ![regexp {^\s+(\S+)\s*$} $line -> driver]} {
+        continue
+    }
+    incr flat_listed
+    if {[regexp {(^|/)spare_[^/]*/[A-Z]+$} $driver]} {
+        incr flat_spare_outputs
+    }
+}
+if {$flat_listed != $flat_found} {
+    flat_fail "the annotation report lists $flat_listed of its $flat_found unannotated drivers"
+}
+set flat_unannotated [expr {$flat_found - $flat_spare_outputs}]
 set flat_nets [llength [get_nets -hierarchical *]]
 if {$flat_unannotated > 0.01 * $flat_nets} {
     flat_fail "$flat_unannotated of $flat_nets nets have no parasitics"
 }
 
 set flat_name "$::env(FLAT_MODE) $::env(FLAT_CORNER)"
-puts "flat $flat_name: [llength $lanes] lanes, $flat_nets nets, $flat_unannotated drivers without parasitics"
+puts "flat $flat_name: [llength $lanes] lanes, $flat_nets nets, $flat_unannotated drivers without parasitics\
+      and $flat_spare_outputs open spare outputs"
