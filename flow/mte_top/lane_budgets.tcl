@@ -23,10 +23,16 @@ set budget_output_max        7.0
 # Delay ahead of a register that lane outputs reach: a finer cell, whose
 # cost at ss for each ns gained at ff is lower, since long paths from other
 # lanes often end on the same register. Its slow delay allows for a slow
-# input slew.
+# input slew: behind an or3_2 at 0.38 ns it took 1.13 ns at ss, where 0.85
+# had been allowed, and broke lane 0's hit_valid maximum (R21).
 set endpoint_cell sky130_fd_sc_hd__clkdlybuf4s50_1
 set endpoint_step 0.28
-set endpoint_slow 0.85
+set endpoint_slow 1.2
+
+# Repairs after these cells, of slew and hold, can add buffers on the same
+# long paths (0.8 ns more on lane 0's hit_valid path in R21), so an
+# endpoint's room is judged with that much kept back
+set endpoint_reserve 0.8
 set budget_period            [get_property [get_clocks clk_core] period]
 set budget_setup_uncertainty 0.35
 
@@ -143,6 +149,7 @@ proc repair_lane_budgets {report} {
     # time from the pin, measured at ss) of every lane output with a path to
     # it still holds, long paths included
     set maximum [expr {$::budget_output_max - $::budget_margin}]
+    set pin_delays [dict create]
     dict for {endpoint shortfall} $endpoints {
         set count [expr {int(ceil($shortfall / $::endpoint_step))}]
         set room  $count
@@ -155,20 +162,71 @@ proc repair_lane_budgets {report} {
             }
             set used [expr {$::budget_period - $::budget_setup_uncertainty + $slow_clock - $late \
                             - [get_property [lindex $path 0] slack]}]
-            while {$room > 0 && $used + $room * $::endpoint_slow > $maximum} {
+            while {$room > 0 && $used + $room * $::endpoint_slow > $maximum - $::endpoint_reserve} {
                 incr room -1
             }
         }
         set sources_text [join [lsort -unique [dict get $sources $endpoint]] " "]
-        if {$room == 0} {
-            puts $file [format "%-40s out min short by %.3f ns, no room under the maximum (%s)" \
-                $endpoint $shortfall $sources_text]
+
+        # Where a long path from another lane leaves too little room, the
+        # delay goes at the short lanes' pins instead, each within its own
+        # maximum
+        if {$room < $count} {
+            foreach source [lsort -unique [dict get $sources $endpoint]] {
+                set needed [expr {int(ceil($shortfall / $::delay_step))}]
+                if {![dict exists $pin_delays $source] || [dict get $pin_delays $source] < $needed} {
+                    dict set pin_delays $source $needed
+                }
+            }
+            puts $file [format "%-40s out min short by %.3f ns, room for %d of %d cells, delayed at the pins (%s)" \
+                $endpoint $shortfall $room $count $sources_text]
             continue
         }
         set tag [string map {[ _ ] _ . _ $ _ / _ \\ {}} budget_$endpoint]
         lappend cells {*}[delay_pin [dict get $endpoint_pins $endpoint] $room $tag $::endpoint_cell]
         puts $file [format "%-40s out min short by %.3f ns, %d delay cells (%s)" \
             $endpoint $shortfall $room $sources_text]
+    }
+    # Delay at a lane output pin drives all the pin's loads. Each cell adds
+    # about 1.1 ns at ss to the pin's longest path, which its maximum must
+    # still hold.
+    dict for {source needed} $pin_delays {
+        set pin [get_pins $source]
+        set found 0
+        foreach output $outputs {
+            lassign $output name port output_pin slow_clock late
+            if {"$name/$port" eq $source} {
+                set found 1
+                break
+            }
+        }
+        if {!$found} {
+            error "no output record for $source"
+        }
+        set path [find_timing_paths -through $pin -path_delay max -scene $::budget_slow \
+                      -group_path_count 1 -endpoint_path_count 1]
+        set used 0.0
+        if {[llength $path]} {
+            set used [expr {$::budget_period - $::budget_setup_uncertainty + $slow_clock - $late \
+                            - [get_property [lindex $path 0] slack]}]
+        }
+        set count $needed
+        while {$count > 0 && $used + $count * $::delay_slow > $maximum} {
+            incr count -1
+        }
+        if {$count == 0} {
+            puts $file [format "%-40s out min, no room under its maximum (%.3f ns)" $source $used]
+            continue
+        }
+        set loads {}
+        foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+            if {[get_property $load direction] eq "input"} {
+                lappend loads $load
+            }
+        }
+        set tag [string map {[ _ ] _ / _} budget_$source]
+        lappend cells {*}[delay_pin $loads $count $tag]
+        puts $file [format "%-40s out min, %d delay cells at the pin" $source $count]
     }
     close $file
     foreach cell $cells {
