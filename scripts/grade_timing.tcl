@@ -43,18 +43,39 @@ set_propagated_clock [all_clocks]
 # wrongly until the file is read again
 read_spef $::env(GRADE_SPEF)
 
-# A wrong file leaves most nets without parasitics, so over 1% stops the run
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# A wrong file leaves most nets without parasitics, so over 1% stops the
+# run. Spare cells' outputs are open by plan and counted apart.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> found]} {
     grade_fail "no parasitic annotation report"
 }
+set listed 0
+set spare_outputs 0
+set listing 0
+foreach line [split $annotation "\n"] {
+    if {[regexp {Found \d+ unannotated drivers} $line]} {
+        set listing 1
+        continue
+    }
+    if {!$listing || ![regexp {^\s+(\S+)\s*$} $line -> driver]} {
+        continue
+    }
+    incr listed
+    if {[regexp {(^|/)spare_[^/]*/[A-Z]+$} $driver]} {
+        incr spare_outputs
+    }
+}
+if {$listed != $found} {
+    grade_fail "the annotation report lists $listed of its $found unannotated drivers"
+}
+set unannotated [expr {$found - $spare_outputs}]
 set nets [llength [get_nets -hierarchical *]]
 if {$unannotated > 0.01 * $nets} {
     grade_fail "$unannotated of $nets nets have no parasitics"
 }
 
 set grade_name "$::env(GRADE_LEVEL) $::env(GRADE_MODE) $::env(GRADE_CORNER)"
-puts "grade $grade_name: $nets nets, $unannotated drivers without parasitics"
+puts "grade $grade_name: $nets nets, $unannotated drivers without parasitics and $spare_outputs open spare outputs"
 
 # --------------------------------------------------------------------------
 # Slack
