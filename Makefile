@@ -181,9 +181,9 @@ LANE_GLOBAL_INPUTS    = flow/mte_lane/global_place.tcl $(FLOW_SETUP) $(TIMED_FLO
                         build/mte_lane/scan.odb $(SLOW_LIB)
 LANE_STITCH_INPUTS    = flow/mte_lane/stitch.tcl $(FLOW_SETUP) $(STITCH_FLOW) \
                         build/mte_lane/global_place.odb
-LANE_SPARE_INPUTS     = flow/mte_lane/spares.tcl $(FLOW_SETUP) $(SPARE_FLOW) build/mte_lane/stitch.odb
+LANE_SPARE_INPUTS     = flow/mte_lane/spares.tcl $(FLOW_SETUP) $(SPARE_FLOW) build/mte_lane/placed.odb
 LANE_REPAIR_INPUTS    = flow/mte_lane/repair.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(LANE_SDC) \
-                        build/mte_lane/spares.odb $(SLOW_LIB)
+                        build/mte_lane/stitch.odb $(SLOW_LIB)
 LANE_DETAIL_INPUTS    = flow/mte_lane/detail_place.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(LANE_SDC) \
                         build/mte_lane/repair.odb $(SLOW_LIB)
 
@@ -239,7 +239,7 @@ build/mte_lane/placed.odb build/mte_lane/placed.def &: build/mte_lane/detail_pla
 # --------------------------------------------------------------------------
 
 LANE_CTS_INPUTS    = flow/mte_lane/cts.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
-                     build/mte_lane/placed.odb $(SLOW_LIB) $(FAST_LIB)
+                     build/mte_lane/spares.odb $(SLOW_LIB) $(FAST_LIB)
 LANE_GROUTE_INPUTS = flow/mte_lane/global_route.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
                      build/mte_lane/cts.odb $(SLOW_LIB) $(FAST_LIB)
 LANE_DROUTE_INPUTS = flow/mte_lane/detail_route.tcl flow/common/decap.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
@@ -353,9 +353,9 @@ TOP_GLOBAL_INPUTS    = flow/mte_top/global_place.tcl $(FLOW_SETUP) $(TIMED_FLOW)
 TOP_STITCH_INPUTS    = flow/mte_top/stitch.tcl $(FLOW_SETUP) $(STITCH_FLOW) \
                        build/mte_top/global_place.odb build/mte_lane/scan_chains.txt $(TOP_LEFS) $(TOP_LIBS)
 TOP_SPARE_INPUTS     = flow/mte_top/spares.tcl $(FLOW_SETUP) $(SPARE_FLOW) \
-                       build/mte_top/stitch.odb $(TOP_LEFS) $(TOP_LIBS)
+                       build/mte_top/placed.odb $(TOP_LEFS) $(TOP_LIBS)
 TOP_REPAIR_INPUTS    = flow/mte_top/repair.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
-                       build/mte_top/spares.odb $(SLOW_LIB) $(TOP_LIBS)
+                       build/mte_top/stitch.odb $(SLOW_LIB) $(TOP_LIBS)
 TOP_DETAIL_INPUTS    = flow/mte_top/detail_place.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
                        build/mte_top/repair.odb $(SLOW_LIB) $(TOP_LIBS)
 
@@ -411,7 +411,7 @@ build/mte_top/placed.odb build/mte_top/placed.def &: build/mte_top/detail_place.
 # --------------------------------------------------------------------------
 
 TOP_CTS_INPUTS    = flow/mte_top/cts.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
-                    build/mte_top/placed.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS)
+                    build/mte_top/spares.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS)
 TOP_GROUTE_INPUTS = flow/mte_top/global_route.tcl flow/common/macro_pins.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
                     build/mte_top/cts.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS)
 TOP_DROUTE_INPUTS = flow/mte_top/detail_route.tcl flow/common/decap.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \

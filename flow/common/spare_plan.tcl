@@ -51,6 +51,11 @@ set spare_spread     {mte_lane 20.0 mte_top 25.0}
 set spare_half_size  12.0
 set spare_spacing    50.0
 
+# Distance that the plan keeps back for cells that later repair and
+# legalization move (um): a few microns in the lane, and up to 20 um at the
+# top, whose spine repair moves cells along long wires (R21)
+set spare_allowance  {mte_lane 3.0 mte_top 20.0}
+
 # Keep-outs (um): around macros, around the rows of hardened blocks with
 # their channels, around the held groups and the core reset synchronizer,
 # and along the core's edge. A centre keeps its cluster's half size more.

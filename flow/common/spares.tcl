@@ -151,13 +151,13 @@ proc spare_clear {x y keepouts} {
 
 # Logic is counted in bins. A bin is reached from a centre when its own
 # centre lies within the Manhattan distance, less the bin's Manhattan half
-# diagonal and 3 um for the cluster centroid's offset from its centre.
+# diagonal and the level's allowance for cells that move later.
 # Each cover starts from the seeds and a diamond lattice at one of eight
 # offsets, or from the seeds alone, and the candidate centre that reaches
 # the most bins not yet reached is then added until none is left. Centres other than seeds that the others make
 # redundant are dropped, latest first. The smallest cover is kept.
-proc spare_centres {block distance pitch bin seeds} {
-    set reach [expr {$distance - $bin - 3.0}]
+proc spare_centres {block distance pitch bin seeds allowance} {
+    set reach [expr {$distance - $bin - $allowance}]
 
     set core [$block getCoreArea]
     set x0 [um [$core xMin]]

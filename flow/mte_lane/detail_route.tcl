@@ -20,7 +20,7 @@ set_routing_layers -signal met1-met4
 # Nine times the switched capacitance of the workload, which holds the
 # supply within 10% while one cycle's charge is drawn (the specification,
 # section 14)
-insert_decaps 230 build/mte_lane/reports/decap.rpt
+insert_decaps 236 build/mte_lane/reports/decap.rpt
 check_placement -verbose
 
 # --------------------------------------------------------------------------

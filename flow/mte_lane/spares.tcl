@@ -6,7 +6,7 @@ source flow/common/setup.tcl
 source flow/common/clock_tree.tcl
 source flow/common/spares.tcl
 
-read_db build/mte_lane/stitch.odb
+read_db build/mte_lane/placed.odb
 
 set block    [ord::get_db_block]
 set distance [dict get $spare_distance mte_lane]
@@ -16,7 +16,7 @@ set distance [dict get $spare_distance mte_lane]
 # --------------------------------------------------------------------------
 
 set seeds {}
-set centres [spare_centres $block $distance 10.0 5.0 $seeds]
+set centres [spare_centres $block $distance 10.0 5.0 $seeds [dict get $spare_allowance mte_lane]]
 
 set record [open build/mte_lane/spares.txt w]
 puts $record "# Spare clusters of mte_lane: number, centre x and y (um), clocks of its flops"
@@ -31,8 +31,11 @@ foreach centre $centres {
 puts $record "clusters $number"
 close $record
 
-# The new cells join the supply nets
+# The new cells join the supply nets, and the design's cells are legalized
+# around them
 global_connect
+detailed_placement
+check_placement -verbose
 puts "mte_lane: $number spare clusters within [format %.0f $distance] um of every logic cell"
 
 write_db build/mte_lane/spares.odb

@@ -6,7 +6,7 @@ source flow/common/setup.tcl
 source flow/common/reports.tcl
 source flow/common/clock_tree.tcl
 
-read_db build/mte_top/placed.odb
+read_db build/mte_top/spares.odb
 read_sdc constraints/mte_top.func.sdc
 unset_case_analysis [get_ports scan_en]
 

@@ -30,9 +30,9 @@ set endpoint_step 0.28
 set endpoint_slow 1.2
 
 # Repairs after these cells, of slew and hold, can add buffers on the same
-# long paths (0.8 ns more on lane 0's hit_valid path in R21), so an
+# long paths (0.8 to 1.5 ns more on the lanes' hit_valid paths in R21), so an
 # endpoint's room is judged with that much kept back
-set endpoint_reserve 0.8
+set endpoint_reserve 1.5
 set budget_period            [get_property [get_clocks clk_core] period]
 set budget_setup_uncertainty 0.35
 

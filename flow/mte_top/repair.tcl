@@ -5,7 +5,7 @@
 source flow/common/setup.tcl
 source flow/common/reports.tcl
 
-read_db build/mte_top/spares.odb
+read_db build/mte_top/stitch.odb
 read_sdc constraints/mte_top.func.sdc
 source flow/common/ideal_clock.tcl
 

@@ -6,7 +6,7 @@ source flow/common/setup.tcl
 source flow/common/clock_tree.tcl
 source flow/common/spares.tcl
 
-read_db build/mte_top/stitch.odb
+read_db build/mte_top/placed.odb
 
 set block    [ord::get_db_block]
 set distance [dict get $spare_distance mte_top]
@@ -15,12 +15,13 @@ set distance [dict get $spare_distance mte_top]
 # Clusters
 # --------------------------------------------------------------------------
 
-# One cluster sits just south of the held groups at the middle of the lane
-# row, so that a fix on the lanes' port paths finds its spares nearest
+# One cluster sits beside the held groups at the middle of the lane row,
+# so that a fix on the lanes' port paths finds its spares nearest: south of
+# them if the spine leaves room, else west or east of them
 set held_x  {}
 set held_y  {}
 foreach inst [spare_held_cells $block] {
-    if {[regexp {^u_(hit_merge|dispatcher)\.} [$inst getName]]} {
+    if {[regexp {^u_(hit_merge\.(capture|result)|dispatcher\.out)_} [$inst getName]]} {
         lassign [spare_centre $inst] x y
         lappend held_x $x
         lappend held_y $y
@@ -30,16 +31,27 @@ if {![llength $held_x]} {
     error "no held group found for the seed cluster"
 }
 set keepouts [spare_keepouts $block]
-set seed_x   [expr {([tcl::mathfunc::min {*}$held_x] + [tcl::mathfunc::max {*}$held_x]) / 2.0}]
-set seed_y   [expr {[tcl::mathfunc::min {*}$held_y] - $spare_held_margin - $spare_half_size - $spare_held_slack}]
-while {![spare_clear $seed_x $seed_y $keepouts]} {
-    set seed_y [expr {$seed_y - 2.0}]
-    if {$seed_y < [tcl::mathfunc::min {*}$held_y] - 100.0} {
-        error "no room for the seed cluster below the held groups"
+set west     [tcl::mathfunc::min {*}$held_x]
+set east     [tcl::mathfunc::max {*}$held_x]
+set south    [tcl::mathfunc::min {*}$held_y]
+set north    [tcl::mathfunc::max {*}$held_y]
+set seed     {}
+for {set step 0} {$step <= 100 && ![llength $seed]} {incr step 2} {
+    foreach {x y} [list [expr {($west + $east) / 2.0}] [expr {$south - $step}] \
+                        [expr {$west - $step}] [expr {($south + $north) / 2.0}] \
+                        [expr {$east + $step}] [expr {($south + $north) / 2.0}]] {
+        if {[spare_clear $x $y $keepouts]} {
+            set seed [list $x $y]
+            break
+        }
     }
 }
+if {![llength $seed]} {
+    error "no room for the seed cluster beside the held groups"
+}
+lassign $seed seed_x seed_y
 set seeds [list [list $seed_x $seed_y]]
-set centres [spare_centres $block $distance 10.0 10.0 $seeds]
+set centres [spare_centres $block $distance 10.0 10.0 $seeds [dict get $spare_allowance mte_top]]
 
 set record [open build/mte_top/spares.txt w]
 puts $record "# Spare clusters of mte_top: number, centre x and y (um), clocks of its flops"
@@ -89,5 +101,9 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
     puts "mte_top: [$inst getName] placed beside [$load getName]"
 }
+
+# The design's cells are legalized around the new ones
+detailed_placement
+check_placement -verbose
 
 write_db build/mte_top/spares.odb
