@@ -432,3 +432,156 @@ table.
      - minor
      - Both texts corrected.
      - --
+
+6 Spare cells and revision
+==========================
+
+The plan for spare cells and the metal-programmable revision (specification,
+section 15, as first drafted) was reviewed before any sign-off of a layout
+with spares, but not before the first layout with spares. While the review
+ran, clusters of the drafted mix, with strength 1 gates, were laid out
+through routing at both levels as a trial, and that trial found the spare
+flops' clock pins unconnected. None of those layouts was
+signed off or kept, and the plan was changed by the findings below before
+the layouts of R21. The review read the requirements,
+the specification, the interface description, the integration notes, the
+earlier review findings, the run records and the sign-off command's notes on
+its frozen, equivalence and rtl checks and on spares, and worked the
+following cases: a spare flop used for a new status bit, a fix that needs one
+input high on a spare whose inputs share a tie low, a lane spare used by an
+ECO, a cluster in the held groups at the middle of the lane row, the revision
+bits through the read mux at 20 ns, spares against IR drop, decap and
+leakage, sign-off's rtl and equivalence checks with spare flops that the
+synthesized netlist lacks, and the base rebuilt on another machine. It also
+recomputed the distance and checked the mix, the ties, the keep-outs, the
+ECO procedure and the spare check's rules. The findings are listed in the
+following table. R21 is the first layout with spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The distance took 10 ns/pF for the spare gates, but nor2_1,
+       o21ai_1, xor2_1 and a21oi_1 rise at 21 to 23 ns/pF. At the drafted
+       100 um their output wire alone costs 0.35 to 0.40 ns and their
+       transition reaches 0.58 to 0.68 ns against the 0.5 ns limit, which no
+       metal change can mend. The distance was also taken as a radius,
+       while routes are Manhattan.
+     - serious
+     - Logic spares of strength 2. The distances are Manhattan, set from
+       the weakest spare's slew limit (125 um): 100 um in the lane and
+       200 um at the top, where a longer output wire ends in a spare buffer.
+       The limit of strength 1 source gates is stated.
+     - Specification 15.2; make check-spares on R21 (lane 92.7 um, top
+       172.0 um).
+   * - S2
+     - The ECO had no way to mend in metal a rerouted net that breaks the
+       antenna, slew or hold rules (the earlier repairs added diodes and
+       buffers), and no method for keeping every other net's wiring.
+     - serious
+     - Two diode spares in every cluster, a layer hop as the only other
+       antenna repair, no cell added or resized, every other net held by
+       the router, and the frozen check keeping the clock tree and naming
+       the changed layers.
+     - Specification 15.7; the diodes in make check-spares (R21). The
+       procedure is not rehearsed in this release.
+   * - S3
+     - A rebuild compared with the release run's databases has nothing to
+       compare with on another machine, since layouts are never
+       committed, and the tool versions were not compared.
+     - serious
+     - The release commits a manifest of the final DEF, GDS and netlists by
+       SHA-256 with keys of the tool versions, settings and thread counts.
+       make rebuild stops on other tools and compares every file.
+     - make rebuild TAG=v1.4 and make rebuild-bad (R22).
+   * - S4
+     - A spare flop took the clock of the most flops near it, so the AXI
+       slave's 157 clk_axi flops could be left with no spare flop. A
+       splice into the nearest chain could cross clocks or follow a
+       synchronizer's first stage.
+     - moderate
+     - A top cluster with flops of both clocks near gives its second flop
+       to the other clock. A splice stays between flops of its own clock
+       and never follows a first stage.
+     - make check-spares on R21: every flop within 200 um of a spare flop
+       of its clock (0 of 157 clk_axi and 0 of 1,817 clk_core beyond).
+   * - S5
+     - A fix on the lanes' seg_valid decode, with its spares 200 um away,
+       adds about 0.78 ns against the 0.73 ns that the top has spare on
+       that path. rst_n has 0.20 ns of top spare.
+     - moderate
+     - One cluster is seeded just south of the held groups. The delay that
+       a fix may add on each budgeted port path is stated, and fixes on
+       the rst_n path are not supported.
+     - Specification 15.2; cluster 0 of the top in R21.
+   * - S6
+     - Gates freed by an ECO were to be disconnected, which leaves their
+       inputs floating.
+     - moderate
+     - Freed inputs are tied to a LO output in the same change.
+     - Specification 15.7 (no ECO in this release).
+   * - S7
+     - The revision step changes mcon and met1, two masks, and forces them
+       on every metal-only release.
+     - moderate
+     - None. A fix almost always changes met1 at the spares' pins, so the
+       step rides with it. This stays a known limit.
+     - Specification 15.6.
+   * - S8
+     - A resynthesized cone holds cells that the clusters lack (nand3,
+       a22oi, and3).
+     - moderate
+     - The changed RTL is synthesized with every cell outside the mix set
+       as dont_use.
+     - Specification 15.7 (no ECO in this release).
+   * - S9
+     - The spare check would fail on every layout after an ECO, its count
+       rule had no reference, a removed cluster could leave every cell
+       still covered, the spread of the check and of the plan differed, and
+       two bad cases tried two of nine rules.
+     - moderate
+     - The check takes a list of used spares and then reports distance as
+       a figure. The count is compared with the flow's record of clusters
+       placed, which catches any removed cluster. Spread and distance
+       share the plan's values. Five bad cases.
+     - make check-spares and check-spares-bad (R21).
+   * - S10
+     - A lane fix that needs a new signal from the top has no spare lane
+       port.
+     - minor
+     - None. Ports may not change in this release. Such fixes are stated
+       as out of reach of a metal ECO.
+     - Specification 15.7.
+   * - S11
+     - The listed fixes need four or five inverters, and a cluster had
+       three.
+     - minor
+     - Three inv_2 and one inv_4, besides the buffers.
+     - The mix rule of make check-spares (R21).
+   * - S12
+     - The keep-outs left a 19.56 um strip of each lane channel open to a
+       cluster centre, and bound centres only.
+     - minor
+     - The lane row with its channels is a keep-out, centres keep a
+       cluster's half size from every keep-out, and the check applies the
+       keep-outs to every spare cell.
+     - make check-spares on R21.
+   * - S13
+     - The plan gave no figures, no naming rule, and did not say how the
+       utilization and scan figures treat spares. The lane's decap target
+       might rise with the spare flops' clock power.
+     - minor
+     - Specification 15.5 gives counts, areas, leakage, clock sinks and
+       the decap arithmetic. Spares are named spare_* and counted apart.
+     - Specification 15.5 and 14.1 (R21).
+
+The serious findings were S1, S2 and S3. The review found no fault in
+tying one input high, the tie fanout and the npc rule, the revision path
+at 20 ns, leakage, IR drop, or in the equivalence and rtl checks of the
+base design, which sign-off ran with the spares in R21.

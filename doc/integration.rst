@@ -19,8 +19,8 @@ route on met1 to met5 inside it, and every layer is closed in its abstract.
 The block is built for a 100 MHz grade: clk_core at 10.0 ns and clk_axi at
 20.0 ns. The same layout meets the earlier 90 MHz grade (section 4). The
 figures in this document come from the sign-off runs and own checks of run
-R19, made at commit f984349 on the layouts of the 100 MHz grade, unless a
-section names another run.
+R21, made at commit 2fcacc1 on the layouts of the 100 MHz grade with the
+spare cells of section 11, unless a section names another run.
 
 2 Placement and pins
 ====================
@@ -76,38 +76,38 @@ block times every path between them as synchronous. The insertion delay from
 each pin to the furthest flop or macro clock pin, through both levels, and
 the skew, the spread of arrival over every sink without derate, are given in
 the following table for the chip's clock balancing (flat timing of the
-netlists and parasitics of R19).
+netlists and parasitics of R21).
 
 =============  ================  ================  ==============
 Corner         Insertion (ns)    Earliest (ns)     Skew (ns)
 =============  ================  ================  ==============
-ss_100C_1v60   5.131             4.851             0.280
-tt_025C_1v80   2.825             2.623             0.202
-ff_n40C_1v95   1.885             1.732             0.153
+ss_100C_1v60   5.188             4.834             0.354
+tt_025C_1v80   2.865             2.571             0.294
+ff_n40C_1v95   1.914             1.689             0.225
 =============  ================  ================  ==============
 
 The limits are 6.0 ns of insertion and 0.8 ns of skew. The chip's own skew
 between the two clock pins eats the slack of the paths between the clocks,
 which is given in the following table at 10 and 20 ns. clk_axi may therefore
-arrive at most 0.26 ns before and 0.22 ns after clk_core at the block's
+arrive at most 0.24 ns before and 0.20 ns after clk_core at the block's
 pins, both bound by hold at the fast corner.
 
 ====================  ============  ============  ============  ============
 Paths                 Setup, ss     Hold, ss      Setup, ff     Hold, ff
 ====================  ============  ============  ============  ============
-clk_axi to clk_core   +1.077        +1.002        +7.055        +0.266
-clk_core to clk_axi   +4.373        +0.920        +7.916        +0.220
+clk_axi to clk_core   +1.107        +0.962        +6.993        +0.249
+clk_core to clk_axi   +4.174        +0.828        +7.943        +0.202
 ====================  ============  ============  ============  ============
 
 Both clocks must have a 50% duty cycle: the SRAMs' read data leaves them
 after the falling edge of clk_core and is registered at the next rising
 edge, and each 1% of duty-cycle error takes 0.1 ns from those paths, whose
-worst slack is +1.78 ns at ss (section 7).
+worst slack is +1.76 ns at ss (section 7).
 
 The block was also timed at the 90 MHz grade, 11.111 and 22.222 ns, on the
-same layouts and parasitics (``make grade-90``): setup +1.735 ns in the lane
-and +1.528 ns flat at ss, hold +0.118 ns and +0.088 ns at ff, each 1.111 ns
-better in setup than at 100 MHz and the same in hold.
+same layouts and parasitics (``make grade-90``): setup +1.772 ns in the lane
+and +1.772 ns flat at ss, hold +0.132 ns and +0.084 ns at ff, 1.108 and
+1.111 ns better in setup than at 100 MHz and the same in hold.
 
 5 Resets
 ========
@@ -140,7 +140,7 @@ Every flop is a scan flop (sky130_fd_sc_hd__sdfxtp) and the clock gates are
 sky130_fd_sc_hd__sdlclkp with scan_en on their test enable. In mode shift
 the tester holds scan_mode and scan_en at 1 and drives both clocks at 50 ns
 (20 MHz). The nine chains are given in the following table, from the stitch
-record of the R19 layout.
+record of the R21 layout.
 
 =======  ===============  ==========  ============================================
 Chain    Length           Clock       Order
@@ -164,23 +164,23 @@ own domain's flops and no other.
 Port budgets count from the mean clock arrival at the block's registers, and
 the drivers and loads are sky130_fd_sc_hd__buf_4 and 10 fF. The following
 table gives the budgets by interface and mode with the worst setup (ss) and
-hold (ff) slack at each interface's pins, measured flat on the R19 layouts
+hold (ff) slack at each interface's pins, measured flat on the R21 layouts
 at 10 and 20 ns (``make check-ports``, runs/interface_slack.txt). The shift
 row gives the block's worst shift setup over every path.
 
 ==================  ==========  ======  ==========================  =================
 Interface           Clock       Mode    Budget (max; min 0.0 ns)    Setup / hold slack
 ==================  ==========  ======  ==========================  =================
-Stream inputs       clk_core    func    4.4 ns in                   +1.081 / +0.168
-smp_ready           clk_core    func    4.4 ns out                  +2.141 / +0.509
-AXI inputs          clk_axi     func    11.0 ns in                  +5.489 / +0.088
-AXI outputs         clk_axi     func    11.0 ns out                 +5.296 / +0.214
-irq                 clk_core    func    5.5 ns out                  +2.485 / +0.109
-Scan inputs         clk_core    func    5.5 ns in (scan_in[8]: 11)  +1.386 / +0.128
-Scan outputs        clk_core    func    5.5 ns out                  +0.417 / +0.132
-Every port          both        shift   25.0 ns in and out          +20.481 / as func
-rst_core_n          --          func    5.0 ns to its synchronizer  +2.653 / --
-rst_axi_n           --          func    5.0 ns to its synchronizer  +4.302 / --
+Stream inputs       clk_core    func    4.4 ns in                   +1.078 / +0.226
+smp_ready           clk_core    func    4.4 ns out                  +2.509 / +0.416
+AXI inputs          clk_axi     func    11.0 ns in                  +5.537 / +0.084
+AXI outputs         clk_axi     func    11.0 ns out                 +4.680 / +0.214
+irq                 clk_core    func    5.5 ns out                  +2.516 / +0.097
+Scan inputs         clk_core    func    5.5 ns in (scan_in[8]: 11)  +1.358 / +0.240
+Scan outputs        clk_core    func    5.5 ns out                  +0.901 / +0.106
+Every port          both        shift   25.0 ns in and out          +20.483 / as func
+rst_core_n          --          func    5.0 ns to its synchronizer  +1.929 / --
+rst_axi_n           --          func    5.0 ns to its synchronizer  +3.828 / --
 ==================  ==========  ======  ==========================  =================
 
 8 SRAM models
@@ -195,9 +195,9 @@ or out of an SRAM (the segment buffers' read data, the counter banks' reads,
 increments and writes), the SRAM clock pins' share of insertion delay and
 skew, the workload power of the SRAMs (8 mW a macro assumed) and with it the
 top's IR drop and decap target. With those caveats, the read data of every
-macro reaches its first register with at least +1.784 ns at ss in the half
-cycle of 5.0 ns, and every write and address path has at least +1.730 ns
-(R19, runs/interface_slack.txt).
+macro reaches its first register with at least +1.757 ns at ss in the half
+cycle of 5.0 ns, and every write and address path has at least +1.074 ns
+(R21, runs/interface_slack.txt).
 
 9 Lane partition
 ================
@@ -228,29 +228,30 @@ an input arrives and has 2.65 ns to launch an output; the specification
 (section 11.3) derives the split. The minimum of 0.5 ns on both sides is the
 hold margin that the lane was closed with. The following table gives the
 budgets with the worst figure measured in place, from the flat timing of
-both levels' netlists and parasitics (``make check-budgets``, run R19).
+both levels' netlists and parasitics (``make check-budgets``, run R21).
 
 ==============================  =====  ======  ========  ========  ========  ========
 Ports                           Side   Budget  u_lane0   u_lane1   u_lane2   u_lane3
 ==============================  =====  ======  ========  ========  ========  ========
-segment and vertex inputs       max       6.5     5.091     5.769     5.165     5.478
-segment and vertex inputs       min       0.5     0.613     0.619     0.620     0.575
-rst_n                           max       4.0     2.967     3.797     3.437     3.410
-rst_n                           min       0.5     0.631     0.871     0.746     0.741
-scan inputs                     max       6.0     4.007     4.027     3.360     3.577
-scan inputs                     min       0.5     0.777     0.891     0.623     0.842
-seg_ready and result outputs    max       7.0     5.718     4.386     4.502     4.683
-seg_ready and result outputs    min       0.5     0.635     0.655     0.631     0.645
-scan outputs                    max       6.5     2.436     2.513     2.395     2.597
-scan outputs                    min       0.5     0.747     0.727     0.619     0.656
+segment and vertex inputs       max       6.5     5.777     5.838     6.032     5.508
+segment and vertex inputs       min       0.5     0.570     0.569     0.579     0.567
+rst_n                           max       4.0     3.252     3.170     2.995     2.971
+rst_n                           min       0.5     0.672     0.634     0.601     0.588
+scan inputs                     max       6.0     3.796     3.835     3.614     3.523
+scan inputs                     min       0.5     0.904     0.783     0.654     0.779
+seg_ready and result outputs    max       7.0     5.906     5.285     6.770     5.537
+seg_ready and result outputs    min       0.5     0.650     0.642     0.606     0.654
+scan outputs                    max       6.5     2.455     2.880     2.741     2.605
+scan outputs                    min       0.5     0.581     0.859     0.748     0.623
 ==============================  =====  ======  ========  ========  ========  ========
 
 All 56 figures of the check are met: the 40 in the table and 16 in mode
-shift, whose budget is 25 ns. The tightest margins are 0.075 ns on the
-input minimum of u_lane3 (vtx_y[7]), 0.203 ns on the rst_n maximum of
-u_lane1 and 0.731 ns on the input maximum of u_lane1 (seg_valid). Each
-lane's figures count from the mean clock arrival at its own registers, which
-lies 0.06 ns later in u_lane2 and u_lane3 than in u_lane0 and u_lane1 at ss.
+shift, whose budget is 25 ns. The tightest margins are 0.067 ns on the
+input minimum of u_lane3 (seg_y0[6]), 0.230 ns on the output maximum of
+u_lane2 (hit_valid) and 0.468 ns on the input maximum of u_lane2
+(seg_valid). Each lane's figures count from the mean clock arrival at its
+own registers, which lies 0.03 ns later in u_lane2 and u_lane3 than in
+u_lane0 and u_lane1 at ss.
 
 10 Hand-off
 ===========
@@ -283,11 +284,31 @@ sign-off command: each port delay refers to a register clock pin that the
 timer chose after the clock tree. The SRAM macro's views come from the PDK's
 sky130_sram_macros and are not part of the folder.
 
-11 Known limits
+11 Spare cells and revision
+===========================
+
+Both levels carry clusters of spare cells for functional fixes in metal
+alone (specification, section 15). Their instance names begin with
+``spare_``. Their inputs are tied, their outputs are open, and their flops
+are clock sinks of the block's own trees with no data path, so they add no
+timing path at the block's pins and need no constraint or exception in the
+chip's timing. The hand-off netlists, GDS, parasitics and the lane's
+abstract and Liberty views all describe the layouts with their spares. The spare cells are not in any scan chain. A chip-level
+check that every flop is scanned must pass them by name.
+
+The ID register (address 0x0000) reads 0x4D5445 in bits 31:8 and the layout
+revision in bits 7:0. Release 1.4 reads 0x4D544501. Each metal-only release
+of the block steps the revision by a change of its tie cells in the same
+metal layers as the fix, so software and production test can tell the
+layouts apart by reading ID after reset, with no other register or port
+involved. A release that changes the base layers keeps the revision's place
+in the register but is a new release of the block with its own number.
+
+12 Known limits
 ===============
 
 * Timing and power through the SRAMs are estimates (section 8).
-* Hold at the top's input ports is positive by only 0.088 ns (AXI, R19) at
+* Hold at the top's input ports is positive by only 0.084 ns (AXI, R21) at
   the fast corner, with a minimum input delay of 0 ns.
   A chip that drives them faster than its clock pins must add delay.
 * The decap targets rest on a gate-capacitance estimate of the kit's decap
@@ -296,4 +317,4 @@ sky130_sram_macros and are not part of the folder.
   drop was not analysed.
 * The handed-off parasitics come from the timer's own extraction with the
   kit's rules, which reads slightly more pessimistic than sign-off's (lane
-  setup +0.407 ns against +0.624 ns, R19).
+  setup +0.419 ns against +0.664 ns, R21).

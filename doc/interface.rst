@@ -139,6 +139,9 @@ The fields are given in the following table. Bits not listed read as zero.
 =============  =======  ==============  ===================================================================
 Register       Bits     Field           Meaning
 =============  =======  ==============  ===================================================================
+ID             7:0      REVISION        layout revision, 0x01 in release 1.4, stepped by every metal-only
+                                        release
+ID             31:8     DESIGN          0x4D5445
 CTRL           0        ENABLE          accept stream words and process records
 CTRL           1        IRQ_DONE_EN     raise irq on IRQ_STATUS.DONE
 CTRL           2        IRQ_ERROR_EN    raise irq on IRQ_STATUS.ERROR

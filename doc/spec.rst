@@ -463,7 +463,7 @@ flops, a lockup latch (sky130_fd_sc_hd__dlxtn) and then clk_core flops. The nine
 chains are balanced within 10%.
 
 11.1 The 90 MHz grade
---------------------
+---------------------
 
 A layout that meets 100 MHz also meets the earlier 90 MHz grade (clk_core
 11.111 ns, clk_axi 22.222 ns), because no check gets tighter as the period
@@ -752,7 +752,13 @@ without help from the grid. A cell's capacitance is taken as the gate area
 of its two transistors at 8.3 fF/um2, the thin oxide's capacitance, which
 gives 55.9 fF for decap_12; this is an estimate.
 
-The figures are those of the 10 ns sign-off runs, at 100 MHz (R19). Since
+The figures are those of the 10 ns sign-off runs with the spare cells, at
+100 MHz (R21). The spare flops' clock pins count in the lane's switching
+power. The lane places 236 pF, set from a first layout with spares that
+switched 8.46 mW. The built layout switches 8.54 mW, whose target is
+237 pF, so the lane holds 8.95 times its C_sw and the drop 10.05%, a miss
+of 0.55% on the rule. A layout at 240 pF moved the top so that two clk_axi
+leaf buffers broke the clock slew limit, and it was not kept (R21). Since
 C_sw is the charge switched in a cycle, it does not grow with the clock
 rate, only with the netlist. The following table gives the derivation at
 each level. The lane counts its switching power only, since internal power
@@ -765,6 +771,335 @@ target.
 ==========  ====================  ===========  ==============  ==========================
 Level       Power counted         C_sw         Decap target    Placed
 ==========  ====================  ===========  ==============  ==========================
-mte_lane    8.29 mW switching     25.6 pF      230 pF          7,081 cells, 230.0 pF
+mte_lane    8.54 mW switching     26.4 pF      237 pF          7,379 cells, 236.0 pF
 mte_top     3.80 mW + 5 x 8 mW    135.2 pF     1,217 pF        31,916 cells, 1,335.0 pF
 ==========  ====================  ===========  ==============  ==========================
+
+15 Spare cells and revision
+===========================
+
+Both levels carry clusters of spare cells, so that a functional fix found
+after tape-out can be made by a change in metal alone. The revision field of
+the ID register comes from tie cells, one a bit, so that the same change
+steps the revision. Spares serve no function. Every size figure counts them
+apart from the design's cells, and their instance names begin with
+``spare_``.
+
+15.1 Fixes and cell mix
+-----------------------
+
+The fixes that a block of this kind typically needs after tape-out are given
+in the following table with the cells that each takes. Every flop of the
+design is a sky130_fd_sc_hd__sdfxtp, whose reset is synchronous, so a new
+register's reset or set is a gate on its D input.
+
+==================================  ==============================================================
+Fix                                 Cells
+==================================  ==============================================================
+Register or status bit              one flop, a nand2 or nor2 and an inverter for its synchronous
+                                    reset or set term, a mux2 where it holds, an and-or-invert
+                                    gate and an inverter for its bit of the read mux
+Interrupt term                      a nand2 or nor2 for the term, an inverter into the irq sum
+Changed enable or next-state term   an and-or-invert or or-and-invert gate, a nand2 or nor2, an
+                                    inverter
+Lane result or ready term           an xor2 for a changed compare or polarity, a nand2 or nor2,
+                                    an inverter
+New load far from its driver        a buffer of strength 2 or 4, or a pair of inverters
+Rerouted net over the antenna rule  a diode beside the gate it protects
+==================================  ==============================================================
+
+A cluster holds enough for one register fix and one other fix of each kind,
+as given in the following table (areas in um2 from the cell library). The
+logic gates have strength 2, since a strength 1 and-or-invert, or-and-invert
+or xor2 gate meets the 0.5 ns slew limit at ss only up to 55 to 65 um of
+wire (section 15.2). A lane cluster has one flop, since a lane holds no
+register that software reads and a lane fix is most often a result or ready
+term. A top cluster has two. Inputs are counted with a flop's D, SCD and SCE
+and a diode's one pin.
+
+==============================  ==========  ==========  ======  =========  =========
+Cell (sky130_fd_sc_hd\_\_)      Lane count  Top count   Inputs  Area each  Leakage
+                                                        each               each (pW)
+==============================  ==========  ==========  ======  =========  =========
+inv_2                           3           3           1       3.75       4.25
+inv_4                           1           1           1       6.26       4.46
+buf_2                           1           1           1       5.01       3.93
+buf_4                           1           1           1       7.51       4.80
+nand2_2                         2           2           2       6.26       2.46
+nor2_2                          2           2           2       6.26       1.92
+a21oi_2 (and-or-invert)         1           1           3       8.76       1.79
+o21ai_2 (or-and-invert)         1           1           3       8.76       2.08
+xor2_2                          1           1           2       16.27      5.59
+mux2_1                          1           1           3       11.26      4.03
+sdfxtp_1                        1           2           3       26.28      9.60
+diode_2                         2           2           1       2.50       0.01
+conb_1 (tie)                    4           5           0       3.75       3.24
+Cluster                         21 cells    23 cells    30, 33  146.39,    70.8,
+                                                                176.42     83.6
+==============================  ==========  ==========  ======  =========  =========
+
+Leakage is the cell library's figure at the typical corner (tt, 1.80 V,
+25 C), which sign-off's power figure uses. At ss and 100 C a cluster leaks
+80 nW in the lane and 96 nW at the top.
+
+15.2 Distance from logic
+------------------------
+
+A fix moves a function onto a spare. That adds a wire from the signal's
+source to the spare and a wire from the spare to its load. Every logic cell
+lies within a Manhattan distance d of the centre of a full cluster, one whose
+cells are all present and unused, so that each wire of a fix is about d long
+(a route is at least as long as the Manhattan distance). Logic cells are the
+placed cells that compute: every cell but buffers, inverters, delay cells,
+ties, spares and physical cells, since a fix connects to the gates and flops
+around a buffered wire.
+
+Each wire must keep the 0.5 ns slew limit at ss, which no metal-only change
+can mend by resizing. The following table gives, from the cell library at
+ss with an input slew of 0.22 ns, the longest wire at 0.17 fF/um (the mean of
+met1 to met3 in the flow's wire values, plus a 2 fF pin) that each driver
+meets the limit with, and the delay that 100 and 200 um of wire add.
+
+============================  ============  ===========  ===========
+Driver (sky130_fd_sc_hd\_\_)  Longest wire  Added delay  Added delay
+                              (um)          at 100 um    at 200 um
+============================  ============  ===========  ===========
+a21oi_1, o22ai_1 (design)     55 to 65      0.40 ns      0.79 ns
+nand2_1 (design)              165           0.21 ns      0.41 ns
+a21oi_2, xor2_2 (spare)       125           0.22 ns      0.44 ns
+o21ai_2, nor2_2 (spare)       130 to 145    0.21 ns      0.43 ns
+mux2_1 (spare)                190           0.19 ns      0.35 ns
+buf_2, inv_2 (spare)          365 to 390    0.10 ns      0.19 ns
+buf_4, inv_4 (spare)          655 to 685    0.06 ns      0.12 ns
+============================  ============  ===========  ===========
+
+The distances are set from the weakest spare gate:
+
+* In the lane, d is 100 um. A spare gate's output wire then stays 20% inside
+  its 125 um slew limit, which leaves room for a route's detour, and costs
+  at most 0.22 ns. The input wire from a design gate of the nand2_1 class
+  costs about 0.21 ns.
+* At the top, d is 200 um. A fix whose output wire is longer than 100 um
+  ends in the cluster's buf_2, buf_4 or inv_4, which drive 200 um for 0.12
+  to 0.19 ns. The top's logic is spread over long bands between the macros,
+  and 100 um there would need about four times the clusters.
+* A source gate of strength 1 with and-or-invert or or-and-invert logic
+  meets the slew limit only up to 55 to 65 um. A fix that takes a signal from
+  such a gate further than that takes it from the gate's load side through a
+  spare buffer, or is judged by sign-off's slew check after the change.
+  Wire resistance adds under 5 ps at these lengths.
+
+A fix on a lane port path at the top may add no more than that path's top
+spare in the port budgets (section 11.3): 0.73 ns on seg_* and vtx_*, 1.28 ns
+on seg_ready and hit_*.
+One cluster is therefore placed beside the held groups at the middle of the
+lane row, south of them where the spine leaves room and else west or east
+of them. A fix on the lanes' rst_n path, which has 0.20 ns of top
+spare, is not supported.
+
+15.3 Placement
+--------------
+
+The clusters are placed by query after detailed placement, from the legal
+places of the cells. Logic cells are counted in bins (5 um in the lane,
+10 um at the top). Candidate centres lie on a 10 um grid clear of the
+keep-outs below. A bin is reached from a centre when its own centre lies
+within d, less the bin's Manhattan half diagonal and an allowance for cells
+that later repair and legalization move: 3 um in the lane and 20 um at the
+top, where repair of the spine's long wires moved cells that far in R21.
+Each cover starts from the seed cluster (the top's, beside the held groups)
+and a diamond lattice of
+centres at one of eight offsets, or from the seed alone, and the candidate
+that reaches the most bins not yet reached, and lies at least 50 um from
+every centre already taken, is added until every bin is reached. Centres
+that others make redundant are dropped, and the smallest cover is built.
+
+No cluster is placed in these keep-outs, each grown by the cluster's half
+size of 12 um:
+
+* a macro and the 10 um halo around it;
+* the lane row from the first lane to the last, with 10 um around it, which
+  takes in the 39.56 um channels between lanes;
+* the held groups at the middle of the lane row (the hit capture and result
+  registers and the dispatcher's segment register), the core reset
+  synchronizer and the lanes' seg_ready flops, with 20 um around them and
+  8 um more for the few microns that repair may still move them, since
+  their places set the lanes' port budgets;
+* 10 um along the core's edge.
+
+A cluster's cells are set on free sites of six rows about its centre,
+clear of taps and halos, and held there (FIRM) while the design's cells are
+legalized around them, which moves only the cells that they overlap. They lie within 20 um of the centre in the lane and
+25 um at the top, where a cluster has two more cells (Manhattan), and never
+move again, so that the base that an ECO starts from keeps them where the
+plan put them.
+
+15.4 Connection
+---------------
+
+* Each spare input is tied to the LO output of one of its cluster's tie
+  cells, at most eight inputs to a tie. The HI outputs are left open, so
+  that a fix that needs one input high moves that pin alone to a HI output
+  of the same cluster. Each tie cell keeps one site free on each side, since
+  conb_1 beside some cells breaks the npc spacing rule (npc.2, 0.27 um).
+* Spare outputs are left open.
+* A spare flop's clock pin is a leaf of the clock tree. Before the tree is
+  built it joins the ungated clock of the domain that has the most flops
+  within d of the cluster. A top cluster with flops of both domains within d
+  gives its second flop to the other clock. The tree builder then balances
+  the spare flops with the rest. A fix that uses a spare flop leaves the
+  tree's cells, places and sinks as signed off. A tied-off clock pin would
+  instead need a new load on a leaf net of the built tree, which changes
+  that leaf's delay and the skew that the base was signed off with. The cost
+  is the spare flops' sinks in the tree and their clock power (section
+  15.5).
+* Spare flops are not scanned. They are inserted after the chains are
+  stitched, with SCE, SCD and D tied low. A fix that uses one for a new
+  register splices it into a chain in metal (SCD from the chain's previous
+  flop, SCE to scan_en), only between two flops of its own clock, never
+  after a synchronizer's first stage, and records the new order for the
+  shift check. A spare flop left out of every chain costs the fault
+  coverage of its own cone.
+* Spares other than flops, and every spare tie, are marked dont_touch, so
+  that repair, buffer removal and the post-route ECO leave them. Flops are
+  left free, since a dont_touch flop stops the tree builder, and no repair
+  step removes a flop.
+* Spares are inserted after placement and its repair, before the clock
+  tree, the repairs after it and the decap cells, which then fill the free
+  rows around them. Placed before the legalization, the clusters had been
+  set among registers that then moved up to 40 um (R21).
+* A spare adds no timing path. Its inputs are constants and its outputs
+  drive nothing, so sign-off's equivalence and rtl checks need no entry for
+  it, and its flop is a clock sink with no data path.
+
+15.5 Figures
+------------
+
+The following table gives the figures of the built layouts (R21: the spare
+check's tables, runs/spares_lane.txt and runs/spares_top.txt, and sign-off's
+power). The design's cell area is every placed cell but taps, decaps, fills
+and spares.
+
+==========================================  ====================  ====================
+Figure                                      mte_lane              mte_top
+==========================================  ====================  ====================
+Clusters                                    31                    22
+Spare cells (of them flops, ties)           651 (31, 124)         506 (44, 110)
+Spare area                                  4,538 um2             3,881 um2
+Share of the design's cell area             2.44%                 2.62%
+Leakage, tt (ss and 100 C)                  2.2 nW (2.5 uW)       1.8 nW (2.1 uW)
+Spare flops on each clock                   31 clk_core           40 clk_core, 4 clk_axi
+Clock power of the spare flops, workload    0.12 mW               0.17 mW
+Farthest logic cell from a full cluster     92.7 um               172.0 um
+Farthest flop from a spare flop of its      95.6 um               172.8 um
+clock
+==========================================  ====================  ====================
+
+The share is above the 1 to 2% that such plans usually aim at. It follows
+from the distances of section 15.2, which rest on the slew limit of the
+weakest spare gate, and from the mix of section 15.1. The spare flops add
+31 sinks to the lane's tree (2,122 against 2,091) and 44 to the top's, whose
+skew stays within the plan (section 13). Their clock power is included in
+the decap targets of section 14.1, and their leakage in every power figure.
+Spares draw no current of their own on the IR-drop maps beyond leakage.
+
+15.6 Revision field
+-------------------
+
+ID bits 7:0 hold the revision, 0x01 in release 1.4, and bits 31:8 read
+0x4D5445. Each revision bit comes from a sky130_fd_sc_hd__conb_1 behind the
+revision wrapper, whose HI or LO output drives the bit's input of the
+register read mux. The eight tie cells are placed by query beside the read
+mux gates that they drive. The bits are constants, so they start no timing
+path, and a step leaves the read mux's path from the address decode to the
+read data as timed at 20 ns.
+
+A metal-only release moves the wire of each bit that changes from one
+output of its tie cell to the other. The li1 pins stay as they are, and the
+change takes mcon and met1, two masks, at the tie cell. A fix almost always
+changes met1 at the pins of the spares that it uses, so the revision step
+rides with it. A fix confined to the upper metals would need mcon and met1
+for the revision alone. The revision steps with every metal-only release,
+and the wrapper's value in the RTL steps with it in the release's patch, so
+that the RTL and the layout agree.
+
+15.7 Metal-only ECO
+-------------------
+
+A functional change after tape-out is made on the routed database of the
+release, in a stage of its own on a copy, as follows.
+
+#. The changed RTL is a patch that make applies to a copy of the release's
+   RTL. It is synthesized with every cell outside the clusters' mix set as
+   dont_use, so that the changed cones come out in the spares' cells and
+   strengths.
+#. The changed registers' fan-in cones are compared with the release's
+   netlist by register name. Each new or changed gate is mapped by query
+   onto a spare of the same cell in the nearest full cluster, with its
+   inputs moved off the ties. Gates that the change leaves unused keep their
+   places, their outputs are left open, and their inputs are tied to a LO
+   output of the nearest cluster in the same change, so that no input
+   floats.
+#. Only the nets whose pins changed are routed, with every other net held
+   as it is (each held net is made special for the session, so that the
+   router cannot move it), and the new wiring is spliced into the release's
+   database.
+#. No cell is added, moved, resized or removed. A rerouted net that breaks
+   the antenna rule takes a spare diode of its cluster, or a hop to a higher
+   metal near the gate. A slew or hold miss is mended by the choice of spare
+   and route, never by a new buffer. Every base layer (wells, implants,
+   diffusion, tap, poly, licon and li1) stays as it is. Only mcon and the
+   metal and via layers above change.
+#. The revision cells are stepped in the same change.
+#. The result is judged by sign-off's frozen check against the release's
+   database (placement, base layers, clock tree, pins and outline kept, the
+   changed metal layers named, the used spares listed), by its equivalence
+   check against the resynthesized netlist, by the full sign-off at both
+   levels, and by the spare check with the list of used spares.
+
+A fix inside the lane changes the lane's layout, and so all four placements
+at the top, the lane's abstract and Liberty views, and the flat timing
+against the lane port budgets. The budgets are checked again in every
+placement. A fix that needs a new signal between a lane and the top cannot be
+made in metal, since the lane has no spare ports. The procedure has not been
+tried on this release, since no ECO is made in it.
+
+15.8 Rebuild
+------------
+
+The final layouts of a release must rebuild exactly from its tag, since a
+metal-only ECO starts from them. The release commits a manifest
+(runs/release_manifest.txt, written by ``make manifest``) that gives the
+SHA-256 of each level's final DEF, GDS and netlist, with keys of the tool
+versions and settings and the thread counts that made them. ``make rebuild
+TAG=v1.4`` takes the tag's files alone, stops if the installed tools differ
+from the manifest's, builds both levels in build/rebuild/v1.4 at the
+pinned thread counts and compares every file with the manifest. The
+release's databases themselves are kept with the tape-out data, outside the
+repository, as the ECO's start.
+
+15.9 Spare check
+----------------
+
+``make check-spares``, part of ``make checks``, reads the final layout of
+each level and fails where the plan above is broken:
+
+* a cluster whose cells differ from the mix, are not held in place, or lie
+  more than 20 um (lane) or 25 um (top) from its centroid, and a number of
+  clusters that differs from the number that the flow placed;
+* a logic cell further than d from the nearest full cluster, and a flop
+  further than d from a spare flop of its own clock;
+* a spare cell in a keep-out;
+* a spare input that is not on a tie of its cluster, a tie that drives more
+  than eight inputs or any cell but spares, and a spare output that is
+  connected;
+* a spare flop off its clock (or behind a clock gate) or in a scan chain;
+* a spare gate or tie without dont_touch;
+* at the top, a revision cell that is missing, has both or neither output
+  connected, or gives a value other than the release's.
+
+After an ECO it takes the list of used spares, holds the rest to the same
+rules and reports the distance as a figure. ``make check-spares-bad`` runs it
+on faulty copies of the lane's layout (one cluster removed, an untied spare
+input, a spare flop on a gated clock, a spare flop in a chain, and a spare
+cell no longer held) and expects each to fail for its own reason.

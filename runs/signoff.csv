@@ -3,32 +3,32 @@ mte_lane,bench_cycles_per_segment,1.4993
 mte_lane,bench_segment_and_hit_path_cycles,9
 mte_lane,bench_segment_and_hit_read_cycles,7
 mte_lane,bench_writeback_cycles,1
-mte_lane,cell_area_um2,185181
+mte_lane,cell_area_um2,190594
 mte_lane,core_area_um2,352763
 mte_lane,die_area_um2,365340
 mte_lane,excepted_endpoints,0
 mte_lane,exceptions,1
-mte_lane,hold_slack_ns,0.118215
+mte_lane,hold_slack_ns,0.131933
 mte_lane,period_ns,10
-mte_lane,power_mw,16.8343
-mte_lane,setup_slack_ns,0.624311
+mte_lane,power_mw,17.3757
+mte_lane,setup_slack_ns,0.663513
 mte_lane,synth_cells,18921
 mte_lane,timed_endpoints,8446
-mte_lane,wire_length_um,703254
+mte_lane,wire_length_um,713221
 mte_top,bench_cycles_per_segment,1.4993
 mte_top,bench_segment_and_hit_path_cycles,9
 mte_top,bench_segment_and_hit_read_cycles,7
 mte_top,bench_writeback_cycles,1
-mte_top,cell_area_um2,148377
+mte_top,cell_area_um2,152168
 mte_top,core_area_um2,4.14206e+06
 mte_top,die_area_um2,4.4376e+06
 mte_top,excepted_endpoints,8
 mte_top,exceptions,4
-mte_top,hold_slack_ns,0.088439
+mte_top,hold_slack_ns,0.084394
 mte_top,max_delays_ns,5
 mte_top,period_ns,10
-mte_top,power_mw,146.02
-mte_top,setup_slack_ns,0.760535
-mte_top,synth_cells,9210
+mte_top,power_mw,148.519
+mte_top,setup_slack_ns,0.896779
+mte_top,synth_cells,8862
 mte_top,timed_endpoints,9247
-mte_top,wire_length_um,1.1451e+06
+mte_top,wire_length_um,1.14575e+06
