@@ -44,4 +44,5 @@ R18    0f05393  sign-off, top     +0.951    0      +0.091  0         0      4.44
 R19    f984349  sign-off, checks  +0.761    0      +0.088  0         0      4.44 mm2      100 MHz: both PASS with --record; budgets 56/56; 90 MHz met
 R20    0043634  make signoff      +0.761    0      +0.088  0         0      4.44 mm2      release 1.3: both PASS with --release; CI 13 of 13
 R21    2fcacc1  sign-off, checks  +0.897    0      +0.084  0         0      4.44 mm2      spares: both PASS with --record; lane decap miss
+R22    407b374  make signoff      +0.897    0      +0.084  0         0      4.44 mm2      release 1.4: both PASS with --release; CI 13 of 13
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================

@@ -16,15 +16,17 @@ and placed four times in the top (`mte_top`).
 
 ## Status
 
-**Release 1.4 (tag v1.4): the 100 MHz grade with spare cells and a
-metal-programmable revision in both levels, the base for metal-only ECOs.**
-Whole runs of the sign-off command (`signoff`) gave SIGNOFF PASS at both
-levels at commit 2fcacc1 (run R21, written to `runs/signoff.csv` with
-`--record`), and every own check passed and rejected its bad inputs. No
-sign-off check is open. One own target is missed, the lane's decap, 0.55%
-under its rule, which stands in `signoff/pending` (below). The release run on
-a clean clone of the tagged commit, the hand-off views, the rebuild from the
-tag and CI are recorded in R22.
+**Release 1.4 is commit 407b374 (tag v1.4): the 100 MHz grade with spare
+cells and a metal-programmable revision in both levels, the base for
+metal-only ECOs.** `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+it (run R22, 21 min) gave SIGNOFF PASS under the release bars at both
+levels, with every figure equal to R21's and no sign-off check open. Every
+own check passed and rejected its bad inputs, `make handoff` built and read
+back the views with the spares, `make rebuild TAG=v1.4` rebuilt both levels'
+final DEF, GDS and netlists byte for byte equal to the release manifest, and
+CI passed 13 of 13 checks on the same commit. One own target is missed, the
+lane's decap, 0.55% under its rule, which stands in `signoff/pending`
+(below).
 
 Both levels carry clusters of spare cells (strength 2 logic gates, inverters
 and buffers, a mux2, scan flops of the design's kind, diodes and tie cells)
@@ -80,7 +82,7 @@ table (in `runs/`).
 | Mutants | 85% of 30, 70% of 20 in control | lane 93.3% and 90%, top 96.7% and 90%, by the design's own bench alone | R21 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.4% and 98.7% | R21 |
 | Planted review faults | each caught | 9 of 9 (3 lane, 6 top) | R21 |
-| Rebuild of the release | final DEF, GDS and netlists of both levels equal to the manifest | made by the release run | R22 |
+| Rebuild of the release | final DEF, GDS and netlists of both levels equal to the manifest | all six files equal | R22 |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate, so every path that touches an SRAM, and the SRAMs' power, is an
