@@ -108,7 +108,7 @@ while CTRL.ENABLE is 0 and STATUS.IDLE is 1).
 ===============  ===============  ======  =========================================================
 Address          Name             Type    Reset
 ===============  ===============  ======  =========================================================
-0x0000           ID               RO      0x4D544501
+0x0000           ID               RO      0x4D544502
 0x0004           CTRL             RW      0
 0x0008           COMMAND          WO      0
 0x000C           STATUS           RO      see below
@@ -136,44 +136,47 @@ RO register or a counter ends with SLVERR and changes nothing.
 
 The fields are given in the following table. Bits not listed read as zero.
 
-=============  =======  ==============  ===================================================================
-Register       Bits     Field           Meaning
-=============  =======  ==============  ===================================================================
-ID             7:0      REVISION        layout revision, 0x01 in release 1.4, stepped by every metal-only
-                                        release
-ID             31:8     DESIGN          0x4D5445
-CTRL           0        ENABLE          accept stream words and process records
-CTRL           1        IRQ_DONE_EN     raise irq on IRQ_STATUS.DONE
-CTRL           2        IRQ_ERROR_EN    raise irq on IRQ_STATUS.ERROR
-COMMAND        0        CLEAR           request a counter clear with CLEAR_VALUE
-COMMAND        1        ERRORS_CLEAR    set ERRORS to zero
-COMMAND        2        PERF_CLEAR      set PERF_CYCLES and PERF_SEGMENTS to zero
-STATUS         0        IDLE            no closed record stored and no pass running
-STATUS         1        CLEARING        a counter clear is pending or running
-STATUS         2        BUSY            a pass is running or vertices are being loaded
-STATUS         3        FILLING         a record is open in the fill buffer
-STATUS         5:4      STORED          closed records waiting or in progress (0 to 2)
-STATUS         10:8     PASS            current or last pass (0 to 7)
-IRQ_STATUS     0        DONE            a record's result was written
-IRQ_STATUS     1        ERROR           a framing error was counted
-MASK_SIZE      4:0      VERTICES        NV, vertices in use, 0 to 16
-RESULT         7:0      SCALE           margin of the last record (7 fraction bits)
-RESULT         8        VALID           a record has finished since reset
-RESULT         31:16    RECORDS         records finished since reset, wrapping
-ERRORS         7:0      ORPHAN          words dropped outside a record, saturating
-ERRORS         15:8     RESTART         records restarted by FIRST, saturating
-ERRORS         23:16    OVERFLOW        records closed at 512 words, saturating
-PERF_CYCLES    31:0     CYCLES          sum of cycles from first to last dispatch, full passes
-PERF_SEGMENTS  31:0     SEGMENTS        sum of segments dispatched after the first, full passes
-LAST_RECORD    9:0      WORDS           word count of the last finished record (1 to 512)
-LAST_RECORD    27:16    OFFSET          trigger offset of the last finished record
-CLEAR_VALUE    31:0     VALUE           value written by a requested clear
-VERTEX i       13:0     X               vertex x, signed
-VERTEX i       27:16    Y               vertex y, signed
-VERTEX i       31       LAST            last vertex of its polygon
-CENTRE k       13:0     X               centre x of region k, signed
-CENTRE k       27:16    Y               centre y of region k, signed
-=============  =======  ==============  ===================================================================
+=============  =======  ===============  ===================================================================
+Register       Bits     Field            Meaning
+=============  =======  ===============  ===================================================================
+ID             7:0      REVISION         layout revision, 0x01 in release 1.4 and 0x02 in release 1.5,
+                                         stepped by every metal-only release
+ID             31:8     DESIGN           0x4D5445
+CTRL           0        ENABLE           accept stream words and process records
+CTRL           1        IRQ_DONE_EN      raise irq on IRQ_STATUS.DONE
+CTRL           2        IRQ_ERROR_EN     raise irq on IRQ_STATUS.ERROR
+CTRL           3        IRQ_OVERFLOW_EN  raise irq on IRQ_STATUS.OVERFLOW (from release 1.5)
+COMMAND        0        CLEAR            request a counter clear with CLEAR_VALUE
+COMMAND        1        ERRORS_CLEAR     set ERRORS to zero
+COMMAND        2        PERF_CLEAR       set PERF_CYCLES and PERF_SEGMENTS to zero
+STATUS         0        IDLE             no closed record stored and no pass running
+STATUS         1        CLEARING         a counter clear is pending or running
+STATUS         2        BUSY             a pass is running or vertices are being loaded
+STATUS         3        FILLING          a record is open in the fill buffer
+STATUS         5:4      STORED           closed records waiting or in progress (0 to 2)
+STATUS         10:8     PASS             current or last pass (0 to 7)
+IRQ_STATUS     0        DONE             a record's result was written
+IRQ_STATUS     1        ERROR            a framing error was counted
+IRQ_STATUS     2        OVERFLOW         a record was closed at 512 words, also with ERRORS.OVERFLOW
+                                         saturated (from release 1.5)
+MASK_SIZE      4:0      VERTICES         NV, vertices in use, 0 to 16
+RESULT         7:0      SCALE            margin of the last record (7 fraction bits)
+RESULT         8        VALID            a record has finished since reset
+RESULT         31:16    RECORDS          records finished since reset, wrapping
+ERRORS         7:0      ORPHAN           words dropped outside a record, saturating
+ERRORS         15:8     RESTART          records restarted by FIRST, saturating
+ERRORS         23:16    OVERFLOW         records closed at 512 words, saturating
+PERF_CYCLES    31:0     CYCLES           sum of cycles from first to last dispatch, full passes
+PERF_SEGMENTS  31:0     SEGMENTS         sum of segments dispatched after the first, full passes
+LAST_RECORD    9:0      WORDS            word count of the last finished record (1 to 512)
+LAST_RECORD    27:16    OFFSET           trigger offset of the last finished record
+CLEAR_VALUE    31:0     VALUE            value written by a requested clear
+VERTEX i       13:0     X                vertex x, signed
+VERTEX i       27:16    Y                vertex y, signed
+VERTEX i       31       LAST             last vertex of its polygon
+CENTRE k       13:0     X                centre x of region k, signed
+CENTRE k       27:16    Y                centre y of region k, signed
+=============  =======  ===============  ===================================================================
 
 A write of COMMAND with several bits set carries out each of them. An event
 that sets a bit of IRQ_STATUS in the cycle of a write that clears it leaves the
@@ -181,6 +184,13 @@ bit set, and an error or a pass that lands in the cycle of ERRORS_CLEAR or
 PERF_CLEAR is counted after the clear. CLEAR_VALUE can be written at any time. A write of
 MASK_SIZE with VERTICES above 16 ends with SLVERR and changes nothing.
 PERF_CYCLES and PERF_SEGMENTS wrap at 2^32.
+
+Release 1.5 adds IRQ_STATUS.OVERFLOW and CTRL.IRQ_OVERFLOW_EN and reads ID as
+0x4D544502; every other bit, port and cycle is that of release 1.4. An
+overflow sets both ERROR and OVERFLOW, and OVERFLOW is set also while
+ERRORS.OVERFLOW stays at 255. Software tells the releases apart by the
+revision (ID bits 7:0): on 0x01 bit 2 of IRQ_STATUS and bit 3 of CTRL read
+zero and writes to them are dropped.
 
 4 Access outcomes
 =================

@@ -103,8 +103,10 @@ into the fill buffer and applies these rules:
 * After a core reset, and after the engine is enabled, the former is outside
   a record, so the tail of a record cut by a reset is never stored.
 
-Every error count saturates at 255 and sets IRQ_STATUS.ERROR. A closed record
-holds its buffer until the margin controller has finished its eight passes.
+Every error count saturates at 255 and sets IRQ_STATUS.ERROR. A record
+closed at 512 words also sets IRQ_STATUS.OVERFLOW (from release 1.5,
+section 16). A closed record holds its buffer until the margin controller
+has finished its eight passes.
 
 3.3 Buffers and ready
 ---------------------
@@ -347,7 +349,9 @@ vertex's region.
 After pass 7 the controller frees the buffer, writes the result to
 RESULT.SCALE, increments RESULT.RECORDS, copies the record's word count and
 offset to LAST_RECORD, and sets IRQ_STATUS.DONE. ``irq`` is high while any bit
-of IRQ_STATUS is set together with its enable in CTRL.
+of IRQ_STATUS is set together with its enable in CTRL (DONE with
+IRQ_DONE_EN, ERROR with IRQ_ERROR_EN and, from release 1.5, OVERFLOW with
+IRQ_OVERFLOW_EN).
 
 8.3 Enable and disable
 ----------------------
@@ -1006,7 +1010,8 @@ Spares draw no current of their own on the IR-drop maps beyond leakage.
 15.6 Revision field
 -------------------
 
-ID bits 7:0 hold the revision, 0x01 in release 1.4, and bits 31:8 read
+ID bits 7:0 hold the revision, 0x01 in release 1.4 and 0x02 in release 1.5,
+and bits 31:8 read
 0x4D5445. Each revision bit comes from a sky130_fd_sc_hd__conb_1 behind the
 revision wrapper, whose HI or LO output drives the bit's input of the
 register read mux. The eight tie cells are placed by query beside the read
@@ -1103,3 +1108,129 @@ rules and reports the distance as a figure. ``make check-spares-bad`` runs it
 on faulty copies of the lane's layout (one cluster removed, an untied spare
 input, a spare flop on a gated clock, a spare flop in a chain, and a spare
 cell no longer held) and expects each to fail for its own reason.
+
+16 Release 1.5: overflow interrupt in metal
+============================================
+
+Release 1.5 adds one interrupt source to the register block. It is made in
+metal alone on release 1.4's layouts, by the procedure of section 15.7, from
+the top's spare cells. The lane is release 1.4's, byte for byte. This
+section was written before the RTL change.
+
+16.1 Function
+-------------
+
+* IRQ_STATUS bit 2 is OVERFLOW, write one to clear, 0 after reset. It is set
+  in the cycle in which the segment former closes a record at 512 words
+  (section 3.2). That is the event that counts ERRORS.OVERFLOW, and it sets
+  the bit also when that count has saturated at 255.
+* A write of 1 to IRQ_STATUS bit 2 clears OVERFLOW. An overflow in the cycle
+  of that write leaves the bit set, as for DONE and ERROR.
+* ERROR keeps its meaning: every framing error sets it, an overflow
+  included, so an overflow sets both bits.
+* CTRL bit 3 is IRQ_OVERFLOW_EN, read and write, 0 after reset. While it is
+  1, ``irq`` is raised on IRQ_STATUS.OVERFLOW. ``irq`` stays registered, and
+  the new term has the timing of the other two: ``irq`` rises in the cycle
+  after both the bit and its enable are 1, and falls in the cycle after
+  either is 0.
+* A core reset clears both new bits, as it clears the other bits of CTRL and
+  IRQ_STATUS.
+* ID reads 0x4D544502: the revision is 0x02.
+* Nothing else changes: no port, no other register bit, no cycle of any other
+  behaviour, and no file of the lane.
+
+16.2 Patch
+----------
+
+The RTL change lies in the register block and in the value of its revision
+wrapper (0x01 to 0x02). The registers that it touches, by their names in the
+netlist, are:
+
+* ``u_regs.irq_overflow``, the new status bit, and
+  ``u_regs.ctrl_irq_overflow_enable``, the new enable: two new clk_core
+  registers, each with its synchronous reset as a gate on its D input
+  (section 15.1);
+* ``u_regs.irq``, whose next state gains the term OVERFLOW and
+  IRQ_OVERFLOW_EN;
+* ``u_regs.ack_rdata[2]`` and ``u_regs.ack_rdata[3]``, the read data bits
+  that return IRQ_STATUS.OVERFLOW and CTRL.IRQ_OVERFLOW_EN;
+* revision bits 0 and 1, which change at their tie cells alone (bit 0 from
+  HI to LO, bit 1 from LO to HI) and touch no gate.
+
+The read data bits are one-cycle paths from the AXI slave's request
+registers (clk_axi) and the register block's own registers to the clk_core
+read data register; the clocks' rising edges are aligned, so both kinds are
+timed over one clk_core period at the grade. The irq term is a path of one
+clk_core period between registers of the register block.
+
+16.3 ECO stages
+---------------
+
+The change is made by scripted stages, each of which reads the one before
+and finds cells and nets by query, never by coordinates typed into a script.
+
+#. **Base.** Release 1.4's final layouts are built from its commit's
+   committed files alone and compared with its manifest (section 15.8). The
+   lane's layout and views are then release 1.4's. The top's final database
+   is the start of the ECO and of the frozen check.
+#. **Patch netlist.** The new RTL of the top is synthesized with every cell
+   outside the clusters' mix set (section 15.1) as dont_use. The mix set's
+   flop is sdfxtp_1; synthesis maps a register to its scan-less twin
+   dfxtp_1, as for the base, and the spare that takes it is an sdfxtp_1 with
+   SCE low in function. This netlist is also sign-off's synthesized netlist
+   of the new RTL for its equivalence check.
+#. **Cone comparison.** Both netlists are simulated on the same random
+   values of their common inputs: ports, register outputs and macro outputs,
+   paired by name, with scan_en and scan_mode at 0 and the revision step
+   applied to the base. A register whose next-state function differs, or
+   that exists only in the new netlist, is changed. Its fan-in cone in the
+   new netlist is walked from its D input towards its sources, and stops at
+   each net whose values equal those of a net of the base (that net is then
+   used as it is) and at register outputs. Every gate passed on the way is a
+   new gate. The equivalence check after the change proves what the
+   simulation only suggests.
+#. **Spare mapping.** Each new gate takes an unused spare of its own cell,
+   and each new register an unused spare flop on clk_core. The spare is
+   taken from the cluster nearest (Manhattan) to the centroid of the pins
+   that the gate connects to in the base: its source drivers and its loads.
+   New gates are mapped from the register back, so that a gate's loads are
+   placed before it. A spare's input that the patch leaves unused stays on
+   its tie.
+#. **Freed gates.** A gate of the base whose output no longer drives
+   anything after the change is freed, with every gate behind it that
+   drove only freed gates. Its output is left open and each of its inputs is
+   moved to the LO output of a tie of the nearest cluster that has room
+   (eight inputs a tie), in the same change.
+#. **Revision.** The nets of the revision bits that change move from one
+   output of their tie cell to the other.
+#. **Scan.** Each new register is spliced into a scan chain between two
+   clk_core flops that follow each other in the chain, neither of them a
+   synchronizer stage, where the splice adds the least wire: SCD from the
+   first flop's output, its output to the second flop's SCD, SCE to the
+   scan enable net of the first flop. The new chain order is written for the
+   shift check, and the chains stay within 10% of each other in length.
+#. **Routing.** Only the nets whose pins changed are routed. Every other
+   net is held: in a scratch session its wiring is made special wiring, so
+   that the router sees it as fixed metal and cannot move it. The changed
+   nets are routed globally and in detail there, and their wiring is then
+   spliced into the release's database. No cell is added, moved, resized or
+   removed. A rerouted net that breaks the antenna rule is mended by a spare
+   diode of the nearest cluster or a hop to a higher metal; a slew or hold
+   miss by the choice of spare and route, never by a new buffer.
+#. **Change table.** The stage writes each used spare (cluster, cell, new
+   function, distance from its sources and to its loads), each changed net
+   with its routed length, and the layers that the change uses.
+
+16.4 Judgement
+--------------
+
+The change is judged by sign-off's frozen check against the rebuilt release
+1.4 top (ports, base layers, clock tree, pins, pin order and outline kept,
+and only the layers that the change uses named), by its equivalence check
+against the patch netlist, which must be a full proof, and by its rtl check
+against the new RTL; by the full sign-off of both levels with the release
+bars; and by every own check: flat timing at both corners and in shift,
+insertion and skew, lane budgets, SRAM paths, the 90 MHz grade, scan shift
+with the new order, the spare check with the list of used spares, DRC, LVS,
+antenna and IR drop. The testbench gets tests for each rule of section 16.1
+and runs on the top's final netlist in gate simulation too.
