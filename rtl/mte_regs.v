@@ -68,7 +68,7 @@ module mte_regs (
     wire [7:0] revision;
 
     mte_revision #(
-        .VALUE (8'h01)
+        .VALUE (8'h02)
     ) u_revision (
         .revision (revision)
     );
@@ -136,6 +136,7 @@ module mte_regs (
     reg         ctrl_enable;
     reg         ctrl_irq_done_enable;
     reg         ctrl_irq_error_enable;
+    reg         ctrl_irq_overflow_enable;
 
     wire        mask_writable   = !ctrl_enable && idle;
 
@@ -222,6 +223,7 @@ module mte_regs (
     reg  [31:0] clear_value_register;
     reg         irq_done;
     reg         irq_error;
+    reg         irq_overflow;
     reg  [7:0]  result_scale;
     reg         result_valid;
     reg  [15:0] result_records;
@@ -234,11 +236,11 @@ module mte_regs (
     wire        clearing      = clear_req || clear_busy;
     wire        clear_allowed = idle && !clearing;
 
-    wire [31:0] ctrl_word       = {29'd0, ctrl_irq_error_enable, ctrl_irq_done_enable, ctrl_enable};
+    wire [31:0] ctrl_word       = {28'd0, ctrl_irq_overflow_enable, ctrl_irq_error_enable, ctrl_irq_done_enable, ctrl_enable};
     wire [31:0] ctrl_merged     = merge_bytes(ctrl_word, req_wdata, req_wstrb);
     wire [31:0] clear_merged    = merge_bytes(clear_value_register, req_wdata, req_wstrb);
     wire [7:0]  command_bits    = req_wstrb[0] ? req_wdata[7:0] : 8'd0;
-    wire [1:0]  irq_clear_bits  = req_wstrb[0] ? req_wdata[1:0] : 2'd0;
+    wire [2:0]  irq_clear_bits  = req_wstrb[0] ? req_wdata[2:0] : 3'd0;
 
     wire        register_write  = write_start && register_page;
     wire        ctrl_write      = register_write && register_number == REG_CTRL;
@@ -250,13 +252,14 @@ module mte_regs (
     wire        errors_clear    = command_write && command_bits[1];
 
     // Written bits outside the fields are dropped
-    wire [71:0] unused_write_bits = {vertex_merged[30:28], vertex_merged[15:14], centre_merged[31:28], centre_merged[15:14], size_merged[31:5], ctrl_merged[31:3], command_bits[7:3]};
+    wire [70:0] unused_write_bits = {vertex_merged[30:28], vertex_merged[15:14], centre_merged[31:28], centre_merged[15:14], size_merged[31:5], ctrl_merged[31:4], command_bits[7:3]};
 
     always @(posedge clk_core) begin
         if (!rst_n) begin
             ctrl_enable           <= 1'b0;
             ctrl_irq_done_enable  <= 1'b0;
             ctrl_irq_error_enable <= 1'b0;
+            ctrl_irq_overflow_enable <= 1'b0;
             clear_value_register  <= 32'd0;
             clear_req             <= 1'b0;
             perf_clear            <= 1'b0;
@@ -265,6 +268,7 @@ module mte_regs (
                 ctrl_enable           <= ctrl_merged[0];
                 ctrl_irq_done_enable  <= ctrl_merged[1];
                 ctrl_irq_error_enable <= ctrl_merged[2];
+                ctrl_irq_overflow_enable <= ctrl_merged[3];
             end
             if (clear_value_write) begin
                 clear_value_register <= clear_merged;
@@ -282,6 +286,7 @@ module mte_regs (
         if (!rst_n) begin
             irq_done       <= 1'b0;
             irq_error      <= 1'b0;
+            irq_overflow   <= 1'b0;
             result_scale   <= 8'd0;
             result_valid   <= 1'b0;
             result_records <= 16'd0;
@@ -302,6 +307,13 @@ module mte_regs (
                 irq_error <= 1'b1;
             end else if (irq_write && irq_clear_bits[1]) begin
                 irq_error <= 1'b0;
+            end
+            // Release 1.5: a record closed at 512 words, also with its
+            // count saturated
+            if (err_overflow) begin
+                irq_overflow <= 1'b1;
+            end else if (irq_write && irq_clear_bits[2]) begin
+                irq_overflow <= 1'b0;
             end
         end
     end
@@ -326,7 +338,8 @@ module mte_regs (
         if (!rst_n) begin
             irq <= 1'b0;
         end else begin
-            irq <= (irq_done && ctrl_irq_done_enable) || (irq_error && ctrl_irq_error_enable);
+            irq <= (irq_done && ctrl_irq_done_enable) || (irq_error && ctrl_irq_error_enable) ||
+                   (irq_overflow && ctrl_irq_overflow_enable);
         end
     end
 
@@ -341,7 +354,7 @@ module mte_regs (
             REG_ID:            register_word = {ID_DESIGN, revision};
             REG_CTRL:          register_word = ctrl_word;
             REG_STATUS:        register_word = {21'd0, pass, 2'd0, rec_stored, filling, busy, clearing, idle};
-            REG_IRQ_STATUS:    register_word = {30'd0, irq_error, irq_done};
+            REG_IRQ_STATUS:    register_word = {29'd0, irq_overflow, irq_error, irq_done};
             REG_MASK_SIZE:     register_word = size_word;
             REG_RESULT:        register_word = {result_records, 7'd0, result_valid, result_scale};
             REG_ERRORS:        register_word = {8'd0, errors_overflow, errors_restart, errors_orphan};
