@@ -1183,18 +1183,31 @@ and finds cells and nets by query, never by coordinates typed into a script.
    values of their common inputs: ports, register outputs and macro outputs,
    paired by name, with scan_en and scan_mode at 0 and the revision step
    applied to the base. A register whose next-state function differs, or
-   that exists only in the new netlist, is changed. Its fan-in cone in the
-   new netlist is walked from its D input towards its sources, and stops at
-   each net whose values equal those of a net of the base (that net is then
-   used as it is) and at register outputs. Every gate passed on the way is a
-   new gate. The equivalence check after the change proves what the
-   simulation only suggests.
-#. **Spare mapping.** Each new gate takes an unused spare of its own cell,
-   and each new register an unused spare flop on clk_core. The spare is
-   taken from the cluster nearest (Manhattan) to the centroid of the pins
-   that the gate connects to in the base: its source drivers and its loads.
-   New gates are mapped from the register back, so that a gate's loads are
-   placed before it. A spare's input that the patch leaves unused stays on
+   that exists only in the new netlist, is changed. Random values seldom
+   reach an address decode, so every register of the register block is also
+   compared by an SMT solver, and so is every net that the walk below takes
+   from the base.
+#. **Patch cones.** The smallest patch is found in one of two ways.
+   A changed register whose new next state equals its old one while the new
+   registers are 0 takes the form old or (new register and c1 and c2), where
+   c1 and c2 are nets of the base (or the other new register) found by
+   simulation around a solver's model of the difference and then proved.
+   The old D net is kept and feeds the new gates (a nand2, two inverters and
+   an a21oi), so no gate of the base is freed. Any other cone is walked in
+   the new netlist from its D input towards its sources, and stops at each
+   net that the solver proves equal to a net of the base, and at register
+   outputs. Of equal base nets the one driven nearest the changed registers
+   is taken. Every gate passed on the way is a new gate. The equivalence
+   check after the change proves the whole.
+#. **Spare mapping.** Each new register takes an unused spare flop on
+   clk_core nearest the centroid of what it connects to. The gates of each
+   changed register go to one cluster that has all their cells free, the one
+   with the least Manhattan distance to the pins that they connect to in the
+   base; a gate that fits no such cluster takes the nearest free spare of its
+   cell. A new net whose loads lie further from its driver than that
+   driver's slew reach (section 15.2, less a fifth for detours) ends in a
+   spare buf_4 or buf_2 of the driver's cluster, which takes the loads
+   further than 30 um. A spare's input that the patch leaves unused stays on
    its tie.
 #. **Freed gates.** A gate of the base whose output no longer drives
    anything after the change is freed, with every gate behind it that
