@@ -1,5 +1,5 @@
 # ==========================================================================
-# release.mk : release manifest and rebuild of a tagged release
+# release.mk : release manifest, release table and rebuild
 # ==========================================================================
 
 .PHONY: manifest rebuild rebuild-bad
@@ -26,49 +26,93 @@ manifest: $(MANIFEST_FILES)
 	@cat $(MANIFEST)
 
 # --------------------------------------------------------------------------
+# Release table
+# --------------------------------------------------------------------------
+
+# A commit cannot name its own hash, so the releases are listed in a table
+# that stands outside them.
+RELEASE_TABLE = runs/releases.txt
+
+# $(call release_commit,1.4) gives the release's full commit hash, and
+# $(call release_manifest,1.4) the path of the manifest in that commit. Both
+# are empty for a release that the table lacks, and the manifest also for a
+# release made before manifests.
+release_commit   = $(shell awk '$$1 == "$(1)" { print $$2 }' $(RELEASE_TABLE))
+release_manifest = $(shell awk '$$1 == "$(1)" && $$3 != "-" { print $$3 }' $(RELEASE_TABLE))
+
+# Commits are read from this git directory. A tree exported without .git
+# (a rebuild folder) must be given it.
+ifndef RELEASE_GIT
+RELEASE_GIT := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
+endif
+RELEASE_GIT_CMD = git --git-dir=$(RELEASE_GIT)
+
+# --------------------------------------------------------------------------
 # Rebuild
 # --------------------------------------------------------------------------
 
-# make rebuild TAG=v1.4 takes the tag's committed files alone, builds its
-# final layouts in build/rebuild/TAG with the thread counts that the tag
-# pins, and compares them with the tag's manifest. The tools must be those
-# of the manifest. Releases made before the manifest build with
-# REBUILD_COMPARE=no, which says plainly that nothing was compared.
-TAG             ?=
-REBUILD_DIR      = build/rebuild/$(TAG)
-REBUILD_GOALS   ?= lane-gds top-gds
-REBUILD_COMPARE ?= yes
+# make rebuild RELEASE=1.4 takes the release's commit from the table, and
+# make rebuild COMMIT=407b374 any commit that git knows (TAG= is the same as
+# COMMIT=). The commit's files alone are built in build/rebuild/NAME with
+# the thread counts that it pins, and compared with its manifest. The tools
+# must be those of the manifest. Releases made before the manifest build
+# with REBUILD_COMPARE=no, which says plainly that nothing was compared.
+RELEASE          ?=
+TAG              ?=
+COMMIT           ?= $(TAG)
+REBUILD_NAME      = $(or $(RELEASE),$(COMMIT))
+REBUILD_COMMIT    = $(if $(RELEASE),$(call release_commit,$(RELEASE)),$(COMMIT))
+REBUILD_MANIFEST  = $(if $(RELEASE),$(call release_manifest,$(RELEASE)),$(MANIFEST))
+REBUILD_DIR       = build/rebuild/$(REBUILD_NAME)
+REBUILD_GOALS    ?= lane-gds top-gds
+REBUILD_COMPARE  ?= yes
 
 rebuild:
-	@test -n "$(TAG)" || { echo "rebuild: name the release, e.g. TAG=v1.4"; exit 1; }
-	@git rev-parse --verify --quiet "$(TAG)^{commit}" > /dev/null || { echo "rebuild: no tag $(TAG)"; exit 1; }
+	@test -n "$(REBUILD_NAME)" || { echo "rebuild: name a release (RELEASE=1.4) or a commit (COMMIT=407b374)"; exit 1; }
+	@test -z "$(RELEASE)" -o -z "$(COMMIT)" || { echo "rebuild: give RELEASE or COMMIT, not both"; exit 1; }
+	@test -n "$(RELEASE_GIT)" || { echo "rebuild: no git directory here, give RELEASE_GIT"; exit 1; }
+	@test -n "$(REBUILD_COMMIT)" || { echo "rebuild: no release $(RELEASE) in $(RELEASE_TABLE)"; exit 1; }
+	@$(RELEASE_GIT_CMD) rev-parse --verify --quiet "$(REBUILD_COMMIT)^{commit}" > /dev/null || \
+	    { echo "rebuild: no commit $(REBUILD_COMMIT) in $(RELEASE_GIT)"; exit 1; }
+	@echo "rebuild $(REBUILD_NAME): commit $$($(RELEASE_GIT_CMD) rev-parse "$(REBUILD_COMMIT)^{commit}")"
+
+	@if [ "$(REBUILD_COMPARE)" = yes ]; then \
+	    test -n "$(REBUILD_MANIFEST)" || \
+	        { echo "rebuild: release $(RELEASE) has no manifest and builds only with REBUILD_COMPARE=no"; exit 1; }; \
+	    $(RELEASE_GIT_CMD) cat-file -e "$(REBUILD_COMMIT):$(REBUILD_MANIFEST)" 2> /dev/null || \
+	        { echo "rebuild: $(REBUILD_NAME) holds no $(REBUILD_MANIFEST)"; exit 1; }; \
+	    $(TOOL_KEYS) | cmp -s - <($(RELEASE_GIT_CMD) show "$(REBUILD_COMMIT):$(REBUILD_MANIFEST)" | grep '^tools ') || \
+	        { echo "rebuild: the installed tools or thread counts differ from $(REBUILD_NAME)'s manifest: FAIL"; exit 1; }; \
+	fi
+
 	rm -rf $(REBUILD_DIR)
 	mkdir -p $(REBUILD_DIR)
-	git archive $(TAG) | tar -x -C $(REBUILD_DIR)
+	$(RELEASE_GIT_CMD) archive $(REBUILD_COMMIT) | tar -x -C $(REBUILD_DIR)
+
+# The export has no .git, so the release's own rules that read older
+# commits are given this checkout's git directory
+	$(MAKE) -C $(REBUILD_DIR) --no-print-directory RELEASE_GIT=$(RELEASE_GIT) $(REBUILD_GOALS)
+
 	@if [ "$(REBUILD_COMPARE)" = yes ]; then \
-	    test -s $(REBUILD_DIR)/$(MANIFEST) || { echo "rebuild: $(TAG) holds no $(MANIFEST)"; exit 1; }; \
-	    $(TOOL_KEYS) | cmp -s - <(grep '^tools ' $(REBUILD_DIR)/$(MANIFEST)) || \
-	        { echo "rebuild: the installed tools or thread counts differ from $(TAG)'s manifest: FAIL"; exit 1; }; \
-	fi
-	$(MAKE) -C $(REBUILD_DIR) --no-print-directory $(REBUILD_GOALS)
-	@if [ "$(REBUILD_COMPARE)" = yes ]; then \
+	    manifest=$(REBUILD_DIR)/$(REBUILD_MANIFEST); \
 	    status=0; \
 	    while read -r kind path sum; do \
 	        [ "$$kind" = file ] || continue; \
 	        got=$$(sha256sum $(REBUILD_DIR)/$$path | cut -d' ' -f1); \
-	        if [ "$$got" = "$$sum" ]; then echo "rebuild $(TAG): $$path equal"; \
-	        else echo "rebuild $(TAG): $$path differs from the manifest"; status=1; fi; \
-	    done < $(REBUILD_DIR)/$(MANIFEST); \
-	    grep -c '^file ' $(REBUILD_DIR)/$(MANIFEST) | grep -qx 6 || { echo "rebuild $(TAG): manifest does not list six files"; status=1; }; \
-	    if [ $$status = 0 ]; then echo "rebuild $(TAG): byte for byte equal to the release: PASS"; \
-	    else echo "rebuild $(TAG): FAIL"; fi; \
+	        if [ "$$got" = "$$sum" ]; then echo "rebuild $(REBUILD_NAME): $$path equal"; \
+	        else echo "rebuild $(REBUILD_NAME): $$path differs from the manifest"; status=1; fi; \
+	    done < $$manifest; \
+	    grep -c '^file ' $$manifest | grep -qx 6 || { echo "rebuild $(REBUILD_NAME): manifest does not list six files"; status=1; }; \
+	    if [ $$status = 0 ]; then echo "rebuild $(REBUILD_NAME): byte for byte equal to the release: PASS"; \
+	    else echo "rebuild $(REBUILD_NAME): FAIL"; fi; \
 	    exit $$status; \
 	else \
-	    echo "rebuild $(TAG): built $(REBUILD_GOALS); not compared, since REBUILD_COMPARE=no"; \
+	    echo "rebuild $(REBUILD_NAME): built $(REBUILD_GOALS); not compared, since REBUILD_COMPARE=no"; \
 	fi
 
-# A manifest with one changed checksum must fail the comparison. The check
-# runs on the current build against a copy of its own manifest.
+# A manifest with one changed checksum must fail the comparison, and an
+# unknown release must stop before anything is built. The first case runs
+# on the current build against a copy of its own manifest.
 REBUILD_BAD_DIR = build/rebuild/bad
 
 rebuild-bad: $(MANIFEST_FILES)
@@ -81,3 +125,9 @@ rebuild-bad: $(MANIFEST_FILES)
 	done < $(REBUILD_BAD_DIR)/manifest.txt; \
 	if [ $$status = 1 ]; then echo "rebuild-bad: the changed checksum was found, as it should be"; \
 	else echo "rebuild-bad: a changed checksum passed: FAIL"; exit 1; fi
+
+	@! $(MAKE) --no-print-directory rebuild RELEASE=0.9 COMMIT= TAG= > $(REBUILD_BAD_DIR)/unknown_release.log 2>&1 || \
+	    { echo "rebuild-bad: release 0.9 was accepted: FAIL"; exit 1; }
+	@grep -qx 'rebuild: no release 0.9 in $(RELEASE_TABLE)' $(REBUILD_BAD_DIR)/unknown_release.log || \
+	    { cat $(REBUILD_BAD_DIR)/unknown_release.log; echo "rebuild-bad: release 0.9 failed for another reason: FAIL"; exit 1; }
+	@echo "rebuild-bad: the unknown release 0.9 was refused, as it should be"
