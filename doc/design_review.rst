@@ -585,3 +585,222 @@ The serious findings were S1, S2 and S3. The review found no fault in
 tying one input high, the tie fanout and the npc rule, the revision path
 at 20 ns, leakage, IR drop, or in the equivalence and rtl checks of the
 base design, which sign-off ran with the spares in R21.
+
+7 Release 1.5 metal-only change
+===============================
+
+The plan for release 1.5, the overflow interrupt made from the top's spare
+cells on release 1.4's layout (specification, sections 15 and 16), was
+reviewed before the first ECO layout run. The review read the requirements,
+the specification's sections 15 and 16, the interface description, the
+earlier findings, sign-off's notes on its frozen, equivalence and rtl checks
+and on ECOs, the RTL change since release 1.4, and the netlist reader, the
+cone comparison and the spare mapping of the change (scripts/eco). It also
+read the planned routing, frozen check, equivalence setup and scan splice,
+which were not yet written. The dry run of the cone comparison and the spare
+mapping on release 1.4's top was repeated in a folder of its own and gave
+the same cones and edits. Its 142 edits were worked through against the
+release netlist, its layout and chains, and the cell library at ss. The read
+data paths were timed on the release netlist with sign-off's parasitics at
+ss, which reproduced sign-off's slacks. The findings are listed in the
+following table. Delays and slews of the changed nets are estimates from the
+cell library (0.17 fF/um, Manhattan lengths, 5% derate), since no layout of
+the change exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The second new register is spliced behind the first, but the plan
+       takes its SCE from the first flop's SCE in the release netlist,
+       where the spare's own SCE edit has not been applied. The edits
+       connect ``spare_5_sdfxtp_1_1/SCE`` to the tie net
+       ``spare_5_tie_0_lo``, so in shift the flop loads D and chain 8 breaks
+       after ``u_regs.ctrl_irq_overflow_enable``. Equivalence and rtl pass
+       it, since both hold scan_en at 0.
+     - serious
+     - Proposed: each splice updates the netlist that the next splice reads,
+       or every spliced flop takes the SCE net of the chain's last ordinary
+       flop (``net6773``). The plan fails where a spliced SCE does not reach
+       scan_en.
+     - Shift check on the new order (make check-scan); the dry run's edits
+       as its bad case.
+   * - E2
+     - The changed-net list in the plan's table holds only nets that gain a
+       pin. Ten spare tie nets that only lose pins (34 spare inputs, for
+       example ``spare_5_tie_2_lo`` and ``spare_16_tie_2_lo``) are missing.
+       Held as special wiring, their old wires still reach the reused spare
+       inputs and short them to the new nets.
+     - serious
+     - Proposed: the routed set is every net that an edit connects or
+       disconnects (51 nets in the dry run), written by the plan and
+       checked by the edit stage against its own list.
+     - Sign-off LVS of the final layout.
+   * - E3
+     - Only nets driven by spares are held to a slew reach. Base drivers get
+       new loads without a check: ``_07366_`` (nor2_1) 273 um against its
+       83 um reach, ``_00570_`` (nor2_1) 197 um, ``_00418_`` (nand2_1)
+       304 um against 168 um, ``u_axi_slave.req_wdata[3]`` (sdfxtp_1)
+       279 um against 183 um, ``_01913_`` (inv_1) 183 and 119 um against
+       224 um, ``_05727_`` (a221o_1) 214 um against 175 um, and ``net7287``
+       (inv_4) 734 um besides its 152 um against 686 um. Estimated slews are
+       0.60 to 1.40 ns against 0.5 ns. Sign-off's slew check would fail, and
+       only a new plan mends it.
+     - serious
+     - Proposed: the plan checks every touched net against its driver's
+       reach with its kept loads, and takes a signal past the reach from a
+       buffer on the gate's load side or through a spare buffer beside the
+       source, as section 15.2 states.
+     - A reach check in the plan stage that fails on the dry run; sign-off
+       slew at ss.
+   * - E4
+     - The plan reads the list of spare-driven nets before it adds
+       repeaters, so a repeater's own net is never checked.
+       ``spare_5_buf_2_0`` takes the loads of ``u_regs.irq_overflow`` in
+       clusters 16 and 10, 264 and 255 um away (about 390 um as a tree)
+       against buf_2's 367 um, with a slew estimated at 0.58 ns. The reach table also
+       gives nand2_2 the design nand2_1's figure and the flop 100 um,
+       neither of them in section 15.2 (339 and 183 um from the library).
+     - serious
+     - Proposed: check repeater nets as well, and use a buf_4, an inv_4
+       pair or one repeater for each far cluster. The plan's reach table
+       and section 15.2 give the same figures from the library.
+     - The reach check above; sign-off slew at ss.
+   * - E5
+     - ``u_regs.ack_rdata[2]`` has +1.306 ns at ss from the clk_axi
+       request registers. Its worst path runs through ``_00570_``, which
+       gains the 197 um branch to cluster 13 (+0.26 ns, and +0.14 ns at the
+       buf_2 behind it), and its template adds 107 and 120 um of wire, an
+       a21oi_2 and an inv_2 (+0.71 ns). About +0.2 ns is left, before route
+       detours, at the 100 MHz grade. ``u_regs.ack_rdata[3]`` falls from
+       +1.524 to about +0.4 ns.
+     - serious
+     - Proposed: the fixes of E3 and E7 (``_00570_`` taken behind its buf_2
+       saves the first 0.4 ns), and the templates of the read data bits in
+       the clusters nearest their registers (E8).
+     - Sign-off setup at ss with the release bars; make check-flat and
+       make grade-90 on the final layout.
+   * - E6
+     - Section 15.6 (and the closing note of section 6 above) gives the read
+       mux path as timed at 20 ns. The functional constraints set no
+       multicycle path, so clk_axi to clk_core paths take one clk_core
+       period (capture at 10.0 ns in sign-off's reports), as section 16.2
+       states.
+     - minor
+     - Proposed: section 15.6 names one clk_core period.
+     - Sign-off setup reports (E5).
+   * - E7
+     - A cut is taken only at an equal base net, and ties in distance are
+       broken by name. ``_00939_``, the inverse of err_overflow, is taken at
+       ``net7287`` at x = 1,089 um, although its complement ``net7288``
+       (inv_8) runs to the register block. ``_00570_`` is taken instead of its buf_2 output
+       at the same place, and the old D point of ``u_regs.irq`` is walked
+       back from a buf_4 to the nor2_1 behind it.
+     - minor
+     - Proposed: allow a cut at a complement through a spare inverter,
+       prefer the strongest of equal drivers, and keep a buffer ahead of a
+       register as its old D point.
+     - The reach check (E3) on the next dry run.
+   * - E8
+     - Every template is mapped to a21oi_2, of which a cluster has one, so
+       the three templates and the walked a21oi_2 take clusters 5, 13, 16
+       and 10, 100 to 300 um from the register block.
+     - minor
+     - Proposed: map a template also as a nor2_2 of the old net and of a
+       second nor2_2, whose inputs are the inverted new register and the
+       nand2_2 of the conditions, followed by an inverter, so that one
+       cluster can take two templates.
+     - The plan's spare table.
+   * - E9
+     - New nets whose loads are base cells far from any cluster (the irq
+       template's 257 um, the ``ack_rdata[3]`` template's 199 um, the
+       repeaters' 255 to 317 um) can break the antenna rule. A diode of the
+       nearest cluster joins the net at the spare's end and protects the
+       gate only where the route between them stays at or below the failing
+       metal.
+     - minor
+     - Proposed: check antennas in the routing session before the splice,
+       mend by a hop near the gate first, and name via3 and met4 in the
+       frozen layers if a hop uses them.
+     - Sign-off antenna check.
+   * - E10
+     - Held clock nets lose their non-default rules as special wiring, so
+       the router keeps only the default 0.14 um from them, against 0.40,
+       0.64 and 0.705 um on met1 to met3 for the tree's branch nets and 0.28
+       to 0.60 um for the trunk.
+     - minor
+     - Proposed: blockages around held clock wires, grown by the rule's
+       spacing, in the routing session.
+     - make check-clocks on the final layout.
+   * - E11
+     - No keep item fails for this change. The used spare flops are already
+       sinks of ``clknet_leaf_5_clk_core_tap6_net``, base_layers compares
+       cells, and the release layout holds no metal fill. The layers entry
+       lets every net on met1 to met3 change, so no check shows that the
+       held nets kept their wiring.
+     - minor
+     - Proposed: the ECO fails where frozen's nets_rerouted differs from the
+       changed-net list (51).
+     - Sign-off frozen check.
+   * - E12
+     - The new registers keep their spare names and are paired with the
+       patch netlist by their Q nets. If a Q net loses its name, equivalence
+       must still prove the pairing and fails where it cannot, but the rtl
+       check rests an unpaired register on random runs and passes with a
+       note.
+     - minor
+     - Proposed: a note in rtl's points.txt fails the ECO's sign-off. The
+       shift check maps spare names to register names.
+     - Sign-off equivalence (full proof) and rtl checks.
+   * - E13
+     - The comparison is complete for this change (three changed and two
+       new registers, as the RTL diff gives), but registers outside
+       ``u_regs`` are compared by simulation alone, clock gate enables are
+       not compared, and a lost register that is not a spare is only
+       listed.
+     - minor
+     - Proposed: prove every register of the changed modules, compare gate
+       enables, and fail on a lost register that is not a spare.
+     - Sign-off equivalence, which proves the whole.
+   * - E14
+     - A freed gate's inputs go to the first tie of the nearest cluster
+       without the room check of section 16.3, and the spare check fails a
+       tie that reaches a cell that is not a spare. No gate is freed here.
+     - minor
+     - Proposed: one rule for the plan and the spare check, with room
+       counted.
+     - make check-spares with the list of used spares.
+   * - E15
+     - The bench additions cover each rule of section 16.1 (set at 512
+       words, set while ERRORS.OVERFLOW stays 255, W1C swept across the
+       overflow, ERROR and OVERFLOW together, CTRL bit 3 with strobes, irq
+       timing against the other terms, core reset, ID 0x4D544502, unused
+       bits). No test resets the AXI side alone with OVERFLOW and
+       IRQ_OVERFLOW_EN set.
+     - minor
+     - Proposed: test=reset_axi sets both before its reset and checks them
+       after.
+     - test=framing, test=registers, test=reset_core and test=reset_axi,
+       also in gate simulation of the final netlist.
+
+The serious findings were E1 to E5. The review found no fault in the
+choice of changed and new registers, the revision step (bit 0 from HI to
+LO, bit 1 from LO to HI), or the template proofs, which hold for every
+register state with scan_en and scan_mode at 0 and include the reset. The
+reset nets that the templates use lie after the synchronizer's scan_mode
+mux. It found no fault in the splice point either. Both spare flops and
+``u_regs.clear_value_register[5]`` and ``[3]`` share one clock leaf after
+chain 8's lockup latch, no synchronizer stage is involved, and the chains
+stay within 0.5% of each other (1,151 against 1,146 to 1,149). The irq
+output keeps +2.915 ns against its 5.5 ns budget, since the change leaves
+its register and output wire as they are, and its D path keeps about
++2.5 ns with the new term. An estimate of pin access found clear mcon sites
+under the held met1 at every used spare pin. Not checked were the routed
+lengths, detours and antennas of the change, how the frozen check counts the
+li1 part of new mcon vias, and the bench additions, which had not yet run.

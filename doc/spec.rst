@@ -1072,15 +1072,22 @@ tried on this release, since no ECO is made in it.
 15.8 Rebuild
 ------------
 
-The final layouts of a release must rebuild exactly from its tag, since a
+The final layouts of a release must rebuild exactly from its commit, since a
 metal-only ECO starts from them. The release commits a manifest
 (runs/release_manifest.txt, written by ``make manifest``) that gives the
 SHA-256 of each level's final DEF, GDS and netlist, with keys of the tool
-versions and settings and the thread counts that made them. ``make rebuild
-TAG=v1.4`` takes the tag's files alone, stops if the installed tools differ
-from the manifest's, builds both levels in build/rebuild/v1.4 at the
-pinned thread counts and compares every file with the manifest. The
-release's databases themselves are kept with the tape-out data, outside the
+versions and settings and the thread counts that made them. A commit cannot
+hold its own hash, so the releases are listed in a table outside them
+(runs/releases.txt): each line gives the release, its full commit hash and
+the path of the manifest in that commit, or '-' for releases made before
+the manifest. ``make rebuild RELEASE=1.4`` takes that commit's files alone,
+stops if the installed tools differ from the manifest's, builds both levels
+in build/rebuild/1.4 at the pinned thread counts and compares every file
+with the manifest. ``make rebuild COMMIT=...`` does the same for any commit.
+The git directory is given by RELEASE_GIT and passed on to the release's own
+make, so that a release whose build needs an older commit (release 1.5
+needs release 1.4) can read it from an exported tree. The release's
+databases themselves are kept with the tape-out data, outside the
 repository, as the ECO's start.
 
 15.9 Spare check
