@@ -38,11 +38,17 @@ SCAN_MODELS_mte_lane    =
 SCAN_SYNTH_mte_lane     = build/mte_lane/synth.v
 
 SCAN_NETLISTS_mte_top   = build/mte_lane/final.v build/mte_top/final.v
-SCAN_CHAINS_mte_top     = build/mte_top/scan_chains.txt
+SCAN_CHAINS_mte_top     = $(ECO_DIR)/scan_chains.txt
 SCAN_CLOCKS_mte_top     = clk_core clk_axi
 SCAN_RESETS_mte_top     = rst_core_n:clk_core rst_axi_n:clk_axi
 SCAN_MODELS_mte_top     = $(SRAM_MODEL)
-SCAN_SYNTH_mte_top      = build/mte_lane/synth.v build/mte_top/synth.v
+SCAN_SYNTH_mte_top      = build/mte_lane/synth.v $(PATCH_DIR)/synth.v
+
+# The top's chains are those of its base release with the metal-only
+# change's registers spliced in, on spare flops that stand for the patch
+# netlist's registers
+SCAN_RENAMED_mte_lane   =
+SCAN_RENAMED_mte_top    = $(ECO_DIR)/renamed_flops.txt
 
 scan_reset_pins = $(foreach reset,$(SCAN_RESETS_$(1)),$(firstword $(subst :, ,$(reset))))
 
@@ -56,7 +62,7 @@ define scan_shift
 	tclsh scripts/scan_shift/scan_shift.tcl -top $(1) -netlists "$(SCAN_NETLISTS_$(1))" \
 	    -synthesized "$(SCAN_SYNTH_$(1))" -chains $(2) \
 	    -clocks "$(SCAN_CLOCKS_$(1))" -scan_enable scan_en -held_high scan_mode \
-	    -resets "$(SCAN_RESETS_$(1))" -out $(3)
+	    -resets "$(SCAN_RESETS_$(1))" -renamed "$(SCAN_RENAMED_$(1))" -out $(3)
 	@rm -f $(3)/reset_values.mem
 	$(call simulate,reset_probe_tb,$(3),$(SCAN_MODELS_$(1)) $(SCAN_SYNTH_$(1)) \
 	    scripts/scan_shift/reset_probe_tb.sv) > $(3)/probe.log 2>&1 || { grep -h '^reset probe\|rror' $(3)/probe.log | head -30; exit 1; }
@@ -72,15 +78,17 @@ endef
 
 check-scan: $(SCAN_LEVELS:%=check-scan-%)
 
-$(SCAN_LEVELS:%=check-scan-%): check-scan-%: build/%/final.v build/%/synth.v build/%/scan_chains.txt
-	$(call scan_shift,$*,$(SCAN_CHAINS_$*),$(CHECKS_OUT)/scan_shift/$*)
+check-scan-mte_lane: $(SCAN_NETLISTS_mte_lane) $(SCAN_SYNTH_mte_lane) $(SCAN_CHAINS_mte_lane)
+check-scan-mte_top:  $(SCAN_NETLISTS_mte_top) $(SCAN_SYNTH_mte_top) $(SCAN_CHAINS_mte_top) $(SCAN_RENAMED_mte_top)
 
-check-scan-mte_top: build/mte_lane/final.v build/mte_lane/synth.v
+$(SCAN_LEVELS:%=check-scan-%): check-scan-%:
+	$(call scan_shift,$*,$(SCAN_CHAINS_$*),$(CHECKS_OUT)/scan_shift/$*)
 
 # Each bad case runs one level again in a make of its own, which must fail.
 # That make is told that the layouts are up to date, because this one has
 # just made them and -o does not pass down.
-SCAN_LAYOUTS = $(foreach level,$(SCAN_LEVELS),$(foreach file,synth.v scan_chains.txt final.v,-o build/$(level)/$(file)))
+SCAN_LAYOUTS = $(foreach file,$(sort $(foreach level,$(SCAN_LEVELS),$(SCAN_NETLISTS_$(level)) $(SCAN_SYNTH_$(level)) \
+                   $(SCAN_CHAINS_$(level)) $(SCAN_RENAMED_$(level)))),-o $(file))
 
 # The lane's record with two flops of one chain swapped must fail, with
 # both flops named. The case file gives the chain and the two positions.
@@ -321,12 +329,12 @@ SPARE_LEVELS          = mte_lane mte_top
 SPARE_ODB_mte_lane    = build/mte_lane/final.odb
 SPARE_ODB_mte_top     = build/mte_top/final.odb
 SPARE_RECORD_mte_lane = build/mte_lane/spares.txt
-SPARE_RECORD_mte_top  = build/mte_top/spares.txt
+SPARE_RECORD_mte_top  = $(ECO_BASE_TOP)/spares.txt
 SPARE_CHAINS_mte_lane = build/mte_lane/scan_chains.txt
-SPARE_CHAINS_mte_top  = build/mte_top/scan_chains.txt
+SPARE_CHAINS_mte_top  = $(ECO_DIR)/scan_chains.txt
 SPARE_USED_mte_lane   =
-SPARE_USED_mte_top    =
-SPARE_REVISION        = 0x01
+SPARE_USED_mte_top    = $(ECO_DIR)/used_spares.txt
+SPARE_REVISION        = $(shell sed -n "s/.*\.VALUE *(8'h\([0-9A-Fa-f]*\)).*/0x\1/p" rtl/mte_regs.v)
 SPARE_LIB             = $(call CORNER_LIB,tt_025C_1v80)
 SPARES_OUT            = $(CHECKS_OUT)/spares
 

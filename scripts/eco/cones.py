@@ -248,7 +248,7 @@ def main():
         return None
 
     def old_d_point(name):
-        """The net that feeds the register's D, through any buffers or delay cells ahead of it."""
+        """The net that feeds the register's D, ahead of any delay cells that hold repair put there."""
         instance = base.instances[name]
         net, load = instance.pins['D'], (name, 'D')
         while True:
@@ -256,7 +256,7 @@ def main():
             if driver is None or driver[0] == 'port' or len(base.loads.get(net, [])) != 1:
                 return net, load
             cell = base.instances[driver[0]].cell
-            if not any(word in cell for word in ('__buf_', '__dlygate', '__clkbuf_', '__dlymetal', '__clkdlybuf')):
+            if not any(word in cell for word in ('__dlygate', '__dlymetal', '__clkdlybuf')):
                 return net, load
             load = (driver[0], 'A')
             net = base.instances[driver[0]].pins['A']

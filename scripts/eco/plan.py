@@ -21,6 +21,17 @@ REACH = {'a21oi_2': 100.0, 'xor2_2': 100.0, 'o21ai_2': 104.0, 'nor2_2': 104.0, '
 NEAR = 30.0
 
 
+def reach(master):
+    """Slew reach of a cell of the base by its kind and strength, in um."""
+    master = master.replace(PREFIX, '')
+    if master in REACH:
+        return REACH[master]
+    found = re.search(r'_(\d+)$', master)
+    strength = int(found.group(1)) if found else 1
+    complex_gate = re.match(r'(a|o)\d', master) is not None
+    return {1: 60.0 if complex_gate else 100.0, 2: 200.0}.get(strength, 450.0 if strength <= 4 else 600.0)
+
+
 # --------------------------------------------------------------------------
 # Layout data
 # --------------------------------------------------------------------------
@@ -148,6 +159,7 @@ def main():
     base = gates.read_verilog(arguments.netlist)
     gates.connect(base, libraries)
     places = read_places(arguments.def_file, read_sizes(arguments.lef))
+    original_pins = {(name, pin): net for name, instance in base.instances.items() for pin, net in instance.pins.items()}
 
     def position(instance_name):
         if instance_name not in places:
@@ -278,12 +290,20 @@ def main():
             stack.extend(by_id[reference[1]]['inputs'].values())
     for register in sorted(groups):
         members = groups[register]
+        # Each pin weighs by its driver's slew reach, so that weak sources
+        # of the base pull the cluster towards them
         points = []
         for identifier in members:
-            points += [reference_place(reference) for reference in by_id[identifier]['inputs'].values()
-                       if reference[0] != 'new']
-            points += [load_place(load) for load in loads_of.get(identifier, []) if not isinstance(load, tuple)]
-        points = [point for point in points if point is not None]
+            for reference in by_id[identifier]['inputs'].values():
+                if reference[0] == 'base':
+                    driver = base.driver.get(reference[1])
+                    if driver and driver[0] != 'port':
+                        points.append((position(driver[0]), 100.0 / reach(base.instances[driver[0]].cell)))
+                elif reference[0] == 'register':
+                    points.append((reference_place(reference), 100.0 / REACH['sdfxtp_1']))
+            for load in loads_of.get(identifier, []):
+                if not isinstance(load, tuple):
+                    points.append((load_place(load), 100.0 / REACH['inv_2']))
         need = {}
         for identifier in members:
             need[by_id[identifier]['cell']] = need.get(by_id[identifier]['cell'], 0) + 1
@@ -291,7 +311,7 @@ def main():
         for cluster, centre in centres.items():
             free = {cell: len([name for name in spares.get((cluster, cell), []) if name not in used]) for cell in need}
             if all(free[cell] >= count for cell, count in need.items()):
-                cost = sum(distance(centre, point) for point in points)
+                cost = sum(weight * distance(centre, point) for point, weight in points)
                 if best is None or cost < best[0]:
                     best = (cost, cluster)
         if best is None:
@@ -369,9 +389,13 @@ def main():
         edits.append(('connect', instance, pin, net_of(reference, None)))
         removed_loads.append((old_net, instance, pin))
 
-    # Revision
+    # Revision: the tie's two outputs swap their nets
     for step in cones['revision']:
+        other = base.instances[step['instance']].pins.get(step['to'])
         edits.append(('disconnect', step['instance'], step['from']))
+        if other is not None:
+            edits.append(('disconnect', step['instance'], step['to']))
+            edits.append(('connect', step['instance'], step['from'], other))
         edits.append(('connect', step['instance'], step['to'], step['net']))
 
     # Scan splice: between two flops of the clock that follow each other
@@ -405,10 +429,17 @@ def main():
         if best is None:
             raise SystemExit('plan: no place in a chain for %s' % spare)
         cost, chain, index, first, second, link = best
+        enable = base.instances[first].pins['SCE']
+        if enable != base.instances[second].pins.get('SCE') and not second.startswith('spare_'):
+            enable = base.instances[second].pins['SCE']
+        if re.match(r'spare_\d+_tie', base.driver.get(enable, ('', ''))[0]):
+            raise SystemExit('plan: the scan enable of %s would come from a tie' % spare)
         edits.append(('disconnect', spare, 'SCD'))
         edits.append(('connect', spare, 'SCD', link))
         edits.append(('disconnect', spare, 'SCE'))
-        edits.append(('connect', spare, 'SCE', base.instances[first].pins['SCE']))
+        edits.append(('connect', spare, 'SCE', enable))
+        base.instances[spare].pins['SCD'] = link
+        base.instances[spare].pins['SCE'] = enable
         edits.append(('disconnect', second, 'SCD'))
         edits.append(('connect', second, 'SCD', net_names[('register', name)]))
         removed_loads.append((link, second, 'SCD'))
@@ -482,7 +513,7 @@ def main():
     # Edits and the spare table
     with open(arguments.edits, 'w') as channel:
         channel.write('# Generated by scripts/eco/plan.py: edits of the metal-only change, in order\n')
-        for edit in edits:
+        for edit in [edit for edit in edits if edit[0] == 'net'] + [edit for edit in edits if edit[0] != 'net']:
             channel.write(' '.join(edit) + '\n')
     with open(arguments.chains_out, 'w') as channel:
         for chain in chains:
@@ -516,8 +547,15 @@ def main():
                                 sources.append(round(distance(here, position(other)), 1))
         table.append({'spare': spare, 'cluster': entry['cluster'], 'cell': instance.cell.replace(PREFIX, ''),
                       'function': entry['function'], 'from_sources_um': sources, 'to_loads_um': loads})
+    # Every net that an edit connects or disconnects is routed anew
+    touched = set()
+    for edit in edits:
+        if edit[0] == 'connect':
+            touched.add(edit[3])
+        elif edit[0] == 'disconnect' and (edit[1], edit[2]) in original_pins:
+            touched.add(original_pins[(edit[1], edit[2])])
     plan = {'used': table, 'registers': registers, 'freed': freed, 'revision': cones['revision'],
-            'nets': sorted(set(edit[3] for edit in edits if edit[0] == 'connect')),
+            'nets': sorted(touched),
             'edits': len(edits)}
     json.dump(plan, open(arguments.table, 'w'), indent=1, sort_keys=True)
     print('plan: %d spares used, %d freed gates, %d edits, %d nets touched'

@@ -13,7 +13,7 @@ proc fail {message} {
 # --------------------------------------------------------------------------
 
 set options [dict create -top "" -netlists "" -synthesized "" -chains "" -clocks "" \
-                 -scan_enable "" -held_high "" -resets "" -out ""]
+                 -scan_enable "" -held_high "" -resets "" -out "" -renamed ""]
 if {[llength $argv] % 2} {
     fail "options come in pairs: [dict keys $options]"
 }
@@ -24,7 +24,7 @@ foreach {key value} $argv {
     dict set options $key $value
 }
 dict for {key value} $options {
-    if {$value eq "" && $key ni {-held_high}} {
+    if {$value eq "" && $key ni {-held_high -renamed}} {
         fail "option $key is missing"
     }
 }
@@ -97,18 +97,52 @@ lassign [read_netlists [dict get $options -netlists]] ports instances
 if {![dict exists $ports $top]} {
     fail "no module $top in [dict get $options -netlists]"
 }
+# A spare flop that a metal-only change took for a register stands for
+# that register of the synthesized netlists: each line of the -renamed file
+# gives a flop of the netlists and the register's name
+set renamed [dict create]
+if {[dict get $options -renamed] ne ""} {
+    set channel [open [dict get $options -renamed]]
+    while {[gets $channel line] >= 0} {
+        if {[llength $line] == 0 || [string match "#*" $line]} {
+            continue
+        }
+        if {[llength $line] != 2} {
+            fail "[dict get $options -renamed]: unparsed line: $line"
+        }
+        dict set renamed {*}$line
+    }
+    close $channel
+}
+
+proc synthesized_name {flop} {
+    if {[dict exists $::renamed $flop]} {
+        return [dict get $::renamed $flop]
+    }
+    return $flop
+}
+
 # Spare flops serve later fixes in metal and are in no chain. They are set
 # aside by name, and the spare check holds them to their ties.
 set netlist_flops [dict create]
 set spare_flops 0
 foreach flop [flops_below $instances $top ""] {
+    if {[dict exists $renamed $flop]} {
+        dict set netlist_flops $flop 1
+        continue
+    }
     if {[string match spare_* [lindex [split $flop /] end]]} {
         incr spare_flops
         continue
     }
     dict set netlist_flops $flop 1
 }
-puts "scan shift: $spare_flops spare flops set aside"
+foreach flop [dict keys $renamed] {
+    if {![dict exists $netlist_flops $flop]} {
+        fail "renamed flop $flop is not a flop of the netlists"
+    }
+}
+puts "scan shift: $spare_flops spare flops set aside, [dict size $renamed] spare flops taken as registers"
 
 # The synthesized netlists hold the same flops before scan insertion, and
 # give the reset values
@@ -120,7 +154,11 @@ set synthesized_flops [dict create]
 foreach flop [flops_below $synthesized_instances $top ""] {
     dict set synthesized_flops $flop 1
 }
-if {[lsort [dict keys $synthesized_flops]] ne [lsort [dict keys $netlist_flops]]} {
+set netlist_names {}
+foreach flop [dict keys $netlist_flops] {
+    lappend netlist_names [synthesized_name $flop]
+}
+if {[lsort [dict keys $synthesized_flops]] ne [lsort $netlist_names]} {
     fail "the synthesized netlists hold [dict size $synthesized_flops] flops and the netlists\
           [dict size $netlist_flops], not the same set"
 }
@@ -385,7 +423,7 @@ puts $out ""
 set index 0
 foreach chain $chains {
     foreach flop [lindex $chain 3] {
-        puts $out "    assign taps\[copy\]\[$index\] = dut.[hierarchical $flop].Q;"
+        puts $out "    assign taps\[copy\]\[$index\] = dut.[hierarchical [synthesized_name $flop]].Q;"
         incr index
     }
 }
