@@ -206,3 +206,66 @@ fails = "crossings:unlisted/func"
 patch = "tests/cases/faults/async_reset_assert.patch"
 build = "make top-place LAYOUT_THREADS=4 -o build/mte_lane/views/mte_lane.lef -o build/mte_lane/views/mte_lane_ss_100C_1v60.lib -o build/mte_lane/scan_chains.txt && cp build/mte_top/placed.def build/mte_top/final.def"
 fails = "crossings:unlisted/func"
+
+# Each patch breaks one new term of release 1.5's register change
+# (specification, section 16.1), and must fail the run that tests it
+
+[[fault]]
+# OVERFLOW takes ERROR's set condition, so orphan words and restarts set it
+patch = "tests/cases/faults/overflow_set_by_any_error.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+# OVERFLOW is set only by a counted overflow, so none once ERRORS.OVERFLOW is 255
+patch = "tests/cases/faults/overflow_not_set_saturated.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+# OVERFLOW is set a cycle after ERROR, so its irq term rises a cycle late
+patch = "tests/cases/faults/overflow_set_late.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+# the W1C of OVERFLOW decodes bit 1, so clearing ERROR clears OVERFLOW too
+patch = "tests/cases/faults/overflow_w1c_wrong_bit.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+# the W1C of OVERFLOW ignores the byte strobes
+patch = "tests/cases/faults/overflow_w1c_strobe.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+# a W1C in the cycle of the overflow wins, so that overflow is lost
+patch = "tests/cases/faults/overflow_clear_wins.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+# a CTRL write does not load IRQ_OVERFLOW_EN, so it stays 0
+patch = "tests/cases/faults/overflow_enable_not_stored.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+# CTRL bit 3 reads zero while IRQ_OVERFLOW_EN is set
+patch = "tests/cases/faults/overflow_enable_read_lost.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+# the irq register keeps release 1.4's two terms
+patch = "tests/cases/faults/irq_overflow_term_lost.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+# IRQ_STATUS bit 2 reads zero while OVERFLOW is set
+patch = "tests/cases/faults/overflow_read_bit_lost.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+# OVERFLOW is left out of the core reset and survives rst_core_n
+patch = "tests/cases/faults/overflow_reset_lost.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+# IRQ_OVERFLOW_EN is left out of the core reset and survives rst_core_n
+patch = "tests/cases/faults/overflow_enable_reset_lost.patch"
+fails = "bench:run/test=reset_core"

@@ -51,6 +51,8 @@ package mte_bench_pkg;
     int     write_serving;
     int     read_ticket;
     int     read_serving;
+    longint irq_rose_at;
+    longint irq_fell_at;
 
     function new();
       cycle = 0;
@@ -80,6 +82,8 @@ package mte_bench_pkg;
       write_serving = 0;
       read_ticket = 0;
       read_serving = 0;
+      irq_rose_at = -1;
+      irq_fell_at = -1;
     endfunction
   endclass
 
@@ -600,6 +604,28 @@ package mte_bench_pkg;
         check(data === expected && response == expected_response, label);
     endtask
 
+    // A write that keeps its issue cycle, for timing what it causes
+    task write_at(input bit [13:0] address, input bit [31:0] data, output longint issued_at);
+      bit [1:0] response;
+      bit lost;
+      axi_write(address, data, 4'hF, response, lost, issued_at);
+      expect_true(!lost && response == RESP_OKAY,
+                  $sformatf("write 0x%04h = 0x%08h: response %0d, expected OKAY", address, data, response));
+      void'(model.apply_write(address, data, 4'hF, response, issued_at));
+    endtask
+
+    // Cycles from a write's issue to the irq edge that it must cause, or -1
+    task irq_edge_after(input bit [13:0] address, input bit [31:0] data, input bit rise, output int cycles);
+      longint issued_at;
+      longint edge_at;
+      expect_true(pins.irq === !rise, $sformatf("irq %b before the write 0x%04h = 0x%08h", pins.irq, address, data));
+      write_at(address, data, issued_at);
+      core_cycles(8);
+      edge_at = rise ? state.irq_rose_at : state.irq_fell_at;
+      cycles = (edge_at >= issued_at) ? int'(edge_at - issued_at) : -1;
+      expect_true(pins.irq === rise, $sformatf("irq %b after the write 0x%04h = 0x%08h", pins.irq, address, data));
+    endtask
+
     // ------------------------------------------------------------------------
     //  Counter reads
     // ------------------------------------------------------------------------
@@ -790,6 +816,20 @@ package mte_bench_pkg;
               $isunknown({pins.axi_awready, pins.axi_wready, pins.axi_bvalid, pins.axi_arready, pins.axi_rvalid}))
             fail("AXI ready or valid is unknown");
         end
+      end
+    endtask
+
+    // Cycle of each irq edge, for timing the interrupt terms against each other
+    task irq_monitor();
+      logic previous;
+      previous = 1'b0;
+      forever begin
+        @(negedge pins.clk_core);
+        if (pins.irq === 1'b1 && previous !== 1'b1)
+          state.irq_rose_at = state.cycle;
+        if (pins.irq === 1'b0 && previous === 1'b1)
+          state.irq_fell_at = state.cycle;
+        previous = pins.irq;
       end
     endtask
 
@@ -1642,6 +1682,233 @@ package mte_bench_pkg;
       check_irq("W1C of both bits");
 
       check_all_counters("framing");
+
+      test_overflow_flag();
+    endtask
+
+    // ------------------------------------------------------------------------
+    //  IRQ_STATUS.OVERFLOW
+    // ------------------------------------------------------------------------
+    // Records at offset 4095 give no segment, so their passes are short
+    task push_full_record(int count, bit last);
+      bit [31:0] words [$];
+      for (int i = 0; i < count; i++)
+        words.push_back(sample_word(500, i == 0, last && i == count - 1));
+      push_words(words, SCREEN_LAST, 0);
+    endtask
+
+    function longint last_closed_at();
+      return model.live[model.live.size() - 1].closed_at;
+    endfunction
+
+    // Cycles from the word that closes a record at 512 words to the rise of
+    // irq, with irq low before and one enable set
+    task overflow_to_irq(string label, output int cycles);
+      longint rose_before;
+      int overflows;
+      rose_before = state.irq_rose_at;
+      overflows = model.overflow;
+      push_full_record(RECORD_WORDS, 0);
+      wait_records(20000);
+      cycles = (state.irq_rose_at != rose_before) ? int'(state.irq_rose_at - last_closed_at()) : -1;
+      check(model.overflow == overflows + ((overflows < 255) ? 1 : 0) && cycles >= 0,
+            $sformatf("%s: irq rose %0d cycles after the 512th word was taken", label, cycles));
+    endtask
+
+    task test_overflow_flag();
+      bit [31:0] control;
+      int error_event;
+      int overflow_event;
+      int saturated_event;
+      int enable_rise [3];
+      int enable_fall [3];
+      int clear_fall [3];
+      int stays_up;
+      string names [3];
+      names = '{"DONE", "ERROR", "OVERFLOW"};
+
+      info("OVERFLOW kept by a W1C of DONE and ERROR, cleared by a W1C of bit 2");
+      check_irq("OVERFLOW after the 513-word record");
+      write_register(ADDR_IRQ_STATUS, 32'h1 << IRQ_OVERFLOW);
+      check_irq("W1C of OVERFLOW");
+
+      info("no OVERFLOW from orphan words, a restart or a 512-word record with LAST");
+      control = (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_IRQ_OVERFLOW_EN);
+      write_register(ADDR_CTRL, control);
+      push_raw(sample_word(500, 0, 0), 0);
+      push_raw(sample_word(500, 0, 0), 0);
+      wait_records(2000);
+      check_irq("orphan words with IRQ_OVERFLOW_EN");
+      write_register(ADDR_IRQ_STATUS, 32'h1 << IRQ_ERROR);
+      push_raw(sample_word(500, 1, 0), 1000);
+      push_raw(sample_word(500, 1, 0), 1000);
+      push_raw(sample_word(500, 0, 1), 1000);
+      wait_records(20000);
+      check_irq("restart with IRQ_OVERFLOW_EN");
+      write_register(ADDR_IRQ_STATUS, 32'h7);
+      push_full_record(RECORD_WORDS, 1);
+      wait_records(20000);
+      check_irq("512 words with LAST and IRQ_OVERFLOW_EN");
+      check(model.last_words == RECORD_WORDS && !model.irq_overflow && !model.irq_error,
+            "by hand: a 512-word record closed by LAST, no error");
+      write_register(ADDR_IRQ_STATUS, 32'h7);
+
+      // The overflow sets ERROR and OVERFLOW in one cycle, so both terms
+      // must raise irq after the same number of cycles.
+      info("irq on ERROR alone, then on OVERFLOW alone, from one kind of event");
+      write_register(ADDR_CTRL, (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_IRQ_ERROR_EN));
+      overflow_to_irq("ERROR term", error_event);
+      check_irq("overflow with IRQ_ERROR_EN alone");
+      write_register(ADDR_CTRL, 32'h1 << CTRL_ENABLE);
+      write_register(ADDR_IRQ_STATUS, 32'h7);
+      write_register(ADDR_CTRL, control);
+      check_irq("IRQ_OVERFLOW_EN with IRQ_STATUS clear");
+      overflow_to_irq("OVERFLOW term", overflow_event);
+      check_irq("overflow with IRQ_OVERFLOW_EN alone");
+      check(overflow_event == error_event,
+            $sformatf("irq rose %0d cycles after the 512th word on OVERFLOW, %0d on ERROR", overflow_event, error_event));
+
+      // Bus reads of the poller would delay the writes that are timed
+      info("enables and W1C of each term timed against the others");
+      pause_poller();
+      check_irq("DONE, ERROR and OVERFLOW set, only IRQ_OVERFLOW_EN");
+      irq_edge_after(ADDR_CTRL, 32'h1 << CTRL_ENABLE, 0, enable_fall[2]);
+      for (int term = 0; term < 2; term++) begin
+        irq_edge_after(ADDR_CTRL, (32'h1 << CTRL_ENABLE) | (32'h1 << (CTRL_IRQ_DONE_EN + term)), 1, enable_rise[term]);
+        irq_edge_after(ADDR_CTRL, 32'h1 << CTRL_ENABLE, 0, enable_fall[term]);
+      end
+      irq_edge_after(ADDR_CTRL, control, 1, enable_rise[2]);
+      for (int term = 0; term < 3; term++) begin
+        write_register(ADDR_CTRL, (32'h1 << CTRL_ENABLE) | (32'h1 << (CTRL_IRQ_DONE_EN + term)));
+        core_cycles(8);
+        irq_edge_after(ADDR_IRQ_STATUS, 32'h1 << term, 0, clear_fall[term]);
+      end
+      for (int term = 0; term < 3; term++)
+        info($sformatf("%-8s enable to irq rise %0d, enable off to fall %0d, W1C to fall %0d cycles",
+                       names[term], enable_rise[term], enable_fall[term], clear_fall[term]));
+      check(enable_rise[2] == enable_rise[0] && enable_rise[2] == enable_rise[1] && enable_rise[2] > 0,
+            $sformatf("CTRL write to irq rise: OVERFLOW %0d, DONE %0d, ERROR %0d cycles",
+                      enable_rise[2], enable_rise[0], enable_rise[1]));
+      check(enable_fall[2] == enable_fall[0] && enable_fall[2] == enable_fall[1] && enable_fall[2] > 0,
+            $sformatf("CTRL write to irq fall: OVERFLOW %0d, DONE %0d, ERROR %0d cycles",
+                      enable_fall[2], enable_fall[0], enable_fall[1]));
+      check(clear_fall[2] == clear_fall[0] && clear_fall[2] == clear_fall[1] && clear_fall[2] > 0,
+            $sformatf("W1C to irq fall: OVERFLOW %0d, DONE %0d, ERROR %0d cycles",
+                      clear_fall[2], clear_fall[0], clear_fall[1]));
+      resume_poller();
+      check_irq("every bit cleared by its own W1C");
+
+      info("ERROR and OVERFLOW both enabled, one cleared and then the other, in both orders");
+      write_register(ADDR_CTRL, control | (32'h1 << CTRL_IRQ_ERROR_EN));
+      for (int order = 0; order < 2; order++) begin
+        int first;
+        int second;
+        int fall;
+        longint fell_before;
+        first = order ? IRQ_OVERFLOW : IRQ_ERROR;
+        second = order ? IRQ_ERROR : IRQ_OVERFLOW;
+        overflow_to_irq($sformatf("both terms, order %0d", order), stays_up);
+        write_register(ADDR_IRQ_STATUS, 32'h1 << IRQ_DONE);
+        pause_poller();
+        fell_before = state.irq_fell_at;
+        write_register(ADDR_IRQ_STATUS, 32'h1 << first);
+        core_cycles(16);
+        check(pins.irq === 1'b1 && state.irq_fell_at == fell_before,
+              $sformatf("%s cleared, %s set: irq %b, %s", names[first], names[second], pins.irq,
+                        choose(state.irq_fell_at == fell_before, "held", "fell on the way")));
+        irq_edge_after(ADDR_IRQ_STATUS, 32'h1 << second, 0, fall);
+        check(fall == clear_fall[1],
+              $sformatf("%s cleared last: irq fell %0d cycles after the W1C, %0d for one term", names[second], fall, clear_fall[1]));
+        resume_poller();
+        check_irq($sformatf("%s then %s cleared", names[first], names[second]));
+      end
+
+      test_overflow_clear_sweep(control, overflow_event, clear_fall[2]);
+
+      info("OVERFLOW with ERRORS.OVERFLOW saturated at 255");
+      write_register(ADDR_CTRL, 32'h1 << CTRL_ENABLE);
+      while (model.overflow < 255) begin
+        int records;
+        records = 255 - model.overflow;
+        repeat (records)
+          push_full_record(RECORD_WORDS, 0);
+        wait_records(600 * records + 20000);
+      end
+      check_status_registers("ERRORS.OVERFLOW at 255");
+      write_register(ADDR_IRQ_STATUS, 32'h7);
+      write_register(ADDR_CTRL, control);
+      check_irq("IRQ_STATUS cleared with ERRORS.OVERFLOW at 255");
+      overflow_to_irq("OVERFLOW term, count saturated", saturated_event);
+      check_status_registers("overflow with ERRORS.OVERFLOW saturated");
+      check_irq("overflow with ERRORS.OVERFLOW saturated");
+      check(model.overflow == 255 && saturated_event == overflow_event,
+            $sformatf("by hand: ERRORS.OVERFLOW stays 255, irq rose %0d cycles after the 512th word", saturated_event));
+      write_register(ADDR_IRQ_STATUS, 32'h7);
+      check_irq("W1C after the saturated overflow");
+    endtask
+
+    // The W1C of OVERFLOW is swept across the cycle in which a record closes
+    // at 512 words. The event cycle and the write's cycle are both known from
+    // the irq edges that they cause on their own, so that each point is
+    // predicted exactly: a clear before or in the cycle of the event leaves
+    // the bit set, a later one clears it.
+    task test_overflow_clear_sweep(bit [31:0] control, int event_cycles, int clear_cycles);
+      int failures_before;
+      int outcomes [3];
+      failures_before = state.failures;
+      outcomes = '{0, 0, 0};
+      info($sformatf("W1C of OVERFLOW swept across the overflow; irq follows the event by %0d and the W1C by %0d cycles",
+                     event_cycles, clear_cycles));
+      write_register(ADDR_CTRL, control);
+      for (int delay = 0; delay < 10; delay++) begin
+        longint issued_at;
+        longint set_at;
+        longint clear_at;
+        longint rose_before;
+        bit held;
+        bit [31:0] data;
+        string label;
+
+        push_full_record(RECORD_WORDS - 1, 0);
+        while (state.stream_queue.size() > 0)
+          core_edge();
+        wait_records(20000);
+        pause_poller();
+        rose_before = state.irq_rose_at;
+        fork
+          write_at(ADDR_IRQ_STATUS, 32'h1 << IRQ_OVERFLOW, issued_at);
+          begin
+            core_cycles(delay);
+            push_raw(sample_word(500, 0, 0), SCREEN_LAST);
+          end
+        join
+        core_cycles(16);
+        set_at = last_closed_at() + event_cycles;
+        clear_at = issued_at + clear_cycles;
+        held = clear_at <= set_at;
+        outcomes[(clear_at < set_at) ? 0 : ((clear_at == set_at) ? 1 : 2)]++;
+        label = $sformatf("W1C at overflow %s %0d", choose(clear_at < set_at, "-", "+"),
+                          (clear_at > set_at) ? clear_at - set_at : set_at - clear_at);
+        expect_true(state.irq_rose_at != rose_before && state.irq_rose_at == set_at,
+                    $sformatf("%s: irq rose at cycle %0d, expected %0d", label, state.irq_rose_at, set_at));
+        if (held)
+          expect_true(pins.irq === 1'b1 && state.irq_fell_at < set_at,
+                      $sformatf("%s: irq %b, fell at cycle %0d; OVERFLOW must stay set", label, pins.irq, state.irq_fell_at));
+        else
+          expect_true(pins.irq === 1'b0 && state.irq_fell_at == clear_at,
+                      $sformatf("%s: irq %b, fell at cycle %0d, expected %0d", label, pins.irq, state.irq_fell_at, clear_at));
+        read_register(ADDR_IRQ_STATUS, data);
+        expect_true(data[IRQ_OVERFLOW] == held && data[IRQ_ERROR],
+                    $sformatf("%s: IRQ_STATUS 0x%08h, OVERFLOW must be %0d and ERROR 1", label, data, held));
+        model.irq_overflow = held;
+        resume_poller();
+        write_register(ADDR_IRQ_STATUS, 32'h7);
+      end
+      wait_records(20000);
+      check_irq("after the sweep");
+      check(state.failures == failures_before && outcomes[0] > 0 && outcomes[1] > 0 && outcomes[2] > 0,
+            $sformatf("W1C of OVERFLOW before the overflow %0d times, in its cycle %0d, after it %0d; every point as predicted",
+                      outcomes[0], outcomes[1], outcomes[2]));
     endtask
 
     // ========================================================================
@@ -1678,7 +1945,7 @@ package mte_bench_pkg;
 
       info("fields, unused bits and strobes");
       write_register(ADDR_CTRL, 32'hFFFF_FFF8);
-      check_register(ADDR_CTRL, 32'h0, "CTRL ignores bits 31:3");
+      check_register(ADDR_CTRL, 32'h8, "CTRL keeps IRQ_OVERFLOW_EN and ignores bits 31:4");
       write_register(ADDR_CTRL, 32'h6);
       check_register(ADDR_CTRL, 32'h6, "CTRL interrupt enables");
       write_register(ADDR_CTRL, 32'h0);
@@ -1806,6 +2073,42 @@ package mte_bench_pkg;
 
       test_disable_with_records();
       test_clear_against_record();
+      test_overflow_registers();
+    endtask
+
+    task test_overflow_registers();
+      bit [1:0] response;
+
+      info("revision and CTRL.IRQ_OVERFLOW_EN of release 1.5");
+      check_register(ADDR_ID, 32'h4D54_4502, "ID, revision 0x02");
+      wait_records(20000);
+      write_register(ADDR_CTRL, 32'h1 << CTRL_IRQ_OVERFLOW_EN);
+      check_register(ADDR_CTRL, 32'h8, "CTRL.IRQ_OVERFLOW_EN alone");
+      write_register(ADDR_CTRL, 32'hFFFF_FFF7);
+      check_register(ADDR_CTRL, 32'h7, "CTRL bit 3 written to 0, bits 31:4 ignored");
+      write_register(ADDR_CTRL, 32'hFFFF_FFFF);
+      check_register(ADDR_CTRL, 32'hF, "CTRL with every bit written");
+      bus_write(ADDR_CTRL, 32'h0, 4'b1110, RESP_OKAY, response);
+      check_register(ADDR_CTRL, 32'hF, "CTRL after a write of zero without strobe 0");
+      bus_write(ADDR_CTRL, 32'hFFFF_FFF1, 4'b0001, RESP_OKAY, response);
+      check_register(ADDR_CTRL, 32'h1, "CTRL after a write of 0x1 with strobe 0 alone");
+      write_register(ADDR_CTRL, (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_IRQ_OVERFLOW_EN));
+      write_register(ADDR_IRQ_STATUS, 32'h7);
+      check_irq("IRQ_OVERFLOW_EN with IRQ_STATUS clear");
+
+      info("IRQ_STATUS.OVERFLOW against strobes and unused bits");
+      push_full_record(RECORD_WORDS, 0);
+      wait_records(20000);
+      check_irq("a record closed at 512 words");
+      bus_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 4'b1110, RESP_OKAY, response);
+      check_irq("W1C of every bit without strobe 0");
+      write_register(ADDR_IRQ_STATUS, 32'hFFFF_FFF8);
+      check_irq("W1C of bits 31:3");
+      write_register(ADDR_IRQ_STATUS, 32'h3);
+      check_irq("W1C of DONE and ERROR");
+      write_register(ADDR_IRQ_STATUS, 32'h1 << IRQ_OVERFLOW);
+      check_irq("W1C of OVERFLOW");
+      check_register(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after the W1C of every bit");
     endtask
 
     // Disable with one record in its passes, one stored and one open.
@@ -2057,6 +2360,82 @@ package mte_bench_pkg;
       check_status_registers("after core reset");
       check_irq("after core reset");
       check_all_counters("records after core reset");
+
+      test_reset_core_overflow();
+    endtask
+
+    // Core resets alone, each with OVERFLOW set, irq high and a record
+    // streaming. The first read is started at cycles either side of the
+    // release of rst_core_n, so that one of them is the first access that
+    // the register block serves after its reset.
+    task test_reset_core_overflow();
+      int samples [$];
+      bit [31:0] control;
+      int served;
+      int refused;
+      int first_served;
+      bit order_kept;
+
+      info("core reset alone with OVERFLOW set, irq high and a record streaming; first read swept across the release");
+      control = (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_IRQ_OVERFLOW_EN);
+      served = 0;
+      refused = 0;
+      first_served = RESET_CYCLES;
+      order_kept = 1;
+      for (int delay = -6; delay <= 3; delay++) begin
+        bit [31:0] status;
+        bit [31:0] control_read;
+        bit [1:0] response;
+        bit lost;
+        bit irq_before;
+        string label;
+
+        write_register(ADDR_CTRL, control);
+        write_register(ADDR_IRQ_STATUS, 32'h7);
+        push_full_record(RECORD_WORDS, 0);
+        eye_samples(random, 1300, 3 * 200, 2, samples);
+        push_samples(samples, 1300, 0);
+        while (!(model.irq_overflow && model.in_record && model.open_record.words.size() >= 40))
+          core_edge();
+        pause_poller();
+        irq_before = pins.irq;
+        core_edge();
+        begin_reset(1, 0);
+        fork
+          begin
+            core_cycles(RESET_CYCLES);
+            end_reset(1, 0);
+          end
+          begin
+            core_cycles(RESET_CYCLES + delay);
+            axi_read(ADDR_IRQ_STATUS, status, response, lost);
+          end
+        join
+        state.stream_queue.delete();
+        read_register(ADDR_CTRL, control_read);
+
+        label = $sformatf("IRQ_STATUS read started at release %s %0d", choose(delay < 0, "-", "+"), (delay < 0) ? -delay : delay);
+        check(irq_before === 1'b1 && !lost && status == 32'h0 && (response == RESP_OKAY || response == RESP_SLVERR) &&
+              control_read == 32'h0 && pins.irq === 1'b0,
+              $sformatf("%s: %s, 0x%08h; CTRL then 0x%08h; irq %b before the reset, %b after",
+                        label, choose(response == RESP_OKAY, "OKAY", "SLVERR"), status, control_read, irq_before, pins.irq));
+        if (response == RESP_OKAY) begin
+          served++;
+          if (delay < first_served)
+            first_served = delay;
+        end else begin
+          refused++;
+          if (served > 0)
+            order_kept = 0;
+        end
+        wait_clear_done();
+        resume_poller();
+        check_irq($sformatf("after the core reset, read at release %s %0d", choose(delay < 0, "-", "+"),
+                            (delay < 0) ? -delay : delay));
+      end
+      check(order_kept && served > 0 && refused > 0,
+            $sformatf("first reads after the core reset: %0d ended with SLVERR, then %0d served, from release %s %0d on",
+                      refused, served, choose(first_served < 0, "-", "+"), (first_served < 0) ? -first_served : first_served));
     endtask
 
     task test_reset_axi();
@@ -2950,6 +3329,7 @@ package mte_bench_pkg;
         stream_driver();
         stream_monitor();
         output_monitor();
+        irq_monitor();
         bus_monitor();
         poller();
         path_monitor();

@@ -37,14 +37,20 @@ package mte_model_pkg;
   localparam bit [13:0] ADDR_COUNT1        = 14'h1800;
   localparam bit [13:0] ADDR_COUNT2        = 14'h2000;
 
-  localparam bit [31:0] ID_VALUE = 32'h4D544501;
+  localparam bit [31:0] ID_VALUE = 32'h4D544502;
 
   localparam bit [1:0] RESP_OKAY   = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
 
-  localparam int CTRL_ENABLE       = 0;
-  localparam int CTRL_IRQ_DONE_EN  = 1;
-  localparam int CTRL_IRQ_ERROR_EN = 2;
+  localparam int CTRL_ENABLE          = 0;
+  localparam int CTRL_IRQ_DONE_EN     = 1;
+  localparam int CTRL_IRQ_ERROR_EN    = 2;
+  localparam int CTRL_IRQ_OVERFLOW_EN = 3;
+  localparam bit [31:0] CTRL_FIELDS   = 32'hF;
+
+  localparam int IRQ_DONE     = 0;
+  localparam int IRQ_ERROR    = 1;
+  localparam int IRQ_OVERFLOW = 2;
 
   localparam int COMMAND_CLEAR        = 0;
   localparam int COMMAND_ERRORS_CLEAR = 1;
@@ -497,6 +503,7 @@ package mte_model_pkg;
     // results
     bit irq_done;
     bit irq_error;
+    bit irq_overflow;
     bit result_valid;
     bit [7:0] result_scale;
     bit [15:0] records_finished;
@@ -536,6 +543,7 @@ package mte_model_pkg;
       overflow = 0;
       irq_done = 0;
       irq_error = 0;
+      irq_overflow = 0;
       result_valid = 0;
       result_scale = 0;
       records_finished = 0;
@@ -600,6 +608,7 @@ package mte_model_pkg;
         closed = open_record;
       end else if (open_record.words.size() == RECORD_WORDS) begin
         overflow = count_error(overflow);
+        irq_overflow = 1;
         closed = open_record;
       end
 
@@ -706,7 +715,7 @@ package mte_model_pkg;
       index = int'(address[5:2]);
       case (decode(address))
         SPACE_CTRL: begin
-          merged = merge_strobes(ctrl, data, strobe) & 32'h7;
+          merged = merge_strobes(ctrl, data, strobe) & CTRL_FIELDS;
           if (ctrl[CTRL_ENABLE] && !merged[CTRL_ENABLE])
             stop_stream();
           if (!ctrl[CTRL_ENABLE] && merged[CTRL_ENABLE])
@@ -733,10 +742,12 @@ package mte_model_pkg;
         end
         SPACE_IRQ_STATUS: begin
           if (strobe[0]) begin
-            if (data[0])
+            if (data[IRQ_DONE])
               irq_done = 0;
-            if (data[1])
+            if (data[IRQ_ERROR])
               irq_error = 0;
+            if (data[IRQ_OVERFLOW])
+              irq_overflow = 0;
           end
         end
         SPACE_MASK_SIZE:
@@ -796,11 +807,12 @@ package mte_model_pkg;
     endfunction
 
     function bit [31:0] irq_status_word();
-      return {30'h0, irq_error, irq_done};
+      return {29'h0, irq_overflow, irq_error, irq_done};
     endfunction
 
     function bit irq_expected();
-      return (irq_done && ctrl[CTRL_IRQ_DONE_EN]) || (irq_error && ctrl[CTRL_IRQ_ERROR_EN]);
+      return (irq_done && ctrl[CTRL_IRQ_DONE_EN]) || (irq_error && ctrl[CTRL_IRQ_ERROR_EN]) ||
+             (irq_overflow && ctrl[CTRL_IRQ_OVERFLOW_EN]);
     endfunction
   endclass
 
