@@ -41,11 +41,13 @@ $(ECO_BASE_FILES) &: build/eco_base.sum
 	$(MAKE) --no-print-directory rebuild RELEASE=$(ECO_BASE_RELEASE)
 
 # The lane of this commit must be release 1.4's, byte for byte
-check-lane-release: build/mte_lane/final.def build/mte_lane/final.gds build/mte_lane/final.v $(ECO_BASE_FILES)
+LANE_RELEASE_DIR ?= build/mte_lane
+
+check-lane-release: $(LANE_RELEASE_DIR)/final.def $(LANE_RELEASE_DIR)/final.gds $(LANE_RELEASE_DIR)/final.v $(ECO_BASE_FILES)
 	@status=0; for file in final.def final.gds final.v; do \
 	    want=$$(awk -v path=build/mte_lane/$$file '$$1 == "file" && $$2 == path { print $$3 }' $(ECO_BASE_DIR)/$(MANIFEST)); \
 	    test -n "$$want" || { echo "lane release: $$file is not in the base's manifest"; status=1; continue; }; \
-	    if [ "$$(sha256sum build/mte_lane/$$file | cut -d' ' -f1)" = "$$want" ]; then echo "lane release: $$file equal to release $(ECO_BASE_RELEASE)"; \
+	    if [ "$$(sha256sum $(LANE_RELEASE_DIR)/$$file | cut -d' ' -f1)" = "$$want" ]; then echo "lane release: $$file equal to release $(ECO_BASE_RELEASE)"; \
 	    else echo "lane release: $$file differs from release $(ECO_BASE_RELEASE)"; status=1; fi; \
 	done; \
 	if [ $$status = 0 ]; then echo "lane release: PASS"; else echo "lane release: FAIL"; fi; exit $$status
@@ -92,18 +94,63 @@ $(ECO_DIR)/cones.json: $(ECO_DIR)/cones.sum
 	python3 scripts/eco/cones.py --base $(ECO_BASE_TOP)/final.v --patch $(PATCH_DIR)/synth.v \
 	    --liberty $(ECO_LIBS) --hold $(ECO_HOLD) --def $(ECO_BASE_TOP)/final.def --lef $(CELL_LEF) --out $@
 
-ECO_PLAN_INPUTS = scripts/eco/plan.py scripts/eco/netlist.py $(ECO_DIR)/cones.json $(ECO_BASE_TOP)/final.v \
-                  $(ECO_BASE_TOP)/final.def $(ECO_BASE_TOP)/scan_chains.txt $(ECO_LIBS) $(CELL_LEF)
+# Setup slack of the changed registers in the release, which the plan may
+# spend on its one-term patches
+ECO_SLACK_INPUTS = flow/mte_top/eco_slack.tcl $(FLOW_SETUP) $(ECO_DIR)/cones.json $(ECO_BASE_TOP)/final.odb \
+                   constraints/mte_top.func.sdc $(TOP_LEFS) $(TOP_LIBS) $(RCX_SLOW_RULES)
 
-eco-plan: $(ECO_DIR)/plan.json
+$(ECO_DIR)/slack.sum: $(ECO_SLACK_INPUTS) FORCE
+	$(call stamp,$(ECO_SLACK_INPUTS),$(LAYOUT_VERSION))
+$(ECO_DIR)/slack.txt: $(ECO_DIR)/slack.sum
+	python3 -c "import json; print('\n'.join(json.load(open('$(ECO_DIR)/cones.json'))['changed']))" \
+	    > $(ECO_DIR)/changed_registers.txt
+	$(call run,$(ECO_DIR)/logs/slack.log,$(ECO_ENV) ECO_BASE=$(ECO_BASE_TOP)/final.odb \
+	    ECO_REGISTERS=$(ECO_DIR)/changed_registers.txt $(LAYOUT) flow/mte_top/eco_slack.tcl)
 
-$(ECO_DIR)/plan.sum: $(ECO_PLAN_INPUTS) FORCE
-	$(call stamp,$(ECO_PLAN_INPUTS),)
-$(ECO_DIR)/plan.json $(ECO_DIR)/edits.txt $(ECO_DIR)/scan_chains.txt &: $(ECO_DIR)/plan.sum
+ECO_PLAN_INPUTS = scripts/eco/plan.py scripts/eco/netlist.py $(ECO_DIR)/cones.json $(ECO_DIR)/slack.txt \
+                  $(ECO_BASE_TOP)/final.v $(ECO_BASE_TOP)/final.def $(ECO_BASE_TOP)/scan_chains.txt $(ECO_LIBS) $(CELL_LEF)
+
+# $(call eco_pass,FOLDER)
+define eco_pass
+$(1)/plan.sum: $(ECO_PLAN_INPUTS) FORCE
+	$$(call stamp,$(ECO_PLAN_INPUTS),)
+$(1)/plan.json $(1)/edits.txt $(1)/scan_chains.txt &: $(1)/plan.sum
 	python3 scripts/eco/plan.py --cones $(ECO_DIR)/cones.json --netlist $(ECO_BASE_TOP)/final.v \
 	    --def $(ECO_BASE_TOP)/final.def --lef $(CELL_LEF) --liberty $(ECO_LIBS) \
-	    --chains $(ECO_BASE_TOP)/scan_chains.txt --edits $(ECO_DIR)/edits.txt --table $(ECO_DIR)/plan.json \
-	    --chains-out $(ECO_DIR)/scan_chains.txt | tee $(ECO_DIR)/plan.log
+	    --chains $(ECO_BASE_TOP)/scan_chains.txt --edits $(1)/edits.txt --table $(1)/plan.json \
+	    --chains-out $(1)/scan_chains.txt --slack $(ECO_DIR)/slack.txt --cell-moves | tee $(1)/plan.log
+
+$(1)/edit.sum: flow/mte_top/metal_eco.tcl $(FLOW_SETUP) $(1)/edits.txt $(ECO_BASE_TOP)/final.odb $(TOP_LEFS) $(TOP_LIBS) FORCE
+	$$(call stamp,flow/mte_top/metal_eco.tcl $(FLOW_SETUP) $(1)/edits.txt $(ECO_BASE_TOP)/final.odb $(TOP_LEFS) $(TOP_LIBS),$$(LAYOUT_VERSION))
+$(1)/patched.odb $(1)/patched.def $(1)/changed_nets.txt $(1)/attributes.txt &: $(1)/edit.sum
+	$$(call run,$(1)/logs/edit.log,$(ECO_ENV) ECO_FOLDER=$(1) ECO_BASE=$(ECO_BASE_TOP)/final.odb \
+	    ECO_EDITS=$(1)/edits.txt $$(LAYOUT) flow/mte_top/metal_eco.tcl)
+
+$(1)/route.sum: flow/mte_top/held_route.tcl $(1)/patched.def $(1)/changed_nets.txt $(TECH_LEF) $(CELL_LEF) $(TOP_LEFS) FORCE
+	$$(call stamp,flow/mte_top/held_route.tcl $(1)/patched.def $(1)/changed_nets.txt $(TECH_LEF) $(CELL_LEF) $(TOP_LEFS),$$(LAYOUT_VERSION) $(ECO_LAYERS))
+$(1)/routed_changed.def: $(1)/route.sum
+	$$(call run,$(1)/logs/route.log,$(ECO_ENV) ECO_FOLDER=$(1) $$(LAYOUT) flow/mte_top/held_route.tcl)
+
+$(1)/splice.sum: scripts/eco/splice.py $(1)/patched.def $(1)/routed_changed.def $(1)/changed_nets.txt FORCE
+	$$(call stamp,scripts/eco/splice.py $(1)/patched.def $(1)/routed_changed.def $(1)/changed_nets.txt,)
+$(1)/spliced.def: $(1)/splice.sum
+	python3 scripts/eco/splice.py $(1)/patched.def $(1)/routed_changed.def $(1)/changed_nets.txt $$@
+
+$(1)/finish.sum: flow/mte_top/eco_finish.tcl $(FLOW_SETUP) $(1)/attributes.txt $(1)/spliced.def $(TOP_LEFS) $(TOP_LIBS) FORCE
+	$$(call stamp,flow/mte_top/eco_finish.tcl $(FLOW_SETUP) $(1)/attributes.txt $(1)/spliced.def $(TOP_LEFS) $(TOP_LIBS),$$(LAYOUT_VERSION))
+$(1)/final.odb $(1)/final.def $(1)/final.v $(1)/changed_routes.txt &: $(1)/finish.sum
+	$$(call run,$(1)/logs/finish.log,$(ECO_ENV) ECO_FOLDER=$(1) $$(LAYOUT) flow/mte_top/eco_finish.tcl)
+
+$(1)/measure.sum: flow/mte_top/eco_measure.tcl $(FLOW_SETUP) $(1)/final.odb constraints/mte_top.func.sdc $(RCX_SLOW_RULES) FORCE
+	$$(call stamp,flow/mte_top/eco_measure.tcl $(FLOW_SETUP) $(1)/final.odb constraints/mte_top.func.sdc $(RCX_SLOW_RULES),$$(LAYOUT_VERSION))
+$(1)/measured.txt: $(1)/measure.sum
+	$$(call run,$(1)/logs/measure.log,$(ECO_ENV) ECO_FOLDER=$(1) ECO_REGISTERS=$(ECO_DIR)/changed_registers.txt \
+	    $$(LAYOUT) flow/mte_top/eco_measure.tcl)
+endef
+
+$(eval $(call eco_pass,$(ECO_DIR)))
+
+eco-plan: $(ECO_DIR)/plan.json
 
 # Used spares for the spare check, one name a line, and the spare flops
 # that stand for registers of the patch netlist, for the shift check
@@ -112,38 +159,13 @@ $(ECO_DIR)/used_spares.txt $(ECO_DIR)/renamed_flops.txt &: $(ECO_DIR)/plan.json
 	python3 -c "import json; registers = json.load(open('$<'))['registers']; \
 	    print('\n'.join(value['spare'] + ' ' + name for name, value in sorted(registers.items())))" > $(ECO_DIR)/renamed_flops.txt
 
-# --------------------------------------------------------------------------
-# Layout
-# --------------------------------------------------------------------------
-
-ECO_EDIT_INPUTS   = flow/mte_top/metal_eco.tcl $(FLOW_SETUP) $(ECO_DIR)/edits.txt $(ECO_BASE_TOP)/final.odb $(TOP_LEFS) $(TOP_LIBS)
-ECO_ROUTE_INPUTS  = flow/mte_top/held_route.tcl $(ECO_DIR)/patched.def $(ECO_DIR)/changed_nets.txt $(TECH_LEF) $(CELL_LEF) $(TOP_LEFS)
-ECO_FINISH_INPUTS = flow/mte_top/eco_finish.tcl $(FLOW_SETUP) $(ECO_DIR)/attributes.txt $(ECO_DIR)/spliced.def $(TOP_LEFS) $(TOP_LIBS)
-
+# The layout of the change is the top's final one; its routes are measured
+# for the run record
 eco: build/mte_top/final.odb
 
-$(ECO_DIR)/edit.sum: $(ECO_EDIT_INPUTS) FORCE
-	$(call stamp,$(ECO_EDIT_INPUTS),$(LAYOUT_VERSION))
-$(ECO_DIR)/patched.odb $(ECO_DIR)/patched.def $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/attributes.txt &: $(ECO_DIR)/edit.sum
-	$(call run,$(ECO_DIR)/logs/edit.log,$(ECO_ENV) ECO_BASE=$(ECO_BASE_TOP)/final.odb ECO_EDITS=$(ECO_DIR)/edits.txt \
-	    $(LAYOUT) flow/mte_top/metal_eco.tcl)
-
-$(ECO_DIR)/route.sum: $(ECO_ROUTE_INPUTS) FORCE
-	$(call stamp,$(ECO_ROUTE_INPUTS),$(LAYOUT_VERSION) $(ECO_LAYERS))
-$(ECO_DIR)/routed_changed.def: $(ECO_DIR)/route.sum
-	$(call run,$(ECO_DIR)/logs/route.log,$(ECO_ENV) $(LAYOUT) flow/mte_top/held_route.tcl)
-
-ECO_SPLICE_INPUTS = scripts/eco/splice.py $(ECO_DIR)/patched.def $(ECO_DIR)/routed_changed.def $(ECO_DIR)/changed_nets.txt
-
-$(ECO_DIR)/splice.sum: $(ECO_SPLICE_INPUTS) FORCE
-	$(call stamp,$(ECO_SPLICE_INPUTS),)
-$(ECO_DIR)/spliced.def: $(ECO_DIR)/splice.sum
-	python3 scripts/eco/splice.py $(ECO_DIR)/patched.def $(ECO_DIR)/routed_changed.def $(ECO_DIR)/changed_nets.txt $@
-
-$(ECO_DIR)/finish.sum: $(ECO_FINISH_INPUTS) FORCE
-	$(call stamp,$(ECO_FINISH_INPUTS),$(LAYOUT_VERSION))
-build/mte_top/final.odb build/mte_top/final.def build/mte_top/final.v &: $(ECO_DIR)/finish.sum
-	$(call run,$(ECO_DIR)/logs/finish.log,$(ECO_ENV) $(LAYOUT) flow/mte_top/eco_finish.tcl)
+build/mte_top/final.odb build/mte_top/final.def build/mte_top/final.v &: $(ECO_DIR)/final.odb $(ECO_DIR)/final.def \
+                                                                      $(ECO_DIR)/final.v $(ECO_DIR)/measured.txt
+	cp $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v build/mte_top/
 
 # --------------------------------------------------------------------------
 # Change table
@@ -152,5 +174,39 @@ build/mte_top/final.odb build/mte_top/final.def build/mte_top/final.v &: $(ECO_D
 .PHONY: eco-table
 eco-table: runs/eco_changes.txt
 
-runs/eco_changes.txt: scripts/eco/table.py $(ECO_DIR)/plan.json build/mte_top/final.odb
+runs/eco_changes.txt: scripts/eco/table.py $(ECO_DIR)/plan.json $(ECO_DIR)/changed_routes.txt
 	python3 scripts/eco/table.py $(ECO_DIR)/plan.json $(ECO_DIR)/changed_routes.txt $@
+
+# --------------------------------------------------------------------------
+# Own checks of the change
+# --------------------------------------------------------------------------
+
+.PHONY: check-inputs check-inputs-bad check-lane-release-bad
+
+# Every input of every cell of the final top on a driven net
+check-inputs: build/mte_top/final.odb scripts/check_inputs.tcl
+	@mkdir -p $(CHECKS_OUT)/inputs
+	INPUTS_DB=build/mte_top/final.odb INPUTS_LEVEL=mte_top $(TOP_MACROS) $(LAYOUT) scripts/check_inputs.tcl \
+	    > $(CHECKS_OUT)/inputs/mte_top.log 2>&1 || { grep '^inputs' $(CHECKS_OUT)/inputs/mte_top.log; exit 1; }
+	@grep '^inputs' $(CHECKS_OUT)/inputs/mte_top.log
+
+# The same layout with one input of a used spare taken off its net must fail
+check-inputs-bad: build/mte_top/final.odb $(ECO_DIR)/used_spares.txt scripts/check_inputs.tcl flow/mte_top/float_input.tcl
+	@mkdir -p $(CHECKS_OUT)/bad/inputs
+	INPUTS_DB=build/mte_top/final.odb INPUTS_BAD_DB=$(CHECKS_OUT)/bad/inputs/floating.odb \
+	    INPUTS_SPARES=$(ECO_DIR)/used_spares.txt $(TOP_MACROS) $(LAYOUT) flow/mte_top/float_input.tcl \
+	    > $(CHECKS_OUT)/bad/inputs/make.log 2>&1
+	! INPUTS_DB=$(CHECKS_OUT)/bad/inputs/floating.odb INPUTS_LEVEL=mte_top $(TOP_MACROS) $(LAYOUT) \
+	    scripts/check_inputs.tcl > $(CHECKS_OUT)/bad/inputs/mte_top.log 2>&1
+	grep -q '^inputs: .* is on no net$$' $(CHECKS_OUT)/bad/inputs/mte_top.log
+	@echo "check-inputs-bad: the floating input was found, as it should be"
+
+# A lane DEF with one changed byte must not pass as release 1.4's
+check-lane-release-bad: build/mte_lane/final.def build/mte_lane/final.gds build/mte_lane/final.v $(ECO_BASE_FILES)
+	@rm -rf $(CHECKS_OUT)/bad/lane_release && mkdir -p $(CHECKS_OUT)/bad/lane_release/build/mte_lane
+	cp build/mte_lane/final.gds build/mte_lane/final.v $(CHECKS_OUT)/bad/lane_release/build/mte_lane/
+	sed '0,/^DESIGN /s/^DESIGN /DESIGN  /' build/mte_lane/final.def > $(CHECKS_OUT)/bad/lane_release/build/mte_lane/final.def
+	! $(MAKE) --no-print-directory LANE_RELEASE_DIR=$(CHECKS_OUT)/bad/lane_release/build/mte_lane \
+	    $(foreach file,$(ECO_BASE_FILES),-o $(file)) check-lane-release > $(CHECKS_OUT)/bad/lane_release/make.log 2>&1
+	grep -q 'lane release: final.def differs from release' $(CHECKS_OUT)/bad/lane_release/make.log
+	@echo "check-lane-release-bad: the changed lane was found, as it should be"

@@ -10,9 +10,10 @@ SRAM_MODEL = tb/models/$(SRAM).v
 .PHONY: checks check-scan check-x check-flat check-clocks check-budgets check-budgets-table check-spares \
         checks-bad check-scan-bad check-x-bad check-flat-bad check-clocks-bad check-budgets-bad check-spares-bad
 
-checks:     check-scan check-x check-flat check-clocks check-ports check-budgets check-spares
+checks:     check-scan check-x check-flat check-clocks check-ports check-budgets check-spares \
+            check-inputs check-lane-release
 checks-bad: check-scan-bad check-x-bad check-flat-bad check-clocks-bad check-ports-bad check-budgets-bad \
-            check-spares-bad
+            check-spares-bad check-inputs-bad check-lane-release-bad
 
 # $(call expect_failure,LOG,PATTERN): the run before it must have failed,
 # and its log must show why
@@ -100,9 +101,9 @@ SCAN_BAD_OUT    = $(CHECKS_OUT)/scan_shift/mte_lane_bad
 SCAN_BYPASS_CASE = tests/cases/scan_shift/break_reset_bypass.tcl
 SCAN_BYPASS_OUT  = $(CHECKS_OUT)/scan_shift/mte_top_bad
 
-check-scan-bad: check-scan-bad-chains check-scan-bad-bypass
+check-scan-bad: check-scan-bad-chains check-scan-bad-bypass check-scan-bad-renamed
 
-.PHONY: check-scan-bad-chains check-scan-bad-bypass
+.PHONY: check-scan-bad-chains check-scan-bad-bypass check-scan-bad-renamed
 
 check-scan-bad-chains: build/mte_lane/final.v build/mte_lane/synth.v build/mte_lane/scan_chains.txt $(SCAN_BAD_CASE)
 	@rm -rf $(SCAN_BAD_OUT) $(CHECKS_OUT)/bad/scan_shift/mte_lane
@@ -129,6 +130,18 @@ check-scan-bad-bypass: $(SCAN_NETLISTS_mte_top) $(SCAN_SYNTH_mte_top) $(SCAN_CHA
 	grep -q '^scan shift mte_top: PASS' $(CHECKS_OUT)/bad/scan_shift/mte_top/shift.log
 	grep -q '^scan reset mte_top rst_core_n: PASS' $(CHECKS_OUT)/bad/scan_shift/mte_top/shift.log
 	$(call expect_failure,$(CHECKS_OUT)/bad/scan_shift/mte_top/shift.log,scan reset mte_top rst_axi_n: FAIL)
+
+# A spare flop taken for a register under a name that the netlists lack
+# must stop the check
+SCAN_RENAMED_BAD = $(CHECKS_OUT)/bad/scan_shift/renamed_flops.txt
+
+check-scan-bad-renamed: $(SCAN_NETLISTS_mte_top) $(SCAN_SYNTH_mte_top) $(SCAN_CHAINS_mte_top) $(SCAN_RENAMED_mte_top)
+	@mkdir -p $(dir $(SCAN_RENAMED_BAD))
+	sed '1s/^spare_/spare_x/' $(SCAN_RENAMED_mte_top) > $(SCAN_RENAMED_BAD)
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(SCAN_LAYOUTS) \
+	    SCAN_RENAMED_mte_top=$(SCAN_RENAMED_BAD) CHECKS_OUT=$(CHECKS_OUT)/bad check-scan-mte_top \
+	    > $(CHECKS_OUT)/bad/scan_shift/renamed.log 2>&1
+	$(call expect_failure,$(CHECKS_OUT)/bad/scan_shift/renamed.log,renamed flop spare_x.* is not a flop of the netlists)
 
 # --------------------------------------------------------------------------
 # Four-state reset check

@@ -81,10 +81,10 @@ check_placement -verbose
 # Views
 # --------------------------------------------------------------------------
 
-write_db  build/mte_top/final.odb
-write_def build/mte_top/final.def
+write_db  $folder/final.odb
+write_def $folder/final.def
 write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_*} \
-    build/mte_top/final.v
+    $folder/final.v
 if {$antennas > 0} {
     error "eco finish: $antennas antenna violations on the changed nets"
 }

@@ -68,7 +68,7 @@ set layers $::env(ECO_LAYERS)
 set_routing_layers -signal $layers
 global_route -congestion_report_file $folder/congestion.rpt
 detailed_route -bottom_routing_layer [lindex [split $layers -] 0] -top_routing_layer [lindex [split $layers -] 1] \
-    -skip_antennas -no_timing -output_drc $folder/route_drc.rpt
+    -bridge_antennas -no_timing -output_drc $folder/route_drc.rpt
 # Only the changed nets leave this session, so the held wiring is dropped
 # before the DEF is written
 foreach net $held_nets {

@@ -14,6 +14,11 @@ sys.path.insert(0, __file__.rsplit('/', 1)[0])
 import netlist as gates  # noqa: E402
 
 WORDS = 256
+
+# Nets behind a changed register's D that a one-term patch may take, and
+# how many such patches are kept for the plan to choose from
+POINT_DEPTH = 3
+POINT_OPTIONS = 6
 TIE_CELL = 'sky130_fd_sc_hd__conb_1'
 
 
@@ -137,6 +142,32 @@ def main():
         place = places[instance_name]
         return (abs(place[0] - anchor[0]) + abs(place[1] - anchor[1]), net)
 
+    # Other base nets proved equal to a chosen one, for the plan to take the
+    # one whose driver reaches the spare best
+    uniform = {}
+    for value, nets in by_signature.items():
+        for net in nets:
+            uniform[net] = value
+
+    def alternatives(net, most=12):
+        """Equal nets, and complementary ones marked with a leading '!'."""
+        found = [net]
+        chosen = prover.term('b', base, cells, net)
+        for other in sorted(by_signature.get(uniform[net], []), key=preference):
+            if other == net or len(found) >= most:
+                continue
+            if prover.equal(chosen, prover.term('b', base, cells, other)):
+                found.append(other)
+        complement = signature(~base_simulation.net(net))
+        count = 0
+        for other in sorted(by_signature.get(complement, []), key=preference):
+            if count >= most // 2:
+                break
+            if prover.equal('(not %s)' % chosen, prover.term('b', base, cells, other)):
+                found.append('!' + other)
+                count += 1
+        return found
+
     # Walk each changed register's cone in the patch netlist
     new_gates, cuts, order = {}, {}, []
 
@@ -163,6 +194,8 @@ def main():
             if old is None or pin not in old.pins:
                 raise SystemExit('cones: source %s/%s of the patch is not in the base' % (instance_name, pin))
             cuts[net] = {'base': old.pins[pin], 'kind': 'register' if cell.next_state else 'macro'}
+            if old.pins[pin] in uniform:
+                cuts[net]['alternatives'] = alternatives(old.pins[pin])
             return
         value = signature(patch_simulation.net(net))
         patch_term = prover.term('p', patch, cells, net)
@@ -172,7 +205,7 @@ def main():
                 return
         for candidate in sorted(by_signature.get(value, []), key=preference):
             if prover.equal(patch_term, prover.term('b', base, cells, candidate)):
-                cuts[net] = {'base': candidate, 'kind': 'equal'}
+                cuts[net] = {'base': candidate, 'kind': 'equal', 'alternatives': alternatives(candidate)}
                 return
         new_gates[net] = instance_name
         for input_pin in sorted(cell.inputs):
@@ -200,15 +233,17 @@ def main():
         return sorted(found)
 
     def template(name, source, others):
-        """The old next state with one new term: old | (new & c), or old & !(new & c)."""
+        """Points of the old cone where one new term gives the new next state:
+        p | (new & c) or p & !(new & c), p a net with one load on the way to
+        D, and c one or two nets of the base (or another new register)."""
         new_state = prover.next_state('p', patch, cells, name)
         old_state = prover.next_state('b', base, cells, name)
         variable = prover.source('reg:' + source)
         if not prover.equal(new_state, old_state, ['(not %s)' % variable]):
-            return None
+            return []
         centre = prover.model([variable, '(not (= %s %s))' % (new_state, old_state)])
         if centre is None:
-            return None
+            return []
         base_centred = gates.Simulator(base, cells, WORDS, held, seed_of, centre)
         patch_centred = gates.Simulator(patch, cells, WORDS, held, seed_of, centre)
         new_value = patch_centred.next_state(name)
@@ -219,33 +254,112 @@ def main():
         for other in others:
             nets.insert(0, 'reg:' + other)
             values['reg:' + other] = patch_centred.source('reg:' + other)
-        for kind in ('or', 'andnot'):
-            if kind == 'or':
-                need, avoid, broken = new_value & ~old_value, ~new_value & ~old_value, ~new_value & old_value
-            else:
-                need, avoid, broken = ~new_value & old_value, new_value & old_value, new_value & ~old_value
-            need, avoid, broken = need & source_value, avoid & source_value, broken & source_value
-            if broken.any() or not need.any():
+
+        # Points: the D point and nets behind it, each with one load
+        start, start_load = old_d_point(name)
+        points, frontier = [(start, start_load)], [start]
+        for _depth in range(POINT_DEPTH):
+            following = []
+            for net in frontier:
+                driver = base.driver.get(net)
+                if driver is None or driver[0] == 'port':
+                    continue
+                instance = base.instances[driver[0]]
+                cell = cells[instance.cell]
+                if cell.sequential:
+                    continue
+                for pin in cell.inputs:
+                    input_net = instance.pins.get(pin)
+                    if input_net is None or input_net.startswith("1'b") or len(base.loads.get(input_net, [])) != 1:
+                        continue
+                    input_driver = base.driver.get(input_net)
+                    if input_driver is None or input_driver[0] == 'port' or \
+                            cells[base.instances[input_driver[0]].cell].sequential:
+                        continue
+                    points.append((input_net, (driver[0], pin)))
+                    following.append(input_net)
+            frontier = following
+
+        def substituted(net, point, point_term, on_path, memo):
+            if net == point:
+                return point_term
+            if net not in on_path:
+                return prover.term('b', base, cells, net)
+            if net in memo:
+                return memo[net]
+            instance_name, pin = base.driver[net]
+            instance = base.instances[instance_name]
+            function = cells[instance.cell].outputs[pin]
+
+            def operand(variable_name):
+                input_net = instance.pins.get(variable_name)
+                if input_net is None or input_net == "1'b0":
+                    return 'false'
+                if input_net == "1'b1":
+                    return 'true'
+                return substituted(input_net, point, point_term, on_path, memo)
+
+            memo[net] = gates.liberty_to_smt(function, operand)
+            return memo[net]
+
+        found = []
+        for point, point_load in points:
+            # Nets between the point and D, whose function the point changes
+            on_path, stack = set(), [start]
+            parents = {}
+            while stack:
+                net = stack.pop()
+                driver = base.driver.get(net)
+                if driver is None or driver[0] == 'port' or net == point:
+                    continue
+                instance = base.instances[driver[0]]
+                for pin in cells[instance.cell].inputs:
+                    input_net = instance.pins.get(pin)
+                    if input_net is not None and input_net not in parents and not input_net.startswith("1'b"):
+                        parents[input_net] = net
+                        stack.append(input_net)
+            net = point
+            while net != start and net in parents:
+                net = parents[net]
+                on_path.add(net)
+            on_path.add(start)
+            if point != start and point not in parents:
                 continue
-            covering = [net for net in nets if numpy.array_equal(values[net] & need, need)]
-            single = [net for net in covering if not (values[net] & avoid).any()]
-            choices = [(net,) for net in single[:20]]
-            if not choices:
-                masks = numpy.array([values[net] & avoid for net in covering[:600]])
-                for index in range(len(masks)):
-                    clear = ~(masks & masks[index]).any(axis=1)
-                    choices += [(covering[index], covering[other]) for other in numpy.nonzero(clear)[0] if other > index]
-                choices.sort(key=lambda pair: sum(preference(net)[0] if not net.startswith('reg:') else 0.0
-                                                  for net in pair))
-                choices = choices[:40]
-            for choice in choices:
-                condition = ' '.join([variable] + [prover.source(net) if net.startswith('reg:') else
-                                                   prover.term('b', base, cells, net) for net in choice])
-                term = '(and %s)' % condition
-                candidate = '(or %s %s)' % (old_state, term) if kind == 'or' else '(and %s (not %s))' % (old_state, term)
-                if prover.equal(candidate, new_state):
-                    return kind, choice
-        return None
+            forced_high = gates.Simulator(base, cells, WORDS, held, seed_of, centre, {point: 1}).net(start)
+            forced_low = gates.Simulator(base, cells, WORDS, held, seed_of, centre, {point: 0}).net(start)
+            for kind in ('or', 'andnot'):
+                changed_to = forced_high if kind == 'or' else forced_low
+                need = source_value & (new_value ^ old_value)
+                broken = need & (changed_to ^ new_value)
+                avoid = source_value & ~(new_value ^ old_value) & (changed_to ^ new_value)
+                if broken.any() or not need.any():
+                    continue
+                covering = [net for net in nets if numpy.array_equal(values[net] & need, need)]
+                single = [net for net in covering if not (values[net] & avoid).any()]
+                choices = [(net,) for net in single[:20]]
+                if not choices:
+                    masks = numpy.array([values[net] & avoid for net in covering[:400]])
+                    for index in range(len(masks)):
+                        clear = ~(masks & masks[index]).any(axis=1)
+                        choices += [(covering[index], covering[other]) for other in numpy.nonzero(clear)[0]
+                                    if other > index]
+                    choices.sort(key=lambda pair: sum(preference(net)[0] if not net.startswith('reg:') else 0.0
+                                                      for net in pair))
+                    choices = choices[:30]
+                point_term = prover.term('b', base, cells, point)
+                for choice in choices:
+                    condition = ' '.join([variable] + [prover.source(net) if net.startswith('reg:') else
+                                                       prover.term('b', base, cells, net) for net in choice])
+                    term = '(and %s)' % condition
+                    patched = '(or %s %s)' % (point_term, term) if kind == 'or' else \
+                        '(and %s (not %s))' % (point_term, term)
+                    candidate = substituted(start, point, patched, on_path, {})
+                    if prover.equal(candidate, new_state):
+                        found.append({'kind': kind, 'condition': list(choice), 'old': point, 'load': list(point_load)})
+                        break
+                if len(found) >= POINT_OPTIONS:
+                    return found
+        return found
 
     def old_d_point(name):
         """The net that feeds the register's D, ahead of any delay cells that hold repair put there."""
@@ -266,12 +380,14 @@ def main():
         instance = patch.instances[name]
         d_net = instance.pins['D']
         sources = new_sources(d_net)
-        found = None
+        found = []
         for source in sources if name in changed else []:
             found = template(name, source, [other for other in sources if other != source])
             if found:
-                templates[name] = {'kind': found[0], 'source': source, 'condition': list(found[1]),
-                                   'old': old_d_point(name)[0], 'load': list(old_d_point(name)[1])}
+                for option in found:
+                    option['alternatives'] = {net: alternatives(net) for net in option['condition']
+                                              if not net.startswith('reg:')}
+                templates[name] = {'source': source, 'options': found}
                 break
         if found:
             continue
@@ -307,8 +423,11 @@ def main():
           % (len(steps), len(changed), ' '.join(changed), len(new), ' '.join(new), len(lost), len(order),
              len(templates), prover.count))
     for name, found in sorted(templates.items()):
-        print('cones: %s = old %s %s and %s' % (name, 'or' if found['kind'] == 'or' else 'and not',
-                                                 found['source'], ' and '.join(found['condition'])))
+        for option in found['options']:
+            print('cones: %s: at %s, %s %s %s and %s' % (name, option['old'], option['old'],
+                                                         'or' if option['kind'] == 'or' else 'and not',
+                                                         found['source'].split('$')[0],
+                                                         ' and '.join(option['condition'])))
 
 
 if __name__ == '__main__':

@@ -16,6 +16,9 @@ class Cell:
         self.name = name
         self.inputs = []
         self.outputs = {}
+        self.capacitance = {}
+        self.transitions = {}
+        self.delays = {}
         self.next_state = None
         self.state_pins = {}
         self.sequential = False
@@ -89,10 +92,33 @@ def parse_cell(name, body):
             continue
         if direction.group(1) == 'input':
             cell.inputs.append(pin)
+            found = re.search(r'\bcapacitance\s*:\s*([0-9.eE+-]+)', group)
+            if found:
+                cell.capacitance[pin] = float(found.group(1))
         elif direction.group(1) == 'output':
             function = re.search(r'function\s*:\s*"([^"]*)"', group)
             cell.outputs[pin] = function.group(1) if function else None
+            for kinds, store in ((('rise_transition', 'fall_transition'), cell.transitions),
+                                 (('cell_rise', 'cell_fall'), cell.delays)):
+                store[pin] = read_tables(group, kinds)
     return cell
+
+
+def read_tables(group, kinds):
+    tables = []
+    if True:
+            for kind in kinds:
+                for _template, table in blocks(group, kind):
+                    first = re.search(r'index_1\s*\(\s*"([^"]*)"', table)
+                    second = re.search(r'index_2\s*\(\s*"([^"]*)"', table)
+                    values = re.search(r'values\s*\((.*?)\)\s*;', table, re.S)
+                    if not (first and second and values):
+                        continue
+                    rows = [[float(value) for value in row.split(',')]
+                            for row in re.findall(r'"([^"]*)"', values.group(1))]
+                    tables.append(([float(value) for value in first.group(1).split(',')],
+                                   [float(value) for value in second.group(1).split(',')], rows))
+    return tables
 
 
 # --------------------------------------------------------------------------
@@ -297,8 +323,9 @@ def connect(netlist, cells):
 class Simulator:
     """Evaluates every net on random values of the sources, 64 values a word."""
 
-    def __init__(self, netlist, cells, words, held, seed_of, centre=None):
+    def __init__(self, netlist, cells, words, held, seed_of, centre=None, forced=None):
         self.centre = centre or {}
+        self.forced = forced or {}
         self.netlist = netlist
         self.cells = cells
         self.words = words
@@ -354,6 +381,8 @@ class Simulator:
         return self.values[name]
 
     def try_net(self, name):
+        if name in self.forced:
+            return self.constant(self.forced[name]), None
         if name == "1'b0":
             return self.constant(0), None
         if name == "1'b1":
@@ -625,3 +654,35 @@ class Prover:
     def close(self):
         self.process.stdin.close()
         self.process.wait()
+
+
+def interpolate(axis, value):
+    """Index and weight of a value between two points of a table axis, extended linearly."""
+    if len(axis) == 1:
+        return 0, 0.0
+    index = 0
+    while index < len(axis) - 2 and value > axis[index + 1]:
+        index += 1
+    return index, (value - axis[index]) / (axis[index + 1] - axis[index])
+
+
+def transition(cell, pin, input_slew, load, tables=None):
+    """Worst output transition of a cell's pin from Liberty, in the library's units."""
+    worst = 0.0
+    for first, second, rows in (cell.transitions if tables is None else tables).get(pin, []):
+        row, row_weight = interpolate(first, input_slew)
+        column, column_weight = interpolate(second, load)
+        if len(first) == 1:
+            values = [rows[0][column], rows[0][column], rows[0][column + 1], rows[0][column + 1]]
+            row_weight = 0.0
+        else:
+            values = [rows[row][column], rows[row + 1][column], rows[row][column + 1], rows[row + 1][column + 1]]
+        low = values[0] + (values[1] - values[0]) * row_weight
+        high = values[2] + (values[3] - values[2]) * row_weight
+        worst = max(worst, low + (high - low) * column_weight)
+    return worst
+
+
+def delay(cell, pin, input_slew, load):
+    """Worst delay to a cell's output pin from Liberty, in the library's units."""
+    return transition(cell, pin, input_slew, load, cell.delays)

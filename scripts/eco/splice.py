@@ -14,6 +14,19 @@ def sections(lines, name):
     return start, end
 
 
+def rule_entries(lines):
+    """Rules of a NONDEFAULTRULES section by name, each as its lines."""
+    found, name = {}, None
+    for line in lines:
+        match = re.match(r'\s*-\s+(\S+)', line)
+        if match:
+            name = match.group(1)
+            found[name] = []
+        if name is not None:
+            found[name].append(line)
+    return found
+
+
 def entries(lines, start, end):
     """Net entries of a NETS section by name: (first line, last line)."""
     found, index = {}, start + 1
@@ -54,6 +67,25 @@ def main():
                 new = set(re.findall(r'^\s*-\s+(\S+)', '\n'.join(routed[start:end]), re.M))
                 if new - own:
                     raise SystemExit('splice: vias %s are not in the release' % ' '.join(sorted(new - own)))
+
+    # Rules of the changed nets' wiring that the release lacks
+    if any(line.startswith('NONDEFAULTRULES ') for line in routed):
+        rule_start, rule_end = sections(routed, 'NONDEFAULTRULES')
+        if not any(line.startswith('NONDEFAULTRULES ') for line in patched):
+            at = next(index for index, line in enumerate(patched) if line.startswith('COMPONENTS '))
+            patched = patched[:at] + routed[rule_start:rule_end + 1] + [''] + patched[at:]
+        else:
+            own_start, own_end = sections(patched, 'NONDEFAULTRULES')
+            own = rule_entries(patched[own_start + 1:own_end])
+            theirs = rule_entries(routed[rule_start + 1:rule_end])
+            added = [lines for name, lines in theirs.items() if name not in own]
+            for name in own:
+                if name in theirs and theirs[name] != own[name]:
+                    raise SystemExit('splice: rule %s differs between the release and the routes' % name)
+            insert = [line for lines in added for line in lines]
+            count = len(own) + len(added)
+            patched = patched[:own_start] + ['NONDEFAULTRULES %d ;' % count] + patched[own_start + 1:own_end] + \
+                insert + patched[own_end:]
 
     start, end = sections(patched, 'NETS')
     own = entries(patched, start, end)
