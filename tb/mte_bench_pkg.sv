@@ -2537,6 +2537,123 @@ package mte_bench_pkg;
       check_status_registers("record begun as the AXI reset ended");
       check_irq("record begun as the AXI reset ended");
       check_all_counters("core undisturbed by the AXI resets");
+
+      test_reset_axi_overflow();
+    endtask
+
+    // AXI reset alone with OVERFLOW and IRQ_OVERFLOW_EN set, irq high,
+    // records streaming, and a CTRL write and an IRQ_STATUS read in flight.
+    // Only the new term is enabled, so that a lost bit or enable also shows
+    // on irq. The W1C and the overflow are timed before and after the reset,
+    // which must move neither edge of irq.
+    task test_reset_axi_overflow();
+      int samples [$];
+      bit [31:0] control;
+      bit [31:0] status;
+      bit [31:0] flight_status;
+      bit [31:0] control_read;
+      bit [1:0] write_response;
+      bit [1:0] read_response;
+      bit [1:0] status_response;
+      bit [1:0] control_response;
+      bit write_lost;
+      bit read_lost;
+      bit lost;
+      bit irq_before;
+      bit irq_held;
+      longint issued_at;
+      longint accepted_before;
+      longint fell_before;
+      int event_before;
+      int event_after;
+      int clear_before;
+      int clear_after;
+
+      info("AXI reset alone with OVERFLOW and IRQ_OVERFLOW_EN set, irq high and records streaming");
+      control = (32'h1 << CTRL_ENABLE) | (32'h1 << CTRL_IRQ_OVERFLOW_EN);
+      write_register(ADDR_CTRL, control);
+      write_register(ADDR_IRQ_STATUS, 32'h7);
+      check_irq("IRQ_OVERFLOW_EN alone with IRQ_STATUS clear");
+
+      // edges of irq before the reset
+      overflow_to_irq("OVERFLOW term before the AXI reset", event_before);
+      pause_poller();
+      irq_edge_after(ADDR_IRQ_STATUS, 32'h1 << IRQ_OVERFLOW, 0, clear_before);
+      resume_poller();
+      check_irq("W1C of OVERFLOW before the AXI reset");
+
+      // overflow, then records in their passes and one open
+      push_full_record(RECORD_WORDS, 0);
+      for (int r = 0; r < 2; r++) begin
+        eye_samples(random, 1280, 3 * RECORD_WORDS, 3, samples);
+        push_samples(samples, 1280, 0);
+      end
+      while (!(model.irq_overflow && model.in_record && model.open_record.words.size() >= 100 &&
+               model.pending.size() > 0))
+        core_edge();
+      pause_poller();
+      irq_before = pins.irq;
+      fell_before = state.irq_fell_at;
+
+      fork
+        axi_write(ADDR_CTRL, control, 4'hF, write_response, write_lost, issued_at);
+        axi_read(ADDR_IRQ_STATUS, flight_status, read_response, read_lost);
+        begin
+          axi_edge();
+          core_edge();
+          accepted_before = state.words_accepted;
+          begin_reset(0, 1);
+          info($sformatf("rst_axi_n low at cycle %0d", state.cycle));
+        end
+      join
+      info($sformatf("CTRL write in flight %s, IRQ_STATUS read in flight %s", choose(write_lost, "lost", "completed"),
+                     choose(read_lost, "lost", "completed")));
+      if (!write_lost)
+        check(write_response == RESP_OKAY, $sformatf("CTRL write completed across the AXI reset: response %0d", write_response));
+      if (!read_lost)
+        check(read_response == RESP_OKAY && flight_status[IRQ_OVERFLOW],
+              $sformatf("IRQ_STATUS read completed across the AXI reset: response %0d, 0x%08h", read_response, flight_status));
+      irq_held = 1;
+      while (state.cycle - state.axi_reset_at < RESET_CYCLES) begin
+        core_edge();
+        irq_held &= pins.irq === 1'b1;
+      end
+      check(state.words_accepted > accepted_before, $sformatf("%0d stream words taken during the AXI reset",
+                                                        state.words_accepted - accepted_before));
+
+      // first clk_axi cycle after the reset
+      end_reset(0, 1);
+      info($sformatf("rst_axi_n high at cycle %0d", state.cycle));
+      axi_read(ADDR_IRQ_STATUS, status, status_response, lost);
+      axi_read(ADDR_CTRL, control_read, control_response, lost);
+      check(status_response == RESP_OKAY && status[IRQ_OVERFLOW] && status[IRQ_ERROR],
+            $sformatf("first read after the AXI reset: IRQ_STATUS 0x%08h, response %0d; OVERFLOW and ERROR must stay set",
+                      status, status_response));
+      check(control_response == RESP_OKAY && control_read == control,
+            $sformatf("CTRL after the AXI reset: 0x%08h, response %0d (expected 0x%08h)",
+                      control_read, control_response, control));
+      resume_poller();
+      check(irq_before === 1'b1 && irq_held && pins.irq === 1'b1 && state.irq_fell_at == fell_before,
+            $sformatf("irq %b before the AXI reset, %s through it, %b after it", irq_before,
+                      choose(irq_held && state.irq_fell_at == fell_before, "held", "fell"), pins.irq));
+
+      wait_records(400000);
+      check_status_registers("records across the AXI reset with OVERFLOW set");
+      check_irq("OVERFLOW kept by the AXI reset");
+
+      // edges of irq after the reset
+      pause_poller();
+      irq_edge_after(ADDR_IRQ_STATUS, 32'h1 << IRQ_OVERFLOW, 0, clear_after);
+      resume_poller();
+      check_irq("W1C of OVERFLOW after the AXI reset");
+      check(clear_after == clear_before && clear_after > 0,
+            $sformatf("W1C of OVERFLOW to irq fall: %0d cycles after the AXI reset, %0d before it", clear_after, clear_before));
+      overflow_to_irq("OVERFLOW term after the AXI reset", event_after);
+      check(event_after == event_before,
+            $sformatf("512th word to irq rise: %0d cycles after the AXI reset, %0d before it", event_after, event_before));
+      write_register(ADDR_IRQ_STATUS, 32'h7);
+      check_irq("IRQ_STATUS cleared after the AXI reset");
+      check_all_counters("records across the AXI reset with OVERFLOW set");
     endtask
 
     // ========================================================================
