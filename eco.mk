@@ -210,3 +210,19 @@ check-lane-release-bad: build/mte_lane/final.def build/mte_lane/final.gds build/
 	    $(foreach file,$(ECO_BASE_FILES),-o $(file)) check-lane-release > $(CHECKS_OUT)/bad/lane_release/make.log 2>&1
 	grep -q 'lane release: final.def differs from release' $(CHECKS_OUT)/bad/lane_release/make.log
 	@echo "check-lane-release-bad: the changed lane was found, as it should be"
+
+.PHONY: check-held check-held-bad
+
+# Every net that the change does not route keeps the release's wiring
+check-held: build/mte_top/final.def $(ECO_BASE_TOP)/final.def $(ECO_DIR)/changed_nets.txt scripts/eco/check_held.py
+	python3 scripts/eco/check_held.py $(ECO_BASE_TOP)/final.def build/mte_top/final.def $(ECO_DIR)/changed_nets.txt
+
+# A held net with one routing point moved must fail
+check-held-bad: build/mte_top/final.def $(ECO_BASE_TOP)/final.def $(ECO_DIR)/changed_nets.txt scripts/eco/check_held.py
+	@mkdir -p $(CHECKS_OUT)/bad/held
+	awk '!done && /^    - / && !/eco15_/ { named = 1 } named && !done && /ROUTED met[0-9] \( [0-9]+ / { \
+	    sub(/\( [0-9]+ /, "( 0 "); done = 1 } { print }' build/mte_top/final.def > $(CHECKS_OUT)/bad/held/final.def
+	! python3 scripts/eco/check_held.py $(ECO_BASE_TOP)/final.def $(CHECKS_OUT)/bad/held/final.def \
+	    $(ECO_DIR)/changed_nets.txt > $(CHECKS_OUT)/bad/held/check.log
+	grep -q '^held: .* changed$$' $(CHECKS_OUT)/bad/held/check.log
+	@echo "check-held-bad: the moved wire was found, as it should be"

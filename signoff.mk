@@ -11,9 +11,9 @@ SRAM_MODEL = tb/models/$(SRAM).v
         checks-bad check-scan-bad check-x-bad check-flat-bad check-clocks-bad check-budgets-bad check-spares-bad
 
 checks:     check-scan check-x check-flat check-clocks check-ports check-budgets check-spares \
-            check-inputs check-lane-release
+            check-inputs check-lane-release check-held
 checks-bad: check-scan-bad check-x-bad check-flat-bad check-clocks-bad check-ports-bad check-budgets-bad \
-            check-spares-bad check-inputs-bad check-lane-release-bad
+            check-spares-bad check-inputs-bad check-lane-release-bad check-held-bad
 
 # $(call expect_failure,LOG,PATTERN): the run before it must have failed,
 # and its log must show why

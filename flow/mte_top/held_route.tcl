@@ -63,11 +63,35 @@ puts "mte_top held route: $held nets held, [dict size $changed] nets to route"
 # Routing
 # --------------------------------------------------------------------------
 
-# The changed nets keep to the lowest metals, so that fewer masks change
+# The changed nets keep to the lowest metals, so that fewer masks change.
+# The router may reach up to the highest metal that a kept wire uses, since
+# it routes anew a net with wire above its top layer, but new wire keeps to
+# the lowest ones.
 set layers $::env(ECO_LAYERS)
-set_routing_layers -signal $layers
+set top_layer [lindex [split $layers -] 1]
+foreach name [dict keys $changed] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {![$shape isVia]} {
+            set layer [[$shape getTechLayer] getName]
+            if {[[$shape getTechLayer] getRoutingLevel] > [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]} {
+                set top_layer $layer
+            }
+        }
+    }
+}
+foreach name [dict keys $changed] {
+    set_net_routing -layers $layers $name
+}
+puts "mte_top held route: new wire on $layers, kept wire up to $top_layer"
+set_routing_layers -signal [lindex [split $layers -] 0]-$top_layer
 global_route -congestion_report_file $folder/congestion.rpt
-detailed_route -bottom_routing_layer [lindex [split $layers -] 0] -top_routing_layer [lindex [split $layers -] 1] \
+detailed_route -bottom_routing_layer [lindex [split $layers -] 0] -top_routing_layer $top_layer \
     -bridge_antennas -no_timing -output_drc $folder/route_drc.rpt
 # Only the changed nets leave this session, so the held wiring is dropped
 # before the DEF is written

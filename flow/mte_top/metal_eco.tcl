@@ -51,6 +51,7 @@ proc eco_iterm {block instance pin} {
 }
 
 set touched [dict create]
+set lost    [dict create]
 set channel [open $::env(ECO_EDITS)]
 while {[gets $channel line] >= 0} {
     if {[string match "#*" $line] || [string trim $line] eq ""} {
@@ -71,6 +72,7 @@ while {[gets $channel line] >= 0} {
             set net [$iterm getNet]
             if {$net ne "NULL"} {
                 dict set touched [$net getName] 1
+                dict set lost [$net getName] 1
             }
             eco_edit $iterm ""
         }
@@ -94,15 +96,21 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # --------------------------------------------------------------------------
-# Nets whose pins changed lose their wiring
+# Nets that lost a pin lose their wiring. A net that only gains pins keeps
+# its wiring, which the router extends, so that its upper metal stays.
 # --------------------------------------------------------------------------
 
 set names [lsort [dict keys $touched]]
 set channel [open $folder/changed_nets.txt w]
+set kept 0
 foreach name $names {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+        if {[dict exists $lost $name]} {
+            odb::dbWire_destroy [$net getWire]
+        } else {
+            incr kept
+        }
     }
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
         error "metal eco: net $name is left without pins"
@@ -110,7 +118,7 @@ foreach name $names {
     puts $channel $name
 }
 close $channel
-puts "mte_top metal eco: [llength $names] nets changed"
+puts "mte_top metal eco: [llength $names] nets changed, $kept of them keep their wiring and gain pins"
 
 # Flags that DEF does not carry, for the stage that reads the routes back
 set channel [open $folder/attributes.txt w]
