@@ -432,6 +432,10 @@ build/mte_top/final.gds: build/mte_top/stream.sum
 	    $(STREAM) -rd routed=build/mte_top/final.def -rd lefs="$(TECH_LEF) $(CELL_LEF) $(TOP_LEFS)" \
 	    -rd gds="$(CELL_GDS) $(SRAM_GDS) build/mte_lane/final.gds" -rd vias=mte_top_ -rd out=$@)
 
+# Releases, and the metal-only change on the base release
+include release.mk
+include eco.mk
+
 # --------------------------------------------------------------------------
 # Pictures
 # --------------------------------------------------------------------------
@@ -463,10 +467,6 @@ runs/mte_top_place.png: build/mte_top/picture.sum
 
 clean:
 	rm -rf build/kit build/mte_lane build/mte_top
-
-# Releases, and the metal-only change on the base release
-include release.mk
-include eco.mk
 
 # Own checks beside the sign-off command
 include signoff.mk

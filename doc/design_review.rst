@@ -804,3 +804,33 @@ its register and output wire as they are, and its D path keeps about
 under the held met1 at every used spare pin. Not checked were the routed
 lengths, detours and antennas of the change, how the frozen check counts the
 li1 part of new mcon vias, and the bench additions, which had not yet run.
+
+The findings were answered before R23, the layout of the change, as
+follows.
+
+* E1: a spliced flop takes its SCE from the chain's ordinary neighbour, and
+  the plan stops where an SCE would come from a tie. The shift check passes
+  on the new order (R23).
+* E2: the routed set is every net that an edit connects or disconnects
+  (77 nets in R23), written by the edit stage itself. LVS passes.
+* E3 and E4: the plan estimates each changed net's transition from the
+  cell library (section 16.3) and gives weak sources and long spare nets
+  repeaters of spare cells. Sign-off's transition check passes (R23).
+* E5: the plan's cost counts the delay that each one-term patch adds
+  against the register's slack in the release. Setup at ss is +0.897 ns
+  at the grade, the release's own figure (R23).
+* E6: section 15.6 names one clk_core period.
+* E7: cuts keep every proved equal net and complements behind a spare
+  inverter, and the plan takes the one whose driver reaches the spare best.
+  A register's old point keeps the buffers ahead of it.
+* E8: patches have several ways of cells and may sit at a point behind D.
+* E9: routes bridge antennas in metal; no diode was needed (R23).
+* E10: not answered. The router keeps the default spacing from held clock
+  wires; make check-clocks passes on R23.
+* E11: the frozen check names the held layers, and make check-held
+  compares every other net's wiring with the release, byte for byte.
+* E12: equivalence proves both new registers by their output nets (R23).
+* E13 and E14: not answered; no gate is freed in this change, and the
+  equivalence check proves the whole.
+* E15: test=reset_axi ends with an AXI reset alone with both new bits set.
+

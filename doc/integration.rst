@@ -140,14 +140,15 @@ Every flop is a scan flop (sky130_fd_sc_hd__sdfxtp) and the clock gates are
 sky130_fd_sc_hd__sdlclkp with scan_en on their test enable. In mode shift
 the tester holds scan_mode and scan_en at 1 and drives both clocks at 50 ns
 (20 MHz). The nine chains are given in the following table, from the stitch
-record of the R21 layout.
+record of the R21 layout with the two registers that release 1.5 spliced
+into chain 8 (R23).
 
 =======  ===============  ==========  ============================================
 Chain    Length           Clock       Order
 =======  ===============  ==========  ============================================
 0 to 7   1,146 to 1,149   clk_core    99 to 103 top flops, one lane chain of 1,045
                                       or 1,046, one top flop that drives scan_out
-8        1,149            both        157 clk_axi flops, the lockup latch, then 992
+8        1,151            both        157 clk_axi flops, the lockup latch, then 994
                                       clk_core flops
 =======  ===============  ==========  ============================================
 
@@ -294,7 +295,8 @@ are clock sinks of the block's own trees with no data path, so they add no
 timing path at the block's pins and need no constraint or exception in the
 chip's timing. The hand-off netlists, GDS, parasitics and the lane's
 abstract and Liberty views all describe the layouts with their spares. The spare cells are not in any scan chain. A chip-level
-check that every flop is scanned must pass them by name.
+check that every flop is scanned must pass them by name, except the two
+spare flops that release 1.5 took for registers, which are in chain 8.
 
 The ID register (address 0x0000) reads 0x4D5445 in bits 31:8 and the layout
 revision in bits 7:0. Release 1.4 reads 0x4D544501. Each metal-only release
@@ -303,6 +305,28 @@ metal layers as the fix, so software and production test can tell the
 layouts apart by reading ID after reset, with no other register or port
 involved. A release that changes the base layers keeps the revision's place
 in the register but is a new release of the block with its own number.
+
+Release 1.5 is such a metal-only release of the top (specification, section
+16). It adds IRQ_STATUS.OVERFLOW and CTRL.IRQ_OVERFLOW_EN from spare cells
+and reads ID as 0x4D544502. The lane is release 1.4's, byte for byte, with
+the same abstract, Liberty views and budgets. The masks that change from
+release 1.4 are given in the following table. Every other layer, the base
+layers and met5 among them, is release 1.4's.
+
+=========================  =====================================================
+Masks                      Change
+=========================  =====================================================
+li1                        landings of new contacts on the pins of used spares
+                           and of the revision's tie cells
+mcon, met1, via, met2,     new and removed wire of the 77 changed nets
+via2, met3
+via3, met4                 one net's segment removed, nothing added
+=========================  =====================================================
+
+Software reads ID bits 7:0 to tell the releases apart. On revision 0x01
+IRQ_STATUS bit 2 and CTRL bit 3 read 0 and writes to them are dropped, so a
+driver that enables the overflow interrupt on 0x02 and polls ERRORS on 0x01
+serves both. Chain 8 of the top grows by the two new registers (section 6).
 
 12 Known limits
 ===============

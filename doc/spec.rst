@@ -1017,7 +1017,9 @@ revision wrapper, whose HI or LO output drives the bit's input of the
 register read mux. The eight tie cells are placed by query beside the read
 mux gates that they drive. The bits are constants, so they start no timing
 path, and a step leaves the read mux's path from the address decode to the
-read data as timed at 20 ns.
+read data as it was. That path runs from the AXI slave's request registers
+on clk_axi to the read data register on clk_core, one clk_core period at the
+grade, since the clocks' rising edges are aligned.
 
 A metal-only release moves the wire of each bit that changes from one
 output of its tie cell to the other. The li1 pins stay as they are, and the
@@ -1053,12 +1055,14 @@ release, in a stage of its own on a copy, as follows.
    the antenna rule takes a spare diode of its cluster, or a hop to a higher
    metal near the gate. A slew or hold miss is mended by the choice of spare
    and route, never by a new buffer. Every base layer (wells, implants,
-   diffusion, tap, poly, licon and li1) stays as it is. Only mcon and the
-   metal and via layers above change.
+   diffusion, tap, poly and licon) stays as it is. li1 changes only by the
+   landings of new mcon vias on the cells' pins, and mcon and the metal and
+   via layers above change.
 #. The revision cells are stepped in the same change.
 #. The result is judged by sign-off's frozen check against the release's
    database (placement, base layers, clock tree, pins and outline kept, the
-   changed metal layers named, the used spares listed), by its equivalence
+   layers that the change leaves named as held, the used spares listed),
+   by its equivalence
    check against the resynthesized netlist, by the full sign-off at both
    levels, and by the spare check with the list of used spares.
 
@@ -1066,8 +1070,8 @@ A fix inside the lane changes the lane's layout, and so all four placements
 at the top, the lane's abstract and Liberty views, and the flat timing
 against the lane port budgets. The budgets are checked again in every
 placement. A fix that needs a new signal between a lane and the top cannot be
-made in metal, since the lane has no spare ports. The procedure has not been
-tried on this release, since no ECO is made in it.
+made in metal, since the lane has no spare ports. Release 1.5 made the
+procedure's first change, at the top (section 16).
 
 15.8 Rebuild
 ------------
@@ -1194,28 +1198,39 @@ and finds cells and nets by query, never by coordinates typed into a script.
    reach an address decode, so every register of the register block is also
    compared by an SMT solver, and so is every net that the walk below takes
    from the base.
-#. **Patch cones.** The smallest patch is found in one of two ways.
-   A changed register whose new next state equals its old one while the new
-   registers are 0 takes the form old or (new register and c1 and c2), where
-   c1 and c2 are nets of the base (or the other new register) found by
-   simulation around a solver's model of the difference and then proved.
-   The old D net is kept and feeds the new gates (a nand2, two inverters and
-   an a21oi), so no gate of the base is freed. Any other cone is walked in
-   the new netlist from its D input towards its sources, and stops at each
-   net that the solver proves equal to a net of the base, and at register
-   outputs. Of equal base nets the one driven nearest the changed registers
-   is taken. Every gate passed on the way is a new gate. The equivalence
-   check after the change proves the whole.
-#. **Spare mapping.** Each new register takes an unused spare flop on
-   clk_core nearest the centroid of what it connects to. The gates of each
-   changed register go to one cluster that has all their cells free, the one
-   with the least Manhattan distance to the pins that they connect to in the
-   base; a gate that fits no such cluster takes the nearest free spare of its
-   cell. A new net whose loads lie further from its driver than that
-   driver's slew reach (section 15.2, less a fifth for detours) ends in a
-   spare buf_4 or buf_2 of the driver's cluster, which takes the loads
-   further than 30 um. A spare's input that the patch leaves unused stays on
-   its tie.
+#. **Patch cones.** A changed register whose new next state equals its old
+   one while the new registers are 0 takes a one-term patch at a point p of
+   its old cone: a net with one load, at most three gates behind D. The
+   patch is p or (new register and c1 and c2), or p and not (new register
+   and c1 and c2), where c1 and c2 are nets of the base (or the other new
+   register) found by simulation around a solver's model of the difference
+   and then proved, for the whole next state, with p replaced. The point's
+   old net is kept and feeds the patch, so no gate of the base is freed. Any
+   other cone is walked in the new netlist from its D input towards its
+   sources, and stops at each net that the solver proves equal to a net of
+   the base, and at register outputs. Every gate passed on the way is a new
+   gate. Equal nets, and complementary ones behind a spare inverter, are
+   kept as alternatives. The equivalence check after the change proves the
+   whole.
+#. **Spare mapping.** Each patch has several ways of cells: its gates as
+   synthesized, or its and-or-invert, or-and-invert and mux gates rebuilt of
+   nand2, nor2 and inverters, and, for a one-term patch, an a21oi or an
+   o21ai form. A way goes to one cluster, or a single cell to another, and
+   each new register to a spare flop on clk_core. Each cell takes the spare
+   of its cluster that its weakest source reaches most easily. Buffers and
+   inverters are also made of spare gates with their other inputs tied (an
+   xor2 or a mux2 as a buffer, a nand2 or a nor2 as an inverter). A net
+   whose transition would pass the limit takes a repeater: a spare buffer,
+   or an inverter pair, near a weak source of the base, and the free buffers
+   of its own cluster for a spare's net. The choice is searched: the nearest
+   clusters of each way, one choice and two ways at a time and single cells,
+   from six orders of the registers drawn with a fixed seed. Its cost is the
+   estimated transition over 0.45 ns at ss (Liberty tables of the driver,
+   pin capacitance and 0.22 fF/um on a spanning tree of the pins), then the
+   delay that each one-term patch adds to its old path beyond the register's
+   setup slack in the release less 0.25 ns (the slack measured by a stage of
+   its own), then the new wire. A spare's input that the patch leaves unused
+   stays on its tie.
 #. **Freed gates.** A gate of the base whose output no longer drives
    anything after the change is freed, with every gate behind it that
    drove only freed gates. Its output is left open and each of its inputs is
@@ -1231,12 +1246,13 @@ and finds cells and nets by query, never by coordinates typed into a script.
    shift check, and the chains stay within 10% of each other in length.
 #. **Routing.** Only the nets whose pins changed are routed. Every other
    net is held: in a scratch session its wiring is made special wiring, so
-   that the router sees it as fixed metal and cannot move it. The changed
-   nets are routed globally and in detail there, and their wiring is then
-   spliced into the release's database. No cell is added, moved, resized or
-   removed. A rerouted net that breaks the antenna rule is mended by a spare
-   diode of the nearest cluster or a hop to a higher metal; a slew or hold
-   miss by the choice of spare and route, never by a new buffer.
+   that the router sees it as fixed metal and cannot move it. A net that
+   only gains pins keeps its wiring, which the router extends, and a net
+   that loses a pin is routed anew. New wire keeps to met1 to met3, and the
+   router's top layer is raised only to keep a net's existing upper metal.
+   Antenna violations are mended by metal bridges, a hop between layers. The
+   changed nets' wiring is then spliced into the release's DEF. No cell is
+   added, moved, resized or removed, and no repair step runs.
 #. **Change table.** The stage writes each used spare (cluster, cell, new
    function, distance from its sources and to its loads), each changed net
    with its routed length, and the layers that the change uses.
@@ -1254,3 +1270,34 @@ insertion and skew, lane budgets, SRAM paths, the 90 MHz grade, scan shift
 with the new order, the spare check with the list of used spares, DRC, LVS,
 antenna and IR drop. The testbench gets tests for each rule of section 16.1
 and runs on the top's final netlist in gate simulation too.
+
+16.5 Result
+-----------
+
+The change of release 1.5 is summarized in the following table (R23; the
+spare table and the routed lengths are in runs/eco_changes.txt).
+
+=====================================  ==========================================================
+Figure                                 Value
+=====================================  ==========================================================
+Registers                              2 new (spare flops of clusters 13 and 16), 3 changed
+                                       (ack_rdata[2], ack_rdata[3], irq), 0 freed gates
+Spares used                            35 in clusters 2, 3, 5, 11, 13 and 16: 9 inv_2, 6 buf_4,
+                                       6 nand2_2, 4 inv_4, 2 a21oi_2, 2 buf_2, 2 nor2_2,
+                                       2 sdfxtp_1, 1 o21ai_2, 1 mux2_1
+Nets routed anew                       77 (14 of them keep their wiring and gain pins), 7.24 mm
+Cells added, removed, resized, moved   0, 0, 0, 0 (frozen check, 75 nets rerouted)
+Masks changed                          li1 (contact landings), mcon, met1, via, met2, via2,
+                                       met3; via3 and met4 by one removed segment
+Setup, hold (func)                     +0.897 ns (ss), +0.085 ns (ff), as in release 1.4
+Scan                                   chain 8 of 1,151 flops, the others 1,146 to 1,149
+=====================================  ==========================================================
+
+Cluster 5, the only one within 100 um of the register block's read data
+registers, holds both read data patches and the input stages of the
+overflow bit's next state, and lends its buffers to the weak sources
+around it. The other patches lie 150 to 330 um away, behind spare buffers.
+The spare plan of section 15 gives the register block one full cluster,
+which a change of five registers outgrows; after the change clusters 2, 3,
+5, 11, 13 and 16 are no longer full, and logic cells lie up to 669 um from a
+full cluster (the spare check's figure).

@@ -9,10 +9,11 @@ Runs
 
 Each run that decided something has a record beside this table, and the
 sign-off report excerpts of R03 to R05 stand beside them as text.
-runs/signoff.csv holds the figures of R19 for both levels, written by the
-sign-off command's --record option. runs/worst_paths.txt,
+runs/signoff.csv holds the figures of R21 for the lane and of R23 for the
+top, written by the sign-off command's --record option. runs/worst_paths.txt,
 runs/flat_paths.txt, runs/flat_timing.txt, runs/lane_budgets.txt,
-runs/interface_slack.txt and runs/grade_90mhz.txt are generated from R19.
+runs/interface_slack.txt, runs/grade_90mhz.txt, runs/spares_top.txt and
+runs/eco_changes.txt are generated from R23.
 From R18 on the block runs at 10.0 ns. Slack is
 setup at ss_100C_1v60 unless said; hold, overflow and DRC are given once the
 run reaches the stage that has them.
@@ -45,4 +46,5 @@ R19    f984349  sign-off, checks  +0.761    0      +0.088  0         0      4.44
 R20    0043634  make signoff      +0.761    0      +0.088  0         0      4.44 mm2      release 1.3: both PASS with --release; CI 13 of 13
 R21    2fcacc1  sign-off, checks  +0.897    0      +0.084  0         0      4.44 mm2      spares: both PASS with --record; lane decap miss
 R22    407b374  make signoff      +0.897    0      +0.084  0         0      4.44 mm2      release 1.4: both PASS with --release; CI 13 of 13
+R23    c6c9de6  metal ECO, top    +0.897    0      +0.085  0         0      4.44 mm2      release 1.5 change: top PASS with --record; lane 1.4's
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================

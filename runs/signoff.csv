@@ -24,11 +24,11 @@ mte_top,core_area_um2,4.14206e+06
 mte_top,die_area_um2,4.4376e+06
 mte_top,excepted_endpoints,8
 mte_top,exceptions,4
-mte_top,hold_slack_ns,0.084394
+mte_top,hold_slack_ns,0.084571
 mte_top,max_delays_ns,5
 mte_top,period_ns,10
-mte_top,power_mw,148.519
+mte_top,power_mw,148.525
 mte_top,setup_slack_ns,0.896779
-mte_top,synth_cells,8862
-mte_top,timed_endpoints,9247
-mte_top,wire_length_um,1.14575e+06
+mte_top,synth_cells,11495
+mte_top,timed_endpoints,9255
+mte_top,wire_length_um,1.15044e+06

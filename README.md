@@ -16,73 +16,86 @@ and placed four times in the top (`mte_top`).
 
 ## Status
 
-**Release 1.4 is commit 407b374 (tag v1.4): the 100 MHz grade with spare
-cells and a metal-programmable revision in both levels, the base for
-metal-only ECOs.** `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-it (run R22, 21 min) gave SIGNOFF PASS under the release bars at both
-levels, with every figure equal to R21's and no sign-off check open. Every
-own check passed and rejected its bad inputs, `make handoff` built and read
-back the views with the spares, `make rebuild TAG=v1.4` rebuilt both levels'
-final DEF, GDS and netlists byte for byte equal to the release manifest, and
-CI passed 13 of 13 checks on the same commit. One own target is missed, the
-lane's decap, 0.55% under its rule, which stands in `signoff/pending`
-(below).
+**Release 1.5 (this change): an overflow interrupt made in metal alone on
+release 1.4's top, with revision 0x02.** IRQ_STATUS bit 2 (OVERFLOW) is set
+by every record closed at 512 words, also with ERRORS.OVERFLOW saturated,
+and cleared by a write of 1; CTRL bit 3 (IRQ_OVERFLOW_EN) raises `irq` on
+it; ID reads 0x4D544502. No port or other behaviour changes. The top's final
+layout is release 1.4's, rebuilt from its commit, with 35 spare cells wired
+in by metal: no cell added, moved, resized or removed, 77 nets routed anew
+and every other net byte for byte release 1.4's. The lane is release 1.4's,
+byte for byte. R23 gave SIGNOFF PASS at both levels (the top with
+`--record`), with the frozen check against the rebuilt release 1.4 top, the
+equivalence check against the new RTL synthesized in the spares' cells (a
+full proof) and the rtl check against the new RTL, and every own check
+passed and rejected its bad inputs. The release runs on a clean clone, CI
+and the rebuild of the manifest are not yet run on this commit.
 
-Both levels carry clusters of spare cells (strength 2 logic gates, inverters
-and buffers, a mux2, scan flops of the design's kind, diodes and tie cells)
-placed by query where the logic is: 31 clusters in the lane, every logic cell
-within 100 um (Manhattan) of one, and 22 at the top within 200 um. Their
-inputs are tied, their outputs open and their flops on the clock tree, and
-they are counted apart from the design's cells in every figure below. They
-take 2.44% and 2.62% of the levels' cell area, above the 1 to 2% that
-such plans usually aim at, because the distances are set by the slew of the
-weakest spare gate (the specification's section on spare cells). The ID
-register's revision field (bits 7:0, 0x01) comes from eight tie cells, one a
-bit, so one change in metal steps it; ID still reads 0x4D544501. The
-testbench is unchanged and equals its locked copy. The figures below come
-from R21 (commit 2fcacc1, written to `runs/signoff.csv` with `--record`) unless
-a row names another run.
+Masks changed from release 1.4: li1 (landings of new contacts), mcon, met1,
+via, met2, via2 and met3 (new wire), and via3 and met4 (one segment removed
+from a rerouted net); the base layers and met5 are release 1.4's. Software
+tells the releases apart by the revision, ID bits 7:0 (the integration
+notes, section on spare cells and revision).
 
-Release 1.3 is commit 0043634 (tag v1.3), release 1.2 commit c20c47b (tag
-v1.2), release 1.1 commit 34ad3a7 (tag v1.1) and release 1.0 commit 9aec1de
-(tag v1.0); each still builds both levels through top placement from its own
-commit (`make rebuild TAG=... REBUILD_GOALS="lane top-place"
-REBUILD_COMPARE=no`, R22). The *mulgara-mte integration notes* (in `doc/`)
-give the chip team the block's pins, supply feed, clocks, resets, scan,
-timing and how to read the revision. Figures name their run in the runs
-table (in `runs/`).
+The spares used, by cluster, and those left in each cluster that the change
+touched, are given below (runs/eco_changes.txt gives each spare's function
+and distances).
+
+| Cluster | Used | Left |
+|---|---|---|
+| 2 | buf_4, inv_2, inv_4, nand2_2 | a21oi_2, buf_2, 2 diode_2, 2 inv_2, mux2_1, nand2_2, 2 nor2_2, o21ai_2, 2 sdfxtp_1, xor2_2 |
+| 3 | buf_4, inv_2, inv_4, nand2_2 | a21oi_2, buf_2, 2 diode_2, 2 inv_2, mux2_1, nand2_2, 2 nor2_2, o21ai_2, 2 sdfxtp_1, xor2_2 |
+| 5 | a21oi_2, buf_2, buf_4, 3 inv_2, inv_4, nand2_2, nor2_2, o21ai_2 | 2 diode_2, mux2_1, nand2_2, nor2_2, 2 sdfxtp_1, xor2_2 |
+| 11 | buf_4, inv_2, nand2_2 | a21oi_2, buf_2, 2 diode_2, 2 inv_2, inv_4, mux2_1, nand2_2, 2 nor2_2, o21ai_2, 2 sdfxtp_1, xor2_2 |
+| 13 | a21oi_2, buf_4, 2 inv_2, mux2_1, sdfxtp_1 | buf_2, 2 diode_2, inv_2, inv_4, 2 nand2_2, 2 nor2_2, o21ai_2, sdfxtp_1, xor2_2 |
+| 16 | buf_2, buf_4, inv_2, inv_4, 2 nand2_2, nor2_2, sdfxtp_1 | a21oi_2, 2 diode_2, 2 inv_2, mux2_1, nor2_2, o21ai_2, sdfxtp_1, xor2_2 |
+
+Releases are named in the release table `runs/releases.txt` (release,
+commit, manifest), which `make rebuild RELEASE=...` reads, since the
+repository keeps no tags: release 1.4 is commit 407b374, 1.3 commit
+0043634, 1.2 commit c20c47b, 1.1 commit 34ad3a7 and 1.0 commit 9aec1de.
+`make rebuild RELEASE=1.4` rebuilt both levels byte for byte equal to its
+manifest (2 min), and `make all` builds that base before the change. The
+*mulgara-mte integration notes* (in `doc/`) give the chip team the block's
+pins, supply feed, clocks, resets, scan, timing and how to read the
+revision. Figures name their run in the runs table (in `runs/`): the lane's
+come from R21 (commit 2fcacc1), the top's from R23 (commit c6c9de6), both
+written to `runs/signoff.csv` with `--record`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock periods, func | clk_core 10.0 ns, clk_axi 20.0 ns (the locked 11.111 and 22.222 ns are the longest allowed) | met at both levels | R21 |
 | Die area (goals) | lane at most 365,341 um2; top at most 5,301,600 um2 (locked) and 4,437,600 um2 (the 2,580 x 1,720 um outline) | 365,340 um2, 4,437,600 um2 | R21 |
-| Setup, func, ss_100C_1v60 | slack >= 0 at 10.0 ns | lane +0.664 ns, top +0.897 ns | R21 |
-| Hold, func, ff_n40C_1v95 | slack >= 0 | lane +0.132 ns, top +0.084 ns | R21 |
-| Setup, shift (50 ns), ss | slack >= 0 | lane +21.99 ns, top +20.50 ns | R21 |
-| Flat timing, both levels (own check) | slack >= 0 | func setup +0.661 ns (ss), hold +0.084 ns (ff) | R21 |
-| 90 MHz grade, final layouts (own check) | slack >= 0 at 11.111 and 22.222 ns | lane +1.772 ns, top flat +1.772 ns setup (ss); +0.132 and +0.084 ns hold (ff) | R21 |
-| SRAM paths at 10 ns (own check) | slack >= 0 | half-cycle reads +1.757 ns, writes +1.074 ns (ss) | R21 |
-| Lane port budgets in all four placements (own check) | inputs 6.5 ns (rst_n 4.0), outputs 7.0 ns, minimum 0.5 ns | 56 of 56 figures met; seg_valid input 5.51 to 6.03 ns, tightest minimum margin 0.067 ns | R21 |
-| Clock insertion, corner pins to any sink (own check) | at most 6.0 ns | 5.19 ns ss, 2.86 tt, 1.91 ff | R21 |
-| Clock skew, both clocks, flat (own check) | at most 0.8 ns | 0.35 ns ss, 0.29 tt, 0.23 ff | R21 |
+| Setup, func, ss_100C_1v60 | slack >= 0 at 10.0 ns | lane +0.664 ns, top +0.897 ns | R21, R23 |
+| Hold, func, ff_n40C_1v95 | slack >= 0 | lane +0.132 ns, top +0.085 ns | R21, R23 |
+| Setup, shift (50 ns), ss | slack >= 0 | lane +21.99 ns, top +20.49 ns | R21, R23 |
+| Flat timing, both levels (own check) | slack >= 0 | func setup +0.661 ns (ss), hold +0.085 ns (ff) | R23 |
+| 90 MHz grade, final layouts (own check) | slack >= 0 at 11.111 and 22.222 ns | lane +1.772 ns, top flat +1.772 ns setup (ss); +0.132 and +0.085 ns hold (ff) | R23 |
+| SRAM paths at 10 ns (own check) | slack >= 0 | half-cycle reads +1.757 ns, writes +1.074 ns (ss) | R23 |
+| Lane port budgets in all four placements (own check) | inputs 6.5 ns (rst_n 4.0), outputs 7.0 ns, minimum 0.5 ns | 56 of 56 figures met; seg_valid input 5.51 to 6.03 ns, tightest minimum margin 0.067 ns | R23 |
+| Clock insertion, corner pins to any sink (own check) | at most 6.0 ns | 5.19 ns ss, 2.86 tt, 1.91 ff | R23 |
+| Clock skew, both clocks, flat (own check) | at most 0.8 ns | 0.35 ns ss, 0.29 tt, 0.23 ff | R23 |
 | Lane clock skew | 0.3 ns planned | 0.151 ns | R21 |
 | Throughput, 16-edge mask | at most 1.5 cycles a segment | 1.4993, 66.7 million segments a second at 100 MHz | R21 (bench workload) |
 | Segment and hit paths, write-back | at most 4 + 5, 1 cycle | 9 (4 and 5 in the second bench), 1 | R21, every run |
 | Segment queue (formal, own check) | at most 2 segments, order kept | proven by k-induction; fails on both bad inputs | R16, CI |
 | Lane size | 17,000 cells estimated, 34,000 ceiling | 18,921 (EDGE_UNITS = 3), and 651 spare cells apart | R21 |
 | Lane utilization | -- | 55.7% (sign-off, spares included) | R21 |
-| Top logic size | 12,000 cells estimated, 24,000 ceiling | 8,862 by sign-off's count, and 506 spare cells apart | R21 |
-| Spare clusters (own check) | every logic cell within 100 um (lane) and 200 um (top) of a full cluster; mix, ties, open outputs, clocks, no chain | lane 31 clusters, 92.7 um; top 22 clusters, 172.0 um; revision 0x01 | R21 |
+| Top logic size | 12,000 cells estimated, 24,000 ceiling | 8,862 by sign-off's count in release 1.4's synthesis, and 506 spare cells apart; the new RTL in the spares' cells alone, sign-off's synthesized netlist for release 1.5, 11,495 | R21, R23 |
+| Spare clusters (own check) | every logic cell within 100 um (lane) and 200 um (top) of a full cluster; mix, ties, open outputs, clocks, no chain; after a change, the used spares listed | lane 31 clusters, 92.7 um; top 22 clusters, 172.0 um before the change, 16 full clusters and 669 um after it; revision 0x02 | R21, R23 |
 | Channels between lanes | at most 40 um | 39.56 um | R21 |
 | Top units in their floorplan areas (own check) | 95% of each unit's named cells | 100% each | R21 |
-| Router violations, DRC, LVS, antenna | none | none at either level | R21 |
+| Router violations, DRC, LVS, antenna | none | none at either level | R21, R23 |
 | Decap | 9 x switched capacitance | lane 236 pF, 8.95 times its 26.4 pF switched (**miss**, 0.55% under, listed below); top 1,335 pF (target 1,219 pF) | R21 |
-| Static IR drop, stated feed | lane 1%, top 2% | lane 0.011%, top 0.704% | R21 |
-| Scan chains (own check) | 2 a lane, 9 at the top, within 10% | 1,045 and 1,046; 9 x 1,146 to 1,149, all shift clean; scan-mode resets reach their own domain only | R21 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 93.3% and 90%, top 96.7% and 90%, by the design's own bench alone | R21 |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.4% and 98.7% | R21 |
-| Planted review faults | each caught | 9 of 9 (3 lane, 6 top) | R21 |
-| Rebuild of the release | final DEF, GDS and netlists of both levels equal to the manifest | all six files equal | R22 |
+| Static IR drop, stated feed | lane 1%, top 2% | lane 0.011%, top 0.704% | R21, R23 |
+| Scan chains (own check) | 2 a lane, 9 at the top, within 10% | 1,045 and 1,046; 8 x 1,146 to 1,149 and chain 8 at 1,151 with the two new registers, all shift clean; scan-mode resets reach their own domain only | R21, R23 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 93.3% and 90%, top 96.7% and 90%, by the design's own bench alone | R21, R23 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.5% and 98.7% | R21, R23 |
+| Planted faults | each caught | 21 of 21 (3 lane; 6 top from the reviews and 12 of the new terms) | R21, R23 |
+| Rebuild of release 1.4 | final DEF, GDS and netlists of both levels equal to the manifest | all six files equal | R23 base |
+| Metal-only change (frozen check) | no cell added, removed, resized or moved; ports, base layers, placement, clock tree, pins, outline, via4 and met5 kept | 0, 0, 0, 0; 75 nets rerouted; all kept | R23 |
+| Held nets (own check) | every net outside the change as in release 1.4 | 16,314 of 16,314 byte for byte | R23 |
+| Cell inputs (own check) | every input on a driven net | 35,811 of 35,811 | R23 |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate, so every path that touches an SRAM, and the SRAMs' power, is an
@@ -139,19 +152,37 @@ Known weaknesses:
 - The spares take 2.44% of the lane's and 2.62% of the top's cell
   area, above the 1 to 2% aimed at, since the distances follow from the
   slew limit of the weakest spare gate at strength 2.
-- The metal-only ECO procedure (specification, section on spare cells) has
-  not been tried on this release, since no ECO is made in it. A fix whose
-  source is a strength 1 and-or-invert gate more than 55 to 65 um from its
-  cluster meets the slew limit only through a spare buffer. A lane fix that
-  needs a new signal from the top is out of reach, since the lane has no
-  spare ports.
+- The metal-only change is planned on estimates: each net's transition
+  from the cell library with 0.22 fF/um on a spanning tree of its pins, and
+  the delay that a patch adds from the tables, scaled by 1.2; they were
+  set from the change's own first layouts and are judged only by sign-off
+  after routing. The plan's search is local, with six starts from a fixed
+  seed, and takes about six minutes.
+- The register block has one spare cluster within 100 um of its read data
+  registers, and the change outgrew it: its patches reach 150 to 330 um to
+  other clusters behind spare buffers, and six clusters are no longer full,
+  so a later fix there finds a full cluster up to 669 um away.
+- Held clock nets keep only the default spacing from the change's new wire,
+  not their non-default rules, in the routing session (design review, E10).
+- The cone comparison proves only the register block's registers and
+  compares the others by simulation, and does not compare clock gate
+  enables; the equivalence check after the change proves the whole
+  (design review, E13).
+- The change takes nine masks: li1 by the landings of new contacts on
+  spare pins, mcon to met3 for new wire, and via3 and met4 by a segment
+  that one rerouted net loses. The frozen check names the layers that it
+  holds (via4 and met5), which is sign-off's meaning of its layers entry.
+- A lane fix that needs a new signal from the top is out of reach, since
+  the lane has no spare ports.
 - Miss: the lane's decap is 236 pF, 8.95 times the 26.4 pF that the built
   lane switches, 0.55% under the nine times of the specification's
   decoupling rule (a drop of 10.05% against 10%). The target was set from
   a first layout with spares (8.46 mW); a layout at 240 pF moved the top so
   that two clk_axi leaf buffers broke the 0.5 ns clock slew limit, and it
-  was not kept (R21).
-- Stepping the revision changes two masks (mcon and met1) at its tie cells.
+  was not kept (R21). Release 1.5 changes the top in metal alone and can add
+  no decap cell, so the miss waits for the next base release.
+- Stepping the revision changes mcon and met1 at its tie cells (and li1 by
+  the contacts' landings).
 - The top's cluster plan keeps 20 um back for cells that later repair
   moves, from one layout's figures (R21); a later layout that moves cells
   further fails the spare check rather than passing unseen.
@@ -159,7 +190,9 @@ Known weaknesses:
   (the top's flow figure moved between -0.01 and +0.83 ns over the trial
   layouts of R21), so the slack figures belong to this layout only.
 - The testbench runs at its own default period of 11.111 ns; it is cycle
-  based, and its locked copy was not changed for the new grade.
+  based. Its new steps for release 1.5 sit at the end of the framing,
+  registers, reset_core and reset_axi runs, since the sign-off bench takes
+  twelve runs at most.
 
 ## Layout of the repository
 
@@ -170,7 +203,7 @@ Known weaknesses:
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages, one Tcl script a stage |
 | `tools/` | the tool layer: make include, synthesis script, tool notes and versions |
-| `scripts/` | own checks: floorplan targets, scan shift and resets, reset X check, flat timing, clocks, interface and SRAM paths, lane budgets, timing at the 90 MHz grade, spare clusters; hand-off read-back, pin tables and the spare picture |
+| `scripts/` | own checks: floorplan targets, scan shift and resets, reset X check, flat timing, clocks, interface and SRAM paths, lane budgets, timing at the 90 MHz grade, spare clusters, cell inputs; hand-off read-back, pin tables and the spare picture; `scripts/eco/` the metal-only change's netlist stages and held-net check |
 | `signoff/` | sign-off configuration and locked limits, `pending` |
 | `doc/` | specification, interface description, design review, integration notes, pin tables |
 | `runs/` | runs table, run records, layout pictures |
@@ -186,16 +219,17 @@ simulation and equivalence tools that `tools/README.rst` names.
 
 | Command | Does |
 |---|---|
-| `make all` | both levels to GDS into `build/`, with decaps and the post-route ECO stage, and the lane's views |
+| `make all` | the lane to GDS with its views, release 1.4 rebuilt from its commit as the base, and the top's metal-only change on it, into `build/` |
 | `make signoff` | `make all`, the supply feed points, the sign-off command on the lane and the top, then the own checks and their bad inputs; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars against them |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF and stand-alone SDC of both levels into `build/handoff/`, read back into the timer |
 | `make pin-tables` | the pin tables of both levels in `doc/` |
 | `make flat-records path-records spare-records` | the worst paths, interface slack, lane budget and spare tables of the last runs into `runs/` |
 | `make -f ci.mk ci` | the test command: the formal queue proof and its bad inputs, bench and mutants, lane flow checks, equivalence, early sign-off, floorplan check |
 | `make formal formal-bad` | the segment queue's proof (sby with Yices) and its two bad inputs |
-| `make checks checks-bad` | scan shift and resets, four-state reset check, flat timing, clocks, interface and SRAM paths, lane budgets, spare clusters, and each on its bad input |
+| `make checks checks-bad` | scan shift and resets, four-state reset check, flat timing, clocks, interface and SRAM paths, lane budgets, spare clusters, cell inputs, the lane against release 1.4, held nets, and each on its bad input |
 | `make manifest` | the release manifest of both levels' final layouts, into `runs/release_manifest.txt` |
-| `make rebuild TAG=v1.4` | a tagged release's layouts rebuilt from its own files in `build/rebuild/`, compared with its manifest; `rebuild-bad` shows a changed checksum failing |
+| `make rebuild RELEASE=1.4` | a release's layouts rebuilt from its own commit (from `runs/releases.txt`; `COMMIT=` takes any commit) in `build/rebuild/`, compared with its manifest; `rebuild-bad` shows a changed checksum and an unknown release failing |
+| `make eco eco-table` | the metal-only change alone (base, patch synthesis, cones, plan, edits, routing, splice), and its change table into `runs/eco_changes.txt` |
 | `make grade-90 grade-90-bad` | the final layouts timed at 11.111 and 22.222 ns, into `runs/grade_90mhz.txt`, and the check on its bad inputs |
 
 `.ci/run` installs what is missing and runs the test command on a fresh clone.
