@@ -1234,8 +1234,9 @@ and finds cells and nets by query, never by coordinates typed into a script.
 #. **Freed gates.** A gate of the base whose output no longer drives
    anything after the change is freed, with every gate behind it that
    drove only freed gates. Its output is left open and each of its inputs is
-   moved to the LO output of a tie of the nearest cluster that has room
-   (eight inputs a tie), in the same change.
+   moved to the LO output of a tie of the nearest cluster, in the same
+   change; the tie's room of eight inputs is not counted there (design
+   review, E14). Release 1.5 frees no gate.
 #. **Revision.** The nets of the revision bits that change move from one
    output of their tie cell to the other.
 #. **Scan.** Each new register is spliced into a scan chain between two
@@ -1261,14 +1262,17 @@ and finds cells and nets by query, never by coordinates typed into a script.
 --------------
 
 The change is judged by sign-off's frozen check against the rebuilt release
-1.4 top (ports, base layers, clock tree, pins, pin order and outline kept,
-and only the layers that the change uses named), by its equivalence check
+1.4 top (ports, base layers, placement, clock tree, pins, pin order and
+outline kept, and the layers that the change leaves, via4 and met5, named as
+held, which is what the check's layers entry means), by its equivalence check
 against the patch netlist, which must be a full proof, and by its rtl check
 against the new RTL; by the full sign-off of both levels with the release
 bars; and by every own check: flat timing at both corners and in shift,
 insertion and skew, lane budgets, SRAM paths, the 90 MHz grade, scan shift
 with the new order, the spare check with the list of used spares, DRC, LVS,
-antenna and IR drop. The testbench gets tests for each rule of section 16.1
+antenna and IR drop, and three checks of the change: every net outside it
+byte for byte as in release 1.4, every cell input on a driven net, and the
+lane's files equal to release 1.4's. The testbench gets tests for each rule of section 16.1
 and runs on the top's final netlist in gate simulation too.
 
 16.5 Result
