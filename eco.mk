@@ -29,12 +29,15 @@ ECO_ENV   = ECO_FOLDER=$(ECO_DIR) ECO_LAYERS=$(ECO_LAYERS) $(TOP_MACROS)
 # --------------------------------------------------------------------------
 
 # The release's commit and the tools that build it; the base is built anew
-# only when one of them changes
+# only when one of them changes. The thread counts are left out: the
+# rebuild pins the release's own, whatever a calling goal sets (the
+# hand-off's layout sessions run on four threads), and the rebuild's own
+# comparison of tool keys stops on a true difference.
 eco-base: $(ECO_BASE_FILES)
 
 build/eco_base.sum: $(RELEASE_TABLE) FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(ECO_BASE_RELEASE) $(call release_commit,$(ECO_BASE_RELEASE))"; $(TOOL_KEYS); } > $@.new
+	@{ echo "$(ECO_BASE_RELEASE) $(call release_commit,$(ECO_BASE_RELEASE))"; $(TOOL_KEYS) | grep -v '^tools threads '; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_BASE_FILES) &: build/eco_base.sum
