@@ -47,4 +47,5 @@ R20    0043634  make signoff      +0.761    0      +0.088  0         0      4.44
 R21    2fcacc1  sign-off, checks  +0.897    0      +0.084  0         0      4.44 mm2      spares: both PASS with --record; lane decap miss
 R22    407b374  make signoff      +0.897    0      +0.084  0         0      4.44 mm2      release 1.4: both PASS with --release; CI 13 of 13
 R23    c6c9de6  metal ECO, top    +0.897    0      +0.085  0         0      4.44 mm2      release 1.5 change: top PASS with --record; lane 1.4's
+R24    30bb10f  make signoff      +0.897    0      +0.085  0         0      4.44 mm2      release 1.5: both PASS with --release; CI 13 of 13
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================

@@ -16,20 +16,32 @@ and placed four times in the top (`mte_top`).
 
 ## Status
 
-**Release 1.5 (this change): an overflow interrupt made in metal alone on
-release 1.4's top, with revision 0x02.** IRQ_STATUS bit 2 (OVERFLOW) is set
-by every record closed at 512 words, also with ERRORS.OVERFLOW saturated,
-and cleared by a write of 1; CTRL bit 3 (IRQ_OVERFLOW_EN) raises `irq` on
-it; ID reads 0x4D544502. No port or other behaviour changes. The top's final
-layout is release 1.4's, rebuilt from its commit, with 35 spare cells wired
-in by metal: no cell added, moved, resized or removed, 77 nets routed anew
-and every other net byte for byte release 1.4's. The lane is release 1.4's,
-byte for byte. R23 gave SIGNOFF PASS at both levels (the top with
-`--record`), with the frozen check against the rebuilt release 1.4 top, the
-equivalence check against the new RTL synthesized in the spares' cells (a
-full proof) and the rtl check against the new RTL, and every own check
-passed and rejected its bad inputs. The release runs on a clean clone, CI
-and the rebuild of the manifest are not yet run on this commit.
+**Release 1.5 is commit 30bb10f: an overflow interrupt made in metal alone
+on release 1.4's top, with revision 0x02.** IRQ_STATUS bit 2 (OVERFLOW) is
+set by every record closed at 512 words, also with ERRORS.OVERFLOW
+saturated, and cleared by a write of 1; CTRL bit 3 (IRQ_OVERFLOW_EN) raises
+`irq` on it; ID reads 0x4D544502. No port or other behaviour changes. The
+top's final layout is release 1.4's, rebuilt from its commit, with 35 spare
+cells wired in by metal: no cell added, moved, resized or removed, 77 nets
+routed anew and every other net byte for byte release 1.4's. The lane is
+release 1.4's, byte for byte.
+
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of 30bb10f without
+tags (run R24, 32 min) rebuilt release 1.4 from its commit, made the change,
+and gave SIGNOFF PASS under the release bars at both levels, with nothing
+open: the frozen check against the rebuilt release 1.4 top, the equivalence
+check against the new RTL synthesized in the spares' cells (a full proof), the
+rtl check against the new RTL and the planted faults of the new terms among
+them. Every own check passed and rejected its bad inputs, and the clone's
+final files equalled the release manifest byte for byte. `make handoff
+handoff-bad` on the same clone built the hand-off views of both levels after
+the change, read all twelve (level, mode, corner) back with PASS (the top's
+hold +0.091 ns at ff_n40C_1v95 from its own views) and stopped its three bad
+inputs (2 min 49 s); at that commit it also built release 1.4's base once
+more, since the base's stamp then held the calling goal's thread counts, which
+commit 930be5d leaves out. `.ci/run` passed 13 of 13 in 12 min 23 s on a fresh
+clone with an empty HOME. One own target stays missed, the lane's decap, which
+a metal-only release cannot mend (below and `signoff/pending`).
 
 Masks changed from release 1.4: li1 (landings of new contacts), mcon, met1,
 via, met2, via2 and met3 (new wire), and via3 and met4 (one segment removed
@@ -50,17 +62,23 @@ and distances).
 | 13 | a21oi_2, buf_4, 2 inv_2, mux2_1, sdfxtp_1 | buf_2, 2 diode_2, inv_2, inv_4, 2 nand2_2, 2 nor2_2, o21ai_2, sdfxtp_1, xor2_2 |
 | 16 | buf_2, buf_4, inv_2, inv_4, 2 nand2_2, nor2_2, sdfxtp_1 | a21oi_2, 2 diode_2, 2 inv_2, mux2_1, nor2_2, o21ai_2, sdfxtp_1, xor2_2 |
 
-Releases are named in the release table `runs/releases.txt` (release,
-commit, manifest), which `make rebuild RELEASE=...` reads, since the
-repository keeps no tags: release 1.4 is commit 407b374, 1.3 commit
-0043634, 1.2 commit c20c47b, 1.1 commit 34ad3a7 and 1.0 commit 9aec1de.
-`make rebuild RELEASE=1.4` rebuilt both levels byte for byte equal to its
-manifest (2 min), and `make all` builds that base before the change. The
-*mulgara-mte integration notes* (in `doc/`) give the chip team the block's
-pins, supply feed, clocks, resets, scan, timing and how to read the
-revision. Figures name their run in the runs table (in `runs/`): the lane's
-come from R21 (commit 2fcacc1), the top's from R23 (commit c6c9de6), both
-written to `runs/signoff.csv` with `--record`.
+Releases are named in the release table `runs/releases.txt` (release, commit,
+manifest), which `make rebuild RELEASE=...` reads, since the repository keeps
+no tags: release 1.5 is commit 30bb10f, 1.4 commit 407b374, 1.3 commit
+0043634, 1.2 commit c20c47b, 1.1 commit 34ad3a7 and 1.0 commit 9aec1de. On a
+fresh clone without tags, `make rebuild RELEASE=1.4` rebuilt both levels byte
+for byte equal to its manifest; releases 1.3 to 1.0 each built `lane
+top-place` from their commits (R24). On a second fresh clone without tags, of
+commit fda7ffa (the table with release 1.5's row), `make rebuild RELEASE=1.5`
+rebuilt release 1.4's base, the lane and the change from 30bb10f's files alone
+and found all six files byte for byte equal to release 1.5's manifest (10 min
+50 s), `make rebuild RELEASE=1.4` did the same for release 1.4 (2 min 10 s),
+and `make rebuild RELEASE=1.9` stopped with "no release 1.9". The *mulgara-mte
+integration notes* (in `doc/`) give the chip team the block's pins, supply
+feed, clocks, resets, scan, timing, the masks that release 1.5 changed and how
+to read the revision. Figures name their run in the runs table (in `runs/`):
+the lane's come from R21 (commit 2fcacc1), the top's from R23 (commit
+c6c9de6), both written to `runs/signoff.csv` with `--record`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -92,7 +110,7 @@ written to `runs/signoff.csv` with `--record`.
 | Mutants | 85% of 30, 70% of 20 in control | lane 93.3% and 90%, top 96.7% and 90%, by the design's own bench alone | R21, R23 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.5% and 98.7% | R21, R23 |
 | Planted faults | each caught | 21 of 21 (3 lane; 6 top from the reviews and 12 of the new terms) | R21, R23 |
-| Rebuild of release 1.4 | final DEF, GDS and netlists of both levels equal to the manifest | all six files equal | R23 base |
+| Rebuild of a release | final DEF, GDS and netlists of both levels equal to the manifest | releases 1.4 and 1.5 on fresh clones without tags: all six files equal for each | R24 |
 | Metal-only change (frozen check) | no cell added, removed, resized or moved; ports, base layers, placement, clock tree, pins, outline, via4 and met5 kept | 0, 0, 0, 0; 75 nets rerouted; all kept | R23 |
 | Held nets (own check) | every net outside the change as in release 1.4 | 16,314 of 16,314 byte for byte | R23 |
 | Cell inputs (own check) | every input on a driven net | 35,811 of 35,811 | R23 |
