@@ -124,7 +124,7 @@ TOP_TREE      = $(TOP_MACROS) FAST_LIBS="$(TOP_FAST_LIBS)"
 
 .PHONY: all lane lane-synth lane-floorplan lane-pdn lane-scan lane-stitch lane-spares lane-place lane-cts lane-route \
         lane-gds lane-views lane-picture \
-        top top-synth top-floorplan top-pdn top-scan top-stitch top-spares top-place top-gds \
+        top top-synth top-floorplan top-pdn top-scan top-stitch top-spares top-place top-cts top-route top-gds \
         top-picture clean FORCE
 FORCE:
 
@@ -407,12 +407,42 @@ build/mte_top/placed.odb build/mte_top/placed.def &: build/mte_top/detail_place.
 	$(call run,build/mte_top/logs/detail_place.log,$(TOP_MACROS) $(LAYOUT) flow/mte_top/detail_place.tcl)
 
 # --------------------------------------------------------------------------
-# mte_top: after placement
+# mte_top: clock trunks and routing
 # --------------------------------------------------------------------------
 
-# The stages above place the current RTL, which the planted faults and the
-# early checks read. The top's final layout is release 1.4's, rebuilt from
-# its commit, with the metal-only change of eco.mk on it.
+TOP_CTS_INPUTS    = flow/mte_top/cts.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
+                    build/mte_top/spares.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS)
+TOP_GROUTE_INPUTS = flow/mte_top/global_route.tcl flow/common/macro_pins.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
+                    build/mte_top/cts.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS)
+TOP_DROUTE_INPUTS = flow/mte_top/detail_route.tcl flow/common/decap.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
+                    build/mte_top/global_route.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS) $(RCX_SLOW_RULES)
+TOP_ECO_INPUTS    = flow/common/eco.tcl flow/common/macro_pins.tcl flow/mte_top/lane_budgets.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
+                     build/mte_top/routed.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS) $(RCX_SLOW_RULES) $(RCX_FAST_RULES)
+
+top-cts:   build/mte_top/cts.odb
+top-route: build/mte_top/final.odb
+
+build/mte_top/cts.sum: $(TOP_CTS_INPUTS) FORCE
+	$(call stamp,$(TOP_CTS_INPUTS),$(LAYOUT_VERSION))
+build/mte_top/cts.odb: build/mte_top/cts.sum
+	$(call run,build/mte_top/logs/cts.log,$(TOP_TREE) $(LAYOUT) flow/mte_top/cts.tcl)
+
+build/mte_top/global_route.sum: $(TOP_GROUTE_INPUTS) FORCE
+	$(call stamp,$(TOP_GROUTE_INPUTS),$(LAYOUT_VERSION))
+build/mte_top/global_route.odb: build/mte_top/global_route.sum
+	$(call run,build/mte_top/logs/global_route.log,$(TOP_TREE) $(LAYOUT) flow/mte_top/global_route.tcl)
+
+build/mte_top/detail_route.sum: $(TOP_DROUTE_INPUTS) FORCE
+	$(call stamp,$(TOP_DROUTE_INPUTS),$(LAYOUT_VERSION))
+build/mte_top/routed.odb: build/mte_top/detail_route.sum
+	$(call run,build/mte_top/logs/detail_route.log,$(TOP_TREE) $(LAYOUT) flow/mte_top/detail_route.tcl)
+
+# Repair on the extracted routes, with incremental routing, ahead of fill
+build/mte_top/eco.sum: $(TOP_ECO_INPUTS) FORCE
+	$(call stamp,$(TOP_ECO_INPUTS),$(LAYOUT_VERSION))
+build/mte_top/final.odb build/mte_top/final.def build/mte_top/final.v &: build/mte_top/eco.sum
+	$(call run,build/mte_top/logs/eco.log,$(TOP_TREE) ECO_LEVEL=mte_top ECO_TOP_LAYER=met5 ECO_SDC=constraints/mte_top.func.sdc \
+	    $(LAYOUT) flow/common/eco.tcl)
 
 # --------------------------------------------------------------------------
 # mte_top: GDS
@@ -432,7 +462,7 @@ build/mte_top/final.gds: build/mte_top/stream.sum
 	    $(STREAM) -rd routed=build/mte_top/final.def -rd lefs="$(TECH_LEF) $(CELL_LEF) $(TOP_LEFS)" \
 	    -rd gds="$(CELL_GDS) $(SRAM_GDS) build/mte_lane/final.gds" -rd vias=mte_top_ -rd out=$@)
 
-# Releases, and the metal-only change on the base release
+# Releases, and the stages of a metal-only change on a release
 include release.mk
 include eco.mk
 
@@ -453,12 +483,11 @@ runs/mte_lane_place.png: build/mte_lane/picture.sum
 	    PICTURE_DEF=build/mte_lane/placed.def PICTURE_FILE=build/mte_lane/place.png $(LANE_MACROS) $(PICTURE))
 	convert -limit thread $(PICTURE_THREADS) build/mte_lane/place.png -resize 800x -colors 32 PNG8:$@
 
-# The top's placement is that of its base release
-build/mte_top/picture.sum: $(ECO_BASE_TOP)/placed.def flow/common/picture.tcl FORCE
-	$(call stamp,$(ECO_BASE_TOP)/placed.def flow/common/picture.tcl,)
+build/mte_top/picture.sum: build/mte_top/placed.def flow/common/picture.tcl FORCE
+	$(call stamp,build/mte_top/placed.def flow/common/picture.tcl,)
 runs/mte_top_place.png: build/mte_top/picture.sum
 	$(call run,build/mte_top/logs/picture.log, \
-	    PICTURE_DEF=$(ECO_BASE_TOP)/placed.def PICTURE_FILE=build/mte_top/place.png $(TOP_MACROS) $(PICTURE))
+	    PICTURE_DEF=build/mte_top/placed.def PICTURE_FILE=build/mte_top/place.png $(TOP_MACROS) $(PICTURE))
 	convert -limit thread $(PICTURE_THREADS) build/mte_top/place.png -resize 800x -colors 32 PNG8:$@
 
 # --------------------------------------------------------------------------

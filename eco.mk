@@ -2,17 +2,18 @@
 # eco.mk : metal-only change of the top on a release's layout
 # ==========================================================================
 
-# The top of release 1.5 is release 1.4's final layout, rebuilt from its
-# commit, with the overflow interrupt made from spare cells in metal alone
-# (specification, section 16). The lane is built from this commit's files,
-# which are release 1.4's.
-ECO_BASE_RELEASE = 1.4
+# The stages below make a change in metal alone on the final top of the
+# release that ECO_BASE_RELEASE names, rebuilt from its commit, into
+# build/eco/. They are not part of make all. Release 1.5 was made in this
+# way on release 1.4 (specification, section 16); its own commit names 1.4,
+# so that make rebuild RELEASE=1.5 still starts from there.
+ECO_BASE_RELEASE ?= 1.6
 ECO_BASE_DIR     = build/rebuild/$(ECO_BASE_RELEASE)
 ECO_BASE_TOP     = $(ECO_BASE_DIR)/build/mte_top
 ECO_BASE_FILES   = $(ECO_BASE_TOP)/final.odb $(ECO_BASE_TOP)/final.def $(ECO_BASE_TOP)/final.v \
                    $(ECO_BASE_TOP)/scan_chains.txt $(ECO_BASE_TOP)/spares.txt $(ECO_BASE_TOP)/placed.def
-PATCH_DIR        = build/mte_top/patch
-ECO_DIR          = build/mte_top/eco
+PATCH_DIR        = build/eco/patch
+ECO_DIR          = build/eco/change
 
 # The changed nets keep to these metals, so that the change takes the fewest
 # masks
@@ -22,7 +23,7 @@ ECO_LIBS  = $(SLOW_LIB) $(SRAM_LIB) build/mte_lane/views/mte_lane_ss_100C_1v60.l
 ECO_HOLD  = scan_en=0 scan_mode=0
 ECO_ENV   = ECO_FOLDER=$(ECO_DIR) ECO_LAYERS=$(ECO_LAYERS) $(TOP_MACROS)
 
-.PHONY: eco-base eco-patch eco-plan eco check-lane-release
+.PHONY: eco-base eco-patch eco-plan eco eco-checks eco-checks-bad check-lane-release
 
 # --------------------------------------------------------------------------
 # Base
@@ -43,7 +44,7 @@ build/eco_base.sum: $(RELEASE_TABLE) FORCE
 $(ECO_BASE_FILES) &: build/eco_base.sum
 	$(MAKE) --no-print-directory rebuild RELEASE=$(ECO_BASE_RELEASE)
 
-# The lane of this commit must be release 1.4's, byte for byte
+# The lane of this commit must be the base release's, byte for byte
 LANE_RELEASE_DIR ?= build/mte_lane
 
 check-lane-release: $(LANE_RELEASE_DIR)/final.def $(LANE_RELEASE_DIR)/final.gds $(LANE_RELEASE_DIR)/final.v $(ECO_BASE_FILES)
@@ -162,13 +163,8 @@ $(ECO_DIR)/used_spares.txt $(ECO_DIR)/renamed_flops.txt &: $(ECO_DIR)/plan.json
 	python3 -c "import json; registers = json.load(open('$<'))['registers']; \
 	    print('\n'.join(value['spare'] + ' ' + name for name, value in sorted(registers.items())))" > $(ECO_DIR)/renamed_flops.txt
 
-# The layout of the change is the top's final one; its routes are measured
-# for the run record
-eco: build/mte_top/final.odb
-
-build/mte_top/final.odb build/mte_top/final.def build/mte_top/final.v &: $(ECO_DIR)/final.odb $(ECO_DIR)/final.def \
-                                                                      $(ECO_DIR)/final.v $(ECO_DIR)/measured.txt
-	cp $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v build/mte_top/
+# The layout of the change, with its routes measured for the run record
+eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/measured.txt
 
 # --------------------------------------------------------------------------
 # Change table
@@ -184,27 +180,12 @@ runs/eco_changes.txt: scripts/eco/table.py $(ECO_DIR)/plan.json $(ECO_DIR)/chang
 # Own checks of the change
 # --------------------------------------------------------------------------
 
-.PHONY: check-inputs check-inputs-bad check-lane-release-bad
+eco-checks:     check-lane-release check-held
+eco-checks-bad: check-lane-release-bad check-held-bad
 
-# Every input of every cell of the final top on a driven net
-check-inputs: build/mte_top/final.odb scripts/check_inputs.tcl
-	@mkdir -p $(CHECKS_OUT)/inputs
-	INPUTS_DB=build/mte_top/final.odb INPUTS_LEVEL=mte_top $(TOP_MACROS) $(LAYOUT) scripts/check_inputs.tcl \
-	    > $(CHECKS_OUT)/inputs/mte_top.log 2>&1 || { grep '^inputs' $(CHECKS_OUT)/inputs/mte_top.log; exit 1; }
-	@grep '^inputs' $(CHECKS_OUT)/inputs/mte_top.log
+.PHONY: check-lane-release-bad
 
-# The same layout with one input of a used spare taken off its net must fail
-check-inputs-bad: build/mte_top/final.odb $(ECO_DIR)/used_spares.txt scripts/check_inputs.tcl flow/mte_top/float_input.tcl
-	@mkdir -p $(CHECKS_OUT)/bad/inputs
-	INPUTS_DB=build/mte_top/final.odb INPUTS_BAD_DB=$(CHECKS_OUT)/bad/inputs/floating.odb \
-	    INPUTS_SPARES=$(ECO_DIR)/used_spares.txt $(TOP_MACROS) $(LAYOUT) flow/mte_top/float_input.tcl \
-	    > $(CHECKS_OUT)/bad/inputs/make.log 2>&1
-	! INPUTS_DB=$(CHECKS_OUT)/bad/inputs/floating.odb INPUTS_LEVEL=mte_top $(TOP_MACROS) $(LAYOUT) \
-	    scripts/check_inputs.tcl > $(CHECKS_OUT)/bad/inputs/mte_top.log 2>&1
-	grep -q '^inputs: .* is on no net$$' $(CHECKS_OUT)/bad/inputs/mte_top.log
-	@echo "check-inputs-bad: the floating input was found, as it should be"
-
-# A lane DEF with one changed byte must not pass as release 1.4's
+# A lane DEF with one changed byte must not pass as the base release's
 check-lane-release-bad: build/mte_lane/final.def build/mte_lane/final.gds build/mte_lane/final.v $(ECO_BASE_FILES)
 	@rm -rf $(CHECKS_OUT)/bad/lane_release && mkdir -p $(CHECKS_OUT)/bad/lane_release/build/mte_lane
 	cp build/mte_lane/final.gds build/mte_lane/final.v $(CHECKS_OUT)/bad/lane_release/build/mte_lane/
@@ -217,14 +198,14 @@ check-lane-release-bad: build/mte_lane/final.def build/mte_lane/final.gds build/
 .PHONY: check-held check-held-bad
 
 # Every net that the change does not route keeps the release's wiring
-check-held: build/mte_top/final.def $(ECO_BASE_TOP)/final.def $(ECO_DIR)/changed_nets.txt scripts/eco/check_held.py
-	python3 scripts/eco/check_held.py $(ECO_BASE_TOP)/final.def build/mte_top/final.def $(ECO_DIR)/changed_nets.txt
+check-held: $(ECO_DIR)/final.def $(ECO_BASE_TOP)/final.def $(ECO_DIR)/changed_nets.txt scripts/eco/check_held.py
+	python3 scripts/eco/check_held.py $(ECO_BASE_TOP)/final.def $(ECO_DIR)/final.def $(ECO_DIR)/changed_nets.txt
 
 # A held net with one routing point moved must fail
-check-held-bad: build/mte_top/final.def $(ECO_BASE_TOP)/final.def $(ECO_DIR)/changed_nets.txt scripts/eco/check_held.py
+check-held-bad: $(ECO_DIR)/final.def $(ECO_BASE_TOP)/final.def $(ECO_DIR)/changed_nets.txt scripts/eco/check_held.py
 	@mkdir -p $(CHECKS_OUT)/bad/held
 	awk '!done && /^    - / && !/eco15_/ { named = 1 } named && !done && /ROUTED met[0-9] \( [0-9]+ / { \
-	    sub(/\( [0-9]+ /, "( 0 "); done = 1 } { print }' build/mte_top/final.def > $(CHECKS_OUT)/bad/held/final.def
+	    sub(/\( [0-9]+ /, "( 0 "); done = 1 } { print }' $(ECO_DIR)/final.def > $(CHECKS_OUT)/bad/held/final.def
 	! python3 scripts/eco/check_held.py $(ECO_BASE_TOP)/final.def $(CHECKS_OUT)/bad/held/final.def \
 	    $(ECO_DIR)/changed_nets.txt > $(CHECKS_OUT)/bad/held/check.log
 	grep -q '^held: .* changed$$' $(CHECKS_OUT)/bad/held/check.log

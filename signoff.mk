@@ -11,9 +11,9 @@ SRAM_MODEL = tb/models/$(SRAM).v
         checks-bad check-scan-bad check-x-bad check-flat-bad check-clocks-bad check-budgets-bad check-spares-bad
 
 checks:     check-scan check-x check-flat check-clocks check-ports check-budgets check-spares \
-            check-inputs check-lane-release check-held
+            check-inputs
 checks-bad: check-scan-bad check-x-bad check-flat-bad check-clocks-bad check-ports-bad check-budgets-bad \
-            check-spares-bad check-inputs-bad check-lane-release-bad check-held-bad
+            check-spares-bad check-inputs-bad
 
 # $(call expect_failure,LOG,PATTERN): the run before it must have failed,
 # and its log must show why
@@ -39,17 +39,16 @@ SCAN_MODELS_mte_lane    =
 SCAN_SYNTH_mte_lane     = build/mte_lane/synth.v
 
 SCAN_NETLISTS_mte_top   = build/mte_lane/final.v build/mte_top/final.v
-SCAN_CHAINS_mte_top     = $(ECO_DIR)/scan_chains.txt
+SCAN_CHAINS_mte_top     = build/mte_top/scan_chains.txt
 SCAN_CLOCKS_mte_top     = clk_core clk_axi
 SCAN_RESETS_mte_top     = rst_core_n:clk_core rst_axi_n:clk_axi
 SCAN_MODELS_mte_top     = $(SRAM_MODEL)
-SCAN_SYNTH_mte_top      = build/mte_lane/synth.v $(PATCH_DIR)/synth.v
+SCAN_SYNTH_mte_top      = build/mte_lane/synth.v build/mte_top/synth.v
 
-# The top's chains are those of its base release with the metal-only
-# change's registers spliced in, on spare flops that stand for the patch
-# netlist's registers
+# After a metal-only change, spare flops stand for the patch netlist's
+# registers, one pair a line (eco.mk writes the list)
 SCAN_RENAMED_mte_lane   =
-SCAN_RENAMED_mte_top    = $(ECO_DIR)/renamed_flops.txt
+SCAN_RENAMED_mte_top    =
 
 scan_reset_pins = $(foreach reset,$(SCAN_RESETS_$(1)),$(firstword $(subst :, ,$(reset))))
 
@@ -135,9 +134,9 @@ check-scan-bad-bypass: $(SCAN_NETLISTS_mte_top) $(SCAN_SYNTH_mte_top) $(SCAN_CHA
 # must stop the check
 SCAN_RENAMED_BAD = $(CHECKS_OUT)/bad/scan_shift/renamed_flops.txt
 
-check-scan-bad-renamed: $(SCAN_NETLISTS_mte_top) $(SCAN_SYNTH_mte_top) $(SCAN_CHAINS_mte_top) $(SCAN_RENAMED_mte_top)
+check-scan-bad-renamed: $(SCAN_NETLISTS_mte_top) $(SCAN_SYNTH_mte_top) $(SCAN_CHAINS_mte_top)
 	@mkdir -p $(dir $(SCAN_RENAMED_BAD))
-	sed '1s/^spare_/spare_x/' $(SCAN_RENAMED_mte_top) > $(SCAN_RENAMED_BAD)
+	echo "spare_x2_sdfxtp_1_0 u_regs.irq" > $(SCAN_RENAMED_BAD)
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(SCAN_LAYOUTS) \
 	    SCAN_RENAMED_mte_top=$(SCAN_RENAMED_BAD) CHECKS_OUT=$(CHECKS_OUT)/bad check-scan-mte_top \
 	    > $(CHECKS_OUT)/bad/scan_shift/renamed.log 2>&1
@@ -342,11 +341,11 @@ SPARE_LEVELS          = mte_lane mte_top
 SPARE_ODB_mte_lane    = build/mte_lane/final.odb
 SPARE_ODB_mte_top     = build/mte_top/final.odb
 SPARE_RECORD_mte_lane = build/mte_lane/spares.txt
-SPARE_RECORD_mte_top  = $(ECO_BASE_TOP)/spares.txt
+SPARE_RECORD_mte_top  = build/mte_top/spares.txt
 SPARE_CHAINS_mte_lane = build/mte_lane/scan_chains.txt
-SPARE_CHAINS_mte_top  = $(ECO_DIR)/scan_chains.txt
+SPARE_CHAINS_mte_top  = build/mte_top/scan_chains.txt
 SPARE_USED_mte_lane   =
-SPARE_USED_mte_top    = $(ECO_DIR)/used_spares.txt
+SPARE_USED_mte_top    =
 SPARE_REVISION        = $(shell sed -n "s/.*\.VALUE *(8'h\([0-9A-Fa-f]*\)).*/0x\1/p" rtl/mte_regs.v)
 SPARE_LIB             = $(call CORNER_LIB,tt_025C_1v80)
 SPARES_OUT            = $(CHECKS_OUT)/spares
@@ -400,6 +399,31 @@ check-spares-bad: $(SPARE_ODB_mte_lane) $(SPARE_RECORD_mte_lane) $(SPARE_CHAINS_
 	    $(SPARE_CHAINS_mte_lane) > $(SPARES_BAD_OUT)/chained_chains.txt
 	! $(call SPARE_FAULT_CHECK,chained,$(SPARE_ODB_mte_lane),$(SPARES_BAD_OUT)/chained_chains.txt)
 	$(call expect_failure,$(SPARES_BAD_OUT)/chained.log,^spares mte_lane: spare_0_sdfxtp_1_0 is in scan chain .*: FAIL)
+
+# --------------------------------------------------------------------------
+# Cell inputs
+# --------------------------------------------------------------------------
+
+.PHONY: check-inputs check-inputs-bad
+
+# Every input of every cell of the final top on a driven net
+check-inputs: build/mte_top/final.odb scripts/check_inputs.tcl
+	@mkdir -p $(CHECKS_OUT)/inputs
+	INPUTS_DB=build/mte_top/final.odb INPUTS_LEVEL=mte_top $(TOP_MACROS) $(LAYOUT) scripts/check_inputs.tcl \
+	    > $(CHECKS_OUT)/inputs/mte_top.log 2>&1 || { grep '^inputs' $(CHECKS_OUT)/inputs/mte_top.log; exit 1; }
+	@grep '^inputs' $(CHECKS_OUT)/inputs/mte_top.log
+
+# The same layout with one input of a spare gate taken off its tie must fail
+check-inputs-bad: build/mte_top/final.odb build/mte_top/final.def scripts/check_inputs.tcl flow/mte_top/float_input.tcl
+	@mkdir -p $(CHECKS_OUT)/bad/inputs
+	grep -o -m1 'spare_[0-9]*_nand2_2_0' build/mte_top/final.def > $(CHECKS_OUT)/bad/inputs/spare.txt
+	INPUTS_DB=build/mte_top/final.odb INPUTS_BAD_DB=$(CHECKS_OUT)/bad/inputs/floating.odb \
+	    INPUTS_SPARES=$(CHECKS_OUT)/bad/inputs/spare.txt $(TOP_MACROS) $(LAYOUT) flow/mte_top/float_input.tcl \
+	    > $(CHECKS_OUT)/bad/inputs/make.log 2>&1
+	! INPUTS_DB=$(CHECKS_OUT)/bad/inputs/floating.odb INPUTS_LEVEL=mte_top $(TOP_MACROS) $(LAYOUT) \
+	    scripts/check_inputs.tcl > $(CHECKS_OUT)/bad/inputs/mte_top.log 2>&1
+	grep -q '^inputs: .* is on no net$$' $(CHECKS_OUT)/bad/inputs/mte_top.log
+	@echo "check-inputs-bad: the floating input was found, as it should be"
 
 # --------------------------------------------------------------------------
 # Records

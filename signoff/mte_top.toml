@@ -13,28 +13,10 @@ related_clocks = [["clk_core", "clk_axi"]]
 # Build results
 # --------------------------------------------------------------------------
 
-# The synthesized netlist is the new RTL in the spare clusters' cells, the
-# source of the metal-only change (specification, section 16.3)
 [files]
-synth = "build/mte_top/patch/synth.v"
+synth = "build/mte_top/synth.v"
 def   = "build/mte_top/final.def"
 gds   = "build/mte_top/final.gds"
-
-# --------------------------------------------------------------------------
-# Metal-only change
-# --------------------------------------------------------------------------
-
-# The final layout is release 1.4's, rebuilt from its commit, with the
-# overflow interrupt made from spare cells in metal alone. No cell is added,
-# moved, resized or removed, and the clock tree keeps its cells and sinks,
-# since the spare flops were its leaves already. The check holds the layers
-# that it names. New wire keeps to met1 to met3; li1 changes by the landings
-# of new mcon vias on spare pins, and via3 and met4 by a segment that one
-# rerouted net loses (specification, section 16.5).
-[frozen]
-start  = "build/rebuild/1.4/build/mte_top/final.def"
-keep   = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["via4", "met5"]
 
 # --------------------------------------------------------------------------
 # Macros

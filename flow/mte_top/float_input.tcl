@@ -5,7 +5,7 @@
 read_db $::env(INPUTS_DB)
 set block [ord::get_db_block]
 
-# The first used spare's first input pin leaves its net
+# The named spare's first input pin leaves its net
 set channel [open $::env(INPUTS_SPARES)]
 set name [string trim [gets $channel]]
 close $channel
