@@ -500,6 +500,7 @@ clean:
 # Own checks beside the sign-off command
 include signoff.mk
 include grade.mk
+include power.mk
 
 # --------------------------------------------------------------------------
 # Sign-off and hand-off
