@@ -1305,3 +1305,140 @@ The spare plan of section 15 gives the register block one full cluster,
 which a change of five registers outgrows; after the change clusters 2, 3,
 5, 11, 13 and 16 are no longer full, and logic cells lie up to 669 um from a
 full cluster (the spare check's figure).
+
+17 Release 1.6: power
+=====================
+
+Release 1.6 is a base release: both levels are built again from the RTL, in
+the outlines, at the grade and on the workload of release 1.5, with every
+function of release 1.5. It lowers the power that sign-off's power check
+gives on the workload (typical corner, 100 MHz) from 148.5 mW to at most
+115 mW at the top and from 17.38 mW to at most 15.6 mW in a lane, and
+brings the lane's decoupling to nine times its switched capacitance. This
+section was written from the counts of run R25 before the RTL change.
+
+17.1 Where the power goes
+-------------------------
+
+The power check counts each SRAM macro at its typical Liberty plus the
+8 mW of section 14, and each lane at the power of the lane's own run. The
+macro's Liberty gives each clock pin (clk0 and clk1) the same energy at
+every edge, whether the port is selected or not. The following table gives
+release 1.5's groups (R23 for the top, R21 for the lane, counted in R25).
+
+===========================  ============  ==========================================
+Group                        Power (mW)    Counts behind it (R25)
+===========================  ============  ==========================================
+Top, four lanes              69.50         17.38 mW each, from the lane's run
+Top, five SRAMs              67.71         40.00 assumed, 27.71 from the Liberty clock
+                                           pins at every edge of both ports
+Top, own cells               11.31         clock network 5.65, flops 4.44, logic 1.22
+Lane, edge units             13.23         flops 5.20 (product stage 651 flops,
+                                           2.32 mW), logic 8.03
+Lane, clock network          3.14          241 cells, 123 of them clkbuf_16
+Lane, control                0.96          179 free-running flops, 0.76 mW
+Lane, vertex store           0.05          every register behind a gate
+===========================  ============  ==========================================
+
+On the workload a segment buffer's port 0 is selected in 9.3% (u_sbuf0)
+and 6.7% (u_sbuf1) of the clk_core cycles and its port 1 never, and a
+counter bank's ports in 0.5% each. The top's flops clocked in every cycle
+are mostly those of the hit merge (409 flops, 1.63 mW), whose registers load
+only on a hit or a counter read. In a lane the edge units run in long
+bursts, a segment every six cycles for 61% of the workload, and rest for
+the other 39%.
+
+17.2 Savings
+------------
+
+Each saving is named with its cause and its estimate from those counts. The
+clock gates are sky130_fd_sc_hd__sdlclkp cells behind mte_clock_gate, with
+``scan_en`` on the test enable, so that every flop shifts in mode shift and
+every flop stays on a chain.
+
+===  ==========================================  ================================  ==============
+No.  Change                                      Cause                             Estimate (mW)
+===  ==========================================  ================================  ==============
+P1   A clock gate at each SRAM port, enabled by  27.71 mW of clock pin energy at   -27.1 top
+     the port's select                           every edge, selected in 0 to
+                                                 9.3% of cycles
+P2   Gates on the hit merge's read data,         283 of its 409 flops clocked in   -1.1 top
+     write-back, read return and clear value     every cycle (1.63 mW) for loads
+     registers, with their existing enables      in under 1% of them
+P3   Each edge unit keeps d1 to d4 (28, 28, 26   651 product stage flops,          -1.5 lane
+     and 26 bits) instead of their eight         2.32 mW, for a compare stage
+     products; the compare stage takes sign      that tests sign and zero only
+     and zero of each
+P4   Gates on the lane's segment and vertex      112 of the 179 free-running       -0.4 lane
+     input registers (by the port's valid),      flops, 0.46 mW
+     the merge registers and the result
+     registers (with their existing enables)
+P5   The lane's tree from clkbuf_4 and           0.87 mW of clkbuf_16 internal     -0.3 lane
+     clkbuf_8 below its root                     power at 123 of its cells
+===  ==========================================  ================================  ==============
+
+The estimates give a lane of about 15.2 mW and a top of about 111 mW
+(148.5 - 27.1 - 1.1 - 4 x 2.2). P3 is the largest lane saving: 300 fewer
+flops at about 3.6 uW each, a share of the tree that drives them, and one
+adder tree for each difference in place of two products and a comparator.
+The products at any input stay below 2^26 (d1, d2) and 2^24 (d3, d4) in
+magnitude, so the differences fit their widths and every sign and zero is
+that of release 1.5.
+
+No port, register, bit, cycle or latency of the *mte_top interface
+description* changes. P2 and the result registers of P4 only move an
+existing load enable onto a clock gate. The input registers of P4 now hold
+their value while their valid is low, and nothing reads them then.
+
+17.3 SRAM port clocks and the latency checks
+--------------------------------------------
+
+A port's clock runs only in the cycles in which the port is selected. The
+macro registers its inputs at the rising edge and reads or writes at the
+falling edge of a selected cycle, and a read's data holds until the port's
+next rising edge, which now comes only with its next select. Every user
+already takes read data at the next rising edge of clk_core.
+
+The testbench's macro model reports port events and runs the segment and
+write latency timers (segment overdue and write overdue) at each edge of
+the macro's clocks, so with gated clocks these timers run only in selected
+cycles. Before P1 is accepted, two planted faults are added to the
+sign-off configuration, and each must fail the testbench with P1 in:
+
+* the segment path from the buffer read to a lane's input register one
+  cycle longer (the dispatcher's segment reaches the lanes through one more
+  register, and a lane counts as busy while its segment is in it);
+* the counter write one cycle later after a lane's output register (the
+  lanes' results enter the hit merge through one more register).
+
+Both faults keep every function and move only the timing of the counter
+reads and writes, which the testbench measures at the macros' pins against
+clk_core's own edges.
+
+17.4 Layout
+-----------
+
+* The clock tree is built through every new gate at both levels. The ten
+  SRAM port gates are sinks of the top's tree beside their macros, and
+  insertion and skew are judged at every flop, gate and macro clock pin,
+  per level and flat, against 6.0 ns and 0.8 ns.
+* The decap targets are set again from this release's switched capacitance
+  (section 14.1) at both levels, and the lane holds at least nine times its
+  C_sw.
+* The spare clusters are placed afresh at both levels, all full. At the
+  top a second seed cluster is placed at the register block's read data
+  and irq registers, so that at least one full cluster lies within 100 um
+  of them.
+* A base release steps the revision too: release 1.6 reads 0x03 in ID bits
+  7:0 (0x4D544503), from the revision wrapper's value in the RTL.
+* Every mask is new.
+
+17.5 Verification
+-----------------
+
+The testbench stays as released in 1.5. It expects ID to read 0x4D544502,
+so with revision 0x03 its ID checks fail in the registers, reset_core and
+random (seed 2) runs, and every later step of those runs still runs and
+passes. These runs are listed as a miss in the testbench's pending list,
+with that cause, and the design keeps the revision that section 15.6 and
+this section give it.
