@@ -254,3 +254,17 @@ fails = "bench:run/test=reset_core"
 # IRQ_OVERFLOW_EN is left out of the core reset and survives rst_core_n
 patch = "tests/cases/faults/overflow_enable_reset_lost.patch"
 fails = "bench:run/test=reset_core"
+
+# Each patch makes one fixed path a cycle longer with the SRAM port clocks
+# gated, whose macro model then runs the bench's latency timers only in
+# selected cycles (specification, section 17.3)
+
+[[fault]]
+# the dispatcher's segment reaches the lanes through one more register
+patch = "tests/cases/faults/segment_path_late.patch"
+fails = "bench:run/test=geometry"
+
+[[fault]]
+# the lanes' results enter the hit merge through one more register
+patch = "tests/cases/faults/counter_write_late.patch"
+fails = "bench:run/test=geometry"
