@@ -834,3 +834,289 @@ follows.
   equivalence check proves the whole.
 * E15: test=reset_axi ends with an AXI reset alone with both new bits set.
 
+8 Release 1.6 power plan
+========================
+
+The plan for release 1.6 (specification, section 17) was reviewed after its
+RTL and flow changes were written and before any layout of them. A trial
+synthesis of both levels ran beside the review, and the review did not
+read it. The review read the requirements, the specification's sections 11,
+14, 15 and 17, the interface description, the earlier findings, R25 with
+its table and script, the RTL and flow changes, the two planted faults, the
+testbench with its SRAM model and checkers, and sign-off's notes on power,
+activity, gating slack, mutants and faults. It also read the control logic
+of the macro's netlist in the PDK, the macro's Liberty at its clock pins,
+the cell library at ss for the clock gate and clock buffers, and the tap
+arrivals and the register block's read data and irq registers in the top's
+current build of release 1.5. In a copy of the project, sign-off's design
+and bench checks ran on the changed RTL, on the changed RTL with each
+planted fault, and on release 1.5's RTL with each planted fault. The
+checkers' bench (the configuration's second bench) was built from its file
+list and ran seven of its twelve runs (workload, geometry, counters,
+closing, random seed 1, edges and reset_sweep) on the changed RTL, on
+release 1.5's RTL and on each of them with either planted fault. A further
+fault, which drops the counter write of every bin whose bits 3:0 are 15,
+ran in sign-off's bench with the gates and in the checkers' bench with and
+without them. Sign-off's mutants check and the four-state reset check
+(make check-x) ran on the changed RTL, and the seed's name pattern was
+tried on the spares database of the current build. No synthesis, layout,
+timing or power run of the change was made, so every delay and power
+figure below is an estimate. The findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A hit on bin 37 of u_cnt0 is read on port 1 at edge 3 and written on
+       port 0 at edge 5. The macro reads while its clock is low, and its
+       word line enable is the low clock and the select latched at the last
+       rising edge (``control_logic_r`` of the macro's netlist, the same in
+       ``control_logic_rw``). With P1 the port-1 clock stays low after edge
+       3 until the bank's next read, so port 1 is still open on bin 37 when
+       port 0 writes it, in every increment and through every clear. In
+       release 1.5 the rising edge at edge 4 closed the access. The macro's
+       model in the PDK warns of a read and a write of one address at once,
+       the testbench's model returns X only when both fall in one cycle, and
+       no model or Liberty describes an access held for many cycles, so no
+       run shows the outcome. The buffers' port 1, whose enable is tied
+       low, gets no edge in mode func, so its select flop keeps the state
+       that it powers up in.
+     - serious
+     - Proposed: each port's gate also passes the cycle after each select
+       (enable = select, or the select registered one cycle earlier), so
+       that the macro latches its select high and closes the access at the
+       next edge as in release 1.5. Every port is clocked during the core
+       reset, so that the buffers' port 1 starts deselected. P1 then saves
+       about 0.5 mW less (the buffers' port 0 clocked in at most 18.6% and
+       13.3% of cycles, each bank port in about 1%).
+     - An assertion in the SRAM wrapper, in every bench run, that a port's
+       clock rises with the port deselected in the cycle after each select.
+       If the gates stay as planned, a simulation of the macro's netlist at
+       the typical corner with port 1 held open through a port-0 write of
+       the same word.
+   * - R2
+     - Four of the five worst setup paths at ss of release 1.5's lane
+       sign-off (0.663 to 0.682 ns) end in the product stage (``left2``,
+       ``right4``), with 8.46 to 8.51 ns of data in 18 to 23 stages and
+       full adders of up to 1.06 ns. P3 adds the subtraction of two
+       products to that stage. One tree of both products' partial products
+       needs two more carry-save levels, and two products with a subtractor
+       need a 28-bit adder more, an estimated 1.0 to 2.0 ns at ss, so the
+       stage misses by about 0.3 to 1.3 ns unless synthesis finds the
+       time. The plan gives P3 no
+       timing. Without P3 the lane is estimated at 16.7 mW against its
+       target of 15.6 mW, so the lane's power target rests on this stage.
+     - serious
+     - Proposed: P3 is timed before it is accepted, by a trial synthesis
+       of the lane at 10 ns with the grade's settings and a lane layout
+       through the clock tree, as for the grade (R18). If the stage does
+       not close, the lane keeps release 1.5's product and compare stages,
+       and the plan either finds 1.1 mW elsewhere or lists the lane's power
+       as a miss.
+     - The trial's record in runs/, and the lane's sign-off setup slack at
+       ss.
+   * - R3
+     - With revision 0x03 the locked testbench fails its ID checks, and
+       more than the three bench runs follow from it. Sign-off's mutants
+       check stops before any mutant: "with no mutant on, run test=registers
+       of mte_tb does not pass" (run on the changed RTL, 55 s). Sign-off's
+       gate simulation holds every run to pass on both netlists, so by its
+       notes it fails in the same three runs (not run). Seven planted
+       faults are judged on test=registers (five) or test=reset_core (two),
+       which fail without them, so the faults check cannot pass for them.
+       A release run allows nothing open. The pending list names only the
+       bench runs at each level.
+     - serious
+     - Proposed: mutants, gate simulation and the seven faults at both
+       levels stand in signoff/pending with this cause. Their figures come
+       from a copy whose revision wrapper reads 0x02, the only difference
+       that the testbench sees. Each of the seven faults is also judged on
+       a run that does not read ID where its failing case shows. The README
+       states that release 1.6 cannot sign off with the release bars while
+       the testbench expects 0x02.
+     - ``signoff run --only mutants,gatesim,faults`` on that copy, and the
+       pending rows.
+   * - R4
+     - The seed's pattern expects plain brackets, but the database names
+       the registers with escaped ones
+       (``u_regs.ack_rdata\[0\]$_DFFE_PP_`` in the current build's spares
+       database), so the pattern finds 1 of the 33 registers
+       (``u_regs.irq``) and the top's spares stage stops. With the names
+       found, the current placement of release 1.5 spreads the 33
+       registers over 64 x 166 um. The middle of their box, where the
+       search starts and which it takes when it is clear, lies 108.3 um
+       from the farthest register, and the best point about 95 um, so the
+       stage stops again at its 100 um check.
+     - serious
+     - Proposed: the pattern matches the escaped names, or the names are
+       compared with their backslashes removed. The seed is the clear
+       candidate that keeps the farthest register closest, not the first
+       clear one from the middle. If no candidate lies within 100 um less
+       the top's 20 um allowance, the read data and irq registers are held
+       as a group during placement.
+     - make top-spares on the first layout, which prints the distance, and
+       the spare check of R5.
+   * - R5
+     - The 100 um is checked only in the spares stage, from the cluster's
+       centre, before the clock tree, repair and legalization move
+       registers (up to 20 um at the top, section 15.3), and a cluster's
+       cells lie up to 25 um from its centre. The spare check does not
+       measure it on the final layout, so a release could miss it unseen.
+     - minor
+     - Proposed: the spare check gives the farthest read data or irq
+       register from the nearest full cluster's cells in the final layout
+       and fails over 100 um.
+     - make check-spares, and a case in make check-spares-bad that moves
+       that cluster.
+   * - R6
+     - Both planted faults fail in sign-off's bench at the late counter read
+       ("count_read: ... read at edge 16 after its pass's word-0 read,
+       expected at 15" in test=geometry for either patch), whose checks run
+       at each falling edge of clk_core. With release 1.5's RTL the same
+       lines come at the same times. The checkers' bench fails them at the
+       event as well (segment path 5 edges, hit path 6 edges), also with
+       and without the gates. Neither fault reaches the latency timers that
+       the SRAM model runs. Those timers now miss a lost event. With the
+       further fault, the checkers' bench reports the first dropped write
+       of test=workload at 402,175 ns as overdue without the gates, but at
+       557,005 ns as a write out of order with them, and by its code a
+       dropped write that no later write of its bank follows is not
+       reported at all. Sign-off's bench, with the gates, reports it at
+       402,160 ns ("writeback: ... not written within 5 edges of its
+       read"). No one-cycle latency error escapes, since both benches
+       measure it at the event itself.
+     - minor
+     - Proposed: section 17.3 and the configuration's comment state that
+       the two faults show that the gates move no path, and that sign-off's
+       bench times the paths on clk_core. A third fault drops the counter
+       write of every bin whose bits 3:0 are 15 and is judged by sign-off's
+       bench.
+     - The faults check with the three faults (test=geometry).
+   * - R7
+     - The macro's Liberty charges 13.8 pJ at each edge of clk0 whatever
+       csb0 and web0 are, and the same at clk1. The 27.1 mW of P1 is
+       therefore a saving of the typical-only Liberty. The macro's energy
+       at an unselected edge (its clock buffer and control flops) is not
+       known. The activity comes from a run without delays, so glitches
+       count nowhere, and P3 deepens the edge units' widest cone, where
+       they are largest. The decap targets come from the same activity.
+     - minor
+     - Proposed: the release record and the README mark the power figures
+       as estimates that rest on the typical-only Liberty and on activity
+       without delays, and say where P1's saving comes from. A simulation
+       of one lane with delays over a window of the workload gives the
+       product stage's toggles in releases 1.5 and 1.6.
+     - The release record of 1.6.
+   * - R8
+     - C_sw is the workload's mean. The edge units draw 13.23 of the lane's
+       17.38 mW (76%) and run in 61.2% of the cycles, so a cycle in which
+       they run switches about 1.48 times the mean (estimate, with the
+       same split for switching as for all power). Nine times the mean is
+       then about six times such a cycle's charge, a drop of about 14%
+       against the rule's 10%. The plan's gates widen the gap, since they
+       lower the mean more than a busy cycle's charge.
+     - minor
+     - Proposed: section 14.1 states that C_sw is the workload's mean and
+       gives the lane's figure also over a window in which the edge units
+       run (sign-off's power window), or the lane keeps at least release
+       1.5's 236 pF.
+     - The lane's decap report with both figures.
+   * - R9
+     - The top's tree gives each clock gate a tap of its own, a clkbuf_8
+       from the trunk padded with delay cells to the lanes' arrival (in the
+       current build the taps arrived at 1.3 to 3.9 ns before balancing,
+       against 4.698 ns at ss). The hit merge's eight new gates add eight
+       such taps, which run in every cycle and which P2's 1.1 mW leaves
+       out.
+     - minor
+     - Proposed: P2's estimate counts the taps and their delay cells.
+     - make power-counts on the layout of release 1.6.
+   * - R10
+     - Section 17.2 says that no register of the interface description
+       changes, but ID reads 0x4D544503 while the interface description
+       gives 0x4D544502 and revisions up to release 1.5. Section 11 lists
+       the clock gates without the SRAM ports, the hit merge's registers and
+       the lane's input, merge and result registers.
+     - minor
+     - Proposed: the interface description gives ID and the revision of
+       release 1.6, and section 11 lists every gate.
+     - --
+
+The serious findings were R1 to R4. The review found no fault in the RTL
+functions of P2 and of the lane's merge and result gates, which each move
+an existing load enable onto a gate, or in the lane's input registers,
+which nothing reads between loads. The differences of P3 keep every sign
+and zero of release 1.5, since at every reachable input the products stay
+below 2^26 (d1, d2) and 2^24 (d3, d4) in magnitude. Every new gate sits
+behind mte_clock_gate with ``scan_en`` on its test enable, so every flop
+still shifts, and the top's stitch balances its nine chains from the lane's
+shorter chains. The four-state reset check passed on the changed RTL (7
+control outputs known from cycle 7). Sign-off's bench passed every run but
+the three that read ID, with 1.4993 cycles a segment, 1 cycle of
+write-back and 9 edges from the buffer read to the counter write, and the
+checkers' bench passed its seven runs. The gating checks of the lane's
+input gates need an estimated 1.0 to 1.7 ns from the pin (the gate's clock
+pin about 0.5 to 0.8 ns ahead of the registers and a setup of 0.26 to
+0.45 ns at ss), within the 3.15 ns that the 6.5 ns budget leaves. The SRAM
+port gates and the buffer after each (about 0.5 to 0.6 ns at ss) take the
+place of delay cells on their taps, which the current build padded by 2.1
+to 3.4 ns, so they do not move the top's insertion or skew (estimate). Not
+checked were the timing, layout and power of the change, the lane's tree
+without clkbuf_16 (whose insertion adds to the flat timing record's
+5.187 ns at ss, against 6.0 ns), the coverage, gate simulation and faults
+checks, the five runs of the checkers' bench that were not run, and the
+macro at transistor level.
+
+Release 1.6 bears on the three findings of section 7 that were left
+unanswered as follows.
+
+* E10: moot for release 1.6 itself, whose two levels are routed afresh
+  with every clock net under its non-default rule. It stays open for the
+  metal-only procedure, which takes release 1.6 as its base by default. It
+  closes when the held-route session blocks the space around held clock
+  wires by each rule's spacing and a spacing check of the held clock nets
+  runs on the changed layout.
+* E13: moot for release 1.6 itself, which makes no cone comparison and
+  whose equivalence check proves the whole netlist with its gates. It
+  stays open for the procedure and weighs more after release 1.6, since
+  P1, P2 and P4 put load enables on new clock gates (10 at the SRAM ports
+  and 8 in the hit merge at the top, and 4 in each lane), and a later
+  change to such an enable is a gate change that the comparison does not
+  see. It closes when the comparison takes each gate's enable cone as it
+  takes a register's next state, proves every register of the changed
+  modules and fails on a lost register that is not a spare, with a bad case
+  that changes a gate enable.
+* E14: moot for release 1.6 itself, which frees no gate and places its
+  clusters afresh. It stays open for the procedure, since section 16.3
+  still ties a freed gate's inputs without the room count. It closes with
+  one tie rule with room counted, used by both the plan and the spare check,
+  and a case in make check-spares-bad that frees a gate onto a full tie.
+
+The findings were answered as follows before the first layout with the
+changes.
+
+* R1: taken. Each port's gate also passes the cycle after a select, whose
+  rising edge finds the port deselected and closes the word line, and
+  passes every cycle of the core reset, which deselects every port from
+  power-up (specification, section 17.3). Sign-off's bench, gate simulation
+  and the two planted faults run with it.
+* R2: judged by the layout. The trial synthesis gave the lane 0.007 ns short
+  of 10 ns by its estimate of the layout, with the product stage's paths
+  worst. P3 stays if the placed lane meets setup after repair, and is
+  otherwise taken back (sign-off's slack check).
+* R3: taken. Every check that the locked testbench's ID checks stop (bench
+  runs, gate simulation, coverage, mutants and the faults judged on those
+  runs) is listed in the pending list with that cause, and the release is
+  reported as not signed off under the release bars.
+* R4: taken. The pattern takes the database's escaped names, the seed is
+  the point of least largest distance to the 33 registers among the free
+  places near their middle, and the stage stops above 100 um.
+* R5 to R10: R10 taken in the interface description and section 11. R5 to
+  R9 stand as listed weaknesses in the release notes.
