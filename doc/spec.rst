@@ -457,8 +457,10 @@ at 90 MHz.
 
 Clock gates (mte_clock_gate, sky130_fd_sc_hd__sdlclkp with ``scan_en`` on its
 test enable) stop the clock of the lane vertex registers, each edge unit's
-pipeline, the segment former's registers, the margin controller's scaling
-path and the mask store while they hold their values.
+pipeline, the lane's input, merge and result registers, the segment
+former's registers, the margin controller's scaling path, the mask store,
+the hit merge's read data, write-back, read return and clear value
+registers, and each SRAM port while they hold their values (section 17).
 
 Every flop becomes a scan flop after the floorplan. Each lane has two chains,
 stitched by location. The top has nine chains: chains 0 to 7 each hold a part
@@ -1010,7 +1012,7 @@ Spares draw no current of their own on the IR-drop maps beyond leakage.
 15.6 Revision field
 -------------------
 
-ID bits 7:0 hold the revision, 0x01 in release 1.4 and 0x02 in release 1.5,
+ID bits 7:0 hold the revision, 0x01 in release 1.4, 0x02 in release 1.5 and 0x03 in release 1.6,
 and bits 31:8 read
 0x4D5445. Each revision bit comes from a sky130_fd_sc_hd__conb_1 behind the
 revision wrapper, whose HI or LO output drives the bit's input of the
@@ -1398,6 +1400,12 @@ macro registers its inputs at the rising edge and reads or writes at the
 falling edge of a selected cycle, and a read's data holds until the port's
 next rising edge, which now comes only with its next select. Every user
 already takes read data at the next rising edge of clk_core.
+
+A port's clock also runs in the cycle after each select and in every cycle
+of the core reset. The macro's control keeps a port's word line open while
+its clock is low after a select, until a rising edge finds the port
+deselected, and its select register powers up in any state. Both would hold
+a word line open under a stopped clock (design review, R1).
 
 The testbench's macro model reports port events and runs the segment and
 write latency timers (segment overdue and write overdue) at each edge of

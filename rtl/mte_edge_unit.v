@@ -155,27 +155,20 @@ module mte_edge_unit #(
     // Products, d(n) = left(n) - right(n)
     // ------------------------------------------------------------------------
 
-    // At the coordinate ranges the products need 27 and 25 bits, not the
-    // full width of their factors (16383 * 3071 and 4095 * 3071 at most).
-    reg signed [26:0] left1;
-    reg signed [26:0] right1;
-    reg signed [26:0] left2;
-    reg signed [26:0] right2;
-    reg signed [24:0] left3;
-    reg signed [24:0] right3;
-    reg signed [24:0] left4;
-    reg signed [24:0] right4;
+    // At any input a product of d1 or d2 is below 2^26 in magnitude and one
+    // of d3 or d4 below 2^24, so d1 and d2 fit 28 bits and d3 and d4 26. The
+    // stage keeps each difference, not its two products.
+    reg signed [27:0] orientation1;
+    reg signed [27:0] orientation2;
+    reg signed [25:0] orientation3;
+    reg signed [25:0] orientation4;
     reg        [8:0]  product_flags;
 
     always @(posedge unit_clk) begin
-        left1         <= edge_dx * point0_dy;
-        right1        <= edge_dy * point0_dx;
-        left2         <= edge_dx * point1_dy;
-        right2        <= edge_dy * point1_dx;
-        left3         <= direction_y * point0_dx;
-        right3        <= direction_x * point0_dy;
-        left4         <= direction_x * end0_dy;
-        right4        <= direction_y * end0_dx;
+        orientation1  <= edge_dx * point0_dy - edge_dy * point0_dx;
+        orientation2  <= edge_dx * point1_dy - edge_dy * point1_dx;
+        orientation3  <= direction_y * point0_dx - direction_x * point0_dy;
+        orientation4  <= direction_x * end0_dy - direction_y * end0_dx;
         product_flags <= difference_flags;
     end
 
@@ -188,14 +181,14 @@ module mte_edge_unit #(
     reg [8:0] compare_flags;
 
     always @(posedge unit_clk) begin
-        negative[1]   <= left1 < right1;
-        zero[1]       <= left1 == right1;
-        negative[2]   <= left2 < right2;
-        zero[2]       <= left2 == right2;
-        negative[3]   <= left3 < right3;
-        zero[3]       <= left3 == right3;
-        negative[4]   <= left4 < right4;
-        zero[4]       <= left4 == right4;
+        negative[1]   <= orientation1[27];
+        zero[1]       <= orientation1 == 28'sd0;
+        negative[2]   <= orientation2[27];
+        zero[2]       <= orientation2 == 28'sd0;
+        negative[3]   <= orientation3[25];
+        zero[3]       <= orientation3 == 26'sd0;
+        negative[4]   <= orientation4[25];
+        zero[4]       <= orientation4 == 26'sd0;
         compare_flags <= product_flags;
     end
 

@@ -5,6 +5,7 @@
 module mte_hit_merge (
     input  wire        clk_core,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // Lane results
     input  wire [3:0]  lane_hit_valid,
@@ -158,16 +159,16 @@ module mte_hit_merge (
     // Read data register with bypass (edge 4)
     // ------------------------------------------------------------------------
 
-    reg [2:0]       data_valid;
-    reg [2:0]       data_hit;
-    reg [2:0][8:0]  data_bin;
-    reg [2:0][31:0] data_value;
+    reg  [2:0]       data_valid;
+    reg  [2:0]       data_hit;
+    reg  [2:0][8:0]  data_bin;
+    wire [2:0][31:0] data_value;
 
-    reg [2:0]       write_enable;
-    reg [2:0][8:0]  write_bin;
-    reg [2:0][31:0] write_value;
-    reg [2:0][8:0]  writeback_bin;
-    reg [2:0][31:0] writeback_value;
+    reg  [2:0]       write_enable;
+    reg  [2:0][8:0]  write_bin;
+    reg  [2:0][31:0] write_value;
+    wire [2:0][8:0]  writeback_bin;
+    wire [2:0][31:0] writeback_value;
 
     // The macro's data is replaced by the write stage's value when that bin
     // is written at the next edge, else by the write-back register's value
@@ -209,12 +210,50 @@ module mte_hit_merge (
     always @(posedge clk_core) begin
         data_hit <= latch_hit;
         data_bin <= latch_bin;
-        for (bank = 0; bank < 3; bank = bank + 1) begin
-            if (latch_valid[bank]) begin
-                data_value[bank] <= read_value[bank];
-            end
-        end
     end
+
+    // A bank's read data and write-back registers load in few cycles of a
+    // record, so their clocks run only then
+    wire [2:0] data_clk;
+    wire [2:0] writeback_clk;
+
+    genvar gate;
+    generate
+        for (gate = 0; gate < 3; gate = gate + 1) begin : g_bank_gate
+            mte_clock_gate u_data_gate (
+                .clk         (clk_core),
+                .enable      (latch_valid[gate]),
+                .test_enable (scan_en),
+                .gated_clk   (data_clk[gate])
+            );
+
+            reg [31:0] value;
+
+            always @(posedge data_clk[gate]) begin
+                value <= read_value[gate];
+            end
+
+            assign data_value[gate] = value;
+
+            mte_clock_gate u_writeback_gate (
+                .clk         (clk_core),
+                .enable      (write_enable[gate]),
+                .test_enable (scan_en),
+                .gated_clk   (writeback_clk[gate])
+            );
+
+            reg [8:0]  last_bin;
+            reg [31:0] last_value;
+
+            always @(posedge writeback_clk[gate]) begin
+                last_bin   <= write_bin[gate];
+                last_value <= write_value[gate];
+            end
+
+            assign writeback_bin[gate]   = last_bin;
+            assign writeback_value[gate] = last_value;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Write stage: increment or clear (edge 5)
@@ -243,16 +282,9 @@ module mte_hit_merge (
     // Write-back register
     // ------------------------------------------------------------------------
 
-    // Loads with each write at edge 5 and serves reads registered at edge 6.
-    // The clear writes in every cycle of reset too, so it needs no valid flag.
-    always @(posedge clk_core) begin
-        for (bank = 0; bank < 3; bank = bank + 1) begin
-            if (write_enable[bank]) begin
-                writeback_bin[bank]   <= write_bin[bank];
-                writeback_value[bank] <= write_value[bank];
-            end
-        end
-    end
+    // Loads with each write at edge 5 (g_bank_gate) and serves reads
+    // registered at edge 6. The clear writes in every cycle of reset too, so
+    // it needs no valid flag.
 
     // ------------------------------------------------------------------------
     // Counter read return
@@ -279,10 +311,17 @@ module mte_hit_merge (
         end
     end
 
-    always @(posedge clk_core) begin
-        if (|read_done) begin
-            rd_data <= done_value;
-        end
+    wire done_clk;
+
+    mte_clock_gate u_done_gate (
+        .clk         (clk_core),
+        .enable      (|read_done),
+        .test_enable (scan_en),
+        .gated_clk   (done_clk)
+    );
+
+    always @(posedge done_clk) begin
+        rd_data <= done_value;
     end
 
     // ------------------------------------------------------------------------
@@ -295,7 +334,6 @@ module mte_hit_merge (
         if (!rst_n) begin
             clear_busy <= 1'b1;
             clear_bin  <= 9'd0;
-            clear_data <= 32'd0;
         end else if (clear_busy) begin
             clear_bin <= clear_bin + 9'd1;
             if (clear_bin == 9'd511) begin
@@ -303,6 +341,23 @@ module mte_hit_merge (
             end
         end else if (clear_req) begin
             clear_busy <= 1'b1;
+        end
+    end
+
+    wire clear_start = !clear_busy && clear_req;
+    wire clear_clk;
+
+    mte_clock_gate u_clear_gate (
+        .clk         (clk_core),
+        .enable      (!rst_n || clear_start),
+        .test_enable (scan_en),
+        .gated_clk   (clear_clk)
+    );
+
+    always @(posedge clear_clk) begin
+        if (!rst_n) begin
+            clear_data <= 32'd0;
+        end else begin
             clear_data <= clear_value;
         end
     end

@@ -64,14 +64,36 @@ module mte_lane #(
         end
     end
 
-    always @(posedge clk_core) begin
+    // The data registers load only with their valid, since the segment and
+    // vertex buses change for the other lanes too. Nothing reads them in
+    // the cycles after a load without valid.
+    wire seg_input_clk;
+    wire vtx_input_clk;
+
+    mte_clock_gate u_seg_input_gate (
+        .clk         (clk_core),
+        .enable      (seg_valid),
+        .test_enable (scan_en),
+        .gated_clk   (seg_input_clk)
+    );
+
+    always @(posedge seg_input_clk) begin
         seg_x0_reg    <= seg_x0;
         seg_y0_reg    <= seg_y0;
         seg_x1_reg    <= seg_x1;
         seg_y1_reg    <= seg_y1;
         seg_bin_reg   <= seg_bin;
         seg_count_reg <= seg_count;
+    end
 
+    mte_clock_gate u_vtx_input_gate (
+        .clk         (clk_core),
+        .enable      (vtx_valid),
+        .test_enable (scan_en),
+        .gated_clk   (vtx_input_clk)
+    );
+
+    always @(posedge vtx_input_clk) begin
         vtx_index_reg <= vtx_index;
         vtx_x_reg     <= vtx_x;
         vtx_y_reg     <= vtx_y;
@@ -299,12 +321,19 @@ module mte_lane #(
     wire [2:0] merged_parity0 = stage_first[3] ? step_ray0 : parity0 ^ step_ray0;
     wire [2:0] merged_parity1 = stage_first[3] ? step_ray1 : parity1 ^ step_ray1;
 
-    always @(posedge clk_core) begin
-        if (stage_valid[3]) begin
-            touched <= merged_touch;
-            parity0 <= merged_parity0;
-            parity1 <= merged_parity1;
-        end
+    wire merge_clk;
+
+    mte_clock_gate u_merge_gate (
+        .clk         (clk_core),
+        .enable      (stage_valid[3]),
+        .test_enable (scan_en),
+        .gated_clk   (merge_clk)
+    );
+
+    always @(posedge merge_clk) begin
+        touched <= merged_touch;
+        parity0 <= merged_parity0;
+        parity1 <= merged_parity1;
     end
 
     // ------------------------------------------------------------------------
@@ -320,12 +349,19 @@ module mte_lane #(
             hit_valid <= result;
     end
 
-    always @(posedge clk_core) begin
-        if (result) begin
-            hit_region <= merged_touch | merged_parity0 | merged_parity1;
-            hit_bin    <= compare_bin;
-            hit_count  <= compare_count;
-        end
+    wire result_clk;
+
+    mte_clock_gate u_result_gate (
+        .clk         (clk_core),
+        .enable      (result),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always @(posedge result_clk) begin
+        hit_region <= merged_touch | merged_parity0 | merged_parity1;
+        hit_bin    <= compare_bin;
+        hit_count  <= compare_count;
     end
 
     // Chains are stitched in the layout

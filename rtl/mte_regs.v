@@ -68,7 +68,7 @@ module mte_regs (
     wire [7:0] revision;
 
     mte_revision #(
-        .VALUE (8'h02)
+        .VALUE (8'h03)
     ) u_revision (
         .revision (revision)
     );

@@ -251,6 +251,8 @@ module mte_top (
 
     mte_sram_512x32 u_sbuf0 (
         .clk      (clk_core),
+        .rst_n    (core_rst_n),
+        .scan_en  (scan_en),
         .p0_en    (sbuf0_en),
         .p0_we    (sbuf0_we),
         .p0_wmask (4'hF),
@@ -264,6 +266,8 @@ module mte_top (
 
     mte_sram_512x32 u_sbuf1 (
         .clk      (clk_core),
+        .rst_n    (core_rst_n),
+        .scan_en  (scan_en),
         .p0_en    (sbuf1_en),
         .p0_we    (sbuf1_we),
         .p0_wmask (4'hF),
@@ -420,6 +424,7 @@ module mte_top (
     mte_hit_merge u_hit_merge (
         .clk_core        (clk_core),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .lane_hit_valid  (lane_hit_valid),
         .lane_hit_region (lane_hit_region),
         .lane_hit_bin    (lane_hit_bin),
@@ -459,6 +464,8 @@ module mte_top (
 
     mte_sram_512x32 u_cnt0 (
         .clk      (clk_core),
+        .rst_n    (core_rst_n),
+        .scan_en  (scan_en),
         .p0_en    (cnt0_p0_en),
         .p0_we    (cnt0_p0_we),
         .p0_wmask (4'hF),
@@ -472,6 +479,8 @@ module mte_top (
 
     mte_sram_512x32 u_cnt1 (
         .clk      (clk_core),
+        .rst_n    (core_rst_n),
+        .scan_en  (scan_en),
         .p0_en    (cnt1_p0_en),
         .p0_we    (cnt1_p0_we),
         .p0_wmask (4'hF),
@@ -485,6 +494,8 @@ module mte_top (
 
     mte_sram_512x32 u_cnt2 (
         .clk      (clk_core),
+        .rst_n    (core_rst_n),
+        .scan_en  (scan_en),
         .p0_en    (cnt2_p0_en),
         .p0_we    (cnt2_p0_we),
         .p0_wmask (4'hF),

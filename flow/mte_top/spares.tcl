@@ -50,7 +50,66 @@ if {![llength $seed]} {
     error "no room for the seed cluster beside the held groups"
 }
 lassign $seed seed_x seed_y
-set seeds [list [list $seed_x $seed_y]]
+
+# A second seed sits at the register block's read data and irq registers,
+# where a register change finds its spares. Release 1.5's change outgrew
+# the one cluster that it found within 100 um of them.
+set register_reach 100.0
+set register_x {}
+set register_y {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_regs\.(ack_rdata\\?\[[0-9]+\\?\]|irq)\$} [$inst getName]]} {
+        lassign [spare_centre $inst] x y
+        lappend register_x $x
+        lappend register_y $y
+    }
+}
+if {[llength $register_x] != 33} {
+    error "found [llength $register_x] read data and irq registers, not 33"
+}
+
+# The point of least largest Manhattan distance lies at the middle of the
+# registers' spans along both diagonals
+proc register_reach_at {x y xs ys} {
+    set reach 0.0
+    foreach rx $xs ry $ys {
+        set reach [expr {max($reach, abs($rx - $x) + abs($ry - $y))}]
+    }
+    return $reach
+}
+set sums  [lmap x $register_x y $register_y {expr {$x + $y}}]
+set diffs [lmap x $register_x y $register_y {expr {$x - $y}}]
+set sum   [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2.0}]
+set diff  [expr {([tcl::mathfunc::min {*}$diffs] + [tcl::mathfunc::max {*}$diffs]) / 2.0}]
+set middle_x [expr {($sum + $diff) / 2.0}]
+set middle_y [expr {($sum - $diff) / 2.0}]
+
+set register_seed {}
+set register_distance inf
+for {set dx -40} {$dx <= 40} {incr dx 2} {
+    for {set dy -40} {$dy <= 40} {incr dy 2} {
+        set x [expr {$middle_x + $dx}]
+        set y [expr {$middle_y + $dy}]
+        if {![spare_clear $x $y $keepouts]} {
+            continue
+        }
+        set reach [register_reach_at $x $y $register_x $register_y]
+        if {$reach < $register_distance} {
+            set register_seed [list $x $y]
+            set register_distance $reach
+        }
+    }
+}
+if {![llength $register_seed]} {
+    error "no room for a spare cluster at the register block's read data registers"
+}
+if {$register_distance > $register_reach} {
+    error [format "read data and irq registers up to %.1f um from their cluster, over %.0f um" $register_distance $register_reach]
+}
+
+set seeds [list [list $seed_x $seed_y] $register_seed]
+puts [format "mte_top: register cluster at %.2f %.2f, read data and irq registers within %.1f um" \
+          {*}$register_seed $register_distance]
 set centres [spare_centres $block $distance 10.0 10.0 $seeds [dict get $spare_allowance mte_top]]
 
 set record [open build/mte_top/spares.txt w]
@@ -63,6 +122,8 @@ foreach centre $centres {
     puts $record [format "cluster %d %.2f %.2f %s" $number $x $y [join $domains " "]]
     incr number
 }
+puts $record [format "# read data and irq registers of u_regs: a cluster at %.2f %.2f, farthest %.1f um" \
+                  {*}$register_seed $register_distance]
 puts $record "clusters $number"
 close $record
 
