@@ -1379,6 +1379,21 @@ P5   The lane's tree from clkbuf_4 and           0.87 mW of clkbuf_16 internal  
      clkbuf_8 below its root                     power at 123 of its cells
 ===  ==========================================  ================================  ==============
 
+After the review, the first layout with P1 to P5 gave the lane 15.70 mW
+(clock network 2.58, flops 4.74, logic 8.39 mW), short of 15.6 mW: the
+flops and the tree fell by 1.91 mW as estimated, and the logic rose by
+0.23 mW, since the product stage's adder trees grew with the subtraction.
+A sixth saving was then added.
+
+===  ==========================================  ================================  ==============
+No.  Change                                      Cause                             Estimate (mW)
+===  ==========================================  ================================  ==============
+P6   Each edge unit's selected edge loads only   Of the 18 edges of a 16-edge      -0.5 lane
+     for a used edge of a segment's steps, on a  mask's six steps two are unused,
+     gate of its own, and holds otherwise        and their products switch the
+                                                 8.4 mW logic for nothing
+===  ==========================================  ================================  ==============
+
 The estimates give a lane of about 15.2 mW and a top of about 111 mW
 (148.5 - 27.1 - 1.1 - 4 x 2.2). P3 is the largest lane saving: 300 fewer
 flops at about 3.6 uW each, a share of the tree that drives them, and one

@@ -9,6 +9,7 @@ module mte_edge_unit #(
     input  wire         clk_core,
     input  wire         scan_en,
     input  wire         enable,
+    input  wire         stepping,
 
     input  wire [3:0]   edge_step,
     input  wire [4:0]   edge_count,
@@ -76,6 +77,7 @@ module mte_edge_unit #(
     wire [3:0] start_slot = edge_index[3:0];
     wire [3:0] end_slot   = table_next[start_slot];
 
+    wire        edge_used = edge_index < {1'b0, edge_count};
     reg  [13:0] start_x;
     reg  [11:0] start_y;
     reg  [13:0] end_x;
@@ -83,13 +85,28 @@ module mte_edge_unit #(
     reg  [1:0]  select_region;
     reg         select_valid;
 
-    always @(posedge unit_clk) begin
+    // An unused edge, and the cycles after a segment's last step, leave the
+    // selected edge as it was, so that the products downstream do not
+    // switch for a result that the valid flag drops
+    wire select_clk;
+
+    mte_clock_gate u_select_gate (
+        .clk         (clk_core),
+        .enable      (stepping && edge_used),
+        .test_enable (scan_en),
+        .gated_clk   (select_clk)
+    );
+
+    always @(posedge select_clk) begin
         start_x       <= table_x[start_slot];
         start_y       <= table_y[start_slot];
         end_x         <= table_x[end_slot];
         end_y         <= table_y[end_slot];
         select_region <= table_region[start_slot];
-        select_valid  <= edge_index < {1'b0, edge_count};
+    end
+
+    always @(posedge unit_clk) begin
+        select_valid <= edge_used;
     end
 
     // ------------------------------------------------------------------------

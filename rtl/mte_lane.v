@@ -248,6 +248,7 @@ module mte_lane #(
                 .clk_core     (clk_core),
                 .scan_en      (scan_en),
                 .enable       (pipeline_busy),
+                .stepping     (step_active),
                 .edge_step    (edge_step),
                 .edge_count   (edge_count),
                 .vertex_x     (vertex_x),
