@@ -44,6 +44,35 @@ proc cell_masters {block} {
     return $masters
 }
 
+proc cell_places {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
+    }
+    return $places
+}
+
+# Cells of the paths that miss setup, other than registers and clock cells
+proc failing_path_cells {block} {
+    sta::redirect_string_begin
+    report_checks -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1 -format full
+    set report [sta::redirect_string_end]
+    set cells {}
+    foreach line [split $report "\n"] {
+        if {![regexp {\s(\S+)/[A-Z0-9_]+ \((sky130_fd_sc_hd__\S+)\)} $line -> name master]} {
+            continue
+        }
+        if {[regexp {__(s?df|s?dl|clk|conb|diode)} $master]} {
+            continue
+        }
+        set inst [$block findInst [string map {"\\" ""} $name]]
+        if {$inst ne "NULL"} {
+            lappend cells $inst
+        }
+    }
+    return [lsort -unique $cells]
+}
+
 # Unchanged cells are locked while the repair runs
 proc lock_cells {block from to} {
     foreach inst [$block getInsts] {
@@ -77,9 +106,10 @@ proc limit_drivers {block} {
 }
 
 # New and resized cells are legalized around the others, and every net
-# that touches them is routed again. Returns the added, resized and
-# removed cells against the masters before the repair.
-proc route_changes {block before top report} {
+# that touches them, or a cell that legalizing moved, is routed again.
+# Returns the added, resized and removed cells against the masters before
+# the repair.
+proc route_changes {block before top report {places {}}} {
     set after   [cell_masters $block]
     set added   {}
     set resized {}
@@ -112,6 +142,18 @@ proc route_changes {block before top report} {
     set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
     if {$changes > 0} {
         detailed_placement
+        dict for {name place} $places {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [$inst getLocation] eq $place} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
         dict for {name net} $touched {
             set wire [$net getWire]
             if {$wire ne "NULL"} {
@@ -197,6 +239,7 @@ while {$pass < 3 && [llength $added] + [llength $resized] + [llength $removed] >
         }
     }
     puts "$level eco: [llength [lsort -unique $swapped]] weak buffers over a limit made buf_4"
+
     lassign [route_changes $block $second $top $folder/reports/eco_drc_second.rpt] \
         added2 resized2 removed2 rerouted2
     set added    [concat $added $added2]
@@ -204,6 +247,49 @@ while {$pass < 3 && [llength $added] + [llength $resized] + [llength $removed] >
     set removed  [concat $removed $removed2]
     set rerouted [expr {$rerouted + $rerouted2}]
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
+
+# --------------------------------------------------------------------------
+# Setup on the new routes
+# --------------------------------------------------------------------------
+
+# Slew buffers of the second round add their delay to every path through
+# a long net, and that round repairs slew alone. A path that then misses
+# setup on the extracted routes is repaired once more on them, and its
+# changed nets are routed again.
+set round 0
+while {$round < 3} {
+    incr round
+    foreach {corner rules} [list ss_100C_1v60 $::env(RCX_SLOW_RULES) ff_n40C_1v95 $::env(RCX_FAST_RULES)] {
+        extract_parasitics -ext_model_file $rules
+        write_spef $folder/eco/$corner.routed.spef
+        read_spef -corner $corner $folder/eco/$corner.routed.spef
+    }
+    if {[sta::worst_slack -max] >= 0} {
+        break
+    }
+    puts [format "$level eco: setup %.3f ns on the new routes, repaired again (round %d)" [sta::worst_slack -max] $round]
+    set third  [cell_masters $block]
+    set places [cell_places $block]
+    lock_cells $block PLACED LOCKED
+
+    # A locked cell keeps its size, so the cells of the failing paths are
+    # freed, and every cell that legalizing then moves is routed again
+    set freed [failing_path_cells $block]
+    foreach inst $freed {
+        $inst setPlacementStatus PLACED
+    }
+    puts "$level eco: [llength $freed] cells of the failing paths freed"
+    global_route -start_incremental
+    repair_timing -setup
+    repair_timing -hold -hold_margin 0.05
+    lassign [route_changes $block $third $top $folder/reports/eco_drc_setup$round.rpt $places] \
+        added4 resized4 removed4 rerouted4
+    set added    [concat $added $added4]
+    set resized  [concat $resized $resized4]
+    set removed  [concat $removed $removed4]
+    set rerouted [expr {$rerouted + $rerouted4}]
 }
 set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
 
