@@ -256,8 +256,9 @@ set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
 
 # Slew buffers of the second round add their delay to every path through
 # a long net, and that round repairs slew alone. A path that then misses
-# setup on the extracted routes is repaired once more on them, and its
-# changed nets are routed again.
+# setup on the extracted routes, or a net over a slew or load limit outside
+# the clock trunks, is repaired once more on them, and its changed nets are
+# routed again.
 set round 0
 while {$round < 3} {
     incr round
@@ -266,10 +267,14 @@ while {$round < 3} {
         write_spef $folder/eco/$corner.routed.spef
         read_spef -corner $corner $folder/eco/$corner.routed.spef
     }
-    if {[sta::worst_slack -max] >= 0} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    set over [lsearch -all -inline -not -regexp [lmap driver [limit_drivers $block] {$driver getName}] {^clk_(core|axi)_}]
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    if {[sta::worst_slack -max] >= 0 && ![llength $over]} {
         break
     }
-    puts [format "$level eco: setup %.3f ns on the new routes, repaired again (round %d)" [sta::worst_slack -max] $round]
+    puts [format "$level eco: setup %.3f ns and %d drivers over a slew or load limit on the new routes, repaired again (round %d)" \
+        [sta::worst_slack -max] [llength $over] $round]
     set third  [cell_masters $block]
     set places [cell_places $block]
     lock_cells $block PLACED LOCKED
@@ -283,6 +288,12 @@ while {$round < 3} {
     puts "$level eco: [llength $freed] cells of the failing paths freed"
     global_route -start_incremental
     repair_timing -setup
+
+    # A larger cell loads the net that drives it, so slew and load are
+    # repaired after it
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -slew_margin 10 -cap_margin 5
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
     repair_timing -hold -hold_margin 0.05
     lassign [route_changes $block $third $top $folder/reports/eco_drc_setup$round.rpt $places] \
         added4 resized4 removed4 rerouted4
