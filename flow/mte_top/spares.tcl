@@ -51,9 +51,10 @@ if {![llength $seed]} {
 }
 lassign $seed seed_x seed_y
 
-# A second seed sits at the register block's read data and irq registers,
+# More seeds sit at the register block's read data and irq registers,
 # where a register change finds its spares. Release 1.5's change outgrew
-# the one cluster that it found within 100 um of them.
+# the one cluster that it found within 100 um of them, and the registers
+# spread over more than one cluster's reach.
 set register_reach 100.0
 set register_x {}
 set register_y {}
@@ -68,48 +69,77 @@ if {[llength $register_x] != 33} {
     error "found [llength $register_x] read data and irq registers, not 33"
 }
 
-# The point of least largest Manhattan distance lies at the middle of the
-# registers' spans along both diagonals
-proc register_reach_at {x y xs ys} {
-    set reach 0.0
-    foreach rx $xs ry $ys {
-        set reach [expr {max($reach, abs($rx - $x) + abs($ry - $y))}]
+# Seeds are added at free places near the registers until each register
+# lies within the reach of one, less the allowance for cells that later
+# repair moves, taking each time the place that covers the most
+set register_plan [expr {$register_reach - [dict get $spare_allowance mte_top]}]
+set box_x0 [expr {[tcl::mathfunc::min {*}$register_x] - $register_plan}]
+set box_x1 [expr {[tcl::mathfunc::max {*}$register_x] + $register_plan}]
+set box_y0 [expr {[tcl::mathfunc::min {*}$register_y] - $register_plan}]
+set box_y1 [expr {[tcl::mathfunc::max {*}$register_y] + $register_plan}]
+set candidates {}
+for {set x [expr {10.0 * floor($box_x0 / 10.0)}]} {$x <= $box_x1} {set x [expr {$x + 10.0}]} {
+    for {set y [expr {10.0 * floor($box_y0 / 10.0)}]} {$y <= $box_y1} {set y [expr {$y + 10.0}]} {
+        if {[spare_clear $x $y $keepouts]} {
+            lappend candidates [list $x $y]
+        }
     }
-    return $reach
 }
-set sums  [lmap x $register_x y $register_y {expr {$x + $y}}]
-set diffs [lmap x $register_x y $register_y {expr {$x - $y}}]
-set sum   [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2.0}]
-set diff  [expr {([tcl::mathfunc::min {*}$diffs] + [tcl::mathfunc::max {*}$diffs]) / 2.0}]
-set middle_x [expr {($sum + $diff) / 2.0}]
-set middle_y [expr {($sum - $diff) / 2.0}]
-
-set register_seed {}
-set register_distance inf
-for {set dx -40} {$dx <= 40} {incr dx 2} {
-    for {set dy -40} {$dy <= 40} {incr dy 2} {
-        set x [expr {$middle_x + $dx}]
-        set y [expr {$middle_y + $dy}]
-        if {![spare_clear $x $y $keepouts]} {
+set register_seeds {}
+set uncovered {}
+for {set i 0} {$i < [llength $register_x]} {incr i} {
+    lappend uncovered $i
+}
+while {[llength $uncovered]} {
+    set best {}
+    set best_count 0
+    set best_reach inf
+    foreach candidate $candidates {
+        lassign $candidate x y
+        if {![spare_apart $candidate [concat [list [list $seed_x $seed_y]] $register_seeds]]} {
             continue
         }
-        set reach [register_reach_at $x $y $register_x $register_y]
-        if {$reach < $register_distance} {
-            set register_seed [list $x $y]
-            set register_distance $reach
+        set count 0
+        set reach 0.0
+        foreach i $uncovered {
+            set gap [expr {abs([lindex $register_x $i] - $x) + abs([lindex $register_y $i] - $y)}]
+            if {$gap <= $register_plan} {
+                incr count
+                set reach [expr {max($reach, $gap)}]
+            }
+        }
+        if {$count > $best_count || ($count == $best_count && $count > 0 && $reach < $best_reach)} {
+            set best $candidate
+            set best_count $count
+            set best_reach $reach
         }
     }
-}
-if {![llength $register_seed]} {
-    error "no room for a spare cluster at the register block's read data registers"
-}
-if {$register_distance > $register_reach} {
-    error [format "read data and irq registers up to %.1f um from their cluster, over %.0f um" $register_distance $register_reach]
+    if {!$best_count} {
+        error "[llength $uncovered] read data and irq registers lie beyond [format %.0f $register_plan] um of every free place"
+    }
+    lappend register_seeds $best
+    set left {}
+    foreach i $uncovered {
+        if {abs([lindex $register_x $i] - [lindex $best 0]) + abs([lindex $register_y $i] - [lindex $best 1]) > $register_plan} {
+            lappend left $i
+        }
+    }
+    set uncovered $left
 }
 
-set seeds [list [list $seed_x $seed_y] $register_seed]
-puts [format "mte_top: register cluster at %.2f %.2f, read data and irq registers within %.1f um" \
-          {*}$register_seed $register_distance]
+# Each register's distance to its nearest register seed
+set register_distance 0.0
+foreach rx $register_x ry $register_y {
+    set nearest inf
+    foreach seed $register_seeds {
+        set nearest [expr {min($nearest, abs($rx - [lindex $seed 0]) + abs($ry - [lindex $seed 1]))}]
+    }
+    set register_distance [expr {max($register_distance, $nearest)}]
+}
+
+set seeds [concat [list [list $seed_x $seed_y]] $register_seeds]
+puts [format "mte_top: %d register clusters, every read data and irq register within %.1f um of one" \
+          [llength $register_seeds] $register_distance]
 set centres [spare_centres $block $distance 10.0 10.0 $seeds [dict get $spare_allowance mte_top]]
 
 set record [open build/mte_top/spares.txt w]
@@ -122,8 +152,8 @@ foreach centre $centres {
     puts $record [format "cluster %d %.2f %.2f %s" $number $x $y [join $domains " "]]
     incr number
 }
-puts $record [format "# read data and irq registers of u_regs: a cluster at %.2f %.2f, farthest %.1f um" \
-                  {*}$register_seed $register_distance]
+puts $record [format "# read data and irq registers of u_regs: clusters seeded at %s, farthest %.1f um" \
+                  [join [lmap seed $register_seeds {format "%.2f %.2f" {*}$seed}] ", "] $register_distance]
 puts $record "clusters $number"
 close $record
 
