@@ -11,9 +11,9 @@ SRAM_MODEL = tb/models/$(SRAM).v
         checks-bad check-scan-bad check-x-bad check-flat-bad check-clocks-bad check-budgets-bad check-spares-bad
 
 checks:     check-scan check-x check-flat check-clocks check-ports check-budgets check-spares \
-            check-inputs
+            check-register-spares check-inputs
 checks-bad: check-scan-bad check-x-bad check-flat-bad check-clocks-bad check-ports-bad check-budgets-bad \
-            check-spares-bad check-inputs-bad
+            check-spares-bad check-register-spares-bad check-inputs-bad
 
 # $(call expect_failure,LOG,PATTERN): the run before it must have failed,
 # and its log must show why
@@ -399,6 +399,31 @@ check-spares-bad: $(SPARE_ODB_mte_lane) $(SPARE_RECORD_mte_lane) $(SPARE_CHAINS_
 	    $(SPARE_CHAINS_mte_lane) > $(SPARES_BAD_OUT)/chained_chains.txt
 	! $(call SPARE_FAULT_CHECK,chained,$(SPARE_ODB_mte_lane),$(SPARES_BAD_OUT)/chained_chains.txt)
 	$(call expect_failure,$(SPARES_BAD_OUT)/chained.log,^spares mte_lane: spare_0_sdfxtp_1_0 is in scan chain .*: FAIL)
+
+# --------------------------------------------------------------------------
+# Spares at the register block
+# --------------------------------------------------------------------------
+
+.PHONY: check-register-spares check-register-spares-bad
+
+# Every read data and irq register of the register block within 100 um of
+# a full spare cluster on the final layout, whose clusters the spare check
+# holds to the record
+check-register-spares: build/mte_top/final.def build/mte_top/spares.txt scripts/check_register_spares.py
+	python3 scripts/check_register_spares.py build/mte_top/spares.txt build/mte_top/final.def -- $(CELL_LEF)
+
+# The irq register moved into the middle of u_cnt1's macro must fail
+check-register-spares-bad: build/mte_top/final.def build/mte_top/spares.txt scripts/check_register_spares.py
+	@mkdir -p $(CHECKS_OUT)/bad/register_spares
+	awk '/^ *- u_cnt1\.u_macro / { for (i = 1; i <= NF; i++) if ($$i == "(") { print $$(i + 1) + 341550, $$(i + 2) + 208270; exit } }' \
+	    build/mte_top/final.def > $(CHECKS_OUT)/bad/register_spares/middle.txt
+	read x y < $(CHECKS_OUT)/bad/register_spares/middle.txt && \
+	    sed -E '/^ *- u_regs\.irq\$$_/s/\( -?[0-9]+ -?[0-9]+ \)/( '"$$x $$y"' )/' build/mte_top/final.def \
+	    > $(CHECKS_OUT)/bad/register_spares/final.def
+	! cmp -s build/mte_top/final.def $(CHECKS_OUT)/bad/register_spares/final.def
+	! python3 scripts/check_register_spares.py build/mte_top/spares.txt $(CHECKS_OUT)/bad/register_spares/final.def \
+	    -- $(CELL_LEF) > $(CHECKS_OUT)/bad/register_spares/check.log
+	$(call expect_failure,$(CHECKS_OUT)/bad/register_spares/check.log,u_regs.irq.* FAIL)
 
 # --------------------------------------------------------------------------
 # Cell inputs

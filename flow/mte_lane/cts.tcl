@@ -22,9 +22,7 @@ estimate_parasitics -placement
 set small_gates [buffer_small_gates sky130_fd_sc_hd__clkbuf_4]
 puts "mte_lane: $small_gates clock gates buffered ahead of the tree"
 
-# The tree's buffers take no clkbuf_16 below the root: at 123 leaves of
-# release 1.5 its internal power alone was 0.87 mW of the lane's 17.4 mW
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 -max_skew 0.15
 
 set_propagated_clock [all_clocks]
