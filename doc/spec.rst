@@ -1379,11 +1379,19 @@ P5   The lane's tree from clkbuf_4 and           0.87 mW of clkbuf_16 internal  
      clkbuf_8 below its root                     power at 123 of its cells
 ===  ==========================================  ================================  ==============
 
+The estimates give a lane of about 15.2 mW and a top of about 111 mW
+(148.5 - 27.1 - 1.1 - 4 x 2.2). P3 is the largest lane saving: 300 fewer
+flops at about 3.6 uW each, a share of the tree that drives them, and one
+adder tree for each difference in place of two products and a comparator.
+The products at any input stay below 2^26 (d1, d2) and 2^24 (d3, d4) in
+magnitude, so the differences fit their widths and every sign and zero is
+that of release 1.5.
+
 After the review, the first layout with P1 to P5 gave the lane 15.70 mW
-(clock network 2.58, flops 4.74, logic 8.39 mW), short of 15.6 mW: the
+(clock network 2.58, flops 4.74, logic 8.39 mW), short of 15.6 mW. The
 flops and the tree fell by 1.91 mW as estimated, and the logic rose by
 0.23 mW, since the product stage's adder trees grew with the subtraction.
-A sixth saving was then added.
+A sixth saving was then added, which the review did not see.
 
 ===  ==========================================  ================================  ==============
 No.  Change                                      Cause                             Estimate (mW)
@@ -1394,13 +1402,9 @@ P6   Each edge unit's selected edge loads only   Of the 18 edges of a 16-edge   
                                                  8.4 mW logic for nothing
 ===  ==========================================  ================================  ==============
 
-The estimates give a lane of about 15.2 mW and a top of about 111 mW
-(148.5 - 27.1 - 1.1 - 4 x 2.2). P3 is the largest lane saving: 300 fewer
-flops at about 3.6 uW each, a share of the tree that drives them, and one
-adder tree for each difference in place of two products and a comparator.
-The products at any input stay below 2^26 (d1, d2) and 2^24 (d3, d4) in
-magnitude, so the differences fit their widths and every sign and zero is
-that of release 1.5.
+P5 was taken back. Without clkbuf_16 the lane's insertion rose from 2.3 to
+2.8 ns at ss, which put the lane's hit_valid output at 7.31 ns against its
+7.0 ns budget, for a saving of about 0.1 mW.
 
 No port, register, bit, cycle or latency of the *mte_top interface
 description* changes. P2 and the result registers of P4 only move an
@@ -1449,9 +1453,11 @@ clk_core's own edges.
   (section 14.1) at both levels, and the lane holds at least nine times its
   C_sw.
 * The spare clusters are placed afresh at both levels, all full. At the
-  top a second seed cluster is placed at the register block's read data
-  and irq registers, so that at least one full cluster lies within 100 um
-  of them.
+  top more seed clusters are placed at the register block's read data and
+  irq registers until each of the 33 lies within 80 um of one (100 um less
+  the 20 um that repair may move a cell), since they spread over more than
+  one cluster's reach. An own check holds every one of them within 100 um
+  of a full cluster on the final layout.
 * A base release steps the revision too: release 1.6 reads 0x03 in ID bits
   7:0 (0x4D544503), from the revision wrapper's value in the RTL.
 * Every mask is new.
