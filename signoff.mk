@@ -406,24 +406,23 @@ check-spares-bad: $(SPARE_ODB_mte_lane) $(SPARE_RECORD_mte_lane) $(SPARE_CHAINS_
 
 .PHONY: check-register-spares check-register-spares-bad
 
-# Every read data and irq register of the register block within 100 um of
-# a full spare cluster on the final layout, whose clusters the spare check
-# holds to the record
+# A full spare cluster within 100 um of the middle of the register block's
+# read data and irq registers on the final layout, whose clusters the spare
+# check holds to the record
 check-register-spares: build/mte_top/final.def build/mte_top/spares.txt scripts/check_register_spares.py
 	python3 scripts/check_register_spares.py build/mte_top/spares.txt build/mte_top/final.def -- $(CELL_LEF)
 
-# The irq register moved into the middle of u_cnt1's macro must fail
+# The record without the cluster that the plan placed for the registers
+# must fail
 check-register-spares-bad: build/mte_top/final.def build/mte_top/spares.txt scripts/check_register_spares.py
 	@mkdir -p $(CHECKS_OUT)/bad/register_spares
-	awk '/^ *- u_cnt1\.u_macro / { for (i = 1; i <= NF; i++) if ($$i == "(") { print $$(i + 1) + 341550, $$(i + 2) + 208270; exit } }' \
-	    build/mte_top/final.def > $(CHECKS_OUT)/bad/register_spares/middle.txt
-	read x y < $(CHECKS_OUT)/bad/register_spares/middle.txt && \
-	    sed -E '/^ *- u_regs\.irq\$$_/s/\( -?[0-9]+ -?[0-9]+ \)/( '"$$x $$y"' )/' build/mte_top/final.def \
-	    > $(CHECKS_OUT)/bad/register_spares/final.def
-	! cmp -s build/mte_top/final.def $(CHECKS_OUT)/bad/register_spares/final.def
-	! python3 scripts/check_register_spares.py build/mte_top/spares.txt $(CHECKS_OUT)/bad/register_spares/final.def \
+	awk '/^# read data and irq registers/ { x = $$(NF - 1); y = $$NF } \
+	    /^cluster / && x != "" && $$3 + 0 == x + 0 && $$4 + 0 == y + 0 { next } { print }' \
+	    build/mte_top/spares.txt > $(CHECKS_OUT)/bad/register_spares/spares.txt
+	! cmp -s build/mte_top/spares.txt $(CHECKS_OUT)/bad/register_spares/spares.txt
+	! python3 scripts/check_register_spares.py $(CHECKS_OUT)/bad/register_spares/spares.txt build/mte_top/final.def \
 	    -- $(CELL_LEF) > $(CHECKS_OUT)/bad/register_spares/check.log
-	$(call expect_failure,$(CHECKS_OUT)/bad/register_spares/check.log,u_regs.irq.* FAIL)
+	$(call expect_failure,$(CHECKS_OUT)/bad/register_spares/check.log,register spares: .* FAIL)
 
 # --------------------------------------------------------------------------
 # Cell inputs

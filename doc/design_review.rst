@@ -1115,8 +1115,13 @@ changes.
   runs, gate simulation, coverage, mutants and the faults judged on those
   runs) is listed in the pending list with that cause, and the release is
   reported as not signed off under the release bars.
-* R4: taken. The pattern takes the database's escaped names, the seed is
-  the point of least largest distance to the 33 registers among the free
-  places near their middle, and the stage stops above 100 um.
+* R4: taken. The pattern takes the database's escaped names. The 33
+  registers spread over more than one cluster's reach (151 um from their
+  best single place in the first layout), and three clusters among them
+  pushed the read mux apart until it missed setup. The plan places one
+  cluster beside them, outside their box and within 100 um of its middle,
+  the stage stops without such a place, and an own check holds the final
+  layout to it (make check-register-spares, with a record that lacks the
+  cluster as its bad input).
 * R5 to R10: R10 taken in the interface description and section 11. R5 to
   R9 stand as listed weaknesses in the release notes.

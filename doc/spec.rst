@@ -1453,11 +1453,14 @@ clk_core's own edges.
   (section 14.1) at both levels, and the lane holds at least nine times its
   C_sw.
 * The spare clusters are placed afresh at both levels, all full. At the
-  top more seed clusters are placed at the register block's read data and
-  irq registers until each of the 33 lies within 80 um of one (100 um less
-  the 20 um that repair may move a cell), since they spread over more than
-  one cluster's reach. An own check holds every one of them within 100 um
-  of a full cluster on the final layout.
+  top a second seed cluster is placed beside the register block's read
+  data and irq registers, at the free place outside their box (grown by
+  10 um) nearest to its middle and within 80 um of it (100 um less the
+  20 um that repair may move a cell). The 33 registers spread over more
+  than one cluster's reach, and three clusters placed among them, each
+  within 80 um of some, pushed the read mux apart until its detoured nets
+  missed setup by up to 1.7 ns. An own check holds a full cluster within
+  100 um of the registers' middle on the final layout.
 * A base release steps the revision too: release 1.6 reads 0x03 in ID bits
   7:0 (0x4D544503), from the revision wrapper's value in the RTL.
 * Every mask is new.

@@ -256,13 +256,13 @@ puts "mte_top: $small_gates clock gates buffered ahead of the trees"
 set tree_nets [concat [lmap tap $top_taps {[trunk_net [lindex $tap 0]] getName}] \
                       [lmap net [gated_clock_nets] {$net getName}]]
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -max_skew 0.15
-
-# A gated tree whose registers lie on both sides of the counter row takes a
-# wire across it, over the 0.5 ns clock slew limit at the next buffers
-# (the hit merge's write-back registers of bank 1, sign-off at ss), so long
-# tree wires are buffered before the taps are balanced
-repair_clock_nets
+# A gated tree whose registers lie on both sides of the counter row took a
+# 500 um wire across it, whose routed slew broke the 0.5 ns clock limit at
+# its leaf buffers (the hit merge's write-back registers of bank 1,
+# sign-off at ss). The trees aim at 0.35 ns and keep their cells within
+# 300 um of each other, which leaves room for the routes.
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -max_skew 0.15 \
+    -max_slew 0.35 -distance_between_buffers 300
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -51,10 +51,13 @@ if {![llength $seed]} {
 }
 lassign $seed seed_x seed_y
 
-# More seeds sit at the register block's read data and irq registers,
-# where a register change finds its spares. Release 1.5's change outgrew
-# the one cluster that it found within 100 um of them, and the registers
-# spread over more than one cluster's reach.
+# A second seed sits beside the register block's read data and irq
+# registers, where a register change finds its spares: the free place
+# outside their box, grown by 10 um, nearest to the box's middle, within
+# 100 um of it less the 20 um that repair may move a cell. Release 1.5's
+# change outgrew the one cluster that it found near them. Three clusters
+# among the registers, each within 80 um of some of them, pushed the read
+# mux apart and its detoured nets missed setup by up to 1.7 ns.
 set register_reach 100.0
 set register_x {}
 set register_y {}
@@ -68,82 +71,42 @@ foreach inst [$block getInsts] {
 if {[llength $register_x] != 33} {
     error "found [llength $register_x] read data and irq registers, not 33"
 }
-
-# Seeds are added at free places near the registers until each register
-# lies within the reach of one, less the allowance for cells that later
-# repair moves, taking each time the place that covers the most
+set box_x0   [expr {[tcl::mathfunc::min {*}$register_x] - 10.0}]
+set box_x1   [expr {[tcl::mathfunc::max {*}$register_x] + 10.0}]
+set box_y0   [expr {[tcl::mathfunc::min {*}$register_y] - 10.0}]
+set box_y1   [expr {[tcl::mathfunc::max {*}$register_y] + 10.0}]
+set middle_x [expr {($box_x0 + $box_x1) / 2.0}]
+set middle_y [expr {($box_y0 + $box_y1) / 2.0}]
 set register_plan [expr {$register_reach - [dict get $spare_allowance mte_top]}]
-set box_x0 [expr {[tcl::mathfunc::min {*}$register_x] - $register_plan}]
-set box_x1 [expr {[tcl::mathfunc::max {*}$register_x] + $register_plan}]
-set box_y0 [expr {[tcl::mathfunc::min {*}$register_y] - $register_plan}]
-set box_y1 [expr {[tcl::mathfunc::max {*}$register_y] + $register_plan}]
-set candidates {}
-for {set x [expr {10.0 * floor($box_x0 / 10.0)}]} {$x <= $box_x1} {set x [expr {$x + 10.0}]} {
-    for {set y [expr {10.0 * floor($box_y0 / 10.0)}]} {$y <= $box_y1} {set y [expr {$y + 10.0}]} {
-        if {[spare_clear $x $y $keepouts]} {
-            lappend candidates [list $x $y]
-        }
-    }
-}
-set register_seeds {}
-set uncovered {}
-for {set i 0} {$i < [llength $register_x]} {incr i} {
-    lappend uncovered $i
-}
-while {[llength $uncovered]} {
-    set best {}
-    set best_count 0
-    set best_reach inf
-    foreach candidate $candidates {
-        lassign $candidate x y
-        if {![spare_apart $candidate [concat [list [list $seed_x $seed_y]] $register_seeds]]} {
+
+set register_seed {}
+set register_distance inf
+for {set x [expr {10.0 * floor(($middle_x - $register_plan) / 10.0)}]} {$x <= $middle_x + $register_plan} {set x [expr {$x + 10.0}]} {
+    for {set y [expr {10.0 * floor(($middle_y - $register_plan) / 10.0)}]} {$y <= $middle_y + $register_plan} {set y [expr {$y + 10.0}]} {
+        if {$x > $box_x0 && $x < $box_x1 && $y > $box_y0 && $y < $box_y1} {
             continue
         }
-        set count 0
-        set reach 0.0
-        foreach i $uncovered {
-            set gap [expr {abs([lindex $register_x $i] - $x) + abs([lindex $register_y $i] - $y)}]
-            if {$gap <= $register_plan} {
-                incr count
-                set reach [expr {max($reach, $gap)}]
-            }
-        }
-        if {$count > $best_count || ($count == $best_count && $count > 0 && $reach < $best_reach)} {
-            set best $candidate
-            set best_count $count
-            set best_reach $reach
+        set gap [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+        if {$gap <= $register_plan && $gap < $register_distance && [spare_clear $x $y $keepouts]
+            && [spare_apart [list $x $y] [list [list $seed_x $seed_y]]]} {
+            set register_seed [list $x $y]
+            set register_distance $gap
         }
     }
-    if {!$best_count} {
-        error "[llength $uncovered] read data and irq registers lie beyond [format %.0f $register_plan] um of every free place"
-    }
-    lappend register_seeds $best
-    set left {}
-    foreach i $uncovered {
-        if {abs([lindex $register_x $i] - [lindex $best 0]) + abs([lindex $register_y $i] - [lindex $best 1]) > $register_plan} {
-            lappend left $i
-        }
-    }
-    set uncovered $left
+}
+if {![llength $register_seed]} {
+    error "no free place within [format %.0f $register_plan] um of the read data and irq registers' middle"
 }
 
-# Each register's distance to its nearest register seed
-set register_distance 0.0
-foreach rx $register_x ry $register_y {
-    set nearest inf
-    foreach seed $register_seeds {
-        set nearest [expr {min($nearest, abs($rx - [lindex $seed 0]) + abs($ry - [lindex $seed 1]))}]
-    }
-    set register_distance [expr {max($register_distance, $nearest)}]
-}
-
-set seeds [concat [list [list $seed_x $seed_y]] $register_seeds]
-puts [format "mte_top: %d register clusters, every read data and irq register within %.1f um of one" \
-          [llength $register_seeds] $register_distance]
+set seeds [list [list $seed_x $seed_y] $register_seed]
+puts [format "mte_top: register cluster at %.2f %.2f, %.1f um from the read data and irq registers' middle" \
+          {*}$register_seed $register_distance]
 set centres [spare_centres $block $distance 10.0 10.0 $seeds [dict get $spare_allowance mte_top]]
 
 set record [open build/mte_top/spares.txt w]
 puts $record "# Spare clusters of mte_top: number, centre x and y (um), clocks of its flops"
+puts $record [format "# read data and irq registers of u_regs: middle %.2f %.2f, a cluster at %.2f %.2f" \
+                  $middle_x $middle_y {*}$register_seed]
 set number 0
 foreach centre $centres {
     lassign $centre x y
@@ -152,8 +115,6 @@ foreach centre $centres {
     puts $record [format "cluster %d %.2f %.2f %s" $number $x $y [join $domains " "]]
     incr number
 }
-puts $record [format "# read data and irq registers of u_regs: clusters seeded at %s, farthest %.1f um" \
-                  [join [lmap seed $register_seeds {format "%.2f %.2f" {*}$seed}] ", "] $register_distance]
 puts $record "clusters $number"
 close $record
 
