@@ -2,12 +2,13 @@
 # macro_pins.tcl : buffers at macro pins driven from across the macro
 # ==========================================================================
 
-# A macro pin whose driver lies beyond the macro's far side is reached over
-# the macro on the top metal, where no diode or bridge can be placed near
-# the pin, and the antenna rule breaks in the GDS. A buffer beside the pin
-# ends that long wire on a cell in the rows, where the antenna repair can
-# protect it. Returns the new buffers. With names, only pins on those nets
-# are buffered.
+# A macro pin whose driver does not lie on the pin's side of the macro is
+# reached over the macro or along its edge, where no diode or bridge can be
+# placed near the pin, and the antenna rule breaks in the GDS: from beyond
+# the far side (R18, R19), and from above a corner with 100 um of met4 down
+# the macro's side (R26). A buffer beside the pin ends that long wire on a
+# cell in the rows, where the antenna repair can protect it. Returns the
+# new buffers. With names, only pins on those nets are buffered.
 proc buffer_far_macro_pins {master_pattern cell {names {}}} {
     set block  [ord::get_db_block]
     set space  [ord::microns_to_dbu 8]
@@ -37,7 +38,7 @@ proc buffer_far_macro_pins {master_pattern cell {names {}}} {
             }
 
             # The macro edge nearest to the pin, and whether the driver lies
-            # beyond the opposite one
+            # off that edge's side
             set pin   [$iterm getBBox]
             set x     [expr {([$pin xMin] + [$pin xMax]) / 2}]
             set y     [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -46,10 +47,10 @@ proc buffer_far_macro_pins {master_pattern cell {names {}}} {
                            [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
             set edge  [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
             switch $edge {
-                west  { set across [expr {$driver_x > [$box xMax]}]; set x [expr {[$box xMin] - $space}] }
-                east  { set across [expr {$driver_x < [$box xMin]}]; set x [expr {[$box xMax] + $space}] }
-                south { set across [expr {$driver_y > [$box yMax]}]; set y [expr {[$box yMin] - $space}] }
-                north { set across [expr {$driver_y < [$box yMin]}]; set y [expr {[$box yMax] + $space}] }
+                west  { set across [expr {$driver_x > [$box xMin]}]; set x [expr {[$box xMin] - $space}] }
+                east  { set across [expr {$driver_x < [$box xMax]}]; set x [expr {[$box xMax] + $space}] }
+                south { set across [expr {$driver_y > [$box yMin]}]; set y [expr {[$box yMin] - $space}] }
+                north { set across [expr {$driver_y < [$box yMax]}]; set y [expr {[$box yMax] + $space}] }
             }
             if {!$across} {
                 continue

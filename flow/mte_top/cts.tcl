@@ -256,13 +256,15 @@ puts "mte_top: $small_gates clock gates buffered ahead of the trees"
 set tree_nets [concat [lmap tap $top_taps {[trunk_net [lindex $tap 0]] getName}] \
                       [lmap net [gated_clock_nets] {$net getName}]]
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
 # A gated tree whose registers lie on both sides of the counter row took a
 # 500 um wire across it, whose routed slew broke the 0.5 ns clock limit at
 # its leaf buffers (the hit merge's write-back registers of bank 1,
-# sign-off at ss). The trees aim at 0.35 ns and keep their cells within
-# 300 um of each other, which leaves room for the routes.
+# sign-off at ss), so the trees keep their cells within 300 um of each
+# other. Their slew aim stays the libraries': at 0.35 ns the register pins
+# saw 230 ps at tt against sign-off's 150 ps.
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -max_skew 0.15 \
-    -max_slew 0.35 -distance_between_buffers 300
+    -distance_between_buffers 300
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
