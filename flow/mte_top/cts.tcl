@@ -16,47 +16,6 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # --------------------------------------------------------------------------
-# SRAM port gates
-# --------------------------------------------------------------------------
-
-# Each SRAM port's clock gate stands beside the macro's clock pin, just
-# outside the halo on the pin's edge. Placed by its enable logic, a gate
-# on the macro's far side took the gated clock across the macro on met5,
-# and the via down to the pin broke the antenna rule.
-set microns [[ord::get_db_tech] getDbUnitsPerMicron]
-set gap     [expr {round(14 * $microns)}]
-foreach inst [$block getInsts] {
-    if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
-        continue
-    }
-    set pin {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] in {clk0 clk1}} {
-            set pin $iterm
-        }
-    }
-    if {$pin eq ""} {
-        continue
-    }
-    set macro  [[$pin getInst] getBBox]
-    set box    [$pin getBBox]
-    set x      [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y      [expr {([$box yMin] + [$box yMax]) / 2}]
-    set width  [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set edges  [list \
-        [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $gap - $width}] $y] \
-        [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $gap}] $y] \
-        [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $gap - $height}]] \
-        [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $gap}]]]
-    lassign [lindex [lsort -integer -index 0 $edges] 0] distance place_x place_y
-    $inst setLocation $place_x $place_y
-    $inst setPlacementStatus PLACED
-    puts "mte_top: [$inst getName] beside [[$pin getInst] getName]/[[$pin getMTerm] getName]"
-}
-detailed_placement
-
-# --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------
 
