@@ -2,16 +2,19 @@
 # macro_pins.tcl : buffers at macro pins driven from across the macro
 # ==========================================================================
 
-# A macro pin whose driver does not lie on the pin's side of the macro is
-# reached over the macro or along its edge, where no diode or bridge can be
-# placed near the pin, and the antenna rule breaks in the GDS: from beyond
-# the far side (R18, R19), and from above a corner with 100 um of met4 down
-# the macro's side (R26). A buffer beside the pin ends that long wire on a
-# cell in the rows, where the antenna repair can protect it. Returns the
-# new buffers. With names, only pins on those nets are buffered.
+# A macro pin whose driver does not lie on the pin's side of the macro, or
+# lies over 80 um from it, is reached over the macro or along its edge,
+# where no diode or bridge can be placed near the pin, and the antenna rule
+# breaks in the GDS: from beyond the far side (R18, R19), from above a
+# corner with 100 um of met4 down the macro's side, and along the pin's own
+# edge over 340 um (R26). The router's own check passes them. A buffer
+# beside the pin ends that long wire on a cell in the rows, where the
+# antenna repair can protect it. Returns the new buffers. With names, only
+# pins on those nets are buffered.
 proc buffer_far_macro_pins {master_pattern cell {names {}}} {
     set block  [ord::get_db_block]
     set space  [ord::microns_to_dbu 8]
+    set reach  [ord::microns_to_dbu 80]
     set added  {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -52,7 +55,8 @@ proc buffer_far_macro_pins {master_pattern cell {names {}}} {
                 south { set across [expr {$driver_y > [$box yMin]}]; set y [expr {[$box yMin] - $space}] }
                 north { set across [expr {$driver_y < [$box yMax]}]; set y [expr {[$box yMax] + $space}] }
             }
-            if {!$across} {
+            set far [expr {abs($driver_x - $x) + abs($driver_y - $y) > $reach}]
+            if {!$across && !$far} {
                 continue
             }
             set load [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
