@@ -20,7 +20,10 @@ The block is built for a 100 MHz grade: clk_core at 10.0 ns and clk_axi at
 20.0 ns. The same layout meets the earlier 90 MHz grade (section 4). The
 figures in this document come from the sign-off runs and own checks of run
 R21, made at commit 2fcacc1 on the layouts of the 100 MHz grade with the
-spare cells of section 11, unless a section names another run.
+spare cells of section 11, unless a section names another run. Sections 3, 4
+(insertion and skew), 6 and 11 and the pin tables give release 1.6's
+figures (R26); the other figures of sections 4, 7 and 9 are still release
+1.4's and 1.5's, which release 1.6's own checks were not copied into.
 
 2 Placement and pins
 ====================
@@ -53,14 +56,33 @@ Static IR drop, top             0.704% (12.7 mV) at the typical corner,
 Static IR drop, inside a lane   0.010% (0.19 mV), fed where the
                                 top's straps cross the lane's met4 straps
 Limit                           3% a rail: 2% at the top, 1% in a lane
-Workload power                  146.0 mW for the block, 16.83 mW a lane, at
-                                100 MHz
-SRAM power                      67.7 mW for the five macros (13.5 mW each), an
-                                estimate: 5.5 mW each from their typical Liberty
-                                at the workload and the plan's 8 mW a macro
-                                added, which also sets the decap target
-Decoupling inside the block     1,335 pF at the top, 230 pF in each lane
+Workload power                  111.3 mW for the block, 15.00 mW a lane, at
+                                100 MHz (release 1.6, R26)
+SRAM power                      41.0 mW for the five macros, an estimate: 1.0 mW
+                                in all from their typical Liberty at the
+                                workload, with each port's clock gated, and
+                                the plan's 8 mW a macro added, which also sets
+                                the decap target
+Decoupling inside the block     1,335 pF at the top, 236 pF in each lane
 ==============================  ====================================================
+
+Release 1.6 lowers the block's workload power by clock gates alone, with
+no change at its pins. The power of each group before and after is given
+in the following table (sign-off's power check at tt_025C_1v80, R23 and
+R21 for release 1.5, R26 for release 1.6).
+
+==============================  ==============  ==============
+Group                           Release 1.5     Release 1.6
+==============================  ==============  ==============
+Block                           148.5 mW        111.3 mW
+Four lanes                      69.5 mW         60.0 mW
+Five SRAMs, Liberty             27.7 mW         1.0 mW
+Five SRAMs, assumed             40.0 mW         40.0 mW
+Top's own cells                 11.3 mW         10.3 mW
+Lane: clock network             3.14 mW         2.69 mW
+Lane: flops                     6.08 mW         4.46 mW
+Lane: logic                     8.15 mW         7.85 mW
+==============================  ==============  ==============
 
 The drop was computed by the sign-off command with these feed points listed
 in the sign-off configurations (``make supply-feeds`` keeps them in step with
@@ -76,15 +98,16 @@ block times every path between them as synchronous. The insertion delay from
 each pin to the furthest flop or macro clock pin, through both levels, and
 the skew, the spread of arrival over every sink without derate, are given in
 the following table for the chip's clock balancing (flat timing of the
-netlists and parasitics of R21).
+netlists and parasitics of release 1.6, R26). Every clock gate and every
+SRAM port's clock pin, now behind a gate, is among the sinks.
 
-=============  ================  ================  ==============
-Corner         Insertion (ns)    Earliest (ns)     Skew (ns)
-=============  ================  ================  ==============
-ss_100C_1v60   5.188             4.834             0.354
-tt_025C_1v80   2.865             2.571             0.294
-ff_n40C_1v95   1.914             1.689             0.225
-=============  ================  ================  ==============
+=============  ================  ==============
+Corner         Insertion (ns)    Skew (ns)
+=============  ================  ==============
+ss_100C_1v60   5.394             0.355
+tt_025C_1v80   2.957             0.253
+ff_n40C_1v95   1.982             0.204
+=============  ================  ==============
 
 The limits are 6.0 ns of insertion and 0.8 ns of skew. The chip's own skew
 between the two clock pins eats the slack of the paths between the clocks,
@@ -139,16 +162,15 @@ Scan mode (scan_mode = 1)   each reset pin drives its domain's reset directly,
 Every flop is a scan flop (sky130_fd_sc_hd__sdfxtp) and the clock gates are
 sky130_fd_sc_hd__sdlclkp with scan_en on their test enable. In mode shift
 the tester holds scan_mode and scan_en at 1 and drives both clocks at 50 ns
-(20 MHz). The nine chains are given in the following table, from the stitch
-record of the R21 layout with the two registers that release 1.5 spliced
-into chain 8 (R23).
+(20 MHz). The nine chains of release 1.6 are given in the following table,
+from the stitch record of the R26 layout.
 
 =======  ===============  ==========  ============================================
 Chain    Length           Clock       Order
 =======  ===============  ==========  ============================================
-0 to 7   1,146 to 1,149   clk_core    99 to 103 top flops, one lane chain of 1,045
-                                      or 1,046, one top flop that drives scan_out
-8        1,151            both        157 clk_axi flops, the lockup latch, then 994
+0 to 7   1,013 to 1,017   clk_core    117 to 121 top flops, one lane chain of 895
+                                      or 896, one top flop that drives scan_out
+8        1,017            both        157 clk_axi flops, the lockup latch, then 860
                                       clk_core flops
 =======  ===============  ==========  ============================================
 
@@ -165,23 +187,23 @@ own domain's flops and no other.
 Port budgets count from the mean clock arrival at the block's registers, and
 the drivers and loads are sky130_fd_sc_hd__buf_4 and 10 fF. The following
 table gives the budgets by interface and mode with the worst setup (ss) and
-hold (ff) slack at each interface's pins, measured flat on the R21 layouts
+hold (ff) slack at each interface's pins, measured flat on the R26 layouts
 at 10 and 20 ns (``make check-ports``, runs/interface_slack.txt). The shift
 row gives the block's worst shift setup over every path.
 
 ==================  ==========  ======  ==========================  =================
 Interface           Clock       Mode    Budget (max; min 0.0 ns)    Setup / hold slack
 ==================  ==========  ======  ==========================  =================
-Stream inputs       clk_core    func    4.4 ns in                   +1.078 / +0.226
-smp_ready           clk_core    func    4.4 ns out                  +2.509 / +0.416
-AXI inputs          clk_axi     func    11.0 ns in                  +5.537 / +0.084
-AXI outputs         clk_axi     func    11.0 ns out                 +4.680 / +0.214
-irq                 clk_core    func    5.5 ns out                  +2.516 / +0.097
-Scan inputs         clk_core    func    5.5 ns in (scan_in[8]: 11)  +1.358 / +0.240
-Scan outputs        clk_core    func    5.5 ns out                  +0.901 / +0.106
-Every port          both        shift   25.0 ns in and out          +20.483 / as func
-rst_core_n          --          func    5.0 ns to its synchronizer  +1.929 / --
-rst_axi_n           --          func    5.0 ns to its synchronizer  +3.828 / --
+Stream inputs       clk_core    func    4.4 ns in                   +0.417 / +0.201
+smp_ready           clk_core    func    4.4 ns out                  +2.975 / +0.271
+AXI inputs          clk_axi     func    11.0 ns in                  +4.500 / +0.158
+AXI outputs         clk_axi     func    11.0 ns out                 +5.290 / +0.229
+irq                 clk_core    func    5.5 ns out                  +2.401 / +0.122
+Scan inputs         clk_core    func    5.5 ns in (scan_in[8]: 11)  +1.713 / +0.137
+Scan outputs        clk_core    func    5.5 ns out                  +1.101 / +0.117
+Every port          both        shift   25.0 ns in and out          +19.786 / as func
+rst_core_n          --          func    5.0 ns to its synchronizer  +2.051 / --
+rst_axi_n           --          func    5.0 ns to its synchronizer  +4.321 / --
 ==================  ==========  ======  ==========================  =================
 
 8 SRAM models
@@ -196,9 +218,9 @@ or out of an SRAM (the segment buffers' read data, the counter banks' reads,
 increments and writes), the SRAM clock pins' share of insertion delay and
 skew, the workload power of the SRAMs (8 mW a macro assumed) and with it the
 top's IR drop and decap target. With those caveats, the read data of every
-macro reaches its first register with at least +1.757 ns at ss in the half
-cycle of 5.0 ns, and every write and address path has at least +1.074 ns
-(R21, runs/interface_slack.txt).
+macro reaches its first register with at least +1.619 ns at ss in the half
+cycle of 5.0 ns, and every write and address path has at least +0.944 ns
+(R26, runs/interface_slack.txt).
 
 9 Lane partition
 ================
@@ -229,21 +251,21 @@ an input arrives and has 2.65 ns to launch an output; the specification
 (section 11.3) derives the split. The minimum of 0.5 ns on both sides is the
 hold margin that the lane was closed with. The following table gives the
 budgets with the worst figure measured in place, from the flat timing of
-both levels' netlists and parasitics (``make check-budgets``, run R21).
+both levels' netlists and parasitics (``make check-budgets``, run R26).
 
 ==============================  =====  ======  ========  ========  ========  ========
 Ports                           Side   Budget  u_lane0   u_lane1   u_lane2   u_lane3
 ==============================  =====  ======  ========  ========  ========  ========
-segment and vertex inputs       max       6.5     5.777     5.838     6.032     5.508
-segment and vertex inputs       min       0.5     0.570     0.569     0.579     0.567
-rst_n                           max       4.0     3.252     3.170     2.995     2.971
-rst_n                           min       0.5     0.672     0.634     0.601     0.588
-scan inputs                     max       6.0     3.796     3.835     3.614     3.523
-scan inputs                     min       0.5     0.904     0.783     0.654     0.779
-seg_ready and result outputs    max       7.0     5.906     5.285     6.770     5.537
-seg_ready and result outputs    min       0.5     0.650     0.642     0.606     0.654
-scan outputs                    max       6.5     2.455     2.880     2.741     2.605
-scan outputs                    min       0.5     0.581     0.859     0.748     0.623
+segment and vertex inputs       max       6.5     5.875     5.647     5.993     4.801
+segment and vertex inputs       min       0.5     0.598     0.602     0.590     0.571
+rst_n                           max       4.0     2.852     3.554     3.368     2.968
+rst_n                           min       0.5     0.581     0.785     0.711     0.588
+scan inputs                     max       6.0     3.292     3.690     3.286     3.881
+scan inputs                     min       0.5     0.706     0.808     0.669     0.894
+seg_ready and result outputs    max       7.0     4.697     6.646     6.180     6.960
+seg_ready and result outputs    min       0.5     0.702     0.767     0.691     0.648
+scan outputs                    max       6.5     2.804     2.749     2.622     2.606
+scan outputs                    min       0.5     0.813     0.793     0.735     0.696
 ==============================  =====  ======  ========  ========  ========  ========
 
 All 56 figures of the check are met: the 40 in the table and 16 in mode
@@ -326,12 +348,25 @@ via3, met4                 one net's segment removed, nothing added
 Software reads ID bits 7:0 to tell the releases apart. On revision 0x01
 IRQ_STATUS bit 2 and CTRL bit 3 read 0 and writes to them are dropped, so a
 driver that enables the overflow interrupt on 0x02 and polls ERRORS on 0x01
-serves both. Chain 8 of the top grows by the two new registers (section 6).
+serves both.
+
+Release 1.6 is a base release: both levels are laid out anew from the RTL,
+every mask is new, and ID reads 0x4D544503 (revision 0x03). Its function,
+pins and registers are those of release 1.5, and its pins lie where the
+pin tables give them, some of them moved along their edges. Its spare
+clusters are placed afresh and all full, 31 in each lane and 22 at the top,
+one of them beside the register block's read data and irq registers,
+61.7 um from their middle (R26). The spare flops are in no chain.
 
 12 Known limits
 ===============
 
 * Timing and power through the SRAMs are estimates (section 8).
+* Each SRAM port's clock runs only in the cycles that select it, the cycle
+  after and reset (specification, section 17.3). A chip test that clocks the
+  macros directly must keep the block's own clock path or hold scan_en high.
+* The testbench of the block is that of release 1.5 and expects ID
+  0x4D544502, so three of its runs fail on release 1.6's ID alone.
 * Hold at the top's input ports is positive by only 0.084 ns (AXI, R21) at
   the fast corner, with a minimum input delay of 0 ns.
   A chip that drives them faster than its clock pins must add delay.

@@ -27,11 +27,15 @@ Release  Commit    Grade         Change                                    Signe
 1.3      0043634   100 MHz       100 MHz grade                             R20
 1.4      407b374   100 MHz       spare cells and layout revision           R22
 1.5      30bb10f   100 MHz       overflow interrupt in metal alone         R24
+1.6      (table)   100 MHz       power, a base release from the RTL        R26, open
 =======  ========  ============  ========================================  ==========
 
-Release 1.5 is the current release. The *mulgara-mte integration notes* give
+Release 1.6 is the current release. Its commit is given in the release
+table, since a commit cannot name itself, and it carries a manifest like
+releases 1.4 and 1.5. It is not signed off under the release bars, since
+the locked testbench's ID checks stand open (section 6.2). The *mulgara-mte integration notes* give
 the chip team the block's pins, supply feed, clocks, resets, scan, timing, the
-masks that release 1.5 changed and how to read the revision.
+power of release 1.6 and how to read the revision.
 
 2 Release history
 =================
@@ -357,5 +361,75 @@ subject.
 6 Release 1.6
 =============
 
-Release 1.6, a base release for power at the same 100 MHz grade and
-outlines, is in preparation.
+Release 1.6 is a base release for power. Both levels are built again from
+the RTL, which holds release 1.5's function, in the same outlines, at the
+100 MHz grade and on the same workload (*mulgara-mte specification*,
+section 17). Every mask is new, and ID reads 0x4D544503 (revision 0x03).
+
+6.1 Changes
+-----------
+
+The changes follow the power counts of release 1.5 (R25). The following
+table names them with their estimates (*mulgara-mte specification*, section
+17.2) and the result of R26.
+
+===  ============================================  ==============  =========================
+No.  Change                                        Estimate (mW)   Result (R26)
+===  ============================================  ==============  =========================
+P1   clock gate at each SRAM port, running in a    -27.1 top       SRAM Liberty 27.71 to
+     selected cycle, the cycle after and reset                     1.03 mW
+P2   hit merge registers behind gates              -1.1 top        hit merge 1.78 to 0.64
+                                                                   mW, top clock network
+                                                                   up 0.40 mW
+P3   orientation differences for products          -1.5 lane       lane flops 6.08 to 4.46
+P4   lane input, merge and result registers        -0.4 lane       mW, clock network 3.14
+     gated                                                         to 2.68 mW
+P5   lane tree without clkbuf_16                   -0.3 lane       taken back
+P6   selected edge held for unused edges           -0.5 lane       lane logic 0.5 to 0.7
+                                                                   mW lower
+===  ============================================  ==============  =========================
+
+Sign-off's power on the workload fell from 148.5 to 111.7 mW at the top and
+from 17.38 to 15.01 mW in a lane. The lane's decap of 236 pF is now 9.76
+times its 24.17 pF switched, which closes the miss of release 1.5.
+
+6.2 Open items
+--------------
+
+* The testbench is locked as released in 1.5 and expects ID 0x4D544502. With
+  revision 0x03 its ID checks fail in the registers, reset_core and random
+  (seed 2) runs at both levels, and every other step of those runs passes.
+  Sign-off's coverage and mutants checks stop on the failing run before they
+  measure, gate simulation fails the same three runs on both netlists, and
+  seven of the top's planted faults are judged on those runs. All are listed
+  in ``signoff/pending``, so neither level gives SIGNOFF PASS under the
+  release bars.
+
+6.3 Weaknesses
+--------------
+
+* P3 grew the lane's logic by 0.23 mW in its first layout, since the adder
+  trees of the differences are wider than the products they replace, and
+  the top's clock network rose by 0.40 mW with the 18 taps of the new gates
+  (R26).
+* The tightest lane output budget is met by 0.040 ns (u_lane3, hit_valid,
+  6.960 ns against 7.0 ns at ss), and the top's hold by 0.113 ns at ff.
+* One spare cluster lies beside the register block's read data and irq
+  registers, 61.7 um from their middle, but the farthest of them lies
+  213.7 um from it: the 33 registers spread over more than one cluster's
+  reach, and three clusters among them pushed the read mux apart until it
+  missed setup (R26).
+* The two planted faults of the SRAM port clocks fail at the late event
+  itself and never reach the macro model's latency timers, which now run
+  only in the cycles that clock a port (design review, R6).
+* The decap rule takes the workload's mean switched capacitance, while a
+  cycle of the busy edge units switches about 1.5 times the mean (design
+  review, R8).
+* The power figures rest on activity without cell delays, so glitch power
+  is in no figure, and the SRAMs' figures on their typical Liberty and the
+  8 mW assumed for each (design review, R7).
+* The routed repair's setup rounds, which free the cells of failing paths
+  and route every net of a cell that legalizing moves, ran only on an
+  earlier layout of the top; the released layouts needed none.
+* 168 SRAM input pins carry a buffer beside them, since the router's own
+  antenna check passes long nets along a macro's edge that sign-off fails.

@@ -1474,3 +1474,26 @@ random (seed 2) runs, and every later step of those runs still runs and
 passes. These runs are listed as a miss in the testbench's pending list,
 with that cause, and the design keeps the revision that section 15.6 and
 this section give it.
+
+17.6 Result
+-----------
+
+Both levels of release 1.6 were signed off with their figures recorded
+(R26). The following table gives sign-off's power on the workload against
+release 1.5 and the targets.
+
+=====================  ============  ============  ============
+Figure                 Release 1.5   Release 1.6   Target
+=====================  ============  ============  ============
+Top power              148.5 mW      111.7 mW      115 mW
+Lane power             17.38 mW      15.01 mW      15.6 mW
+SRAMs, Liberty         27.71 mW      1.03 mW       --
+Top's own cells        11.31 mW      10.63 mW      --
+Lane decap             8.95 x C_sw   9.76 x C_sw   9 x C_sw
+Top decap              9.87 x C_sw   9.86 x C_sw   9 x C_sw
+=====================  ============  ============  ============
+
+P1, P2, P4 and P6 gave about their estimates. P3 took 1.1 mW of flops but
+added logic, and the top's clock network rose by 0.40 mW with the taps of
+its 18 new gates. Every target of the statement of work holds (R26), and
+the locked testbench's ID checks stand open (section 17.5).

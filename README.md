@@ -16,18 +16,29 @@ and placed four times in the top (`mte_top`).
 
 ## 1 Status
 
-The current release is 1.5, commit 30bb10f. It adds an overflow interrupt,
-made in metal alone on release 1.4's top, and reads revision 0x02. Sign-off
-with the release bars on a clean clone gave SIGNOFF PASS at both levels with
-nothing open, every own check passed, and the final files equalled the
-release manifest (R24). The one open target is the lane's decap (section 3).
-Release 1.6, a base release for power at the same 100 MHz grade and outlines,
-is in preparation.
+**Release 1.6, a base release for power, is built from this RTL at the
+100 MHz grade in release 1.5's outlines; its commit is named in the release
+table `runs/releases.txt`.** Both levels are laid out anew, every mask is
+new, and ID reads 0x4D544503 (revision 0x03). Clock gates at every SRAM
+port, on the hit merge's and the lane's idle registers and on each edge
+unit's selected edge, and orientation differences in place of products,
+bring sign-off's power on the workload from 148.5 to 111.3 mW at the top
+(limit 115 mW) and from 17.38 to 15.00 mW in a lane (limit 15.6 mW), and
+the lane's decap to 9.67 times its switched capacitance (R26).
 
-The figures below come from runs R21 (lane, commit 2fcacc1) and R23 (top,
-commit c6c9de6), written to `runs/signoff.csv`. The chip team finds the
-block's pins, supply feed, clocks and timing in the *mulgara-mte integration
-notes*, and the release history in the *mulgara-mte release notes*.
+Neither level is signed off. The testbench is locked as released in 1.5
+and expects ID 0x4D544502, so its ID checks fail in three runs at both
+levels, and with them gate simulation of those runs, coverage, mutants and
+seven of the top's planted faults, which are judged on them. Sign-off gives
+SIGNOFF OPEN at both levels with these items listed in `signoff/pending`,
+and every other check passes (R26). Release 1.5 (commit 30bb10f) is the
+last release signed off with nothing open.
+
+The figures below come from R26 (sign-off with `--record` on the layouts of
+this commit's RTL) where the run column says so, else from R21 and R23 of
+release 1.5. The chip team finds the block's pins, supply feed, clocks and
+timing in the *mulgara-mte integration notes*, and the release history in
+the *mulgara-mte release notes*.
 
 ## 2 Targets and results
 
@@ -36,39 +47,33 @@ marked "own" are measured by the project's own checks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock periods, func | clk_core 10.0 ns, clk_axi 20.0 ns | met at both levels | R21 |
-| Die area | lane 365,341 um2, top 4,437,600 um2 (2,580 x 1,720 um) | 365,340 and 4,437,600 um2 | R21 |
-| Setup, func, ss_100C_1v60 | slack >= 0 at 10.0 ns | lane +0.664 ns, top +0.897 ns | R21, R23 |
-| Hold, func, ff_n40C_1v95 | slack >= 0 | lane +0.132 ns, top +0.085 ns | R21, R23 |
-| Setup, shift (50 ns), ss | slack >= 0 | lane +21.99 ns, top +20.49 ns | R21, R23 |
-| Flat timing, both levels (own) | slack >= 0 | setup +0.661 ns (ss), hold +0.085 ns (ff) | R23 |
-| 90 MHz grade (own) | slack >= 0 at 11.111 ns | setup +1.772 ns, hold +0.132 and +0.085 ns | R23 |
-| SRAM paths at 10 ns (own) | slack >= 0 | reads +1.757 ns, writes +1.074 ns (ss) | R23 |
-| Lane port budgets (own) | inputs 6.5 ns, outputs 7.0 ns, minimum 0.5 ns | 56 of 56 met | R23 |
-| Clock insertion (own) | at most 6.0 ns | 5.19 ns ss, 2.86 tt, 1.91 ff | R23 |
-| Clock skew, flat (own) | at most 0.8 ns | 0.35 ns ss, 0.29 tt, 0.23 ff | R23 |
-| Lane clock skew | 0.3 ns planned | 0.151 ns | R21 |
-| Throughput, 16-edge mask | at most 1.5 cycles a segment | 1.4993 cycles | R21 (bench) |
-| Segment and hit paths, write-back | at most 4 + 5 cycles, 1 cycle | 9, 1 | R21 |
+| Power, sign-off's power_mw on the workload (tt_025C_1v80) | top at most 115 mW, lane at most 15.6 mW | top 111.7 mW, lane 15.01 mW (release 1.5: 148.5 and 17.38) | R26 |
+| Clock periods, func | clk_core 10.0 ns, clk_axi 20.0 ns | met at both levels | R26 |
+| Die area | lane 365,341 um2, top 4,437,600 um2 (2,580 x 1,720 um) | 365,340 and 4,437,600 um2 | R26 |
+| Setup, func, ss_100C_1v60 | slack >= 0 at 10.0 ns | lane +0.576 ns, top +0.386 ns | R26 |
+| Hold, func, ff_n40C_1v95 | slack >= 0 | lane +0.117 ns, top +0.113 ns | R26 |
+| Setup, shift (50 ns), ss | slack >= 0 | lane +21.47 ns, top +19.79 ns | R26 |
+| Flat timing, both levels (own) | slack >= 0 | setup +0.417 ns (ss), hold +0.117 ns (ff) | R26 |
+| 90 MHz grade (own) | slack >= 0 at 11.111 ns | lane +1.686 ns, top flat +1.528 ns setup (ss), +0.117 ns hold (ff) | R26 |
+| SRAM paths at 10 ns (own) | slack >= 0 | reads +0.944 ns (ss) | R26 |
+| Lane port budgets (own) | inputs 6.5 ns, outputs 7.0 ns, minimum 0.5 ns | 56 of 56 met | R26 |
+| Clock insertion, with every gate and SRAM clock pin (own) | at most 6.0 ns | 5.39 ns ss, 2.96 tt, 1.98 ff | R26 |
+| Clock skew, flat (own) | at most 0.8 ns | 0.36 ns ss, 0.25 tt, 0.20 ff | R26 |
+| Throughput, 16-edge mask | at most 1.5 cycles a segment | 1.4993 cycles | R26 (bench) |
+| Segment and hit paths, write-back | at most 4 + 5 cycles, 1 cycle | 9, 1 | R26 |
 | Segment queue (own) | at most 2 segments, order kept | proven | R16, CI |
-| Lane size | 17,000 cells estimated, 34,000 at most | 18,921, and 651 spares | R21 |
-| Lane utilization | -- | 55.7% with spares | R21 |
-| Top logic size | 12,000 cells estimated, 24,000 at most | 8,862, and 506 spares | R21 |
-| Spare clusters (own) | within 100 um (lane), 200 um (top) | 92.7 um, 172.0 um | R21 |
-| Channels between lanes | at most 40 um | 39.56 um | R21 |
-| Top units in their areas (own) | 95% of cells | 100% | R21 |
-| Router violations, DRC, LVS, antenna | none | none | R21, R23 |
-| Decap | 9 x switched capacitance | lane 236 pF, 8.95 x (**miss**), top 1,335 pF | R21 |
-| Static IR drop | lane 1%, top 2% | lane 0.011%, top 0.704% | R21, R23 |
-| Power, sign-off's power_mw on the workload (tt_025C_1v80) | release 1.6: lane at most 15.6 mW, top at most 115 mW | lane 17.38 mW, top 148.5 mW | R23 (top), R21 (lane) |
-| Scan chains (own) | 2 a lane, 9 at the top, within 10% | 1,045 to 1,151 flops, shift clean | R21, R23 |
-| Mutants, all and control | 85% of 30, 70% of 20 | lane 93.3% and 90%, top 96.7% and 90% | R21, R23 |
-| Coverage, lines and branches | 90% | lane 100%, top 99.5% and 98.7% | R21, R23 |
-| Planted faults | each caught | 21 of 21 | R21, R23 |
-| Rebuild of a release | equal to the manifest | 1.4 and 1.5 equal | R24 |
-| Metal-only change (frozen) | no cell added, moved, resized or removed | none, 75 nets rerouted | R23 |
-| Held nets (own) | as in release 1.4 | 16,314 of 16,314 | R23 |
-| Cell inputs driven (own) | every input | 35,811 of 35,811 | R23 |
+| Lane size | 17,000 cells estimated, 34,000 at most | 21,278, and 651 spares | R26 |
+| Top logic size | 12,000 cells estimated, 24,000 at most | 8,372, and 506 spares | R26 |
+| Spare clusters (own) | within 100 um (lane), 200 um (top), all full; one within 100 um of the register block's read data and irq registers | 92.7 um, 173.5 um; 61.7 um from their middle | R26 |
+| Channels between lanes | at most 40 um | 39.56 um | R26 |
+| Router violations, DRC, LVS, antenna | none | none at either level | R26 |
+| Decap | 9 x switched capacitance | lane 236 pF, 9.76 x 24.17 pF; top 1,335 pF, 9.86 x 135.4 pF | R26 |
+| Static IR drop | lane 1%, top 2% | lane 0.022%, top 0.541% | R26 |
+| Scan chains (own) | 2 a lane, 9 at the top, within 10% | lane 895 and 896, top 1,014 to 1,017, shift clean | R26 |
+| Mutants, all and control | 85% of 30, 70% of 20 | not measured: the locked testbench's ID check stops the check (open) | R26 |
+| Coverage, lines and branches | 90% | not measured, as above (open) | R26 |
+| Planted faults | each caught | 16 of 16 judged (13 top, 3 lane); 7 top faults open, judged on the failing ID runs | R26 |
+| Rebuild of a release | equal to the manifest | releases 1.5 and 1.4 equal on a fresh clone | R27 |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate, so every path that touches an SRAM, and the SRAMs' power, is an
@@ -76,19 +81,20 @@ estimate.
 
 ## 3 Misses and weaknesses
 
-The lane's decap is 236 pF, 8.95 times the 26.4 pF that the lane switches and
-0.55% under the nine times of the decoupling rule (R21). Release 1.5 changes
-the top in metal alone and can add no decap cell, so the miss stands in
-`signoff/pending` until the next base release. The main weaknesses are the
-following.
+Every target of release 1.6 is met except those that the locked testbench
+stops from being judged: with revision 0x03 its ID checks fail in the
+registers, reset_core and random (seed 2) runs, so neither level reaches
+SIGNOFF PASS, and coverage, mutants, gate simulation of those runs and seven
+planted faults stand open in `signoff/pending`. Release 1.5's lane decap
+miss is closed. The main weaknesses are the following.
 
-- Sign-off's rtl check of the lane leaves 532 of 6,288 compare points to random runs (R21).
-- Hold is positive by only 0.084 ns at the top's AXI inputs and 0.067 ns at the tightest lane budget minimum.
-- The own bench sees the segment and hit paths only together, at the SRAM pins.
-- No run catches the dispatcher's drop after a stop or its drain term (*mulgara-mte design review*, D2 and D4).
-- The register block's next metal fix finds a full spare cluster only up to 669 um away.
+- Orientation differences grew the lane's logic by 0.23 mW, and the top's clock network by 0.4 mW with 18 new gate taps.
+- Sign-off's rtl check of the lane leaves compare points of the products to random runs (R21 and earlier).
+- Hold is positive by only 0.113 ns at the top and 0.117 ns flat at ff.
+- The two planted faults of the SRAM port clocks never reach the macro model's latency timers (design review, R6).
+- Power figures leave out glitches, and the SRAMs' rest on their typical Liberty and 8 mW assumed for each.
 
-The *mulgara-mte release notes*, section 5, give the full list.
+The *mulgara-mte release notes*, sections 5 and 6, give the full list.
 
 ## 4 Building and testing
 
