@@ -16,9 +16,8 @@ and placed four times in the top (`mte_top`).
 
 ## 1 Status
 
-**Release 1.6, a base release for power, is built from this RTL at the
-100 MHz grade in release 1.5's outlines; its commit is named in the release
-table `runs/releases.txt`.** Both levels are laid out anew, every mask is
+**Release 1.6, a base release for power, is commit 5e0e1e1, built from the
+RTL at the 100 MHz grade in release 1.5's outlines.** Both levels are laid out anew, every mask is
 new, and ID reads 0x4D544503 (revision 0x03). Clock gates at every SRAM
 port, on the hit merge's and the lane's idle registers and on each edge
 unit's selected edge, and orientation differences in place of products,
