@@ -125,12 +125,12 @@ clk_core to clk_axi   +4.174        +0.828        +7.943        +0.202
 Both clocks must have a 50% duty cycle: the SRAMs' read data leaves them
 after the falling edge of clk_core and is registered at the next rising
 edge, and each 1% of duty-cycle error takes 0.1 ns from those paths, whose
-worst slack is +1.76 ns at ss (section 7).
+worst slack is +1.62 ns at ss (section 8).
 
 The block was also timed at the 90 MHz grade, 11.111 and 22.222 ns, on the
-same layouts and parasitics (``make grade-90``): setup +1.772 ns in the lane
-and +1.772 ns flat at ss, hold +0.132 ns and +0.084 ns at ff, 1.108 and
-1.111 ns better in setup than at 100 MHz and the same in hold.
+same layouts and parasitics (``make grade-90``): setup +1.686 ns in the lane
+and +1.528 ns flat at ss, hold +0.117 ns in both at ff, 1.11 ns better in
+setup than at 100 MHz and the same in hold (R26).
 
 5 Resets
 ========
@@ -367,9 +367,11 @@ one of them beside the register block's read data and irq registers,
   macros directly must keep the block's own clock path or hold scan_en high.
 * The testbench of the block is that of release 1.5 and expects ID
   0x4D544502, so three of its runs fail on release 1.6's ID alone.
-* Hold at the top's input ports is positive by only 0.084 ns (AXI, R21) at
-  the fast corner, with a minimum input delay of 0 ns.
-  A chip that drives them faster than its clock pins must add delay.
+* Hold at the top's scan outputs is positive by only 0.117 ns and at the
+  irq output by 0.122 ns (R26) at the fast corner, with a minimum delay of
+  0 ns.
+  A chip whose capture registers see them faster than its clock pins must
+  add delay.
 * The decap targets rest on a gate-capacitance estimate of the kit's decap
   cells (8.3 fF/um2), not on a characterised figure.
 * The IR drop assumes the feed of section 3 and static currents; dynamic

@@ -16,14 +16,15 @@ and placed four times in the top (`mte_top`).
 
 ## 1 Status
 
-**Release 1.6, a base release for power, is commit 5e0e1e1, built from the
-RTL at the 100 MHz grade in release 1.5's outlines.** Both levels are laid out anew, every mask is
-new, and ID reads 0x4D544503 (revision 0x03). Clock gates at every SRAM
-port, on the hit merge's and the lane's idle registers and on each edge
-unit's selected edge, and orientation differences in place of products,
-bring sign-off's power on the workload from 148.5 to 111.3 mW at the top
-(limit 115 mW) and from 17.38 to 15.00 mW in a lane (limit 15.6 mW), and
-the lane's decap to 9.67 times its switched capacitance (R26).
+**Release 1.6, a base release for power, is commit 5e0e1e1, built from
+the RTL at the 100 MHz grade in release 1.5's outlines.** Both levels are
+laid out anew, every mask is new, and ID reads 0x4D544503 (revision 0x03).
+Clock gates at every SRAM port, on the hit merge's and the lane's idle
+registers and on each edge unit's selected edge, and orientation
+differences in place of products, bring sign-off's power on the workload
+from 148.5 to 111.7 mW at the top (limit 115 mW) and from 17.38 to
+15.01 mW in a lane (limit 15.6 mW), and the lane's decap to 9.76 times its
+switched capacitance (R26).
 
 Neither level is signed off. The testbench is locked as released in 1.5
 and expects ID 0x4D544502, so its ID checks fail in three runs at both
@@ -54,7 +55,7 @@ marked "own" are measured by the project's own checks.
 | Setup, shift (50 ns), ss | slack >= 0 | lane +21.47 ns, top +19.79 ns | R26 |
 | Flat timing, both levels (own) | slack >= 0 | setup +0.417 ns (ss), hold +0.117 ns (ff) | R26 |
 | 90 MHz grade (own) | slack >= 0 at 11.111 ns | lane +1.686 ns, top flat +1.528 ns setup (ss), +0.117 ns hold (ff) | R26 |
-| SRAM paths at 10 ns (own) | slack >= 0 | reads +0.944 ns (ss) | R26 |
+| SRAM paths at 10 ns (own) | slack >= 0 | half-cycle reads +1.619 ns, writes and addresses +0.944 ns (ss) | R26 |
 | Lane port budgets (own) | inputs 6.5 ns, outputs 7.0 ns, minimum 0.5 ns | 56 of 56 met | R26 |
 | Clock insertion, with every gate and SRAM clock pin (own) | at most 6.0 ns | 5.39 ns ss, 2.96 tt, 1.98 ff | R26 |
 | Clock skew, flat (own) | at most 0.8 ns | 0.36 ns ss, 0.25 tt, 0.20 ff | R26 |
