@@ -405,6 +405,14 @@ times its 24.17 pF switched, which closes the miss of release 1.5.
   in ``signoff/pending``, so neither level gives SIGNOFF PASS under the
   release bars.
 
+The release sign-off of a clean clone (R27) gave SIGNOFF FAIL at both
+levels under the release bars, on these items alone, with every other check
+passing, both records within 2% of R26's and the six final files equal to
+the manifest. The own checks and the hand-off passed on the same clone,
+``make rebuild`` reproduced releases 1.6, 1.5 and 1.4 byte for byte on a
+fresh clone without tags and built releases 1.3 to 1.0, and CI passed 13 of
+13.
+
 6.3 Weaknesses
 --------------
 

@@ -50,4 +50,5 @@ R23    c6c9de6  metal ECO, top    +0.897    0      +0.085  0         0      4.44
 R24    30bb10f  make signoff      +0.897    0      +0.085  0         0      4.44 mm2      release 1.5: both PASS with --release; CI 13 of 13
 R25    d782d3e  power counts      --        --     --      --        --     --            release 1.5 on the workload; top 148.5, lane 17.38 mW
 R26    d60633c  sign-off, checks  +0.386    0      +0.113  0         0      4.44 mm2      release 1.6 power: both OPEN (locked ID only); top 111.7, lane 15.01 mW
+R27    5e0e1e1  make signoff      +0.386    0      +0.113  0         0      4.44 mm2      release 1.6: both FAIL --release on the locked ID only; rebuilds equal; CI 13 of 13
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================

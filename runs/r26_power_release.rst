@@ -105,4 +105,4 @@ Unchecked
 The activity comes from a run without cell delays, so glitch power is in
 no figure, and the SRAMs' power rests on their typical Liberty and the
 8 mW assumed for each. The routed repair's setup rounds ran on the first
-layout alone; the later layouts needed none. @RELEASE_RUN@
+layout alone; the later layouts needed none. The release sign-off with ``--release`` on a clean clone is R27.

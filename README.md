@@ -31,8 +31,15 @@ and expects ID 0x4D544502, so its ID checks fail in three runs at both
 levels, and with them gate simulation of those runs, coverage, mutants and
 seven of the top's planted faults, which are judged on them. Sign-off gives
 SIGNOFF OPEN at both levels with these items listed in `signoff/pending`,
-and every other check passes (R26). Release 1.5 (commit 30bb10f) is the
-last release signed off with nothing open.
+and every other check passes (R26). On a clean clone of 5e0e1e1 without
+tags, `make signoff SIGNOFF_FLAGS=--release` gives SIGNOFF FAIL at both
+levels on those items alone, since the release bars take nothing as open,
+with every other check and both records passing and the six final files
+equal to the release manifest; the own checks and `make handoff
+handoff-bad` pass on the same clone (R27). `make rebuild` reproduced
+releases 1.6, 1.5 and 1.4 byte for byte on a fresh clone without tags, and
+`.ci/run` passed 13 of 13 in 5 min 13 s (R27). Release 1.5 (commit 30bb10f)
+is the last release signed off with nothing open.
 
 The figures below come from R26 (sign-off with `--record` on the layouts of
 this commit's RTL) where the run column says so, else from R21 and R23 of
@@ -73,7 +80,7 @@ marked "own" are measured by the project's own checks.
 | Mutants, all and control | 85% of 30, 70% of 20 | not measured: the locked testbench's ID check stops the check (open) | R26 |
 | Coverage, lines and branches | 90% | not measured, as above (open) | R26 |
 | Planted faults | each caught | 16 of 16 judged (13 top, 3 lane); 7 top faults open, judged on the failing ID runs | R26 |
-| Rebuild of a release | equal to the manifest | releases 1.5 and 1.4 equal on a fresh clone | R27 |
+| Rebuild of a release | equal to the manifest | releases 1.6, 1.5 and 1.4 equal on a fresh clone without tags; 1.3 to 1.0 built | R27 |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate, so every path that touches an SRAM, and the SRAMs' power, is an
