@@ -19,11 +19,8 @@ route on met1 to met5 inside it, and every layer is closed in its abstract.
 The block is built for a 100 MHz grade: clk_core at 10.0 ns and clk_axi at
 20.0 ns. The same layout meets the earlier 90 MHz grade (section 4). The
 figures in this document come from the sign-off runs and own checks of run
-R21, made at commit 2fcacc1 on the layouts of the 100 MHz grade with the
-spare cells of section 11, unless a section names another run. Sections 3, 4
-(insertion and skew), 6 and 11 and the pin tables give release 1.6's
-figures (R26); the other figures of sections 4, 7 and 9 are still release
-1.4's and 1.5's, which release 1.6's own checks were not copied into.
+R26, made on the layouts of release 1.6 (top at commit d60633c, lane at
+858746f), unless a section names another run.
 
 2 Placement and pins
 ====================
@@ -111,15 +108,15 @@ ff_n40C_1v95   1.982             0.204
 
 The limits are 6.0 ns of insertion and 0.8 ns of skew. The chip's own skew
 between the two clock pins eats the slack of the paths between the clocks,
-which is given in the following table at 10 and 20 ns. clk_axi may therefore
-arrive at most 0.24 ns before and 0.20 ns after clk_core at the block's
-pins, both bound by hold at the fast corner.
+which is given in the following table at 10 and 20 ns (R26). clk_axi may
+therefore arrive at most 0.27 ns before and 0.21 ns after clk_core at the
+block's pins, both bound by hold at the fast corner.
 
 ====================  ============  ============  ============  ============
 Paths                 Setup, ss     Hold, ss      Setup, ff     Hold, ff
 ====================  ============  ============  ============  ============
-clk_axi to clk_core   +1.107        +0.962        +6.993        +0.249
-clk_core to clk_axi   +4.174        +0.828        +7.943        +0.202
+clk_axi to clk_core   +0.615        +0.998        +6.798        +0.277
+clk_core to clk_axi   +3.268        +1.139        +7.636        +0.219
 ====================  ============  ============  ============  ============
 
 Both clocks must have a 50% duty cycle: the SRAMs' read data leaves them
@@ -269,11 +266,11 @@ scan outputs                    min       0.5     0.813     0.793     0.735     
 ==============================  =====  ======  ========  ========  ========  ========
 
 All 56 figures of the check are met: the 40 in the table and 16 in mode
-shift, whose budget is 25 ns. The tightest margins are 0.067 ns on the
-input minimum of u_lane3 (seg_y0[6]), 0.230 ns on the output maximum of
-u_lane2 (hit_valid) and 0.468 ns on the input maximum of u_lane2
+shift, whose budget is 25 ns. The tightest margins are 0.040 ns on the
+output maximum of u_lane3 (hit_valid), 0.071 ns on the input minimum of
+u_lane3 (seg_x1[8]) and 0.507 ns on the input maximum of u_lane2
 (seg_valid). Each lane's figures count from the mean clock arrival at its
-own registers, which lies 0.03 ns later in u_lane2 and u_lane3 than in
+own registers, which lies 0.015 ns later in u_lane2 and u_lane3 than in
 u_lane0 and u_lane1 at ss.
 
 10 Hand-off
@@ -316,9 +313,11 @@ alone (specification, section 15). Their instance names begin with
 are clock sinks of the block's own trees with no data path, so they add no
 timing path at the block's pins and need no constraint or exception in the
 chip's timing. The hand-off netlists, GDS, parasitics and the lane's
-abstract and Liberty views all describe the layouts with their spares. The spare cells are not in any scan chain. A chip-level
-check that every flop is scanned must pass them by name, except the two
-spare flops that release 1.5 took for registers, which are in chain 8.
+abstract and Liberty views all describe the layouts with their spares.
+The spare cells are not in any scan chain, so a chip-level check that every
+flop is scanned must pass them by name. In release 1.5 two spare flops
+served as registers in chain 8; release 1.6 has the registers of its RTL
+instead, and every spare is unused.
 
 The ID register (address 0x0000) reads 0x4D5445 in bits 31:8 and the layout
 revision in bits 7:0. Release 1.4 reads 0x4D544501. Each metal-only release
@@ -378,4 +377,4 @@ one of them beside the register block's read data and irq registers,
   drop was not analysed.
 * The handed-off parasitics come from the timer's own extraction with the
   kit's rules, which reads slightly more pessimistic than sign-off's (lane
-  setup +0.419 ns against +0.664 ns, R21).
+  setup +0.403 ns against +0.576 ns, R26 and R27).
