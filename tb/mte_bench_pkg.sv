@@ -215,6 +215,7 @@ package mte_bench_pkg;
 
     task finish_run();
       report_paths();
+      mte_check_pkg::end_of_run();
       mte_check_pkg::print_figures();
       expect_true(mte_check_pkg::binding_known(), $sformatf("port checkers: %s", mte_check_pkg::binding()));
       $display("      %0d checks, %0d failures, %0d clk_core cycles", state.checks, state.failures, state.cycle);
@@ -2079,8 +2080,8 @@ package mte_bench_pkg;
     task test_overflow_registers();
       bit [1:0] response;
 
-      info("revision and CTRL.IRQ_OVERFLOW_EN of release 1.5");
-      check_register(ADDR_ID, 32'h4D54_4502, "ID, revision 0x02");
+      info("revision of release 1.6 and CTRL.IRQ_OVERFLOW_EN of release 1.5");
+      check_register(ADDR_ID, ID_VALUE, "ID, revision 0x03");
       wait_records(20000);
       write_register(ADDR_CTRL, 32'h1 << CTRL_IRQ_OVERFLOW_EN);
       check_register(ADDR_CTRL, 32'h8, "CTRL.IRQ_OVERFLOW_EN alone");

@@ -219,6 +219,34 @@ package mte_check_pkg;
   endfunction
 
   // ------------------------------------------------------------------------
+  //  Timers
+  // ------------------------------------------------------------------------
+  // The bench top calls this at every rising edge of clk_core, in RTL and
+  // gate runs alike. The macros' port clocks are gated and rise only in the
+  // cycles that select a port, so timers run at a macro's edge would report
+  // a lost event late, or never if no later access of that macro follows.
+  function automatic void core_edge();
+    if (!core_reset_seen)
+      return;
+    segment_overdue();
+    for (int bank = 0; bank < 3; bank++)
+      write_overdue(bank);
+  endfunction
+
+  // A result whose counter write has not come, or a pass's first segment
+  // that no lane has taken, is an error at the end of the run however
+  // recent it is: every run ends with the core idle
+  function automatic void end_of_run();
+    if (!core_reset_seen)
+      return;
+    segment_left: assert (!segment_read_pending)
+      else $error("segment path: no lane took the segment of the buffer read at %0t ns by the end of the run", segment_read_at);
+    foreach (writes_due[i])
+      hit_left: assert (0)
+        else $error("hit path: bank %0d not written by the end of the run for the result of bin %0d at %0t ns", writes_due[i].bank, writes_due[i].bin, writes_due[i].at);
+  endfunction
+
+  // ------------------------------------------------------------------------
   //  Report
   // ------------------------------------------------------------------------
   // The SRAM model reports its ports in every build of the bench. The lane

@@ -39,16 +39,12 @@ module mte_sram_checker (
     if (counter && csb0 === 1'b0 && web0 === 1'b0)
       port_event(COUNTER_WRITE, unit, int'(addr0));
 
-    if (core_reset_seen && buffer) begin
-      segment_overdue();
-      if (csb0 === 1'b0 && web0 === 1'b1)
-        buffer_read(int'(addr0));
-    end
-    if (core_reset_seen && counter) begin
-      if (csb0 === 1'b0 && web0 === 1'b0)
-        counter_write(unit, int'(addr0));
-      write_overdue(unit);
-    end
+    // The overdue timers run at every clk_core edge (mte_tb), not here,
+    // since this clock rises only in the cycles that select the port
+    if (core_reset_seen && buffer && csb0 === 1'b0 && web0 === 1'b1)
+      buffer_read(int'(addr0));
+    if (core_reset_seen && counter && csb0 === 1'b0 && web0 === 1'b0)
+      counter_write(unit, int'(addr0));
   end
 
   always @(posedge clk1) begin

@@ -78,6 +78,11 @@ module mte_tb;
     end
   end
 
+  // The lane checks' latency timers (mte_check_pkg) run at every rising
+  // edge of clk_core
+  always @(posedge clk_core)
+    mte_check_pkg::core_edge();
+
   initial begin
     bench = new(pins);
     bench.run();
