@@ -11,9 +11,9 @@ SRAM_MODEL = tb/models/$(SRAM).v
         checks-bad check-scan-bad check-x-bad check-flat-bad check-clocks-bad check-budgets-bad check-spares-bad
 
 checks:     check-scan check-x check-flat check-clocks check-ports check-budgets check-spares \
-            check-register-spares check-inputs
+            check-register-spares check-inputs check-timers
 checks-bad: check-scan-bad check-x-bad check-flat-bad check-clocks-bad check-ports-bad check-budgets-bad \
-            check-spares-bad check-register-spares-bad check-inputs-bad
+            check-spares-bad check-register-spares-bad check-inputs-bad check-timers-bad
 
 # $(call expect_failure,LOG,PATTERN): the run before it must have failed,
 # and its log must show why
@@ -448,6 +448,86 @@ check-inputs-bad: build/mte_top/final.odb build/mte_top/final.def scripts/check_
 	    scripts/check_inputs.tcl > $(CHECKS_OUT)/bad/inputs/mte_top.log 2>&1
 	grep -q '^inputs: .* is on no net$$' $(CHECKS_OUT)/bad/inputs/mte_top.log
 	@echo "check-inputs-bad: the floating input was found, as it should be"
+
+# --------------------------------------------------------------------------
+# Lane checks' latency timers
+# --------------------------------------------------------------------------
+
+# The checkers' bench (the testbench with its checkers bound, the sign-off
+# configurations' extra bench) runs every test on the RTL and on the top's
+# synthesized and final netlists, the lanes' own with them. Its overdue
+# timers run at every rising edge of clk_core. A run passes when it exits
+# 0, ends with BENCH PASS and printed its lane port latencies, which only
+# bound lane checkers do. In the netlists the segment former and the hit
+# merge are gone, and with them their checkers; the lane and macro checks
+# stay.
+TIMER_OUT      = $(CHECKS_OUT)/timers
+TIMER_PERIOD   = 10.0
+TIMER_TESTS    = workload:1 geometry:1 counters:1 framing:1 registers:1 reset_core:1 reset_axi:1 \
+                 reset_sweep:1 random:1 random:2 edges:1 closing:1
+DESIGN_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKER_BENCH  = tb/mte_model_pkg.sv tb/mte_stimulus_pkg.sv tb/mte_check_pkg.sv tb/mte_sram_checker.sv \
+                 tb/mte_bench_pkg.sv tb/mte_bench_if.sv tb/mte_tb.sv tb/mte_lane_checker.sv \
+                 tb/mte_former_checker.sv tb/mte_merge_checker.sv tb/mte_binds.sv
+TIMER_DESIGN_rtl   = $(DESIGN_RTL)
+TIMER_DESIGN_synth = build/mte_lane/synth.v build/mte_top/synth.v
+TIMER_DESIGN_final = build/mte_lane/final.v build/mte_top/final.v
+
+# $(call timer_run,DESIGN FILES,PLUSARGS,LOG): one run of the checkers' bench
+# (seed 1 is the bench's default)
+timer_run = $(call simulate,mte_tb,tb rtl,-DMTE_MACRO_EVENTS $(1) $(SRAM_MODEL) $(CHECKER_BENCH)) \
+            $(2) +period_ns=$(TIMER_PERIOD) > $(3) 2>&1
+
+# $(call timer_verdict,LOG,NAME): pass or fail one run, printing its failures
+define timer_verdict
+if grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL\|%Error\|^ERROR\|rror:\|ssertion' $(1) && \
+   grep -q 'lane port latencies over' $(1); then \
+    echo "timers $(2): PASS"; \
+else \
+    grep -h '^FAIL\|%Error\|^ERROR\|rror:\|ssertion\|checkers:\|^BENCH' $(1) | head -8; \
+    echo "timers $(2): FAIL, see $(1)"; exit 1; \
+fi
+endef
+
+.PHONY: check-timers check-timers-run check-timers-bad $(foreach d,rtl synth final,check-timers-$(d))
+
+check-timers: check-timers-rtl check-timers-synth check-timers-final
+
+check-timers-rtl:   $(TIMER_DESIGN_rtl) $(CHECKER_BENCH) $(SRAM_MODEL)
+check-timers-synth: $(TIMER_DESIGN_synth) $(CHECKER_BENCH) $(SRAM_MODEL)
+check-timers-final: $(TIMER_DESIGN_final) $(CHECKER_BENCH) $(SRAM_MODEL)
+
+check-timers-rtl check-timers-synth check-timers-final: check-timers-%:
+	@mkdir -p $(TIMER_OUT)/$*
+	@failed=0; for test in $(TIMER_TESTS); do \
+	    log=$(TIMER_OUT)/$*/$$test.log; \
+	    $(call timer_run,$(TIMER_DESIGN_$*),+test=$${test%%:*} +seed=$${test##*:},$$log) || true; \
+	    ( $(call timer_verdict,$$log,$*/$$test) ) || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# One run on the RTL, for the planted faults: make check-timers-run TIMER_TEST=geometry
+TIMER_TEST ?= workload
+check-timers-run: $(TIMER_DESIGN_rtl) $(CHECKER_BENCH) $(SRAM_MODEL)
+	@mkdir -p $(TIMER_OUT)/one
+	@$(call timer_run,$(TIMER_DESIGN_rtl),+test=$(TIMER_TEST),$(TIMER_OUT)/one/$(TIMER_TEST).log) || true
+	@$(call timer_verdict,$(TIMER_OUT)/one/$(TIMER_TEST).log,rtl/$(TIMER_TEST))
+
+# Each planted fault of the timers (tests/cases/faults) on a copy of the RTL
+# must fail its run with the timer's own message
+TIMER_FAULTS = dropped_bin_15_writes:workload dropped_record_end_writes:geometry
+
+check-timers-bad: $(DESIGN_RTL) $(CHECKER_BENCH) $(SRAM_MODEL)
+	@for fault in $(TIMER_FAULTS); do \
+	    name=$${fault%%:*}; test=$${fault##*:}; folder=$(CHECKS_OUT)/bad/timers/$$name; \
+	    rm -rf $$folder; mkdir -p $$folder/rtl; cp $(DESIGN_RTL) $$folder/rtl/; \
+	    patch -s -d $$folder -p1 < tests/cases/faults/$$name.patch; \
+	    $(call timer_run,$(addprefix $$folder/,$(DESIGN_RTL)),+test=$$test,$$folder/$$test.log) && \
+	        { echo "$$name: run $$test passed with the fault"; exit 1; }; \
+	    grep -m1 'not written within [0-9]* edges of a result' $$folder/$$test.log || \
+	        { echo "$$name: run $$test failed without the timer's message"; exit 1; }; \
+	done
+	@echo "check-timers-bad: both faults failed on the timers, as they should"
 
 # --------------------------------------------------------------------------
 # Records

@@ -256,8 +256,8 @@ patch = "tests/cases/faults/overflow_enable_reset_lost.patch"
 fails = "bench:run/test=reset_core"
 
 # Each patch makes one fixed path a cycle longer with the SRAM port clocks
-# gated, whose macro model then runs the bench's latency timers only in
-# selected cycles (specification, section 17.3)
+# gated. The bench times both paths on clk_core and fails either at the late
+# event itself (specification, section 17.3).
 
 [[fault]]
 # the dispatcher's segment reaches the lanes through one more register
@@ -268,3 +268,29 @@ fails = "bench:run/test=geometry"
 # the lanes' results enter the hit merge through one more register
 patch = "tests/cases/faults/counter_write_late.patch"
 fails = "bench:run/test=geometry"
+
+# The revision wrapper at release 1.5's value: ID must read 0x4D544503
+# (specification, section 17.5)
+[[fault]]
+patch = "tests/cases/faults/revision_0x02.patch"
+fails = "bench:run/test=registers"
+
+# Each patch loses counter writes. The lane checks' overdue timers run at
+# every clk_core edge and must report the lost write within 10 edges of its
+# result, however long no later access of its bank follows (specification,
+# section 18.2). The checkers' bench is an extra bench, so the run is an own
+# test on the patched RTL.
+[[fault]]
+# the hit merge drops the write of every bin whose bits 3:0 are 15
+name    = "dropped_bin_15_writes"
+patch   = "tests/cases/faults/dropped_bin_15_writes.patch"
+command = "make check-timers-run TIMER_TEST=workload"
+says    = "not written within 10 edges of a result"
+
+[[fault]]
+# the banks take no increment once the margin controller has left the
+# counting pass, so the writes of a record's last results are lost
+name    = "dropped_record_end_writes"
+patch   = "tests/cases/faults/dropped_record_end_writes.patch"
+command = "make check-timers-run TIMER_TEST=geometry"
+says    = "not written within 10 edges of a result"
