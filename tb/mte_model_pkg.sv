@@ -16,6 +16,12 @@ package mte_model_pkg;
   localparam int LANES        = 4;
   localparam int EDGE_UNITS   = 3;
 
+  // A search pass whose first hit has this many segments after it always
+  // stops short of its last. The stop reaches the former N + 6 cycles after
+  // the hit's segment goes to a lane, with N at most 6, and the dispatcher
+  // sends at most one segment a cycle and one more after the stop.
+  localparam int STOP_WINDOW  = 32;
+
   // ------------------------------------------------------------------------
   //  Register map
   // ------------------------------------------------------------------------
@@ -406,6 +412,7 @@ package mte_model_pkg;
     int segment_count;
     bit [7:0] scale;
     int full_passes;
+    int late_passes;
     bit [31:0] hits [REGIONS][BINS];
     bit [2:0] segment_hits [$];
 
@@ -418,6 +425,7 @@ package mte_model_pkg;
       segment_count = 0;
       scale = 8'h00;
       full_passes = 0;
+      late_passes = 0;
     endfunction
 
     function int sample(int index);
@@ -462,21 +470,30 @@ package mte_model_pkg;
       end
       result = any_hit ? 0 : 128;
       full_passes = 1;
+      late_passes = 0;
 
+      // A pass with a hit counts in PERF_SEGMENTS only if the hit was too
+      // late to hold back the last segment
       for (int pass = 1; pass < PASSES; pass++) begin
         int trial;
+        int first_hit;
         trial = result | (1 << (7 - pass));
         trial_mask = mask.scaled(trial);
         any_hit = 0;
+        first_hit = 0;
         for (int i = 0; i < segment_count && !any_hit; i++) begin
           int x0;
           x0 = offset + i;
-          if (segment_regions(trial_mask, x0, sample(i), x0 + 1, sample(i + 1)) != 3'b000)
+          if (segment_regions(trial_mask, x0, sample(i), x0 + 1, sample(i + 1)) != 3'b000) begin
             any_hit = 1;
+            first_hit = i;
+          end
         end
         if (!any_hit) begin
           result = trial;
           full_passes++;
+        end else if (segment_count - 1 - first_hit < STOP_WINDOW) begin
+          late_passes++;
         end
       end
       scale = 8'(result);
@@ -653,9 +670,9 @@ package mte_model_pkg;
               count_done[k][b] = saturating_add(count_done[k][b], record.hits[k][b]);
       after_first = (record.segment_count > 0) ? record.segment_count - 1 : 0;
       perf_segments_low += after_first * record.full_passes;
-      perf_segments_high += after_first * PASSES;
+      perf_segments_high += after_first * (record.full_passes + record.late_passes);
       if (record.segment_count > 0)
-        perf_passes_high += PASSES;
+        perf_passes_high += record.full_passes + record.late_passes;
     endfunction
 
     // an accepted clear; records closed before the write was issued were
