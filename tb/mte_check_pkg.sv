@@ -240,10 +240,10 @@ package mte_check_pkg;
     if (!core_reset_seen)
       return;
     segment_left: assert (!segment_read_pending)
-      else $error("segment path: no lane took the segment of the buffer read at %0t ns by the end of the run", segment_read_at);
+      else $error("segment path: no lane took the segment of the buffer read at %0.1f ns by the end of the run", segment_read_at);
     foreach (writes_due[i])
       hit_left: assert (0)
-        else $error("hit path: bank %0d not written by the end of the run for the result of bin %0d at %0t ns", writes_due[i].bank, writes_due[i].bin, writes_due[i].at);
+        else $error("hit path: bank %0d not written by the end of the run for the result of bin %0d at %0.1f ns", writes_due[i].bank, writes_due[i].bin, writes_due[i].at);
   endfunction
 
   // ------------------------------------------------------------------------
