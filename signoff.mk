@@ -528,6 +528,17 @@ check-timers-bad: $(DESIGN_RTL) $(CHECKER_BENCH) $(SRAM_MODEL)
 	        { echo "$$name: run $$test failed without the timer's message"; exit 1; }; \
 	done
 	@echo "check-timers-bad: both faults failed on the timers, as they should"
+	@folder=$(CHECKS_OUT)/bad/timers/end_of_run; rm -rf $$folder; mkdir -p $$folder/tb; \
+	    cp $(CHECKER_BENCH) $$folder/tb/; \
+	    sed -i 's/^ *mte_check_pkg::core_edge();/    ;/' $$folder/tb/mte_tb.sv; \
+	    ! grep -q core_edge $$folder/tb/mte_tb.sv || { echo "end_of_run: the timers' call was not taken out"; exit 1; }; \
+	    faulty=$(CHECKS_OUT)/bad/timers/dropped_record_end_writes; \
+	    $(SIMULATE) --top mte_tb -I$$folder/tb -Irtl -DMTE_MACRO_EVENTS $(addprefix $$faulty/,$(DESIGN_RTL)) $(SRAM_MODEL) \
+	        $(addprefix $$folder/,$(CHECKER_BENCH)) +test=geometry +period_ns=$(TIMER_PERIOD) > $$folder/geometry.log 2>&1 && \
+	        { echo "end_of_run: geometry passed with the writes lost and no timers"; exit 1; }; \
+	    grep -m1 'not written by the end of the run' $$folder/geometry.log || \
+	        { echo "end_of_run: geometry failed without the end-of-run message"; exit 1; }
+	@echo "check-timers-bad: with the timers taken out, the lost writes failed at the end of the run"
 
 # --------------------------------------------------------------------------
 # Records
