@@ -1125,3 +1125,27 @@ changes.
   cluster as its bad input).
 * R5 to R10: R10 taken in the interface description and section 11. R5 to
   R9 stand as listed weaknesses in the release notes.
+
+Release 1.6.1 closes R3 and R6 in the testbench alone (specification,
+section 18). The testbench expects ID 0x4D544503, and every row that R3
+put in the pending list is gone. The lane checks' overdue timers run at
+every clk_core edge, and each planted fault of R6 fails through them, in
+the run and with the message given in the following table. The times are
+those of the checkers' bench on the patched RTL at 10 ns, with the timers at
+clk_core and, for comparison, with release 1.6's timers at the macro's
+clock.
+
+=========================  ========  ==========================================  ============  =================
+Fault                      Run       Message                                     First report  Release 1.6 timers
+=========================  ========  ==========================================  ============  =================
+dropped_bin_15_writes      workload  hit path: bank 0 not written within 10      402,175 ns    none; a write out
+                                     edges of a result                                         of order at
+                                                                                               557,005 ns
+dropped_record_end_writes  geometry  hit path: bank 0 not written within 10      9,175 ns      74,065 ns, for 9
+                                     edges of a result                                         of the 29 lost
+                                                                                               writes
+=========================  ========  ==========================================  ============  =================
+
+The design's own bench, which times the paths at the macros' pins on
+clk_core, fails both faults as well, first with "writeback: ... not written
+within 5 edges of its read".

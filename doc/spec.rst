@@ -1440,7 +1440,8 @@ sign-off configuration, and each must fail the testbench with P1 in:
 
 Both faults keep every function and move only the timing of the counter
 reads and writes, which the testbench measures at the macros' pins against
-clk_core's own edges.
+clk_core's own edges. Release 1.6.1 moves the timers onto clk_core
+(section 18.2).
 
 17.4 Layout
 -----------
@@ -1473,7 +1474,8 @@ so with revision 0x03 its ID checks fail in the registers, reset_core and
 random (seed 2) runs, and every later step of those runs still runs and
 passes. These runs are listed as a miss in the testbench's pending list,
 with that cause, and the design keeps the revision that section 15.6 and
-this section give it.
+this section give it. Release 1.6.1 brings the testbench up to
+0x4D544503 (section 18).
 
 17.6 Result
 -----------
@@ -1497,3 +1499,65 @@ P1, P2, P4 and P6 gave about their estimates. P3 took 1.1 mW of flops but
 added logic, and the top's clock network rose by 0.40 mW with the taps of
 its 18 new gates. Every target of the statement of work holds (R26), and
 the locked testbench's ID checks stand open (section 17.5).
+
+18 Release 1.6.1: testbench
+===========================
+
+Release 1.6.1 brings the testbench up to release 1.6 and changes no mask.
+The RTL, both layouts and the revision are those of release 1.6, and the
+six final files equal release 1.6's manifest. A release that changes no mask
+keeps the revision, so ID still reads 0x4D544503. A change to the design
+that the new testbench called for would have made 1.6.1 a base release
+under section 15.6, and none was needed.
+
+18.1 ID
+-------
+
+The testbench expects ID to read 0x4D544503 in the registers, reset_core
+and random runs. The value is a constant in the testbench, typed from
+section 15.6, and is never read from the RTL, so a revision wrapper left at
+0x02 fails the registers run (planted fault revision_0x02).
+
+18.2 Latency timers
+-------------------
+
+The lane checks of the checkers' bench time the segment path from a pass's
+first buffer read to a lane's input register (at most 4 edges) and the hit
+path from a lane's output register to the counter write (at most 5 edges).
+Their overdue timers report a segment that no lane takes within 8 edges and
+a result whose counter write does not come within 10. In release 1.6 these
+timers ran at the macro model's clock edges, which rise only in the cycles
+that select a port, so a lost write was reported at its bank's next access,
+or never when no access followed (design review, R6).
+
+The timers now run at every rising edge of clk_core, in RTL runs and in
+gate runs of both netlists, and a result or segment that is still waiting
+when a run ends fails the run. ``make check-timers`` runs all twelve tests
+of the checkers' bench on the RTL and on the top's synthesized and final
+netlists. Two planted faults must fail through the timers, in the run and
+with the message given in the following table.
+
+=========================  ==========================================  ========  ==========================================
+Fault                      Change                                      Run       Message
+=========================  ==========================================  ========  ==========================================
+dropped_bin_15_writes      the hit merge drops the counter write of    workload  hit path: bank 0 not written within 10
+                           every bin whose bits 3:0 are 15                       edges of a result
+dropped_record_end_writes  the banks take no increment once the        geometry  hit path: bank 0 not written within 10
+                           margin controller has left the counting               edges of a result
+                           pass, which loses the writes of a record's
+                           last results
+=========================  ==========================================  ========  ==========================================
+
+The checkers' bench is an extra bench of the sign-off configurations, so
+each fault runs it as an own test (``make check-timers-run``) on the patched
+RTL, and ``make check-timers-bad`` repeats both. The two faults of the SRAM
+port clocks (section 17.3) stay.
+
+18.3 Verification
+-----------------
+
+Coverage, mutants, gate simulation of every run on both netlists of both
+levels, and every planted fault are judged again, and nothing stands in
+the pending list. A surviving mutant gets a better test or is shown
+unreachable from the top's ports in the run record.
+
