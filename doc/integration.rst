@@ -357,6 +357,11 @@ clusters are placed afresh and all full, 31 in each lane and 22 at the top,
 one of them beside the register block's read data and irq registers,
 61.7 um from their middle (R26). The spare flops are in no chain.
 
+Release 1.6.1 changes only the block's testbench and verification. It has
+release 1.6's masks, whose six final files it reproduces byte for byte, and
+reads ID 0x4D544503 (revision 0x03), so every figure of these notes holds
+for it (R28).
+
 12 Known limits
 ===============
 
@@ -364,8 +369,6 @@ one of them beside the register block's read data and irq registers,
 * Each SRAM port's clock runs only in the cycles that select it, the cycle
   after and reset (specification, section 17.3). A chip test that clocks the
   macros directly must keep the block's own clock path or hold scan_en high.
-* The testbench of the block is that of release 1.5 and expects ID
-  0x4D544502, so three of its runs fail on release 1.6's ID alone.
 * Hold at the top's scan outputs is positive by only 0.117 ns and at the
   irq output by 0.122 ns (R26) at the fast corner, with a minimum delay of
   0 ns.

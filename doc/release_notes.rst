@@ -27,15 +27,18 @@ Release  Commit    Grade         Change                                    Signe
 1.3      0043634   100 MHz       100 MHz grade                             R20
 1.4      407b374   100 MHz       spare cells and layout revision           R22
 1.5      30bb10f   100 MHz       overflow interrupt in metal alone         R24
-1.6      (table)   100 MHz       power, a base release from the RTL        R26, open
+1.6      5e0e1e1   100 MHz       power, a base release from the RTL        R26, open
+1.6.1    (table)   100 MHz       testbench for release 1.6, its masks      R28
 =======  ========  ============  ========================================  ==========
 
-Release 1.6 is the current release. Its commit is given in the release
-table, since a commit cannot name itself, and it carries a manifest like
-releases 1.4 and 1.5. It is not signed off under the release bars, since
-the locked testbench's ID checks stand open (section 6.2). The *mulgara-mte integration notes* give
-the chip team the block's pins, supply feed, clocks, resets, scan, timing, the
-power of release 1.6 and how to read the revision.
+Release 1.6.1 is the current release. Its commit is given in the release
+table, since a commit cannot name itself, and its manifest is release 1.6's,
+whose six final files it reproduces. Release 1.6 was not signed off under
+the release bars, since the testbench, then locked, expected release 1.5's
+ID (section 6.2). Release 1.6.1 brings the testbench up to release 1.6 and
+is signed off with nothing open (section 7). The *mulgara-mte integration
+notes* give the chip team the block's pins, supply feed, clocks, resets,
+scan, timing, the power of release 1.6 and how to read the revision.
 
 2 Release history
 =================
@@ -403,7 +406,7 @@ times its 24.17 pF switched, which closes the miss of release 1.5.
   measure, gate simulation fails the same three runs on both netlists, and
   seven of the top's planted faults are judged on those runs. All are listed
   in ``signoff/pending``, so neither level gives SIGNOFF PASS under the
-  release bars.
+  release bars. Release 1.6.1 closes them in the testbench (section 7).
 
 The release sign-off of a clean clone (R27) gave SIGNOFF FAIL at both
 levels under the release bars, on these items alone, with every other check
@@ -429,7 +432,8 @@ fresh clone without tags and built releases 1.3 to 1.0, and CI passed 13 of
   missed setup (R26).
 * The two planted faults of the SRAM port clocks fail at the late event
   itself and never reach the macro model's latency timers, which now run
-  only in the cycles that clock a port (design review, R6).
+  only in the cycles that clock a port (design review, R6). Release 1.6.1
+  moves the timers onto clk_core (section 7).
 * The decap rule takes the workload's mean switched capacitance, while a
   cycle of the busy edge units switches about 1.5 times the mean (design
   review, R8).
@@ -441,3 +445,59 @@ fresh clone without tags and built releases 1.3 to 1.0, and CI passed 13 of
   earlier layout of the top; the released layouts needed none.
 * 168 SRAM input pins carry a buffer beside them, since the router's own
   antenna check passes long nets along a macro's edge that sign-off fails.
+
+7 Release 1.6.1
+===============
+
+Release 1.6.1 brings the testbench up to release 1.6 and changes no mask
+(*mulgara-mte specification*, section 18). Its RTL, layouts and six final
+files are release 1.6's, and ID reads 0x4D544503.
+
+7.1 Changes
+-----------
+
+The testbench expects ID 0x4D544503, typed from the revision rule, and the
+lane checks' overdue timers run at every clk_core edge instead of the
+macros' gated clocks, in RTL runs and in gate runs of both netlists. A
+result or segment that is still waiting when a run ends fails it. The model
+holds search passes that must stop short out of the bounds of PERF_SEGMENTS
+and PERF_CYCLES, which catches a controller that never sends the stop.
+Three planted faults were added: the revision wrapper at 0x02, and two that
+lose counter writes, which must fail through the timers' own message. The
+28 pending rows that the old ID caused are gone. R28 gives the diff file by
+file.
+
+7.2 Sign-off
+------------
+
+Both levels give SIGNOFF PASS with nothing pending (R28). The function
+checks are given in the following table.
+
+=====================  ==================  ==================
+Check                  mte_lane            mte_top
+=====================  ==================  ==================
+Coverage, lines        100.0%              99.4%
+Coverage, branches     100.0%              98.6%
+Mutants, all           28 of 30 (93.3%)    28 of 30 (93.3%)
+Mutants, control       16 of 20 (80.0%)    19 of 20 (95.0%)
+Gate simulation        24 of 24            24 of 24
+Planted faults         3 of 3              23 of 23
+=====================  ==================  ==================
+
+Every other figure is R26's, which R28 recorded again unchanged.
+
+7.3 Weaknesses
+--------------
+
+* The surviving mutants (three at the top, six in the lane by the design's
+  own bench) change nothing at the top's ports under stimulus that the
+  specification allows, as R28 argues for each. The lane's short-sequence
+  mutant is caught only by the checkers' bench.
+* The lane checks, which split the fixed paths at the lane ports, run only
+  in the checkers' bench, which counts neither at a release nor in sign-off's
+  gate simulation. ``make check-timers`` runs it on both netlists.
+* The stop of a search pass is bounded in the model, not followed cycle by
+  cycle, and the PERF_CYCLES bound is taken from the design's own
+  PERF_SEGMENTS.
+* Section 6.3 still holds for the design and its layouts, except for the
+  SRAM-clock faults' reach of the timers, which this release closes.

@@ -9,11 +9,12 @@ Runs
 
 Each run that decided something has a record beside this table, and the
 sign-off report excerpts of R03 to R05 stand beside them as text.
-runs/signoff.csv holds the figures of R21 for the lane and of R23 for the
-top, written by the sign-off command's --record option. runs/worst_paths.txt,
-runs/flat_paths.txt, runs/flat_timing.txt, runs/lane_budgets.txt,
-runs/interface_slack.txt, runs/grade_90mhz.txt, runs/spares_top.txt and
-runs/eco_changes.txt are generated from R23.
+runs/signoff.csv holds the figures of both levels of R26, written by the
+sign-off command's --record option and written again unchanged by R28.
+runs/worst_paths.txt, runs/flat_paths.txt, runs/flat_timing.txt,
+runs/lane_budgets.txt, runs/interface_slack.txt, runs/grade_90mhz.txt,
+runs/spares_lane.txt and runs/spares_top.txt are generated from R26, and
+runs/eco_changes.txt from R23.
 From R18 on the block runs at 10.0 ns. Slack is
 setup at ss_100C_1v60 unless said; hold, overflow and DRC are given once the
 run reaches the stage that has them.
@@ -51,4 +52,5 @@ R24    30bb10f  make signoff      +0.897    0      +0.085  0         0      4.44
 R25    d782d3e  power counts      --        --     --      --        --     --            release 1.5 on the workload; top 148.5, lane 17.38 mW
 R26    d60633c  sign-off, checks  +0.386    0      +0.113  0         0      4.44 mm2      release 1.6 power: both OPEN (locked ID only); top 111.7, lane 15.01 mW
 R27    5e0e1e1  make signoff      +0.386    0      +0.113  0         0      4.44 mm2      release 1.6: both FAIL --release on the locked ID only; rebuilds equal; CI 13 of 13
+R28    22608e4  make signoff      +0.386    0      +0.113  0         0      4.44 mm2      release 1.6.1 testbench: both PASS with --record, nothing pending; 26 of 26 faults
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================

@@ -16,34 +16,30 @@ and placed four times in the top (`mte_top`).
 
 ## 1 Status
 
-**Release 1.6, a base release for power, is commit 5e0e1e1, built from
-the RTL at the 100 MHz grade in release 1.5's outlines.** Both levels are
-laid out anew, every mask is new, and ID reads 0x4D544503 (revision 0x03).
-Clock gates at every SRAM port, on the hit merge's and the lane's idle
-registers and on each edge unit's selected edge, and orientation
-differences in place of products, bring sign-off's power on the workload
-from 148.5 to 111.7 mW at the top (limit 115 mW) and from 17.38 to
-15.01 mW in a lane (limit 15.6 mW), and the lane's decap to 9.76 times its
-switched capacitance (R26).
+**Release 1.6.1 brings the testbench up to release 1.6 and is signed off
+with nothing open.** Its RTL, layouts and masks are those of release 1.6
+(commit 5e0e1e1), a base release for power at the 100 MHz grade in release
+1.5's outlines, and ID reads 0x4D544503 (revision 0x03). Clock gates at
+every SRAM port, on the hit merge's and the lane's idle registers and on
+each edge unit's selected edge, and orientation differences in place of
+products, bring sign-off's power on the workload from 148.5 to 111.7 mW at
+the top (limit 115 mW) and from 17.38 to 15.01 mW in a lane (limit
+15.6 mW), and the lane's decap to 9.76 times its switched capacitance
+(R26).
 
-Neither level is signed off. The testbench is locked as released in 1.5
-and expects ID 0x4D544502, so its ID checks fail in three runs at both
-levels, and with them gate simulation of those runs, coverage, mutants and
-seven of the top's planted faults, which are judged on them. Sign-off gives
-SIGNOFF OPEN at both levels with these items listed in `signoff/pending`,
-and every other check passes (R26). On a clean clone of 5e0e1e1 without
-tags, `make signoff SIGNOFF_FLAGS=--release` gives SIGNOFF FAIL at both
-levels on those items alone, since the release bars take nothing as open,
-with every other check and both records passing and the six final files
-equal to the release manifest; the own checks and `make handoff
-handoff-bad` pass on the same clone (R27). `make rebuild` reproduced
-releases 1.6, 1.5 and 1.4 byte for byte on a fresh clone without tags, and
-`.ci/run` passed 13 of 13 in 5 min 13 s (R27). Release 1.5 (commit 30bb10f)
-is the last release signed off with nothing open.
+The testbench now expects ID 0x4D544503, and the lane checks' latency
+timers run at every clk_core edge in RTL and gate runs. `make signoff
+SIGNOFF_FLAGS=--record` gives SIGNOFF PASS at both levels with an empty
+`signoff/pending`, every figure equal to R26's, coverage, mutants, gate
+simulation and all 26 planted faults passing, and every own check passing
+with its bad inputs rejected (R28, commit 22608e4). The release table
+gives release 1.6.1's commit. The run of `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of that commit, the rebuilds and
+CI are added to R28 after it.
 
-The figures below come from R26 (sign-off with `--record` on the layouts of
-this commit's RTL) where the run column says so, else from R21 and R23 of
-release 1.5. The chip team finds the block's pins, supply feed, clocks and
+The figures below come from R26 (sign-off with `--record` on release 1.6's
+layouts) and R28 (the same layouts with release 1.6.1's testbench) where the
+run column says so. The chip team finds the block's pins, supply feed, clocks and
 timing in the *mulgara-mte integration notes*, and the release history in
 the *mulgara-mte release notes*.
 
@@ -69,17 +65,19 @@ marked "own" are measured by the project's own checks.
 | Throughput, 16-edge mask | at most 1.5 cycles a segment | 1.4993 cycles | R26 (bench) |
 | Segment and hit paths, write-back | at most 4 + 5 cycles, 1 cycle | 9, 1 | R26 |
 | Segment queue (own) | at most 2 segments, order kept | proven | R16, CI |
-| Lane size | 17,000 cells estimated, 34,000 at most | 21,278, and 651 spares | R26 |
-| Top logic size | 12,000 cells estimated, 24,000 at most | 8,372, and 506 spares | R26 |
+| Lane size, sign-off's synth_cells | 17,000 cells estimated, 34,000 at most | 21,281, and 651 spares | R28 |
+| Top logic size, sign-off's synth_cells | 12,000 cells estimated, 24,000 at most | 8,383, and 506 spares | R28 |
 | Spare clusters (own) | within 100 um (lane), 200 um (top), all full; one within 100 um of the register block's read data and irq registers | 92.7 um, 173.5 um; 61.7 um from their middle | R26 |
 | Channels between lanes | at most 40 um | 39.56 um | R26 |
 | Router violations, DRC, LVS, antenna | none | none at either level | R26 |
 | Decap | 9 x switched capacitance | lane 236 pF, 9.76 x 24.17 pF; top 1,335 pF, 9.86 x 135.4 pF | R26 |
 | Static IR drop | lane 1%, top 2% | lane 0.022%, top 0.541% | R26 |
 | Scan chains (own) | 2 a lane, 9 at the top, within 10% | lane 895 and 896, top 1,014 to 1,017, shift clean | R26 |
-| Mutants, all and control | 85% of 30, 70% of 20 | not measured: the locked testbench's ID check stops the check (open) | R26 |
-| Coverage, lines and branches | 90% | not measured, as above (open) | R26 |
-| Planted faults | each caught | 16 of 16 judged (13 top, 3 lane); 7 top faults open, judged on the failing ID runs | R26 |
+| Mutants, all and control, design's bench | 85% of 30, 70% of 20 | lane 93.3% and 80.0%, top 93.3% and 95.0% | R28 |
+| Coverage, lines and branches, design's bench | 90% | lane 100.0% and 100.0%, top 99.4% and 98.6% | R28 |
+| Planted faults | each caught | 26 of 26 (23 top, 3 lane) | R28 |
+| Gate simulation, every run on both netlists | pass | 24 of 24 at each level | R28 |
+| Latency timers on both netlists (own) | every run passes | 36 of 36, both timer faults caught | R28 |
 | Rebuild of a release | equal to the manifest | releases 1.6, 1.5 and 1.4 equal on a fresh clone without tags; 1.3 to 1.0 built | R27 |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
@@ -88,20 +86,17 @@ estimate.
 
 ## 3 Misses and weaknesses
 
-Every target of release 1.6 is met except those that the locked testbench
-stops from being judged: with revision 0x03 its ID checks fail in the
-registers, reset_core and random (seed 2) runs, so neither level reaches
-SIGNOFF PASS, and coverage, mutants, gate simulation of those runs and seven
-planted faults stand open in `signoff/pending`. Release 1.5's lane decap
-miss is closed. The main weaknesses are the following.
+Every target of the statement of work is met, and nothing stands in
+`signoff/pending`. The main weaknesses are the following.
 
-- Orientation differences grew the lane's logic by 0.23 mW, and the top's clock network by 0.4 mW with 18 new gate taps.
-- Sign-off's rtl check of the lane leaves compare points of the products to random runs (R21 and earlier).
-- Hold is positive by only 0.113 ns at the top and 0.117 ns flat at ff.
-- The two planted faults of the SRAM port clocks never reach the macro model's latency timers (design review, R6).
+- Orientation differences grew the lane's logic by 0.23 mW, and the top's clock network by 0.4 mW with 18 new gate taps (R26).
+- Sign-off's rtl check of the lane leaves 290 of 5,388 compare points (orientation bits of the edge units) to random runs; CI's own equivalence check proves the lane's placed netlist equal to its RTL.
+- Hold is positive by only 0.113 ns at the top and 0.117 ns flat at ff (R28).
+- Nine mutants survive the design's own bench, three at the top and six in the lane; R28 argues for each that no port shows it.
+- The lane checks run only in the checkers' bench, which binds neither at a release nor in sign-off's gate simulation; `make check-timers` runs it on both netlists.
 - Power figures leave out glitches, and the SRAMs' rest on their typical Liberty and 8 mW assumed for each.
 
-The *mulgara-mte release notes*, sections 5 and 6, give the full list.
+The *mulgara-mte release notes*, sections 5 to 7, give the full list.
 
 ## 4 Building and testing
 
@@ -122,6 +117,7 @@ proof. The make targets are listed in the following table.
 | `make -f ci.mk ci` | the test command that CI runs |
 | `make formal formal-bad` | the segment queue's proof |
 | `make checks checks-bad` | the own checks |
+| `make check-timers check-timers-bad` | the checkers' bench on the RTL and both netlists, and the timer faults |
 | `make power-counts power-counts-bad` | power by unit, clock gate and SRAM port from the last sign-off runs, into `runs/power_counts.txt` |
 | `make manifest` | the release manifest |
 | `make rebuild RELEASE=1.4` | a release rebuilt and compared with its manifest |
