@@ -28,7 +28,7 @@ Release  Commit    Grade         Change                                    Signe
 1.4      407b374   100 MHz       spare cells and layout revision           R22
 1.5      30bb10f   100 MHz       overflow interrupt in metal alone         R24
 1.6      5e0e1e1   100 MHz       power, a base release from the RTL        R26, open
-1.6.1    (table)   100 MHz       testbench for release 1.6, its masks      R28
+1.6.1    f4eb3cc   100 MHz       testbench for release 1.6, its masks      R28
 =======  ========  ============  ========================================  ==========
 
 Release 1.6.1 is the current release. Its commit is given in the release
@@ -484,7 +484,12 @@ Gate simulation        24 of 24            24 of 24
 Planted faults         3 of 3              23 of 23
 =====================  ==================  ==================
 
-Every other figure is R26's, which R28 recorded again unchanged.
+Every other figure is R26's, which R28 recorded again unchanged. On a
+clean clone of f4eb3cc without tags, ``make signoff SIGNOFF_FLAGS=--release``
+gave SIGNOFF PASS at both levels, with the own checks and the hand-off
+passing and the six final files equal to release 1.6's manifest. ``make
+rebuild`` reproduced releases 1.6.1, 1.6, 1.5 and 1.4 byte for byte on a
+fresh clone without tags, and CI passed 15 of 15 (R28).
 
 7.3 Weaknesses
 --------------

@@ -53,4 +53,5 @@ R25    d782d3e  power counts      --        --     --      --        --     --  
 R26    d60633c  sign-off, checks  +0.386    0      +0.113  0         0      4.44 mm2      release 1.6 power: both OPEN (locked ID only); top 111.7, lane 15.01 mW
 R27    5e0e1e1  make signoff      +0.386    0      +0.113  0         0      4.44 mm2      release 1.6: both FAIL --release on the locked ID only; rebuilds equal; CI 13 of 13
 R28    22608e4  make signoff      +0.386    0      +0.113  0         0      4.44 mm2      release 1.6.1 testbench: both PASS with --record, nothing pending; 26 of 26 faults
+R28    f4eb3cc  make signoff      +0.386    0      +0.113  0         0      4.44 mm2      release 1.6.1: both PASS with --release on a clean clone; rebuilds equal; CI 15 of 15
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================

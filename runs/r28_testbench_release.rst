@@ -111,7 +111,51 @@ lane     105      slot 12 loads while the index holds 12 without valid, which wr
                    vertex again, since index and data load together
 =======  ========  ===============================================================================
 
-4 Not checked
+4 Release run
+=============
+
+Release 1.6.1 is commit f4eb3cc (f4eb3ccad35f20fc96579caface5e72918e3f3fb).
+A clean clone of it without tags, beside the project's lock so that the
+lock check compared its limits, ran ``make signoff SIGNOFF_FLAGS=--release``
+on 8 threads in 23 min 42 s. Both levels were built from the RTL and gave
+SIGNOFF PASS under the release bars, and both records matched R28's (18 of
+18 and 19 of 19 figures).
+
+=========  ==========================================================
+Level      Verdict under the release bars
+=========  ==========================================================
+mte_lane   SIGNOFF PASS: 30 passed; not applicable: frozen, macros,
+           rebuilt, levels
+mte_top    SIGNOFF PASS: 32 passed; not applicable: frozen, rebuilt
+=========  ==========================================================
+
+The own checks passed on the same clone and rejected their bad inputs,
+among them 36 of 36 runs of the checkers' bench. ``make manifest`` wrote
+runs/release_manifest.txt again with no difference, so the six final files
+equal release 1.6's manifest. ``make handoff handoff-bad`` read all twelve
+(level, mode, corner) views back with PASS (the top's hold +0.111 ns at
+ff_n40C_1v95 from its own views) and stopped its bad inputs, in 47 s. The
+excerpt is runs/r28_release_signoff.txt.
+
+On a fresh clone of commit 76da425, the release table with release 1.6.1's
+row, without tags, ``make rebuild`` gave the results in the following
+table.
+
+=======  ===============================================  ========
+Release  Result                                           Time
+=======  ===============================================  ========
+1.6.1    six files byte for byte equal to its manifest    2 min 24 s
+1.6      six files byte for byte equal to its manifest    2 min 13 s
+1.5      six files equal to its manifest, on release      9 min 10 s
+         1.4 rebuilt as its base
+1.4      six files byte for byte equal to its manifest    1 min 41 s
+=======  ===============================================  ========
+
+``.ci/run`` on a fresh clone of commit 70444b6 with an empty HOME passed 15
+of 15 checks in 12 min 7 s. The function stage now runs the mutants of both
+levels to the end, which took 9 min 7 s of it.
+
+5 Not checked
 =============
 
 The stop of a search pass is bounded in the model, not followed cycle by

@@ -16,8 +16,8 @@ and placed four times in the top (`mte_top`).
 
 ## 1 Status
 
-**Release 1.6.1 brings the testbench up to release 1.6 and is signed off
-with nothing open.** Its RTL, layouts and masks are those of release 1.6
+**Release 1.6.1, commit f4eb3cc, brings the testbench up to release 1.6
+and is signed off with nothing open.** Its RTL, layouts and masks are those of release 1.6
 (commit 5e0e1e1), a base release for power at the 100 MHz grade in release
 1.5's outlines, and ID reads 0x4D544503 (revision 0x03). Clock gates at
 every SRAM port, on the hit merge's and the lane's idle registers and on
@@ -32,10 +32,12 @@ timers run at every clk_core edge in RTL and gate runs. `make signoff
 SIGNOFF_FLAGS=--record` gives SIGNOFF PASS at both levels with an empty
 `signoff/pending`, every figure equal to R26's, coverage, mutants, gate
 simulation and all 26 planted faults passing, and every own check passing
-with its bad inputs rejected (R28, commit 22608e4). The release table
-gives release 1.6.1's commit. The run of `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of that commit, the rebuilds and
-CI are added to R28 after it.
+with its bad inputs rejected (R28, commit 22608e4). On a clean clone of f4eb3cc
+without tags, `make signoff SIGNOFF_FLAGS=--release` gives SIGNOFF PASS at
+both levels, the own checks and `make handoff handoff-bad` pass, and the
+six final files equal release 1.6's manifest. `make rebuild` reproduced
+releases 1.6.1, 1.6, 1.5 and 1.4 byte for byte on a fresh clone without
+tags, and `.ci/run` passed 15 of 15 in 12 min 7 s (R28).
 
 The figures below come from R26 (sign-off with `--record` on release 1.6's
 layouts) and R28 (the same layouts with release 1.6.1's testbench) where the
@@ -78,7 +80,8 @@ marked "own" are measured by the project's own checks.
 | Planted faults | each caught | 26 of 26 (23 top, 3 lane) | R28 |
 | Gate simulation, every run on both netlists | pass | 24 of 24 at each level | R28 |
 | Latency timers on both netlists (own) | every run passes | 36 of 36, both timer faults caught | R28 |
-| Rebuild of a release | equal to the manifest | releases 1.6, 1.5 and 1.4 equal on a fresh clone without tags; 1.3 to 1.0 built | R27 |
+| Rebuild of a release | equal to the manifest | releases 1.6.1, 1.6, 1.5 and 1.4 equal on a fresh clone without tags | R28 |
+| Sign-off under the release bars, clean clone | SIGNOFF PASS | both levels, nothing open | R28 |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate, so every path that touches an SRAM, and the SRAMs' power, is an
