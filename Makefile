@@ -501,6 +501,7 @@ clean:
 include signoff.mk
 include grade.mk
 include power.mk
+include em.mk
 
 # --------------------------------------------------------------------------
 # Sign-off and hand-off

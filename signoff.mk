@@ -11,9 +11,9 @@ SRAM_MODEL = tb/models/$(SRAM).v
         checks-bad check-scan-bad check-x-bad check-flat-bad check-clocks-bad check-budgets-bad check-spares-bad
 
 checks:     check-scan check-x check-flat check-clocks check-ports check-budgets check-spares \
-            check-register-spares check-inputs check-timers
+            check-register-spares check-inputs check-timers check-em
 checks-bad: check-scan-bad check-x-bad check-flat-bad check-clocks-bad check-ports-bad check-budgets-bad \
-            check-spares-bad check-register-spares-bad check-inputs-bad check-timers-bad
+            check-spares-bad check-register-spares-bad check-inputs-bad check-timers-bad check-em-bad
 
 # $(call expect_failure,LOG,PATTERN): the run before it must have failed,
 # and its log must show why

@@ -21,17 +21,24 @@ WIRE_DC = {"met1": 2.8, "met2": 2.8, "met3": 6.8, "met4": 6.8, "met5": 10.17}
 WIRE_RMS = {"met1": 6.1, "met2": 6.1, "met3": 14.9, "met4": 14.9, "met5": 22.34}
 VIA_DC = {"mcon": 0.36, "via": 0.29, "via2": 0.48, "via3": 0.48, "via4": 2.49}
 
-# Held to the slow corner's 100 C by Black's equation, Ea = 0.9 eV, n = 2
+# Held to the slow corner's 100 C by Black's equation with Ea = 0.9 eV:
+# wires with n = 2, vias with n = 1, since voids at a via's bottom grow
 ACTIVATION_EV = 0.9
-CURRENT_EXPONENT = 2.0
 BOLTZMANN_EV = 8.617333e-5
-TEMPERATURE_FACTOR = math.exp(-(ACTIVATION_EV / (CURRENT_EXPONENT * BOLTZMANN_EV))
-                              * (1.0 / 363.15 - 1.0 / 373.15))
+
+
+def black_factor(exponent):
+    return math.exp(-(ACTIVATION_EV / (exponent * BOLTZMANN_EV)) * (1.0 / 363.15 - 1.0 / 373.15))
+
+
+TEMPERATURE_FACTOR = black_factor(2.0)
+VIA_TEMPERATURE_FACTOR = black_factor(1.0)
 
 SUPPLY = 1.95
 CLOCK_RATE = 2e8
 DATA_RATE = 1e8
 SHIFT_RATE = 2e7
+GLITCH_RATE = 2e8
 SRAM_POWER = 0.008
 SRAM_LOWEST_SUPPLY = 1.60
 
@@ -92,7 +99,7 @@ def wire_limit(layer, width, kind):
 def via_limit(cut_layer, cuts):
     if cut_layer not in VIA_DC:
         return None
-    return VIA_DC[cut_layer] * cuts * TEMPERATURE_FACTOR * 1e-3
+    return VIA_DC[cut_layer] * cuts * VIA_TEMPERATURE_FACTOR * 1e-3
 
 
 # --------------------------------------------------------------------------
@@ -107,10 +114,10 @@ class Worst:
         self.over = []
         self.counts = collections.Counter()
 
-    def add(self, klass, current, limit, net, layer, place, detail=""):
+    def add(self, klass, current, limit, net, layer, place, detail="", factor=TEMPERATURE_FACTOR):
         self.counts[klass] += 1
         share = current / limit
-        item = (share, current, limit, net, layer, place, detail)
+        item = (share, current, limit, net, layer, place, detail, share * factor)
         if klass not in self.worst or share > self.worst[klass][0]:
             self.worst[klass] = item
         if share > 1.0:
@@ -118,8 +125,8 @@ class Worst:
 
 
 def format_item(klass, item):
-    share, current, limit, net, layer, place, detail = item
-    return (f"{klass:12s} {share * 100:6.1f}% of the 100 C limit ({share * TEMPERATURE_FACTOR * 100:5.1f}% "
+    share, current, limit, net, layer, place, detail, kit = item
+    return (f"{klass:12s} {share * 100:6.1f}% of the 100 C limit ({kit * 100:5.1f}% "
             f"of the kit's), {current * 1e3:.4f} mA against {limit * 1e3:.4f} mA, net {net}, {layer} at "
             f"({place[0]:.2f}, {place[1]:.2f}) um{', ' + detail if detail else ''}")
 
@@ -296,12 +303,12 @@ def def_routes(path, tech, vias, rules, units):
                     paths[-1].append(word)
             for route in paths:
                 if route:
-                    read_route(name, route, net, tech, vias, widths, units, path)
+                    read_route(name, route, net, tech, vias, widths, rules, units, path)
         nets[name] = net
     return nets
 
 
-def read_route(name, route, net, tech, vias, widths, units, path):
+def read_route(name, route, net, tech, vias, widths, rules, units, path):
     layer = route[0]
     if layer not in tech["layers"]:
         fail(f"{path}: net {name} routes on unknown layer {layer}")
@@ -310,8 +317,16 @@ def read_route(name, route, net, tech, vias, widths, units, path):
     virtual = False
     while index < len(route):
         word = route[index]
-        if word in ("TAPER", "SHAPE", "STYLE", "MASK", "TAPERRULE"):
-            index += 1 if word == "TAPER" else 2
+        if word == "TAPER":
+            widths = {}
+            index += 1
+        elif word == "TAPERRULE":
+            widths = {} if route[index + 1] == "DEFAULT" else rules.get(route[index + 1])
+            if widths is None:
+                fail(f"{path}: net {name} tapers to rule {route[index + 1]}, which the DEF lacks")
+            index += 2
+        elif word in ("SHAPE", "STYLE", "MASK"):
+            index += 2
         elif word == "(":
             close = route.index(")", index)
             values = route[index + 1:close]
@@ -358,8 +373,11 @@ def read_route(name, route, net, tech, vias, widths, units, path):
 # --------------------------------------------------------------------------
 
 def read_spef(path):
-    names, totals = {}, {}
+    """Each net's capacitance (pF), with its coupling counted twice."""
+    names, totals, coupling = {}, {}, collections.Counter()
     scale = None
+    net = None
+    section = None
     with open(path) as spef:
         in_map = False
         for number, line in enumerate(spef, 1):
@@ -368,11 +386,6 @@ def read_spef(path):
                 scale = float(words[1]) * {"PF": 1.0, "FF": 1e-3}[words[2].upper()]
             elif line.startswith("*NAME_MAP"):
                 in_map = True
-            elif in_map and line.startswith("*") and not line.startswith("*D_NET") and \
-                    not line.startswith("*PORTS") and not line.startswith("*POWER") and not line.startswith("*GROUND"):
-                words = line.split(None, 1)
-                if len(words) == 2:
-                    names[words[0]] = plain(words[1].strip())
             elif line.startswith("*D_NET"):
                 in_map = False
                 words = line.split()
@@ -383,9 +396,26 @@ def read_spef(path):
                     totals[net] = float(words[2])
                 except ValueError:
                     fail(f"{path}:{number}: can't read '{line.strip()}'")
+            elif in_map and line.startswith("*") and not line.startswith(("*PORTS", "*POWER", "*GROUND")):
+                words = line.split(None, 1)
+                if len(words) == 2:
+                    names[words[0]] = plain(words[1].strip())
+            elif net is not None and line.startswith("*"):
+                section = line.split()[0]
+                if section == "*END":
+                    net = None
+            elif net is not None and section == "*CAP":
+                words = line.split()
+                if len(words) == 4:
+                    try:
+                        coupling[net] += float(words[3])
+                    except ValueError:
+                        fail(f"{path}:{number}: can't read '{line.strip()}'")
+                elif len(words) != 3:
+                    fail(f"{path}:{number}: can't read '{line.strip()}'")
     if scale is None:
         fail(f"{path}: no *C_UNIT")
-    return {net: value * scale for net, value in totals.items()}
+    return {net: (value + coupling[net]) * scale for net, value in totals.items()}
 
 
 def read_activity(path):
@@ -504,6 +534,16 @@ def judge_nets(args):
                 if pin["master"] == args.partition and pin["slew"]:
                     port = pin["name"].split("/", 1)[1]
                     port_slews[port] = min(port_slews.get(port, pin["slew"]), pin["slew"])
+    port_loads = {}
+    if args.port_loads:
+        top_dump, top_spef = args.port_loads
+        top_capacitance = read_spef(top_spef)
+        for name, net in read_net_dump(top_dump).items():
+            for pin in net["pins"]:
+                if pin["role"] == "driver" and pin["master"] == args.partition:
+                    port = pin["name"].split("/", 1)[1]
+                    load = top_capacitance.get(name, 0.0) + sum(other["capacitance"] for other in net["pins"])
+                    port_loads[port] = max(port_loads.get(port, 0.0), load)
     clock_rate = CLOCK_RATE * args.clock_rate_scale
 
     worst = Worst()
@@ -540,6 +580,7 @@ def judge_nets(args):
         slew = driver["slew"] or None
         if driver["master"] == "port" and driver["name"] in port_slews:
             slew = min(slew, port_slews[driver["name"]]) if slew else port_slews[driver["name"]]
+        data = False
         if driver["master"].startswith("sky130_fd_sc_hd__conb"):
             rate, slew = 0.0, None
             notes["tie nets, no switching"] += 1
@@ -550,6 +591,7 @@ def judge_nets(args):
             key = driver["name"].rsplit("/", 1)
             key = ".".join(key) if len(key) == 2 else key[0]
             rate = max(DATA_RATE, activity.get(key, 0.0))
+            data = True
             notes["data nets"] += 1
         else:
             slew = shift_pins.get(driver["name"], {}).get("slew") or None
@@ -559,6 +601,7 @@ def judge_nets(args):
             notes["nets held constant in func, at the shift rate"] += 1
         if rate and not slew:
             fail(f"net {name}: no slew at its driver {driver['name']}")
+        via_rate = max(rate, GLITCH_RATE) if data else rate
 
         edges = split_edges(route["edges"])
         nodes = {node for edge in edges for node in (edge[2], edge[3])}
@@ -568,11 +611,14 @@ def judge_nets(args):
         root = None
         far = False
         for pin in info["pins"]:
+            if pin["master"] == "port" and pin["role"] == "load" and pin["name"] in port_loads:
+                pin = dict(pin, capacitance=max(pin["capacitance"], port_loads[pin["name"]]))
+                notes["output ports loaded as in the top"] += 1
             node, distance = attach(pin, nodes, tech["routing"])
             if distance > 0:
                 notes["pins joined to the nearest route point"] += 1
                 far = far or distance > args.join_distance * units
-            if pin is driver:
+            if pin["name"] == driver["name"] and pin["role"] == driver["role"]:
                 root = node
             pin_capacitance[node] += pin["capacitance"] * 1e-12
         total = wire_capacitance + sum(pin_capacitance.values())
@@ -625,8 +671,9 @@ def judge_nets(args):
                 limit = via_limit(layer, value)
                 if limit is None:
                     fail(f"net {name}: via on {layer} has no limit")
-                current = q * rate
-                worst.add(klass_via, current, limit, name, f"{layer} x{value}", place, "average")
+                current = q * via_rate
+                worst.add(klass_via, current, limit, name, f"{layer} x{value}", place, "average",
+                          VIA_TEMPERATURE_FACTOR)
 
     return worst, notes
 
@@ -760,6 +807,16 @@ def judge_grid(args):
     for case in args.cases:
         expected[case] = read_power(os.path.join(args.run, f"power_{case}.tsv")) / volts
     maxima = read_solve_log(args.log, args.cases, args.level)
+    feed_cuts = {}
+    cut_file = os.path.join(args.feeds, "cuts.tsv")
+    if os.path.exists(cut_file):
+        with open(cut_file) as table:
+            for number, line in enumerate(table, 1):
+                try:
+                    net, x, y, cut_layer, count = line.split()
+                    feed_cuts[(net, float(x), float(y))] = (cut_layer, int(count))
+                except ValueError:
+                    fail(f"{cut_file}:{number}: can't read '{line.strip()}'")
     feeds = {}
     for net in ("vccd1", "vssd1"):
         shapes = read_shapes(os.path.join(args.run, f"shapes_{net}.tsv"))
@@ -803,8 +860,13 @@ def judge_grid(args):
                             continue
                         fail(f"{path}: via {layer0}-{layer1} at ({x0}, {y0}) has no cut in the layout")
                     worst.add("grid via", current, via_limit(cut_layer, cuts), net, f"{cut_layer} x{cuts}",
-                              (x0, y0), case)
+                              (x0, y0), case, VIA_TEMPERATURE_FACTOR)
             feeds[(case, net)] = feed_currents(rows, sources[net], path)
+            for (x, y), current in feeds[(case, net)].items():
+                if (net, x, y) in feed_cuts:
+                    cut_layer, count = feed_cuts[(net, x, y)]
+                    worst.add("grid via", current, via_limit(cut_layer, count), net, f"{cut_layer} x{count}",
+                              (x, y), f"{case}, the top's via on this feed point", VIA_TEMPERATURE_FACTOR)
             drawn = sum(feeds[(case, net)].values())
             if abs(drawn - expected[case]) > args.feed_tolerance * expected[case]:
                 fail(f"{path}: the feeds give {drawn * 1e3:.3f} mA, the level draws {expected[case] * 1e3:.3f} mA")
@@ -880,6 +942,7 @@ def write_feeds(args):
             name, master, orient, x, y, width, height = line.rstrip("\n").split("\t")
             macros[name] = (master, orient, float(x), float(y), float(width), float(height))
     placements = collections.defaultdict(dict)
+    cuts = {}
     for net in ("vccd1", "vssd1"):
         shapes = read_shapes(os.path.join(args.shapes, f"shapes_{net}.tsv"))
         pins = [shape for shape in shapes if shape["kind"] == "pin" and macros[shape["owner"]][0] == args.partition]
@@ -893,6 +956,8 @@ def write_feeds(args):
                 if px0 <= x <= px1 and py0 <= y <= py1:
                     local = to_local(macros[pin["owner"]], x, y)
                     placements[pin["owner"]].setdefault(net, set()).add(local)
+                    key = (net, local)
+                    cuts[key] = min(cuts.get(key, shape["cuts"]), shape["cuts"])
                     break
     instances = sorted(name for name, macro in macros.items() if macro[0] == args.partition)
     if not instances or any(set(placements[name]) != {"vccd1", "vssd1"} for name in instances):
@@ -914,6 +979,10 @@ def write_feeds(args):
                 with open(os.path.join(folder, f"{net}.vsrc"), "w") as vsrc:
                     for x, y in key[net]:
                         vsrc.write(f"{x:.2f}, {y:.2f}, {args.size:.2f}, {volts}\n")
+            with open(os.path.join(folder, "cuts.tsv"), "w") as table:
+                for net in ("vccd1", "vssd1"):
+                    for x, y in key[net]:
+                        table.write(f"{net}\t{x:.2f}\t{y:.2f}\tvia4\t{cuts[(net, (x, y))]}\n")
             listing.write(f"lane{number}\t{' '.join(names)}\t{len(key['vccd1'])}\t{len(key['vssd1'])}\n")
     print(f"em feeds: top {args.config}, {args.partition} {len(sets)} distinct set(s) over {len(instances)} placements")
 
@@ -942,7 +1011,7 @@ def macro_power(args):
             if master == args.partition:
                 entries.append(f"{name} {lane:.6e}")
             else:
-                entries.append(f"{name} {SRAM_POWER * SUPPLY / SRAM_LOWEST_SUPPLY:.6e}")
+                entries.append(f"{name} {SRAM_POWER * args.volts / SRAM_LOWEST_SUPPLY:.6e}")
     print(" ".join(entries))
 
 
@@ -982,7 +1051,7 @@ def write_report(path, title, worst, notes, extra=None):
     with open(path, "w") as report:
         report.write("\n".join(lines) + "\n")
     with open(path + ".json", "w") as table:
-        json.dump({"worst": {klass: list(item[:5]) + [list(item[5]), item[6]] for klass, item in worst.worst.items()},
+        json.dump({"worst": {klass: list(item[:5]) + [list(item[5])] + list(item[6:]) for klass, item in worst.worst.items()},
                    "counts": dict(worst.counts), "over": len(worst.over)}, table)
     print("\n".join(line for line in lines if line.startswith("worst") or line.startswith("over")))
     return len(worst.over)
@@ -991,17 +1060,20 @@ def write_report(path, title, worst, notes, extra=None):
 def summary(args):
     rows = []
     over = 0
+    overs = collections.Counter()
     for item in args.reports:
         level, path = item.split("=")
         if not os.path.exists(path + ".json"):
             fail(f"{path}.json: no report")
         data = json.load(open(path + ".json"))
         over += data["over"]
+        overs[level] += data["over"]
         for klass, entry in data["worst"].items():
             rows.append((level, klass, entry))
     lines = [
         "# Generated by scripts/em/em_check.py summary (make check-em); do not edit by hand.",
-        f"# Worst share of each class's limit at 100 C (kit's Tj = 90 C figures x {TEMPERATURE_FACTOR:.3f}).",
+        f"# Worst share of each class's limit at 100 C: the kit's Tj = 90 C figures x {TEMPERATURE_FACTOR:.3f} for wires,",
+        f"# x {VIA_TEMPERATURE_FACTOR:.3f} for vias; 'kit' is the share of the kit's own figure.",
         f"# {'level':9s} {'class':12s} {'share':>7s} {'kit':>7s} {'current mA':>11s} {'limit mA':>9s}  net, layer, place (um)",
     ]
     missing = []
@@ -1011,15 +1083,16 @@ def summary(args):
             if not match:
                 missing.append(f"{level} {klass}")
                 continue
-            share, current, limit, net, layer, place, detail = match[0][2]
-            lines.append(f"{level:11s} {klass:12s} {share * 100:6.1f}% {share * TEMPERATURE_FACTOR * 100:6.1f}% "
+            share, current, limit, net, layer, place, detail, kit = match[0][2]
+            lines.append(f"{level:11s} {klass:12s} {share * 100:6.1f}% {kit * 100:6.1f}% "
                          f"{current * 1e3:11.4f} {limit * 1e3:9.4f}  {net}, {layer}, ({place[0]:.2f}, {place[1]:.2f})"
                          f"{', ' + detail if detail else ''}")
     if missing:
         fail("no figure for " + ", ".join(missing))
+    lines.append("# segments and vias over their limits: " + ", ".join(f"{level} {count}" for level, count in sorted(overs.items())))
     with open(args.out, "w") as table:
         table.write("\n".join(lines) + "\n")
-    print("\n".join(lines[3:]))
+    print("\n".join(lines[4:]))
     if over:
         fail(f"{over} segments or vias over their limits")
 
@@ -1045,6 +1118,7 @@ def main():
     command = commands.add_parser("macro-power")
     command.add_argument("--macros", required=True)
     command.add_argument("--lane-power", required=True)
+    command.add_argument("--volts", type=float, default=SUPPLY)
     command.add_argument("--partition", default="mte_lane")
 
     command = commands.add_parser("corners")
@@ -1070,6 +1144,7 @@ def main():
     command.add_argument("--func", required=True)
     command.add_argument("--shift", required=True)
     command.add_argument("--port-slews", nargs="*")
+    command.add_argument("--port-loads", nargs=2, metavar=("TOP_QUERY", "TOP_SPEF"))
     command.add_argument("--partition", default="mte_lane")
     command.add_argument("--clock-rate-scale", type=float, default=1.0)
     command.add_argument("--join-distance", type=float, default=1.0)
@@ -1080,6 +1155,10 @@ def main():
     command.add_argument("reports", nargs="+")
 
     args = parser.parse_args()
+    for stale in (getattr(args, "report", None), getattr(args, "out", None) if args.command == "summary" else None):
+        for path in (stale, f"{stale}.json") if stale else ():
+            if os.path.exists(path):
+                os.remove(path)
     try:
         if args.command == "kit":
             print(f"em kit: {compare_kit(args.lef)} figures equal to {args.lef}")

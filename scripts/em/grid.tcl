@@ -164,7 +164,8 @@ if {$case eq "workload"} {
 # --------------------------------------------------------------------------
 
 set powers [dict create]
-foreach {name watts} $::env(EM_MACRO_POWER) {
+set macro_power [expr {[info exists ::env(EM_MACRO_POWER)] ? $::env(EM_MACRO_POWER) : ""}]
+foreach {name watts} $macro_power {
     dict set powers $name $watts
 }
 

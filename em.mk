@@ -1,0 +1,145 @@
+# ==========================================================================
+# em.mk : electromigration check of both levels
+# ==========================================================================
+
+.PHONY: check-em check-em-grid check-em-nets check-em-bad check-em-cases
+
+EM_OUT      = build/checks/em
+EM_JUDGE    = python3 scripts/em/em_check.py
+EM_TIMEOUT  = timeout 1800
+EM_TABLE    = runs/em_margins.txt
+
+# The kit's own technology LEF holds the figures that the judge types in
+EM_KIT_LEF  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+# Supply of each corner; the fast corner is solved
+EM_VOLTS_ss_100C_1v60 = 1.60
+EM_VOLTS_tt_025C_1v80 = 1.80
+EM_VOLTS_ff_n40C_1v95 = 1.95
+EM_CORNER             = ff_n40C_1v95
+
+# Signal charge comes from the maximum-capacitance extraction
+EM_CAPACITANCE_CORNER = ss_100C_1v60
+EM_SHIFT_PERIOD       = 50
+
+EM_DEF_mte_lane      = build/mte_lane/final.def
+EM_DEF_mte_top       = build/mte_top/final.def
+EM_MACRO_LEFS_mte_lane =
+EM_MACRO_LEFS_mte_top  = $(SRAM_ANTENNA_LEF) $(LANE_LEF)
+EM_LIBS_mte_lane     = $(call CORNER_LIB,$(1))
+EM_LIBS_mte_top      = $(call CORNER_LIB,$(1)) build/mte_lane/views/mte_lane_$(1).lib $(SRAM_LIB)
+
+# $(call em_env,LEVEL,CORNER,FOLDER): the settings of one tool session
+em_env = EM_OUT=$(3) EM_VOLTS=$(EM_VOLTS_$(2)) EM_DEF=$(EM_DEF_$(1)) \
+         EM_MACRO_LEFS="$(EM_MACRO_LEFS_$(1))" EM_LIBS="$(call EM_LIBS_$(1),$(2))" \
+         EM_SPEF=build/signoff/$(1)/parasitics/$(2).spef \
+         EM_ACTIVITY=build/signoff/$(1)/activity/activity.tcl EM_SHIFT_PERIOD=$(EM_SHIFT_PERIOD)
+
+# $(call em_sdc,LEVEL,MODE)
+em_sdc = constraints/$(1).$(2).sdc constraints/$(1).common.sdc
+
+EM_INPUTS = $(EM_DEF_mte_lane) $(EM_DEF_mte_top) $(LANE_LEF) \
+            $(foreach level,mte_lane mte_top,build/signoff/$(level)/activity/activity.tcl \
+                $(foreach corner,$(CORNERS),build/signoff/$(level)/parasitics/$(corner).spef))
+
+# Every part runs, and the summary writes the table of worst margins before
+# the verdict
+check-em: $(EM_INPUTS)
+	@status=0; \
+	$(MAKE) --no-print-directory $(EM_KEEP) check-em-grid || status=1; \
+	$(MAKE) --no-print-directory $(EM_KEEP) check-em-nets || status=1; \
+	$(EM_JUDGE) summary --out $(EM_TABLE) \
+	    mte_lane=$(EM_OUT)/mte_lane/grid.rpt mte_lane=$(EM_OUT)/mte_lane/nets.rpt \
+	    mte_top=$(EM_OUT)/mte_top/grid.rpt mte_top=$(EM_OUT)/mte_top/nets.rpt || status=1; \
+	exit $$status
+
+# Sub-makes take the layouts and sign-off results as they are
+EM_KEEP = $(foreach file,$(EM_INPUTS),-o $(file))
+
+# --------------------------------------------------------------------------
+# Grid
+# --------------------------------------------------------------------------
+
+# The top's layout gives the lanes' feed points, and the lane's current at
+# each corner and activity gives the top's load in each lane
+check-em-grid: $(EM_INPUTS)
+	@rm -rf $(EM_OUT)/mte_lane $(EM_OUT)/mte_top $(EM_OUT)/feeds
+	@mkdir -p $(EM_OUT)/mte_lane $(EM_OUT)/mte_top
+	$(EM_JUDGE) kit $(EM_KIT_LEF)
+	$(call em_env,mte_top,$(EM_CORNER),$(EM_OUT)/mte_top) EM_STEP=shapes \
+	    $(EM_TIMEOUT) $(LAYOUT) scripts/em/grid.tcl > $(EM_OUT)/mte_top/shapes.log 2>&1 || \
+	    { tail -20 $(EM_OUT)/mte_top/shapes.log; exit 1; }
+	$(EM_JUDGE) feeds --config signoff/mte_top.toml --shapes $(EM_OUT)/mte_top --out $(EM_OUT)/feeds
+	$(foreach corner,$(CORNERS), \
+	    $(call em_env,mte_lane,$(corner),$(EM_OUT)/mte_lane/$(corner)) EM_STEP=power EM_CASE=workload \
+	        EM_SDC="$(call em_sdc,mte_lane,func)" $(EM_TIMEOUT) $(LAYOUT) scripts/em/grid.tcl \
+	        > $(EM_OUT)/mte_lane/power_$(corner).log 2>&1 || { tail -20 $(EM_OUT)/mte_lane/power_$(corner).log; exit 1; };)
+	$(EM_JUDGE) corners --expect $(EM_CORNER) \
+	    $(foreach corner,$(CORNERS),$(corner):$(EM_VOLTS_$(corner)):$(EM_OUT)/mte_lane/$(corner)/power_workload.tsv)
+	@status=0; \
+	while IFS="	" read set instances vccd1 vssd1; do \
+	    folder=$(EM_OUT)/mte_lane/$$set; \
+	    echo "em grid mte_lane: feed set $$set of $$instances, $$vccd1 vccd1 and $$vssd1 vssd1 points"; \
+	    $(call em_env,mte_lane,$(EM_CORNER),$$folder) EM_STEP=shapes $(EM_TIMEOUT) $(LAYOUT) scripts/em/grid.tcl \
+	        > $$folder.shapes.log 2>&1 || { tail -20 $$folder.shapes.log; exit 1; }; \
+	    rm -f $$folder/solve.log; \
+	    for case in workload shift; do \
+	        mode=func; [ $$case = shift ] && mode=shift; \
+	        $(call em_env,mte_lane,$(EM_CORNER),$$folder) EM_STEP=solve EM_CASE=$$case \
+	            EM_SDC="constraints/mte_lane.$$mode.sdc constraints/mte_lane.common.sdc" \
+	            EM_FEEDS=$(EM_OUT)/feeds/$$set $(EM_TIMEOUT) $(LAYOUT) scripts/em/grid.tcl >> $$folder/solve.log 2>&1 || \
+	            { tail -20 $$folder/solve.log; exit 1; }; \
+	    done; \
+	    $(EM_JUDGE) grid --level mte_lane --run $$folder --log $$folder/solve.log --feeds $(EM_OUT)/feeds/$$set \
+	        --report $$folder/grid.rpt || status=1; \
+	done < $(EM_OUT)/feeds/lane_sets.txt; \
+	exit $$status
+	cp $(EM_OUT)/mte_lane/lane1/grid.rpt $(EM_OUT)/mte_lane/grid.rpt
+	cp $(EM_OUT)/mte_lane/lane1/grid.rpt.json $(EM_OUT)/mte_lane/grid.rpt.json
+	@test $$(wc -l < $(EM_OUT)/feeds/lane_sets.txt) -eq 1 || \
+	    { echo "$(EM_OUT)/feeds/lane_sets.txt: the placements feed the lane differently; each set has its report"; exit 1; }
+	$(foreach corner,$(CORNERS), \
+	    $(call em_env,mte_top,$(corner),$(EM_OUT)/mte_top/$(corner)) EM_STEP=power EM_CASE=workload \
+	        EM_SDC="$(call em_sdc,mte_top,func)" \
+	        EM_MACRO_POWER="$$($(EM_JUDGE) macro-power --macros $(EM_OUT)/mte_top/macros.tsv \
+	            --lane-power $(EM_OUT)/mte_lane/$(corner)/power_workload.tsv --volts $(EM_VOLTS_$(corner)))" \
+	        $(EM_TIMEOUT) $(LAYOUT) scripts/em/grid.tcl \
+	        > $(EM_OUT)/mte_top/power_$(corner).log 2>&1 || { tail -20 $(EM_OUT)/mte_top/power_$(corner).log; exit 1; };)
+	$(EM_JUDGE) corners --expect $(EM_CORNER) \
+	    $(foreach corner,$(CORNERS),$(corner):$(EM_VOLTS_$(corner)):$(EM_OUT)/mte_top/$(corner)/power_workload.tsv)
+	@rm -f $(EM_OUT)/mte_top/solve.log
+	$(foreach case,workload shift, \
+	    $(call em_env,mte_top,$(EM_CORNER),$(EM_OUT)/mte_top) EM_STEP=solve EM_CASE=$(case) \
+	        EM_SDC="$(call em_sdc,mte_top,$(if $(filter shift,$(case)),shift,func))" EM_FEEDS=$(EM_OUT)/feeds/top \
+	        EM_MACRO_POWER="$$($(EM_JUDGE) macro-power --macros $(EM_OUT)/mte_top/macros.tsv \
+	            --lane-power $(EM_OUT)/mte_lane/lane1/power_$(case).tsv)" \
+	        $(EM_TIMEOUT) $(LAYOUT) scripts/em/grid.tcl >> $(EM_OUT)/mte_top/solve.log 2>&1 || \
+	        { tail -20 $(EM_OUT)/mte_top/solve.log; exit 1; };)
+	$(EM_JUDGE) grid --level mte_top --run $(EM_OUT)/mte_top --log $(EM_OUT)/mte_top/solve.log \
+	    --feeds $(EM_OUT)/feeds/top --report $(EM_OUT)/mte_top/grid.rpt
+
+# --------------------------------------------------------------------------
+# Signal nets
+# --------------------------------------------------------------------------
+
+# Mode shift is timed with scan_en and scan_mode free, for the slews of the
+# trees that both modes hold at one level
+EM_FREE_PORTS = scan_en scan_mode
+
+check-em-nets: $(EM_INPUTS)
+	@mkdir -p $(EM_OUT)/mte_lane $(EM_OUT)/mte_top
+	$(foreach level,mte_lane mte_top,$(foreach mode,func shift, \
+	    $(call em_env,$(level),$(EM_CORNER),$(EM_OUT)/$(level)) EM_MODE=$(mode) \
+	        EM_FREE_PORTS="$(if $(filter shift,$(mode)),$(EM_FREE_PORTS))" EM_SDC="$(call em_sdc,$(level),$(mode))" \
+	        $(EM_TIMEOUT) $(LAYOUT) scripts/em/nets.tcl > $(EM_OUT)/$(level)/nets_$(mode).log 2>&1 || \
+	        { tail -20 $(EM_OUT)/$(level)/nets_$(mode).log; exit 1; };))
+	@status=0; \
+	$(foreach level,mte_lane mte_top, \
+	    $(EM_JUDGE) nets --level $(level) --tech-lef $(TECH_LEF) --def $(EM_DEF_$(level)) \
+	        --spef build/signoff/$(level)/parasitics/$(EM_CAPACITANCE_CORNER).spef \
+	        --activity build/signoff/$(level)/activity/activity.tcl \
+	        --func $(EM_OUT)/$(level)/nets_func.tsv --shift $(EM_OUT)/$(level)/nets_shift.tsv \
+	        $(if $(filter mte_lane,$(level)),--port-slews $(EM_OUT)/mte_top/nets_func.tsv \
+	            --port-loads $(EM_OUT)/mte_top/nets_func.tsv build/signoff/mte_top/parasitics/$(EM_CAPACITANCE_CORNER).spef) \
+	        --report $(EM_OUT)/$(level)/nets.rpt $(EM_NETS_FLAGS) || status=1;) \
+	exit $$status
