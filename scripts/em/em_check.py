@@ -332,8 +332,11 @@ def read_route(name, route, net, tech, vias, widths, rules, units, path):
             values = route[index + 1:close]
             if len(values) < 2:
                 fail(f"{path}: net {name} has a point that can't be read")
-            x = last[0] if values[0] == "*" else int(values[0])
-            y = last[1] if values[1] == "*" else int(values[1])
+            try:
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+            except (TypeError, ValueError):
+                fail(f"{path}: net {name} has a point that can't be read")
             point = (x, y)
             if last is not None and not virtual and point != last:
                 if last[0] != x and last[1] != y:
@@ -767,8 +770,11 @@ def read_em_file(path):
             try:
                 if len(fields) != 7:
                     raise ValueError
-                rows.append((fields[0], float(fields[1]), float(fields[2]), fields[3], float(fields[4]),
-                             float(fields[5]), float(fields[6])))
+                row = (fields[0], float(fields[1]), float(fields[2]), fields[3], float(fields[4]),
+                       float(fields[5]), float(fields[6]))
+                if not all(math.isfinite(value) for value in row[1:3] + row[4:]) or row[6] < 0:
+                    raise ValueError
+                rows.append(row)
             except ValueError:
                 fail(f"{path}:{number}: can't read '{line.strip()[:80]}'")
     if not rows:
@@ -779,22 +785,25 @@ def read_em_file(path):
 def read_solve_log(path, cases, level):
     """Each solve's EM section: its largest current, by case and net."""
     text = open(path).read()
-    found = {}
-    for case in cases:
-        for net in ("vccd1", "vssd1"):
-            pattern = (r"#+ EM analysis #+\s*\nNet\s*:\s*" + net +
-                       r"\s*\n.*?Maximum current\s*:\s*(\S+) A")
-            sections = re.findall(pattern, text, re.S)
-            found[(case, net)] = sections
-    if f"em grid solve: {level}" not in text:
-        fail(f"{path}: the solve did not finish")
+    if text.count(f"em grid solve: {level}") != len(cases):
+        fail(f"{path}: not every solve finished")
+    found = collections.defaultdict(list)
+    for section in re.split(r"#+ EM analysis #+", text)[1:]:
+        body = section.split("######")[0]
+        net = re.search(r"^Net\s*:\s*(\S+)\s*$", body, re.M)
+        largest = re.search(r"^Maximum current\s*:\s*(\S+) A\s*$", body, re.M)
+        if not net or not largest:
+            fail(f"{path}: an EM section can't be read")
+        try:
+            found[net.group(1)].append(float(largest.group(1)))
+        except ValueError:
+            fail(f"{path}: an EM section can't be read")
     result = {}
-    for case_index, case in enumerate(cases):
-        for net in ("vccd1", "vssd1"):
-            sections = found[(case, net)]
-            if len(sections) != len(cases):
-                fail(f"{path}: {len(sections)} EM sections for {net}, expected {len(cases)}")
-            result[(case, net)] = float(sections[case_index])
+    for net in ("vccd1", "vssd1"):
+        if len(found[net]) != len(cases):
+            fail(f"{path}: {len(found[net])} EM sections for {net}, expected {len(cases)}")
+        for index, case in enumerate(cases):
+            result[(case, net)] = found[net][index]
     return result
 
 
@@ -827,6 +836,11 @@ def judge_grid(args):
             largest = max(row[6] for row in rows)
             if abs(largest - maxima[(case, net)]) > 0.02 * maxima[(case, net)]:
                 fail(f"{path}: largest current {largest:.3e} A differs from the solver's report")
+            feeds[(case, net)] = feed_currents(rows, sources[net], path)
+            drawn = sum(feeds[(case, net)].values())
+            if abs(drawn - expected[case]) > args.feed_tolerance * expected[case]:
+                fail(f"{path}: the feeds give {drawn * 1e3:.3f} mA, the level draws {expected[case] * 1e3:.3f} mA")
+            notes[f"{case} {net} feeds, mA"] = round(drawn * 1e3, 3)
             rows = [(l0, x0, y0, l1, x1, y1, current * args.current_scale) for l0, x0, y0, l1, x1, y1, current in rows]
             for layer0, x0, y0, layer1, x1, y1, current in rows:
                 if layer0 == layer1:
@@ -861,16 +875,12 @@ def judge_grid(args):
                         fail(f"{path}: via {layer0}-{layer1} at ({x0}, {y0}) has no cut in the layout")
                     worst.add("grid via", current, via_limit(cut_layer, cuts), net, f"{cut_layer} x{cuts}",
                               (x0, y0), case, VIA_TEMPERATURE_FACTOR)
-            feeds[(case, net)] = feed_currents(rows, sources[net], path)
             for (x, y), current in feeds[(case, net)].items():
+                current *= args.current_scale
                 if (net, x, y) in feed_cuts:
                     cut_layer, count = feed_cuts[(net, x, y)]
                     worst.add("grid via", current, via_limit(cut_layer, count), net, f"{cut_layer} x{count}",
                               (x, y), f"{case}, the top's via on this feed point", VIA_TEMPERATURE_FACTOR)
-            drawn = sum(feeds[(case, net)].values())
-            if abs(drawn - expected[case]) > args.feed_tolerance * expected[case]:
-                fail(f"{path}: the feeds give {drawn * 1e3:.3f} mA, the level draws {expected[case] * 1e3:.3f} mA")
-            notes[f"{case} {net} feeds, mA"] = round(drawn * 1e3, 3)
     return worst, notes, feeds
 
 
