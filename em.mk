@@ -6,7 +6,7 @@
 
 EM_OUT      = build/checks/em
 EM_JUDGE    = python3 scripts/em/em_check.py
-EM_TIMEOUT  = timeout 1800
+EM_TIMEOUT  = scripts/em/in_time.sh 1800
 EM_TABLE    = runs/em_margins.txt
 
 # The kit's own technology LEF holds the figures that the judge types in
@@ -68,7 +68,7 @@ check-em-grid: $(EM_INPUTS)
 	$(EM_JUDGE) kit $(EM_KIT_LEF)
 	$(call em_env,mte_top,$(EM_CORNER),$(EM_OUT)/mte_top) EM_STEP=shapes \
 	    $(EM_TIMEOUT) $(LAYOUT) scripts/em/grid.tcl > $(EM_OUT)/mte_top/shapes.log 2>&1 || \
-	    { code=$$?; tail -20 $(EM_OUT)/mte_top/shapes.log; [ $$code -ne 124 ] || echo "em grid: the tool timed out"; exit 1; }
+	    { tail -20 $(EM_OUT)/mte_top/shapes.log; exit 1; }
 	$(EM_JUDGE) feeds --config signoff/mte_top.toml --shapes $(EM_OUT)/mte_top --out $(EM_OUT)/feeds
 	$(foreach corner,$(CORNERS), \
 	    $(call em_env,mte_lane,$(corner),$(EM_OUT)/mte_lane/$(corner)) EM_STEP=power EM_CASE=workload \
@@ -258,6 +258,6 @@ check-em-bad-line: $(EM_INPUTS)
 # A solve that runs out of time fails the check
 check-em-bad-timeout: $(EM_INPUTS)
 	@rm -rf $(EM_BAD)/timeout; mkdir -p $(EM_BAD)/timeout
-	! $(MAKE) --no-print-directory $(EM_KEEP) EM_OUT=$(EM_BAD)/timeout EM_TIMEOUT="timeout 1" \
+	! $(MAKE) --no-print-directory $(EM_KEEP) EM_OUT=$(EM_BAD)/timeout EM_TIMEOUT="scripts/em/in_time.sh 1" \
 	    check-em-grid > $(EM_BAD)/timeout/make.log 2>&1
-	$(call em_expect_failure,$(EM_BAD)/timeout/make.log,^em grid: the tool timed out)
+	$(call em_expect_failure,$(EM_BAD)/timeout/make.log,^em: .* timed out after 1 s)
