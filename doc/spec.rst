@@ -1569,12 +1569,14 @@ Release 1.7 adds an electromigration (EM) analysis of both levels, for the
 power grid and for every routed signal net, as an own check of
 ``make signoff`` (``make check-em``), and hands its figures to the chip. A
 segment or via over its limit is fixed where it arises, in the flow's
-scripts, and laid out again. If nothing is over a limit, release 1.7 is the
-analysis on release 1.6's masks and keeps the revision, so ID reads
-0x4D544503 (section 18). A fix that changes a mask makes release 1.7 a new
-release under section 15.6: the revision steps to 0x04, the testbench's ID
-constant is typed anew from this section, and the planted fault of the old
-revision must fail the registers run.
+scripts, and laid out again. If nothing were over a limit, release 1.7
+would be the analysis on release 1.6's masks and keep the revision. A fix
+that changes a mask makes release 1.7 a new release under section 15.6: the
+revision steps to 0x04, ID reads 0x4D544504 and the testbench's ID constant
+is typed anew from this section, and the planted fault of the old revision
+(0x03) must fail the registers run. The first run of the check on release
+1.6's layouts finds segments over their limits at both levels (section
+19.7), so release 1.7 changes masks.
 
 19.1 Limits
 -----------
@@ -1582,8 +1584,8 @@ revision must fail the registers run.
 The limits are those of the kit's technology LEF for sky130_fd_sc_hd,
 nominal file (sky130A, *sky130_fd_sc_hd technology LEF, nominal*), given
 there for a junction temperature of 90 C. The check types them in, as in
-the following table, and compares them with that file wherever the kit is
-installed; a figure that differs, or a layer without one, fails the check.
+the following table, and compares them with that file; a figure that
+differs, a layer without one, or a file that can't be read fails the check.
 
 =========  =======================  =======================  ==================
 Layer      DC average (mA/um)       AC RMS (mA/um)           Via, DC average
@@ -1600,24 +1602,25 @@ via3       --                       --                       0.48 mA a cut
 via4       --                       --                       2.49 mA a cut
 =========  =======================  =======================  ==================
 
-The block's slow corner is 100 C, so the block may run 10 K above the
-kit's temperature. The check holds every figure to 100 C by a factor of
-0.68, which keeps the median life of Black's equation, MTTF ~ J^-n
-exp(Ea / kT), at the kit's figure. This is an assumption: the kit gives no
-activation energy or exponent, and the factor takes Ea = 0.9 eV and n = 2,
-exp(-(Ea / n k)(1/363.15 K - 1/373.15 K)) = 0.680. A smaller Ea or a
-larger n gives a larger factor. With n = 1 the factor would be 0.463; the
-check prints each class's worst current as a share of the 100 C limit and
-of the kit's own figure, so the margin that the assumption leaves can be
-read from the report. The RMS figures rest on Joule heating rather than on
-Black's equation, and the same factor is applied to them as a cautious
-choice.
+The block's slow corner is 100 C, and the check takes 100 C as the highest
+junction temperature, 10 K above the kit's. Every figure is held to 100 C
+so that the median life of Black's equation, MTTF ~ J^-n exp(Ea / kT),
+stays at the kit's figure: J(100 C) = J(90 C) exp(-(Ea / n k)(1/363.15 K -
+1/373.15 K)). The kit gives no activation energy or exponent, so these are
+assumptions: Ea = 0.9 eV, n = 2 for wires (factor 0.680) and n = 1 for vias
+(factor 0.463), since voids at a via's bottom fail by growth. A smaller Ea
+gives larger factors. The RMS figures rest on Joule heating rather than on
+Black's equation, and the wire factor is applied to them as a cautious
+choice. The check prints each class's worst current as a share of its 100 C
+limit and of the kit's own figure, so the margin that each assumption
+leaves can be read from the report.
 
 The kit gives no figure for li1, for peak current or for self-heating of
 a wire beside its RMS figure. These are not checked: li1 carries only the
 landing of each route's mcon on a cell pin, and the cells' own li1, mcon
 and rails inside their outlines are the library's. The SRAM macros' own
-layout inside their abstracts is not checked either.
+layout inside their abstracts is not checked, nor are grid segments judged
+against the RMS figure (design review, section 9, E4).
 
 19.2 Power grid
 ---------------
@@ -1628,11 +1631,13 @@ final layout. The solver gives the current of every piece of the grid:
 each met1 rail segment, met4 strap segment (both levels), met5 strap
 segment (top), and each via array of the met1 to met4 stacks and of the
 met4 to met5 crossings. A wire piece is judged against the layer's DC
-average figure times the width of the grid shape that holds it; a via
-array against its cut layer's figure times its cut count, read from the
-via's definition in the layout. The via resistances of the kit's nominal
-technology LEF (mcon 9.30, via 4.50, via2 3.41, via3 3.41, via4 0.38 ohm a
-cut) are set for the solve, since the flow's technology file gives none.
+average figure times the width of the narrowest grid shape that holds it,
+a macro's supply pins included; a via array against its cut layer's figure
+times its cut count, read from the via's definition in the layout. The via
+resistances of the kit's nominal technology LEF (mcon 9.30, via 4.50, via2
+3.41, via3 3.41, via4 0.38 ohm a cut) are set for the solve, since the
+flow's technology file gives none. The joins between a macro's own pin
+bars are inside the macro and are counted but not judged.
 
 **Currents.** Each instance draws its power at the fast corner
 ff_n40C_1v95 divided by that corner's supply, 1.95 V. The dynamic current of
@@ -1643,64 +1648,73 @@ draws more. Two activities are solved, and each is judged:
 
 - the workload, the activity of sign-off's activity run at 100 MHz
   (clk_core 10 ns, clk_axi 20 ns), as for sign-off's power check;
-- scan shift at 20 MHz (section 19.4), with every flop's output toggling
-  in each shift cycle and both clocks at 50 ns.
+- scan shift at 20 MHz (section 19.4): both clocks at 50 ns and every net
+  switching once in each shift cycle.
 
 At the top, each lane draws the lane's own current in the same activity
-case, from the lane's run. Each SRAM draws the 8 mW assumed for it
-(section 14) at the lowest supply of the three corners, 1.60 V, the most
-current that 8 mW can mean: 5.0 mA, entered as 9.75 mW at 1.95 V. The
-solver spreads a macro's current over the nodes of its supply pins. The
-SRAM's layout joins each of its met4 ring bars to its inner straps by 64 to
-66 via3 cuts along the bar's length and each met3 bar by 97, so its
-current enters the ring along its whole length, which the spreading
-stands for.
+case and corner, from the lane's run. Each SRAM draws the 8 mW assumed for
+it (section 14) at the lowest supply of the three corners, 1.60 V, the most
+current that 8 mW can mean: 5.0 mA at every corner. The solver spreads a
+macro's current over the nodes of its supply pins. The SRAM's layout joins
+each of its met4 ring bars to its inner straps by 64 to 66 via3 cuts along
+the bar's length and each met3 bar by 97, so its current enters the ring
+along its whole length, which the spreading stands for.
 
 **Feeds.** The top is fed at both ends of every met5 strap, 54 points a
 net (integration notes, section 3), as the sign-off configuration lists
 them. A lane is fed where the top's met5 straps meet its met4 strap pins:
 the check finds the top's via4 arrays on each lane's supply pins in the
-top's layout, for each of the four placements, and solves the lane once
-for each distinct set of points, in the lane's coordinates.
+top's layout, for each of the four placements, and solves the lane for
+each distinct set of points, in the lane's coordinates. The current that
+the lane's solve gives at each feed point is judged against the top's via
+array there. The feeds must carry the level's whole current to within 1%.
 
 19.3 Signal nets
 ----------------
 
 Every routed net of both levels is judged, clock nets among them, from the
-routed DEF, the parasitics (SPEF) at the fast corner that sign-off
-extracted, and the activity. Supply nets and the top's nets inside a lane
-are not signal nets of that level; the lane's nets are judged in the lane.
+routed DEF, sign-off's parasitics (SPEF) and the activity. Supply nets and
+the top's nets inside a lane are not signal nets of that level; the lane's
+nets are judged in the lane. A net that joins two pins or more without a
+wire fails the check.
 
 **Segments.** The DEF gives each net's wires and vias. A wire takes the
 width of its layer, or of the net's non-default rule where the net has
-one; a via its cut count from its definition. The wires and vias form a
-tree from the driver's pin; each pin is joined to the route's point on it.
+one, except that a wire which the router tapers at a pin takes the layer's
+own width. A via takes its cut count from its definition. The wires and
+vias form a tree from the driver's pin; each pin is joined to the route's
+point on it.
 
-**Charge.** The net's total capacitance from the SPEF, to ground and to
-other nets, is spread over its wires by length, and each load pin adds its
-Liberty capacitance at the fast corner. A segment or via charges all that
-lies beyond it from the driver, its own wire included; coupling is counted
-as capacitance to ground. Each transition moves Q = C V through it, with
-V = 1.95 V. Where a net's route does not form one tree from its driver, each
-of its pieces is taken to charge the whole net, and the check counts such
-nets.
+**Charge.** The capacitance comes from the maximum-capacitance extraction
+(the slow corner's SPEF): the net's capacitance to ground plus twice its
+coupling, since a neighbour that switches the other way moves twice the
+coupling charge. It is spread over the net's wires by length, and each load
+pin adds its Liberty capacitance at the fast corner. A lane's output port
+carries the largest load that the top puts on it over the four placements.
+A segment or via charges all that lies beyond it from the driver, its own
+wire included. Each transition moves Q = C V through it, with V = 1.95 V.
+Where a net's route does not form one tree from its driver, each of its
+pieces is taken to charge the whole net, and the check counts such nets.
 
 **Transitions each second (N).** Clock nets, those that carry a clock in
 static timing or are routed as clock nets: every edge of a 100 MHz clock,
 2 x 10^8, both clocks alike. Data nets: one transition in every clk_core
-cycle, 10^8, or the workload's rate at the driver where that is higher.
-Nets that mode func holds constant (scan_en, scan_mode and their buffer
-trees): one transition in every 20 MHz shift cycle, 2 x 10^7. Nets driven
-by a tie cell never switch and are counted, with no current. Glitches are
-not in these figures; since the RMS current grows with the root of N, a
-net with a margin of m in current keeps its limit at m^2 times its rate.
+cycle, 10^8, or the workload's rate at the driver where that is higher; a
+data net's vias are judged at 2 x 10^8, for glitches. Nets that mode func
+holds constant (scan_en, scan_mode and their buffer trees): one transition
+in every 20 MHz shift cycle, 2 x 10^7. Nets driven by a tie cell never
+switch and are counted, with no current. Glitches on wires are not in these
+figures; since the RMS current grows with the root of N, a wire with a
+margin of m in current keeps its limit up to m^2 times its rate, while a
+via's average grows linearly with N.
 
 **Slew (t).** The driver pin's smaller output slew at the fast corner, from
-static timing with the SPEF, in mode func, or in mode shift for the nets
-that func holds constant. An input port of the top is driven as its
-constraints say; a lane's input port takes the smaller of the lane
-constraints' slew and the slew at that pin in the top, over all four
-placements.
+static timing with the fast corner's SPEF, in mode func, or for the nets
+that func holds constant in mode shift with scan_en and scan_mode left
+free. An input port of the top is driven as its constraints say; a lane's
+input port takes the smaller of the lane constraints' slew and the slew at
+that pin in the top, over all four placements. The SRAMs have a typical
+model only, so the slews of their outputs are typical.
 
 **Current.** The current of a transition is taken as a triangle of base t,
 which is shorter than the full ramp and so gives more RMS current than the
@@ -1715,13 +1729,15 @@ its cut layer's figure times its cut count.
 ---------------
 
 Scan shift runs at 20 MHz (section 11), and in the worst case every flop
-toggles in every shift cycle. The grid is solved for that case as a second
-activity (section 19.2). For signal nets the func figures cover it: a
-clock net switches at 4 x 10^7 in shift, a fifth of its rate in func; a
-flop's output and the logic behind it switch at most once per shift cycle,
-2 x 10^7, against the 10^8 taken for every data net, which also covers
-logic that switches up to five times in a shift cycle. The scan enable
-trees are judged at the shift rate (section 19.3).
+toggles in every shift cycle. In a zero-delay view every net then switches
+at most once a cycle, since each flop changes once and the logic behind it
+settles once, and the grid is solved with every net at that rate. A solve
+that let static timing carry the flops' toggles through the logic gave 117
+mW a lane, six times the bound, because its propagation treats each gate's
+inputs as independent. For signal nets the func figures cover shift: a
+clock net switches at 4 x 10^7 in shift, a fifth of its rate in func, and
+a data net at most 2 x 10^7, against the 10^8 taken for every data net.
+The scan enable trees are judged at the shift rate (section 19.3).
 
 19.5 Check
 ----------
@@ -1733,21 +1749,22 @@ place-and-route tool solves the grids and queries the nets (the scripts in
 prints the worst share of its limit, with net, layer and place, for each
 class: grid wire, grid via, signal wire, signal via and clock net (a clock
 net's worst wire or via). It writes ``runs/em_margins.txt``, generated,
-naming its generator, and writes a report of each level and the top's
-current into each supply strap to ``build/checks/em/``.
+naming its generator, and a report of each level, with every segment over
+its limit and the current at each feed point, to ``build/checks/em/``.
 
 The check fails where any segment or via is over its limit; where a routed
 net has no parasitics, or a net of the SPEF no route; where a report
 section or file is missing, a line can't be parsed, the kit's figures
-differ from the typed ones, the feed sums don't match the power drawn, or
-a tool fails or times out. ``make check-em-bad`` runs it on bad inputs,
-and each must fail with its reason: a copy of the top's layout with the
-most loaded met5 strap narrowed below its current; the most loaded clock
-trunk net stripped of its width rule; the clock rate scaled until a clock
-net passes its limit; a SPEF without one routed net; a grid report without
-its EM section; and a current file with a line that can't be parsed.
-CI runs the judge on the small cases of ``tests/cases/em/``, which must
-pass or fail as each case says.
+differ from the typed ones, the feeds don't carry the current drawn, or a
+tool fails or runs out of time. ``make check-em-bad`` runs it on bad
+inputs, and each must fail with its reason: a copy of the top's layout with
+the most loaded met5 strap narrowed to 0.20 um near its feed; the clock rate
+doubled, which must put more clock segments over their limits; the top's
+parasitics without one routed net; the top's solve log without its last EM
+section; a current file with a line cut short; and a solve given one
+second. The judge's small cases in ``tests/cases/em/`` (among them a clock
+net stripped of its width rule) must pass or fail as each case says, and
+CI runs them (``make check-em-cases``).
 
 19.6 Hand-off
 -------------
@@ -1757,3 +1774,47 @@ worst share of its limit, the current into each supply strap of the top,
 for the chip's own grid and EM check, and what was not checked.
 ``make handoff`` adds the report of both levels to ``build/handoff/`` with
 its manifest. Dynamic IR drop stays listed as not analysed.
+
+19.7 Result on release 1.6's layouts
+------------------------------------
+
+The first run of the check on release 1.6's final layouts (R29) gives the
+worst share of each class in the following table. The grid passes at both
+levels. Signal segments over their limits are found at both levels: 22 in
+the lane, on 14 clock leaf nets, and 178 at the top, on 14 clock nets and
+33 data nets.
+
+============  ===========  ===========
+Class         mte_lane     mte_top
+============  ===========  ===========
+Grid wire     1.3%         32.3%
+Grid via      13.9%        89.0%
+Signal wire   94.6%        146.1%
+Signal via    69.2%        90.9%
+Clock net     109.9%       198.8%
+============  ===========  ===========
+
+Every segment over its limit is a met1 or met2 wire of default width, 0.14
+um, next to the pin of a strong driver (clkbuf_16, buf_12, inv_8, inv_12
+and larger), which carries the whole charge of its net: a lane clock leaf of
+about 110 fF with a 60 ps slew, a top clock trunk net of up to 0.4 pF with
+its trunk rule tapered to default width at the driver, or a long repeated
+data wire. At 100 C a 0.14 um wire takes 0.58 mA RMS, which a clkbuf_16 with
+a 60 ps slew reaches at about 0.14 pF on a clock net and 0.20 pF on a data
+net.
+
+19.8 Fix
+--------
+
+The cause is the load that a strong driver's pin wire carries, not the
+width of the rule elsewhere on the net, because the router tapers every
+rule to the default width at a pin. The fix therefore bounds the charge
+behind each driver in the flow's scripts: a maximum capacitance per net,
+set from the limit of a 0.14 um wire at the driver's slew, for the repair
+of both levels; the same bound for the clock tree's leaf clusters in the
+lane and for the top's trunk nets, whose drivers split their loads over
+more, shorter trunk nets. Both levels are laid out again, each fix judged
+at routing with this check, and the release steps the revision to 0x04.
+Every other figure (the 100 MHz and 90 MHz grades, power, budgets,
+insertion and skew, channels, IR drop and spares) must hold. This is open
+in R29.
