@@ -68,7 +68,7 @@ ci-lane-checks-bad: build/mte_lane/placed.odb
 # Everything, with a verdict for each
 # --------------------------------------------------------------------------
 
-CI_TARGETS = formal formal-bad ci-bench check-timers-rtl check-timers-bad lane-place lane-views top-place ci-lane-checks ci-lane-checks-bad \
+CI_TARGETS = formal formal-bad ci-bench check-timers-rtl check-timers-bad check-em-cases lane-place lane-views top-place ci-lane-checks ci-lane-checks-bad \
              ci-equiv ci-equiv-bad ci-early ci-floorplan ci-floorplan-bad
 
 ci:

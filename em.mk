@@ -8,6 +8,7 @@ EM_OUT      = build/checks/em
 EM_JUDGE    = python3 scripts/em/em_check.py
 EM_TIMEOUT  = scripts/em/in_time.sh 1800
 EM_TABLE    = runs/em_margins.txt
+EM_STRAPS   = runs/em_straps.txt
 
 # The kit's own technology LEF holds the figures that the judge types in
 EM_KIT_LEF  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
@@ -51,6 +52,7 @@ check-em: $(EM_INPUTS)
 	$(EM_JUDGE) summary --out $(EM_TABLE) \
 	    mte_lane=$(EM_OUT)/mte_lane/grid.rpt mte_lane=$(EM_OUT)/mte_lane/nets.rpt \
 	    mte_top=$(EM_OUT)/mte_top/grid.rpt mte_top=$(EM_OUT)/mte_top/nets.rpt || status=1; \
+	$(EM_JUDGE) straps --report $(EM_OUT)/mte_top/grid.rpt --out $(EM_STRAPS) || status=1; \
 	exit $$status
 
 # Sub-makes take the layouts and sign-off results as they are

@@ -31,7 +31,22 @@ handoff_files = $(HANDOFF)/gds/$(1).gds $(HANDOFF)/lef/$(1).lef \
                 $(HANDOFF)/netlist/$(1).v $(HANDOFF)/netlist/$(1).pg.v \
                 $(call handoff_spefs,$(1)) $(call handoff_libs,$(1)) $(call handoff_sdcs,$(1))
 
-HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+# The EM check's reports of both levels, with the tables of worst margins
+# and of the top's strap currents
+HANDOFF_EM    = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/em/$(level)_grid.rpt $(HANDOFF)/em/$(level)_nets.rpt) \
+                $(HANDOFF)/em/em_margins.txt $(HANDOFF)/em/em_straps.txt
+
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) $(HANDOFF_EM)
+
+$(HANDOFF)/em/%_grid.rpt: $(EM_OUT)/%/grid.rpt
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/em/%_nets.rpt: $(EM_OUT)/%/nets.rpt
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/em/em_%.txt: runs/em_%.txt
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Port delays are placed by the routed tree at both timing corners
 HANDOFF_SDC_CORNERS = ss_100C_1v60 ff_n40C_1v95

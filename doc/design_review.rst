@@ -1149,3 +1149,183 @@ dropped_record_end_writes  geometry  hit path: bank 0 not written within 10     
 The design's own bench, which times the paths at the macros' pins on
 clk_core, fails both faults as well, first with "writeback: ... not written
 within 5 edges of its read".
+
+9 Release 1.7 electromigration plan
+===================================
+
+The electromigration plan of release 1.7 (specification, section 19) was
+reviewed before its check existed, so the check was not run, and every
+current below is computed by hand with the plan's own formulas and is an
+estimate. The review read the requirements, the specification's sections
+11, 14, 15.6 and 19, the integration notes' section 3, the kit's nominal and
+the flow's technology LEF, the constraints and the power grid and clock
+trunk scripts. Short scripts read the final DEF of both levels (vias, rules,
+routed wires, the top's grid), sign-off's parasitics at its three corners
+(total and coupling capacitance of each net), its activity and its power per
+instance. One probe in the place-and-route tool reported the driver slew and
+load of the top's 423 clock nets with the fast-corner parasitics. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A wire of a net with a non-default rule is given the rule's width,
+       but the router draws pin-access wires at the default width and marks
+       them TAPER (783 wires on rule nets in the top, 391 on clock_trunk met1
+       and met2). The driver of clk_axi_channel_1_net (0.166 pF, 21 ps)
+       reaches its route through a 0.14 um met2 TAPER wire. Section 19.3
+       gives 1.14 mA RMS, 98% of the 1.16 mA allowed at the rule's 0.28 um,
+       which passes, and 196% at the drawn width. clk_core_channel_1_net
+       also has an 8.6 um met3 TAPER wire at 0.30 um inside its trunk.
+     - serious
+     - Take each wire's width as drawn: TAPER wires at the layer's default
+       width. Add a bad input with a TAPER wire over its limit.
+     - Adopted: a TAPER wire takes its layer's own width (judge, R29).
+       The first run finds the top's trunk drivers' tapered met1 and
+       met2 wires over their limits. Small case
+       nets_clock_rule_stripped.
+   * - E2
+     - Coupling is counted as capacitance to ground. A neighbour that
+       switches the other way makes the driver move 2 Cc V, so the charge
+       grows by the coupling share: 42% of a net's capacitance at the median
+       in the top, 53% for nets above 50 fF, 81% on net2776. A net that the
+       plan puts at 60% of its limit can be at 90% to 110%.
+     - serious
+     - Count coupling twice, Q = (Cg + 2 Cc) V, on every segment and via.
+     - Adopted: coupling counted twice (specification, section 19.3).
+       Run R29 with it: 22 lane and 178 top segments over.
+   * - E3
+     - The charge comes from the fast-corner parasitics, extracted with the
+       minimum-capacitance rules. The maximum rules give 20% more in the top
+       (217.4 against 180.7 pF), 24% more in a lane and up to 32% on one net
+       (clk_core_tap5_branch_net).
+     - moderate
+     - Take C from the slow-corner (maximum) parasitics with V = 1.95 V and
+       the fast-corner slew, which together bound the current.
+     - Adopted: the charge comes from the slow corner's maximum-
+       capacitance SPEF, with the fast corner's slew and 1.95 V (R29).
+   * - E4
+     - Grid wires are judged on the DC average only, although rails at
+       large clock drivers carry short pulses. Each rising edge of
+       clk_core_spine_1 (clkbuf_16, 0.271 pF, 37 ps) draws 0.53 pC from its
+       met1 rail: 53 uA on average, 6% of the 0.91 mA limit of a 0.48 um
+       rail at 100 C, but up to 1.0 mA RMS, half of its 2.0 mA RMS limit.
+       Trunk buffers that switch on the same edge stand together
+       (clk_core_tap14_branch and tap15_branch 9.2 um apart in one row,
+       channel_2, tap10, tap16 and tap18 within 25 um) and add on shared
+       rail segments.
+     - moderate
+     - Also judge rails and via stacks at drivers above a stated charge per
+       edge against the RMS figure, with each edge's charge as a pulse of
+       the output slew and same-edge pulses added.
+     - Not adopted in the check: grid RMS is listed as not checked
+       (specification, section 19.1; integration notes, section 13),
+       with this estimate of half the limit.
+   * - E5
+     - The factor of 0.68 assumes n = 2. The plan gives 0.463 for n = 1,
+       and n near 1 is usual where failure is void growth, as at via
+       bottoms. A via at 60% of the kit's figure passes at 88% of the plan's
+       limit and is at 130% of the n = 1 limit, and nothing fails on the
+       share of the kit's figure. 100 C is a timing corner, and no document
+       states it as the maximum junction temperature.
+     - moderate
+     - Judge vias at 0.463, and wires too unless n is given with a reason.
+       State 100 C in the integration notes as the assumed maximum
+       junction temperature, for the chip to confirm.
+     - Adopted for vias (n = 1, 0.463); wires keep n = 2 as a stated
+       assumption, and the report gives each share of the kit's
+       figure. 100 C is stated as the assumed highest junction
+       temperature in the integration notes.
+   * - E6
+     - A margin m keeps the limit at m^2 times the rate only for wires
+       (RMS). Vias are judged on Q N, linear in N, so a via at 60% is over
+       above 1.7 transitions a cycle, not 2.8. The activity comes from a
+       zero-delay simulation (no data pin of either level above 10^8 a
+       second), so glitches in the edge units' product trees are nowhere.
+     - moderate
+     - Correct the statement. Judge data-net vias in product and adder
+       trees at 2 x 10^8, or require a via margin of 2 there.
+     - Adopted: statement corrected, and data-net vias are judged at 2
+       x 10^8 (R29: worst signal via 90.9% at the top).
+   * - E7
+     - The bad input with the most loaded met5 strap narrowed may not fail.
+       At about 65 mA a net fed at 54 points, a strap carries 1 to 2 mA
+       against 11.1 mA at 1.6 um, so it must be narrowed to 0.3 um or less,
+       which raises its resistance from 44 to 240 ohm or more. The solve
+       then moves its current through the met4 straps to the straps 60 um
+       away, and the narrowed strap can pass.
+     - moderate
+     - Size the narrowing from a solve of the narrowed layout and require
+       that the reason names that strap. Add a bad input that raises one
+       instance's current in the current file.
+     - Adopted: the strap is narrowed to 0.20 um over its last 58 um
+       to the feed, in series with it, and the bad input must name a
+       met5 0.20 um wire over its limit; it does (134%, R29).
+   * - E8
+     - The driver-pin slew is taken as the pulse base, but on the trunk
+       nets resistive shielding keeps it at 21 to 37 ps while the far
+       charge flows longer. clk_core_spine_1_net then gives 1.42 mA RMS in
+       its driver's wires, 122% of the 1.16 mA allowed at 0.28 um, so
+       release 1.6 will likely fail and the fix will step the revision.
+     - minor
+     - Settle the pulse model before the first run (current from the net's
+       RC network, or the triangle as a stated bound).
+     - The triangle stays as a stated bound (section 19.3). R29
+       confirms that release 1.6 fails and that the fix changes masks.
+   * - E9
+     - A macro's current is spread evenly over its pin nodes. Each SRAM is
+       joined by 12 single-cut via4 on vccd1 (six on each met4 ring bar),
+       0.42 mA a cut against 1.69 mA at 100 C, but the real split follows
+       the macro's own grid, which the solve does not see. The via4 cuts on
+       lane pins are also judged with an even spread, not with the feed
+       currents of the lane's own solve.
+     - minor
+     - Judge each SRAM via4 with the macro's whole current on one bar's six
+       cuts (0.83 mA, 49%), and each via4 on a lane pin with the lane
+       solve's current at that point.
+     - Lane pins: adopted, each feed's current from the lane's solve
+       is judged against the top's via4 there (13.9%, R29). SRAM bars:
+       not run; the review's estimate of 49% with a whole macro on one
+       bar is listed.
+   * - E10
+     - Port and macro loads are not bounded. The SRAMs have a typical model
+       only, so the slews of their outputs are typical (1.8 V, 25 C) and
+       understate the current. A lane's outputs are judged with the
+       constraints' 0.010 pF, while _00036_ (u_lane2 hit_bin[1]) has
+       0.0102 pF of wire in the top with the maximum rules, plus its pin.
+     - minor
+     - Judge SRAM-driven nets at the typical slew scaled by a library
+       buffer's fast-to-typical ratio, marked as estimates. Load each lane
+       output with the top's largest load over the four placements.
+     - Lane outputs: adopted, loaded with the top's largest load (17
+       ports). SRAM slews: not adopted, listed as typical in section
+       19.3.
+   * - E11
+     - The typed limits are compared with the kit's file only where the kit
+       is installed. Elsewhere the comparison is skipped and the check
+       passes.
+     - minor
+     - Fail when the kit's file cannot be read.
+     - The make target always compares and fails on a missing or
+       unreadable file (small cases kit_pass, kit_differs,
+       kit_missing_figure); section 19.1 corrected.
+   * - E12
+     - The grid is solved with both ends of every met5 strap fed, while the
+       integration notes (section 3) allow a chip that reaches one end only,
+       which doubles the strap current near that end.
+     - minor
+     - Also solve with the west ends only and the east ends only, and hand
+       over the larger current of each strap.
+     - Not run in the check; the integration notes say that a chip
+       feeding one end must run the grid check again, as for the IR
+       drop.
+
+The answers in the last column were written after the first run of the
+check on release 1.6's layouts (R29), which took in every adopted fix.

@@ -378,6 +378,51 @@ for it (R28).
   cells (8.3 fF/um2), not on a characterised figure.
 * The IR drop assumes the feed of section 3 and static currents; dynamic
   drop was not analysed.
+* Release 1.6's layouts fail the EM check: 22 lane and 178 top signal
+  segments are over their limits at 100 C (section 13). The figures of
+  section 13 assume 100 C as the highest junction temperature, which the
+  chip must confirm.
+* EM is not checked on li1, for peak current, for self-heating beyond the
+  RMS figure, for the grid against the RMS figure, or inside the SRAM
+  macros; the SRAMs' output slews come from their typical model only.
 * The handed-off parasitics come from the timer's own extraction with the
   kit's rules, which reads slightly more pessimistic than sign-off's (lane
   setup +0.403 ns against +0.576 ns, R26 and R27).
+
+13 Electromigration
+===================
+
+Both levels are checked for electromigration against the kit's figures for
+sky130_fd_sc_hd (nominal technology LEF, Tj = 90 C), held to 100 C as the
+specification's section 19 says: wires at 0.680 of the kit's figure and
+vias at 0.463. The grid is solved at ff_n40C_1v95 and 1.95 V for the workload
+at 100 MHz and for scan shift at 20 MHz with every net switching once a
+cycle, each lane drawing its own current and each SRAM 5.0 mA. Signal nets
+are judged for RMS current in wires and average current in vias, with the
+slow corner's capacitance, coupling counted twice and the fast corner's
+slews. The worst share of each class's limit on release 1.6's layouts is
+given in the following table (R29, ``runs/em_margins.txt``).
+
+============  ===========  ===========  ==========================================
+Class         mte_lane     mte_top      Worst item at the top
+============  ===========  ===========  ==========================================
+Grid wire     1.3%         32.3%        vssd1 met1 rail, 0.30 mA, scan shift
+Grid via      13.9%        89.0%        vccd1 via4, one cut, 1.03 mA, scan shift
+Signal wire   94.6%        146.1%       net8937 met2 0.14 um, 0.85 mA RMS
+Signal via    69.2%        90.9%        net8937 via, 0.12 mA average
+Clock net     109.9%       198.8%       clk_core_channel_1_net met1 0.14 um,
+                                        1.15 mA RMS
+============  ===========  ===========  ==========================================
+
+The signal segments over their limits, 22 in the lane and 178 at the top,
+are open: the fix (specification, section 19.8) changes masks and comes
+with a new release. The grid passes at both levels.
+
+The current into each of the top's met5 supply straps, at its west and east
+feeds, is given in ``runs/em_straps.txt`` for the chip's own grid and EM
+check. With the feed of section 3, no strap takes more than 3.66 mA (scan
+shift) or 3.19 mA (workload), and the block draws 74.9 mA a net in scan
+shift and 65.8 mA in the workload, at 1.95 V. A chip that feeds one end of
+each strap only must run the grid check again, since the current near that
+end then about doubles. The EM report of both levels is handed off in
+build/handoff/em/.

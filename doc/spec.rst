@@ -1797,7 +1797,7 @@ Clock net     109.9%       198.8%
 Every segment over its limit is a met1 or met2 wire of default width, 0.14
 um, next to the pin of a strong driver (clkbuf_16, buf_12, inv_8, inv_12
 and larger), which carries the whole charge of its net: a lane clock leaf of
-about 110 fF with a 60 ps slew, a top clock trunk net of up to 0.4 pF with
+about 160 fF with a 60 ps slew, a top clock trunk net of up to 0.4 pF with
 its trunk rule tapered to default width at the driver, or a long repeated
 data wire. At 100 C a 0.14 um wire takes 0.58 mA RMS, which a clkbuf_16 with
 a 60 ps slew reaches at about 0.14 pF on a clock net and 0.20 pF on a data
