@@ -52,6 +52,18 @@ proc describe {file} {
         {^sdc/(\w+)\.(\w+)\.sdc$} {
             return "constraints of [lindex $part 1] in [lindex $part 2] mode, propagated clocks, stand-alone"
         }
+        {^em/(mte_[a-z]+)_grid\.rpt$} {
+            return "electromigration of [lindex $part 1]'s supply grid, worst items and feed currents"
+        }
+        {^em/(mte_[a-z]+)_nets\.rpt$} {
+            return "electromigration of [lindex $part 1]'s signal nets, worst items and every one over its limit"
+        }
+        {^em/em_margins\.txt$} {
+            return "worst share of each electromigration class's limit at both levels"
+        }
+        {^em/em_straps\.txt$} {
+            return "current into each of the top's met5 supply straps at its two feeds"
+        }
     }
     fail "no description for $file"
 }
