@@ -506,3 +506,61 @@ fresh clone without tags, and CI passed 15 of 15 (R28).
   PERF_SEGMENTS.
 * Section 6.3 still holds for the design and its layouts, except for the
   SRAM-clock faults' reach of the timers, which this release closes.
+
+8 Release 1.7 (open)
+====================
+
+Release 1.7 adds an electromigration check of both levels' power grids and
+signal nets to ``make signoff`` and the own checks (*mulgara-mte
+specification*, section 19), and hands its report to the chip. It is not
+released: on release 1.6's layouts the check finds 200 signal segments over
+their limits (R29), and the fix changes masks.
+
+8.1 Check
+---------
+
+``make check-em`` solves each level's grid at ff_n40C_1v95 for the workload
+and for scan shift with every net switching once a cycle, and judges every
+grid wire and via array against the kit's DC average figures held to 100
+C. It judges every segment of every routed net, clock nets among them,
+against the RMS figure for wires and the average figure for vias, with the
+charge behind each segment from the slow corner's extraction (coupling
+counted twice), the fast corner's slew and the rates of section 19.3. It
+takes 30 seconds on both levels. Its bad inputs and 18 small cases fail or
+pass as they must (``make check-em-bad``), and CI runs the small cases.
+
+8.2 Result on release 1.6's layouts
+-----------------------------------
+
+The worst share of each class's limit at 100 C is given in the following
+table (R29).
+
+============  ===========  ===========
+Class         mte_lane     mte_top
+============  ===========  ===========
+Grid wire     1.3%         32.3%
+Grid via      13.9%        89.0%
+Signal wire   94.6%        146.1%
+Signal via    69.2%        90.9%
+Clock net     109.9%       198.8%
+============  ===========  ===========
+
+Segments over their limits: 22 in the lane on 14 clock leaf nets driven by
+clkbuf_16, and 178 at the top on 14 clock nets and 33 data nets driven by
+clkbuf_16, buf_12, inv_8, inv_12 and larger. Each is a 0.14 um met1 or met2
+wire at the driver's pin, which the router draws at default width even on a
+net with a wider rule. The fix bounds the charge behind each strong driver
+in the repair and in the clock trees of both levels (specification, section
+19.8), lays both levels out again and steps the revision to 0x04.
+
+8.3 Weaknesses
+--------------
+
+The figures rest on stated assumptions: activation energy 0.9 eV, exponent
+2 for wires and 1 for vias, 100 C as the highest junction temperature, a
+triangular current pulse as long as the driver's slew. li1, peak current,
+self-heating beyond the RMS figure, the grid against the RMS figure and the
+SRAMs' insides are not checked, and the SRAMs' output slews are typical.
+Glitches are counted on signal vias (2 x 10^8 a second) but not on wires or
+in the grid. The design review's section 9 lists twelve findings on the
+plan and what was done with each.

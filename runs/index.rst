@@ -13,8 +13,9 @@ runs/signoff.csv holds the figures of both levels of R26, written by the
 sign-off command's --record option and written again unchanged by R28.
 runs/worst_paths.txt, runs/flat_paths.txt, runs/flat_timing.txt,
 runs/lane_budgets.txt, runs/interface_slack.txt, runs/grade_90mhz.txt,
-runs/spares_lane.txt and runs/spares_top.txt are generated from R26, and
-runs/eco_changes.txt from R23.
+runs/spares_lane.txt and runs/spares_top.txt are generated from R26,
+runs/eco_changes.txt from R23, and runs/em_margins.txt and runs/em_straps.txt
+from R29, whose excerpt is r29_em_check.txt.
 From R18 on the block runs at 10.0 ns. Slack is
 setup at ss_100C_1v60 unless said; hold, overflow and DRC are given once the
 run reaches the stage that has them.
@@ -54,4 +55,5 @@ R26    d60633c  sign-off, checks  +0.386    0      +0.113  0         0      4.44
 R27    5e0e1e1  make signoff      +0.386    0      +0.113  0         0      4.44 mm2      release 1.6: both FAIL --release on the locked ID only; rebuilds equal; CI 13 of 13
 R28    22608e4  make signoff      +0.386    0      +0.113  0         0      4.44 mm2      release 1.6.1 testbench: both PASS with --record, nothing pending; 26 of 26 faults
 R28    f4eb3cc  make signoff      +0.386    0      +0.113  0         0      4.44 mm2      release 1.6.1: both PASS with --release on a clean clone; rebuilds equal; CI 15 of 15
+R29    85876d4  make check-em     --        --     --      --        --     --            release 1.7 EM on 1.6's layouts: grids pass; 22 lane and 178 top signal segments over
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================

@@ -16,8 +16,20 @@ and placed four times in the top (`mte_top`).
 
 ## 1 Status
 
-**Release 1.6.1, commit f4eb3cc, brings the testbench up to release 1.6
-and is signed off with nothing open.** Its RTL, layouts and masks are those of release 1.6
+**Release 1.6.1, commit f4eb3cc, is the latest release and is signed off
+with nothing open. Release 1.7, which adds an electromigration (EM) check
+of both levels, is open: on release 1.6's layouts the check finds 22 lane
+and 178 top signal segments over their limits (R29), and the fix, which
+changes masks, is not yet made.** The grids of both levels pass. Every
+segment over its limit is a 0.14 um met1 or met2 wire at the pin of a
+strong driver (clock buffers, long repeated wires and the top's clock trunk,
+whose rule the router tapers at the pin) that carries its net's whole
+charge. `make check-em` is part of `make signoff` and of the own checks, so
+both now fail at that check; the sign-off command's own verdict on the
+unchanged layouts is R28's. The figures of this README come from R29
+(commit 85876d4) for EM and from the runs that the table names otherwise.
+
+Release 1.6.1's RTL, layouts and masks are those of release 1.6
 (commit 5e0e1e1), a base release for power at the 100 MHz grade in release
 1.5's outlines, and ID reads 0x4D544503 (revision 0x03). Clock gates at
 every SRAM port, on the hit merge's and the lane's idle registers and on
@@ -82,6 +94,11 @@ marked "own" are measured by the project's own checks.
 | Latency timers on both netlists (own) | every run passes | 36 of 36, both timer faults caught | R28 |
 | Rebuild of a release | equal to the manifest | releases 1.6.1, 1.6, 1.5 and 1.4 equal on a fresh clone without tags | R28 |
 | Sign-off under the release bars, clean clone | SIGNOFF PASS | both levels, nothing open | R28 |
+| EM, grid wires, DC average at 100 C (own) | at most 100% of the limit | lane 1.3%, top 32.3% | R29 |
+| EM, grid vias, DC average at 100 C (own) | at most 100% | lane 13.9%, top 89.0% | R29 |
+| EM, signal wires, RMS at 100 C (own) | at most 100% | lane 94.6%, top 146.1%: **missed**, 156 top segments over | R29 |
+| EM, signal vias, average at 100 C (own) | at most 100% | lane 69.2%, top 90.9% | R29 |
+| EM, clock nets, wires and vias (own) | at most 100% | lane 109.9%, top 198.8%: **missed**, 22 lane and 22 top segments over | R29 |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate, so every path that touches an SRAM, and the SRAMs' power, is an
@@ -89,8 +106,16 @@ estimate.
 
 ## 3 Misses and weaknesses
 
-Every target of the statement of work is met, and nothing stands in
-`signoff/pending`. The main weaknesses are the following.
+Every target of the statement of work is met on release 1.6.1, and nothing
+stands in `signoff/pending`. Release 1.7's EM check is missed on release
+1.6's layouts: 200 signal segments (22 lane, 178 top) are over their limits
+at 100 C (R29). The *mulgara-mte specification*, section 19.8, gives the
+fix: a bound on the capacitance behind each strong driver in the repair and
+the clock trees of both levels, which changes masks and steps the revision
+to 0x04. The EM figures rest on stated assumptions (Ea = 0.9 eV, n = 2 for
+wires and 1 for vias, 100 C as the highest junction temperature), and li1,
+peak current, the grid against the RMS figure and the SRAMs' insides are
+not checked. The other weaknesses are the following.
 
 - Orientation differences grew the lane's logic by 0.23 mW, and the top's clock network by 0.4 mW with 18 new gate taps (R26).
 - Sign-off's rtl check of the lane leaves 290 of 5,388 compare points (orientation bits of the edge units) to random runs; CI's own equivalence check proves the lane's placed netlist equal to its RTL.
@@ -121,6 +146,7 @@ proof. The make targets are listed in the following table.
 | `make formal formal-bad` | the segment queue's proof |
 | `make checks checks-bad` | the own checks |
 | `make check-timers check-timers-bad` | the checkers' bench on the RTL and both netlists, and the timer faults |
+| `make check-em check-em-bad` | electromigration of both levels' grids and signal nets, its bad inputs and small cases, into `runs/em_margins.txt` and `runs/em_straps.txt` |
 | `make power-counts power-counts-bad` | power by unit, clock gate and SRAM port from the last sign-off runs, into `runs/power_counts.txt` |
 | `make manifest` | the release manifest |
 | `make rebuild RELEASE=1.4` | a release rebuilt and compared with its manifest |
