@@ -1721,7 +1721,7 @@ which is shorter than the full ramp and so gives more RMS current than the
 ramp does. A wire segment's RMS current, I_rms = Q (4 N / 3 t)^(1/2), is
 judged against the layer's AC RMS figure times its width. The kit gives
 via limits as DC averages, while a signal via carries current both ways.
-A via is judged on the average of its current's magnitude, |I|avg = Q N,
+A via is judged on the average of its current's magnitude, ``|I|avg = Q N``,
 with no credit for the recovery that the reverse current gives, against
 its cut layer's figure times its cut count.
 
