@@ -551,7 +551,10 @@ clkbuf_16, buf_12, inv_8, inv_12 and larger. Each is a 0.14 um met1 or met2
 wire at the driver's pin, which the router draws at default width even on a
 net with a wider rule. The fix bounds the charge behind each strong driver
 in the repair and in the clock trees of both levels (specification, section
-19.8), lays both levels out again and steps the revision to 0x04.
+19.8), lays both levels out again and steps the revision to 0x04. First
+trials with weaker clock cells, a shorter top trunk and a capacitance limit
+in the top's repair did not reach a passing layout and broke the insertion
+limit at the top (R30).
 
 8.3 Weaknesses
 --------------
