@@ -449,7 +449,7 @@ def read_net_dump(path):
                 current = {"type": fields[2], "routed": fields[3] == "1", "rule": None if fields[4] == "-" else fields[4],
                            "pins": []}
                 nets[fields[1]] = current
-            elif fields[0] == "pin" and len(fields) == 12 and current is not None:
+            elif fields[0] == "pin" and len(fields) in (12, 13) and current is not None:
                 try:
                     box = tuple(int(value) for value in fields[3:7])
                     capacitance = float(fields[8])
@@ -458,7 +458,7 @@ def read_net_dump(path):
                     fail(f"{path}:{number}: can't read the pin line")
                 current["pins"].append({"role": fields[1], "name": fields[2], "box": box, "layer": fields[7],
                                         "capacitance": capacitance, "slew": slew, "clocks": fields[10],
-                                        "master": fields[11]})
+                                        "master": fields[11], "origin": fields[12] if len(fields) == 13 else ""})
             else:
                 fail(f"{path}:{number}: can't read '{line.strip()[:80]}'")
     if not nets:
@@ -597,11 +597,16 @@ def judge_nets(args):
             data = True
             notes["data nets"] += 1
         else:
-            slew = shift_pins.get(driver["name"], {}).get("slew") or None
-            if not slew:
+            shifted = shift_pins.get(driver["name"], {})
+            slew = shifted.get("slew") or None
+            if slew:
+                rate = SHIFT_RATE
+                notes["nets held constant in func, at the shift rate"] += 1
+            elif shifted.get("origin") == "constant":
+                rate = 0.0
+                notes["nets that tie cells hold constant in both modes, no switching"] += 1
+            else:
                 fail(f"net {name}: its driver {driver['name']} has no slew in either mode")
-            rate = SHIFT_RATE
-            notes["nets held constant in func, at the shift rate"] += 1
         if rate and not slew:
             fail(f"net {name}: no slew at its driver {driver['name']}")
         via_rate = max(rate, GLITCH_RATE) if data else rate

@@ -38,8 +38,8 @@ proc plain {name} {
 # --------------------------------------------------------------------------
 
 # One line a net, then one a pin: role, name, box (database units), lowest
-# pin layer, Liberty capacitance (pF), smaller slew (ns) and the clocks that
-# reach it. A port's box is its pin's; an output port's load is the net's
+# pin layer, Liberty capacitance (pF), smaller slew (ns), the clocks that
+# reach it, its cell and whether timing holds it constant. A port's box is its pin's; an output port's load is the net's
 # pin capacitance that no instance pin accounts for.
 set file [open $out/nets_$mode.tsv w]
 puts $file "# units [$block getDefUnits]"
@@ -80,7 +80,9 @@ foreach net [$block getNets] {
         set capacitance 0.0
         set slew ""
         set clocks ""
+        set origin ""
         if {$pin ne "NULL"} {
+            set origin [lindex [get_property $pin activity] 2]
             set port [get_property $pin liberty_port]
             if {$port ne "" && $role ne "driver"} {
                 set capacitance [get_property $port capacitance]
@@ -90,7 +92,7 @@ foreach net [$block getNets] {
             set clocks [join [lmap clock [get_property $pin clocks] {get_name $clock}] ,]
         }
         puts $file [join [list pin $role $pin_name [$box xMin] [$box yMin] [$box xMax] [$box yMax] $layer \
-            $capacitance $slew $clocks [[$inst getMaster] getName]] \t]
+            $capacitance $slew $clocks [[$inst getMaster] getName] $origin] \t]
     }
     foreach bterm [$net getBTerms] {
         set port [get_ports [$bterm getName]]
@@ -107,7 +109,7 @@ foreach net [$block getNets] {
         }
         set clocks [join [lmap clock [get_property $port clocks] {get_name $clock}] ,]
         puts $file [join [list pin $role [plain [$bterm getName]] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $layer \
-            $capacitance [get_property $port slew_min] $clocks port] \t]
+            $capacitance [get_property $port slew_min] $clocks port [lindex [get_property $port activity] 2]] \t]
     }
 }
 close $file
