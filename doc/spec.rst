@@ -1702,8 +1702,10 @@ static timing or are routed as clock nets: every edge of a 100 MHz clock,
 cycle, 10^8, or the workload's rate at the driver where that is higher; a
 data net's vias are judged at 2 x 10^8, for glitches. Nets that mode func
 holds constant (scan_en, scan_mode and their buffer trees): one transition
-in every 20 MHz shift cycle, 2 x 10^7. Nets driven by a tie cell never
-switch and are counted, with no current. Glitches on wires are not in these
+in every 20 MHz shift cycle, 2 x 10^7. Nets driven by a tie cell, or
+held constant behind one in both modes (an antenna buffer on a tie net),
+never switch and are counted, with no current; any other driver without a
+slew fails the check. Glitches on wires are not in these
 figures; since the RMS current grows with the root of N, a wire with a
 margin of m in current keeps its limit up to m^2 times its rate, while a
 via's average grows linearly with N.
