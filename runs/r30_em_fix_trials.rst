@@ -3,7 +3,8 @@ R30: first trials of the EM fix
 
 Trials of the fix that section 19.8 of the specification calls for, made in
 a separate build on release 1.6's flow and netlists (commit cfdccad with
-the changes below, not committed to the flow). Each trial laid the level
+the changes below, not committed to the flow; top 3 with the judge of
+41ce127, which takes a net held constant behind a tie cell as quiet). Each trial laid the level
 out again, took sign-off's extraction of it (``--only parasitics``) and ran
 the EM check's net judge, with release 1.6's workload activity. Timing and
 the insertion delay are the layout flow's own reports, power the judge's
@@ -25,6 +26,12 @@ Top, base     release 1.6                                     178 (199%)   setup
 Top 1         with lane 2: trunk clkbuf_8 every 550 um, no    152 (clock   setup -0.003, hold +0.095   6.42 to 6.88 ns,
               clkbuf_16 in the trees, max capacitance 0.10    145%, data                               skew 0.462
               pF in the repair                                132%)
+Top 2         release 1.6's lane; the trunk rule at the       118 (trunk   setup +0.211, hold +0.107   4.96 to 5.37 ns
+              layers' own width and three times their         192%, data
+              spacing, in place of twice both                 131%)
+Top 3         as top 2, and no x12 or x16 buffers or          184 (trunk   setup +0.384, hold +0.133   5.10 to 5.50 ns
+              inverters in the top's repair stage             199%, data
+                                                              146%)
 ============  ==============================================  ===========  ==========================  ==================
 
 Weaker clock cells lower a net's RMS current where its slew grows with
@@ -32,8 +39,14 @@ them, but the root and mid-level nets of the lane's gated trees then carry
 the load that the strong cells carried, and the count does not fall. At the
 top, halving the trunk step with clkbuf_8 cut the trunk's worst from 199%
 to 145% and added 1.3 ns of insertion delay, over the 6.0 ns limit, and
-setup went negative. The 0.10 pF limit left data nets of 132%. None of the
-trials is near a layout that passes and keeps the other figures.
+setup went negative. The 0.10 pF limit left data nets of 132%. A trunk at
+the layers' own width and a wider spacing took 0.2 ns off the insertion
+delay but only 7 points off the worst trunk net, so the trunk's charge is
+mostly its taps and fringe, not its width. Leaving the x12 and x16 cells
+out of the top's repair stage alone did not remove them, since synthesis
+and the later stages place them too, and the count moved with the new
+routing. None of the trials is near a layout that passes and keeps the
+other figures.
 
 What the trials show
 --------------------
