@@ -56,5 +56,5 @@ R27    5e0e1e1  make signoff      +0.386    0      +0.113  0         0      4.44
 R28    22608e4  make signoff      +0.386    0      +0.113  0         0      4.44 mm2      release 1.6.1 testbench: both PASS with --record, nothing pending; 26 of 26 faults
 R28    f4eb3cc  make signoff      +0.386    0      +0.113  0         0      4.44 mm2      release 1.6.1: both PASS with --release on a clean clone; rebuilds equal; CI 15 of 15
 R29    85876d4  make check-em     --        --     --      --        --     --            release 1.7 EM on 1.6's layouts: grids pass; 22 lane and 178 top signal segments over
-R30    cfdccad  trial layouts     -0.003    -.003  +0.095  0         --     4.44 mm2      EM fix trials (5): no layout near passing; insertion 6.88 ns at the shorter trunk
+R30    cfdccad  trial layouts     -0.003    -.003  +0.095  0         --     4.44 mm2      EM fix trials (6): no layout near passing; insertion 6.88 ns at the shorter trunk
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================

@@ -32,6 +32,9 @@ Top 2         release 1.6's lane; the trunk rule at the       118 (trunk   setup
 Top 3         as top 2, and no x12 or x16 buffers or          184 (trunk   setup +0.384, hold +0.133   5.10 to 5.50 ns
               inverters in the top's repair stage             199%, data
                                                               146%)
+Top 4         as top 2, with clkbuf_16 every 550 um on the    251 (trunk   setup +0.810, hold +0.150   5.17 to 5.55 ns
+              trunk                                           158%, data
+                                                              152%)
 ============  ==============================================  ===========  ==========================  ==================
 
 Weaker clock cells lower a net's RMS current where its slew grows with
@@ -45,7 +48,10 @@ delay but only 7 points off the worst trunk net, so the trunk's charge is
 mostly its taps and fringe, not its width. Leaving the x12 and x16 cells
 out of the top's repair stage alone did not remove them, since synthesis
 and the later stages place them too, and the count moved with the new
-routing. None of the trials is near a layout that passes and keeps the
+routing. Halving the trunk step with clkbuf_16 kept the insertion delay
+and gained setup slack, but the worst trunk net stayed at 158%, and the
+setup repair then used inv_16 on long data wires, 22 of which came out over
+their limits. None of the trials is near a layout that passes and keeps the
 other figures.
 
 What the trials show
