@@ -76,3 +76,17 @@ for I_rms^2 on that slew, against the triangle's 1.33, so the check's wire
 currents stand about 1.4 times above such a step. The specification keeps
 the triangle as its stated bound (design review, section 9, E8); a change
 of the model would need its own review before any run that it decides.
+
+Next
+----
+
+The next layout takes every cause at once and is judged at routing with
+the check. Data nets: an EM repair in the post-route ECO stage, with the
+check's judge as the list of nets, which steps each driver down to the
+strongest size that passes, or splits its load where timing has no room,
+and routes the changed nets again. Clock trunk: runs of about 550 um of
+clkbuf_16 (top 4 kept the insertion delay), with the taps at each node
+driven by a buffer of their own, so that no pin wire carries both a run
+and its taps. Gated trees of both levels: a cluster size and buffer
+distance for which the root and mid-level nets pass, with the power of the
+extra cells counted against the lane's 0.59 mW of room.
