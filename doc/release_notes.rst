@@ -526,7 +526,7 @@ C. It judges every segment of every routed net, clock nets among them,
 against the RMS figure for wires and the average figure for vias, with the
 charge behind each segment from the slow corner's extraction (coupling
 counted twice), the fast corner's slew and the rates of section 19.3. It
-takes 30 seconds on both levels. Its bad inputs and 18 small cases fail or
+takes 30 seconds on both levels. Its bad inputs and 20 small cases fail or
 pass as they must (``make check-em-bad``), and CI runs the small cases.
 
 8.2 Result on release 1.6's layouts

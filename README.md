@@ -28,11 +28,12 @@ charge. `make check-em` is part of `make signoff` and of the own checks, so
 both now fail at that check; the sign-off command's own verdict on the
 unchanged layouts is R28's. The figures of this README come from R29
 (commit 85876d4) for EM and from the runs that the table names otherwise.
-First trials of the fix, with weaker clock cells and a shorter top trunk,
-still left 152 top segments over and put the insertion delay at 6.88 ns,
-over its 6.0 ns limit, so none was kept (R30). `.ci/run` passed 16 of 16 in
-11 min 27 s on a fresh clone of 85876d4 with an empty HOME, the EM check's
-small cases among them (R29).
+Six trials of the fix (weaker clock cells, a shorter top trunk, a
+narrower trunk rule, a capacitance limit and no x12 or x16 cells in the
+top's repair) left 118 to 251 top segments over, and one put the insertion
+delay at 6.88 ns, over its 6.0 ns limit, so none was kept (R30). `.ci/run`
+passed 16 of 16 in 11 min 27 s on a fresh clone of 76e1403 with an empty
+HOME, the EM check's 20 small cases among them.
 
 Release 1.6.1's RTL, layouts and masks are those of release 1.6
 (commit 5e0e1e1), a base release for power at the 100 MHz grade in release
