@@ -107,7 +107,8 @@ endef
 
 # Stages from the clock tree on read the fast corner's libraries too
 LANE_MACROS = MACRO_LEFS="" MACRO_LIBS=""
-LANE_TREE   = $(LANE_MACROS) FAST_LIBS="$(FAST_LIB)"
+LANE_BOUND  = $(LANE_MACROS) CELL_LIB=$(EM_SLOW_LIB)
+LANE_TREE   = $(LANE_BOUND) FAST_LIBS="$(EM_FAST_LIB)" EM_BOUND_TABLE=$(EM_LIB_DIR)/bounds.tsv $(EM_EXTRACT)
 
 LANE_LEF    = build/mte_lane/views/mte_lane.lef
 LANE_LIBS   = $(foreach corner,$(CORNERS),build/mte_lane/views/mte_lane_$(corner).lib)
@@ -118,9 +119,10 @@ SRAM_ANTENNA_LEF = build/kit/$(SRAM).lef
 
 TOP_LEFS      = $(SRAM_ANTENNA_LEF) $(LANE_LEF)
 TOP_LIBS      = $(SRAM_LIB) build/mte_lane/views/mte_lane_ss_100C_1v60.lib
-TOP_FAST_LIBS = $(FAST_LIB) $(SRAM_LIB) build/mte_lane/views/mte_lane_ff_n40C_1v95.lib
+TOP_FAST_LIBS = $(EM_FAST_LIB) $(SRAM_LIB) build/mte_lane/views/mte_lane_ff_n40C_1v95.lib
 TOP_MACROS    = MACRO_LEFS="$(TOP_LEFS)" MACRO_LIBS="$(TOP_LIBS)"
-TOP_TREE      = $(TOP_MACROS) FAST_LIBS="$(TOP_FAST_LIBS)"
+TOP_BOUND     = $(TOP_MACROS) CELL_LIB=$(EM_SLOW_LIB)
+TOP_TREE      = $(TOP_BOUND) FAST_LIBS="$(TOP_FAST_LIBS)" EM_BOUND_TABLE=$(EM_LIB_DIR)/bounds.tsv $(EM_EXTRACT)
 
 .PHONY: all lane lane-synth lane-floorplan lane-pdn lane-scan lane-stitch lane-spares lane-place lane-cts lane-route \
         lane-gds lane-views lane-picture \
@@ -151,6 +153,29 @@ ANTENNA_GATE = awk '{ print } /^ *DIRECTION +INPUT *;/ { print "    ANTENNAGATEA
 $(SRAM_ANTENNA_LEF): $(SRAM_LEF) FORCE
 	@mkdir -p $(@D)
 	@$(ANTENNA_GATE) $< > $@
+
+# The layout stages from placement repair on read copies of the cell
+# libraries in which each output pin's max_capacitance is no more than the
+# load that keeps its pin wire and via within a share of their EM limits
+# (specification section 19.8), 0.7 of it. The repair on the routed
+# database also counts couplings twice, as the EM check does
+# (flow/common/eco.tcl). Synthesis, the views, sign-off and the EM check
+# read the kit's own libraries.
+EM_LIB_DIR  = build/kit/em
+EM_SLOW_LIB = $(EM_LIB_DIR)/$(notdir $(SLOW_LIB))
+EM_FAST_LIB = $(EM_LIB_DIR)/$(notdir $(FAST_LIB))
+EM_BOUNDS   = flow/common/em_bounds.py scripts/em/em_check.py
+
+# The repair on the routed database judges EM loads on OpenROAD's extraction,
+# which sign-off uses
+EM_EXTRACT  = EM_EXTRACT="openroad -threads $(LAYOUT_THREADS) -exit"
+
+# $(call em_libs,FOLDER,CLOCK SHARE,DATA SHARE)
+em_libs = python3 flow/common/em_bounds.py --slews $(FAST_LIB) --clock-share $(2) --data-share $(3) \
+              --out $(1) --table $(1)/bounds.tsv $(SLOW_LIB) $(FAST_LIB) > $(1).log || { cat $(1).log; exit 1; }
+
+$(EM_SLOW_LIB) $(EM_FAST_LIB) &: $(EM_BOUNDS) $(SLOW_LIB) $(FAST_LIB) FORCE
+	@$(call em_libs,$(EM_LIB_DIR),0.7,0.7)
 
 # --------------------------------------------------------------------------
 # mte_lane: synthesis
@@ -183,9 +208,9 @@ LANE_STITCH_INPUTS    = flow/mte_lane/stitch.tcl $(FLOW_SETUP) $(STITCH_FLOW) \
                         build/mte_lane/global_place.odb
 LANE_SPARE_INPUTS     = flow/mte_lane/spares.tcl $(FLOW_SETUP) $(SPARE_FLOW) build/mte_lane/placed.odb
 LANE_REPAIR_INPUTS    = flow/mte_lane/repair.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(LANE_SDC) \
-                        build/mte_lane/stitch.odb $(SLOW_LIB)
+                        build/mte_lane/stitch.odb $(EM_SLOW_LIB) $(EM_BOUNDS)
 LANE_DETAIL_INPUTS    = flow/mte_lane/detail_place.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(LANE_SDC) \
-                        build/mte_lane/repair.odb $(SLOW_LIB)
+                        build/mte_lane/repair.odb $(EM_SLOW_LIB)
 
 lane-floorplan: build/mte_lane/floorplan.odb
 lane-pdn:       build/mte_lane/pdn.odb
@@ -227,25 +252,25 @@ build/mte_lane/spares.odb build/mte_lane/spares.txt &: build/mte_lane/spares.sum
 build/mte_lane/repair.sum: $(LANE_REPAIR_INPUTS) FORCE
 	$(call stamp,$(LANE_REPAIR_INPUTS),$(LAYOUT_VERSION))
 build/mte_lane/repair.odb: build/mte_lane/repair.sum
-	$(call run,build/mte_lane/logs/repair.log,$(LANE_MACROS) $(LAYOUT) flow/mte_lane/repair.tcl)
+	$(call run,build/mte_lane/logs/repair.log,$(LANE_BOUND) $(LAYOUT) flow/mte_lane/repair.tcl)
 
 build/mte_lane/detail_place.sum: $(LANE_DETAIL_INPUTS) FORCE
 	$(call stamp,$(LANE_DETAIL_INPUTS),$(LAYOUT_VERSION))
 build/mte_lane/placed.odb build/mte_lane/placed.def &: build/mte_lane/detail_place.sum
-	$(call run,build/mte_lane/logs/detail_place.log,$(LANE_MACROS) $(LAYOUT) flow/mte_lane/detail_place.tcl)
+	$(call run,build/mte_lane/logs/detail_place.log,$(LANE_BOUND) $(LAYOUT) flow/mte_lane/detail_place.tcl)
 
 # --------------------------------------------------------------------------
 # mte_lane: clock tree and routing
 # --------------------------------------------------------------------------
 
 LANE_CTS_INPUTS    = flow/mte_lane/cts.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
-                     build/mte_lane/spares.odb $(SLOW_LIB) $(FAST_LIB)
+                     build/mte_lane/spares.odb $(EM_SLOW_LIB) $(EM_FAST_LIB)
 LANE_GROUTE_INPUTS = flow/mte_lane/global_route.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
-                     build/mte_lane/cts.odb $(SLOW_LIB) $(FAST_LIB)
+                     build/mte_lane/cts.odb $(EM_SLOW_LIB) $(EM_FAST_LIB)
 LANE_DROUTE_INPUTS = flow/mte_lane/detail_route.tcl flow/common/decap.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
-                     build/mte_lane/global_route.odb $(SLOW_LIB) $(FAST_LIB) $(RCX_SLOW_RULES)
-LANE_ECO_INPUTS    = flow/common/eco.tcl flow/common/macro_pins.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
-                     build/mte_lane/routed.odb $(SLOW_LIB) $(FAST_LIB) $(RCX_SLOW_RULES) $(RCX_FAST_RULES)
+                     build/mte_lane/global_route.odb $(EM_SLOW_LIB) $(EM_FAST_LIB) $(RCX_SLOW_RULES)
+LANE_ECO_INPUTS    = flow/common/eco.tcl flow/common/em_repair.tcl flow/common/em_extract.tcl flow/common/macro_pins.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
+                     build/mte_lane/routed.odb $(EM_SLOW_LIB) $(EM_FAST_LIB) $(RCX_SLOW_RULES) $(RCX_FAST_RULES)
 
 lane-cts:   build/mte_lane/cts.odb
 lane-route: build/mte_lane/final.odb
@@ -355,9 +380,9 @@ TOP_STITCH_INPUTS    = flow/mte_top/stitch.tcl $(FLOW_SETUP) $(STITCH_FLOW) \
 TOP_SPARE_INPUTS     = flow/mte_top/spares.tcl $(FLOW_SETUP) $(SPARE_FLOW) \
                        build/mte_top/placed.odb $(TOP_LEFS) $(TOP_LIBS)
 TOP_REPAIR_INPUTS    = flow/mte_top/repair.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
-                       build/mte_top/stitch.odb $(SLOW_LIB) $(TOP_LIBS)
+                       build/mte_top/stitch.odb $(EM_SLOW_LIB) $(EM_BOUNDS) $(TOP_LIBS)
 TOP_DETAIL_INPUTS    = flow/mte_top/detail_place.tcl $(FLOW_SETUP) $(TIMED_FLOW) $(TOP_SDC) \
-                       build/mte_top/repair.odb $(SLOW_LIB) $(TOP_LIBS)
+                       build/mte_top/repair.odb $(EM_SLOW_LIB) $(TOP_LIBS)
 
 top-floorplan: build/mte_top/floorplan.odb
 top-pdn:       build/mte_top/pdn.odb
@@ -399,25 +424,25 @@ build/mte_top/spares.odb build/mte_top/spares.txt &: build/mte_top/spares.sum
 build/mte_top/repair.sum: $(TOP_REPAIR_INPUTS) FORCE
 	$(call stamp,$(TOP_REPAIR_INPUTS),$(LAYOUT_VERSION))
 build/mte_top/repair.odb: build/mte_top/repair.sum
-	$(call run,build/mte_top/logs/repair.log,$(TOP_MACROS) $(LAYOUT) flow/mte_top/repair.tcl)
+	$(call run,build/mte_top/logs/repair.log,$(TOP_BOUND) $(LAYOUT) flow/mte_top/repair.tcl)
 
 build/mte_top/detail_place.sum: $(TOP_DETAIL_INPUTS) FORCE
 	$(call stamp,$(TOP_DETAIL_INPUTS),$(LAYOUT_VERSION))
 build/mte_top/placed.odb build/mte_top/placed.def &: build/mte_top/detail_place.sum
-	$(call run,build/mte_top/logs/detail_place.log,$(TOP_MACROS) $(LAYOUT) flow/mte_top/detail_place.tcl)
+	$(call run,build/mte_top/logs/detail_place.log,$(TOP_BOUND) $(LAYOUT) flow/mte_top/detail_place.tcl)
 
 # --------------------------------------------------------------------------
 # mte_top: clock trunks and routing
 # --------------------------------------------------------------------------
 
 TOP_CTS_INPUTS    = flow/mte_top/cts.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
-                    build/mte_top/spares.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS)
+                    build/mte_top/spares.odb $(EM_SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS)
 TOP_GROUTE_INPUTS = flow/mte_top/global_route.tcl flow/common/macro_pins.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
-                    build/mte_top/cts.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS)
+                    build/mte_top/cts.odb $(EM_SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS)
 TOP_DROUTE_INPUTS = flow/mte_top/detail_route.tcl flow/common/decap.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
-                    build/mte_top/global_route.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS) $(RCX_SLOW_RULES)
-TOP_ECO_INPUTS    = flow/common/eco.tcl flow/common/macro_pins.tcl flow/mte_top/lane_budgets.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
-                     build/mte_top/routed.odb $(SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS) $(RCX_SLOW_RULES) $(RCX_FAST_RULES)
+                    build/mte_top/global_route.odb $(EM_SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS) $(RCX_SLOW_RULES)
+TOP_ECO_INPUTS    = flow/common/eco.tcl flow/common/em_repair.tcl flow/common/em_extract.tcl flow/common/macro_pins.tcl flow/mte_top/lane_budgets.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
+                     build/mte_top/routed.odb $(EM_SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS) $(RCX_SLOW_RULES) $(RCX_FAST_RULES)
 
 top-cts:   build/mte_top/cts.odb
 top-route: build/mte_top/final.odb

@@ -104,7 +104,7 @@ $(HANDOFF)/sdc/mte_lane.%.sdc: $(HANDOFF_WORK)/mte_lane/sdc.sum
 	$(call run,$(HANDOFF_WORK)/mte_lane/sdc_$*.log, \
 	    HANDOFF_DB=$(LANE_FINAL_DB) HANDOFF_SPEFS="$(call handoff_sdc_spefs,mte_lane)" \
 	    HANDOFF_CONSTRAINTS=constraints/mte_lane.$*.sdc HANDOFF_SDC=$@ \
-	    $(LANE_TREE) $(LAYOUT) flow/common/handoff_sdc.tcl)
+	    $(LANE_MACROS) FAST_LIBS="$(FAST_LIB)" $(LAYOUT) flow/common/handoff_sdc.tcl)
 
 # Timing models, one corner to a session
 $(HANDOFF_WORK)/mte_lane/model.sum: $(LANE_HANDOFF_MODEL_INPUTS) FORCE
