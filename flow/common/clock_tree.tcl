@@ -105,18 +105,28 @@ proc trunk_net {inst} {
 }
 
 # Buffers at most step um apart on a straight run from x0 y0 to x1 y1, the
-# first one step from the start and the last at the end. Returns the
-# buffers in order, each with its place.
-proc trunk_run {prefix master input x0 y0 x1 y1 step} {
+# first one step from the start and the last at the end. With at_start, a
+# first buffer stands at the start too; with open_end, none stands at the
+# end, which the last buffer's net reaches for loads that stand there.
+# Returns the buffers in order, each with its place.
+proc trunk_run {prefix master input x0 y0 x1 y1 step {at_start 0} {open_end 0}} {
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     set count  [expr {max(1, int(ceil($length / $step)))}]
     set run    {}
-    for {set i 1} {$i <= $count} {incr i} {
+    if {$at_start} {
+        set inst [trunk_buffer ${prefix}_0 $master $x0 $y0 $input]
+        lappend run [list $inst $x0 $y0]
+        set input [trunk_net $inst]
+    }
+    for {set i 1} {$i <= $count - $open_end} {incr i} {
         set x [expr {$x0 + ($x1 - $x0) * $i / double($count)}]
         set y [expr {$y0 + ($y1 - $y0) * $i / double($count)}]
         set inst [trunk_buffer ${prefix}_$i $master $x $y $input]
         lappend run [list $inst $x $y]
         set input [trunk_net $inst]
+    }
+    if {![llength $run]} {
+        error "trunk_run $prefix: an open run of one step has no buffer"
     }
     return $run
 }
@@ -204,16 +214,32 @@ proc nearest_node {nodes x y} {
 }
 
 # A tap buffer at the centre of a group that takes over the group's sinks.
-# It is fed by a branch buffer beside the nearest trunk node, so that the
-# trunk net carries short stubs only and each long branch wire has a
-# driver of its own.
-proc group_tap {name master nodes group} {
+# It is fed by a branch buffer beside the nearest trunk node, so that each
+# long branch wire has a driver of its own. The branch buffers of a node
+# hang on a feeder beside it, so that the trunk net carries one input for
+# all of them. A direct tap, near its node, hangs on the node's net.
+proc node_feeder {node} {
+    global trunk_feeders
+    if {![info exists trunk_feeders($node)]} {
+        set box [$node getBBox]
+        set trunk_feeders($node) [trunk_buffer [$node getName]_feed sky130_fd_sc_hd__clkbuf_16 \
+            [um [$box xMin]] [um [$box yMin]] [trunk_net $node]]
+    }
+    return $trunk_feeders($node)
+}
+
+proc group_tap {name master nodes group {direct 0}} {
     lassign [sink_centre $group] x y
-    set feed   [nearest_node $nodes $x $y]
-    set box    [$feed getBBox]
-    set branch [trunk_buffer ${name}_branch sky130_fd_sc_hd__clkbuf_16 [um [$box xMin]] [um [$box yMin]] \
-        [trunk_net $feed]]
-    set tap    [trunk_buffer $name $master $x $y [trunk_net $branch]]
+    if {$direct} {
+        set input [trunk_net [nearest_node $nodes $x $y]]
+    } else {
+        set feed   [node_feeder [nearest_node $nodes $x $y]]
+        set box    [$feed getBBox]
+        set branch [trunk_buffer ${name}_branch sky130_fd_sc_hd__clkbuf_8 [um [$box xMin]] [um [$box yMin]] \
+            [trunk_net $feed]]
+        set input  [trunk_net $branch]
+    }
+    set tap    [trunk_buffer $name $master $x $y $input]
     set net    [trunk_net $tap]
     foreach sink $group {
         set iterm [lindex $sink 0]

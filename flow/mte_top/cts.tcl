@@ -51,11 +51,26 @@ set axi_port   [$block findBTerm clk_axi]
 set core_x     [um [[$core_port getBBox] xMin]]
 set axi_x      [um [[$axi_port getBBox] xMin]]
 
-# Trunk buffers stand up to 1100 um apart. A wide upper-layer wire of that
-# length loads a clkbuf_16 less than its own stage delay, and every stage
-# saved shortens the insertion delay that the lanes add to.
-set step       1100.0
+# Trunk buffers. Every trunk net's charge passes through the 0.14 um pin
+# wire of its driver, so each net is held to the load that keeps that
+# wire within its EM limit (specification section 19.8): a clkbuf_16 with
+# about 0.12 pF, counting couplings twice. Trunk wires in the core carry
+# 0.25 to 0.3 fF/um so counted, and those along the die's west edge,
+# where no other wire runs, 0.12 to 0.13 fF/um, which sets the longest
+# stage of each. Where a run leaves a node beside another, it starts with
+# a buffer of its own at the node. The channel, where the top's registers
+# crowd the wires most (up to 0.33 fF/um), has stages of 240 um, at which
+# none of its nets came near the limit; at 260 and 280 um some came out
+# at 99 to 101%. Each of the
+# AXI run's stages crosses a sample buffer macro, about 740 um at 0.17 to
+# 0.18 fF/um, which a clkbuf_16 drove at 98% of its limit and a clkbuf_8
+# drives with the same charge over a slower edge.
+set edge_step  1000.0
+set step       330.0
+set channel_step 240.0
+set axi_cell   sky130_fd_sc_hd__clkbuf_8
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set tap_cell   sky130_fd_sc_hd__clkbuf_8
 
 # --------------------------------------------------------------------------
 # clk_core trunk
@@ -68,29 +83,31 @@ set core_sinks [net_sinks $core_net]
 
 set root [trunk_buffer clk_core_root $trunk_cell $core_x [expr {$core_y + 8}] $core_net]
 set column_low  [trunk_run clk_core_column $trunk_cell [trunk_net $root] \
-    $core_x [expr {$core_y + 8}] $core_x $channel_y $step]
+    $core_x [expr {$core_y + 8}] $core_x $channel_y $edge_step]
 set column_high [trunk_run clk_core_column_upper $trunk_cell [trunk_net [lindex $column_low end 0]] \
-    $core_x $channel_y $core_x $spine_y $step]
+    $core_x $channel_y $core_x $spine_y $edge_step]
 
 # The lane clocks leave the spine as an H, so that the four lane pins lie
-# equally far from its centre
+# equally far from its centre. The spine ends open at the centre, where
+# each arm starts with a buffer of its own, and each arm ends open where
+# the lane taps of its two lanes stand, each tap driving its lane's pin.
 set lane_x     [lmap lane $lanes {lindex $lane 1}]
 set centre_x   [expr {([lindex $lane_x 0] + [lindex $lane_x end]) / 2}]
 set spine      [trunk_run clk_core_spine $trunk_cell [trunk_net [lindex $column_high end 0]] \
-    $core_x $spine_y $centre_x $spine_y $step]
-set centre     [lindex $spine end 0]
+    $core_x $spine_y $centre_x $spine_y $step 0 1]
+set spine_end  [trunk_net [lindex $spine end 0]]
 
 set west_x     [expr {([lindex $lane_x 0] + [lindex $lane_x 1]) / 2}]
 set east_x     [expr {([lindex $lane_x 2] + [lindex $lane_x 3]) / 2}]
-set west       [trunk_run clk_core_west $trunk_cell [trunk_net $centre] $centre_x $spine_y $west_x $spine_y $step]
-set east       [trunk_run clk_core_east $trunk_cell [trunk_net $centre] $centre_x $spine_y $east_x $spine_y $step]
+set arm_y      [expr {$lane_y - 12}]
+set west       [trunk_run clk_core_west $trunk_cell $spine_end $centre_x $spine_y $west_x $spine_y $step 1 1]
+set east       [trunk_run clk_core_east $trunk_cell $spine_end $centre_x $spine_y $east_x $spine_y $step 1 1]
 
 set lane_taps {}
-foreach lane $lanes half [list $west $west $east $east] {
+foreach lane $lanes half [list $west $west $east $east] arm_x [list $west_x $west_x $east_x $east_x] {
     lassign $lane inst pin_x
     set index  [string range [$inst getName] 6 end]
-    set tap    [trunk_buffer clk_core_lane${index}_tap sky130_fd_sc_hd__clkbuf_8 \
-        $pin_x [expr {$lane_y - 12}] [trunk_net [lindex $half end 0]]]
+    set tap    [trunk_buffer clk_core_lane${index}_tap $tap_cell $arm_x $spine_y [trunk_net [lindex $half end 0]]]
     set iterm  [$inst findITerm clk_core]
     $iterm disconnect
     $iterm connect [trunk_net $tap]
@@ -111,7 +128,7 @@ foreach sink $core_sinks {
     }
 }
 set channel [trunk_run clk_core_channel $trunk_cell [trunk_net [lindex $column_low end 0]] \
-    $core_x $channel_y $east_end $channel_y $step]
+    $core_x $channel_y $east_end $channel_y $channel_step 1]
 
 # --------------------------------------------------------------------------
 # clk_core taps
@@ -122,7 +139,7 @@ set channel [trunk_run clk_core_channel $trunk_cell [trunk_net [lindex $column_l
 # its own, since the tree builder does not balance a gated tree against the
 # tap's other registers. Each tap keeps the clock pins of its registers, by
 # which it is balanced.
-set nodes [concat $column_low $column_high $spine $channel]
+set nodes [concat $column_low $column_high $spine $west $east $channel]
 set registers {}
 set gates {}
 set srams {}
@@ -140,7 +157,7 @@ foreach sink $top_sinks {
 set top_taps {}
 set index 0
 foreach group [sink_groups $registers 400.0 24] {
-    set tap [group_tap clk_core_tap$index $trunk_cell $nodes $group]
+    set tap [group_tap clk_core_tap$index $tap_cell $nodes $group]
     lappend top_taps [list $tap [lmap sink $group {lindex $sink 0}]]
     incr index
 }
@@ -164,31 +181,90 @@ foreach sram $srams {
 # clk_axi trunk and tap
 # --------------------------------------------------------------------------
 
-# Beside the clk_core trunk up to the channel and along it to the AXI slave
+# Along the bottom rows to the AXI slave, over the sample buffers on the
+# top layer, where no other wire runs beside it. Buffers stand in the
+# rows between the macros that the run crosses, and at most step um apart
+# beyond them. The AXI slave's taps stand near the run's end and hang on
+# its last net.
 set axi_net   [$axi_port getNet]
 set axi_sinks [net_sinks $axi_net]
 lassign [sink_centre $axi_sinks] axi_sink_x axi_sink_y
+set axi_y     [expr {$core_y + 16}]
 
-set axi_root    [trunk_buffer clk_axi_root $trunk_cell $axi_x [expr {$core_y + 16}] $axi_net]
-set axi_column  [trunk_run clk_axi_column $trunk_cell [trunk_net $axi_root] \
-    $axi_x [expr {$core_y + 16}] $axi_x [expr {$channel_y - 8}] $step]
-set axi_channel [trunk_run clk_axi_channel $trunk_cell [trunk_net [lindex $axi_column end 0]] \
-    $axi_x [expr {$channel_y - 8}] $axi_sink_x [expr {$channel_y - 8}] $step]
-set axi_nodes   [concat $axi_column $axi_channel]
+set spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[um [$box yMin]] <= $axi_y && $axi_y <= [um [$box yMax]]} {
+            lappend spans [list [um [$box xMin]] [um [$box xMax]]]
+        }
+    }
+}
+set spans [lsort -real -index 0 $spans]
 
-foreach group [sink_groups $axi_sinks 400.0 24] {
-    set tap [group_tap clk_axi_tap$index $trunk_cell $axi_nodes $group]
+# Each macro is crossed from a buffer just before it, where the free rows
+# ahead of it are longer than half a step, to one just after it
+proc free_stops {from to step} {
+    set count [expr {int(ceil(($to - $from) / $step))}]
+    set stops {}
+    for {set i 1} {$i <= $count} {incr i} {
+        lappend stops [expr {$from + ($to - $from) * $i / double($count)}]
+    }
+    return $stops
+}
+set stops {}
+set here  $axi_x
+foreach span $spans {
+    lassign $span low high
+    if {$high <= $here || $low >= $axi_sink_x} {
+        continue
+    }
+    if {$low - 2 - $here > $step / 2} {
+        set stops [concat $stops [free_stops $here [expr {$low - 2}] $step]]
+    }
+    set here [expr {$high + 2}]
+    lappend stops $here
+}
+if {$axi_sink_x - $here > $step / 2} {
+    set stops [concat $stops [free_stops $here $axi_sink_x $step]]
+}
+
+set axi_root  [trunk_buffer clk_axi_root $axi_cell $axi_x $axi_y $axi_net]
+set axi_nodes {}
+set input     [trunk_net $axi_root]
+set i 0
+foreach x $stops {
+    set inst [trunk_buffer clk_axi_run_[incr i] $axi_cell $x $axi_y $input]
+    lappend axi_nodes [list $inst $x $axi_y]
+    set input [trunk_net $inst]
+}
+
+# The AXI clock's registers away from the slave, in the channel, get taps
+# of their own, fed by branches, rather than a long net of the slave's tree
+foreach group [sink_groups $axi_sinks 300.0 8] {
+    lassign [sink_centre $group] x y
+    set near 0
+    foreach node $axi_nodes {
+        lassign $node inst node_x node_y
+        if {abs($node_x - $x) + abs($node_y - $y) < 150.0} {
+            set near 1
+        }
+    }
+    set tap [group_tap clk_axi_tap$index $tap_cell $axi_nodes $group $near]
     lappend top_taps [list $tap [lmap sink $group {lindex $sink 0}]]
     incr index
 }
+puts "mte_top: clk_axi run of [llength $axi_nodes] buffers at x [join [lmap x $stops {format %.0f $x}] {, }] um, y [format %.0f $axi_y] um"
 
 # --------------------------------------------------------------------------
 # Trunk wiring
 # --------------------------------------------------------------------------
 
-# Trunk nets run on the upper layers at double width and spacing. Taps stay
-# plain, since a wide wire into a lane pin breaks the antenna rule there.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Trunk nets run on the upper layers at double spacing. A double width
+# added as much capacitance as it took resistance, which an EM-bounded
+# stage does not need. Taps stay plain, since a wide wire into a lane pin
+# breaks the antenna rule there.
+create_ndr -name clock_trunk -width *1 -spacing *2
 foreach inst [$block getInsts] {
     if {[regexp {^clk_(core|axi)_} [$inst getName]]} {
         set net [trunk_net $inst]
@@ -203,7 +279,7 @@ detailed_placement
 puts [format "mte_top: clk_core trunk %d buffers, %d lane taps, %d register, gate and SRAM taps; clk_axi trunk %d buffers" \
     [expr {1 + [llength $column_low] + [llength $column_high] + [llength $spine] + [llength $west] \
            + [llength $east] + [llength $channel]}] \
-    [llength $lane_taps] [expr {[llength $top_taps] - 1}] [expr {1 + [llength $axi_column] + [llength $axi_channel]}]]
+    [llength $lane_taps] [expr {[llength $top_taps] - 1}] [expr {1 + [llength $axi_nodes]}]]
 
 # --------------------------------------------------------------------------
 # Register trees
@@ -222,8 +298,16 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 # sign-off at ss), so the trees keep their cells within 300 um of each
 # other. Their slew aim stays the libraries': at 0.35 ns the register pins
 # saw 230 ps at tt against sign-off's 150 ps.
+#
+# The cells of the trees drive at most 0.75 of their load limits, which the
+# flow's libraries set to their EM loads: at the limits themselves two nets
+# of a gated tree came out at 103 and 104% of their EM limit, and at 0.8
+# one at 101 to 105%, since a driver's edge under a long wire is sharper
+# than under its load lumped. A leaf's registers lie within 150 um of each
+# other: without that bound one leaf drove two registers 450 um apart, at
+# 134% of its limit.
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -max_skew 0.15 \
-    -distance_between_buffers 300
+    -distance_between_buffers 300 -sink_buffer_max_cap_derate 0.75 -sink_clustering_max_diameter 150
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -248,6 +332,7 @@ proc lane_mean_arrival {lanes corner} {
 
 set corner ss_100C_1v60
 set lane_arrival [lane_mean_arrival $lanes $corner]
+puts [format "mte_top: lanes at %.3f ns before balancing (%s)" $lane_arrival $corner]
 
 set samples {}
 foreach tap $top_taps {
