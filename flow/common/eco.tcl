@@ -163,7 +163,18 @@ proc route_changes {block before top report {places {}}} {
     }
     lock_cells $block LOCKED PLACED
     global_route -end_incremental
-    if {$changes > 0} {
+
+    # A repair that changes no cell can still take a net's wires away
+    # (GRT-1347), so a net of two pins or more without wires also asks for
+    # detailed routing
+    set bare 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" \
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr bare
+        }
+    }
+    if {$changes > 0 || $bare > 0} {
         detailed_route -bottom_routing_layer met1 -top_routing_layer $top -output_drc $report
     }
     list $added $resized $removed [dict size $touched]
@@ -251,6 +262,69 @@ while {$pass < 3 && [llength $added] + [llength $resized] + [llength $removed] >
 set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
 
 # --------------------------------------------------------------------------
+# EM loads on the extracted routes
+# --------------------------------------------------------------------------
+
+# The flow's cell libraries hold each output pin to the load that keeps its
+# pin wire within the EM limit, and the EM check counts every coupling
+# capacitance twice (specification section 19.3). Each round of the repair
+# (flow/common/em_repair.tcl) reads the slow corner's extraction by
+# sign-off's extractor (flow/common/em_extract.tcl) with its couplings
+# doubled, to find the drivers over their EM load and by how much. It then
+# reads the layout tool's own extraction back, gives each of those drivers'
+# pins a load limit that much below its present load, and the repair splits
+# their nets. Slews are judged on the extraction as read for timing, so the
+# doubled couplings add no slew buffers. Clock nets keep the trees that
+# were built for them. A second pass follows the setup repair, whose new
+# buffers may drive long nets.
+
+# A driver is repaired from 90% of its EM load on, since the repair's new
+# buffers are judged on the layout tool's extraction until the next round
+set ::em_load_share 0.9
+set ::em_strong_cells [get_lib_cells {sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
+    sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__bufbuf_* sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__inv_8
+    sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}]
+
+# EM loads of the flow's libraries, by cell and pin (flow/common/em_bounds.py)
+set ::em_bounds [dict create]
+set table [open $::env(EM_BOUND_TABLE)]
+foreach line [split [read $table] "\n"] {
+    if {[regexp {^(\S+)\t(\S+)\t([0-9.]+)$} $line -> cell pin value]} {
+        dict set ::em_bounds "$cell $pin" $value
+    }
+}
+close $table
+if {![dict size $::em_bounds]} {
+    error "eco: no EM load in $::env(EM_BOUND_TABLE)"
+}
+
+# Driver pins over their load limit, each with its limit and load
+proc load_violations {} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set found {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)/([^/\s]+)\s+(\S+)\s+(\S+)\s+-\S+\s+\(VIOLATED\)} $line -> inst pin limit load]} {
+            lappend found [list [string map {"\\" ""} $inst] $pin $limit $load]
+        }
+    }
+    return $found
+}
+
+proc read_extraction {folder suffix factor} {
+    foreach {corner rules} [list ss_100C_1v60 $::env(RCX_SLOW_RULES) ff_n40C_1v95 $::env(RCX_FAST_RULES)] {
+        extract_parasitics -ext_model_file $rules
+        write_spef $folder/eco/$corner.$suffix.spef
+        read_spef -corner $corner -coupling_reduction_factor $factor $folder/eco/$corner.$suffix.spef
+    }
+}
+
+set ::em_pass 1
+source flow/common/em_repair.tcl
+
+# --------------------------------------------------------------------------
 # Setup on the new routes
 # --------------------------------------------------------------------------
 
@@ -303,6 +377,13 @@ while {$round < 3} {
     set rerouted [expr {$rerouted + $rerouted4}]
 }
 set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
+
+# --------------------------------------------------------------------------
+# EM loads after the setup repair
+# --------------------------------------------------------------------------
+
+set ::em_pass 2
+source flow/common/em_repair.tcl
 
 # --------------------------------------------------------------------------
 # Antennas

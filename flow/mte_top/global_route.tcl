@@ -36,9 +36,13 @@ report_stage build/mte_top/reports routed_globally
 # --------------------------------------------------------------------------
 
 # Limits keep a margin for the extracted wires, which load a net more
-# than the global routes foretell
+# than the global routes foretell. The load margin is wide: the flow's
+# libraries set each load limit to the driver's EM load, and the routed
+# wires of the top's long data nets add couplings that the EM check counts
+# twice, so nets split here, ahead of timing repair, rather than on the
+# routed database behind it.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 30
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 set pin_buffers [buffer_far_macro_pins sky130_sram_* sky130_fd_sc_hd__buf_2]
