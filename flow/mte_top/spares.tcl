@@ -121,23 +121,41 @@ set middle_x [expr {($box_x0 + $box_x1) / 2.0}]
 set middle_y [expr {($box_y0 + $box_y1) / 2.0}]
 set register_plan [expr {$register_reach - [dict get $spare_allowance mte_top]}]
 
-set register_seed {}
-set register_distance inf
-for {set x [expr {10.0 * floor(($middle_x - $register_plan) / 10.0)}]} {$x <= $middle_x + $register_plan} {set x [expr {$x + 10.0}]} {
-    for {set y [expr {10.0 * floor(($middle_y - $register_plan) / 10.0)}]} {$y <= $middle_y + $register_plan} {set y [expr {$y + 10.0}]} {
-        if {$x > $box_x0 && $x < $box_x1 && $y > $box_y0 && $y < $box_y1} {
-            continue
+# Where the registers spread so far that no clear place lies within the
+# plan, the search goes on up to the whole reach, and the spare check on
+# the final layout judges the distance that the cells then keep
+proc register_candidate {middle_x middle_y box reach keepouts seed} {
+    lassign $box box_x0 box_x1 box_y0 box_y1
+    set best {}
+    set best_distance inf
+    for {set x [expr {10.0 * floor(($middle_x - $reach) / 10.0)}]} {$x <= $middle_x + $reach} {set x [expr {$x + 10.0}]} {
+        for {set y [expr {10.0 * floor(($middle_y - $reach) / 10.0)}]} {$y <= $middle_y + $reach} {set y [expr {$y + 10.0}]} {
+            if {$x > $box_x0 && $x < $box_x1 && $y > $box_y0 && $y < $box_y1} {
+                continue
+            }
+            set gap [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+            if {$gap <= $reach && $gap < $best_distance && [spare_clear $x $y $keepouts]
+                && [spare_apart [list $x $y] [list $seed]]} {
+                set best [list $x $y]
+                set best_distance $gap
+            }
         }
-        set gap [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
-        if {$gap <= $register_plan && $gap < $register_distance && [spare_clear $x $y $keepouts]
-            && [spare_apart [list $x $y] [list [list $seed_x $seed_y]]]} {
-            set register_seed [list $x $y]
-            set register_distance $gap
-        }
+    }
+    list $best $best_distance
+}
+set box [list $box_x0 $box_x1 $box_y0 $box_y1]
+lassign [register_candidate $middle_x $middle_y $box $register_plan $keepouts [list $seed_x $seed_y]] \
+    register_seed register_distance
+if {![llength $register_seed]} {
+    lassign [register_candidate $middle_x $middle_y $box $register_reach $keepouts [list $seed_x $seed_y]] \
+        register_seed register_distance
+    if {[llength $register_seed]} {
+        puts [format "mte_top: no clear place within %.0f um of the read data and irq registers' middle; the nearest lies %.1f um from it" \
+            $register_plan $register_distance]
     }
 }
 if {![llength $register_seed]} {
-    error "no free place within [format %.0f $register_plan] um of the read data and irq registers' middle"
+    error "no free place within [format %.0f $register_reach] um of the read data and irq registers' middle"
 }
 
 set seeds [list [list $seed_x $seed_y] $register_seed]
