@@ -68,7 +68,7 @@ module mte_regs (
     wire [7:0] revision;
 
     mte_revision #(
-        .VALUE (8'h03)
+        .VALUE (8'h04)
     ) u_revision (
         .revision (revision)
     );

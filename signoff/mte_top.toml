@@ -269,10 +269,10 @@ fails = "bench:run/test=geometry"
 patch = "tests/cases/faults/counter_write_late.patch"
 fails = "bench:run/test=geometry"
 
-# The revision wrapper at release 1.5's value: ID must read 0x4D544503
-# (specification, section 17.5)
+# The revision wrapper at release 1.6's value: ID must read 0x4D544504
+# (specification, sections 15.6 and 19.8)
 [[fault]]
-patch = "tests/cases/faults/revision_0x02.patch"
+patch = "tests/cases/faults/revision_0x03.patch"
 fails = "bench:run/test=registers"
 
 # Each patch loses counter writes. The lane checks' overdue timers run at

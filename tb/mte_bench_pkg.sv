@@ -2081,7 +2081,7 @@ package mte_bench_pkg;
       bit [1:0] response;
 
       info("revision of release 1.6 and CTRL.IRQ_OVERFLOW_EN of release 1.5");
-      check_register(ADDR_ID, ID_VALUE, "ID, revision 0x03");
+      check_register(ADDR_ID, ID_VALUE, "ID, revision 0x04");
       wait_records(20000);
       write_register(ADDR_CTRL, 32'h1 << CTRL_IRQ_OVERFLOW_EN);
       check_register(ADDR_CTRL, 32'h8, "CTRL.IRQ_OVERFLOW_EN alone");

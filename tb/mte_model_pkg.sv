@@ -43,10 +43,10 @@ package mte_model_pkg;
   localparam bit [13:0] ADDR_COUNT1        = 14'h1800;
   localparam bit [13:0] ADDR_COUNT2        = 14'h2000;
 
-  // ID of release 1.6 and later: design code 0x4D5445 and revision 0x03
-  // (specification, section 17.5). It is typed here from the revision
+  // ID of release 1.7 and later: design code 0x4D5445 and revision 0x04
+  // (specification, sections 15.6 and 19.8). It is typed here from the revision
   // rule and never read from the RTL, so a wrong revision fails.
-  localparam bit [31:0] ID_VALUE = 32'h4D544503;
+  localparam bit [31:0] ID_VALUE = 32'h4D544504;
 
   localparam bit [1:0] RESP_OKAY   = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
