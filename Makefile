@@ -269,7 +269,7 @@ LANE_GROUTE_INPUTS = flow/mte_lane/global_route.tcl $(FLOW_SETUP) $(TREE_FLOW) $
                      build/mte_lane/cts.odb $(EM_SLOW_LIB) $(EM_FAST_LIB)
 LANE_DROUTE_INPUTS = flow/mte_lane/detail_route.tcl flow/common/decap.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
                      build/mte_lane/global_route.odb $(EM_SLOW_LIB) $(EM_FAST_LIB) $(RCX_SLOW_RULES)
-LANE_ECO_INPUTS    = flow/common/eco.tcl flow/common/em_repair.tcl flow/common/em_extract.tcl flow/common/macro_pins.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
+LANE_ECO_INPUTS    = flow/common/eco.tcl flow/common/em_repair.tcl flow/common/em_extract.tcl flow/common/drv_repair.tcl flow/common/macro_pins.tcl $(FLOW_SETUP) $(TREE_FLOW) $(LANE_SDC) \
                      build/mte_lane/routed.odb $(EM_SLOW_LIB) $(EM_FAST_LIB) $(RCX_SLOW_RULES) $(RCX_FAST_RULES)
 
 lane-cts:   build/mte_lane/cts.odb
@@ -441,7 +441,7 @@ TOP_GROUTE_INPUTS = flow/mte_top/global_route.tcl flow/common/macro_pins.tcl $(F
                     build/mte_top/cts.odb $(EM_SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS)
 TOP_DROUTE_INPUTS = flow/mte_top/detail_route.tcl flow/common/decap.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
                     build/mte_top/global_route.odb $(EM_SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS) $(RCX_SLOW_RULES)
-TOP_ECO_INPUTS    = flow/common/eco.tcl flow/common/em_repair.tcl flow/common/em_extract.tcl flow/common/macro_pins.tcl flow/mte_top/lane_budgets.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
+TOP_ECO_INPUTS    = flow/common/eco.tcl flow/common/em_repair.tcl flow/common/em_extract.tcl flow/common/drv_repair.tcl flow/common/macro_pins.tcl flow/mte_top/lane_budgets.tcl $(FLOW_SETUP) $(TREE_FLOW) $(TOP_SDC) \
                      build/mte_top/routed.odb $(EM_SLOW_LIB) $(TOP_LIBS) $(TOP_FAST_LIBS) $(RCX_SLOW_RULES) $(RCX_FAST_RULES)
 
 top-cts:   build/mte_top/cts.odb

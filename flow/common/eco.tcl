@@ -206,58 +206,10 @@ lassign [route_changes $block $before $top $folder/reports/eco_drc.rpt] added re
 # are routed and extracted, a slew or load still over its limit is repaired
 # again on the real parasitics, for up to three more rounds, since each
 # round's new routes are only estimated until the next extraction.
-set pass 0
-while {$pass < 3 && [llength $added] + [llength $resized] + [llength $removed] > 0} {
-    incr pass
-    foreach {corner rules} [list ss_100C_1v60 $::env(RCX_SLOW_RULES) ff_n40C_1v95 $::env(RCX_FAST_RULES)] {
-        extract_parasitics -ext_model_file $rules
-        write_spef $folder/eco/$corner.routed.spef
-        read_spef -corner $corner $folder/eco/$corner.routed.spef
-    }
-    unset_case_analysis [get_ports {scan_en scan_mode}]
-    set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    puts "$level eco: $over slew and load limits over on the new routes (pass $pass)"
-    if {$over == 0} {
-        set_case_analysis 0 [get_ports {scan_en scan_mode}]
-        break
-    }
-    set second [cell_masters $block]
-    lock_cells $block PLACED LOCKED
-
-    # A locked driver can only be buffered, which does not help one too
-    # weak for its own output, so the drivers of the nets over a limit are
-    # freed to be resized
-    set freed {}
-    foreach driver [limit_drivers $block] {
-        if {[$driver getPlacementStatus] eq "LOCKED"} {
-            $driver setPlacementStatus PLACED
-            lappend freed [$driver getName]
-        }
-    }
-    puts "$level eco: [llength [lsort -unique $freed]] drivers of those nets freed for resizing"
-
-    global_route -start_incremental
-    repair_design -slew_margin 10 -cap_margin 5
-
-    # Repair leaves a small hold buffer that drives a long wire as it is,
-    # so a one- or two-size buffer still over its limit becomes a buf_4
-    set swapped {}
-    foreach driver [limit_drivers $block] {
-        if {[regexp {^sky130_fd_sc_hd__(clk)?buf_[12]$} [[$driver getMaster] getName]]} {
-            $driver setPlacementStatus PLACED
-            replace_cell [$driver getName] sky130_fd_sc_hd__buf_4
-            lappend swapped [$driver getName]
-        }
-    }
-    puts "$level eco: [llength [lsort -unique $swapped]] weak buffers over a limit made buf_4"
-
-    lassign [route_changes $block $second $top $folder/reports/eco_drc_second.rpt] \
-        added2 resized2 removed2 rerouted2
-    set added    [concat $added $added2]
-    set resized  [concat $resized $resized2]
-    set removed  [concat $removed $removed2]
-    set rerouted [expr {$rerouted + $rerouted2}]
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+if {[llength $added] + [llength $resized] + [llength $removed] > 0} {
+    set ::drv_stage second
+    set ::drv_openroad 0
+    source flow/common/drv_repair.tcl
 }
 set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
 
@@ -311,6 +263,16 @@ proc load_violations {} {
         }
     }
     return $found
+}
+
+# The slow corner extracted by OpenROAD, as sign-off extracts it
+# (flow/common/em_extract.tcl), read with its couplings times factor
+proc read_openroad_slow {folder factor} {
+    write_def $folder/eco/em.def
+    set ::env(EM_EXTRACT_DEF)  $folder/eco/em.def
+    set ::env(EM_EXTRACT_SPEF) $folder/eco/em_ss_100C_1v60.spef
+    exec {*}$::env(EM_EXTRACT) flow/common/em_extract.tcl > $folder/eco/em_extract.log 2>@1
+    read_spef -corner ss_100C_1v60 -coupling_reduction_factor $factor $folder/eco/em_ss_100C_1v60.spef
 }
 
 proc read_extraction {folder suffix factor} {
@@ -385,6 +347,13 @@ set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
 set ::em_pass 2
 source flow/common/em_repair.tcl
 
+# The EM rounds judge the slews of their new nets on estimates, so slew
+# and load limits are repaired once more on the extracted routes, the slow
+# corner as sign-off extracts it
+set ::drv_stage em
+set ::drv_openroad 1
+source flow/common/drv_repair.tcl
+
 # --------------------------------------------------------------------------
 # Antennas
 # --------------------------------------------------------------------------
@@ -409,6 +378,11 @@ while {$round < 3 && [check_antennas -report_file $folder/reports/antennas.rpt] 
     set rerouted [expr {$rerouted + $rerouted3}]
     puts "$level eco: antenna round $round, [llength $added3] diodes, $rerouted3 nets routed again"
 }
+
+# Antenna repair may add load buffers and route nets again, so slew and
+# load limits are repaired once more, and the antenna check after it stands
+set ::drv_stage antenna
+source flow/common/drv_repair.tcl
 set changes [expr {[llength $added] + [llength $resized] + [llength $removed]}]
 check_antennas -report_file $folder/reports/antennas.rpt
 

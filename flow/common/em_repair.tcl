@@ -9,11 +9,7 @@ set round 0
 while {$round < 4} {
     incr round
     read_extraction $folder routed 1
-    write_def $folder/eco/em.def
-    set ::env(EM_EXTRACT_DEF)  $folder/eco/em.def
-    set ::env(EM_EXTRACT_SPEF) $folder/eco/em_ss_100C_1v60.spef
-    exec {*}$::env(EM_EXTRACT) flow/common/em_extract.tcl > $folder/eco/em_extract.log 2>@1
-    read_spef -corner ss_100C_1v60 -coupling_reduction_factor 2 $folder/eco/em_ss_100C_1v60.spef
+    read_openroad_slow $folder 2
     unset_case_analysis [get_ports {scan_en scan_mode}]
     set over {}
     foreach item [load_violations] {
