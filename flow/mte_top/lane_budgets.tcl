@@ -33,6 +33,10 @@ set endpoint_slow 1.2
 # long paths (0.8 to 1.5 ns more on the lanes' hit_valid paths in R21), so an
 # endpoint's room is judged with that much kept back
 set endpoint_reserve 1.5
+# Cells at a lane output pin keep room too: behind two of them at
+# u_lane3/hit_valid, the routed repair's EM splits and slew buffers added
+# 1 ns and broke the pin's 7.0 ns maximum by 0.34 ns (R31)
+set pin_reserve      1.0
 set budget_period            [get_property [get_clocks clk_core] period]
 set budget_setup_uncertainty 0.35
 
@@ -189,7 +193,7 @@ proc repair_lane_budgets {report} {
     }
     # Delay at a lane output pin drives all the pin's loads. Each cell adds
     # about 1.1 ns at ss to the pin's longest path, which its maximum must
-    # still hold.
+    # still hold with the reserve for later repairs.
     dict for {source needed} $pin_delays {
         set pin [get_pins $source]
         set found 0
@@ -211,7 +215,7 @@ proc repair_lane_budgets {report} {
                             - [get_property [lindex $path 0] slack]}]
         }
         set count $needed
-        while {$count > 0 && $used + $count * $::delay_slow > $maximum} {
+        while {$count > 0 && $used + $count * $::delay_slow > $maximum - $::pin_reserve} {
             incr count -1
         }
         if {$count == 0} {
