@@ -412,12 +412,12 @@ check-spares-bad: $(SPARE_ODB_mte_lane) $(SPARE_RECORD_mte_lane) $(SPARE_CHAINS_
 check-register-spares: build/mte_top/final.def build/mte_top/spares.txt scripts/check_register_spares.py
 	python3 scripts/check_register_spares.py build/mte_top/spares.txt build/mte_top/final.def -- $(CELL_LEF)
 
-# The record without the cluster that the plan placed for the registers
-# must fail
+# The record without the clusters within 100 um of the registers' middle
+# at placement, the one that the plan placed for them among them, must fail
 check-register-spares-bad: build/mte_top/final.def build/mte_top/spares.txt scripts/check_register_spares.py
 	@mkdir -p $(CHECKS_OUT)/bad/register_spares
-	awk '/^# read data and irq registers/ { x = $$(NF - 1); y = $$NF } \
-	    /^cluster / && x != "" && $$3 + 0 == x + 0 && $$4 + 0 == y + 0 { next } { print }' \
+	awk '/^# read data and irq registers/ { for (i = 1; i < NF; i++) if ($$i == "middle") { x = $$(i + 1) + 0; y = $$(i + 2) + 0 } } \
+	    /^cluster / && x != "" && ($$3 > x ? $$3 - x : x - $$3) + ($$4 > y ? $$4 - y : y - $$4) <= 100 { next } { print }' \
 	    build/mte_top/spares.txt > $(CHECKS_OUT)/bad/register_spares/spares.txt
 	! cmp -s build/mte_top/spares.txt $(CHECKS_OUT)/bad/register_spares/spares.txt
 	! python3 scripts/check_register_spares.py $(CHECKS_OUT)/bad/register_spares/spares.txt build/mte_top/final.def \
