@@ -19,8 +19,8 @@ route on met1 to met5 inside it, and every layer is closed in its abstract.
 The block is built for a 100 MHz grade: clk_core at 10.0 ns and clk_axi at
 20.0 ns. The same layout meets the earlier 90 MHz grade (section 4). The
 figures in this document come from the sign-off runs and own checks of run
-R26, made on the layouts of release 1.6 (top at commit d60633c, lane at
-858746f), unless a section names another run.
+R32, made on the layouts of release 1.7 (commit e2f7dfe, the own checks' bad
+inputs at 7f98691), unless a section names another run.
 
 2 Placement and pins
 ====================
@@ -48,13 +48,13 @@ Item                            Value
 Nets                            vccd1 (1.8 V), vssd1; the SRAMs use the same nets
 Feed required                   both ends of every met5 strap, at x = 42.66 um and
                                 x = 2,537.48 um: 54 points a net
-Static IR drop, top             0.704% (12.7 mV) at the typical corner,
+Static IR drop, top             0.534% (9.61 mV) at the typical corner,
                                 workload activity, fed at those 108 points
-Static IR drop, inside a lane   0.010% (0.19 mV), fed where the
+Static IR drop, inside a lane   0.011% (0.20 mV), fed where the
                                 top's straps cross the lane's met4 straps
 Limit                           3% a rail: 2% at the top, 1% in a lane
-Workload power                  111.3 mW for the block, 15.00 mW a lane, at
-                                100 MHz (release 1.6, R26)
+Workload power                  111.1 mW for the block, 14.77 mW a lane, at
+                                100 MHz (release 1.7, R32)
 SRAM power                      41.0 mW for the five macros, an estimate: 1.0 mW
                                 in all from their typical Liberty at the
                                 workload, with each port's clock gated, and
@@ -81,6 +81,10 @@ Lane: flops                     6.08 mW         4.46 mW
 Lane: logic                     8.15 mW         7.85 mW
 ==============================  ==============  ==============
 
+Release 1.7 changes the clock trunks and splits long nets for EM, with
+no change at the pins' function: the block draws 111.1 mW and a lane
+14.77 mW on the workload (R32). Its groups were not counted again.
+
 The drop was computed by the sign-off command with these feed points listed
 in the sign-off configurations (``make supply-feeds`` keeps them in step with
 the layout). A chip that can reach only one end of each strap must run the
@@ -95,39 +99,40 @@ block times every path between them as synchronous. The insertion delay from
 each pin to the furthest flop or macro clock pin, through both levels, and
 the skew, the spread of arrival over every sink without derate, are given in
 the following table for the chip's clock balancing (flat timing of the
-netlists and parasitics of release 1.6, R26). Every clock gate and every
+netlists and parasitics of release 1.7, R32). Every clock gate and every
 SRAM port's clock pin, now behind a gate, is among the sinks.
 
 =============  ================  ==============
 Corner         Insertion (ns)    Skew (ns)
 =============  ================  ==============
-ss_100C_1v60   5.394             0.355
-tt_025C_1v80   2.957             0.253
-ff_n40C_1v95   1.982             0.204
+ss_100C_1v60   5.743             0.670
+tt_025C_1v80   3.159             0.418
+ff_n40C_1v95   2.115             0.312
 =============  ================  ==============
 
 The limits are 6.0 ns of insertion and 0.8 ns of skew. The chip's own skew
 between the two clock pins eats the slack of the paths between the clocks,
-which is given in the following table at 10 and 20 ns (R26). clk_axi may
-therefore arrive at most 0.27 ns before and 0.21 ns after clk_core at the
+which is given in the following table at 10 and 20 ns (R32). clk_axi may
+therefore arrive at most 0.22 ns before and 0.31 ns after clk_core at the
 block's pins, both bound by hold at the fast corner.
 
 ====================  ============  ============  ============  ============
 Paths                 Setup, ss     Hold, ss      Setup, ff     Hold, ff
 ====================  ============  ============  ============  ============
-clk_axi to clk_core   +0.615        +0.998        +6.798        +0.277
-clk_core to clk_axi   +3.268        +1.139        +7.636        +0.219
+clk_axi to clk_core   +0.918        +0.905        +6.912        +0.220
+clk_core to clk_axi   +3.328        +1.087        +7.659        +0.316
 ====================  ============  ============  ============  ============
 
 Both clocks must have a 50% duty cycle: the SRAMs' read data leaves them
 after the falling edge of clk_core and is registered at the next rising
 edge, and each 1% of duty-cycle error takes 0.1 ns from those paths, whose
-worst slack is +1.62 ns at ss (section 8).
+worst slack is +0.37 ns at ss (section 8).
 
 The block was also timed at the 90 MHz grade, 11.111 and 22.222 ns, on the
-same layouts and parasitics (``make grade-90``): setup +1.686 ns in the lane
-and +1.528 ns flat at ss, hold +0.117 ns in both at ff, 1.11 ns better in
-setup than at 100 MHz and the same in hold (R26).
+same layouts and parasitics (``make grade-90``): setup +1.428 ns in the lane
+and +0.928 ns flat at ss, hold +0.126 ns in the lane and +0.100 ns flat at
+ff, 1.11 and 0.86 ns better in setup than at 100 MHz and the same in hold
+(R32, runs/grade_90mhz.txt).
 
 5 Resets
 ========
@@ -159,13 +164,13 @@ Scan mode (scan_mode = 1)   each reset pin drives its domain's reset directly,
 Every flop is a scan flop (sky130_fd_sc_hd__sdfxtp) and the clock gates are
 sky130_fd_sc_hd__sdlclkp with scan_en on their test enable. In mode shift
 the tester holds scan_mode and scan_en at 1 and drives both clocks at 50 ns
-(20 MHz). The nine chains of release 1.6 are given in the following table,
-from the stitch record of the R26 layout.
+(20 MHz). The nine chains of release 1.7 are given in the following table,
+from the stitch record of the R32 layout.
 
 =======  ===============  ==========  ============================================
 Chain    Length           Clock       Order
 =======  ===============  ==========  ============================================
-0 to 7   1,013 to 1,017   clk_core    117 to 121 top flops, one lane chain of 895
+0 to 7   1,014 to 1,017   clk_core    117 to 121 top flops, one lane chain of 895
                                       or 896, one top flop that drives scan_out
 8        1,017            both        157 clk_axi flops, the lockup latch, then 860
                                       clk_core flops
@@ -184,23 +189,23 @@ own domain's flops and no other.
 Port budgets count from the mean clock arrival at the block's registers, and
 the drivers and loads are sky130_fd_sc_hd__buf_4 and 10 fF. The following
 table gives the budgets by interface and mode with the worst setup (ss) and
-hold (ff) slack at each interface's pins, measured flat on the R26 layouts
+hold (ff) slack at each interface's pins, measured flat on the R32 layouts
 at 10 and 20 ns (``make check-ports``, runs/interface_slack.txt). The shift
 row gives the block's worst shift setup over every path.
 
 ==================  ==========  ======  ==========================  =================
 Interface           Clock       Mode    Budget (max; min 0.0 ns)    Setup / hold slack
 ==================  ==========  ======  ==========================  =================
-Stream inputs       clk_core    func    4.4 ns in                   +0.417 / +0.201
-smp_ready           clk_core    func    4.4 ns out                  +2.975 / +0.271
-AXI inputs          clk_axi     func    11.0 ns in                  +4.500 / +0.158
-AXI outputs         clk_axi     func    11.0 ns out                 +5.290 / +0.229
-irq                 clk_core    func    5.5 ns out                  +2.401 / +0.122
-Scan inputs         clk_core    func    5.5 ns in (scan_in[8]: 11)  +1.713 / +0.137
-Scan outputs        clk_core    func    5.5 ns out                  +1.101 / +0.117
-Every port          both        shift   25.0 ns in and out          +19.786 / as func
-rst_core_n          --          func    5.0 ns to its synchronizer  +2.051 / --
-rst_axi_n           --          func    5.0 ns to its synchronizer  +4.321 / --
+Stream inputs       clk_core    func    4.4 ns in                   +0.633 / +0.198
+smp_ready           clk_core    func    4.4 ns out                  +2.376 / +0.463
+AXI inputs          clk_axi     func    11.0 ns in                  +5.546 / +0.104
+AXI outputs         clk_axi     func    11.0 ns out                 +5.373 / +0.207
+irq                 clk_core    func    5.5 ns out                  +2.398 / +0.148
+Scan inputs         clk_core    func    5.5 ns in (scan_in[8]: 11)  +0.943 / +0.158
+Scan outputs        clk_core    func    5.5 ns out                  +0.108 / +0.232
+Every port          both        shift   25.0 ns in and out          +19.137 / as func
+rst_core_n          --          func    5.0 ns to its synchronizer  +2.157 / --
+rst_axi_n           --          func    5.0 ns to its synchronizer  +3.842 / --
 ==================  ==========  ======  ==========================  =================
 
 8 SRAM models
@@ -215,9 +220,9 @@ or out of an SRAM (the segment buffers' read data, the counter banks' reads,
 increments and writes), the SRAM clock pins' share of insertion delay and
 skew, the workload power of the SRAMs (8 mW a macro assumed) and with it the
 top's IR drop and decap target. With those caveats, the read data of every
-macro reaches its first register with at least +1.619 ns at ss in the half
-cycle of 5.0 ns, and every write and address path has at least +0.944 ns
-(R26, runs/interface_slack.txt).
+macro reaches its first register with at least +0.373 ns at ss in the half
+cycle of 5.0 ns, and every write and address path has at least +0.073 ns
+(R32, runs/interface_slack.txt).
 
 9 Lane partition
 ================
@@ -248,30 +253,30 @@ an input arrives and has 2.65 ns to launch an output; the specification
 (section 11.3) derives the split. The minimum of 0.5 ns on both sides is the
 hold margin that the lane was closed with. The following table gives the
 budgets with the worst figure measured in place, from the flat timing of
-both levels' netlists and parasitics (``make check-budgets``, run R26).
+both levels' netlists and parasitics (``make check-budgets``, run R32).
 
 ==============================  =====  ======  ========  ========  ========  ========
 Ports                           Side   Budget  u_lane0   u_lane1   u_lane2   u_lane3
 ==============================  =====  ======  ========  ========  ========  ========
-segment and vertex inputs       max       6.5     5.875     5.647     5.993     4.801
-segment and vertex inputs       min       0.5     0.598     0.602     0.590     0.571
-rst_n                           max       4.0     2.852     3.554     3.368     2.968
-rst_n                           min       0.5     0.581     0.785     0.711     0.588
-scan inputs                     max       6.0     3.292     3.690     3.286     3.881
-scan inputs                     min       0.5     0.706     0.808     0.669     0.894
-seg_ready and result outputs    max       7.0     4.697     6.646     6.180     6.960
-seg_ready and result outputs    min       0.5     0.702     0.767     0.691     0.648
-scan outputs                    max       6.5     2.804     2.749     2.622     2.606
-scan outputs                    min       0.5     0.813     0.793     0.735     0.696
+segment and vertex inputs       max       6.5     5.412     6.304     5.979     5.274
+segment and vertex inputs       min       0.5     0.592     0.635     0.648     0.601
+rst_n                           max       4.0     3.766     3.525     3.307     3.709
+rst_n                           min       0.5     0.913     0.790     0.749     0.884
+scan inputs                     max       6.0     4.115     3.676     3.935     3.848
+scan inputs                     min       0.5     0.736     0.638     0.885     0.820
+seg_ready and result outputs    max       7.0     5.354     5.397     5.829     6.403
+seg_ready and result outputs    min       0.5     0.650     0.610     0.622     0.511
+scan outputs                    max       6.5     2.639     2.715     2.720     2.910
+scan outputs                    min       0.5     0.682     0.678     0.682     0.686
 ==============================  =====  ======  ========  ========  ========  ========
 
 All 56 figures of the check are met: the 40 in the table and 16 in mode
-shift, whose budget is 25 ns. The tightest margins are 0.040 ns on the
-output maximum of u_lane3 (hit_valid), 0.071 ns on the input minimum of
-u_lane3 (seg_x1[8]) and 0.507 ns on the input maximum of u_lane2
+shift, whose budget is 25 ns. The tightest margins are 0.011 ns on the
+output minimum of u_lane3 (seg_ready), 0.092 ns on the input minimum of
+u_lane0 (seg_valid) and 0.196 ns on the input maximum of u_lane1
 (seg_valid). Each lane's figures count from the mean clock arrival at its
-own registers, which lies 0.015 ns later in u_lane2 and u_lane3 than in
-u_lane0 and u_lane1 at ss.
+own registers, which lies between 5.210 ns (u_lane0) and 5.322 ns
+(u_lane2) at ss.
 
 10 Hand-off
 ===========
@@ -362,6 +367,15 @@ release 1.6's masks, whose six final files it reproduces byte for byte, and
 reads ID 0x4D544503 (revision 0x03), so every figure of these notes holds
 for it (R28).
 
+Release 1.7 is a base release again: both levels are laid out anew with the
+EM fix (section 13), every mask is new, and ID reads 0x4D544504 (revision
+0x04). Its function, pins and registers are those of release 1.6, and its
+pins lie where the pin tables give them, some of the stream pins moved
+along the west edge by up to 16 um. Its spare clusters are placed afresh
+and all full, 31 in each lane and 24 at the top, one of them beside the
+register block's read data and irq registers, 83.1 um from their middle
+(R32). The spare flops are in no chain.
+
 12 Known limits
 ===============
 
@@ -369,8 +383,8 @@ for it (R28).
 * Each SRAM port's clock runs only in the cycles that select it, the cycle
   after and reset (specification, section 17.3). A chip test that clocks the
   macros directly must keep the block's own clock path or hold scan_en high.
-* Hold at the top's scan outputs is positive by only 0.117 ns and at the
-  irq output by 0.122 ns (R26) at the fast corner, with a minimum delay of
+* Hold at the top's irq output is positive by only 0.148 ns and at the AXI
+  outputs by 0.207 ns (R32) at the fast corner, with a minimum delay of
   0 ns.
   A chip whose capture registers see them faster than its clock pins must
   add delay.
@@ -378,10 +392,9 @@ for it (R28).
   cells (8.3 fF/um2), not on a characterised figure.
 * The IR drop assumes the feed of section 3 and static currents; dynamic
   drop was not analysed.
-* Release 1.6's layouts fail the EM check: 22 lane and 178 top signal
-  segments are over their limits at 100 C (section 13). The figures of
-  section 13 assume 100 C as the highest junction temperature, which the
-  chip must confirm.
+* The EM figures of section 13 assume 100 C as the highest junction
+  temperature, which the chip must confirm. The worst signal and clock
+  nets keep 7 to 8% of their limits, the top's worst grid via 13%.
 * EM is not checked on li1, for peak current, for self-heating beyond the
   RMS figure, for the grid against the RMS figure, or inside the SRAM
   macros; the SRAMs' output slews come from their typical model only.
@@ -400,29 +413,31 @@ at 100 MHz and for scan shift at 20 MHz with every net switching once a
 cycle, each lane drawing its own current and each SRAM 5.0 mA. Signal nets
 are judged for RMS current in wires and average current in vias, with the
 slow corner's capacitance, coupling counted twice and the fast corner's
-slews. The worst share of each class's limit on release 1.6's layouts is
-given in the following table (R29, ``runs/em_margins.txt``).
+slews. The worst share of each class's limit on release 1.7's layouts is
+given in the following table (R32, ``runs/em_margins.txt``), with release
+1.6's (R29) beside it.
 
-============  ===========  ===========  ==========================================
-Class         mte_lane     mte_top      Worst item at the top
-============  ===========  ===========  ==========================================
-Grid wire     1.3%         32.3%        vssd1 met1 rail, 0.30 mA, scan shift
-Grid via      13.9%        89.0%        vccd1 via4, one cut, 1.03 mA, scan shift
-Signal wire   94.6%        146.1%       net8937 met2 0.14 um, 0.85 mA RMS
-Signal via    69.2%        90.9%        net8937 via, 0.12 mA average
-Clock net     109.9%       198.8%       clk_core_channel_1_net met1 0.14 um,
-                                        1.15 mA RMS
-============  ===========  ===========  ==========================================
+============  ===========  ===========  ===========  ==========================================
+Class         mte_lane     mte_top      Top, 1.6     Worst item at the top
+============  ===========  ===========  ===========  ==========================================
+Grid wire     1.2%         31.9%        32.3%        vssd1 met1 rail, 0.29 mA, scan shift
+Grid via      13.5%        86.7%        89.0%        vccd1 via4, one cut, 1.00 mA, scan shift
+Signal wire   76.6%        92.7%        146.1%       net14736 met1 0.14 um, 0.54 mA RMS
+Signal via    62.5%        55.3%        90.9%        net14736 via, 0.074 mA average
+Clock net     93.7%        92.5%        198.8%       clk_axi_root_net met2 0.14 um,
+                                                     0.54 mA RMS
+============  ===========  ===========  ===========  ==========================================
 
-The signal segments over their limits, 22 in the lane and 178 at the top,
-are open: the fix (specification, section 19.8) changes masks and comes
-with a new release. The grid passes at both levels.
+Nothing is over a limit at either level. Release 1.6's layouts had 22 lane
+and 178 top signal segments over their limits, each a 0.14 um wire at a
+strong driver's pin; release 1.7 bounds the charge behind every driver
+(specification, section 19.8), which changes every mask.
 
 The current into each of the top's met5 supply straps, at its west and east
 feeds, is given in ``runs/em_straps.txt`` for the chip's own grid and EM
-check. With the feed of section 3, no strap takes more than 3.66 mA (scan
-shift) or 3.19 mA (workload), and the block draws 74.9 mA a net in scan
-shift and 65.8 mA in the workload, at 1.95 V. A chip that feeds one end of
+check. With the feed of section 3, no strap takes more than 3.63 mA (scan
+shift) or 3.15 mA (workload), and the block draws 74.6 mA a net in scan
+shift and 65.5 mA in the workload, at 1.95 V. A chip that feeds one end of
 each strap only must run the grid check again, since the current near that
 end then about doubles. The EM report of both levels is handed off in
 build/handoff/em/.

@@ -108,7 +108,7 @@ while CTRL.ENABLE is 0 and STATUS.IDLE is 1).
 ===============  ===============  ======  =========================================================
 Address          Name             Type    Reset
 ===============  ===============  ======  =========================================================
-0x0000           ID               RO      0x4D544503
+0x0000           ID               RO      0x4D544504
 0x0004           CTRL             RW      0
 0x0008           COMMAND          WO      0
 0x000C           STATUS           RO      see below
@@ -139,8 +139,9 @@ The fields are given in the following table. Bits not listed read as zero.
 =============  =======  ===============  ===================================================================
 Register       Bits     Field            Meaning
 =============  =======  ===============  ===================================================================
-ID             7:0      REVISION         layout revision, 0x01 in release 1.4, 0x02 in release 1.5 and 0x03
-                                         in release 1.6, stepped by every release
+ID             7:0      REVISION         layout revision, 0x01 in release 1.4, 0x02 in release 1.5, 0x03
+                                         in release 1.6 and 0x04 in release 1.7, stepped by every release
+                                         that changes a mask
 ID             31:8     DESIGN           0x4D5445
 CTRL           0        ENABLE           accept stream words and process records
 CTRL           1        IRQ_DONE_EN      raise irq on IRQ_STATUS.DONE
@@ -191,7 +192,8 @@ overflow sets both ERROR and OVERFLOW, and OVERFLOW is set also while
 ERRORS.OVERFLOW stays at 255. Software tells the releases apart by the
 revision (ID bits 7:0): on 0x01 bit 2 of IRQ_STATUS and bit 3 of CTRL read
 zero and writes to them are dropped. Release 1.6 reads ID as 0x4D544503 and
-changes no other bit, port or cycle of release 1.5.
+changes no other bit, port or cycle of release 1.5. Release 1.7 reads ID as
+0x4D544504 and changes no other bit, port or cycle of release 1.6.
 
 4 Access outcomes
 =================

@@ -507,14 +507,15 @@ fresh clone without tags, and CI passed 15 of 15 (R28).
 * Section 6.3 still holds for the design and its layouts, except for the
   SRAM-clock faults' reach of the timers, which this release closes.
 
-8 Release 1.7 (open)
-====================
+8 Release 1.7
+=============
 
 Release 1.7 adds an electromigration check of both levels' power grids and
 signal nets to ``make signoff`` and the own checks (*mulgara-mte
-specification*, section 19), and hands its report to the chip. It is not
-released: on release 1.6's layouts the check finds 200 signal segments over
-their limits (R29), and the fix changes masks.
+specification*, section 19), fixes what it found over its limits in the
+flow's scripts, lays both levels out again and hands the EM report to the
+chip. Every mask is new, and ID reads 0x4D544504 (revision 0x04). The
+block's function, pins and registers are those of release 1.6.
 
 8.1 Check
 ---------
@@ -532,31 +533,65 @@ pass as they must (``make check-em-bad``), and CI runs the small cases.
 8.2 Result on release 1.6's layouts
 -----------------------------------
 
-The worst share of each class's limit at 100 C is given in the following
-table (R29).
+On release 1.6's layouts the check found 22 lane segments over their limits,
+on 14 clock leaf nets driven by clkbuf_16, and 178 at the top, on 14 clock
+nets and 33 data nets driven by clkbuf_16, buf_12, inv_8, inv_12 and larger
+(R29). Each is a 0.14 um met1 or met2 wire at the driver's pin, which the
+router draws at default width even on a net with a wider rule. First trials
+with weaker clock cells, a shorter top trunk and a capacitance limit in the
+top's repair did not reach a passing layout (R30).
 
-============  ===========  ===========
-Class         mte_lane     mte_top
-============  ===========  ===========
-Grid wire     1.3%         32.3%
-Grid via      13.9%        89.0%
-Signal wire   94.6%        146.1%
-Signal via    69.2%        90.9%
-Clock net     109.9%       198.8%
-============  ===========  ===========
+8.3 Fix
+-------
 
-Segments over their limits: 22 in the lane on 14 clock leaf nets driven by
-clkbuf_16, and 178 at the top on 14 clock nets and 33 data nets driven by
-clkbuf_16, buf_12, inv_8, inv_12 and larger. Each is a 0.14 um met1 or met2
-wire at the driver's pin, which the router draws at default width even on a
-net with a wider rule. The fix bounds the charge behind each strong driver
-in the repair and in the clock trees of both levels (specification, section
-19.8), lays both levels out again and steps the revision to 0x04. First
-trials with weaker clock cells, a shorter top trunk and a capacitance limit
-in the top's repair did not reach a passing layout and broke the insertion
-limit at the top (R30).
+The fix bounds the charge behind each driver (specification, section 19.8;
+trials in R31):
 
-8.3 Weaknesses
+* The layout stages read cell libraries whose output load limits are each
+  pin's EM load, at 0.7 of the limits of a 0.14 um pin wire and a single
+  via1; the lane's tree and the top's trees keep to them, the top's tree
+  cells at 0.75 of them and with leaves of at most 150 um.
+* The top's clock trunks run in stages of at most 1000 um along the west
+  edge, 330 um in the core and 240 um in the channel, with no buffer driving
+  two runs, the lane taps at the H's arm ends, and the branch buffers of each
+  node on one feeder. The clk_axi trunk runs along the bottom rows over the
+  sample buffers with clkbuf_8.
+* On the routed database, the drivers over 90% of their EM load on OpenROAD's
+  extraction (as sign-off's) with couplings doubled get a load limit and
+  their nets are split with buffers of four sizes or fewer, before and after
+  the setup repair; slews are then repaired again on the same extraction.
+* Delay cells at a lane output pin keep 1.0 ns of its 7.0 ns budget for those
+  repairs.
+
+The revision steps to 0x04, the testbench expects ID 0x4D544504, and the
+planted fault revision_0x03 (release 1.6's value) fails the registers run.
+
+8.4 Result
+----------
+
+Both levels give SIGNOFF PASS with their figures recorded, and every own
+check passes with its bad inputs rejected (R32). The EM check finds nothing
+over a limit; the worst share of each class is given in the following table
+against release 1.6's layouts.
+
+============  ==============  ==============  ==============  ==============
+Class         Lane, 1.6       Lane, 1.7       Top, 1.6        Top, 1.7
+============  ==============  ==============  ==============  ==============
+Grid wire     1.3%            1.2%            32.3%           31.9%
+Grid via      13.9%           13.5%           89.0%           86.7%
+Signal wire   94.6%           76.6%           146.1%          92.7%
+Signal via    69.2%           62.5%           90.9%           55.3%
+Clock net     109.9%          93.7%           198.8%          92.5%
+============  ==============  ==============  ==============  ==============
+
+Power on the workload is 111.1 mW at the top (limit 115 mW) and 14.77 mW in
+a lane (limit 15.6 mW). Setup slack at ss is +0.074 ns at the top, against
++0.386 ns in release 1.6, and +0.316 ns in the lane. The clock insertion
+delay is 5.743 ns at ss (limit 6.0 ns) and the skew 0.670 ns (limit 0.8 ns),
+against 5.394 and 0.355 ns in release 1.6: the path to the lanes has two more
+trunk stages. All 56 lane budget figures are met.
+
+8.5 Weaknesses
 --------------
 
 The figures rest on stated assumptions: activation energy 0.9 eV, exponent
@@ -566,4 +601,8 @@ self-heating beyond the RMS figure, the grid against the RMS figure and the
 SRAMs' insides are not checked, and the SRAMs' output slews are typical.
 Glitches are counted on signal vias (2 x 10^8 a second) but not on wires or
 in the grid. The design review's section 9 lists twelve findings on the
-plan and what was done with each.
+plan and what was done with each. The margins of the final layout (section
+8.4) are those of that layout: trials on nearly the same settings moved the
+worst items by several points either way (R31), so a later re-layout must be
+judged by the check again. The insertion delay keeps 0.26 ns and the skew
+0.13 ns of their limits, and the top's setup 0.074 ns.

@@ -1808,15 +1808,119 @@ net.
 19.8 Fix
 --------
 
-The cause is the load that a strong driver's pin wire carries, not the
+The cause is the charge that a strong driver's pin wire carries, not the
 width of the rule elsewhere on the net, because the router tapers every
-rule to the default width at a pin. The fix therefore bounds the charge
-behind each driver in the flow's scripts: a maximum capacitance per net,
-set from the limit of a 0.14 um wire at the driver's slew, for the repair
-of both levels; the same bound for the clock tree's leaf clusters in the
-lane and for the top's trunk nets, whose drivers split their loads over
-more, shorter trunk nets. Both levels are laid out again, each fix judged
-at routing with this check, and the release steps the revision to 0x04.
+rule to the default width at a pin. A net's charge behind any one driver is
+therefore bounded at every stage of both levels, as follows. The check, its
+limits and its model are those of sections 19.1 to 19.5, unchanged. The
+trials that led here are recorded in R30 and R31.
+
+EM loads in the flow's libraries
+    The layout stages from placement repair on read copies of the cell
+    libraries (flow/common/em_bounds.py) in which each output pin's
+    max_capacitance is at most its EM load: the largest load at which a
+    0.14 um met1 pin wire stays within 0.7 of its 100 C RMS limit, with the
+    pin's sharpest output slew at the fast corner from the library tables
+    and the rate of section 19.3 (clock cells at the clock rate, the others
+    at the data rate), and at which a single via1 stays within 0.8 of its
+    limit. A clkbuf_16 gets 0.10 pF, a clkbuf_8 0.13 pF, an inv_8 0.15 pF.
+    Placement repair, the clock trees, timing repair and the repair on the
+    routed database all keep to them. Synthesis, the views, sign-off and
+    this check read the kit's own libraries.
+
+Lane
+    The lane's tree builder, held to those loads, gives a tree whose worst
+    net is within 93.7% of its limit. Its insertion delay grows by about
+    0.3 ns at ss, to 2.59 to 2.83 ns.
+
+Top clock trunks
+    A trunk net's capacitance, with couplings counted twice, was measured
+    at 0.12 to 0.13 fF/um along the die's west edge, where no other wire
+    runs, 0.25 to 0.3 fF/um in the core and up to 0.33 fF/um in the channel,
+    for every layer range, width and spacing tried (R31). A clkbuf_16 stays
+    within its limit up to about 0.12 pF so counted. The trunks are
+    therefore cut into stages of at most 1000 um along the west edge,
+    330 um in the core and 240 um in the channel; a run that leaves a node
+    beside another starts with a buffer of its own; the spine and the H's
+    arms end open where the next buffers or the lane taps stand, so that
+    no buffer drives two runs; the lane taps stand at the arm ends and each
+    drives its lane's pin; the branch buffers of each node hang on one
+    feeder beside it; and the trunk rule keeps double spacing at single
+    width, since double width added as much capacitance as it took
+    resistance. The clk_axi trunk runs along the bottom rows over the
+    sample buffer macros, whose crossings of about 740 um at 0.17 to 0.18
+    fF/um are driven by clkbuf_8, and its taps hang on the run's last net;
+    the clk_axi registers in the channel get taps of their own. The trees
+    below the taps drive at most 0.75 of their cells' load limits, with
+    leaves of at most 150 um. The path from clk_core to a lane pin grows
+    from six stages to eight, each lighter, and the insertion delay stays
+    within its 6.0 ns.
+
+Data nets on the routed database
+    Long data wires among many crossing wires carry couplings that the
+    layout tool's own extraction sees only a third to a half of, against
+    sign-off's extractor (net2210 of one trial: 0.020 pF against
+    0.069 pF). The repair on the routed database (flow/common/eco.tcl and
+    em_repair.tcl) therefore writes the layout out in each round, extracts
+    the slow corner with OpenROAD, as sign-off does
+    (flow/common/em_extract.tcl), and reads it with its couplings doubled.
+    Each driver whose load is then over 90% of its EM load gets a load
+    limit on its pin that much below its load as the layout tool extracts
+    it, and the repair splits its net with buffers of four sizes or fewer
+    (larger ones came out over their own EM loads round after round). The
+    rounds run before the setup repair on the routes and again after it.
+    The top's repair on the global routes keeps 30% of each load limit in
+    hand, so that long nets split ahead of timing repair.
+
+Revision
+    Every mask changes, so the revision steps to 0x04 (section 15.6): ID
+    reads 0x4D544504, the testbench expects that value, and the planted
+    fault revision_0x03 keeps release 1.6's value and must fail the
+    registers run.
+
 Every other figure (the 100 MHz and 90 MHz grades, power, budgets,
-insertion and skew, channels, IR drop and spares) must hold. This is open
-in R29.
+insertion and skew, channels, IR drop and spares) must hold, as sign-off
+and the own checks judge them (section 19.9).
+
+19.9 Result
+-----------
+
+Both levels of release 1.7 were laid out with the fix of section 19.8 and
+signed off with their figures recorded (R32); the trials that led to the
+fix are R31. The check finds nothing over a limit at either level. Its worst
+share of each class is given in the following table against release 1.6's
+layouts (R29).
+
+============  ==============  ==============  ==============  ==============
+Class         Lane, 1.6       Lane, 1.7       Top, 1.6        Top, 1.7
+============  ==============  ==============  ==============  ==============
+Grid wire     1.3%            1.2%            32.3%           31.9%
+Grid via      13.9%           13.5%           89.0%           86.7%
+Signal wire   94.6%           76.6%           146.1%          92.7%
+Signal via    69.2%           62.5%           90.9%           55.3%
+Clock net     109.9%          93.7%           198.8%          92.5%
+============  ==============  ==============  ==============  ==============
+
+The other figures hold, as the following table gives them (sign-off and
+the own checks of R32, against release 1.6's R26).
+
+===============================  ==============  ==============  ==============
+Figure                           Release 1.6     Release 1.7     Limit
+===============================  ==============  ==============  ==============
+Top power, workload              111.7 mW        111.1 mW        115 mW
+Lane power, workload             15.01 mW        14.77 mW        15.6 mW
+Setup slack, top / lane (ss)     +0.386 /        +0.074 /        0
+                                 +0.576 ns       +0.316 ns
+Hold slack, top / lane (ff)      +0.113 /        +0.101 /        0
+                                 +0.117 ns       +0.126 ns
+Insertion delay (ss)             5.394 ns        5.743 ns        6.0 ns
+Skew (ss)                        0.355 ns        0.670 ns        0.8 ns
+Lane budgets met                 56 of 56        56 of 56        56
+Static IR drop, top / lane       0.704% /        0.534% /        2% / 1%
+                                 0.010%          0.011%
+===============================  ==============  ==============  ==============
+
+The clock path to the lanes has two more stages, so the insertion delay and
+the skew grow but stay within their limits; setup at the top keeps 0.074 ns
+after the EM splits. ID reads 0x4D544504, and the planted fault
+revision_0x03 fails the registers run.

@@ -9,13 +9,13 @@ Runs
 
 Each run that decided something has a record beside this table, and the
 sign-off report excerpts of R03 to R05 stand beside them as text.
-runs/signoff.csv holds the figures of both levels of R26, written by the
-sign-off command's --record option and written again unchanged by R28.
+runs/signoff.csv holds the figures of both levels of R32, written by the
+sign-off command's --record option (R26's for release 1.6).
 runs/worst_paths.txt, runs/flat_paths.txt, runs/flat_timing.txt,
 runs/lane_budgets.txt, runs/interface_slack.txt, runs/grade_90mhz.txt,
-runs/spares_lane.txt and runs/spares_top.txt are generated from R26,
-runs/eco_changes.txt from R23, and runs/em_margins.txt and runs/em_straps.txt
-from R29, whose excerpt is r29_em_check.txt.
+runs/spares_lane.txt, runs/spares_top.txt, runs/em_margins.txt,
+runs/em_straps.txt and the pictures are generated from R32, whose excerpt is
+r32_signoff.txt, and runs/eco_changes.txt from R23.
 From R18 on the block runs at 10.0 ns. Slack is
 setup at ss_100C_1v60 unless said; hold, overflow and DRC are given once the
 run reaches the stage that has them.
@@ -57,4 +57,6 @@ R28    22608e4  make signoff      +0.386    0      +0.113  0         0      4.44
 R28    f4eb3cc  make signoff      +0.386    0      +0.113  0         0      4.44 mm2      release 1.6.1: both PASS with --release on a clean clone; rebuilds equal; CI 15 of 15
 R29    85876d4  make check-em     --        --     --      --        --     --            release 1.7 EM on 1.6's layouts: grids pass; 22 lane and 178 top signal segments over
 R30    cfdccad  trial layouts     -0.003    -.003  +0.095  0         --     4.44 mm2      EM fix trials (6): no layout near passing; insertion 6.88 ns at the shorter trunk
+R31    a21e13b  trial layouts     +0.059    0      +0.101  0         --     4.44 mm2      EM fix laid out (11 trials): EM library loads, trunk stages, routed EM repair on OpenROAD's extraction
+R32    e2f7dfe  make signoff      +0.074    0      +0.101  0         0      4.44 mm2      release 1.7: both PASS with --record, EM 0 over (top 92.7%, clocks 92.5%), insertion 5.74 ns
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================
