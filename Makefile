@@ -171,7 +171,7 @@ EM_BOUNDS   = flow/common/em_bounds.py scripts/em/em_check.py
 EM_EXTRACT  = EM_EXTRACT="openroad -threads $(LAYOUT_THREADS) -exit"
 
 # $(call em_libs,FOLDER,CLOCK SHARE,DATA SHARE)
-em_libs = python3 flow/common/em_bounds.py --slews $(FAST_LIB) --clock-share $(2) --data-share $(3) \
+em_libs = mkdir -p $(1) && python3 flow/common/em_bounds.py --slews $(FAST_LIB) --clock-share $(2) --data-share $(3) \
               --out $(1) --table $(1)/bounds.tsv $(SLOW_LIB) $(FAST_LIB) > $(1).log || { cat $(1).log; exit 1; }
 
 $(EM_SLOW_LIB) $(EM_FAST_LIB) &: $(EM_BOUNDS) $(SLOW_LIB) $(FAST_LIB) FORCE
