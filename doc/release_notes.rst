@@ -29,16 +29,19 @@ Release  Commit    Grade         Change                                    Signe
 1.5      30bb10f   100 MHz       overflow interrupt in metal alone         R24
 1.6      5e0e1e1   100 MHz       power, a base release from the RTL        R26, open
 1.6.1    f4eb3cc   100 MHz       testbench for release 1.6, its masks      R28
+1.7      324e8b6   100 MHz       EM check and fix, a base release          R32, R33
 =======  ========  ============  ========================================  ==========
 
-Release 1.6.1 is the current release. Its commit is given in the release
-table, since a commit cannot name itself, and its manifest is release 1.6's,
-whose six final files it reproduces. Release 1.6 was not signed off under
-the release bars, since the testbench, then locked, expected release 1.5's
-ID (section 6.2). Release 1.6.1 brings the testbench up to release 1.6 and
-is signed off with nothing open (section 7). The *mulgara-mte integration
-notes* give the chip team the block's pins, supply feed, clocks, resets,
-scan, timing, the power of release 1.6 and how to read the revision.
+Release 1.7 is the current release. Its commit is given in the release
+table, since a commit cannot name itself, with its own manifest. It adds an
+electromigration check of both levels and fixes what the check found on
+release 1.6's layouts, which changes every mask (section 8). Release 1.6
+was not signed off under the release bars, since the testbench, then
+locked, expected release 1.5's ID (section 6.2); release 1.6.1 brought the
+testbench up to release 1.6 and was signed off with nothing open (section
+7). The *mulgara-mte integration notes* give the chip team the block's
+pins, supply feed, clocks, resets, scan, timing, power, EM figures and how
+to read the revision.
 
 2 Release history
 =================
