@@ -594,7 +594,34 @@ delay is 5.743 ns at ss (limit 6.0 ns) and the skew 0.670 ns (limit 0.8 ns),
 against 5.394 and 0.355 ns in release 1.6: the path to the lanes has two more
 trunk stages. All 56 lane budget figures are met.
 
-8.5 Weaknesses
+8.5 Release run, rebuilds and CI
+--------------------------------
+
+On a clean clone of 324e8b6 without tags, ``make signoff
+SIGNOFF_FLAGS=--release`` gives SIGNOFF PASS at both levels with nothing
+open, every own check passes and rejects its bad inputs, ``make handoff
+handoff-bad`` passes, and the six final files equal release 1.7's manifest
+(R33, 28 min 33 s on 8 threads, excerpt runs/r33_release_signoff.txt). The
+release's first commit, 59eef62, did not rebuild from a fresh clone: the
+rule of the EM libraries wrote its log into a folder that a build starting
+with the lane had not made yet. 324e8b6 corrects that rule alone and is the
+release. On a fresh clone of ad652ee without tags, the rebuilds of the
+following table reproduced every release byte for byte (R33).
+
+==============================  ==============================  ==========
+Command                         Result                          Time
+==============================  ==============================  ==========
+``make rebuild RELEASE=1.7``    all six files equal             4 min 58 s
+``make rebuild RELEASE=1.6.1``  all six files equal             2 min 22 s
+``make rebuild RELEASE=1.6``    all six files equal             2 min 1 s
+``make rebuild RELEASE=1.5``    all six files equal             9 min 27 s
+``make rebuild RELEASE=1.4``    all six files equal             2 min 0 s
+==============================  ==============================  ==========
+
+``.ci/run`` passed 16 of 16 on a fresh clone of ad652ee with an empty HOME in
+13 min 51 s, the EM check's small cases among them (R33).
+
+8.6 Weaknesses
 --------------
 
 The figures rest on stated assumptions: activation energy 0.9 eV, exponent

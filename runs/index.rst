@@ -59,4 +59,5 @@ R29    85876d4  make check-em     --        --     --      --        --     --  
 R30    cfdccad  trial layouts     -0.003    -.003  +0.095  0         --     4.44 mm2      EM fix trials (6): no layout near passing; insertion 6.88 ns at the shorter trunk
 R31    a21e13b  trial layouts     +0.059    0      +0.101  0         --     4.44 mm2      EM fix laid out (11 trials): EM library loads, trunk stages, routed EM repair on OpenROAD's extraction
 R32    e2f7dfe  make signoff      +0.074    0      +0.101  0         0      4.44 mm2      release 1.7: both PASS with --record, EM 0 over (top 92.7%, clocks 92.5%), insertion 5.74 ns
+R33    324e8b6  make signoff      +0.074    0      +0.101  0         0      4.44 mm2      release 1.7: both PASS with --release on a clean clone; rebuilds equal; CI 16 of 16
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================

@@ -16,13 +16,18 @@ and placed four times in the top (`mte_top`).
 
 ## 1 Status
 
-**Release 1.7 adds an electromigration (EM) check of both levels to sign-off
-and fixes every segment that it found over its limit. Both levels give
-SIGNOFF PASS with nothing open, every own check passes with its bad inputs
-rejected, and the EM check finds nothing over a limit (R32, commit e2f7dfe).
-The release run on a clean clone, the rebuilds and CI are recorded in the
-release notes, section 8.** Release 1.6.1 (commit f4eb3cc) is the previous
-release.
+**Release 1.7, commit 324e8b6, is the latest release and is signed off with
+nothing open. It adds an electromigration (EM) check of both levels to
+sign-off and fixes every segment that the check found over its limit. Both
+levels give SIGNOFF PASS with their figures recorded, every own check passes
+with its bad inputs rejected, and the EM check finds nothing over a limit
+(R32, commit e2f7dfe). On a clean clone of 324e8b6 without tags, `make
+signoff SIGNOFF_FLAGS=--release` gives SIGNOFF PASS at both levels, `make
+handoff handoff-bad` passes and the six final files equal the manifest;
+`make rebuild` reproduced releases 1.7, 1.6.1, 1.6, 1.5 and 1.4 byte for
+byte on a fresh clone without tags, and `.ci/run` passed 16 of 16 in
+13 min 51 s on a fresh clone of ad652ee with an empty HOME (R33).** Release
+1.6.1 (commit f4eb3cc) is the previous release.
 
 On release 1.6's layouts the check found 22 lane and 178 top signal
 segments over their limits, each a 0.14 um wire at a strong driver's pin
@@ -81,8 +86,8 @@ marked "own" are measured by the project's own checks.
 | Planted faults | each caught | 26 of 26 (23 top, 3 lane), revision_0x03 among them | R32 |
 | Gate simulation, every run on both netlists | pass | 24 of 24 at each level | R32 |
 | Latency timers on both netlists (own) | every run passes | 36 of 36, both timer faults caught | R32 |
-| Rebuild of a release | equal to the manifest | releases 1.6.1, 1.6, 1.5 and 1.4 equal on a fresh clone without tags | R28 |
-| Sign-off under the release bars, clean clone | SIGNOFF PASS | both levels, nothing open | R28 |
+| Rebuild of a release | equal to the manifest | releases 1.7, 1.6.1, 1.6, 1.5 and 1.4 equal on a fresh clone without tags | R33 |
+| Sign-off under the release bars, clean clone | SIGNOFF PASS | both levels, nothing open, release 1.7 at 324e8b6 | R33 |
 | EM, grid wires, DC average at 100 C (own) | at most 100% of the limit | lane 1.2%, top 31.9% | R32 |
 | EM, grid vias, DC average at 100 C (own) | at most 100% | lane 13.5%, top 86.7% | R32 |
 | EM, signal wires, RMS at 100 C (own) | at most 100% | lane 76.6%, top 92.7% (release 1.6: 94.6 and 146.1%, R29) | R32 |
