@@ -364,8 +364,8 @@ one of them beside the register block's read data and irq registers,
 
 Release 1.6.1 changes only the block's testbench and verification. It has
 release 1.6's masks, whose six final files it reproduces byte for byte, and
-reads ID 0x4D544503 (revision 0x03), so every figure of these notes holds
-for it (R28).
+reads ID 0x4D544503 (revision 0x03), so release 1.6's figures (R26) hold
+for it (R28); the figures of these notes are release 1.7's.
 
 Release 1.7 is a base release again: both levels are laid out anew with the
 EM fix (section 13), every mask is new, and ID reads 0x4D544504 (revision
