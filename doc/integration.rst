@@ -99,8 +99,9 @@ block times every path between them as synchronous. The insertion delay from
 each pin to the furthest flop or macro clock pin, through both levels, and
 the skew, the spread of arrival over every sink without derate, are given in
 the following table for the chip's clock balancing (flat timing of the
-netlists and parasitics of release 1.7, R32). Every clock gate and every
-SRAM port's clock pin, now behind a gate, is among the sinks.
+netlists and parasitics of release 1.7, R32). The sinks are every flop and
+SRAM clock pin, the SRAM ports' now behind gates; the gates' own clock pins
+are not among them.
 
 =============  ================  ==============
 Corner         Insertion (ns)    Skew (ns)

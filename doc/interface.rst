@@ -150,12 +150,14 @@ CTRL           3        IRQ_OVERFLOW_EN  raise irq on IRQ_STATUS.OVERFLOW (from 
 COMMAND        0        CLEAR            request a counter clear with CLEAR_VALUE
 COMMAND        1        ERRORS_CLEAR     set ERRORS to zero
 COMMAND        2        PERF_CLEAR       set PERF_CYCLES and PERF_SEGMENTS to zero
-STATUS         0        IDLE             no closed record stored and no pass running
+STATUS         0        IDLE             no closed record stored and no pass running; at a record's
+                                         end it rises two cycles after STORED falls and DONE is set
 STATUS         1        CLEARING         a counter clear is pending or running
-STATUS         2        BUSY             a pass is running or vertices are being loaded
+STATUS         2        BUSY             a pass is running or vertices are being loaded; at a record's
+                                         end it falls two cycles after STORED falls and DONE is set
 STATUS         3        FILLING          a record is open in the fill buffer
 STATUS         5:4      STORED           closed records waiting or in progress (0 to 2)
-STATUS         10:8     PASS             current or last pass (0 to 7)
+STATUS         10:8     PASS             current or last pass (0 to 7), 0 after reset
 IRQ_STATUS     0        DONE             a record's result was written
 IRQ_STATUS     1        ERROR            a framing error was counted
 IRQ_STATUS     2        OVERFLOW         a record was closed at 512 words, also with ERRORS.OVERFLOW
@@ -181,8 +183,10 @@ CENTRE k       27:16    Y                centre y of region k, signed
 
 A write of COMMAND with several bits set carries out each of them. An event
 that sets a bit of IRQ_STATUS in the cycle of a write that clears it leaves the
-bit set, and an error or a pass that lands in the cycle of ERRORS_CLEAR or
-PERF_CLEAR is counted after the clear. CLEAR_VALUE can be written at any time. A write of
+bit set, and an error that lands in the cycle of ERRORS_CLEAR is counted after
+the clear. PERF_CLEAR acts one cycle after its write, so a pass that lands in
+that later cycle is counted after the clear and one that lands in the write's
+own cycle is cleared. CLEAR_VALUE can be written at any time. A write of
 MASK_SIZE with VERTICES above 16 ends with SLVERR and changes nothing.
 PERF_CYCLES and PERF_SEGMENTS wrap at 2^32.
 

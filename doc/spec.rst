@@ -83,6 +83,7 @@ Bits     Name       Meaning
 31       LAST       last word of a record
 =======  =========  ==========================================
 
+``smp_valid`` may fall in any cycle, with or without a transfer.
 ``smp_offset`` holds the record's trigger offset and is sampled with the word
 that carries FIRST. A word may carry FIRST and LAST together, which makes a
 record of one word.
@@ -116,11 +117,13 @@ replayed, and fills the second only when it is free. ``smp_ready`` is high
 when all of these hold: the core domain is out of reset, no counter clear is
 pending or running, CTRL.ENABLE is 1, and the fill buffer is free or holds the
 open record. ``smp_ready`` is registered, and a word is accepted only in a
-cycle with ``smp_ready`` high. Because it is registered, ``smp_ready`` falls
-one cycle after ENABLE falls or a clear is requested. A word accepted in the
-cycle after ENABLE falls belongs to the open record and is discarded with it.
-A word accepted in the first cycle of a clear is stored normally, since no
-pass starts before the clear ends.
+cycle with ``smp_ready`` high. ``smp_ready`` falls one cycle after ENABLE
+falls and two cycles after a clear is requested. A word accepted in the cycle
+after ENABLE falls belongs to the open record and is discarded with it; with
+no record open it is discarded without an error count (an orphan is not
+counted, and a FIRST starts no record). Words accepted in the first two
+cycles of a clear are stored normally, since no pass starts before the clear
+ends.
 
 4 Segments
 ==========
@@ -308,10 +311,11 @@ COMMAND.CLEAR writes CLEAR_VALUE (zero after reset), which also lets a
 test preset counters near saturation. The value is taken when the clear is
 requested, so a write of CLEAR_VALUE during a clear affects only the next one. A clear request is accepted only while
 STATUS.IDLE is 1 and no clear is running; otherwise the write ends with SLVERR
-and nothing changes. While a clear is pending or running, ``smp_ready`` is 0,
-no pass starts, and AXI reads of counters end with SLVERR. A clear request and a
-record that closes in the same cycle: the clear runs first, and the record's
-passes start when it has ended.
+and nothing changes. ``smp_ready`` is 0 from the third cycle of a clear until
+the clear ends. While a clear is pending or running, no pass starts, and AXI
+reads of counters end with SLVERR. A clear request and a record that closes
+in the same cycle: the clear runs first, and the record's passes start when
+it has ended.
 
 8 Margin search
 ===============
@@ -348,10 +352,11 @@ vertex's region.
 
 After pass 7 the controller frees the buffer, writes the result to
 RESULT.SCALE, increments RESULT.RECORDS, copies the record's word count and
-offset to LAST_RECORD, and sets IRQ_STATUS.DONE. ``irq`` is high while any bit
-of IRQ_STATUS is set together with its enable in CTRL (DONE with
-IRQ_DONE_EN, ERROR with IRQ_ERROR_EN and, from release 1.5, OVERFLOW with
-IRQ_OVERFLOW_EN).
+offset to LAST_RECORD, and sets IRQ_STATUS.DONE. STATUS.IDLE rises and
+STATUS.BUSY falls two cycles after STORED falls and DONE is set. ``irq`` is
+high while any bit of IRQ_STATUS is set together with its enable in CTRL
+(DONE with IRQ_DONE_EN, ERROR with IRQ_ERROR_EN and, from release 1.5,
+OVERFLOW with IRQ_OVERFLOW_EN).
 
 8.3 Enable and disable
 ----------------------
@@ -392,7 +397,8 @@ in turn, and their order is free. Each access crosses to the register block
 over a four-phase request and acknowledge handshake. Because the two clocks
 are synchronous, the handshake signals are timed as synchronous paths and pass
 through no synchronizer. Every register is 32 bits wide and word addressed;
-address bits 1:0 are ignored. Writes to registers honour ``axi_wstrb``. The
+address bits 1:0 are ignored. Writes to registers honour ``axi_wstrb``. A
+register write takes effect in the core before its response is sent. The
 protection bits are ignored.
 
 The register map and the outcome of every access are given in the interface
@@ -446,8 +452,9 @@ domain, its records and its counters are unaffected.
 The block is built for a 100 MHz grade: clk_core has a period of 10.0 ns
 and clk_axi 20.0 ns in mode func. The chip's clock unit derives clk_axi from
 clk_core by two, with aligned rising edges, and both enter at the southwest
-corner. In mode shift (``scan_en`` and ``scan_mode`` = 1) the tester drives
-both clocks at 50 ns. Setup uncertainty is 0.35 ns and hold uncertainty
+corner. In mode func ``scan_en`` and ``scan_mode`` are 0. In mode shift
+(``scan_en`` and ``scan_mode`` = 1) the tester drives both clocks at 50 ns.
+Setup uncertainty is 0.35 ns and hold uncertainty
 0.05 ns, with 5% on-chip variation on cells and wires and 10% on the SRAMs,
 which have a typical view only.
 
@@ -1448,8 +1455,8 @@ clk_core's own edges. Release 1.6.1 moves the timers onto clk_core
 
 * The clock tree is built through every new gate at both levels. The ten
   SRAM port gates are sinks of the top's tree beside their macros, and
-  insertion and skew are judged at every flop, gate and macro clock pin,
-  per level and flat, against 6.0 ns and 0.8 ns.
+  insertion and skew are judged at every flop and SRAM clock pin, not at
+  the gates' own clock pins, per level and flat, against 6.0 ns and 0.8 ns.
 * The decap targets are set again from this release's switched capacitance
   (section 14.1) at both levels, and the lane holds at least nine times its
   C_sw.

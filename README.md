@@ -68,7 +68,7 @@ marked "own" are measured by the project's own checks.
 | 90 MHz grade (own) | slack >= 0 at 11.111 ns | lane +1.428 ns, top flat +0.928 ns setup (ss), +0.126 and +0.100 ns hold (ff) | R32 |
 | SRAM paths at 10 ns (own) | slack >= 0 | half-cycle reads +0.373 ns, writes and addresses +0.073 ns (ss) | R32 |
 | Lane port budgets (own) | inputs 6.5 ns, outputs 7.0 ns, minimum 0.5 ns | 56 of 56 met | R32 |
-| Clock insertion, with every gate and SRAM clock pin (own) | at most 6.0 ns | 5.74 ns ss, 3.16 tt, 2.12 ff | R32 |
+| Clock insertion, at every flop and SRAM clock pin, not the gates' own (own) | at most 6.0 ns | 5.74 ns ss, 3.16 tt, 2.12 ff | R32 |
 | Clock skew, flat (own) | at most 0.8 ns | 0.67 ns ss, 0.42 tt, 0.31 ff | R32 |
 | Throughput, 16-edge mask | at most 1.5 cycles a segment | 1.4993 cycles | R32 (bench) |
 | Segment and hit paths, write-back | at most 4 + 5 cycles, 1 cycle | 9, 1 | R32 |
@@ -81,7 +81,7 @@ marked "own" are measured by the project's own checks.
 | Decap | 9 x switched capacitance | lane 236 pF, top 1,335 pF, the amounts sized on release 1.6's switched capacitance (9.76 x 24.17 pF and 9.86 x 135.4 pF, R26), not counted again | R32 |
 | Static IR drop | lane 1%, top 2% | lane 0.011%, top 0.534% | R32 |
 | Scan chains (own) | 2 a lane, 9 at the top, within 10% | lane 895 and 896, top 1,014 to 1,017, shift clean | R32 |
-| Mutants, all and control, design's bench | 85% of 30, 70% of 20 | lane 93.3% and 85.0%, top 93.3% and 95.0% | R32 |
+| Mutants, all and control, design's bench | 85% of 30, 70% of 20 | lane 93.3% and 80.0%, top 93.3% and 95.0% | R32 |
 | Coverage, lines and branches, design's bench | 90% | lane 100.0% and 100.0%, top 99.4% and 98.6% | R32 |
 | Planted faults | each caught | 26 of 26 (23 top, 3 lane), revision_0x03 among them | R32 |
 | Gate simulation, every run on both netlists | pass | 24 of 24 at each level | R32 |
