@@ -113,13 +113,21 @@ LANE_TREE   = $(LANE_BOUND) FAST_LIBS="$(EM_FAST_LIB)" EM_BOUND_TABLE=$(EM_LIB_D
 LANE_LEF    = build/mte_lane/views/mte_lane.lef
 LANE_LIBS   = $(foreach corner,$(CORNERS),build/mte_lane/views/mte_lane_$(corner).lib)
 
+# The top's layout stages read the lane's models as written at nominal
+# delays, on which the top of release 1.7 was laid out, so that the build
+# still gives its masks. The top's sign-off, its checks and the hand-off read
+# the models whose checks carry the lane's variation (LANE_LIBS). A new
+# layout of the top should read those too.
+LANE_LAYOUT_LIB_ss_100C_1v60 = build/mte_lane/views/nominal/mte_lane_ss_100C_1v60.lib
+LANE_LAYOUT_LIB_ff_n40C_1v95 = build/mte_lane/views/nominal/mte_lane_ff_n40C_1v95.lib
+
 # The top reads a copy of the SRAM abstract with antenna values, and the
 # lane abstract as written, which gives its pins' own antenna areas
 SRAM_ANTENNA_LEF = build/kit/$(SRAM).lef
 
 TOP_LEFS      = $(SRAM_ANTENNA_LEF) $(LANE_LEF)
-TOP_LIBS      = $(SRAM_LIB) build/mte_lane/views/mte_lane_ss_100C_1v60.lib
-TOP_FAST_LIBS = $(EM_FAST_LIB) $(SRAM_LIB) build/mte_lane/views/mte_lane_ff_n40C_1v95.lib
+TOP_LIBS      = $(SRAM_LIB) $(LANE_LAYOUT_LIB_ss_100C_1v60)
+TOP_FAST_LIBS = $(EM_FAST_LIB) $(SRAM_LIB) $(LANE_LAYOUT_LIB_ff_n40C_1v95)
 TOP_MACROS    = MACRO_LEFS="$(TOP_LEFS)" MACRO_LIBS="$(TOP_LIBS)"
 TOP_BOUND     = $(TOP_MACROS) CELL_LIB=$(EM_SLOW_LIB)
 TOP_TREE      = $(TOP_BOUND) FAST_LIBS="$(TOP_FAST_LIBS)" EM_BOUND_TABLE=$(EM_LIB_DIR)/bounds.tsv $(EM_EXTRACT)
@@ -321,22 +329,32 @@ build/mte_lane/final.gds: build/mte_lane/stream.sum
 
 # The timing models are written from copies of the constraints without port
 # drivers, which a model would count into every arc, and without derates,
-# which the top applies to the model's arcs. Each corner has a session of
-# its own, so that no corner's delays leak into another's model.
+# which the top applies to the model's delay arcs. The top's derates leave
+# the model's setup and hold checks alone, so each is then shifted by what
+# the lane's own derates take from its slack (flow/common/model_variation.tcl).
+# Each corner has a session of its own, so that no corner's delays leak
+# into another's model.
 lane-views: $(LANE_LEF) $(LANE_LIBS) $(LANE_SPEFS)
 
 build/mte_lane/views/%.sdc: constraints/%.sdc FORCE
 	@mkdir -p $(@D)
 	@sed -e '/set_driving_cell/d' -e '/set_timing_derate/d' $< > $@
 
-LANE_VIEW_SDC = build/mte_lane/views/mte_lane.func.sdc build/mte_lane/views/mte_lane.common.sdc
-LANE_VIEW_INPUTS = flow/mte_lane/views.tcl $(FLOW_SETUP) $(LANE_VIEW_SDC) build/mte_lane/final.odb \
-                   $(foreach corner,$(CORNERS),$(RCX_RULES_$(corner)))
+# The lane's derates, for the models' checks
+build/mte_lane/views/mte_lane.derates.sdc: constraints/mte_lane.common.sdc FORCE
+	@mkdir -p $(@D)
+	@sed -n '/^set_timing_derate/p' $< > $@
+
+LANE_VIEW_SDC = build/mte_lane/views/mte_lane.func.sdc build/mte_lane/views/mte_lane.common.sdc \
+                build/mte_lane/views/mte_lane.derates.sdc
+LANE_VIEW_INPUTS = flow/mte_lane/views.tcl flow/common/model_variation.tcl $(FLOW_SETUP) $(LANE_VIEW_SDC) \
+                   build/mte_lane/final.odb $(foreach corner,$(CORNERS),$(RCX_RULES_$(corner)))
 LANE_SPEFS = $(foreach corner,$(CORNERS),build/mte_lane/views/mte_lane_$(corner).spef)
 
 build/mte_lane/views/timing.sum: $(LANE_VIEW_INPUTS) FORCE
 	$(call stamp,$(LANE_VIEW_INPUTS),$(LAYOUT_VERSION))
-build/mte_lane/views/mte_lane_%.lib build/mte_lane/views/mte_lane_%.spef &: build/mte_lane/views/timing.sum
+build/mte_lane/views/mte_lane_%.lib build/mte_lane/views/nominal/mte_lane_%.lib \
+build/mte_lane/views/mte_lane_%.spef &: build/mte_lane/views/timing.sum
 	$(call run,build/mte_lane/logs/views_$*.log, \
 	    CORNER=$* CELL_LIB=$(call CORNER_LIB,$*) RCX_RULES=$(RCX_RULES_$*) $(LANE_MACROS) \
 	    $(LAYOUT) flow/mte_lane/views.tcl)

@@ -7,7 +7,7 @@ include tools/equiv.mk
 
 CI_OUT = build/ci
 
-.PHONY: ci ci-bench ci-lane-checks ci-lane-checks-bad ci-floorplan ci-floorplan-bad ci-early
+.PHONY: ci ci-bench ci-lane-checks ci-lane-checks-bad ci-model ci-model-bad ci-floorplan ci-floorplan-bad ci-early
 
 # --------------------------------------------------------------------------
 # Function
@@ -30,6 +30,31 @@ CHECK_ENV = $(LANE_MACROS) CHECK_LEVEL=lane CHECK_DB=build/mte_lane/placed.odb \
 ci-lane-checks: build/mte_lane/placed.odb
 	@mkdir -p $(CI_OUT)
 	$(CHECK_ENV) $(LAYOUT) flow/common/ci_checks.tcl
+
+# --------------------------------------------------------------------------
+# Lane timing model
+# --------------------------------------------------------------------------
+
+# The lane's hand-off model at ss, whose checks carry the lane's variation,
+# must be no more optimistic than flat timing at any pin, and the model as
+# written at nominal delays must be refused
+CI_MODEL_CORNER = ss_100C_1v60
+CI_MODEL_INPUTS = $(HANDOFF)/netlist/mte_lane.v $(HANDOFF)/spef/mte_lane_$(CI_MODEL_CORNER).spef \
+                  $(HANDOFF)/sdc/mte_lane.func.sdc $(HANDOFF)/lib/mte_lane_$(CI_MODEL_CORNER).lib
+
+ci-model ci-model-bad: LAYOUT_THREADS = 4
+
+ci-model: $(CI_MODEL_INPUTS)
+	@mkdir -p $(CI_OUT)
+	{ $(call model_check,mte_lane,$(CI_MODEL_CORNER),$(HANDOFF)/lib/mte_lane_$(CI_MODEL_CORNER).lib,$(CI_OUT)/model); } \
+	    > $(CI_OUT)/model.log 2>&1 || { tail -20 $(CI_OUT)/model.log; exit 1; }
+	@grep -E '^model check .*PASS' $(CI_OUT)/model.log
+
+ci-model-bad: $(CI_MODEL_INPUTS)
+	@mkdir -p $(CI_OUT)
+	! { $(call model_check,mte_lane,$(CI_MODEL_CORNER),$(HANDOFF_WORK)/mte_lane/nominal_$(CI_MODEL_CORNER).lib,$(CI_OUT)/model_bad); } \
+	    > $(CI_OUT)/model_bad.log 2>&1
+	$(call expect_failure,$(CI_OUT)/model_bad.log,FAIL, [0-9]+ of [0-9]+ checks are more optimistic through the model)
 
 # --------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -69,7 +94,7 @@ ci-lane-checks-bad: build/mte_lane/placed.odb
 # --------------------------------------------------------------------------
 
 CI_TARGETS = formal formal-bad ci-bench check-timers-rtl check-timers-bad check-em-cases lane-place lane-views top-place ci-lane-checks ci-lane-checks-bad \
-             ci-equiv ci-equiv-bad ci-early ci-floorplan ci-floorplan-bad
+             ci-model ci-model-bad ci-equiv ci-equiv-bad ci-early ci-floorplan ci-floorplan-bad
 
 ci:
 	scripts/run_checks.sh ci.mk $(CI_TARGETS)

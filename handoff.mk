@@ -56,10 +56,16 @@ handoff_sdc_spefs = $(foreach corner,$(HANDOFF_SDC_CORNERS),$(corner) $(HANDOFF)
 
 # The timing models are written from the hand-off constraints without port
 # drivers, which a model would count into every arc, and without derates,
-# which the level above applies to the model's arcs
+# which the level above applies to the model's delay arcs. Those derates
+# leave the model's setup and hold checks alone, so each check is then
+# shifted by what the level's own derates take from its slack
+# (flow/common/model_variation.tcl).
 $(HANDOFF_WORK)/%/model.sdc: $(HANDOFF)/sdc/%.func.sdc
 	@mkdir -p $(@D)
 	@sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' $< > $@
+$(HANDOFF_WORK)/%/derates.sdc: $(HANDOFF)/sdc/%.func.sdc
+	@mkdir -p $(@D)
+	@sed -n '/^set_timing_derate/p' $< > $@
 
 # --------------------------------------------------------------------------
 # mte_lane
@@ -74,7 +80,8 @@ LANE_HANDOFF_RC_INPUTS     = flow/common/handoff_parasitics.tcl $(FLOW_SETUP) $(
 LANE_HANDOFF_SDC_INPUTS    = flow/common/handoff_sdc.tcl $(FLOW_SETUP) $(LANE_FINAL_DB) $(LANE_SDC) \
                              constraints/mte_lane.shift.sdc $(call handoff_spefs,mte_lane) $(SLOW_LIB) $(FAST_LIB)
 LANE_HANDOFF_MODEL_INPUTS  = flow/common/handoff_model.tcl $(FLOW_SETUP) $(LANE_FINAL_DB) \
-                             $(HANDOFF_WORK)/mte_lane/model.sdc $(call handoff_spefs,mte_lane) \
+                             $(HANDOFF_WORK)/mte_lane/model.sdc $(HANDOFF_WORK)/mte_lane/derates.sdc \
+                             flow/common/model_variation.tcl $(call handoff_spefs,mte_lane) \
                              $(foreach corner,$(CORNERS),$(call CORNER_LIB,$(corner)))
 LANE_HANDOFF_GDS_INPUTS    = flow/common/stream.py $(HANDOFF_WORK)/mte_lane.def $(TECH_LEF) $(CELL_LEF) $(CELL_GDS)
 
@@ -109,12 +116,13 @@ $(HANDOFF)/sdc/mte_lane.%.sdc: $(HANDOFF_WORK)/mte_lane/sdc.sum
 # Timing models, one corner to a session
 $(HANDOFF_WORK)/mte_lane/model.sum: $(LANE_HANDOFF_MODEL_INPUTS) FORCE
 	$(call stamp,$(LANE_HANDOFF_MODEL_INPUTS),$(LAYOUT_VERSION))
-$(HANDOFF)/lib/mte_lane_%.lib: $(HANDOFF_WORK)/mte_lane/model.sum
+$(HANDOFF)/lib/mte_lane_%.lib $(HANDOFF_WORK)/mte_lane/nominal_%.lib &: $(HANDOFF_WORK)/mte_lane/model.sum
 	@mkdir -p $(@D)
 	$(call run,$(HANDOFF_WORK)/mte_lane/model_$*.log, \
 	    HANDOFF_LEVEL=mte_lane HANDOFF_DB=$(LANE_FINAL_DB) CORNER=$* CELL_LIB=$(call CORNER_LIB,$*) \
 	    HANDOFF_SDC=$(HANDOFF_WORK)/mte_lane/model.sdc HANDOFF_SPEF=$(HANDOFF)/spef/mte_lane_$*.spef \
-	    HANDOFF_LIB=$@ $(LANE_MACROS) $(LAYOUT) flow/common/handoff_model.tcl)
+	    HANDOFF_DERATES=$(HANDOFF_WORK)/mte_lane/derates.sdc HANDOFF_NOMINAL=$(HANDOFF_WORK)/mte_lane/nominal_$*.lib \
+	    HANDOFF_LIB=$(HANDOFF)/lib/mte_lane_$*.lib $(LANE_MACROS) $(LAYOUT) flow/common/handoff_model.tcl)
 
 # GDS
 $(HANDOFF_WORK)/mte_lane/stream.sum: $(LANE_HANDOFF_GDS_INPUTS) FORCE
@@ -143,7 +151,8 @@ TOP_HANDOFF_SDC_INPUTS    = flow/common/handoff_sdc.tcl $(FLOW_SETUP) $(TOP_FINA
                             $(TOP_SDC) constraints/mte_top.shift.sdc $(call handoff_spefs,mte_top) \
                             $(call handoff_libs,mte_lane) $(SLOW_LIB) $(FAST_LIB)
 TOP_HANDOFF_MODEL_INPUTS  = flow/common/handoff_model.tcl $(FLOW_SETUP) $(TOP_FINAL_DB) $(TOP_LEFS) $(SRAM_LIB) \
-                            $(HANDOFF_WORK)/mte_top/model.sdc $(call handoff_spefs,mte_top) \
+                            $(HANDOFF_WORK)/mte_top/model.sdc $(HANDOFF_WORK)/mte_top/derates.sdc \
+                            flow/common/model_variation.tcl $(call handoff_spefs,mte_top) \
                             $(call handoff_libs,mte_lane) $(foreach corner,$(CORNERS),$(call CORNER_LIB,$(corner)))
 TOP_HANDOFF_GDS_INPUTS    = flow/common/stream.py $(HANDOFF_WORK)/mte_top.def $(TECH_LEF) $(CELL_LEF) $(TOP_LEFS) \
                             $(CELL_GDS) $(SRAM_GDS) $(HANDOFF)/gds/mte_lane.gds
@@ -181,12 +190,13 @@ $(HANDOFF)/sdc/mte_top.%.sdc: $(HANDOFF_WORK)/mte_top/sdc.sum
 # Timing models, one corner to a session
 $(HANDOFF_WORK)/mte_top/model.sum: $(TOP_HANDOFF_MODEL_INPUTS) FORCE
 	$(call stamp,$(TOP_HANDOFF_MODEL_INPUTS),$(LAYOUT_VERSION))
-$(HANDOFF)/lib/mte_top_%.lib: $(HANDOFF_WORK)/mte_top/model.sum
+$(HANDOFF)/lib/mte_top_%.lib $(HANDOFF_WORK)/mte_top/nominal_%.lib &: $(HANDOFF_WORK)/mte_top/model.sum
 	@mkdir -p $(@D)
 	$(call run,$(HANDOFF_WORK)/mte_top/model_$*.log, \
 	    HANDOFF_LEVEL=mte_top HANDOFF_DB=$(TOP_FINAL_DB) CORNER=$* CELL_LIB=$(call CORNER_LIB,$*) \
 	    HANDOFF_SDC=$(HANDOFF_WORK)/mte_top/model.sdc HANDOFF_SPEF=$(HANDOFF)/spef/mte_top_$*.spef \
-	    HANDOFF_LIB=$@ $(call top_handoff_libs,$*) $(LAYOUT) flow/common/handoff_model.tcl)
+	    HANDOFF_DERATES=$(HANDOFF_WORK)/mte_top/derates.sdc HANDOFF_NOMINAL=$(HANDOFF_WORK)/mte_top/nominal_$*.lib \
+	    HANDOFF_LIB=$(HANDOFF)/lib/mte_top_$*.lib $(call top_handoff_libs,$*) $(LAYOUT) flow/common/handoff_model.tcl)
 
 # GDS, with the lane's own from the hand-off
 $(HANDOFF_WORK)/mte_top/stream.sum: $(TOP_HANDOFF_GDS_INPUTS) FORCE
@@ -213,9 +223,32 @@ READBACK_LIBS_mte_top  = $(call CORNER_LIB,$$corner) $(SRAM_LIB) $(HANDOFF)/lib/
 
 HANDOFF_REVISION = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 
+# $(call model_check,LEVEL,CORNER,MODEL,OUT): the level's timing model MODEL
+# and its hand-off netlist with parasitics are timed from the same
+# constraints, and no check at a pin may be more optimistic through the
+# model than flat. The tolerance covers the rounding of the model's tables
+# (0.01 ps) and of the slacks written (0.01 ps).
+MODEL_TOLERANCE  = 0.0001
+MODEL_FLAT_LIBS_mte_lane  = $(call CORNER_LIB,$(1))
+MODEL_FLAT_LIBS_mte_top   = $(call CORNER_LIB,$(1)) $(SRAM_LIB) $(HANDOFF)/lib/mte_lane_$(1).lib
+MODEL_MODEL_LIBS_mte_lane = $(call CORNER_LIB,$(1))
+MODEL_MODEL_LIBS_mte_top  = $(call CORNER_LIB,$(1)) $(SRAM_LIB)
+model_check = mkdir -p $(4) && \
+    python3 scripts/handoff/model_check_inputs.py $(1) $(HANDOFF)/netlist/$(1).v $(HANDOFF)/sdc/$(1).func.sdc $(4) && \
+    MODEL_VIEW=flat MODEL_LIBS="$(call MODEL_FLAT_LIBS_$(1),$(2))" MODEL_NETLIST=$(HANDOFF)/netlist/$(1).v \
+    MODEL_TOP=$(1) MODEL_SPEF=$(HANDOFF)/spef/$(1)_$(2).spef MODEL_SDC=$(4)/check.sdc \
+    MODEL_PORTS=$(4)/ports.tsv MODEL_OUT=$(4)/flat_$(2).tsv $(LAYOUT) scripts/handoff/model_slacks.tcl && \
+    MODEL_VIEW=model MODEL_LIBS="$(call MODEL_MODEL_LIBS_$(1),$(2)) $(3)" MODEL_NETLIST=$(4)/wrapper.v \
+    MODEL_TOP=$(1)_model MODEL_SDC=$(4)/check.sdc \
+    MODEL_PORTS=$(4)/ports.tsv MODEL_OUT=$(4)/model_$(2).tsv $(LAYOUT) scripts/handoff/model_slacks.tcl && \
+    python3 scripts/handoff/model_compare.py "$(1) $(2)" $(4)/flat_$(2).tsv $(4)/model_$(2).tsv \
+        $(MODEL_TOLERANCE) $(4)/table_$(2).txt
+MODEL_CHECK_OUT = $(HANDOFF_WORK)/model_check
+
 handoff-views: $(HANDOFF_FILES)
 
-# Each level is read back in every mode at every corner. All sessions run,
+# Each level is read back in every mode at every corner, and its timing
+# model is checked against flat timing at every corner. All sessions run,
 # and the manifest is written only when every one passes, each abstract
 # gives every antenna area once, and the lane's abstract is the very file
 # that the top's layout and sign-off read.
@@ -234,6 +267,16 @@ handoff: handoff-views $(SRAM_LIB)
 	        done; \
 	    done; \
 	done; \
+	for corner in $(CORNERS); do \
+	    log=$(MODEL_CHECK_OUT)/mte_lane_$$corner.log; mkdir -p $(MODEL_CHECK_OUT); \
+	    { $(call model_check,mte_lane,$$corner,$(HANDOFF)/lib/mte_lane_$$corner.lib,$(MODEL_CHECK_OUT)/mte_lane); } \
+	        > $$log 2>&1 || status=1; \
+	    grep -hE '^model check .*(PASS|FAIL)' $$log || { echo "$$log: no verdict"; status=1; }; \
+	    log=$(MODEL_CHECK_OUT)/mte_top_$$corner.log; \
+	    { $(call model_check,mte_top,$$corner,$(HANDOFF)/lib/mte_top_$$corner.lib,$(MODEL_CHECK_OUT)/mte_top); } \
+	        > $$log 2>&1 || status=1; \
+	    grep -hE '^model check .*(PASS|FAIL)' $$log || { echo "$$log: no verdict"; status=1; }; \
+	done; \
 	exit $$status
 	python3 scripts/handoff/lef_antenna.py $(HANDOFF)/lef/mte_lane.lef
 	python3 scripts/handoff/lef_antenna.py $(HANDOFF)/lef/mte_top.lef
@@ -248,7 +291,9 @@ handoff: handoff-views $(SRAM_LIB)
 # The case file names a level, a corner and a net, whose parasitics are
 # taken out of that hand-off file. The read-back must then stop and name
 # the net. The committed constraints, which source a helper, must also be
-# refused, and so must an abstract that gives a pin's gate area twice.
+# refused, and so must an abstract that gives a pin's gate area twice, and
+# the top's model at ff as written at nominal delays, whose checks lack the
+# top's variation.
 HANDOFF_BAD_CASE   = tests/cases/handoff/dropped_net.txt
 HANDOFF_BAD_OUT    = $(HANDOFF_WORK)/bad
 HANDOFF_BAD_LEVEL  = $(word 1,$(file < $(HANDOFF_BAD_CASE)))
@@ -256,7 +301,7 @@ HANDOFF_BAD_CORNER = $(word 2,$(file < $(HANDOFF_BAD_CASE)))
 HANDOFF_BAD_NET    = $(word 3,$(file < $(HANDOFF_BAD_CASE)))
 HANDOFF_BAD_SPEF   = $(HANDOFF)/spef/$(HANDOFF_BAD_LEVEL)_$(HANDOFF_BAD_CORNER).spef
 
-handoff-bad: handoff-views $(SRAM_LIB) $(HANDOFF_BAD_CASE)
+handoff-bad: handoff-views $(SRAM_LIB) $(HANDOFF_BAD_CASE) $(HANDOFF_WORK)/mte_top/nominal_ff_n40C_1v95.lib
 	@mkdir -p $(HANDOFF_BAD_OUT)
 	awk -v net='$(HANDOFF_BAD_NET)' '$$2 == net && mapped == "" { mapped = $$1 } \
 	    $$1 == "*D_NET" && ($$2 == mapped || $$2 == net) { skip = 1 } \
@@ -277,6 +322,26 @@ handoff-bad: handoff-views $(SRAM_LIB) $(HANDOFF_BAD_CASE)
 	! python3 scripts/handoff/lef_antenna.py tests/cases/handoff/doubled_antenna.lef \
 	    > $(HANDOFF_BAD_OUT)/doubled_antenna.log 2>&1
 	$(call expect_failure,$(HANDOFF_BAD_OUT)/doubled_antenna.log,FAIL .*repeated antenna entries)
+	! { $(call model_check,mte_top,ff_n40C_1v95,$(HANDOFF_WORK)/mte_top/nominal_ff_n40C_1v95.lib,$(HANDOFF_BAD_OUT)/model); } \
+	    > $(HANDOFF_BAD_OUT)/nominal_model.log 2>&1
+	$(call expect_failure,$(HANDOFF_BAD_OUT)/nominal_model.log,FAIL, [0-9]+ of [0-9]+ checks are more optimistic through the model)
+
+# --------------------------------------------------------------------------
+# Model check record
+# --------------------------------------------------------------------------
+
+# The shifts that each model's checks carry and the model check's table of
+# each level and corner, from the last make handoff, into runs/
+.PHONY: model-records
+model-records:
+	@{ echo "# Generated by 'make model-records' (handoff.mk) from the last make handoff:"; \
+	   echo "# the timing models' shifts for variation and the model check's tables (ns)"; \
+	   for level in $(HANDOFF_LEVELS); do for corner in $(CORNERS); do \
+	       echo; echo "== $$level $$corner"; \
+	       grep -h 'shifts from' $(HANDOFF_WORK)/$$level/model_$$corner.log || exit 1; \
+	       cat $(MODEL_CHECK_OUT)/$$level/table_$$corner.txt || exit 1; \
+	       grep -h '^model check .*PASS' $(MODEL_CHECK_OUT)/$${level}_$$corner.log || exit 1; \
+	   done; done; } > runs/model_check.txt
 
 # --------------------------------------------------------------------------
 # Pin tables

@@ -184,12 +184,12 @@ fails = "bench:run/test=registers"
 # built (-o) rather than remade.
 [[fault]]
 patch = "tests/cases/faults/async_request_clear.patch"
-build = "make top-place LAYOUT_THREADS=4 -o build/mte_lane/views/mte_lane.lef -o build/mte_lane/views/mte_lane_ss_100C_1v60.lib -o build/mte_lane/scan_chains.txt && cp build/mte_top/placed.def build/mte_top/final.def"
+build = "make top-place LAYOUT_THREADS=4 -o build/mte_lane/views/mte_lane.lef -o build/mte_lane/views/nominal/mte_lane_ss_100C_1v60.lib -o build/mte_lane/scan_chains.txt && cp build/mte_top/placed.def build/mte_top/final.def"
 fails = "crossings:unlisted/func"
 
 [[fault]]
 patch = "tests/cases/faults/async_reset_assert.patch"
-build = "make top-place LAYOUT_THREADS=4 -o build/mte_lane/views/mte_lane.lef -o build/mte_lane/views/mte_lane_ss_100C_1v60.lib -o build/mte_lane/scan_chains.txt && cp build/mte_top/placed.def build/mte_top/final.def"
+build = "make top-place LAYOUT_THREADS=4 -o build/mte_lane/views/mte_lane.lef -o build/mte_lane/views/nominal/mte_lane_ss_100C_1v60.lib -o build/mte_lane/scan_chains.txt && cp build/mte_top/placed.def build/mte_top/final.def"
 fails = "crossings:unlisted/func"
 
 # Each patch breaks one new term of release 1.5's register change

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/common/setup.tcl
+source flow/common/model_variation.tcl
 
 set level  $::env(HANDOFF_LEVEL)
 set corner $::env(CORNER)
@@ -11,4 +12,7 @@ read_db $::env(HANDOFF_DB)
 read_sdc $::env(HANDOFF_SDC)
 read_spef $::env(HANDOFF_SPEF)
 
-write_timing_model -library_name ${level}_$corner -cell_name $level $::env(HANDOFF_LIB)
+# The model at nominal delays, then the one whose checks carry the level's
+# on-chip variation, which is handed off
+write_timing_model -library_name ${level}_$corner -cell_name $level $::env(HANDOFF_NOMINAL)
+model_variation $::env(HANDOFF_NOMINAL) $::env(HANDOFF_LIB) $::env(HANDOFF_DERATES)

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/common/setup.tcl
+source flow/common/model_variation.tcl
 
 set corner $::env(CORNER)
 
@@ -25,5 +26,11 @@ read_spef build/mte_lane/views/mte_lane_$corner.spef
 # Model
 # --------------------------------------------------------------------------
 
+# The model as written at nominal delays, which the top's layout stages
+# read, and the one whose checks carry the lane's on-chip variation, which
+# the top's sign-off and the hand-off read
+file mkdir build/mte_lane/views/nominal
 write_timing_model -library_name mte_lane_$corner -cell_name mte_lane \
-    build/mte_lane/views/mte_lane_$corner.lib
+    build/mte_lane/views/nominal/mte_lane_$corner.lib
+model_variation build/mte_lane/views/nominal/mte_lane_$corner.lib \
+    build/mte_lane/views/mte_lane_$corner.lib build/mte_lane/views/mte_lane.derates.sdc
