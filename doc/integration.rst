@@ -20,7 +20,9 @@ The block is built for a 100 MHz grade: clk_core at 10.0 ns and clk_axi at
 20.0 ns. The same layout meets the earlier 90 MHz grade (section 4). The
 figures in this document come from the sign-off runs and own checks of run
 R32, made on the layouts of release 1.7 (commit e2f7dfe, the own checks' bad
-inputs at 7f98691), unless a section names another run.
+inputs at 7f98691), unless a section names another run. The timing models
+of section 10.1 come from R34 (commit b4865b8), which signed the same
+layouts off again with them and gave the same figures.
 
 2 Placement and pins
 ====================
@@ -304,11 +306,57 @@ SDC                mte_top.MODE.sdc, mte_lane.MODE.sdc             func, shift; 
 
 The lane's abstract is the very file that the top's layout and sign-off
 read, and ``make handoff`` stops if the two differ or if an abstract repeats
-an antenna entry. Each Liberty model is written in a session of its own with
-only its corner loaded. The handed-off SDC files name no helper of the
-sign-off command: each port delay refers to a register clock pin that the
-timer chose after the clock tree. The SRAM macro's views come from the PDK's
+an antenna entry. The handed-off SDC files name no helper of the sign-off
+command: each port delay refers to a register clock pin that the timer chose
+after the clock tree. The SRAM macro's views come from the PDK's
 sky130_sram_macros and are not part of the folder.
+
+10.1 Timing models
+------------------
+
+Each Liberty model is written in a session of its own with only its corner
+loaded, from the hand-off constraints without port drivers and derates. The
+chip's derates then apply to the model's delay arcs (clock to output), which
+hold the block's clock tree and output path, as they would flat. They leave
+the model's setup and hold checks alone, so each check carries the block's
+own variation (5% on cells and wires, 10% on the SRAMs' delays): it is timed
+inside the block from a 0 ns input delay against its clock, at nominal
+delays and with the derates, and its table is shifted by the difference.
+The shift is found at the ideal input slew and added to every entry of the
+table. The largest shift of each pin group is given in the following table
+(R34, ``runs/model_check.txt``); the models handed off with release 1.7 and
+earlier lack these shifts, and a chip that times the block from those must
+add them.
+
+=================================  =========================  =========================
+Pins                               Setup, ss / tt / ff (ns)   Hold, ss / tt / ff (ns)
+=================================  =========================  =========================
+mte_top stream inputs              0.421 / 0.225 / 0.146      0.359 / 0.192 / 0.127
+mte_top AXI inputs                 0.370 / 0.200 / 0.131      0.332 / 0.181 / 0.120
+mte_top scan inputs                0.367 / 0.197 / 0.129      0.370 / 0.199 / 0.131
+mte_top rst_core_n                 0.382 / 0.207 / 0.137      --
+mte_top rst_axi_n                  0.279 / 0.151 / 0.099      --
+mte_lane segment, vertex inputs    0.209 / 0.113 / 0.071      0.146 / 0.078 / 0.052
+mte_lane rst_n                     0.233 / 0.121 / 0.079      0.147 / 0.080 / 0.052
+mte_lane scan inputs               0.137 / 0.073 / 0.048      0.138 / 0.075 / 0.050
+=================================  =========================  =========================
+
+``make handoff`` times every port of each level at each corner through its
+model and flat, from the hand-off netlist and parasitics, with the same
+constraints: the hand-off's, with every port delay set to 0 ns against its
+clock and no port drivers. It stops where a check at a pin is more
+optimistic through the model than flat by over 0.0001 ns (the rounding of
+the tables and slacks), or is timed in one of the two only. On the hand-off
+of R34 no check is, at any pin of either level and corner; the outputs'
+delay arcs read up to 0.006 ns pessimistic through the model.
+
+The models give each reset pin a setup check against its domain's clock,
+which holds the block's clock tree, and no hold check. The block's own
+constraint on these pins, 5.0 ns to the synchronizer with the clock's
+latency ignored (section 7), cannot be carried by a model: a chip that puts
+that constraint on the model's reset pins reads a slack too high by nearly
+the insertion delay (5.1 ns at ss and 1.8 ns at ff, R34), and must time those
+pins against their clock or take the figures of section 7.
 
 11 Spare cells and revision
 ===========================
@@ -402,6 +450,12 @@ register block's read data and irq registers, 83.1 um from their middle
 * The handed-off parasitics come from the timer's own extraction with the
   kit's rules, which reads slightly more pessimistic than sign-off's (lane
   setup +0.403 ns against +0.576 ns, R26 and R27).
+* The models' checks carry the block's variation at the ideal input slew
+  (section 10.1). The model check times the pins from ideal edges, as the
+  models are written: with the hand-off's buf_4 driving the clock pin, the
+  model's single pin capacitance put the lane's clock edge 9 ps away from the
+  flat clock net's (R34), so a chip's own clock driver may move the
+  figures by that much.
 
 13 Electromigration
 ===================

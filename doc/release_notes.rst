@@ -636,3 +636,10 @@ plan and what was done with each. The margins of the final layout (section
 worst items by several points either way (R31), so a later re-layout must be
 judged by the check again. The insertion delay keeps 0.26 ns and the skew
 0.13 ns of their limits, and the top's setup 0.074 ns.
+
+The Liberty models handed off with release 1.7, and with every release
+before it, carry no on-chip variation in their setup and hold checks, so a
+chip that times the block from them reads its input pins up to 0.42 ns of
+setup (ss) and 0.13 ns of hold (ff) too optimistic (R34). Such a chip must
+add the margins that the integration notes, section 10.1, give by pin group;
+the models written after release 1.7 carry them.

@@ -456,7 +456,8 @@ corner. In mode func ``scan_en`` and ``scan_mode`` are 0. In mode shift
 (``scan_en`` and ``scan_mode`` = 1) the tester drives both clocks at 50 ns.
 Setup uncertainty is 0.35 ns and hold uncertainty
 0.05 ns, with 5% on-chip variation on cells and wires and 10% on the SRAMs,
-which have a typical view only.
+which have a typical view only. The timing models of both levels carry this
+variation in their setup and hold checks (integration notes, section 10.1).
 
 At 1.5 cycles a segment (a 16-edge mask, three edge units a lane) the
 engine tests 66.7 million segments a second at 100 MHz, against 60.0 million

@@ -15,7 +15,8 @@ runs/worst_paths.txt, runs/flat_paths.txt, runs/flat_timing.txt,
 runs/lane_budgets.txt, runs/interface_slack.txt, runs/grade_90mhz.txt,
 runs/spares_lane.txt, runs/spares_top.txt, runs/em_margins.txt,
 runs/em_straps.txt and the pictures are generated from R32, whose excerpt is
-r32_signoff.txt, and runs/eco_changes.txt from R23.
+r32_signoff.txt, and runs/eco_changes.txt from R23. runs/model_check.txt
+is generated from R34, whose excerpt is r34_signoff.txt.
 From R18 on the block runs at 10.0 ns. Slack is
 setup at ss_100C_1v60 unless said; hold, overflow and DRC are given once the
 run reaches the stage that has them.
@@ -60,4 +61,5 @@ R30    cfdccad  trial layouts     -0.003    -.003  +0.095  0         --     4.44
 R31    a21e13b  trial layouts     +0.059    0      +0.101  0         --     4.44 mm2      EM fix laid out (11 trials): EM library loads, trunk stages, routed EM repair on OpenROAD's extraction
 R32    e2f7dfe  make signoff      +0.074    0      +0.101  0         0      4.44 mm2      release 1.7: both PASS with --record, EM 0 over (top 92.7%, clocks 92.5%), insertion 5.74 ns
 R33    324e8b6  make signoff      +0.074    0      +0.101  0         0      4.44 mm2      release 1.7: both PASS with --release on a clean clone; rebuilds equal; CI 16 of 16
+R34    b4865b8  make signoff      +0.074    0      +0.101  0         0      4.44 mm2      models with the block's variation: both PASS, same figures and masks; model check passes
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================

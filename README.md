@@ -29,6 +29,20 @@ byte on a fresh clone without tags, and `.ci/run` passed 16 of 16 in
 13 min 51 s on a fresh clone of ad652ee with an empty HOME (R33).** Release
 1.6.1 (commit f4eb3cc) is the previous release.
 
+**After release 1.7, the timing models of both levels carry the block's
+on-chip variation in their setup and hold checks (integration notes,
+section 10.1).** The chip's derates reach only a model's delay arcs, and
+release 1.7's models, written without the block's derates, were more
+optimistic than flat timing at every input pin: at the top by up to
+0.42 ns of setup at ss and 0.13 ns of hold at ff, about the whole hold
+margin of the AXI inputs. `make handoff` now times every pin of each level
+at each corner through its model and flat and fails where the model is the
+more optimistic; it fails on release 1.7's models and passes on the new
+ones. The layouts and masks are release 1.7's byte for byte, and the top's
+sign-off, which reads the lane's models, gives SIGNOFF PASS with release
+1.7's figures (R34, commit b4865b8). No release has been made with the new
+models; the hand-off of release 1.7 lacks them.
+
 On release 1.6's layouts the check found 22 lane and 178 top signal
 segments over their limits, each a 0.14 um wire at a strong driver's pin
 that carries its net's whole charge (R29). Release 1.7 bounds the charge
@@ -93,6 +107,7 @@ marked "own" are measured by the project's own checks.
 | EM, signal wires, RMS at 100 C (own) | at most 100% | lane 76.6%, top 92.7% (release 1.6: 94.6 and 146.1%, R29) | R32 |
 | EM, signal vias, average at 100 C (own) | at most 100% | lane 62.5%, top 55.3% | R32 |
 | EM, clock nets, wires and vias (own) | at most 100% | lane 93.7%, top 92.5% (release 1.6: 109.9 and 198.8%, R29) | R32 |
+| Timing models against flat timing, every pin and corner (own) | no check more optimistic through the model | none over 0.0001 ns, 224 lane and 344 top checks a corner (release 1.7's models: up to 0.42 ns) | R34 |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate, so every path that touches an SRAM, and the SRAMs' power, is an
@@ -109,6 +124,9 @@ the following.
 
 - The margins are those of this layout: trials on nearly the same settings moved the worst EM items by several points either way (R31). The insertion delay keeps 0.26 ns and the skew 0.13 ns of their limits; the top's setup keeps 0.074 ns and a lane budget 0.011 ns (u_lane3 seg_ready, minimum).
 - The decap amounts were not recounted against release 1.7's switched capacitance.
+- The top's layout stages read the lane's models as written at nominal delays (`LANE_LAYOUT_LIB_*` in the Makefile), on which release 1.7's top was laid out, so that the build keeps its masks; only the top's sign-off, the own checks and the hand-off read the lane's models with its variation. The top's own repair therefore saw the lane pins' checks up to 0.23 ns (setup, ss) and 0.06 ns (hold, ff) too loose; timed with the new models, the top's worst slack at a lane pin is +0.518 ns of setup at ss and +0.660 ns of hold at ff (R34). A new layout of the top should read the new models.
+- The models' reset pins have a setup check against their clock, which holds the block's clock tree; the block's own constraint on them, 5.0 ns to the synchronizer with the clock's latency ignored, cannot be carried by a model (integration notes, section 10.1).
+- The models' checks carry the variation found at the ideal input slew, and the model check times the pins from ideal edges; with a buf_4 driving the clock pin, model and flat timing of the lane differed by 9 ps at ss (R34).
 - Orientation differences grew the lane's logic by 0.23 mW, and the top's clock network by 0.4 mW with 18 new gate taps (R26).
 - Sign-off's rtl check of the lane leaves 290 of 5,388 compare points (orientation bits of the edge units) to random runs; CI's own equivalence check proves the lane's placed netlist equal to its RTL.
 - Hold is positive by only 0.101 ns at the top and 0.100 ns flat at ff (R32).
@@ -131,7 +149,8 @@ proof. The make targets are listed in the following table.
 |---|---|
 | `make all` | both levels from the RTL to GDS with their views, into `build/` |
 | `make signoff` | `make all`, the sign-off command on both levels, the own checks |
-| `make handoff` | the hand-off views into `build/handoff/`, read back |
+| `make handoff` | the hand-off views into `build/handoff/`, read back, each timing model checked against flat timing |
+| `make model-records` | the models' shifts and the model check's tables from the last `make handoff`, into `runs/model_check.txt` |
 | `make pin-tables` | the pin tables of both levels in `doc/` |
 | `make flat-records path-records spare-records` | the generated tables in `runs/` |
 | `make -f ci.mk ci` | the test command that CI runs |
@@ -142,7 +161,7 @@ proof. The make targets are listed in the following table.
 | `make power-counts power-counts-bad` | power by unit, clock gate and SRAM port from the last sign-off runs, into `runs/power_counts.txt` |
 | `make manifest` | the release manifest |
 | `make rebuild RELEASE=1.4` | a release rebuilt and compared with its manifest |
-| `make eco eco-table ECO_BASE_RELEASE=...` | a metal-only change on a release's top, into `build/eco/`, and its table |
+| `make eco eco-table ECO_BASE_RELEASE=...` | a metal-only change on a release's top, into `build/eco/`, and its table; not part of `make all` or CI. Release 1.5's change on release 1.4 runs at release 1.5's commit, 30bb10f |
 | `make grade-90 grade-90-bad` | the final layouts timed at 90 MHz |
 
 `.ci/run` installs what is missing and runs the test command on a fresh clone.
