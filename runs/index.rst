@@ -61,5 +61,5 @@ R30    cfdccad  trial layouts     -0.003    -.003  +0.095  0         --     4.44
 R31    a21e13b  trial layouts     +0.059    0      +0.101  0         --     4.44 mm2      EM fix laid out (11 trials): EM library loads, trunk stages, routed EM repair on OpenROAD's extraction
 R32    e2f7dfe  make signoff      +0.074    0      +0.101  0         0      4.44 mm2      release 1.7: both PASS with --record, EM 0 over (top 92.7%, clocks 92.5%), insertion 5.74 ns
 R33    324e8b6  make signoff      +0.074    0      +0.101  0         0      4.44 mm2      release 1.7: both PASS with --release on a clean clone; rebuilds equal; CI 16 of 16
-R34    b4865b8  make signoff      +0.074    0      +0.101  0         0      4.44 mm2      models with the block's variation: both PASS, same figures and masks; model check passes
+R34    b4865b8  make signoff      +0.074    0      +0.101  0         0      4.44 mm2      models with the block's variation: both PASS, same figures and masks; model check passes; CI 18 of 18
 =====  =======  ================  ========  =====  ======  ========  =====  ============  ===============================

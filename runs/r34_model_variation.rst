@@ -109,4 +109,6 @@ sign-off's parasitics, the top's worst slack at a lane input pin went from
 +0.660 ns of hold at ff (u_lane2/vtx_index[0]) with the lane's nominal and
 shifted models.
 
-CI: see runs/index.rst.
+``.ci/run`` on a fresh clone of a02347a (this record's commit), with HOME
+unset, passed 18 of 18 in 15 min 50 s, the lane's model check and its bad
+input (``ci-model``, ``ci-model-bad``) among them.

@@ -40,8 +40,9 @@ at each corner through its model and flat and fails where the model is the
 more optimistic; it fails on release 1.7's models and passes on the new
 ones. The layouts and masks are release 1.7's byte for byte, and the top's
 sign-off, which reads the lane's models, gives SIGNOFF PASS with release
-1.7's figures (R34, commit b4865b8). No release has been made with the new
-models; the hand-off of release 1.7 lacks them.
+1.7's figures (R34, commit b4865b8); `.ci/run` passed 18 of 18 in
+15 min 50 s on a fresh clone of a02347a. No release has been made with the
+new models; the hand-off of release 1.7 lacks them.
 
 On release 1.6's layouts the check found 22 lane and 178 top signal
 segments over their limits, each a 0.14 um wire at a strong driver's pin
